@@ -1,0 +1,500 @@
+Interface
+=========
+
+Ashtabula-RTT takes four IPv4 TCP header slots per cycle from the pipe's parser, matches each acknowledgment against the send time of the data segment that it covers, and exports round-trip-time samples with a smoothed RTT and variance for each of 4,096 flows.
+This page gives everything that you can see at the ports and registers of ``rtt_top``, and enough of the behaviour behind them to predict every sample and counter from the records that you drive.
+The reference model in ``model/`` follows this page, and the testbench checks the design against it.
+
+Clock and reset
+---------------
+
+There is one clock, ``clk``, at 1.5 GHz (666.67 ps) in functional mode and 100 MHz during scan shift.
+Every port is sampled and driven on its rising edge.
+
+``rst_n`` is asynchronous and active low.
+It is synchronized by two flip-flops and then passes a fixed register tree, so the logic enters and leaves reset a fixed number of cycles after ``rst_n`` changes.
+You must hold ``rst_n`` low for at least 8 cycles with ``clk`` running.
+Reset clears every register of the block, including every counter, and throws away every record and sample in flight.
+There is only one clock domain, so a reset always acts on the whole block.
+
+Number the rising edges of ``clk`` from the moment ``rst_n`` rises: edge 1 is the first edge at which ``rst_n`` is sampled high.
+The windows below are exact.
+
+.. list-table:: Reset window
+   :header-rows: 1
+
+   * - Edges
+     - Parser records
+     - Register port
+   * - while ``rst_n`` is low, and edges 1 to 5
+     - ignored, not counted
+     - ``reg_req`` ignored, ``reg_ack`` low
+   * - 6 to 261 (table clear, 256 cycles)
+     - dropped, counted in ``PARSER_CLEAR_DROPS``
+     - works
+   * - 262 onwards
+     - processed
+     - works
+
+``sample_valid`` and ``reg_ack`` are low while the logic is in reset.
+While the tables clear, ``STATUS.clearing`` reads 1.
+The flow table in the estimator clears in the first 128 of those cycles.
+
+When ``rst_n`` falls, records and requests sampled up to the fifth edge after it is first sampled low may be accepted, and are then lost with the rest of the state.
+Their outcome is not defined, and the testbench does not judge it.
+
+Parser input
+------------
+
+Each cycle the parser may present one record in each of four slots.
+``parser_valid[s]`` marks slot ``s``.
+There is no back-pressure: a valid record is always taken.
+Slot ``s`` is always handled by lane ``s``.
+
+Every other parser port carries one field of all four slots.
+Bit ``4*i + s`` of the port is bit ``i`` of the field in slot ``s``.
+
+.. list-table:: Slot record fields
+   :header-rows: 1
+
+   * - Port
+     - Width per slot
+     - Meaning
+   * - ``parser_src_addr``
+     - 32
+     - IPv4 source address
+   * - ``parser_dst_addr``
+     - 32
+     - IPv4 destination address
+   * - ``parser_src_port``
+     - 16
+     - TCP source port
+   * - ``parser_dst_port``
+     - 16
+     - TCP destination port
+   * - ``parser_seq``
+     - 32
+     - sequence number
+   * - ``parser_ack``
+     - 32
+     - acknowledgment number
+   * - ``parser_flags``
+     - 9
+     - TCP flags: FIN 0, SYN 1, RST 2, PSH 3, ACK 4, URG 5, ECE 6, CWR 7, NS 8
+   * - ``parser_payload_len``
+     - 16
+     - TCP payload length in bytes
+   * - ``parser_timestamp``
+     - 32
+     - arrival time in ns, free running
+
+Inside the block a slot is one 217-bit record with the fields in the order of the table, ``src_addr`` at bits 31:0 and ``timestamp`` at bits 216:185.
+
+Timestamps are expected to follow real time, which advances 2 ns every 3 cycles.
+They may step forward by any amount, and records of different slots may be out of order by up to a few microseconds.
+Only the low 24 bits are used, so send times wrap every 2^24 ns (16.78 ms).
+
+Operations
+----------
+
+A record asks for up to two operations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Requested when
+     - Key
+     - Direction
+   * - insert
+     - ``payload_len`` is not 0, or SYN or FIN is set
+     - expected ACK: ``seq + payload_len + SYN + FIN`` modulo 2^32
+     - the record's direction
+   * - probe
+     - ACK is set
+     - ``ack``
+     - the opposite of the record's direction
+
+A record that asks for neither is counted in ``LANE_RECORDS`` and then discarded.
+
+The direction comes from ordering the two endpoints.
+Endpoint ``{src_addr, src_port}`` and endpoint ``{dst_addr, dst_port}`` are compared as 48-bit unsigned numbers.
+If the source is less than or equal to the destination, the direction is 0, the low endpoint is the source and the high endpoint is the destination.
+Otherwise the direction is 1 and the roles swap.
+Both directions of a connection therefore give the same flow, and the data that an ACK acknowledges was inserted with exactly the direction that the ACK's probe uses.
+
+Hash
+----
+
+The hash is the older Jenkins mix, as used for flow lookup in *Real-time network flow feature extraction system design* (Journal of Harbin University of Science and Technology, 2017), section 2.3.
+All arithmetic is modulo 2^32, and ``>>`` is a logical shift.
+
+.. code-block:: text
+
+   mix(a, b, c):
+     a = (a - b - c) ^ (c >> 13)
+     b = (b - c - a) ^ (a << 8)
+     c = (c - a - b) ^ (b >> 13)
+     a = (a - b - c) ^ (c >> 12)
+     b = (b - c - a) ^ (a << 16)
+     c = (c - a - b) ^ (b >> 5)
+     a = (a - b - c) ^ (c >> 3)
+     b = (b - c - a) ^ (a << 10)
+     c = (c - a - b) ^ (b >> 15)
+
+The lane mix runs once for each record:
+
+.. code-block:: text
+
+   a = 0x9e3779b9 + low.addr
+   b = 0x9e3779b9 + high.addr
+   c = {low.port, high.port}          (low.port in bits 31:16)
+   mix(a, b, c)
+
+The flow index is ``c[11:0]`` of the result, and its top two bits ``c[11:10]`` choose the shard and the estimator bank.
+The row within the bank is ``c[9:0]``.
+
+Each table stage ``k`` finishes the hash of an operation from the lane mix's result:
+
+.. code-block:: text
+
+   a = a + key
+   b = b + direction
+   c = c + seed[k]
+   mix(a, b, c)
+
+.. list-table:: Stage seeds
+   :header-rows: 1
+
+   * - Stage
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - seed
+     - 0x243f6a88
+     - 0x85a308d3
+     - 0x13198a2e
+     - 0x03707344
+     - 0xa4093822
+
+The stage address is ``c[9:0]`` of that result, and the signature is ``{b[6:0], a[31:0]}`` (39 bits).
+
+Shards
+------
+
+Each shard serves the flows whose index starts with its number.
+It completes at most one operation per cycle.
+
+Queues
+~~~~~~
+
+A shard keeps one queue of 8 records for each lane.
+A record that arrives at the shard in cycle ``t`` can be issued from cycle ``t + 1``.
+Each cycle the arbiter grants the first non-empty queue at or after its pointer, in lane order 0 to 3 and round again, and then moves the pointer to the lane after the granted one.
+The pointer starts at lane 0 after reset.
+A granted record issues one operation.
+A record with both requests issues its probe at its first grant and its insert at its second, and leaves its queue at the second.
+The arriving record is dropped, and counted in ``QUEUE_DROPS`` of its lane, when its queue would hold more than 8 records after that cycle's issue.
+A record that arrives in the same cycle as its queue's head leaves therefore takes the freed place.
+
+Because every record reaches its shard a fixed number of cycles after it is taken at the parser pins, the same for every lane and shard, you can predict every drop from the parser cycle of each record.
+
+A combined record costs two operations.
+Four combined records per cycle offer eight operations to four shards, so about half are dropped at full rate.
+With single operations spread evenly over the shards, the queue depth of 8 drops no record at 75% of the shards' rate and 0.12% at 90%, by the model's queue simulation (``model/queue_rate.py``).
+
+Tables
+~~~~~~
+
+Each of the shard's ``STAGES`` stages (4 in this design) holds 1,024 entries of 64 bits: a valid bit (bit 63), the signature (bits 62:24) and the send time (bits 23:0).
+
+An insert writes exactly one stage, chosen by a per-shard pointer that starts at stage 0 after reset and moves to the next stage, round again, after every insert.
+It writes ``{1, signature, timestamp[23:0]}`` at its address in that stage, replacing whatever was there.
+
+A probe reads its address in every stage.
+An entry matches when it is valid, its signature equals the probe's, and its age, ``(timestamp[23:0] - send time)`` modulo 2^24 of the probe's record, is at most the timeout.
+
+.. list-table:: Probe outcome
+   :header-rows: 1
+
+   * - Matches
+     - Counted in
+     - Sent to the estimator
+   * - 0
+     - ``PROBE_MISSES``
+     - nothing
+   * - 1
+     - ``PROBE_SAMPLES``
+     - a sample with RTT equal to the age
+   * - 2 or more
+     - ``PROBE_RETRANSMISSIONS``
+     - a tag-only update
+
+Operations on one shard take effect in issue order.
+A probe issued after an insert sees that insert, whatever the distance between them.
+A probe never changes an entry.
+
+A retransmission whose insert lands in the same stage as its original overwrites it, because both have the same address there.
+Its ACK then finds one match and yields a sample measured from the retransmission, not none.
+With the insert pointer moving one stage per insert, this happens for one retransmission in ``STAGES`` when other inserts are spread evenly, and for every one when ``STAGES`` is 1.
+The reference model behaves the same way.
+
+Expiry
+~~~~~~
+
+Send times are 24 bits, so an entry left alone would look young again 16.78 ms after it was written.
+Each stage has a scrubber that walks all 1,024 entries on macro cycles that no operation uses.
+It invalidates an entry whose age against the shard's current time is more than the timeout and less than 2^23 ns.
+An age of 2^23 or more counts as negative, so a slightly early send time is treated as fresh.
+If an insert writes the entry after the scrubber read it, the pending invalidation is cancelled.
+
+The shard's current time is its own nanosecond count, which advances 2 ns every 3 cycles.
+Each issued operation's timestamp moves it forward when the timestamp is ahead of it by less than 2^23 ns, and leaves it alone otherwise.
+The time therefore keeps running when traffic stops, and never steps back when queues reorder records.
+
+A full pass takes about 1,400 cycles (0.93 us) under full load and 1,024 when idle.
+``SCRUB_PASSES`` counts the passes that every stage has completed.
+An entry can therefore be valid for at most the timeout plus two passes, far less than the 2^23 ns that the negative-age rule leaves, and the timeout register holds at most 2^23 - 1 ns.
+A probe whose age lies within two passes past the timeout may or may not find the entry: the order of scrubber and probe is free.
+
+Estimator
+---------
+
+Bank ``k`` keeps one 64-bit row for each of the 1,024 flows of shard ``k``.
+
+.. list-table:: Flow-table row
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - sampled: the row has taken a sample since the clear
+   * - 21:1
+     - SRTT in units of 8 ns
+   * - 41:22
+     - RTTVAR in units of 8 ns
+   * - 52:42
+     - ACK tag of direction 0
+   * - 63:53
+     - ACK tag of direction 1
+
+The ACK tag is an 11-bit fold of the probe's acknowledgment number: ``ack[10:0] ^ ack[21:11] ^ {0, ack[31:22]}``.
+The direction is the probe's, that is the direction of the data that was acknowledged.
+
+The bank handles what its shard sends one at a time, in the order sent.
+Each item sees every earlier item of the same row, whatever the distance between them.
+
+.. list-table:: Estimator outcome
+   :header-rows: 1
+
+   * - Item
+     - Condition
+     - Action
+     - Counted in
+   * - sample or tag-only update
+     - row sampled and the direction's tag equals the fold
+     - nothing changes, nothing is exported
+     - ``EST_DUPLICATES``
+   * - tag-only update
+     - otherwise
+     - the direction's tag is set to the fold
+     - ``EST_TAG_UPDATES``
+   * - sample
+     - otherwise
+     - SRTT, RTTVAR, the tag and the sampled bit are updated, and a sample is exported
+     - ``EST_SAMPLES``
+
+The update follows RFC 6298 with RTTVAR first, in units of 8 ns, with ``R = RTT >> 3``:
+
+.. code-block:: text
+
+   first sample of the row:  SRTT = R;  RTTVAR = R >> 1
+   later samples:            RTTVAR = RTTVAR - (RTTVAR >> 2) + (|SRTT - R| >> 2)
+                             SRTT   = SRTT - (SRTT >> 3) + (R >> 3)
+
+A tag-only update stops a later ACK with the same number from giving a false sample.
+Without it, the ACK of a retransmitted segment that was matched twice would leave the old tag in place, and a repeat of that ACK after one copy of the entry is overwritten would give a single match and a wrong RTT.
+
+Because the tag has 11 bits, a new ACK whose fold equals the last one of its direction is taken for a duplicate.
+For acknowledgment numbers that differ in random bits this happens once in 2,048 new ACKs.
+The tag is only compared once the row has been sampled, so a tag-only update on a row that has never been sampled does not stop its first sample.
+
+Sample output
+-------------
+
+Bank ``k`` drives ``sample_valid[k]`` and ``sample_data[96*k + 95 : 96*k]`` for one cycle for each exported sample, with no back-pressure.
+
+.. list-table:: Export sample
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 11:0
+     - flow index
+   * - 35:12
+     - RTT in ns
+   * - 59:36
+     - SRTT in ns (8 times the stored value)
+   * - 83:60
+     - RTTVAR in ns (8 times the stored value)
+   * - 84
+     - first sample of the row
+   * - 85
+     - direction of the acknowledged data
+   * - 95:86
+     - zero
+
+Samples of one bank leave in the order of their probes' issue in the shard.
+There is no fixed order between banks.
+
+Register port
+-------------
+
+The register port is a request and acknowledge interface with 32-bit registers at word addresses.
+
+.. list-table:: Register port
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``reg_req``
+     - in
+     - 1
+     - request
+   * - ``reg_write``
+     - in
+     - 1
+     - 1 to write, 0 to read
+   * - ``reg_addr``
+     - in
+     - 16
+     - word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - acknowledge, one cycle
+   * - ``reg_rdata``
+     - out
+     - 32
+     - read data, valid while ``reg_ack`` is high
+
+Raise ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``, and hold all four until you sample ``reg_ack`` high.
+``reg_ack`` is high for exactly one cycle.
+The request is sampled again only at the edge after the one at which ``reg_ack`` is high, so you may drop ``reg_req`` after that edge or keep it high to start the next access.
+Each access takes a fixed number of cycles for its address, at most 4 for a top register and at most 10 for a partition register or a ``TIMEOUT`` write, counted from the edge that samples the request to the edge that samples ``reg_ack``.
+Every access is acknowledged, including those to unused addresses, which read 0 and ignore writes.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x5254_0401
+     - bits 15:8 give ``STAGES``
+   * - 0x0001
+     - ``TIMEOUT``
+     - RW
+     - 1,000,000
+     - entry lifetime in ns; a write above 2^23 - 1 stores 2^23 - 1
+   * - 0x0002
+     - ``STATUS``
+     - RO
+     - 1
+     - bit 0: the tables are being cleared
+   * - 0x0010
+     - ``PARSER_RECORDS``
+     - RO
+     - 0
+     - records taken at the parser pins and passed to the lanes
+   * - 0x0011
+     - ``PARSER_CLEAR_DROPS``
+     - RO
+     - 0
+     - records dropped during the table clear
+   * - 0x0012
+     - ``EST_SAMPLES``
+     - RO
+     - 0
+     - samples exported, all banks
+   * - 0x0013
+     - ``EST_DUPLICATES``
+     - RO
+     - 0
+     - duplicate ACKs dropped, all banks
+   * - 0x0014
+     - ``EST_TAG_UPDATES``
+     - RO
+     - 0
+     - tag-only updates applied, all banks
+   * - 0x0100 + 0x40 p + i
+     - partition ``p`` register ``i``
+     - RO
+     - 0
+     - see the next table
+
+.. list-table:: Partition registers
+   :header-rows: 1
+
+   * - ``i``
+     - Name
+     - Meaning
+   * - 0x00
+     - ``TIMEOUT``
+     - the shard's copy of ``TIMEOUT``
+   * - 0x01
+     - ``LANE_RECORDS``
+     - records that entered the lane
+   * - 0x02
+     - ``OPS_INSERT``
+     - inserts issued by the shard
+   * - 0x03
+     - ``OPS_PROBE``
+     - probes issued by the shard
+   * - 0x04
+     - ``PROBE_MISSES``
+     - probes with no match
+   * - 0x05
+     - ``PROBE_SAMPLES``
+     - probes with one match
+   * - 0x06
+     - ``PROBE_RETRANSMISSIONS``
+     - probes with two or more matches
+   * - 0x07
+     - ``SCRUB_INVALIDATIONS``
+     - entries invalidated by the scrubber
+   * - 0x08 to 0x0b
+     - ``QUEUE_DROPS`` 0 to 3
+     - records dropped at the queue of lane 0 to 3
+   * - 0x0c
+     - ``SCRUB_PASSES``
+     - scrubber passes completed by every stage
+
+Every counter is 32 bits and wraps.
+A counter read returns the value held at the edge at which the partition or the register block samples the request, which includes every event of earlier cycles and none of that cycle.
+An event and its counter are a few cycles apart inside the block, so read counters when traffic has stopped if you need an exact figure.
+The counters of shard operations (``OPS_INSERT`` and ``OPS_PROBE``) are exact at any time, so two reads of them a known number of cycles apart give the issue rate.
+
+A write of ``TIMEOUT`` is copied to all four shards and acknowledged once every shard holds the new value.
+A probe that reaches its match before the copy uses the old value, and one that reaches it after uses the new one.
+At the ports, records taken more than 256 cycles before the request is sampled use the old value, records taken more than 256 cycles after ``reg_ack`` use the new one, and for records in between the order is free.
+The scrubber uses the new value from the cycle that the shard holds it.
+
+Scan ports
+----------
+
+``scan_en`` selects scan shift, and ``scan_in[39:0]`` and ``scan_out[39:0]`` carry 40 chains: chains 0 to 7 at the top and chains ``8 + 8p`` to ``15 + 8p`` in partition ``p``.
+Hold ``scan_en`` low in functional mode.

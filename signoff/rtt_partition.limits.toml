@@ -1,0 +1,33 @@
+# Ashtabula-RTT partition: one lane and one shard, hardened, four identical copies
+kind = "block"
+kit = "asap7"
+
+# planned size: twice the estimate of 50,000 cells for one lane and one shard at STAGES = 4
+cells = 100000
+
+# core clock in functional mode: 1.5 GHz
+[[timing.clock]]
+name = "*"
+modes = ["func"]
+period_ns = 0.66667
+uncertainty_ns = [0.008, 0.020]
+
+# the same clock during scan shift: 100 MHz
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.020]
+
+# static drop: this level's share of the 3% limit; the top takes the other 1.5%
+[limits]
+ir_drop_pct = 1.5
+
+# every SRAM is taken as 2.5 mW
+[power]
+macro_mw.fakeram_256x64 = 2.5
+
+# the partition routes M1 to M5; M6 and M7 above it belong to the top
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"

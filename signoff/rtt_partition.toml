@@ -1,0 +1,28 @@
+include = "signoff/rtt_partition.limits.toml"
+design = "designs/rtt_partition.json"
+
+[files]
+synth = "build/rtt_partition/1_synth.v"
+def = "build/rtt_partition/6_final.def"
+gds = "build/rtt_partition/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rtt_partition.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rtt_partition.sdc"]
+vars = { MODE = "shift" }
+
+# scan ports exist in the RTL with outputs tied low until the chains are stitched
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"

@@ -1,0 +1,39 @@
+include = "signoff/rtt_top.limits.toml"
+design = "designs/rtt_top.json"
+
+[files]
+synth = "build/rtt_top/1_synth.v"
+def = "build/rtt_top/6_final.def"
+gds = "build/rtt_top/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rtt_top.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rtt_top.sdc"]
+vars = { MODE = "shift" }
+
+# the asynchronous reset input
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is an outside pin, synchronized by two flip-flops before the reset tree"
+
+# scan ports exist in the RTL with outputs tied low until the chains are stitched
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"

@@ -1,0 +1,838 @@
+# Ashtabula-RTT reference model
+
+import bisect
+from collections import deque
+from dataclasses import dataclass, field
+
+import numpy as np
+
+# sizes
+STAGES = 4
+LANES = 4
+SHARDS = 4
+QUEUE_DEPTH = 8
+TABLE_ENTRIES = 1024
+BANK_ROWS = 1024
+
+# hash constants
+GOLDEN_RATIO = 0x9E3779B9
+STAGE_SEED = (0x243F6A88, 0x85A308D3, 0x13198A2E, 0x03707344, 0xA4093822)
+
+# timing rules
+TIME_BITS = 24
+TIME_MASK = (1 << TIME_BITS) - 1
+NEGATIVE_AGE = 1 << 23
+TIMEOUT_RESET = 1_000_000
+TIMEOUT_MAX = (1 << 23) - 1
+RESET_IGNORED_EDGES = 5
+TABLE_CLEAR_CYCLES = 256
+FIRST_PROCESSED_EDGE = RESET_IGNORED_EDGES + TABLE_CLEAR_CYCLES + 1
+
+MASK32 = 0xFFFFFFFF
+
+# slot record fields (name, low bit, width)
+SLOT_FIELDS = (
+    ("src_addr", 0, 32),
+    ("dst_addr", 32, 32),
+    ("src_port", 64, 16),
+    ("dst_port", 80, 16),
+    ("seq", 96, 32),
+    ("ack", 128, 32),
+    ("flags", 160, 9),
+    ("payload_len", 169, 16),
+    ("timestamp", 185, 32),
+)
+SLOT_W = 217
+
+FLAG_FIN = 1 << 0
+FLAG_SYN = 1 << 1
+FLAG_RST = 1 << 2
+FLAG_PSH = 1 << 3
+FLAG_ACK = 1 << 4
+
+# lane record fields (name, low bit, width)
+LREC_FIELDS = (
+    ("a", 0, 32),
+    ("b", 32, 32),
+    ("c", 64, 32),
+    ("insert_key", 96, 32),
+    ("probe_key", 128, 32),
+    ("timestamp", 160, 24),
+    ("insert_req", 184, 1),
+    ("probe_req", 185, 1),
+    ("direction", 186, 1),
+)
+LREC_W = 187
+
+# register map
+ID_VALUE = 0x5254_0001 | (STAGES << 8)
+TOP_REGISTERS = {
+    0x0000: "ID",
+    0x0001: "TIMEOUT",
+    0x0002: "STATUS",
+    0x0010: "PARSER_RECORDS",
+    0x0011: "PARSER_CLEAR_DROPS",
+    0x0012: "EST_SAMPLES",
+    0x0013: "EST_DUPLICATES",
+    0x0014: "EST_TAG_UPDATES",
+}
+PARTITION_BASE = 0x0100
+PARTITION_STRIDE = 0x40
+PARTITION_REGISTERS = {
+    0x00: "TIMEOUT",
+    0x01: "LANE_RECORDS",
+    0x02: "OPS_INSERT",
+    0x03: "OPS_PROBE",
+    0x04: "PROBE_MISSES",
+    0x05: "PROBE_SAMPLES",
+    0x06: "PROBE_RETRANSMISSIONS",
+    0x07: "SCRUB_INVALIDATIONS",
+    0x08: "QUEUE_DROPS0",
+    0x09: "QUEUE_DROPS1",
+    0x0A: "QUEUE_DROPS2",
+    0x0B: "QUEUE_DROPS3",
+    0x0C: "SCRUB_PASSES",
+}
+TOP_COUNTERS = ("PARSER_RECORDS", "PARSER_CLEAR_DROPS", "EST_SAMPLES",
+                "EST_DUPLICATES", "EST_TAG_UPDATES")
+PARTITION_COUNTERS = tuple(name for name in PARTITION_REGISTERS.values() if name != "TIMEOUT")
+
+# register access bounds in cycles
+TOP_ACCESS_MAX = 4
+PARTITION_ACCESS_MAX = 10
+DRIVER_GAP_MAX = 3
+
+# Margins for what the block does not show exactly. The model runs every
+# shard on the parser's cycle count, while the design reaches the shard some
+# fixed cycles later and scrubs on its own schedule, so decisions near these
+# margins are refused instead of guessed.
+SCRUB_TWO_PASSES = 4096
+PIPELINE_MARGIN = 64
+TIME_MARGIN_NS = 64
+COUNTER_LAG = 100
+TIMEOUT_FREE_CYCLES = 256
+RESET_QUIET_CYCLES = 300
+
+
+class AmbiguousCase(Exception):
+    """The specification leaves the outcome of this stimulus open."""
+
+
+# Older Jenkins mix, as used for flow lookup in "Real-time network flow
+# feature extraction system design" (Journal of Harbin University of Science
+# and Technology, 2017), section 2.3.
+def mix(a, b, c):
+    a = ((a - b - c) ^ (c >> 13)) & MASK32
+    b = ((b - c - a) ^ (a << 8)) & MASK32
+    c = ((c - a - b) ^ (b >> 13)) & MASK32
+    a = ((a - b - c) ^ (c >> 12)) & MASK32
+    b = ((b - c - a) ^ (a << 16)) & MASK32
+    c = ((c - a - b) ^ (b >> 5)) & MASK32
+    a = ((a - b - c) ^ (c >> 3)) & MASK32
+    b = ((b - c - a) ^ (a << 10)) & MASK32
+    c = ((c - a - b) ^ (b >> 15)) & MASK32
+    return a, b, c
+
+
+def order_endpoints(src_addr, src_port, dst_addr, dst_port):
+    """Return (direction, low, high) with each endpoint as (addr, port)."""
+    source = (src_addr << 16) | src_port
+    destination = (dst_addr << 16) | dst_port
+    if source <= destination:
+        return 0, (src_addr, src_port), (dst_addr, dst_port)
+    return 1, (dst_addr, dst_port), (src_addr, src_port)
+
+
+def lane_mix(low, high):
+    a = (GOLDEN_RATIO + low[0]) & MASK32
+    b = (GOLDEN_RATIO + high[0]) & MASK32
+    c = (low[1] << 16) | high[1]
+    return mix(a, b, c)
+
+
+def flow_of(src_addr, src_port, dst_addr, dst_port):
+    _, low, high = order_endpoints(src_addr, src_port, dst_addr, dst_port)
+    return lane_mix(low, high)[2] & 0xFFF
+
+
+def stage_hash(a, b, c, key, direction, stage):
+    """Return (address, signature) of an operation in one table stage."""
+    a, b, c = mix((a + key) & MASK32, (b + direction) & MASK32,
+                  (c + STAGE_SEED[stage]) & MASK32)
+    return c & 0x3FF, ((b & 0x7F) << 32) | a
+
+
+def fold(ack):
+    return (ack & 0x7FF) ^ ((ack >> 11) & 0x7FF) ^ ((ack >> 22) & 0x3FF)
+
+
+def pack_fields(fields, values):
+    word = 0
+    for name, low, width in fields:
+        value = values[name]
+        if value >> width:
+            raise ValueError(f"{name} = {value:#x} does not fit {width} bits")
+        word |= value << low
+    return word
+
+
+def unpack_fields(fields, word):
+    return {name: (word >> low) & ((1 << width) - 1) for name, low, width in fields}
+
+
+@dataclass
+class Slot:
+    src_addr: int = 0
+    dst_addr: int = 0
+    src_port: int = 0
+    dst_port: int = 0
+    seq: int = 0
+    ack: int = 0
+    flags: int = 0
+    payload_len: int = 0
+    timestamp: int = 0
+
+    def pack(self):
+        return pack_fields(SLOT_FIELDS, self.__dict__)
+
+    @classmethod
+    def unpack(cls, word):
+        return cls(**unpack_fields(SLOT_FIELDS, word))
+
+
+@dataclass
+class LaneRecord:
+    a: int
+    b: int
+    c: int
+    insert_key: int
+    probe_key: int
+    timestamp: int
+    insert_req: int
+    probe_req: int
+    direction: int
+
+    @property
+    def flow(self):
+        return self.c & 0xFFF
+
+    @property
+    def shard(self):
+        return (self.c >> 10) & 0x3
+
+    @property
+    def row(self):
+        return self.c & 0x3FF
+
+    def pack(self):
+        return pack_fields(LREC_FIELDS, self.__dict__)
+
+    @classmethod
+    def unpack(cls, word):
+        return cls(**unpack_fields(LREC_FIELDS, word))
+
+
+def lane(slot):
+    """Turn one slot record into the lane record sent to its shard."""
+    direction, low, high = order_endpoints(slot.src_addr, slot.src_port,
+                                           slot.dst_addr, slot.dst_port)
+    a, b, c = lane_mix(low, high)
+    syn = 1 if slot.flags & FLAG_SYN else 0
+    fin = 1 if slot.flags & FLAG_FIN else 0
+    insert_req = 1 if (slot.payload_len or syn or fin) else 0
+    probe_req = 1 if slot.flags & FLAG_ACK else 0
+    return LaneRecord(
+        a=a, b=b, c=c,
+        insert_key=(slot.seq + slot.payload_len + syn + fin) & MASK32,
+        probe_key=slot.ack,
+        timestamp=slot.timestamp & TIME_MASK,
+        insert_req=insert_req,
+        probe_req=probe_req,
+        direction=direction,
+    )
+
+
+# table entry
+def pack_entry(valid, signature, send_time):
+    return (valid << 63) | (signature << 24) | send_time
+
+
+def unpack_entry(word):
+    return (word >> 63) & 1, (word >> 24) & ((1 << 39) - 1), word & TIME_MASK
+
+
+@dataclass
+class FlowRow:
+    sampled: int = 0
+    srtt: int = 0
+    rttvar: int = 0
+    tags: list = field(default_factory=lambda: [0, 0])
+
+    def pack(self):
+        return (self.sampled | (self.srtt << 1) | (self.rttvar << 22)
+                | (self.tags[0] << 42) | (self.tags[1] << 53))
+
+    @classmethod
+    def unpack(cls, word):
+        return cls(word & 1, (word >> 1) & 0x1FFFFF, (word >> 22) & 0xFFFFF,
+                   [(word >> 42) & 0x7FF, (word >> 53) & 0x7FF])
+
+
+def rfc6298_update(srtt, rttvar, rtt, first):
+    """RTTVAR first, then SRTT, in units of 8 ns."""
+    r = rtt >> 3
+    if first:
+        return r, r >> 1
+    rttvar = rttvar - (rttvar >> 2) + (abs(srtt - r) >> 2)
+    srtt = srtt - (srtt >> 3) + (r >> 3)
+    return srtt, rttvar
+
+
+def pack_sample(flow, rtt, srtt, rttvar, first, direction):
+    return (flow | (rtt << 12) | ((srtt * 8) << 36) | ((rttvar * 8) << 60)
+            | (first << 84) | (direction << 85))
+
+
+def unpack_sample(word):
+    return {
+        "flow": word & 0xFFF,
+        "rtt": (word >> 12) & TIME_MASK,
+        "srtt": (word >> 36) & TIME_MASK,
+        "rttvar": (word >> 60) & TIME_MASK,
+        "first": (word >> 84) & 1,
+        "direction": (word >> 85) & 1,
+    }
+
+
+class EstimatorBank:
+    def __init__(self, bank, counters):
+        self.bank = bank
+        self.counters = counters
+        self.rows = {}
+
+    def handle(self, cycle, row, ack, direction, rtt=None):
+        """Apply a sample (rtt given) or a tag-only update; return the export word or None."""
+        state = self.rows.setdefault(row, FlowRow())
+        tag = fold(ack)
+
+        # duplicate ACK
+        if state.sampled and state.tags[direction] == tag:
+            self.counters.add("top", "EST_DUPLICATES", cycle)
+            return None
+
+        # tag-only update
+        if rtt is None:
+            state.tags[direction] = tag
+            self.counters.add("top", "EST_TAG_UPDATES", cycle)
+            return None
+
+        # sample
+        first = 0 if state.sampled else 1
+        state.srtt, state.rttvar = rfc6298_update(state.srtt, state.rttvar, rtt, first)
+        if state.srtt >> 21 or state.rttvar >> 20:
+            raise ValueError(f"row {row} estimate out of range")
+        state.sampled = 1
+        state.tags[direction] = tag
+        self.counters.add("top", "EST_SAMPLES", cycle)
+        return pack_sample((self.bank << 10) | row, rtt, state.srtt, state.rttvar,
+                           first, direction)
+
+
+class Counters:
+    """Every counter as the list of cycles at which it counted."""
+
+    def __init__(self):
+        self.events = {}
+
+    def add(self, owner, name, cycle):
+        self.events.setdefault((owner, name), []).append(cycle)
+
+    def total(self, owner, name):
+        return len(self.events.get((owner, name), ()))
+
+    def before(self, owner, name, cycle):
+        return bisect.bisect_left(self.events.get((owner, name), ()), cycle)
+
+
+@dataclass
+class Entry:
+    signature: int
+    send_time: int
+    written: int
+    stage: int
+    address: int
+    replaced: int = None
+
+
+@dataclass
+class QueueItem:
+    record: LaneRecord
+    lane: int
+    arrival: int
+    probe_done: bool = False
+
+
+@dataclass
+class Operation:
+    """One issued shard operation, kept for tests and case checks."""
+    cycle: int
+    shard: int
+    lane: int
+    kind: str
+    record: LaneRecord
+    matches: int = 0
+    rtt: int = None
+    stage: int = None
+
+
+class Shard:
+    def __init__(self, index, block):
+        self.index = index
+        self.block = block
+        self.queues = [deque() for _ in range(LANES)]
+        self.pointer = 0
+        self.insert_stage = 0
+        self.tables = [dict() for _ in range(STAGES)]
+        self.entries = []
+        self.time = 0
+        self.phase = 0
+        self.time_history = []
+        self.pending_checks = []
+
+    # arbiter, called before the cycle's arrivals are accepted
+    def issue(self, cycle):
+        for step in range(LANES):
+            lane_index = (self.pointer + step) % LANES
+            queue = self.queues[lane_index]
+            if queue:
+                break
+        else:
+            return None
+        self.pointer = (lane_index + 1) % LANES
+        item = queue[0]
+        record = item.record
+        if record.probe_req and not item.probe_done:
+            item.probe_done = True
+            if not record.insert_req:
+                queue.popleft()
+            return self.probe(cycle, item)
+        queue.popleft()
+        return self.insert(cycle, item)
+
+    def accept(self, cycle, lane_index, record):
+        queue = self.queues[lane_index]
+        if len(queue) + 1 > QUEUE_DEPTH:
+            self.block.counters.add(self.index, f"QUEUE_DROPS{lane_index}", cycle)
+            return False
+        queue.append(QueueItem(record, lane_index, cycle))
+        return True
+
+    def backlog(self):
+        return sum(2 if (item.record.insert_req and item.record.probe_req
+                         and not item.probe_done) else 1
+                   for queue in self.queues for item in queue)
+
+    # local time
+    def follow(self, timestamp):
+        ahead = (timestamp - self.time) & TIME_MASK
+        if 0 < ahead < NEGATIVE_AGE:
+            self.time += ahead
+
+    def tick(self):
+        self.phase += 1
+        if self.phase == 3:
+            self.phase = 0
+            self.time += 2
+        self.time_history.append(self.time)
+
+    # table operations
+    def insert(self, cycle, item):
+        record = item.record
+        self.follow(record.timestamp)
+        stage = self.insert_stage
+        self.insert_stage = (self.insert_stage + 1) % STAGES
+        where, signature = stage_hash(record.a, record.b, record.c, record.insert_key,
+                                      record.direction, stage)
+        old = self.tables[stage].get(where)
+        if old is not None:
+            old.replaced = cycle
+        entry = Entry(signature, record.timestamp, cycle, stage, where)
+        self.tables[stage][where] = entry
+        self.entries.append(entry)
+        self.block.counters.add(self.index, "OPS_INSERT", cycle)
+        return Operation(cycle, self.index, item.lane, "insert", record, stage=stage)
+
+    def probe(self, cycle, item):
+        record = item.record
+        self.follow(record.timestamp)
+        direction = record.direction ^ 1
+        counters = self.block.counters
+        counters.add(self.index, "OPS_PROBE", cycle)
+        timeouts = self.block.probe_timeouts(item.arrival)
+        matches = []
+        for stage in range(STAGES):
+            where, signature = stage_hash(record.a, record.b, record.c, record.probe_key,
+                                          direction, stage)
+            entry = self.tables[stage].get(where)
+            if entry is None or entry.signature != signature:
+                continue
+            age = (record.timestamp - entry.send_time) & TIME_MASK
+            fits = {age <= timeout for timeout in timeouts}
+            if len(fits) > 1:
+                raise AmbiguousCase(
+                    f"shard {self.index} cycle {cycle}: probe of age {age} ns meets a "
+                    f"TIMEOUT write in its free window")
+            if not fits.pop():
+                continue
+            if self.scrubbed(entry, cycle):
+                continue
+            self.pending_checks.append((entry, cycle))
+            matches.append(age)
+
+        operation = Operation(cycle, self.index, item.lane, "probe", record,
+                              matches=len(matches))
+        bank = self.block.banks[self.index]
+        if not matches:
+            counters.add(self.index, "PROBE_MISSES", cycle)
+        elif len(matches) == 1:
+            counters.add(self.index, "PROBE_SAMPLES", cycle)
+            operation.rtt = matches[0]
+            word = bank.handle(cycle, record.row, record.probe_key, direction, matches[0])
+            if word is not None:
+                self.block.export(self.index, cycle, word)
+        else:
+            counters.add(self.index, "PROBE_RETRANSMISSIONS", cycle)
+            bank.handle(cycle, record.row, record.probe_key, direction)
+        return operation
+
+    # scrubber
+    def window(self, entry, first, last):
+        """Cycles first..last: (possibly, certainly) in the scrubber's expiry window."""
+        first = max(first, 1)
+        last = min(last, len(self.time_history))
+        if last < first:
+            empty = np.zeros(0, dtype=bool)
+            return empty, empty
+        times = np.asarray(self.time_history[first - 1:last], dtype=np.int64)
+        low, high = self.block.scrub_timeouts(first, last)
+        age = (times - entry.send_time) & TIME_MASK
+        possible = (age + TIME_MARGIN_NS > low) & (age - TIME_MARGIN_NS < NEGATIVE_AGE)
+        certain = (age - TIME_MARGIN_NS > high) & (age + TIME_MARGIN_NS < NEGATIVE_AGE)
+        return possible, certain
+
+    def certainly_scrubbed(self, entry, cycle):
+        last = cycle - PIPELINE_MARGIN
+        if entry.replaced is not None:
+            last = min(last, entry.replaced - PIPELINE_MARGIN)
+        _, certain = self.window(entry, entry.written + PIPELINE_MARGIN, last)
+        return longest_run(certain) >= SCRUB_TWO_PASSES
+
+    def possibly_scrubbed(self, entry, cycle):
+        last = cycle + PIPELINE_MARGIN
+        if entry.replaced is not None:
+            last = min(last, entry.replaced + PIPELINE_MARGIN)
+        possible, _ = self.window(entry, entry.written, last)
+        return bool(possible.any())
+
+    def scrubbed(self, entry, cycle):
+        if self.quick_fresh(entry, cycle + PIPELINE_MARGIN):
+            return False
+        return self.certainly_scrubbed(entry, cycle)
+
+    def quick_fresh(self, entry, last):
+        """True when the entry can never have reached the expiry window by cycle last."""
+        last = min(last, len(self.time_history))
+        if last < entry.written:
+            return True
+        start = self.time_history[max(entry.written, 1) - 1]
+        span = self.time_history[last - 1] - start
+        age = (start - entry.send_time) & TIME_MASK
+        lowest = self.block.lowest_timeout
+        if age < NEGATIVE_AGE:
+            return age + span + TIME_MARGIN_NS <= lowest
+        if age < NEGATIVE_AGE + TIME_MARGIN_NS:
+            return False
+        return age + span + TIME_MARGIN_NS <= (1 << TIME_BITS) + lowest
+
+    def check_pending(self):
+        for entry, cycle in self.pending_checks:
+            if not self.quick_fresh(entry, cycle + PIPELINE_MARGIN) \
+                    and not self.certainly_scrubbed(entry, cycle) \
+                    and self.possibly_scrubbed(entry, cycle):
+                raise AmbiguousCase(
+                    f"shard {self.index} cycle {cycle}: probe matches an entry that the "
+                    f"scrubber may or may not have removed")
+        self.pending_checks = []
+
+    def invalidations(self, first, last):
+        """Range of SCRUB_INVALIDATIONS for a read sampled in cycles first..last."""
+        low = high = 0
+        for entry in self.entries:
+            if entry.written >= last:
+                continue
+            end = last if entry.replaced is None else min(entry.replaced, last)
+            if self.quick_fresh(entry, end + PIPELINE_MARGIN):
+                continue
+            if self.certainly_scrubbed(entry, first):
+                low += 1
+                high += 1
+            elif self.possibly_scrubbed(entry, last):
+                high += 1
+        return low, high
+
+
+def longest_run(flags):
+    if not flags.size or not flags.any():
+        return 0
+    padded = np.concatenate(([0], flags.astype(np.int8), [0]))
+    edges = np.flatnonzero(np.diff(padded))
+    return int((edges[1::2] - edges[0::2]).max())
+
+
+@dataclass
+class Access:
+    write: bool
+    address: int
+    data: int = 0
+    first: int = 0
+    last: int = 0
+    value: int = None
+    mask: int = MASK32
+    epoch: int = 0
+    timeout: int = TIMEOUT_RESET
+
+
+@dataclass
+class Exported:
+    bank: int
+    cycle: int
+    word: int
+    epoch: int = 0
+
+
+class Block:
+    """The whole block, stepped once for each cycle of parser input."""
+
+    def __init__(self):
+        self.samples = []
+        self.accesses = []
+        self.operations = []
+        self.epoch = 0
+        self.in_reset = True
+        self.uncertain_time = False
+        self.reset_state()
+
+    def reset_state(self):
+        self.cycle = 0
+        self.counters = Counters()
+        self.shards = [Shard(index, self) for index in range(SHARDS)]
+        self.banks = [EstimatorBank(index, self.counters) for index in range(SHARDS)]
+        self.timeout = TIMEOUT_RESET
+        self.timeout_changes = []
+        self.lowest_timeout = TIMEOUT_RESET
+        self.register_queue_free = 0
+        self.open_reads = []
+
+    # reset
+    def reset(self, cycles):
+        if cycles < 8:
+            raise ValueError("reset must be held for 8 cycles or more")
+        if not self.in_reset and self.register_queue_free >= self.cycle:
+            raise AmbiguousCase(f"reset at cycle {self.cycle} cuts a register access")
+        for sample in self.samples:
+            if sample.epoch == self.epoch and sample.cycle > self.cycle - RESET_QUIET_CYCLES:
+                raise AmbiguousCase(
+                    f"sample of bank {sample.bank} at cycle {sample.cycle} is too close to "
+                    f"the reset at cycle {self.cycle}")
+        self.close_epoch()
+        self.epoch += 1
+        self.in_reset = False
+        self.uncertain_time = False
+        self.reset_state()
+
+    def close_epoch(self):
+        if self.in_reset:
+            return
+        for shard in self.shards:
+            shard.check_pending()
+        for access in self.open_reads:
+            self.resolve(access)
+        self.open_reads = []
+
+    def finish(self):
+        """Resolve everything that waits for later cycles; call once at the end."""
+        needed = max([access.last + PARTITION_ACCESS_MAX + PIPELINE_MARGIN
+                      for access in self.open_reads] + [self.cycle + PIPELINE_MARGIN])
+        while self.cycle < needed:
+            self.step([None] * LANES)
+        self.close_epoch()
+        self.in_reset = True
+
+    # parser cycle
+    def step(self, slots):
+        """One clock cycle; slots holds a Slot or None for each parser slot."""
+        if self.in_reset:
+            raise RuntimeError("the block is in reset; start with a reset")
+        if self.uncertain_time and any(slots):
+            raise AmbiguousCase("parser traffic after a barrier has no known cycle")
+        self.cycle += 1
+        cycle = self.cycle
+        counters = self.counters
+
+        # issue one operation per shard
+        for shard in self.shards:
+            operation = shard.issue(cycle)
+            if operation is not None:
+                self.operations.append(operation)
+
+        # take parser records
+        for lane_index, slot in enumerate(slots):
+            if slot is None or cycle <= RESET_IGNORED_EDGES:
+                continue
+            if cycle < FIRST_PROCESSED_EDGE:
+                counters.add("top", "PARSER_CLEAR_DROPS", cycle)
+                continue
+            counters.add("top", "PARSER_RECORDS", cycle)
+            counters.add(lane_index, "LANE_RECORDS", cycle)
+            record = lane(slot)
+            if record.insert_req or record.probe_req:
+                self.shards[record.shard].accept(cycle, lane_index, record)
+
+        # advance local time
+        for shard in self.shards:
+            shard.tick()
+
+    def idle(self, cycles):
+        for _ in range(cycles):
+            self.step([None] * LANES)
+
+    def drain_cycles(self):
+        """Cycles after which every queued operation has issued."""
+        return max(shard.backlog() for shard in self.shards)
+
+    def barrier(self):
+        """Idle until the register queue is empty; the exact cycle is lost after this."""
+        end = self.register_queue_free + PARTITION_ACCESS_MAX
+        while self.cycle < end:
+            self.step([None] * LANES)
+        self.uncertain_time = True
+
+    def export(self, bank, cycle, word):
+        self.samples.append(Exported(bank, cycle, word, self.epoch))
+
+    # timeout
+    def probe_timeouts(self, parser_cycle):
+        values = {TIMEOUT_RESET}
+        for first, last, old, new in self.timeout_changes:
+            if parser_cycle < first - TIMEOUT_FREE_CYCLES:
+                break
+            if parser_cycle > last + TIMEOUT_FREE_CYCLES:
+                values = {new}
+            else:
+                values = {old, new}
+        return values
+
+    def scrub_timeouts(self, first, last):
+        """Lowest and highest timeout the scrubber can use in each of cycles first..last."""
+        cycles = np.arange(first, last + 1)
+        low = np.full(cycles.shape, TIMEOUT_RESET, dtype=np.int64)
+        high = low.copy()
+        for start, end, old, new in self.timeout_changes:
+            start -= PIPELINE_MARGIN
+            end += PIPELINE_MARGIN
+            after = cycles > end
+            low[after] = new
+            high[after] = new
+            during = (cycles >= start) & (cycles <= end)
+            low[during] = min(old, new)
+            high[during] = max(old, new)
+        return low, high
+
+    # register port
+    def access_bound(self, address):
+        if address == 0x0001 or address >= PARTITION_BASE:
+            return PARTITION_ACCESS_MAX
+        return TOP_ACCESS_MAX
+
+    def queue_access(self, access):
+        """Place an access in the register driver's queue and bound the edge that samples it."""
+        if self.uncertain_time:
+            raise AmbiguousCase("register access after a barrier has no known cycle")
+        start = max(self.cycle + 1, RESET_IGNORED_EDGES + 1)
+        if self.accesses and self.accesses[-1].epoch == self.epoch \
+                and self.register_queue_free >= start:
+            previous = self.accesses[-1]
+            access.first = max(start, previous.first + 2)
+            access.last = max(start + 1, previous.last + self.access_bound(previous.address)
+                              + DRIVER_GAP_MAX)
+        else:
+            access.first = start
+            access.last = start + 1
+        access.epoch = self.epoch
+        self.register_queue_free = access.last + self.access_bound(access.address) + DRIVER_GAP_MAX
+        self.accesses.append(access)
+        return access
+
+    def write(self, address, data):
+        access = self.queue_access(Access(True, address, data & MASK32))
+        if address == 0x0001:
+            new = min(data & MASK32, TIMEOUT_MAX)
+            self.timeout_changes.append((access.first, access.last + PARTITION_ACCESS_MAX,
+                                         self.timeout, new))
+            self.timeout = new
+            self.lowest_timeout = min(self.lowest_timeout, new)
+            if new < 2 * TIME_MARGIN_NS:
+                raise AmbiguousCase("timeouts this small are not modelled")
+        return access
+
+    def read(self, address):
+        access = self.queue_access(Access(False, address))
+        access.timeout = self.timeout
+        self.open_reads.append(access)
+        return access
+
+    def resolve(self, access):
+        low, high = self.register_range(access)
+        access.value = low & MASK32
+        if low == high:
+            access.mask = MASK32
+        else:
+            access.mask = ~((1 << (low ^ high).bit_length()) - 1) & MASK32
+
+    def register_range(self, access):
+        address = access.address
+        first, last = access.first, access.last
+        if address in TOP_REGISTERS:
+            name = TOP_REGISTERS[address]
+            if name == "ID":
+                return ID_VALUE, ID_VALUE
+            if name == "TIMEOUT":
+                return access.timeout, access.timeout
+            if name == "STATUS":
+                if last <= FIRST_PROCESSED_EDGE - 8:
+                    return 1, 1
+                if first >= FIRST_PROCESSED_EDGE + 8:
+                    return 0, 0
+                return 0, 1
+            return self.counter_range("top", name, first, last)
+        offset = address - PARTITION_BASE
+        if 0 <= offset < SHARDS * PARTITION_STRIDE:
+            partition, index = divmod(offset, PARTITION_STRIDE)
+            name = PARTITION_REGISTERS.get(index)
+            if name is None:
+                return 0, 0
+            if name == "TIMEOUT":
+                return access.timeout, access.timeout
+            if name == "SCRUB_INVALIDATIONS":
+                return self.shards[partition].invalidations(first, last)
+            if name == "SCRUB_PASSES":
+                low = max(0, (first - FIRST_PROCESSED_EDGE - COUNTER_LAG) // (SCRUB_TWO_PASSES // 2))
+                high = max(0, (last - RESET_IGNORED_EDGES) // TABLE_ENTRIES)
+                return min(low, high), high
+            return self.counter_range(partition, name, first, last)
+        return 0, 0
+
+    def counter_range(self, owner, name, first, last):
+        low = self.counters.before(owner, name, first - COUNTER_LAG)
+        high = self.counters.before(owner, name, last)
+        return low, high

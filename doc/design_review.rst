@@ -1,0 +1,97 @@
+Design review
+=============
+
+The plan was reviewed before any design work against the requirements alone, by working concrete cases through it.
+Each row below is a case that broke the plan, the change that followed, and the test or run that now covers it.
+Rows R13 to R16 come from a second reading of the plan and the requirements.
+Bench runs are named by their ``+test=`` value in ``designs/rtt_top.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Data from A to B is inserted with direction 0, and B's ACK probes with its own direction 1, so the stage hashes differ and no ACK ever matches. A combined record carries one direction bit for two operations that need opposite values.
+     - serious
+     - An insert hashes the record's direction and a probe the opposite one.
+     - bench ``handshake``: data and its ACK on different lanes give exactly one sample, and again with the ACK carried on reverse data
+   * - R2
+     - A flow-table row needs SRTT 24, RTTVAR 24, the last ACK 32 and a flag, 81 bits, but the 32 macros give 64 bits a row.
+     - serious
+     - The row keeps an 11-bit fold of the ACK. The interface states the false-duplicate rate (1 in 2,048).
+     - ``rtt_pkg`` field positions add up to 64; bench ``estimator``: two ACKs with equal folds, against the model
+   * - R3
+     - With one last ACK a row, B's response segments all carry the same ACK. After A's next ACK, the following B segment matches the still-valid request entry again and gives a growing false sample.
+     - serious
+     - The row keeps one ACK tag for each direction, and a sample is a duplicate when its direction's tag matches.
+     - bench ``handshake``: a request with a 20-segment response gives one sample per direction per new ACK
+   * - R4
+     - Every data segment after the handshake carries the ACK flag, so four small combined records per cycle ask for 8 operations against 4, and about half are dropped.
+     - moderate
+     - None to the rate, which the requirements fix at one operation per shard per cycle. The interface states that a combined record is two operations and that the excess is dropped and counted.
+     - bench ``overflow``: sustained combined records, drop counters against the model
+   * - R5
+     - The estimator's clocked read plus subtract, select, compressor, adder and forward mux is about 900 ps. With the read data registered, a row read at cycles 0 and 2 reads before the first write lands, loses that update and escapes the duplicate test.
+     - serious
+     - The read data is registered, each item is compared with every update in flight and takes the newest, and a read during a write returns old data.
+     - bench ``estimator``: same-row items at distances 1, 2 and 3, with a duplicate at distance 2
+   * - R6
+     - The estimator loop holds two 24-bit adders, about 770 ps with OCV and uncertainty against 667 ps.
+     - serious
+     - The next item's error is computed a cycle early, in parallel with the SRTT update, so each loop stage holds one compressor and one adder.
+     - placed setup at SS on the banks; bench ``estimator``
+   * - R7
+     - A retransmission whose insert lands in the original's stage overwrites it, so its ACK finds one match and yields a false sample.
+     - serious
+     - None to the scheme, since the requirements fix one stage in turn. The interface states the case and its rate (one in ``STAGES``), and the model does the same. It remains a known weakness.
+     - bench ``retransmit``: a retransmission into the original's stage and one into another stage
+   * - R8
+     - Send times wrap after 2^24 ns, so an entry matched and left alone revives 16.8 ms later for a new ACK with the same number. A timeout of 2^24 ns or more keeps every entry live.
+     - serious
+     - A scrubber invalidates expired entries on idle macro cycles, and the timeout register is capped at 2^23 - 1 ns.
+     - bench ``expiry``: timestamps step past 2^24 ns and the stale entry gives no sample; a write above the cap reads back capped
+   * - R9
+     - A parser record in the first cycle after ``rst_n`` rises meets units still held by the synchronizer and tree, and is lost without being counted.
+     - moderate
+     - The interface gives the reset window in exact edges. Nothing is accepted or counted in it, and records during the table clear are dropped and counted.
+     - bench ``reset``: a record on every cycle through the window and a register request held from the reset on; four-state run ``tests/xstate``
+   * - R10
+     - Four macros stacked in one column fill 168 of 175 um, and the pins of three columns must leave through a 7 um gap.
+     - serious
+     - At most two macros a column, with columns in facing pairs across a pin channel open at both ends.
+     - floorplan check in CI; partition global route with no overflow
+   * - R11
+     - Mirrored partitions put each crossbar bit at mirrored places, so all 748 lane-bit nets cross the centre through channels of about 187 tracks on M6 and M7.
+     - serious
+     - The crossbar crosses over the partition corners on M6 and M7 and keeps only its stations in the channels. The bus plan counts tracks per arm and layer.
+     - top global route with no overflow at the centre, then detailed routing
+   * - R12
+     - The mix line meets 667 ps only in LVT or SLVT, but the plan had RVT by default.
+     - moderate
+     - The mix lines are mapped in LVT, and SLVT stays under 25% of cells.
+     - placed setup at SS with scan, clock gates, OCV and uncertainty; the SLVT share script
+   * - R13
+     - A segment and its retransmission sit in two stages. The ACK matches twice and yields nothing, so the row's tag stays at an older ACK. Once another flow overwrites one copy, a repeat of that ACK matches once and yields a false sample that the duplicate test does not catch.
+     - serious
+     - A probe with two or more matches sends a tag-only update, which stores the ACK's tag without touching SRTT or RTTVAR, so the repeat is dropped as a duplicate.
+     - bench ``retransmit``: the repeated ACK after the overwrite is counted in ``EST_DUPLICATES`` and not exported
+   * - R14
+     - Time enters only as timestamps of records, so the scrubber's time stops when traffic stops and an entry never expires. Queues can also serve a later timestamp before an earlier one, which makes a fresh entry look 2^24 ns old.
+     - serious
+     - Each shard keeps its own nanosecond count, 2 ns every 3 cycles, moved forward by issued timestamps, and ages of 2^23 or more count as negative and fresh.
+     - bench ``expiry``: an insert, 6,000 idle cycles, then an ACK stamped 2^24 + 1,000 ns later gives no sample; lanes out of order keep the fresh entry
+   * - R15
+     - The scrubber reads an expired entry, an insert then writes the same row, and the scrubber's late write invalidates the new entry.
+     - serious
+     - An insert to the same entry after the scrubber's read cancels the pending invalidation.
+     - shard bench ``tests/unit``: an insert in each cycle of the window
+   * - R16
+     - The top's IR run loads only its own 32 macros, so the grid over the partitions looks almost unloaded while the four partitions draw about 160 mW of SRAM power and all their cells' power through it.
+     - serious
+     - The top's IR run loads each partition's supply pins with that partition's full power from its own sign-off run.
+     - top IR run (not yet run)

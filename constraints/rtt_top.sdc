@@ -1,0 +1,100 @@
+# Ashtabula-RTT top constraints
+
+# Pick the mode
+if {[info exists ::MODE]} {
+    set mode $::MODE
+} elseif {[info exists ::env(MODE)]} {
+    set mode $::env(MODE)
+} else {
+    set mode func
+}
+if {$mode ni {func shift}} {
+    error "MODE is '$mode', but only func and shift are defined"
+}
+
+# Define the clock
+if {$mode eq "func"} {
+    set period 666.67
+} else {
+    set period 10000
+}
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 20 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Derate cells and nets
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Derate the SRAM views by 10% each way, because they exist only at the typical corner.
+# The table SRAM sits inside the partitions and is present only where they are read
+# flat, so each view is looked up quietly and skipped where it is absent.
+foreach sram {fakeregfile_128x64 fakeram_256x64} {
+    set sram_cells [get_lib_cells -quiet */$sram]
+    if {[llength $sram_cells]} {
+        set_timing_derate -cell_delay -early 0.90 $sram_cells
+        set_timing_derate -cell_delay -late 1.10 $sram_cells
+    }
+}
+
+# Set the scan enable
+#
+# In shift, scan_en stays free as a clocked input. Its tree to the scan muxes
+# and clock gates is then timed at the shift clock, and no clock gate has its
+# test enable held high, which would stop the clock edge in the timer.
+if {$mode eq "func"} {
+    # Hold scan_en low in functional mode, so that the scan muxes and clock gate test enables stay off.
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# Set drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Budget the ports
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set parser_inputs [get_ports parser_*]
+set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set register_outputs [get_ports {reg_ack reg_rdata*}]
+set sample_outputs [get_ports sample_*]
+
+if {$mode eq "func"} {
+    # Budget the parser bus
+    set_input_delay {*}$outside -max 267 $parser_inputs
+    set_input_delay {*}$outside -min 0 $parser_inputs
+
+    # Budget the samples
+    set_output_delay {*}$outside -max 300 $sample_outputs
+    set_output_delay {*}$outside -min 0 $sample_outputs
+
+    # Budget the register port
+    set_input_delay {*}$outside -max 333 $register_inputs
+    set_input_delay {*}$outside -min 0 $register_inputs
+    set_output_delay {*}$outside -max 333 $register_outputs
+    set_output_delay {*}$outside -min 0 $register_outputs
+
+    # Budget the scan ports
+    set_input_delay {*}$outside -max 333 [get_ports scan_in*]
+    set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+    set_output_delay {*}$outside -max 333 [get_ports scan_out*]
+    set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+} else {
+    # Budget every port for shift
+    set shift_inputs [concat $parser_inputs $register_inputs [get_ports {scan_en scan_in*}]]
+    set shift_outputs [concat $sample_outputs $register_outputs [get_ports scan_out*]]
+    set_input_delay {*}$outside -max 4000 $shift_inputs
+    set_input_delay {*}$outside -min 0 $shift_inputs
+    set_output_delay {*}$outside -max 4000 $shift_outputs
+    set_output_delay {*}$outside -min 0 $shift_outputs
+}
+
+# Bound the asynchronous reset
+#
+# rst_n has no timing relation to clk and goes only to the two-flop synchronizer.
+# Bound its wire to the first stage by one functional cycle so that the edge
+# lands in a known cycle at the synchronizer, and drop the hold check, which the
+# synchronizer makes meaningless for an asynchronous edge.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] 666.67
+set_false_path -hold -from [get_ports rst_n]

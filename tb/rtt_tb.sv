@@ -1,0 +1,487 @@
+// Ashtabula-RTT top-level testbench
+`timescale 1ns/1ps
+
+module rtt_tb;
+  import rtt_pkg::*;
+
+  // slot field widths
+  localparam int SRC_ADDR_W = SLOT_DST_ADDR_LO - SLOT_SRC_ADDR_LO;
+  localparam int DST_ADDR_W = SLOT_SRC_PORT_LO - SLOT_DST_ADDR_LO;
+  localparam int SRC_PORT_W = SLOT_DST_PORT_LO - SLOT_SRC_PORT_LO;
+  localparam int DST_PORT_W = SLOT_SEQ_LO - SLOT_DST_PORT_LO;
+  localparam int SEQ_W = SLOT_ACK_LO - SLOT_SEQ_LO;
+  localparam int ACK_W = SLOT_FLAGS_LO - SLOT_ACK_LO;
+  localparam int FLAGS_W = SLOT_PAYLOAD_LO - SLOT_FLAGS_LO;
+  localparam int PAYLOAD_W = SLOT_TIMESTAMP_LO - SLOT_PAYLOAD_LO;
+  localparam int TIMESTAMP_W = SLOT_W - SLOT_TIMESTAMP_LO;
+  localparam int SCAN_CHAINS = 40;
+
+  // reset windows in edges
+  localparam int RISE_EDGES = 5;
+  localparam int FALL_EDGES = 6;
+
+  // register access limits in cycles
+  localparam int TOP_ACCESS_CYCLES = 4;
+  localparam int PARTITION_ACCESS_CYCLES = 10;
+
+  // run limits in cycles
+  localparam int END_TIMEOUT_CYCLES = 3000;
+  localparam int END_QUIET_CYCLES = 300;
+  localparam int ERROR_LIMIT = 10;
+
+  // register map
+  localparam logic [15:0] ADDR_ID = 16'h0000;
+  localparam logic [15:0] ADDR_TIMEOUT = 16'h0001;
+
+  typedef struct {
+    bit write;
+    logic [15:0] addr;
+    logic [31:0] data;
+    logic [31:0] mask;
+    int line;
+  } access_t;
+
+  // clock and reset
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  real period_ns = 0.66667;
+  realtime high_time;
+  realtime low_time;
+  realtime sample_offset;
+
+  // parser
+  logic [LANES-1:0] parser_valid = '0;
+  logic [LANES*SRC_ADDR_W-1:0] parser_src_addr = '0;
+  logic [LANES*DST_ADDR_W-1:0] parser_dst_addr = '0;
+  logic [LANES*SRC_PORT_W-1:0] parser_src_port = '0;
+  logic [LANES*DST_PORT_W-1:0] parser_dst_port = '0;
+  logic [LANES*SEQ_W-1:0] parser_seq = '0;
+  logic [LANES*ACK_W-1:0] parser_ack = '0;
+  logic [LANES*FLAGS_W-1:0] parser_flags = '0;
+  logic [LANES*PAYLOAD_W-1:0] parser_payload_len = '0;
+  logic [LANES*TIMESTAMP_W-1:0] parser_timestamp = '0;
+
+  // samples
+  logic [SHARDS-1:0] sample_valid;
+  logic [SHARDS*XSAMPLE_W-1:0] sample_data;
+
+  // register port
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+
+  // scan
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  rtt_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .parser_valid(parser_valid),
+    .parser_src_addr(parser_src_addr),
+    .parser_dst_addr(parser_dst_addr),
+    .parser_src_port(parser_src_port),
+    .parser_dst_port(parser_dst_port),
+    .parser_seq(parser_seq),
+    .parser_ack(parser_ack),
+    .parser_flags(parser_flags),
+    .parser_payload_len(parser_payload_len),
+    .parser_timestamp(parser_timestamp),
+    .sample_valid(sample_valid),
+    .sample_data(sample_data),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(1'b0),
+    .scan_in({SCAN_CHAINS{1'b0}}),
+    .scan_out(scan_out)
+  );
+
+  // run state
+  string test_name = "workload";
+  int cycle = 0;
+  int errors = 0;
+  int watchdog_cycles = 200000;
+  bit finished = 1'b0;
+
+  // reset state at the coming edge
+  int high_edges = 0;
+  int low_edges = 0;
+  bit reset_done = 1'b0;
+
+  // expected samples
+  logic [XSAMPLE_W-1:0] expected[SHARDS][$];
+  int expected_total[SHARDS];
+  int sample_count[SHARDS];
+
+  // register driver
+  access_t access_queue[$];
+  access_t current;
+  bit access_busy = 1'b0;
+  bit access_sampled = 1'b0;
+  bit access_lost = 1'b0;
+  int access_sampled_edge = 0;
+  int last_ack_edge = -10;
+  int latency_of[int];
+
+  // generate the clock
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_time = period_ns / 2.0;
+    low_time = period_ns - high_time;
+    sample_offset = low_time - period_ns / 10.0;
+    forever begin
+      #(low_time) clk = 1'b1;
+      #(high_time) clk = 1'b0;
+    end
+  end
+
+  // stop a run that hangs
+  always @(posedge clk) begin
+    if (cycle > watchdog_cycles && !finished) begin
+      $display("ERROR cycle %0d: watchdog, run still going after %0d cycles", cycle, watchdog_cycles);
+      $display("BENCH FAIL");
+      $error("watchdog");
+      $finish;
+    end
+  end
+
+  task automatic finish_run();
+    finished = 1'b1;
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+      $error("test %s failed with %0d errors", test_name, errors);
+    end
+    $finish;
+  endtask
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors >= ERROR_LIMIT) begin
+      $display("stopping after %0d errors", errors);
+      finish_run();
+    end
+  endtask
+
+  function automatic logic [127:0] scatter(input logic [SLOT_W-1:0] slots[LANES], input int low, input int width);
+    logic [127:0] port = '0;
+    for (int i = 0; i < width; i++) begin
+      for (int s = 0; s < LANES; s++) begin
+        port[LANES*i + s] = slots[s][low + i];
+      end
+    end
+    return port;
+  endfunction
+
+  // drive one cycle of parser records
+  task automatic drive_parser(input logic [LANES-1:0] valid, input logic [SLOT_W-1:0] slots[LANES]);
+    logic [127:0] port;
+    parser_valid = valid;
+    port = scatter(slots, SLOT_SRC_ADDR_LO, SRC_ADDR_W);
+    parser_src_addr = port[LANES*SRC_ADDR_W-1:0];
+    port = scatter(slots, SLOT_DST_ADDR_LO, DST_ADDR_W);
+    parser_dst_addr = port[LANES*DST_ADDR_W-1:0];
+    port = scatter(slots, SLOT_SRC_PORT_LO, SRC_PORT_W);
+    parser_src_port = port[LANES*SRC_PORT_W-1:0];
+    port = scatter(slots, SLOT_DST_PORT_LO, DST_PORT_W);
+    parser_dst_port = port[LANES*DST_PORT_W-1:0];
+    port = scatter(slots, SLOT_SEQ_LO, SEQ_W);
+    parser_seq = port[LANES*SEQ_W-1:0];
+    port = scatter(slots, SLOT_ACK_LO, ACK_W);
+    parser_ack = port[LANES*ACK_W-1:0];
+    port = scatter(slots, SLOT_FLAGS_LO, FLAGS_W);
+    parser_flags = port[LANES*FLAGS_W-1:0];
+    port = scatter(slots, SLOT_PAYLOAD_LO, PAYLOAD_W);
+    parser_payload_len = port[LANES*PAYLOAD_W-1:0];
+    port = scatter(slots, SLOT_TIMESTAMP_LO, TIMESTAMP_W);
+    parser_timestamp = port[LANES*TIMESTAMP_W-1:0];
+  endtask
+
+  task automatic drive_idle();
+    parser_valid = '0;
+    parser_src_addr = '0;
+    parser_dst_addr = '0;
+    parser_src_port = '0;
+    parser_dst_port = '0;
+    parser_seq = '0;
+    parser_ack = '0;
+    parser_flags = '0;
+    parser_payload_len = '0;
+    parser_timestamp = '0;
+  endtask
+
+  function automatic string describe(input access_t access);
+    if (access.write) begin
+      return $sformatf("write 0x%04h = 0x%08h (line %0d)", access.addr, access.data, access.line);
+    end
+    return $sformatf("read 0x%04h (line %0d)", access.addr, access.line);
+  endfunction
+
+  function automatic int access_limit(input access_t access);
+    bit top_register = access.addr <= 16'h0002 || (access.addr >= 16'h0010 && access.addr <= 16'h0014);
+    if (top_register && !(access.write && access.addr == ADDR_TIMEOUT)) begin
+      return TOP_ACCESS_CYCLES;
+    end
+    return PARTITION_ACCESS_CYCLES;
+  endfunction
+
+  task automatic release_register_port();
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+  endtask
+
+  // drive the register port for the coming edge
+  task automatic drive_register();
+    // drop the access in flight when rst_n falls, and start none while it is low
+    if (!rst_n) begin
+      if (access_busy) begin
+        $display("note cycle %0d: %s lost to reset", cycle + 1, describe(current));
+        access_busy = 1'b0;
+        access_lost = 1'b1;
+      end
+      release_register_port();
+      return;
+    end
+
+    if (access_busy) begin
+      return;
+    end
+    if (access_queue.size() == 0) begin
+      release_register_port();
+      return;
+    end
+    current = access_queue.pop_front();
+    access_busy = 1'b1;
+    access_sampled = 1'b0;
+    reg_req = 1'b1;
+    reg_write = current.write;
+    reg_addr = current.addr;
+    reg_wdata = current.write ? current.data : '0;
+  endtask
+
+  // check an acknowledged access
+  task automatic complete_access(input int edge_number);
+    int latency = edge_number - access_sampled_edge;
+    int key = current.write ? 32'h10000 + int'(current.addr) : int'(current.addr);
+    if (latency > access_limit(current)) begin
+      fail($sformatf("%s took %0d cycles, more than %0d", describe(current), latency, access_limit(current)));
+    end
+    if (latency_of.exists(key) && latency_of[key] != latency) begin
+      fail($sformatf("%s took %0d cycles, earlier %0d", describe(current), latency, latency_of[key]));
+    end
+    latency_of[key] = latency;
+
+    if (!current.write && $isunknown(reg_rdata)) begin
+      fail($sformatf("%s returned unknown bits %h", describe(current), reg_rdata));
+    end else if (!current.write && ((reg_rdata ^ current.data) & current.mask) != 0) begin
+      fail($sformatf("%s returned 0x%08h, expected 0x%08h under mask 0x%08h",
+                     describe(current), reg_rdata, current.data, current.mask));
+    end
+    access_busy = 1'b0;
+  endtask
+
+  // check the register port at the coming edge
+  task automatic check_register(input int edge_number);
+    if (!rst_n && low_edges > FALL_EDGES) begin
+      access_lost = 1'b0;
+    end
+    if ($isunknown(reg_ack)) begin
+      if (reset_done) begin
+        fail("reg_ack is unknown");
+      end
+      return;
+    end
+
+    if (reg_ack) begin
+      if (last_ack_edge == edge_number - 1) begin
+        fail("reg_ack high for more than one cycle");
+      end
+      if (!rst_n && low_edges > FALL_EDGES) begin
+        fail("reg_ack high while the block is in reset");
+      end else if (rst_n && high_edges <= RISE_EDGES) begin
+        fail($sformatf("reg_ack high at edge %0d after reset", high_edges));
+      end else if (access_busy && access_sampled) begin
+        complete_access(edge_number);
+      end else if (access_lost) begin
+        access_lost = 1'b0;
+      end else if (access_busy) begin
+        fail($sformatf("reg_ack for %s before its request was sampled", describe(current)));
+      end else begin
+        fail("reg_ack without a request");
+      end
+      last_ack_edge = edge_number;
+      return;
+    end
+
+    // take the request at the first edge after the reset window, then time it
+    if (!access_busy || !rst_n || high_edges <= RISE_EDGES) begin
+      return;
+    end
+    if (!access_sampled) begin
+      access_sampled = 1'b1;
+      access_sampled_edge = edge_number;
+    end else if (edge_number - access_sampled_edge >= access_limit(current)) begin
+      fail($sformatf("%s not acknowledged within %0d cycles", describe(current), access_limit(current)));
+      access_busy = 1'b0;
+    end
+  endtask
+
+  function automatic string describe_sample(input logic [XSAMPLE_W-1:0] sample);
+    return $sformatf("flow %03h rtt %0d srtt %0d rttvar %0d first %0d direction %0d upper %h",
+                     sample[XSAMPLE_FLOW_LO +: FLOW_W], sample[XSAMPLE_RTT_LO +: 24], sample[XSAMPLE_SRTT_LO +: 24],
+                     sample[XSAMPLE_RTTVAR_LO +: 24], sample[XSAMPLE_FLAGS_LO], sample[XSAMPLE_FLAGS_LO + 1],
+                     sample[XSAMPLE_W-1:XSAMPLE_FLAGS_LO + 2]);
+  endfunction
+
+  // check the sample slots at the coming edge
+  task automatic check_samples();
+    for (int k = 0; k < SHARDS; k++) begin
+      logic valid = sample_valid[k];
+      logic [XSAMPLE_W-1:0] sample = sample_data[XSAMPLE_W*k +: XSAMPLE_W];
+      logic [XSAMPLE_W-1:0] wanted;
+      if ($isunknown(valid)) begin
+        if (reset_done) begin
+          fail($sformatf("sample_valid[%0d] is unknown", k));
+        end
+        continue;
+      end
+      if (!valid) begin
+        continue;
+      end
+      if ((!rst_n && low_edges > FALL_EDGES) || (rst_n && high_edges <= RISE_EDGES)) begin
+        fail($sformatf("bank %0d exports a sample in reset", k));
+        continue;
+      end
+      if ($isunknown(sample)) begin
+        fail($sformatf("bank %0d exports a sample with unknown bits: %h", k, sample));
+        continue;
+      end
+
+      // take a sample that leaves as rst_n falls only if it is the next one expected
+      if (!rst_n) begin
+        if (expected[k].size() != 0 && expected[k][0] == sample) begin
+          void'(expected[k].pop_front());
+          sample_count[k]++;
+        end else begin
+          $display("note cycle %0d: bank %0d sample not judged as rst_n falls: %s", cycle + 1, k, describe_sample(sample));
+        end
+        continue;
+      end
+
+      sample_count[k]++;
+      if (expected[k].size() == 0) begin
+        fail($sformatf("bank %0d exports an extra sample: %s", k, describe_sample(sample)));
+        continue;
+      end
+      wanted = expected[k].pop_front();
+      if (wanted != sample) begin
+        fail($sformatf("bank %0d sample %0d differs\n  got      %h %s\n  expected %h %s", k, sample_count[k],
+                       sample, describe_sample(sample), wanted, describe_sample(wanted)));
+      end
+    end
+  endtask
+
+  task automatic check_edge();
+    if (rst_n) begin
+      high_edges++;
+      low_edges = 0;
+      reset_done = reset_done || cycle > 0;
+    end else begin
+      low_edges++;
+      high_edges = 0;
+    end
+    check_register(cycle + 1);
+    check_samples();
+  endtask
+
+  // drive at the falling edge, check just before the rising edge
+  task automatic step();
+    drive_register();
+    #(sample_offset);
+    check_edge();
+    @(posedge clk);
+    cycle++;
+    @(negedge clk);
+  endtask
+
+  task automatic idle_cycle();
+    drive_idle();
+    step();
+  endtask
+
+  // wait for every expected sample and access, then watch for extra samples
+  task automatic finish_stimulus();
+    int pending;
+    for (int waited = 0; waited < END_TIMEOUT_CYCLES; waited++) begin
+      pending = access_queue.size() + int'(access_busy);
+      for (int k = 0; k < SHARDS; k++) begin
+        pending += expected[k].size();
+      end
+      if (pending == 0) begin
+        break;
+      end
+      idle_cycle();
+    end
+    repeat (END_QUIET_CYCLES) idle_cycle();
+
+    for (int k = 0; k < SHARDS; k++) begin
+      $display("bank %0d: %0d samples", k, sample_count[k]);
+      if (expected[k].size() != 0) begin
+        fail($sformatf("bank %0d: %0d samples missing, next expected %h %s", k, expected[k].size(),
+                       expected[k][0], describe_sample(expected[k][0])));
+      end
+      if (expected_total[k] >= 0 && sample_count[k] != expected_total[k]) begin
+        fail($sformatf("bank %0d exported %0d samples, expected %0d", k, sample_count[k], expected_total[k]));
+      end
+    end
+    if (access_busy || access_queue.size() != 0) begin
+      fail($sformatf("%0d register accesses left undone", access_queue.size() + int'(access_busy)));
+    end
+  endtask
+
+  task automatic queue_access(input bit write, input logic [15:0] addr, input logic [31:0] data,
+                              input logic [31:0] mask);
+    access_t access;
+    access.write = write;
+    access.addr = addr;
+    access.data = data;
+    access.mask = mask;
+    access.line = 0;
+    access_queue.push_back(access);
+  endtask
+
+  initial begin : run
+    void'($value$plusargs("test=%s", test_name));
+    for (int k = 0; k < SHARDS; k++) begin
+      expected_total[k] = 0;
+      sample_count[k] = 0;
+    end
+    $display("test %s, clock period %0.5f ns", test_name, period_ns);
+
+    // reset, with register accesses waiting through the window
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (16) idle_cycle();
+    rst_n = 1'b1;
+    queue_access(1'b0, ADDR_ID, 32'h5254_0401, 32'hffff_ffff);
+    queue_access(1'b1, ADDR_TIMEOUT, 32'h00ff_ffff, '0);
+    queue_access(1'b0, ADDR_TIMEOUT, 32'h007f_ffff, 32'hffff_ffff);
+
+    // let the tables clear
+    repeat (300) idle_cycle();
+    finish_stimulus();
+    finish_run();
+  end
+
+endmodule

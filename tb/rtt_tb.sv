@@ -23,6 +23,7 @@ module rtt_tb;
   // register access limits in cycles
   localparam int TOP_ACCESS_CYCLES = 4;
   localparam int PARTITION_ACCESS_CYCLES = 10;
+  localparam int ACCESS_BUDGET = 12;
 
   // run limits in cycles
   localparam int END_TIMEOUT_CYCLES = 3000;
@@ -30,7 +31,6 @@ module rtt_tb;
   localparam int ERROR_LIMIT = 10;
 
   // register map
-  localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_TIMEOUT = 16'h0001;
 
   typedef struct {
@@ -104,6 +104,9 @@ module rtt_tb;
 
   // run state
   string test_name = "workload";
+  string vector_dir = "tb/vectors";
+  string stim_lines[$];
+  int stim_numbers[$];
   int cycle = 0;
   int errors = 0;
   int watchdog_cycles = 200000;
@@ -420,6 +423,123 @@ module rtt_tb;
     step();
   endtask
 
+  // read the stimulus
+  task automatic read_stimulus(input string path);
+    int file;
+    int number = 0;
+    int offset = 0;
+    int accesses = 0;
+    int count;
+    string line;
+    string word;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", path));
+      finish_run();
+    end
+    while ($fgets(line, file) != 0) begin
+      number++;
+      if ($sscanf(line, "%s", word) != 1 || word[0] == "#") begin
+        continue;
+      end
+      stim_lines.push_back(line);
+      stim_numbers.push_back(number);
+      case (word)
+        "C", "D", "T": begin
+          void'($sscanf(line, "%s %h", word, count));
+          offset += count;
+        end
+        "P": offset++;
+        "R", "W": accesses++;
+        default: ;
+      endcase
+    end
+    $fclose(file);
+    watchdog_cycles = offset + ACCESS_BUDGET * accesses + END_TIMEOUT_CYCLES + END_QUIET_CYCLES + 1000;
+    $display("read %0d stimulus lines from %s, %0d cycles of input", stim_lines.size(), path, offset);
+  endtask
+
+  task automatic read_expected(input string path);
+    int file;
+    int number = 0;
+    int total = 0;
+    int bank;
+    int count;
+    string line;
+    string word;
+    logic [XSAMPLE_W-1:0] sample;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", path));
+      finish_run();
+    end
+    while ($fgets(line, file) != 0) begin
+      number++;
+      if ($sscanf(line, "%s", word) != 1 || word[0] == "#") begin
+        continue;
+      end
+      if (word == "S" && $sscanf(line, "S %h %h", bank, sample) == 2 && bank < SHARDS) begin
+        expected[bank].push_back(sample);
+        total++;
+      end else if (word == "N" && $sscanf(line, "N %h %h", bank, count) == 2 && bank < SHARDS) begin
+        expected_total[bank] = count;
+      end else begin
+        fail($sformatf("%s line %0d not understood: %s", path, number, line));
+      end
+    end
+    $fclose(file);
+    $display("read %0d expected samples from %s", total, path);
+  endtask
+
+  task automatic run_line(input string line, input int number);
+    string word;
+    int count;
+    logic [LANES-1:0] valid;
+    logic [SLOT_W-1:0] slots[LANES];
+    access_t access;
+    void'($sscanf(line, "%s", word));
+    case (word)
+      "C", "D": begin
+        void'($sscanf(line, "%s %h", word, count));
+        repeat (count) idle_cycle();
+      end
+      "P": begin
+        if ($sscanf(line, "P %h %h %h %h %h", valid, slots[0], slots[1], slots[2], slots[3]) != 5) begin
+          fail($sformatf("stimulus line %0d not understood", number));
+        end
+        drive_parser(valid, slots);
+        step();
+      end
+      "W", "R": begin
+        access.write = word == "W";
+        access.mask = '0;
+        access.line = number;
+        if (access.write ? $sscanf(line, "W %h %h", access.addr, access.data) != 2
+                         : $sscanf(line, "R %h %h %h", access.addr, access.data, access.mask) != 3) begin
+          fail($sformatf("stimulus line %0d not understood", number));
+        end
+        access_queue.push_back(access);
+      end
+      "B": begin
+        while (access_busy || access_queue.size() != 0) begin
+          idle_cycle();
+        end
+      end
+      "T": begin
+        void'($sscanf(line, "T %h", count));
+        $display("reset for %0d cycles from cycle %0d", count, cycle + 1);
+        rst_n = 1'b0;
+        repeat (count) idle_cycle();
+        rst_n = 1'b1;
+      end
+      "M": begin
+        void'($sscanf(line, "M %s", word));
+        $display("MARK %s %0d", word, cycle + 1);
+      end
+      default: fail($sformatf("stimulus line %0d not understood: %s", number, line));
+    endcase
+  endtask
+
   // wait for every expected sample and access, then watch for extra samples
   task automatic finish_stimulus();
     int pending;
@@ -450,36 +570,36 @@ module rtt_tb;
     end
   endtask
 
-  task automatic queue_access(input bit write, input logic [15:0] addr, input logic [31:0] data,
-                              input logic [31:0] mask);
-    access_t access;
-    access.write = write;
-    access.addr = addr;
-    access.data = data;
-    access.mask = mask;
-    access.line = 0;
-    access_queue.push_back(access);
-  endtask
-
   initial begin : run
+    string word;
+    int index;
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("vectors=%s", vector_dir));
     for (int k = 0; k < SHARDS; k++) begin
-      expected_total[k] = 0;
+      expected_total[k] = -1;
       sample_count[k] = 0;
     end
     $display("test %s, clock period %0.5f ns", test_name, period_ns);
 
-    // reset, with register accesses waiting through the window
-    @(negedge clk);
-    rst_n = 1'b0;
-    repeat (16) idle_cycle();
-    rst_n = 1'b1;
-    queue_access(1'b0, ADDR_ID, 32'h5254_0401, 32'hffff_ffff);
-    queue_access(1'b1, ADDR_TIMEOUT, 32'h00ff_ffff, '0);
-    queue_access(1'b0, ADDR_TIMEOUT, 32'h007f_ffff, 32'hffff_ffff);
+    read_stimulus({vector_dir, "/", test_name, ".stim"});
+    read_expected({vector_dir, "/", test_name, ".exp"});
 
-    // let the tables clear
-    repeat (300) idle_cycle();
+    // hold rst_n low until the first stimulus line
+    @(negedge clk);
+    for (index = 0; index < stim_lines.size(); index++) begin
+      void'($sscanf(stim_lines[index], "%s", word));
+      if (word == "E") begin
+        break;
+      end
+      if (cycle == 0 && (word == "C" || word == "P" || word == "D")) begin
+        fail("stimulus does not begin with a reset");
+        finish_run();
+      end
+      run_line(stim_lines[index], stim_numbers[index]);
+    end
+    if (index == stim_lines.size()) begin
+      fail("stimulus has no end line");
+    end
     finish_stimulus();
     finish_run();
   end

@@ -32,6 +32,11 @@ module rtt_tb;
 
   // register map
   localparam logic [15:0] ADDR_TIMEOUT = 16'h0001;
+  localparam logic [15:0] ADDR_PARTITION = 16'h0100;
+  localparam int PARTITION_STRIDE = 'h40;
+  localparam int INDEX_OPS_INSERT = 'h02;
+  localparam int INDEX_OPS_PROBE = 'h03;
+  localparam int FIGURE_READS = 2 * SHARDS;
 
   typedef struct {
     bit write;
@@ -39,6 +44,8 @@ module rtt_tb;
     logic [31:0] data;
     logic [31:0] mask;
     int line;
+    int figure_batch;
+    int figure_index;
   } access_t;
 
   // clock and reset
@@ -131,6 +138,17 @@ module rtt_tb;
   int access_sampled_edge = 0;
   int last_ack_edge = -10;
   int latency_of[int];
+
+  // workload figure
+  int marker_offset[string];
+  int marker_barriers[string];
+  int window_length = 0;
+  bit window_started = 1'b0;
+  int second_batch_edge = -1;
+  int figure_reads_done[2];
+  int figure_edge[2][FIGURE_READS];
+  logic [31:0] figure_value[2][FIGURE_READS];
+  bit figure_printed = 1'b0;
 
   // generate the clock
   initial begin
@@ -237,6 +255,27 @@ module rtt_tb;
     return PARTITION_ACCESS_CYCLES;
   endfunction
 
+  function automatic logic [15:0] figure_addr(input int index);
+    int partition = index / 2;
+    int register = (index % 2 == 0) ? INDEX_OPS_INSERT : INDEX_OPS_PROBE;
+    return ADDR_PARTITION + 16'(PARTITION_STRIDE * partition + register);
+  endfunction
+
+  // queue one batch of operation counter reads ahead of the stimulus accesses
+  task automatic queue_figure_batch(input int batch);
+    access_t access;
+    for (int i = FIGURE_READS - 1; i >= 0; i--) begin
+      access.write = 1'b0;
+      access.addr = figure_addr(i);
+      access.data = '0;
+      access.mask = '0;
+      access.line = 0;
+      access.figure_batch = batch;
+      access.figure_index = i;
+      access_queue.push_front(access);
+    end
+  endtask
+
   task automatic release_register_port();
     reg_req = 1'b0;
     reg_write = 1'b0;
@@ -246,10 +285,20 @@ module rtt_tb;
 
   // drive the register port for the coming edge
   task automatic drive_register();
+    if (second_batch_edge == cycle + 1) begin
+      if (access_busy) begin
+        fail("register port busy when the second counter batch is due");
+      end
+      queue_figure_batch(1);
+    end
+
     // drop the access in flight when rst_n falls, and start none while it is low
     if (!rst_n) begin
       if (access_busy) begin
         $display("note cycle %0d: %s lost to reset", cycle + 1, describe(current));
+        if (current.figure_batch >= 0) begin
+          fail("a reset interrupted the counter reads of the workload window");
+        end
         access_busy = 1'b0;
         access_lost = 1'b1;
       end
@@ -273,6 +322,52 @@ module rtt_tb;
     reg_wdata = current.write ? current.data : '0;
   endtask
 
+  task automatic finish_figure();
+    int width = figure_edge[1][0] - figure_edge[0][0];
+    longint unsigned operations = 0;
+    real rate;
+    for (int i = 0; i < FIGURE_READS; i++) begin
+      if (figure_edge[1][i] - figure_edge[0][i] != width) begin
+        fail($sformatf("counter 0x%04h read again after %0d cycles, not %0d",
+                       figure_addr(i), figure_edge[1][i] - figure_edge[0][i], width));
+      end
+      operations += 64'(figure_value[1][i] - figure_value[0][i]);
+    end
+    for (int p = 0; p < SHARDS; p++) begin
+      $display("shard %0d: %0d inserts and %0d probes in %0d cycles", p,
+               figure_value[1][2*p] - figure_value[0][2*p], figure_value[1][2*p+1] - figure_value[0][2*p+1], width);
+    end
+    rate = real'(operations) / real'(width);
+    $display("FIGURE ops_per_cycle %0.3f", rate);
+    figure_printed = 1'b1;
+  endtask
+
+  task automatic record_figure_read(input int edge_number);
+    int batch = current.figure_batch;
+    int duration;
+    int width;
+    figure_value[batch][current.figure_index] = reg_rdata;
+    figure_edge[batch][current.figure_index] = access_sampled_edge;
+    figure_reads_done[batch]++;
+    if (figure_reads_done[batch] != FIGURE_READS) begin
+      return;
+    end
+    if (batch == 1) begin
+      finish_figure();
+      return;
+    end
+
+    // place the second batch so that it ends in the last cycle of the window
+    duration = edge_number - figure_edge[0][0] + 1;
+    width = window_length - duration;
+    if (width < duration) begin
+      fail($sformatf("workload window of %0d cycles is too short for two counter batches of %0d cycles",
+                     window_length, duration));
+    end else begin
+      second_batch_edge = figure_edge[0][0] + width;
+    end
+  endtask
+
   // check an acknowledged access
   task automatic complete_access(input int edge_number);
     int latency = edge_number - access_sampled_edge;
@@ -290,6 +385,9 @@ module rtt_tb;
     end else if (!current.write && ((reg_rdata ^ current.data) & current.mask) != 0) begin
       fail($sformatf("%s returned 0x%08h, expected 0x%08h under mask 0x%08h",
                      describe(current), reg_rdata, current.data, current.mask));
+    end
+    if (current.figure_batch >= 0) begin
+      record_figure_read(edge_number);
     end
     access_busy = 1'b0;
   endtask
@@ -423,11 +521,12 @@ module rtt_tb;
     step();
   endtask
 
-  // read the stimulus
+  // read the stimulus, and note the input cycle of every marker
   task automatic read_stimulus(input string path);
     int file;
     int number = 0;
     int offset = 0;
+    int barriers = 0;
     int accesses = 0;
     int count;
     string line;
@@ -450,12 +549,18 @@ module rtt_tb;
           offset += count;
         end
         "P": offset++;
+        "B": barriers++;
         "R", "W": accesses++;
+        "M": begin
+          void'($sscanf(line, "M %s", word));
+          marker_offset[word] = offset;
+          marker_barriers[word] = barriers;
+        end
         default: ;
       endcase
     end
     $fclose(file);
-    watchdog_cycles = offset + ACCESS_BUDGET * accesses + END_TIMEOUT_CYCLES + END_QUIET_CYCLES + 1000;
+    watchdog_cycles = offset + ACCESS_BUDGET * (accesses + 2 * FIGURE_READS) + END_TIMEOUT_CYCLES + END_QUIET_CYCLES + 1000;
     $display("read %0d stimulus lines from %s, %0d cycles of input", stim_lines.size(), path, offset);
   endtask
 
@@ -491,6 +596,21 @@ module rtt_tb;
     $display("read %0d expected samples from %s", total, path);
   endtask
 
+  // start the counter reads of the workload window
+  task automatic start_window();
+    if (!marker_offset.exists("window_end")) begin
+      fail("marker window_start has no window_end");
+      return;
+    end
+    if (marker_barriers["window_end"] != marker_barriers["window_start"]) begin
+      fail("a barrier inside the workload window leaves its length open");
+      return;
+    end
+    window_length = marker_offset["window_end"] - marker_offset["window_start"];
+    window_started = 1'b1;
+    queue_figure_batch(0);
+  endtask
+
   task automatic run_line(input string line, input int number);
     string word;
     int count;
@@ -514,6 +634,8 @@ module rtt_tb;
         access.write = word == "W";
         access.mask = '0;
         access.line = number;
+        access.figure_batch = -1;
+        access.figure_index = 0;
         if (access.write ? $sscanf(line, "W %h %h", access.addr, access.data) != 2
                          : $sscanf(line, "R %h %h %h", access.addr, access.data, access.mask) != 3) begin
           fail($sformatf("stimulus line %0d not understood", number));
@@ -535,6 +657,9 @@ module rtt_tb;
       "M": begin
         void'($sscanf(line, "M %s", word));
         $display("MARK %s %0d", word, cycle + 1);
+        if (word == "window_start") begin
+          start_window();
+        end
       end
       default: fail($sformatf("stimulus line %0d not understood: %s", number, line));
     endcase
@@ -568,6 +693,9 @@ module rtt_tb;
     if (access_busy || access_queue.size() != 0) begin
       fail($sformatf("%0d register accesses left undone", access_queue.size() + int'(access_busy)));
     end
+    if (window_started && !figure_printed) begin
+      fail("workload window gave no figure");
+    end
   endtask
 
   initial begin : run
@@ -579,6 +707,8 @@ module rtt_tb;
       expected_total[k] = -1;
       sample_count[k] = 0;
     end
+    figure_reads_done[0] = 0;
+    figure_reads_done[1] = 0;
     $display("test %s, clock period %0.5f ns", test_name, period_ns);
 
     read_stimulus({vector_dir, "/", test_name, ".stim"});

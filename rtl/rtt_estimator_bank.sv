@@ -1,0 +1,427 @@
+// Estimator bank
+module rtt_estimator_bank
+  import rtt_pkg::*;
+#(
+  parameter int BANK = 0
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+  input  logic                 item_valid,
+  input  logic [SSAMPLE_W-1:0] item_sample,
+  output logic                 export_valid,
+  output logic [XSAMPLE_W-1:0] export_sample,
+  output logic                 event_sample,
+  output logic                 event_duplicate,
+  output logic                 event_tag_update
+);
+
+  localparam int MACROS = 8;
+  localparam int MACRO_ROW_W = 7;
+  localparam int ERROR_W = SRTT_W + 1;
+
+  // Item fields that the update needs, all ready at the operand stage
+  typedef struct packed {
+    logic [SRTT_W-1:0]  r;
+    logic [TAG_W-1:0]   fold;
+    logic               direction;
+    logic               tag_only;
+    logic [SRTT_W-1:0]  r_next;
+    logic [ERROR_W-1:0] diff_next;
+    logic [ERROR_W-1:0] diff_next_neg;
+    logic [ERROR_W-1:0] gain_next;
+    logic [ERROR_W-1:0] gain_next_neg;
+  } item_t;
+
+  typedef struct packed {
+    logic [FROW_W-1:0]  state;
+    logic [ERROR_W-1:0] error;
+    logic [ERROR_W-1:0] error_neg;
+    logic               duplicate;
+    logic               tag_update;
+    logic               sample;
+    logic               first;
+  } outcome_t;
+
+  // Apply one item to a flow-table row. The error passed in is SRTT - R for
+  // this item; the error returned is SRTT' - R for the next pipeline slot, so
+  // that slot never needs a second adder when it follows on the same row.
+  function automatic outcome_t update_state(
+    input logic [FROW_W-1:0]  state,
+    input logic [ERROR_W-1:0] error,
+    input logic [ERROR_W-1:0] error_neg,
+    input item_t              op
+  );
+    outcome_t           outcome;
+    logic               sampled;
+    logic [SRTT_W-1:0]  srtt;
+    logic [RTTVAR_W-1:0] rttvar;
+    logic [TAG_W-1:0]   tag;
+    logic               duplicate;
+    logic [ERROR_W-1:0] magnitude;
+    logic [SRTT_W-1:0]  srtt_update;
+    logic [RTTVAR_W-1:0] rttvar_update;
+    logic [ERROR_W-1:0] error_keep;
+    logic [ERROR_W-1:0] error_keep_neg;
+    logic [ERROR_W-1:0] error_update;
+    logic [ERROR_W-1:0] error_update_neg;
+
+    // Unpack the row
+    sampled = state[FROW_VALID];
+    srtt = state[FROW_SRTT_LO +: SRTT_W];
+    rttvar = state[FROW_RTTVAR_LO +: RTTVAR_W];
+    tag = op.direction ? state[FROW_TAG1_LO +: TAG_W] : state[FROW_TAG0_LO +: TAG_W];
+    duplicate = sampled && tag == op.fold;
+
+    // RTTVAR first, from the old SRTT
+    magnitude = error[ERROR_W-1] ? error_neg : error;
+    rttvar_update = rttvar - (rttvar >> 2) + RTTVAR_W'(magnitude >> 2);
+    srtt_update = srtt - (srtt >> 3) + (op.r >> 3);
+
+    // Error of the next slot against each possible new SRTT
+    error_keep = {1'b0, srtt} - {1'b0, op.r_next};
+    error_keep_neg = {1'b0, op.r_next} - {1'b0, srtt};
+    error_update = {1'b0, srtt} - {1'b0, srtt >> 3} + op.gain_next;
+    error_update_neg = {1'b0, srtt >> 3} - {1'b0, srtt} + op.gain_next_neg;
+
+    // Select the outcome
+    outcome.state = state;
+    outcome.error = error_keep;
+    outcome.error_neg = error_keep_neg;
+    outcome.duplicate = duplicate;
+    outcome.tag_update = !duplicate && op.tag_only;
+    outcome.sample = !duplicate && !op.tag_only;
+    outcome.first = !sampled;
+    if (!duplicate) begin
+      if (op.direction)
+        outcome.state[FROW_TAG1_LO +: TAG_W] = op.fold;
+      else
+        outcome.state[FROW_TAG0_LO +: TAG_W] = op.fold;
+    end
+    if (!duplicate && !op.tag_only) begin
+      outcome.state[FROW_VALID] = 1'b1;
+      if (sampled) begin
+        outcome.state[FROW_SRTT_LO +: SRTT_W] = srtt_update;
+        outcome.state[FROW_RTTVAR_LO +: RTTVAR_W] = rttvar_update;
+        outcome.error = error_update;
+        outcome.error_neg = error_update_neg;
+      end else begin
+        outcome.state[FROW_SRTT_LO +: SRTT_W] = op.r;
+        outcome.state[FROW_RTTVAR_LO +: RTTVAR_W] = RTTVAR_W'(op.r >> 1);
+        outcome.error = op.diff_next;
+        outcome.error_neg = op.diff_next_neg;
+      end
+    end
+    return outcome;
+  endfunction
+
+  // Local reset
+  logic reset_q;
+
+  always_ff @(posedge clk) begin
+    reset_q <= ~rst_n;
+  end
+
+  // Flow-table clear
+  logic                   clearing;
+  logic [MACRO_ROW_W-1:0] clear_row;
+
+  rtt_clear_timer #(
+    .LENGTH (FLOW_CLEAR_CYCLES)
+  ) u_clear (
+    .clk    (clk),
+    .reset  (reset_q),
+    .active (clearing),
+    .count  (clear_row)
+  );
+
+  // Pipeline registers
+  logic                   in_valid_q;
+  logic [ROW_W-1:0]       in_row_q;
+  logic [TIME_W-1:0]      in_rtt_q;
+  logic [31:0]            in_ack_q;
+  logic                   in_direction_q;
+  logic                   in_tag_only_q;
+
+  logic                   read_valid_q;
+  logic [ROW_W-1:0]       read_row_q;
+  logic [TIME_W-1:0]      read_rtt_q;
+  logic [TAG_W-1:0]       read_fold_q;
+  logic                   read_direction_q;
+  logic                   read_tag_only_q;
+  logic                   read_forward_3_q;
+  logic                   read_forward_4_q;
+
+  logic                   fetch_valid_q;
+  logic [ROW_W-1:0]       fetch_row_q;
+  logic [TIME_W-1:0]      fetch_rtt_q;
+  logic [TAG_W-1:0]       fetch_fold_q;
+  logic                   fetch_direction_q;
+  logic                   fetch_tag_only_q;
+  logic                   fetch_forward_2_q;
+  logic [FROW_W-1:0]      fetch_state_q;
+
+  logic                   operand_valid_q;
+  logic [ROW_W-1:0]       operand_row_q;
+  logic [TIME_W-1:0]      operand_rtt_q;
+  logic [TAG_W-1:0]       operand_fold_q;
+  logic                   operand_direction_q;
+  logic                   operand_tag_only_q;
+  logic                   operand_forward_1_q;
+  logic [FROW_W-1:0]      operand_state_q;
+  logic [ERROR_W-1:0]     operand_error_q;
+  logic [ERROR_W-1:0]     operand_error_neg_q;
+  logic [SRTT_W-1:0]      operand_r_next_q;
+  logic [ERROR_W-1:0]     operand_diff_next_q;
+  logic [ERROR_W-1:0]     operand_diff_next_neg_q;
+  logic [ERROR_W-1:0]     operand_gain_next_q;
+  logic [ERROR_W-1:0]     operand_gain_next_neg_q;
+
+  logic                   result_valid_q;
+  logic [ROW_W-1:0]       result_row_q;
+  logic [TIME_W-1:0]      result_rtt_q;
+  logic                   result_direction_q;
+  logic                   result_first_q;
+  logic                   result_duplicate_q;
+  logic                   result_tag_update_q;
+  logic                   result_sample_q;
+  logic [FROW_W-1:0]      result_state_q;
+  logic [FROW_W-1:0]      loop_state_q;
+  logic [ERROR_W-1:0]     loop_error_q;
+  logic [ERROR_W-1:0]     loop_error_neg_q;
+
+  logic [FROW_W-1:0]      retire_state_q;
+
+  // Stage clocks, each loaded only behind a valid item
+  logic in_clk;
+  logic read_clk;
+  logic fetch_clk;
+  logic operand_clk;
+  logic result_clk;
+  logic retire_clk;
+
+  rtt_clock_gate u_in_gate (
+    .clk     (clk),
+    .enable  (item_valid),
+    .scan_en (scan_en),
+    .gclk    (in_clk)
+  );
+
+  rtt_clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (in_valid_q),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  rtt_clock_gate u_fetch_gate (
+    .clk     (clk),
+    .enable  (read_valid_q),
+    .scan_en (scan_en),
+    .gclk    (fetch_clk)
+  );
+
+  rtt_clock_gate u_operand_gate (
+    .clk     (clk),
+    .enable  (fetch_valid_q),
+    .scan_en (scan_en),
+    .gclk    (operand_clk)
+  );
+
+  rtt_clock_gate u_result_gate (
+    .clk     (clk),
+    .enable  (operand_valid_q),
+    .scan_en (scan_en),
+    .gclk    (result_clk)
+  );
+
+  rtt_clock_gate u_retire_gate (
+    .clk     (clk),
+    .enable  (result_valid_q),
+    .scan_en (scan_en),
+    .gclk    (retire_clk)
+  );
+
+  // Valid bits
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      in_valid_q <= 1'b0;
+      read_valid_q <= 1'b0;
+      fetch_valid_q <= 1'b0;
+      operand_valid_q <= 1'b0;
+      result_valid_q <= 1'b0;
+    end else begin
+      in_valid_q <= item_valid & ~clearing;
+      read_valid_q <= in_valid_q;
+      fetch_valid_q <= read_valid_q;
+      operand_valid_q <= fetch_valid_q;
+      result_valid_q <= operand_valid_q;
+    end
+  end
+
+  // Input stage, which addresses the flow table
+  always_ff @(posedge in_clk) begin
+    in_row_q <= item_sample[SSAMPLE_ROW_LO +: ROW_W];
+    in_rtt_q <= item_sample[SSAMPLE_RTT_LO +: TIME_W];
+    in_ack_q <= item_sample[SSAMPLE_ACK_LO +: 32];
+    in_direction_q <= item_sample[SSAMPLE_DIRECTION];
+    in_tag_only_q <= item_sample[SSAMPLE_TAG_ONLY];
+  end
+
+  // Flow table, 3 row bits select the macro
+  logic [MACROS-1:0] macro_read;
+  logic [MACROS-1:0] macro_write;
+  logic [MACRO_ROW_W-1:0] write_row;
+  logic [FROW_W-1:0] write_state;
+  logic [FROW_W-1:0] macro_data [MACROS];
+
+  assign write_row = clearing ? clear_row : result_row_q[MACRO_ROW_W-1:0];
+  assign write_state = clearing ? '0 : result_state_q;
+
+  for (genvar m = 0; m < MACROS; m++) begin : g_macro
+    assign macro_read[m] = in_valid_q && in_row_q[ROW_W-1:MACRO_ROW_W] == 3'(m);
+    assign macro_write[m] = clearing ? ~reset_q : result_valid_q && !result_duplicate_q && result_row_q[ROW_W-1:MACRO_ROW_W] == 3'(m);
+
+    rtt_sram_tp u_sram (
+      .clk           (clk),
+      .read_enable   (macro_read[m]),
+      .read_address  (in_row_q[MACRO_ROW_W-1:0]),
+      .read_data     (macro_data[m]),
+      .write_enable  (macro_write[m]),
+      .write_address (write_row),
+      .write_data    (write_state)
+    );
+  end
+
+  // Fold the ACK while the table is read
+  logic [TAG_W-1:0] in_fold;
+
+  assign in_fold = in_ack_q[10:0] ^ in_ack_q[21:11] ^ {1'b0, in_ack_q[31:22]};
+
+  // Match the rows that will still be in flight at the fetch
+  always_ff @(posedge read_clk) begin
+    read_row_q <= in_row_q;
+    read_rtt_q <= in_rtt_q;
+    read_fold_q <= in_fold;
+    read_direction_q <= in_direction_q;
+    read_tag_only_q <= in_tag_only_q;
+    read_forward_3_q <= operand_valid_q && operand_row_q == in_row_q;
+    read_forward_4_q <= result_valid_q && result_row_q == in_row_q;
+  end
+
+  // Fetch: a write that the table does not show yet wins over the read.
+  // Distance 4 writes at the read's own edge, and the macro returns old data.
+  logic [FROW_W-1:0] fetch_state;
+
+  always_comb begin
+    if (read_forward_3_q)
+      fetch_state = result_state_q;
+    else if (read_forward_4_q)
+      fetch_state = retire_state_q;
+    else
+      fetch_state = macro_data[read_row_q[ROW_W-1:MACRO_ROW_W]];
+  end
+
+  always_ff @(posedge fetch_clk) begin
+    fetch_row_q <= read_row_q;
+    fetch_rtt_q <= read_rtt_q;
+    fetch_fold_q <= read_fold_q;
+    fetch_direction_q <= read_direction_q;
+    fetch_tag_only_q <= read_tag_only_q;
+    fetch_forward_2_q <= operand_valid_q && operand_row_q == read_row_q;
+    fetch_state_q <= fetch_state;
+  end
+
+  // Operand: forward distance 2, then the error against the chosen row
+  logic [FROW_W-1:0]  operand_state;
+  logic [SRTT_W-1:0]  operand_srtt;
+  logic [SRTT_W-1:0]  fetch_r;
+  logic [SRTT_W-1:0]  read_r;
+
+  assign operand_state = fetch_forward_2_q ? result_state_q : fetch_state_q;
+  assign operand_srtt = operand_state[FROW_SRTT_LO +: SRTT_W];
+  assign fetch_r = fetch_rtt_q[TIME_W-1:3];
+  assign read_r = read_rtt_q[TIME_W-1:3];
+
+  always_ff @(posedge operand_clk) begin
+    operand_row_q <= fetch_row_q;
+    operand_rtt_q <= fetch_rtt_q;
+    operand_fold_q <= fetch_fold_q;
+    operand_direction_q <= fetch_direction_q;
+    operand_tag_only_q <= fetch_tag_only_q;
+    operand_forward_1_q <= operand_valid_q && operand_row_q == fetch_row_q;
+    operand_state_q <= operand_state;
+    operand_error_q <= {1'b0, operand_srtt} - {1'b0, fetch_r};
+    operand_error_neg_q <= {1'b0, fetch_r} - {1'b0, operand_srtt};
+    operand_r_next_q <= read_r;
+    operand_diff_next_q <= {1'b0, fetch_r} - {1'b0, read_r};
+    operand_diff_next_neg_q <= {1'b0, read_r} - {1'b0, fetch_r};
+    operand_gain_next_q <= {1'b0, fetch_r >> 3} - {1'b0, read_r};
+    operand_gain_next_neg_q <= {1'b0, read_r} - {1'b0, fetch_r >> 3};
+  end
+
+  // Update from both candidate rows; the forward mux comes last
+  item_t    operand_item;
+  outcome_t outcome_loop;
+  outcome_t outcome_table;
+  outcome_t outcome;
+
+  assign operand_item.r = operand_rtt_q[TIME_W-1:3];
+  assign operand_item.fold = operand_fold_q;
+  assign operand_item.direction = operand_direction_q;
+  assign operand_item.tag_only = operand_tag_only_q;
+  assign operand_item.r_next = operand_r_next_q;
+  assign operand_item.diff_next = operand_diff_next_q;
+  assign operand_item.diff_next_neg = operand_diff_next_neg_q;
+  assign operand_item.gain_next = operand_gain_next_q;
+  assign operand_item.gain_next_neg = operand_gain_next_neg_q;
+
+  assign outcome_loop = update_state(loop_state_q, loop_error_q, loop_error_neg_q, operand_item);
+  assign outcome_table = update_state(operand_state_q, operand_error_q, operand_error_neg_q, operand_item);
+  assign outcome = operand_forward_1_q ? outcome_loop : outcome_table;
+
+  // Result: loop copy, and a second copy for the write and the export
+  always_ff @(posedge result_clk) begin
+    loop_state_q <= outcome.state;
+    loop_error_q <= outcome.error;
+    loop_error_neg_q <= outcome.error_neg;
+    result_state_q <= outcome.state;
+    result_row_q <= operand_row_q;
+    result_rtt_q <= operand_rtt_q;
+    result_direction_q <= operand_direction_q;
+    result_first_q <= outcome.first;
+    result_duplicate_q <= outcome.duplicate;
+    result_tag_update_q <= outcome.tag_update;
+    result_sample_q <= outcome.sample;
+  end
+
+  // Keep the row written at this edge for one more cycle
+  always_ff @(posedge retire_clk) begin
+    retire_state_q <= result_state_q;
+  end
+
+  // Export sample
+  logic [SRTT_W-1:0]   export_srtt;
+  logic [RTTVAR_W-1:0] export_rttvar;
+
+  assign export_srtt = result_state_q[FROW_SRTT_LO +: SRTT_W];
+  assign export_rttvar = result_state_q[FROW_RTTVAR_LO +: RTTVAR_W];
+
+  always_comb begin
+    export_sample = '0;
+    export_sample[XSAMPLE_FLOW_LO +: FLOW_W] = {2'(BANK), result_row_q};
+    export_sample[XSAMPLE_RTT_LO +: TIME_W] = result_rtt_q;
+    export_sample[XSAMPLE_SRTT_LO +: TIME_W] = {export_srtt, 3'b000};
+    export_sample[XSAMPLE_RTTVAR_LO +: TIME_W] = {1'b0, export_rttvar, 3'b000};
+    export_sample[XSAMPLE_FLAGS_LO] = result_first_q;
+    export_sample[XSAMPLE_FLAGS_LO + 1] = result_direction_q;
+  end
+
+  assign export_valid = result_valid_q & result_sample_q;
+
+  // Counter events
+  assign event_sample = result_valid_q & result_sample_q;
+  assign event_duplicate = result_valid_q & result_duplicate_q;
+  assign event_tag_update = result_valid_q & result_tag_update_q;
+
+endmodule

@@ -46,36 +46,48 @@ module rtt_estimator_bank
   // Apply one item to a flow-table row. The error passed in is SRTT - R for
   // this item; the error returned is SRTT' - R for the next pipeline slot, so
   // that slot never needs a second adder when it follows on the same row.
+  // Every candidate is summed in parallel and picked by one-hot selects, so
+  // the late sign of the error and the tag compare only steer the last gates.
   function automatic outcome_t update_state(
     input logic [FROW_W-1:0]  state,
     input logic [ERROR_W-1:0] error,
     input logic [ERROR_W-1:0] error_neg,
     input item_t              op
   );
-    outcome_t           outcome;
-    logic               sampled;
-    logic [SRTT_W-1:0]  srtt;
+    outcome_t            outcome;
+    logic                sampled;
+    logic [SRTT_W-1:0]   srtt;
     logic [RTTVAR_W-1:0] rttvar;
-    logic [TAG_W-1:0]   tag;
-    logic               duplicate;
-    logic [ERROR_W-1:0] magnitude;
-    logic [SRTT_W-1:0]  srtt_update;
-    logic [RTTVAR_W-1:0] rttvar_update;
-    logic [ERROR_W-1:0] error_keep;
-    logic [ERROR_W-1:0] error_keep_neg;
-    logic [ERROR_W-1:0] error_update;
-    logic [ERROR_W-1:0] error_update_neg;
+    logic [TAG_W-1:0]    tag;
+    logic                duplicate;
+    logic                keep;
+    logic                first;
+    logic                later;
+    logic                below;
+    logic [SRTT_W-1:0]   srtt_update;
+    logic [RTTVAR_W-1:0] rttvar_above;
+    logic [RTTVAR_W-1:0] rttvar_below;
+    logic [ERROR_W-1:0]  error_keep;
+    logic [ERROR_W-1:0]  error_keep_neg;
+    logic [ERROR_W-1:0]  error_update;
+    logic [ERROR_W-1:0]  error_update_neg;
 
     // Unpack the row
     sampled = state[FROW_VALID];
     srtt = state[FROW_SRTT_LO +: SRTT_W];
     rttvar = state[FROW_RTTVAR_LO +: RTTVAR_W];
     tag = op.direction ? state[FROW_TAG1_LO +: TAG_W] : state[FROW_TAG0_LO +: TAG_W];
-    duplicate = sampled && tag == op.fold;
 
-    // RTTVAR first, from the old SRTT
-    magnitude = error[ERROR_W-1] ? error_neg : error;
-    rttvar_update = rttvar - (rttvar >> 2) + RTTVAR_W'(magnitude >> 2);
+    // Classify the item
+    duplicate = sampled && tag == op.fold;
+    keep = duplicate || op.tag_only;
+    first = !keep && !sampled;
+    later = !keep && sampled;
+    below = error[ERROR_W-1];
+
+    // RTTVAR first, from the old SRTT, for either sign of the error
+    rttvar_above = rttvar - (rttvar >> 2) + RTTVAR_W'(error >> 2);
+    rttvar_below = rttvar - (rttvar >> 2) + RTTVAR_W'(error_neg >> 2);
     srtt_update = srtt - (srtt >> 3) + (op.r >> 3);
 
     // Error of the next slot against each possible new SRTT
@@ -84,34 +96,22 @@ module rtt_estimator_bank
     error_update = {1'b0, srtt} - {1'b0, srtt >> 3} + op.gain_next;
     error_update_neg = {1'b0, srtt >> 3} - {1'b0, srtt} + op.gain_next_neg;
 
-    // Select the outcome
-    outcome.state = state;
-    outcome.error = error_keep;
-    outcome.error_neg = error_keep_neg;
+    // Select the new row
+    outcome.state[FROW_VALID] = sampled || !keep;
+    outcome.state[FROW_SRTT_LO +: SRTT_W] = ({SRTT_W{keep}} & srtt) | ({SRTT_W{first}} & op.r) | ({SRTT_W{later}} & srtt_update);
+    outcome.state[FROW_RTTVAR_LO +: RTTVAR_W] = ({RTTVAR_W{keep}} & rttvar) | ({RTTVAR_W{first}} & RTTVAR_W'(op.r >> 1)) | ({RTTVAR_W{later && !below}} & rttvar_above) | ({RTTVAR_W{later && below}} & rttvar_below);
+    outcome.state[FROW_TAG0_LO +: TAG_W] = (!duplicate && !op.direction) ? op.fold : state[FROW_TAG0_LO +: TAG_W];
+    outcome.state[FROW_TAG1_LO +: TAG_W] = (!duplicate && op.direction) ? op.fold : state[FROW_TAG1_LO +: TAG_W];
+
+    // Select the next slot's error
+    outcome.error = ({ERROR_W{keep}} & error_keep) | ({ERROR_W{first}} & op.diff_next) | ({ERROR_W{later}} & error_update);
+    outcome.error_neg = ({ERROR_W{keep}} & error_keep_neg) | ({ERROR_W{first}} & op.diff_next_neg) | ({ERROR_W{later}} & error_update_neg);
+
+    // Events
     outcome.duplicate = duplicate;
     outcome.tag_update = !duplicate && op.tag_only;
-    outcome.sample = !duplicate && !op.tag_only;
+    outcome.sample = !keep;
     outcome.first = !sampled;
-    if (!duplicate) begin
-      if (op.direction)
-        outcome.state[FROW_TAG1_LO +: TAG_W] = op.fold;
-      else
-        outcome.state[FROW_TAG0_LO +: TAG_W] = op.fold;
-    end
-    if (!duplicate && !op.tag_only) begin
-      outcome.state[FROW_VALID] = 1'b1;
-      if (sampled) begin
-        outcome.state[FROW_SRTT_LO +: SRTT_W] = srtt_update;
-        outcome.state[FROW_RTTVAR_LO +: RTTVAR_W] = rttvar_update;
-        outcome.error = error_update;
-        outcome.error_neg = error_update_neg;
-      end else begin
-        outcome.state[FROW_SRTT_LO +: SRTT_W] = op.r;
-        outcome.state[FROW_RTTVAR_LO +: RTTVAR_W] = RTTVAR_W'(op.r >> 1);
-        outcome.error = op.diff_next;
-        outcome.error_neg = op.diff_next_neg;
-      end
-    end
     return outcome;
   endfunction
 
@@ -332,16 +332,26 @@ module rtt_estimator_bank
     fetch_state_q <= fetch_state;
   end
 
-  // Operand: forward distance 2, then the error against the chosen row
+  // Operand: forward distance 2, with the error summed for both rows
   logic [FROW_W-1:0]  operand_state;
-  logic [SRTT_W-1:0]  operand_srtt;
+  logic [SRTT_W-1:0]  fetch_srtt;
+  logic [SRTT_W-1:0]  result_srtt;
   logic [SRTT_W-1:0]  fetch_r;
   logic [SRTT_W-1:0]  read_r;
+  logic [ERROR_W-1:0] fetch_error;
+  logic [ERROR_W-1:0] fetch_error_neg;
+  logic [ERROR_W-1:0] result_error;
+  logic [ERROR_W-1:0] result_error_neg;
 
   assign operand_state = fetch_forward_2_q ? result_state_q : fetch_state_q;
-  assign operand_srtt = operand_state[FROW_SRTT_LO +: SRTT_W];
+  assign fetch_srtt = fetch_state_q[FROW_SRTT_LO +: SRTT_W];
+  assign result_srtt = result_state_q[FROW_SRTT_LO +: SRTT_W];
   assign fetch_r = fetch_rtt_q[TIME_W-1:3];
   assign read_r = read_rtt_q[TIME_W-1:3];
+  assign fetch_error = {1'b0, fetch_srtt} - {1'b0, fetch_r};
+  assign fetch_error_neg = {1'b0, fetch_r} - {1'b0, fetch_srtt};
+  assign result_error = {1'b0, result_srtt} - {1'b0, fetch_r};
+  assign result_error_neg = {1'b0, fetch_r} - {1'b0, result_srtt};
 
   always_ff @(posedge operand_clk) begin
     operand_row_q <= fetch_row_q;
@@ -351,8 +361,8 @@ module rtt_estimator_bank
     operand_tag_only_q <= fetch_tag_only_q;
     operand_forward_1_q <= operand_valid_q && operand_row_q == fetch_row_q;
     operand_state_q <= operand_state;
-    operand_error_q <= {1'b0, operand_srtt} - {1'b0, fetch_r};
-    operand_error_neg_q <= {1'b0, fetch_r} - {1'b0, operand_srtt};
+    operand_error_q <= fetch_forward_2_q ? result_error : fetch_error;
+    operand_error_neg_q <= fetch_forward_2_q ? result_error_neg : fetch_error_neg;
     operand_r_next_q <= read_r;
     operand_diff_next_q <= {1'b0, fetch_r} - {1'b0, read_r};
     operand_diff_next_neg_q <= {1'b0, read_r} - {1'b0, fetch_r};

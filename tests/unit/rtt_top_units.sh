@@ -9,8 +9,9 @@ rtl=$root/rtl
 gate="$rtl/rtt_clock_gate.sv $cells"
 
 estimator_bank="$rtl/rtt_pkg.sv $gate $rtl/rtt_clear_timer.sv $rtl/rtt_sram_tp.sv $root/tb/models/fakeregfile_128x64.v $rtl/rtt_estimator_bank.sv"
+regs="$rtl/rtt_pkg.sv $rtl/rtt_regs.sv"
 
-benches=${*:-"estimator_bank"}
+benches=${*:-"estimator_bank regs"}
 failed=0
 passed=0
 

@@ -50,3 +50,15 @@ def test_slot_packing():
     assert word >> 185 == 0xDEADBEEF
     assert word.bit_length() <= model.SLOT_W
     assert model.Slot.unpack(word) == slot
+
+
+def test_lane_record_packing():
+    record = model.LaneRecord(a=1, b=2, c=3, insert_key=4, probe_key=5, timestamp=0xABCDEF,
+                              insert_req=1, probe_req=0, direction=1)
+    word = record.pack()
+    assert word.bit_length() == model.LREC_W
+    assert (word >> 64) & model.MASK32 == 3
+    assert (word >> 128) & model.MASK32 == 5
+    assert (word >> 160) & 0xFFFFFF == 0xABCDEF
+    assert (word >> 184) & 0x7 == 0b101
+    assert model.LaneRecord.unpack(word) == record

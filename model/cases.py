@@ -599,6 +599,20 @@ class Fillers:
             self.run.idle(2)
 
 
+def overwrite(run, fillers, shard, slot, stage, other, lane):
+    """Move the shard's pointer to `stage` and overwrite slot's entry there with another flow."""
+    fillers.until(shard, stage, lane)
+    target = stage_address(slot, stage)
+    while True:
+        collider, _ = other.data(0, 100)
+        if stage_address(collider, stage) == target:
+            break
+    collider = run.send_on(lane, collider)
+    run.idle(2)
+    run.expect("another flow overwrites the entry",
+               lambda: run.insert_of(collider).stage == stage)
+
+
 @run_case
 def retransmit():
     """Retransmissions into the original's stage and into another, and a repeated ACK."""
@@ -657,24 +671,37 @@ def retransmit():
     run.expect_probe("ACK X matches both copies", reply, 2)
     run.idle(30)
 
-    fillers.until(0, 0, 1)
-    other = pools[0][7]
-    target = stage_address(segment_x, 0)
-    while True:
-        collider, _ = other.data(0, 100)
-        if stage_address(collider, 0) == target:
-            break
-    collider = run.send_on(3, collider)
-    run.idle(2)
-    run.expect("another flow overwrites X in stage 0",
-               lambda: run.insert_of(collider).stage == 0)
+    overwrite(run, fillers, 0, segment_x, 0, pools[0][7], 3)
     run.idle(100)
     late, _ = flow.data(1, 300, ack=end_x)
     late = run.send_on(1, late)
     run.expect_probe("later ACK X finds the copy alone", late, 1)
     run.expect("and is a duplicate, not a sample", lambda: len(samples_of(run, flow)) == 1)
+    run.idle(40)
+
+    run.note("the same on a row never sampled: the later ACK gives the row's first sample")
+    flow = pools[3][0]
+    fillers = Fillers(run, pools[3][1:6])
+    segment_v, end_v = flow.data(0, 600)
+    fillers.keep(segment_v)
+    segment_v = run.send_on(2, segment_v)
+    run.idle(2)
+    stage = run.insert_of(segment_v).stage
+    run.idle(150)
+    run.send_on(1, flow.segment(0, 600, seq=segment_v.seq)[0])
+    run.idle(200)
+    reply = run.send_on(0, flow.ack(1, end_v))
+    run.expect_probe("ACK V matches both copies", reply, 2)
+    run.idle(30)
+    overwrite(run, fillers, 3, segment_v, stage, pools[3][7], 2)
+    run.idle(100)
+    late = run.send_on(3, flow.ack(1, end_v))
+    run.expect_probe("later ACK V finds the copy alone", late, 1)
+    run.expect("and gives the row's first sample",
+               lambda: [fields["first"] for fields in samples_of(run, flow)] == [1])
+
     run.expect_counter("one duplicate", "top", "EST_DUPLICATES", 1)
-    run.expect_counter("two tag-only updates", "top", "EST_TAG_UPDATES", 2)
+    run.expect_counter("three tag-only updates", "top", "EST_TAG_UPDATES", 3)
     run.finish()
     return run
 
@@ -768,6 +795,18 @@ def estimator():
     run.expect_probe("the equal-tag ACK matches", equal, 1)
     run.idle(60)
 
+    run.note("another flow of the row with an ACK that folds equal through its top bits")
+    side = 0 if direction_of(second, 0) == direction_of(third, 0) else 1
+    end_w = end_x ^ 0x0040_0001
+    second.next_seq[side] = (end_w - 900) & model.MASK32
+    segment_w, _ = second.data(side, 900)
+    run.send_on(2, segment_w)
+    run.idle(280)
+    folded = run.send_on(1, second.ack(1 - side, end_w))
+    run.expect("the two ACKs have equal tags", lambda: model.fold(end_x) == model.fold(end_w))
+    run.expect_probe("the equal-tag ACK of the other flow matches", folded, 1)
+    run.idle(60)
+
     run.note("tag-only update, and the same ACK on data 1 cycle from it")
     segment_z, end_z = second.data(0, 900)
     segment_z = run.send_on(0, segment_z)
@@ -795,8 +834,8 @@ def estimator():
             run.send_on(rng.randrange(model.LANES), flow.ack(1, flow.end))
             run.idle(rng.randrange(1, 4))
 
-    run.expect_counter("duplicates: repeat, equal tag, repeat after the update",
-                       "top", "EST_DUPLICATES", 3)
+    run.expect_counter("duplicates: repeat, two equal tags, repeat after the update",
+                       "top", "EST_DUPLICATES", 4)
     run.expect_counter("one tag-only update", "top", "EST_TAG_UPDATES", 1)
     run.finish()
     return run
@@ -904,13 +943,23 @@ def expiry():
     quiet = pools[3][0]
     segment, quiet_end = quiet.data(0, 600)
     segment = run.send_on(0, segment)
-    run.idle(wait + 500)
+    kept = pools[1][2]
+    kept_segment, kept_end = kept.data(0, 600)
+    kept_segment = run.send_on(1, kept_segment)
+    run.idle(600)
+
+    run.note("shard 1: a record stamped 3 us late must not set local time back")
+    run.send_on(2, with_stamp(pools[1][3].ack(1, 77), run.stamp(1) - 3000))
+    run.idle(wait - 100)
     control, control_end = pools[3][1].data(0, 200)
     run.send_on(2, control)
     run.idle(400)
     late = with_stamp(quiet.ack(1, quiet_end), segment.timestamp + (1 << 24) + 300)
     late = run.send_on(1, late)
     run.expect_probe("entry left alone expires while time runs on", late, 0)
+    late = with_stamp(kept.ack(1, kept_end), kept_segment.timestamp + (1 << 24) + 300)
+    late = run.send_on(0, late)
+    run.expect_probe("so does the one behind the late record", late, 0)
     reply = run.send_on(3, pools[3][1].ack(1, control_end))
     run.expect_probe("fresh entry on the same shard gives a sample", reply, 1)
 

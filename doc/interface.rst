@@ -203,7 +203,7 @@ Because every record reaches its shard a fixed number of cycles after it is take
 
 A combined record costs two operations.
 Four combined records per cycle offer eight operations to four shards, so about half are dropped at full rate.
-With single operations spread evenly over the shards, the queue depth of 8 drops no record at 75% of the shards' rate and 0.12% at 90%, by the model's queue simulation (``model/queue_rate.py``).
+With single operations spread evenly over the shards, the queue depth of 8 drops no record at 75% of the shards' rate and about 0.1% at 90%, by the model's queue simulation (``model/queue_rate.py``).
 
 Tables
 ~~~~~~
@@ -251,7 +251,8 @@ An age of 2^23 or more counts as negative, so a slightly early send time is trea
 If an insert writes the entry after the scrubber read it, the pending invalidation is cancelled.
 
 The shard's current time is its own nanosecond count, which advances 2 ns every 3 cycles.
-Each issued operation's timestamp moves it forward when the timestamp is ahead of it by less than 2^23 ns, and leaves it alone otherwise.
+The first operation issued after reset loads it with that operation's timestamp.
+After that, each issued operation's timestamp moves it forward when the timestamp is ahead of it by less than 2^23 ns, and leaves it alone otherwise.
 The time therefore keeps running when traffic stops, and never steps back when queues reorder records.
 
 A full pass takes about 1,400 cycles (0.93 us) under full load and 1,024 when idle.

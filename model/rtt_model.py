@@ -394,6 +394,7 @@ class Shard:
         self.tables = [dict() for _ in range(STAGES)]
         self.entries = []
         self.time = 0
+        self.time_loaded = False
         self.phase = 0
         self.time_history = []
         self.pending_checks = []
@@ -433,6 +434,10 @@ class Shard:
 
     # local time
     def follow(self, timestamp):
+        if not self.time_loaded:
+            self.time = timestamp & TIME_MASK
+            self.time_loaded = True
+            return
         ahead = (timestamp - self.time) & TIME_MASK
         if 0 < ahead < NEGATIVE_AGE:
             self.time += ahead

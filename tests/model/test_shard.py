@@ -178,3 +178,16 @@ def test_age_beyond_timeout_misses():
     send(block, 1, ack_slot(flow, 110, 5000))
     block.idle(3)
     assert [probe.matches for probe in issued(block, "probe")] == [0, 1]
+
+
+def test_first_operation_loads_the_time():
+    # Stamps far ahead of a count that starts at 0 would otherwise make the
+    # entry look old, and the scrubber would take it before its ACK.
+    block = started_block()
+    flow = flows_in_shard(0, 1)[0]
+    start = 0xC00000
+    send(block, 0, data_slot(flow, 0, start))
+    block.idle(5000)
+    send(block, 1, ack_slot(flow, 100, start + 3300))
+    block.idle(200)
+    assert counter(block, 0, "PROBE_SAMPLES") == 1

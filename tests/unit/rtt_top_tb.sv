@@ -1,0 +1,189 @@
+// Top reset window bench
+module rtt_top_tb;
+
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic [3:0]   parser_valid = '0;
+  logic         reg_req = 1'b0;
+  logic         reg_write = 1'b0;
+  logic [15:0]  reg_addr = '0;
+  logic [31:0]  reg_wdata = '0;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic [3:0]   sample_valid;
+  logic [383:0] sample_data;
+  logic [39:0]  scan_out;
+
+  // Records with no payload and no ACK flag ask for no operation
+  rtt_top dut (
+    .parser_valid       (parser_valid),
+    .parser_src_addr    ({32{4'h1}}),
+    .parser_dst_addr    ({32{4'h2}}),
+    .parser_src_port    ({16{4'h3}}),
+    .parser_dst_port    ({16{4'h4}}),
+    .parser_seq         ('0),
+    .parser_ack         ('0),
+    .parser_flags       ('0),
+    .parser_payload_len ('0),
+    .parser_timestamp   ('0),
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .sample_valid       (sample_valid),
+    .sample_data        (sample_data),
+    .reg_req            (reg_req),
+    .reg_write          (reg_write),
+    .reg_addr           (reg_addr),
+    .reg_wdata          (reg_wdata),
+    .reg_ack            (reg_ack),
+    .reg_rdata          (reg_rdata),
+    .scan_en            (1'b0),
+    .scan_in            ('0),
+    .scan_out           (scan_out)
+  );
+
+  always #1 clk = ~clk;
+
+  // Edges since rst_n rose; edge 1 samples it high
+  int edge_count;
+  int errors;
+  int case_start;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      edge_count <= 0;
+    else
+      edge_count <= edge_count + 1;
+  end
+
+  // Nothing may leave the block in the reset window
+  always @(posedge clk) begin
+    if (rst_n && edge_count < 5 && (reg_ack !== 1'b0 || sample_valid !== 4'b0)) begin
+      $display("edge %0d: reg_ack %b, sample_valid %b", edge_count + 1, reg_ack, sample_valid);
+      errors++;
+    end
+  end
+
+  task automatic report(input string name);
+    $display("%-48s %s", name, errors == case_start ? "ok" : "FAILED");
+    case_start = errors;
+  endtask
+
+  task automatic reset_block();
+    #0.5;
+    rst_n = 1'b0;
+    repeat (10) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // Move to just after edge n, where n counts from the rising rst_n
+  task automatic after_edge(input int n);
+    while (edge_count < n) begin
+      @(posedge clk);
+      #0.1;
+    end
+    #0.4;
+  endtask
+
+  // Read with the request sampled at the next edge
+  task automatic read(input logic [15:0] addr, output logic [31:0] value, output int sampled_at, output int acked_at);
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = addr;
+    @(posedge clk);
+    sampled_at = edge_count + 1;
+    while (!reg_ack)
+      @(posedge clk);
+    acked_at = edge_count + 1;
+    value = reg_rdata;
+    #0.5;
+    reg_req = 1'b0;
+  endtask
+
+  task automatic expect_read(input logic [15:0] addr, input logic [31:0] expected);
+    logic [31:0] value;
+    int          sampled_at;
+    int          acked_at;
+    read(addr, value, sampled_at, acked_at);
+    if (value !== expected) begin
+      $display("read %h sampled at edge %0d: %h, expected %h", addr, sampled_at, value, expected);
+      errors++;
+    end
+    @(posedge clk);
+    #0.5;
+  endtask
+
+  logic [31:0] value;
+  int          sampled_at;
+  int          acked_at;
+
+  initial begin
+    $display("top: reset window");
+    repeat (4) @(posedge clk);
+
+    // Hold a request and every parser slot from before the rise of rst_n
+    reg_req = 1'b1;
+    reg_addr = 16'h0000;
+    parser_valid = 4'hf;
+    reset_block();
+    for (int n = 1; n <= 5; n++) begin
+      @(posedge clk);
+      #0.1;
+      if (dut.u_partition_0.rst_n !== (n >= 4)) begin
+        $display("after edge %0d: partition rst_n %b", n, dut.u_partition_0.rst_n);
+        errors++;
+      end
+    end
+    report("partition rst_n rises after edge 4");
+
+    while (!reg_ack)
+      @(posedge clk);
+    if (edge_count + 1 != 9 || reg_rdata !== 32'h5254_0401) begin
+      $display("first acknowledge at edge %0d with %h", edge_count + 1, reg_rdata);
+      errors++;
+    end
+    #0.5;
+    reg_req = 1'b0;
+    report("first request taken at edge 6");
+
+    // Parser slots stay valid through edge 300
+    after_edge(300);
+    parser_valid = '0;
+    repeat (60) @(posedge clk);
+    #0.5;
+    expect_read(16'h0011, 32'd1024);
+    expect_read(16'h0010, 32'd156);
+    expect_read(16'h0101, 32'd39);
+    expect_read(16'h01c1, 32'd39);
+    report("records at edges 6 to 261 dropped and counted");
+
+    // STATUS with the request sampled at edge 261, and after another reset at 262
+    reset_block();
+    after_edge(260);
+    read(16'h0002, value, sampled_at, acked_at);
+    if (sampled_at != 261 || value !== 32'd1) begin
+      $display("STATUS sampled at edge %0d: %h", sampled_at, value);
+      errors++;
+    end
+    reset_block();
+    after_edge(261);
+    read(16'h0002, value, sampled_at, acked_at);
+    if (sampled_at != 262 || value !== 32'd0) begin
+      $display("STATUS sampled at edge %0d: %h", sampled_at, value);
+      errors++;
+    end
+    report("STATUS.clearing falls after edge 261");
+
+    if (errors != 0)
+      $fatal(1, "top: %0d errors", errors);
+    $display("top: all cases passed");
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #20000;
+    $fatal(1, "top: watchdog");
+  end
+
+endmodule

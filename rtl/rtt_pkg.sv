@@ -93,5 +93,10 @@ package rtt_pkg;
   parameter logic [31:0] GOLDEN_RATIO = 32'h9e37_79b9;
   parameter logic [31:0] STAGE_SEED [5] = '{32'h243f_6a88, 32'h85a3_08d3, 32'h1319_8a2e, 32'h0370_7344, 32'ha409_3822};
 
+  // mix lines in order: shift amount, and 1 where the shift is to the left
+  parameter int MIX_LINES = 9;
+  parameter int MIX_SHIFT [MIX_LINES] = '{13, 8, 13, 12, 16, 5, 3, 10, 15};
+  parameter bit MIX_LEFT [MIX_LINES] = '{1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0};
+
 
 endpackage

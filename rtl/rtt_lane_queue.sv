@@ -1,0 +1,100 @@
+// Lane queue
+module rtt_lane_queue
+  import rtt_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+  input  logic              push_valid,
+  input  logic [LREC_W-1:0] push_record,
+  input  logic              grant,
+  output logic              head_valid,
+  output logic              head_probe,
+  output logic [LREC_W-1:0] head_record,
+  output logic              drop
+);
+
+  localparam int POINTER_W = $clog2(QUEUE_DEPTH);
+
+  logic [QUEUE_DEPTH-1:0][LREC_W-1:0] storage;
+  logic [POINTER_W-1:0]               write_pointer;
+  logic [POINTER_W-1:0]               read_pointer;
+  logic [POINTER_W-1:0]               next_pointer;
+  logic [POINTER_W:0]                 count;
+  logic                               probe_done;
+  logic                               full;
+  logic                               pop;
+  logic                               accept;
+
+  // The head is kept in a register of its own beside the storage, so the
+  // issue multiplexer in the shard starts from flip-flops.
+  assign head_valid = count != '0;
+  assign head_probe = head_record[LREC_PROBE_REQ] & ~probe_done;
+
+  // A record with both requests stays for a second grant, which issues its insert.
+  assign pop = grant & ~(head_probe & head_record[LREC_INSERT_REQ]);
+
+  // The place freed by this cycle's pop is open to this cycle's arrival.
+  assign full = count == (POINTER_W + 1)'(QUEUE_DEPTH);
+  assign accept = push_valid & (~full | pop);
+
+  // pointers, count and drops
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      next_pointer <= POINTER_W'(1);
+      count <= '0;
+      probe_done <= 1'b0;
+      drop <= 1'b0;
+    end else begin
+      write_pointer <= write_pointer + POINTER_W'(accept);
+      read_pointer <= read_pointer + POINTER_W'(pop);
+      next_pointer <= next_pointer + POINTER_W'(pop);
+      count <= count + (POINTER_W + 1)'(accept) - (POINTER_W + 1)'(pop);
+      if (grant) begin
+        probe_done <= ~pop;
+      end
+      drop <= push_valid & ~accept;
+    end
+  end
+
+  // head register: the arrival when the queue runs empty, else the next entry
+  logic head_load;
+  logic head_from_push;
+  logic head_gclk;
+
+  assign head_from_push = accept & (count == (POINTER_W + 1)'(pop));
+  assign head_load = head_from_push | pop;
+
+  rtt_clock_gate u_head_gate (
+    .clk     (clk),
+    .enable  (head_load),
+    .scan_en (scan_en),
+    .gclk    (head_gclk)
+  );
+
+  always_ff @(posedge head_gclk) begin
+    head_record <= head_from_push ? push_record : storage[next_pointer];
+  end
+
+  // storage, one gated clock per entry
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
+    logic              entry_gclk;
+    logic [LREC_W-1:0] word;
+
+    rtt_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (accept && (write_pointer == POINTER_W'(entry))),
+      .scan_en (scan_en),
+      .gclk    (entry_gclk)
+    );
+
+    always_ff @(posedge entry_gclk) begin
+      word <= push_record;
+    end
+
+    assign storage[entry] = word;
+  end
+
+endmodule

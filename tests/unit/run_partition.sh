@@ -17,11 +17,14 @@ fi
 
 # Sources of each bench
 lane="rtl/rtt_pkg.sv rtl/rtt_clock_gate.sv rtl/rtt_mix_line.sv rtl/rtt_lane.sv"
+shard="rtl/rtt_pkg.sv rtl/rtt_clock_gate.sv rtl/rtt_sram_sp.sv tb/models/fakeram_256x64.v rtl/rtt_mix_line.sv
+  rtl/rtt_lane_queue.sv rtl/rtt_arbiter.sv rtl/rtt_table_stage.sv rtl/rtt_shard.sv"
 declare -A sources=(
   [rtt_mix_line_tb]="$lane"
+  [rtt_shard_tb]="$shard"
 )
 
-benches=${*:-"rtt_mix_line_tb"}
+benches=${*:-"rtt_mix_line_tb rtt_shard_tb"}
 passed=0
 failed=0
 

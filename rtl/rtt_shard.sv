@@ -1,0 +1,377 @@
+// Shard
+module rtt_shard
+  import rtt_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
+  input  logic [LANES-1:0]            in_valid,
+  input  logic [LANES*LREC_W-1:0]     in_record,
+  input  logic [TIMEOUT_W-1:0]        timeout,
+  output logic                        out_valid,
+  output logic [SSAMPLE_W-1:0]        out_sample,
+  output logic [31:0]                 ops_insert,
+  output logic [31:0]                 ops_probe,
+  output logic [31:0]                 probe_misses,
+  output logic [31:0]                 probe_samples,
+  output logic [31:0]                 probe_retransmissions,
+  output logic [31:0]                 scrub_invalidations,
+  output logic [31:0]                 scrub_passes,
+  output logic [LANES-1:0][31:0]      queue_drops
+);
+
+  localparam int STAGE_POINTER_W = (STAGES > 1) ? $clog2(STAGES) : 1;
+
+  // Issue register to hit register: start, difference, nine mix lines,
+  // SRAM request, macro access, read register, compare and hit.
+  localparam int HIT_DELAY = MIX_LINES + 7;
+
+  // input register
+  logic [LANES-1:0]        in_valid_q;
+  logic [LANES*LREC_W-1:0] in_record_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid_q <= '0;
+    end else begin
+      in_valid_q <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_record_q <= in_record;
+  end
+
+  // table clear after reset
+  logic       clearing;
+  logic [7:0] clear_row;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clearing <= 1'b1;
+      clear_row <= '0;
+    end else if (clearing) begin
+      clear_row <= clear_row + 1'b1;
+      if (clear_row == 8'(TABLE_CLEAR_CYCLES - 1)) begin
+        clearing <= 1'b0;
+      end
+    end
+  end
+
+  // lane queues
+  logic [LANES-1:0]             head_valid;
+  logic [LANES-1:0]             head_probe;
+  logic [LANES-1:0][LREC_W-1:0] head_record;
+  logic [LANES-1:0]             grant;
+  logic [LANES-1:0]             drop;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_queue
+    logic [LREC_W-1:0] arriving;
+
+    assign arriving = in_record_q[lane*LREC_W +: LREC_W];
+
+    rtt_lane_queue u_queue (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .push_valid  (in_valid_q[lane] & (arriving[LREC_INSERT_REQ] | arriving[LREC_PROBE_REQ])),
+      .push_record (arriving),
+      .grant       (grant[lane]),
+      .head_valid  (head_valid[lane]),
+      .head_probe  (head_probe[lane]),
+      .head_record (head_record[lane]),
+      .drop        (drop[lane])
+    );
+  end
+
+  // Nothing issues while the tables clear.
+  rtt_arbiter #(
+    .REQUESTERS (LANES)
+  ) u_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (~clearing),
+    .request (head_valid),
+    .grant   (grant)
+  );
+
+  // select the granted head
+  logic [LREC_W-1:0] granted_record;
+  logic              granted_probe;
+  logic              granted;
+
+  always_comb begin
+    granted_record = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      granted_record = granted_record | ({LREC_W{grant[lane]}} & head_record[lane]);
+    end
+  end
+
+  assign granted_probe = |(grant & head_probe);
+  assign granted = |grant;
+
+  // insert stage pointer
+  logic [STAGE_POINTER_W-1:0] insert_stage;
+  logic [STAGES-1:0]          insert_target;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      insert_stage <= '0;
+    end else if (granted && !granted_probe) begin
+      insert_stage <= (int'(insert_stage) == STAGES - 1) ? '0 : insert_stage + 1'b1;
+    end
+  end
+
+  always_comb begin
+    insert_target = '0;
+    insert_target[insert_stage] = 1'b1;
+  end
+
+  // issue register
+  logic                 issue_valid;
+  logic                 issue_insert;
+  logic [31:0]          issue_a;
+  logic [31:0]          issue_b;
+  logic [31:0]          issue_c;
+  logic [31:0]          issue_key;
+  logic                 issue_direction;
+  logic [TIME_W-1:0]    issue_timestamp;
+  logic [STAGES-1:0]    issue_target;
+  logic                 issue_gclk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_valid <= 1'b0;
+    end else begin
+      issue_valid <= granted;
+    end
+  end
+
+  rtt_clock_gate u_issue_gate (
+    .clk     (clk),
+    .enable  (granted),
+    .scan_en (scan_en),
+    .gclk    (issue_gclk)
+  );
+
+  // A probe is hashed with the opposite of the record's direction.
+  always_ff @(posedge issue_gclk) begin
+    issue_insert <= ~granted_probe;
+    issue_a <= granted_record[LREC_A_LO +: 32];
+    issue_b <= granted_record[LREC_B_LO +: 32];
+    issue_c <= granted_record[LREC_C_LO +: 32];
+    issue_key <= granted_probe ? granted_record[LREC_PROBE_KEY_LO +: 32] : granted_record[LREC_INSERT_KEY_LO +: 32];
+    issue_direction <= granted_record[LREC_DIRECTION] ^ granted_probe;
+    issue_timestamp <= granted_record[LREC_TIMESTAMP_LO +: TIME_W];
+    issue_target <= insert_target;
+  end
+
+  // shard time: 2 ns every 3 cycles, loaded by the first issued operation
+  // and then pulled forward by issued timestamps
+  logic [1:0]        phase;
+  logic              now_loaded;
+  logic [TIME_W-1:0] now;
+  logic [TIME_W-1:0] lead;
+
+  assign lead = issue_timestamp - now;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= '0;
+      now_loaded <= 1'b0;
+      now <= '0;
+    end else begin
+      phase <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
+      if (issue_valid) begin
+        now_loaded <= 1'b1;
+      end
+      if (issue_valid && (!now_loaded || ((lead != '0) && !lead[TIME_W-1]))) begin
+        now <= issue_timestamp;
+      end else if (phase == 2'd2) begin
+        now <= now + TIME_W'(2);
+      end
+    end
+  end
+
+  // table stages
+  logic [STAGES-1:0]             stage_hit;
+  logic [STAGES-1:0][TIME_W-1:0] stage_hit_age;
+  logic [STAGES-1:0]             stage_invalidated;
+  logic [STAGES-1:0]             stage_pass_done;
+
+  for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
+    rtt_table_stage #(
+      .INDEX (stage)
+    ) u_stage (
+      .clk               (clk),
+      .rst_n             (rst_n),
+      .scan_en           (scan_en),
+      .clearing          (clearing),
+      .clear_row         (clear_row),
+      .op_valid          (issue_valid & (~issue_insert | issue_target[stage])),
+      .op_insert         (issue_insert),
+      .op_a              (issue_a),
+      .op_b              (issue_b),
+      .op_c              (issue_c),
+      .op_key            (issue_key),
+      .op_direction      (issue_direction),
+      .op_timestamp      (issue_timestamp),
+      .now               (now),
+      .timeout           (timeout),
+      .hit               (stage_hit[stage]),
+      .hit_age           (stage_hit_age[stage]),
+      .scrub_invalidated (stage_invalidated[stage]),
+      .scrub_pass_done   (stage_pass_done[stage])
+    );
+  end
+
+  // carry row, ACK and direction of each probe to the stage results
+  localparam int CARRY_W = ROW_W + 32 + 1;
+
+  logic [HIT_DELAY:0]              carry_valid;
+  logic [HIT_DELAY:0][CARRY_W-1:0] carry_data;
+
+  assign carry_valid[0] = issue_valid & ~issue_insert;
+  assign carry_data[0] = {issue_direction, issue_key, issue_c[ROW_W-1:0]};
+
+  for (genvar step = 1; step <= HIT_DELAY; step++) begin : g_carry
+    logic               carry_gclk;
+    logic [CARRY_W-1:0] carry_word;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        carry_valid[step] <= 1'b0;
+      end else begin
+        carry_valid[step] <= carry_valid[step-1];
+      end
+    end
+
+    rtt_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (carry_valid[step-1]),
+      .scan_en (scan_en),
+      .gclk    (carry_gclk)
+    );
+
+    always_ff @(posedge carry_gclk) begin
+      carry_word <= carry_data[step-1];
+    end
+
+    assign carry_data[step] = carry_word;
+  end
+
+  // combine the stages
+  logic              any_hit;
+  logic              several_hits;
+  logic [TIME_W-1:0] hit_age_any;
+  logic              result_valid;
+  logic              out_gclk;
+
+  always_comb begin
+    any_hit = 1'b0;
+    several_hits = 1'b0;
+    hit_age_any = '0;
+    for (int stage = 0; stage < STAGES; stage++) begin
+      several_hits = several_hits | (any_hit & stage_hit[stage]);
+      any_hit = any_hit | stage_hit[stage];
+      hit_age_any = hit_age_any | ({TIME_W{stage_hit[stage]}} & stage_hit_age[stage]);
+    end
+  end
+
+  assign result_valid = carry_valid[HIT_DELAY];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= result_valid & any_hit;
+    end
+  end
+
+  rtt_clock_gate u_out_gate (
+    .clk     (clk),
+    .enable  (result_valid),
+    .scan_en (scan_en),
+    .gclk    (out_gclk)
+  );
+
+  // Two or more matches give a tag-only update, which carries no RTT.
+  always_ff @(posedge out_gclk) begin
+    out_sample[SSAMPLE_ROW_LO +: ROW_W] <= carry_data[HIT_DELAY][ROW_W-1:0];
+    out_sample[SSAMPLE_RTT_LO +: TIME_W] <= several_hits ? '0 : hit_age_any;
+    out_sample[SSAMPLE_ACK_LO +: 32] <= carry_data[HIT_DELAY][ROW_W +: 32];
+    out_sample[SSAMPLE_DIRECTION] <= carry_data[HIT_DELAY][CARRY_W-1];
+    out_sample[SSAMPLE_TAG_ONLY] <= several_hits;
+  end
+
+  // counter events
+  logic       miss_event;
+  logic       sample_event;
+  logic       retransmission_event;
+  logic [2:0] invalidation_events;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      miss_event <= 1'b0;
+      sample_event <= 1'b0;
+      retransmission_event <= 1'b0;
+      invalidation_events <= '0;
+    end else begin
+      miss_event <= result_valid & ~any_hit;
+      sample_event <= result_valid & any_hit & ~several_hits;
+      retransmission_event <= result_valid & several_hits;
+      invalidation_events <= 3'($countones(stage_invalidated));
+    end
+  end
+
+  // passes completed by every stage
+  logic [STAGES-1:0][1:0] passes_ahead;
+  logic                   all_passed;
+
+  always_comb begin
+    all_passed = 1'b1;
+    for (int stage = 0; stage < STAGES; stage++) begin
+      all_passed = all_passed & ((passes_ahead[stage] != '0) | stage_pass_done[stage]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      passes_ahead <= '0;
+    end else begin
+      for (int stage = 0; stage < STAGES; stage++) begin
+        if (stage_pass_done[stage] && !all_passed && (passes_ahead[stage] != 2'd3)) begin
+          passes_ahead[stage] <= passes_ahead[stage] + 2'd1;
+        end else if (!stage_pass_done[stage] && all_passed) begin
+          passes_ahead[stage] <= passes_ahead[stage] - 2'd1;
+        end
+      end
+    end
+  end
+
+  // counters
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ops_insert <= '0;
+      ops_probe <= '0;
+      probe_misses <= '0;
+      probe_samples <= '0;
+      probe_retransmissions <= '0;
+      scrub_invalidations <= '0;
+      scrub_passes <= '0;
+      queue_drops <= '0;
+    end else begin
+      ops_insert <= ops_insert + {31'd0, issue_valid & issue_insert};
+      ops_probe <= ops_probe + {31'd0, issue_valid & ~issue_insert};
+      probe_misses <= probe_misses + {31'd0, miss_event};
+      probe_samples <= probe_samples + {31'd0, sample_event};
+      probe_retransmissions <= probe_retransmissions + {31'd0, retransmission_event};
+      scrub_invalidations <= scrub_invalidations + {29'd0, invalidation_events};
+      scrub_passes <= scrub_passes + {31'd0, all_passed};
+      for (int lane = 0; lane < LANES; lane++) begin
+        queue_drops[lane] <= queue_drops[lane] + {31'd0, drop[lane]};
+      end
+    end
+  end
+
+endmodule

@@ -22,9 +22,10 @@ shard="rtl/rtt_pkg.sv rtl/rtt_clock_gate.sv rtl/rtt_sram_sp.sv tb/models/fakeram
 declare -A sources=(
   [rtt_mix_line_tb]="$lane"
   [rtt_shard_tb]="$shard"
+  [rtt_partition_tb]="$shard rtl/rtt_lane.sv rtl/rtt_partition.sv"
 )
 
-benches=${*:-"rtt_mix_line_tb rtt_shard_tb"}
+benches=${*:-"rtt_mix_line_tb rtt_shard_tb rtt_partition_tb"}
 passed=0
 failed=0
 

@@ -166,7 +166,7 @@ module rtt_estimator_bank_tb;
       $display("events %0d/%0d/%0d, expected %0d/%0d/%0d", seen_samples, seen_duplicates, seen_tag_updates, model_samples, model_duplicates, model_tag_updates);
       mismatches++;
     end
-    $display("%-40s %s", name, mismatches == case_start ? "ok" : "FAILED");
+    $display("%s: %s", name, mismatches == case_start ? "ok" : "FAILED");
     case_start = mismatches;
   endtask
 

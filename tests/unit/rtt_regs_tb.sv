@@ -174,7 +174,7 @@ module rtt_regs_tb;
   endtask
 
   task automatic report(input string name);
-    $display("%-40s %s", name, errors == case_start ? "ok" : "FAILED");
+    $display("%s: %s", name, errors == case_start ? "ok" : "FAILED");
     case_start = errors;
   endtask
 

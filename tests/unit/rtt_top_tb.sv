@@ -55,16 +55,20 @@ module rtt_top_tb;
       edge_count <= edge_count + 1;
   end
 
-  // Nothing may leave the block in the reset window
+  // Nothing may leave the block in the reset window, and no output is unknown after it
   always @(posedge clk) begin
     if (rst_n && edge_count < 5 && (reg_ack !== 1'b0 || sample_valid !== 4'b0)) begin
       $display("edge %0d: reg_ack %b, sample_valid %b", edge_count + 1, reg_ack, sample_valid);
       errors++;
     end
+    if (rst_n && edge_count >= 5 && $isunknown({reg_ack, reg_rdata, sample_valid, sample_data, scan_out})) begin
+      $display("edge %0d: an output is unknown", edge_count + 1);
+      errors++;
+    end
   end
 
   task automatic report(input string name);
-    $display("%-48s %s", name, errors == case_start ? "ok" : "FAILED");
+    $display("%s: %s", name, errors == case_start ? "ok" : "FAILED");
     case_start = errors;
   endtask
 

@@ -59,13 +59,15 @@ module rtt_lane_queue
     end
   end
 
-  // head register: the arrival when the queue runs empty, else the next entry
+  // The head register takes the arrival while the queue holds one record or
+  // none, and the next entry otherwise. The choice rests on the count alone,
+  // so the late grant reaches only the clock gate.
   logic head_load;
   logic head_from_push;
   logic head_gclk;
 
-  assign head_from_push = accept & (count == (POINTER_W + 1)'(pop));
-  assign head_load = head_from_push | pop;
+  assign head_from_push = count <= (POINTER_W + 1)'(1);
+  assign head_load = pop | (accept & (count == '0));
 
   rtt_clock_gate u_head_gate (
     .clk     (clk),

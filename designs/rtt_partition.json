@@ -29,6 +29,10 @@
     "top": "rtt_tb",
     "files": [
       "rtl/rtt_sync.sv",
+      "rtl/rtt_reset_tree.sv",
+      "rtl/rtt_clear_timer.sv",
+      "rtl/rtt_station.sv",
+      "rtl/rtt_parser_stations.sv",
       "rtl/rtt_sram_tp.sv",
       "rtl/rtt_crossbar.sv",
       "rtl/rtt_estimator_bank.sv",

@@ -3,9 +3,7 @@
   "files": [
     "rtl/rtt_pkg.sv",
     "rtl/rtt_clock_gate.sv",
-    "rtl/rtt_sync.sv",
     "rtl/rtt_sram_sp.sv",
-    "rtl/rtt_sram_tp.sv",
     "rtl/rtt_mix_line.sv",
     "rtl/rtt_lane.sv",
     "rtl/rtt_lane_queue.sv",
@@ -13,6 +11,12 @@
     "rtl/rtt_table_stage.sv",
     "rtl/rtt_shard.sv",
     "rtl/rtt_partition.sv",
+    "rtl/rtt_sync.sv",
+    "rtl/rtt_reset_tree.sv",
+    "rtl/rtt_clear_timer.sv",
+    "rtl/rtt_station.sv",
+    "rtl/rtt_parser_stations.sv",
+    "rtl/rtt_sram_tp.sv",
     "rtl/rtt_crossbar.sv",
     "rtl/rtt_estimator_bank.sv",
     "rtl/rtt_estimator.sv",
@@ -20,21 +24,60 @@
     "rtl/rtt_top.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.66667, "target_ns": 0.66667}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.66667,
+      "target_ns": 0.66667
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "rtt_tb",
-    "files": ["tb/rtt_tb.sv"],
+    "files": [
+      "tb/rtt_tb.sv"
+    ],
     "inc": [],
-    "data": ["tb/vectors"],
+    "data": [
+      "tb/vectors"
+    ],
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=reset", "+test=handshake", "+test=retransmit", "+test=estimator", "+test=expiry", "+test=overflow", "+test=registers"]
+    "plusargs": [
+      "+test=workload",
+      "+test=reset",
+      "+test=handshake",
+      "+test=retransmit",
+      "+test=estimator",
+      "+test=expiry",
+      "+test=overflow",
+      "+test=registers"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/rtt_model.py",
-  "macros": ["fakeram_256x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/rtt_top/config.mk", "sdc": ["constraints/rtt_top.sdc"]},
-  "goal": {"figure": "bench_ops_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Real-time network flow feature extraction system design, Journal of Harbin University of Science and Technology, 2017"]}
+  "flow": {
+    "config": "flow/rtt_top/config.mk",
+    "sdc": [
+      "constraints/rtt_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_ops_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Real-time network flow feature extraction system design, Journal of Harbin University of Science and Technology, 2017"
+    ]
+  }
 }

@@ -1,0 +1,14 @@
+# Tool commands and options
+
+# Synthesis reads its settings from the environment and runs one script
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_EFFORT ?= medium
+export SYNTH_EFFORT
+SYNTH = gatesyn $(SYNTH_SCRIPT)
+
+# Place and route runs OpenROAD scripts at a fixed thread count, so runs repeat
+PNR = laypnr -exit -no_splash -threads $(NUM_CORES)
+
+# $(call synth_run,LOG) and $(call pnr_run,SCRIPT,LOG)
+synth_run = $(SYNTH) > $(1) 2>&1
+pnr_run = $(PNR) -log $(2) $(1) > /dev/null

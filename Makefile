@@ -1,0 +1,126 @@
+# Ashtabula-RTT layout flow
+
+NUM_CORES ?= 4
+BUILD ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SIGNOFF_DIR ?= /opt/signoff
+MODE ?= func
+export NUM_CORES PLATFORM_DIR SIGNOFF_DIR MODE
+
+include tools/tools.mk
+
+.PHONY: all place synth floorplan pdn scan abstract clean-partition clean-top check-floorplan images FORCE
+.DELETE_ON_ERROR:
+
+ifndef DESIGN_NAME
+
+all: place
+
+# Both levels
+place: partition-place top-place
+
+check-floorplan: partition-check top-check
+
+images: partition-image top-image
+
+# Level targets run this file again with the level's own settings
+partition-%: FORCE
+	@$(MAKE) --no-print-directory DESIGN_NAME=rtt_partition $*
+
+top-synth: FORCE
+	@$(MAKE) --no-print-directory DESIGN_NAME=rtt_top synth
+
+top-%: partition-abstract FORCE
+	@$(MAKE) --no-print-directory DESIGN_NAME=rtt_top $*
+
+clean-partition clean-top: clean-%:
+	rm -rf $(BUILD)/rtt_$*
+
+endif
+
+FORCE:
+
+# Stage checksum: a stage runs when the sum of its inputs and settings differs from the one kept after its last good run
+define stage
+	@mkdir -p $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR) $(STAMP_DIR)
+	@sum=$$( { sha256sum $(2); echo '$(3)'; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(1) ] && [ "$$(cat $(1))" = "$$sum" ]; then \
+	  echo "$(DESIGN_NAME) $(notdir $(1)): inputs unchanged"; \
+	else \
+	  rm -f $(1); \
+	  echo "$(DESIGN_NAME) $(notdir $(1)): running"; \
+	  start=$$(date +%s); \
+	  $(4) && echo "$$sum" > $(1) && \
+	  echo "$(DESIGN_NAME) $(notdir $(1)): done in $$(( $$(date +%s) - start )) s"; \
+	fi
+endef
+
+ifdef DESIGN_NAME
+
+export DESIGN_NAME
+export RESULTS_DIR = $(BUILD)/$(DESIGN_NAME)
+export LOG_DIR = $(RESULTS_DIR)/logs
+export REPORTS_DIR = $(RESULTS_DIR)/reports
+export FLOW_DIR = flow/$(DESIGN_NAME)
+export FLOW_LIB = flow/lib
+STAMP_DIR = $(RESULTS_DIR)/stamps
+
+# Sources and constraints; rtt_top_VERILOG_FILES=... on the command line replaces one level's list
+DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(DESIGN_NAME).json"))["files"]))')
+export VERILOG_FILES = $(or $($(DESIGN_NAME)_VERILOG_FILES),$(DESIGN_FILES))
+export SDC_FILE = $(or $($(DESIGN_NAME)_SDC_FILE),constraints/$(DESIGN_NAME).sdc)
+
+include $(FLOW_DIR)/config.mk
+
+# Slow corner libraries and views of the chosen threshold flavours
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+vt_tag = $(patsubst %VT,%,$(1))
+export LIB_FILES = $(foreach vt,$(SYNTH_VT), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+MACRO_LIBS = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+export ADDITIONAL_LIBS = $(MACRO_LIBS) $(BLOCK_LIBS)
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF = $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(BLOCK_LEFS)
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_$(call vt_tag,$(word 1,$(SYNTH_VT)))
+export DONT_USE_CELLS
+
+TECH_INPUTS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(LIB_FILES) $(ADDITIONAL_LIBS)
+FLOW_INPUTS = Makefile tools/tools.mk $(FLOW_DIR)/config.mk $(FLOW_DIR)/setup.tcl $(wildcard $(FLOW_LIB)/*.tcl)
+SETTINGS = $(NUM_CORES) $(MODE) $(VERILOG_FILES) $(SDC_FILE)
+
+synth floorplan pdn scan place abstract check image: %: $(STAMP_DIR)/%
+
+# Synthesis sees a hardened block as a black box
+$(STAMP_DIR)/synth: FORCE
+	$(call stage,$@,$(VERILOG_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) $(FLOW_INPUTS) $(LIB_FILES) $(MACRO_LIBS),$(SETTINGS) $(SYNTH_BLACKBOXES),ADDITIONAL_LIBS='$(MACRO_LIBS)' $(call synth_run,$(LOG_DIR)/1_synth.log))
+
+$(STAMP_DIR)/floorplan: $(STAMP_DIR)/synth FORCE
+	$(call stage,$@,$(RESULTS_DIR)/1_synth.v $(SDC_FILE) $(FLOW_DIR)/floorplan.tcl $(FLOW_INPUTS) $(TECH_INPUTS),$(SETTINGS),$(call pnr_run,$(FLOW_DIR)/floorplan.tcl,$(LOG_DIR)/2_1_floorplan.log))
+
+$(STAMP_DIR)/pdn: $(STAMP_DIR)/floorplan FORCE
+	$(call stage,$@,$(RESULTS_DIR)/2_1_floorplan.odb $(FLOW_DIR)/pdn.tcl $(FLOW_INPUTS),$(SETTINGS),$(call pnr_run,$(FLOW_DIR)/pdn.tcl,$(LOG_DIR)/2_2_pdn.log))
+
+$(STAMP_DIR)/scan: $(STAMP_DIR)/pdn FORCE
+	$(call stage,$@,$(RESULTS_DIR)/2_2_pdn.odb $(FLOW_DIR)/scan.tcl $(FLOW_INPUTS),$(SETTINGS),$(call pnr_run,$(FLOW_DIR)/scan.tcl,$(LOG_DIR)/2_3_scan.log))
+
+$(STAMP_DIR)/place: $(STAMP_DIR)/scan FORCE
+	$(call stage,$@,$(RESULTS_DIR)/2_3_scan.odb $(SDC_FILE) $(FLOW_DIR)/place.tcl $(FLOW_INPUTS),$(SETTINGS),$(call pnr_run,$(FLOW_DIR)/place.tcl,$(LOG_DIR)/3_place.log))
+
+$(STAMP_DIR)/abstract: $(STAMP_DIR)/place FORCE
+	$(call stage,$@,$(RESULTS_DIR)/3_place.odb $(SDC_FILE) $(FLOW_DIR)/abstract.tcl $(FLOW_INPUTS),$(SETTINGS),$(call pnr_run,$(FLOW_DIR)/abstract.tcl,$(LOG_DIR)/3_abstract.log))
+
+# The floorplan check and the picture read DEF in the open tools
+OPENROAD = openroad -exit -no_splash -threads $(NUM_CORES)
+
+$(STAMP_DIR)/check: $(STAMP_DIR)/place FORCE
+	$(call stage,$@,$(RESULTS_DIR)/2_1_floorplan.def $(RESULTS_DIR)/3_place.def flow/check_floorplan.tcl $(FLOW_INPUTS),$(SETTINGS),CHECK_STAGE=2_1_floorplan $(OPENROAD) flow/check_floorplan.tcl && CHECK_STAGE=3_place $(OPENROAD) flow/check_floorplan.tcl)
+
+$(STAMP_DIR)/image: $(STAMP_DIR)/place FORCE
+	$(call stage,$@,$(RESULTS_DIR)/3_place.def flow/image.tcl $(FLOW_INPUTS),$(SETTINGS),QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl > $(LOG_DIR)/image.log 2>&1)
+
+endif

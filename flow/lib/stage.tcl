@@ -1,0 +1,52 @@
+# Stage helpers
+
+proc read_libraries {} {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    read_lef $lef
+  }
+  foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+    read_liberty $lib
+  }
+}
+
+proc read_timing {} {
+  read_sdc $::env(SDC_FILE)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+proc load_stage {name} {
+  read_db $::env(RESULTS_DIR)/$name.odb
+  read_timing
+}
+
+# Write the database for the router and DEF for the open tools and sign-off
+proc save_stage {name} {
+  write_db $::env(RESULTS_DIR)/$name.odb
+  write_def $::env(RESULTS_DIR)/$name.def
+  puts "saved $name"
+}
+
+proc report_stage {name} {
+  set file $::env(REPORTS_DIR)/$name.rpt
+  report_design_area > $file
+  report_worst_slack -max >> $file
+  report_worst_slack -min >> $file
+  report_tns >> $file
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} >> $file
+  report_checks -path_delay min -group_path_count 3 >> $file
+  puts "$name: [exec grep -E {^(worst slack|tns|Design area)} $file]"
+}
+
+# Snap a length up to a whole number of grid steps
+proc snap_up {value grid} {
+  expr {ceil($value / $grid - 1e-9) * $grid}
+}
+
+proc microns {dbu} {
+  expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc dbu {microns} {
+  expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
+}

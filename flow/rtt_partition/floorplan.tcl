@@ -1,0 +1,94 @@
+# rtt_partition floorplan
+
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_LIB)/pins.tcl
+read_verilog $::env(RESULTS_DIR)/1_synth.v
+link_design $::env(DESIGN_NAME)
+read_timing
+set block [ord::get_db_block]
+
+# Measure the netlist
+set cell_area 0.0
+set rams {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend rams [list [$inst getName] $inst]
+  } else {
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
+set rams [lmap ram [lsort -dictionary -index 0 $rams] { lindex $ram 1 }]
+if {[llength $rams] % 4} {
+  error "[llength $rams] table macros do not form 2 x 2 groups"
+}
+set ram_master [[lindex $rams 0] getMaster]
+set ram_width [microns [$ram_master getWidth]]
+set ram_height [microns [$ram_master getHeight]]
+
+# Size the macro band: 2 x 2 groups side by side, each a facing pair of two-macro columns
+set channel $::env(PIN_CHANNEL)
+set halo $::env(MACRO_HALO)
+set groups [expr {[llength $rams] / 4}]
+set group_width [expr {2 * $ram_width + $channel}]
+set band_width [expr {$groups * $group_width}]
+set band_height [expr {2 * $ram_height}]
+set keepout_area [expr {($band_width + $halo) * ($band_height + 2 * $halo)}]
+
+# Size the core for the starting utilization
+set side [expr {sqrt(($cell_area + $keepout_area) / ($::env(CORE_UTILIZATION) / 100.0))}]
+set least [expr {$band_width + $halo + $::env(TAP_GAP)}]
+if {$side < $least} {
+  puts "note: the band sets the core side ([format %.2f $least] um) above the utilization's ([format %.2f $side] um)"
+  set side $least
+}
+set side [snap_up $side 1.08]
+set margin $::env(CORE_MARGIN)
+set die [expr {$side + 2 * $margin}]
+puts "cells [format %.1f $cell_area] um2, band [format %.2f $band_width] x [format %.2f $band_height] um, core $side x $side um"
+puts "starting utilization [format %.1f [expr {100 * ($cell_area + $keepout_area) / ($side * $side)}]]%"
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die $die] \
+  -core_area [list $margin $margin [expr {$margin + $side}] [expr {$margin + $side}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Place the groups along the south edge, away from the pins; pin edges face across each channel
+set x0 $margin
+set y0 [snap_up [expr {$margin + $::env(BAND_OFFSET)}] 0.048]
+foreach ram $rams {
+  set index [lsearch $rams $ram]
+  set group [expr {$index / 4}]
+  set column [expr {($index % 4) / 2}]
+  set row [expr {$index % 2}]
+  set x [expr {$x0 + $group * $group_width + $column * ($ram_width + $channel)}]
+  set y [expr {$y0 + $row * $ram_height}]
+  set orientation [expr {$column ? "R0" : "MY"}]
+  place_macro -macro_name [$ram getName] -location [list $x $y] -orientation $orientation
+  $ram setPlacementStatus FIRM
+}
+
+# Cut rows around the band and drop the pieces in the pin channels, then place taps
+tapcell -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
+  -distance $::env(TAP_DISTANCE) \
+  -halo_width_x $halo -halo_width_y $halo \
+  -row_min_width $::env(TAP_GAP)
+
+# Place the pins. At the top every partition's north edge faces the horizontal centre channel,
+# which leads east to the estimator strip, and its east edge faces the vertical channel.
+# Shard traffic, samples and the register bus go north, with the last two at the pin corner;
+# the lane ports, clock, reset and scan go east, starting at the corner.
+set north {}
+foreach bus {shard_in_valid shard_in_record shard_out_valid shard_out_sample csr_req csr_write csr_addr csr_wdata csr_ack csr_rdata} {
+  lappend north {*}[bus_bits $bus]
+}
+set east {}
+foreach bus {clk rst_n lane_in_valid lane_in_record lane_out_valid lane_out_record scan_en scan_in scan_out} {
+  lappend east {*}[bus_bits $bus]
+}
+set top [expr {$margin + $side}]
+place_pin_row $north north $::env(PIN_LAYER_NORTH) $margin $top
+place_pin_row $east east $::env(PIN_LAYER_EAST) $top $margin
+
+save_stage 2_1_floorplan
+report_stage 2_1_floorplan

@@ -47,7 +47,7 @@ module rtt_estimator_bank
   // this item; the error returned is SRTT' - R for the next pipeline slot, so
   // that slot never needs a second adder when it follows on the same row.
   // Every candidate is summed in parallel and picked by one-hot selects, so
-  // the late sign of the error and the tag compare only steer the last gates.
+  // the sign of the error and the tag compare only steer the last gates.
   function automatic outcome_t update_state(
     input logic [FROW_W-1:0]  state,
     input logic [ERROR_W-1:0] error,

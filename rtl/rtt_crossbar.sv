@@ -11,7 +11,7 @@ module rtt_crossbar
   output logic [SHARDS-1:0][LANES*LREC_W-1:0] shard_record
 );
 
-  // Local reset
+  // Register the local reset
   logic reset_q;
 
   always_ff @(posedge clk) begin

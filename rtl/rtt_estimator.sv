@@ -18,7 +18,7 @@ module rtt_estimator
   logic [SHARDS-1:0] event_duplicate;
   logic [SHARDS-1:0] event_tag_update;
 
-  // Banks, one a shard
+  // Build one bank a shard
   for (genvar k = 0; k < SHARDS; k++) begin : g_bank
     rtt_estimator_bank #(
       .BANK (k)
@@ -36,7 +36,7 @@ module rtt_estimator
     );
   end
 
-  // Local reset
+  // Register the local reset
   logic reset_q;
 
   always_ff @(posedge clk) begin
@@ -60,7 +60,7 @@ module rtt_estimator
     end
   end
 
-  // Count all banks
+  // Count the events of all banks
   function automatic logic [31:0] count_events(input logic [SHARDS-1:0] events);
     logic [31:0] total;
     total = '0;

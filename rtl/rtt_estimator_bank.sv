@@ -107,7 +107,7 @@ module rtt_estimator_bank
     outcome.error = ({ERROR_W{keep}} & error_keep) | ({ERROR_W{first}} & op.diff_next) | ({ERROR_W{later}} & error_update);
     outcome.error_neg = ({ERROR_W{keep}} & error_keep_neg) | ({ERROR_W{first}} & op.diff_next_neg) | ({ERROR_W{later}} & error_update_neg);
 
-    // Events
+    // Report the events
     outcome.duplicate = duplicate;
     outcome.tag_update = !duplicate && op.tag_only;
     outcome.sample = !keep;
@@ -115,14 +115,14 @@ module rtt_estimator_bank
     return outcome;
   endfunction
 
-  // Local reset
+  // Register the local reset
   logic reset_q;
 
   always_ff @(posedge clk) begin
     reset_q <= ~rst_n;
   end
 
-  // Flow-table clear
+  // Clear the flow table after reset
   logic                   clearing;
   logic [MACRO_ROW_W-1:0] clear_row;
 
@@ -242,7 +242,7 @@ module rtt_estimator_bank
     .gclk    (retire_clk)
   );
 
-  // Valid bits
+  // Move the valid bits
   always_ff @(posedge clk) begin
     if (reset_q) begin
       in_valid_q <= 1'b0;
@@ -259,7 +259,7 @@ module rtt_estimator_bank
     end
   end
 
-  // Input stage, which addresses the flow table
+  // Take the item, whose row addresses the flow table
   always_ff @(posedge in_clk) begin
     in_row_q <= item_sample[SSAMPLE_ROW_LO +: ROW_W];
     in_rtt_q <= item_sample[SSAMPLE_RTT_LO +: TIME_W];
@@ -268,7 +268,7 @@ module rtt_estimator_bank
     in_tag_only_q <= item_sample[SSAMPLE_TAG_ONLY];
   end
 
-  // Flow table, 3 row bits select the macro
+  // Spread the flow table over eight macros, 3 row bits selecting one
   logic [MACROS-1:0] macro_read;
   logic [MACROS-1:0] macro_write;
   logic [MACRO_ROW_W-1:0] write_row;
@@ -309,8 +309,9 @@ module rtt_estimator_bank
     read_forward_4_q <= result_valid_q && result_row_q == in_row_q;
   end
 
-  // Fetch: a write that the table does not show yet wins over the read.
-  // Distance 4 writes at the read's own edge, and the macro returns old data.
+  // Fetch the row. A write that the table does not show yet wins over the
+  // read. Distance 4 is written at the read's own edge, where the macro
+  // returns old data.
   logic [FROW_W-1:0] fetch_state;
 
   always_comb begin
@@ -332,7 +333,7 @@ module rtt_estimator_bank
     fetch_state_q <= fetch_state;
   end
 
-  // Operand: forward distance 2, with the error summed for both rows
+  // Forward distance 2 and sum the error for both candidate rows
   logic [FROW_W-1:0]  operand_state;
   logic [SRTT_W-1:0]  fetch_srtt;
   logic [SRTT_W-1:0]  result_srtt;
@@ -390,7 +391,7 @@ module rtt_estimator_bank
   assign outcome_table = update_state(operand_state_q, operand_error_q, operand_error_neg_q, operand_item);
   assign outcome = operand_forward_1_q ? outcome_loop : outcome_table;
 
-  // Result: loop copy, and a second copy for the write and the export
+  // Keep a loop copy of the result and a second copy for the write and the export
   always_ff @(posedge result_clk) begin
     loop_state_q <= outcome.state;
     loop_error_q <= outcome.error;
@@ -410,7 +411,7 @@ module rtt_estimator_bank
     retire_state_q <= result_state_q;
   end
 
-  // Export sample
+  // Pack the export sample
   logic [SRTT_W-1:0]   export_srtt;
   logic [RTTVAR_W-1:0] export_rttvar;
 
@@ -429,7 +430,7 @@ module rtt_estimator_bank
 
   assign export_valid = result_valid_q & result_sample_q;
 
-  // Counter events
+  // Flag the counter events
   assign event_sample = result_valid_q & result_sample_q;
   assign event_duplicate = result_valid_q & result_duplicate_q;
   assign event_tag_update = result_valid_q & result_tag_update_q;

@@ -22,7 +22,7 @@ module rtt_parser_stations
   output logic [31:0]                   clear_drops
 );
 
-  // Local reset
+  // Register the local reset
   logic reset_q;
 
   always_ff @(posedge clk) begin
@@ -61,8 +61,8 @@ module rtt_parser_stations
     pin_timestamp_q <= parser_timestamp;
   end
 
-  // Table clear. The flag stays up one cycle longer than the clear, since
-  // it judges records that station 1 took at the edge before.
+  // Time the table clear. The flag stays up one cycle longer than the
+  // clear, since it judges records that station 1 took at the edge before.
   logic clear_window;
 
   // Only the flag is needed here, so the count is left open
@@ -107,7 +107,7 @@ module rtt_parser_stations
     end
   end
 
-  // Stations 2 and 3 on the way to the lanes
+  // Pass stations 2 and 3 on the way to the lanes
   logic [LANES-1:0]             middle_valid;
   logic [LANES-1:0][SLOT_W-1:0] middle_record;
 

@@ -43,15 +43,15 @@ module rtt_regs
 
   localparam int TOP_REGS = 8;
 
-  // Local reset
+  // Register the local reset
   logic reset_q;
 
   always_ff @(posedge clk) begin
     reset_q <= ~rst_n;
   end
 
-  // Take a request when idle; busy falls with the acknowledge, so a
-  // request still held at the acknowledge edge is not taken again
+  // Take a request when idle. Busy falls with the acknowledge, so a request
+  // still held at the acknowledge edge is not taken twice.
   logic        busy_q;
   logic        start_q;
   logic        write_q;
@@ -77,7 +77,7 @@ module rtt_regs
     end
   end
 
-  // Decode
+  // Decode the address
   logic                  window;
   logic                  timeout_write;
   logic                  forward;
@@ -98,7 +98,7 @@ module rtt_regs
   assign top_hit[6] = addr_q == ADDR_EST_DUPLICATES;
   assign top_hit[7] = addr_q == ADDR_EST_TAG_UPDATES;
 
-  // Timeout, capped so that a send time can never look young again
+  // Cap the timeout so that a send time can never look young again
   logic [TIMEOUT_W-1:0] timeout_q;
 
   always_ff @(posedge clk) begin
@@ -108,7 +108,7 @@ module rtt_regs
       timeout_q <= capped;
   end
 
-  // Top registers answer two cycles after the start
+  // Answer top registers two cycles after the start
   logic                top_q;
   logic [TOP_REGS-1:0] top_select_q;
 
@@ -124,11 +124,12 @@ module rtt_regs
       top_select_q <= top_hit & {TOP_REGS{~write_q}};
   end
 
-  // Partition accesses. A TIMEOUT write goes to every partition as index 0;
-  // a read of the window goes to one. A write to the window is sent as a read
-  // and its data dropped, so it takes the same time as a read.
-  // The request is a single cycle: the stations delay the acknowledge by two
-  // cycles, and a request held until then would start a second access.
+  // Forward partition accesses. A TIMEOUT write goes to every partition as
+  // index 0, and a read of the window goes to one. A write to the window is
+  // sent as a read and its data dropped, so it takes the same time as a read.
+  // The request lasts a single cycle, because the stations delay the
+  // acknowledge by two cycles and a request held until then would start a
+  // second access.
   logic [PARTITIONS-1:0] target;
   logic [PARTITIONS-1:0] csr_req_q;
   logic                  csr_write_q;
@@ -163,7 +164,7 @@ module rtt_regs
 
   assign forward_done = |pending_q && (pending_q & ~csr_ack) == '0;
 
-  // Acknowledge and read data
+  // Return the acknowledge and the read data
   logic [31:0]               top_values [TOP_REGS];
   logic [31:0]               top_data;
   logic [31:0]               forward_data;

@@ -20,12 +20,13 @@ module rtt_reset_tree #(
     .sync_out (sync_rst_n)
   );
 
-  // Stage 1 beside the synchronizer
+  // Register stage 1 beside the synchronizer
   always_ff @(posedge clk) begin
     stage_1_q <= sync_rst_n;
   end
 
-  // Stage 2, one flop a destination; they must stay separate flops
+  // Register stage 2 with one flop for each destination, which synthesis
+  // must keep apart so that each can be placed near its loads
   always_ff @(posedge clk) begin
     stage_2_q <= {(PARTITIONS + UNITS){stage_1_q}};
   end

@@ -16,7 +16,7 @@ module rtt_station #(
   logic [DATA_W-1:0]  data_q;
   logic               data_clk;
 
-  // Valid bits
+  // Pass the valid bits
   always_ff @(posedge clk) begin
     if (reset)
       valid_q <= '0;
@@ -24,7 +24,7 @@ module rtt_station #(
       valid_q <= valid_in;
   end
 
-  // Data, loaded only with a valid
+  // Load data only with a valid
   rtt_clock_gate u_data_gate (
     .clk     (clk),
     .enable  (|valid_in),

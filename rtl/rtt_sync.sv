@@ -8,7 +8,7 @@ module rtt_sync (
   logic stage_1_q;
   logic stage_2_q;
 
-  // No reset: the input is itself the reset
+  // Leave these flops without reset, since the input is the reset itself
   always_ff @(posedge clk) begin
     stage_1_q <= async_in;
     stage_2_q <= stage_1_q;

@@ -42,7 +42,7 @@ module rtt_top
   localparam int UNIT_LINKS = 4;
   localparam int UNITS = 5;
 
-  // Reset tree
+  // Distribute the reset
   logic [PARTITIONS-1:0] partition_rst_n;
   logic [UNITS-1:0]      unit_rst_n;
 
@@ -56,7 +56,7 @@ module rtt_top
     .unit_rst_n      (unit_rst_n)
   );
 
-  // Parser stations to the lanes
+  // Carry parser records to the lanes
   logic [LANES-1:0]             lane_in_valid;
   logic [LANES-1:0][SLOT_W-1:0] lane_in_record;
   logic                         clearing;
@@ -84,7 +84,7 @@ module rtt_top
     .clear_drops        (parser_clear_drops)
   );
 
-  // Partitions, each lane p and shard p
+  // Instantiate the partitions, each lane p and shard p
   logic [LANES-1:0][SHARDS-1:0]           lane_out_valid;
   logic [LANES-1:0][LREC_W-1:0]           lane_out_record;
   logic [SHARDS-1:0][LANES-1:0]           shard_in_valid;
@@ -186,10 +186,10 @@ module rtt_top
     .scan_out         (scan_out[32 +: 8])
   );
 
-  // Top chains are stitched after placement
+  // Tie the top chains low
   assign scan_out[7:0] = '0;
 
-  // Crossbar
+  // Cross the lanes to the shards
   rtt_crossbar u_crossbar (
     .clk          (clk),
     .rst_n        (unit_rst_n[UNIT_CROSSBAR]),
@@ -200,14 +200,14 @@ module rtt_top
     .shard_record (shard_in_record)
   );
 
-  // Links of the top's own: shard samples, csr buses and sample outputs
+  // Register the reset of the top's own stations
   logic link_reset_q;
 
   always_ff @(posedge clk) begin
     link_reset_q <= ~unit_rst_n[UNIT_LINKS];
   end
 
-  // Two stations from each shard to the estimator strip
+  // Carry shard samples to the estimator strip
   logic [SHARDS-1:0]                middle_valid;
   logic [SHARDS-1:0][SSAMPLE_W-1:0] middle_sample;
   logic [SHARDS-1:0]                item_valid;
@@ -241,7 +241,7 @@ module rtt_top
     );
   end
 
-  // Estimator
+  // Estimate each flow
   logic [SHARDS-1:0]                export_valid;
   logic [SHARDS-1:0][XSAMPLE_W-1:0] export_sample;
   logic [31:0]                      est_samples;
@@ -295,7 +295,7 @@ module rtt_top
 
   assign sample_valid = sample_valid_q;
 
-  // Register block and one station each way on every csr bus
+  // Decode registers, with one station each way on every csr bus
   logic [PARTITIONS-1:0]       csr_req;
   logic                        csr_write;
   logic [7:0]                  csr_addr;

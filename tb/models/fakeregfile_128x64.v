@@ -13,7 +13,7 @@ module fakeregfile_128x64 (
 
   reg [63:0] mem [0:127];
 
-  // Read; a write to the same row at this edge lands after it
+  // Read the old word, even when the same row is written at this edge
   always @(posedge rclk) begin
     if (ren_in)
       rdata_out <= mem[raddr_in];

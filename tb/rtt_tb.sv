@@ -153,7 +153,9 @@ module rtt_tb;
   // generate the clock
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    high_time = period_ns / 2.0;
+
+    // round the high phase to the picosecond so that the two phases add up to the period
+    high_time = real'($rtoi(period_ns * 500.0)) / 1000.0;
     low_time = period_ns - high_time;
     sample_offset = low_time - period_ns / 10.0;
     forever begin
@@ -325,6 +327,7 @@ module rtt_tb;
   task automatic finish_figure();
     int width = figure_edge[1][0] - figure_edge[0][0];
     longint unsigned operations = 0;
+    int skew;
     real rate;
     for (int i = 0; i < FIGURE_READS; i++) begin
       if (figure_edge[1][i] - figure_edge[0][i] != width) begin
@@ -338,6 +341,14 @@ module rtt_tb;
                figure_value[1][2*p] - figure_value[0][2*p], figure_value[1][2*p+1] - figure_value[0][2*p+1], width);
     end
     rate = real'(operations) / real'(width);
+
+    // report the error that comes from reading the two counters of a shard at different edges
+    skew = 0;
+    for (int p = 0; p < SHARDS; p++) begin
+      skew += figure_edge[0][2*p+1] - figure_edge[0][2*p];
+    end
+    $display("note: the two counters of a shard are read up to %0d cycles apart, so the rate may be off by %0.3f",
+             skew / SHARDS, real'(skew) / real'(width));
     $display("FIGURE ops_per_cycle %0.3f", rate);
     figure_printed = 1'b1;
   endtask

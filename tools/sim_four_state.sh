@@ -7,4 +7,4 @@ top=$1
 shift
 
 # Compile and run at once, from X, with cell timing checks off
-exec poppy sim --top "$top" --seed 1 --threads 2 --build-threads 4 -nospecify "$@"
+exec poppy sim --top "$top" --seed 1 --threads 2 --build-threads 4 --timescale 1ns/1ps -nospecify "$@"

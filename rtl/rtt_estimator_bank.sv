@@ -31,6 +31,8 @@ module rtt_estimator_bank
     logic [ERROR_W-1:0] diff_next_neg;
     logic [ERROR_W-1:0] gain_next;
     logic [ERROR_W-1:0] gain_next_neg;
+    logic [TAG_W-1:0]   fold_next;
+    logic               direction_next;
   } item_t;
 
   typedef struct packed {
@@ -41,25 +43,27 @@ module rtt_estimator_bank
     logic               tag_update;
     logic               sample;
     logic               first;
+    logic               next_duplicate;
   } outcome_t;
 
   // Apply one item to a flow-table row. The error passed in is SRTT - R for
-  // this item; the error returned is SRTT' - R for the next pipeline slot, so
-  // that slot never needs a second adder when it follows on the same row.
-  // Every candidate is summed in parallel and picked by one-hot selects, so
-  // the sign of the error and the tag compare only steer the last gates.
+  // this item, and the error returned is SRTT' - R for the next pipeline slot,
+  // so that slot never needs a second adder when it follows on the same row.
+  // The duplicate test is also made a cycle early, and the next slot's test
+  // against the new row is returned with it. Every candidate is summed in
+  // parallel and picked by one-hot selects from registers.
   function automatic outcome_t update_state(
     input logic [FROW_W-1:0]  state,
     input logic [ERROR_W-1:0] error,
     input logic [ERROR_W-1:0] error_neg,
+    input logic               duplicate,
     input item_t              op
   );
     outcome_t            outcome;
     logic                sampled;
     logic [SRTT_W-1:0]   srtt;
     logic [RTTVAR_W-1:0] rttvar;
-    logic [TAG_W-1:0]    tag;
-    logic                duplicate;
+    logic [TAG_W-1:0]    next_tag;
     logic                keep;
     logic                first;
     logic                later;
@@ -76,10 +80,8 @@ module rtt_estimator_bank
     sampled = state[FROW_VALID];
     srtt = state[FROW_SRTT_LO +: SRTT_W];
     rttvar = state[FROW_RTTVAR_LO +: RTTVAR_W];
-    tag = op.direction ? state[FROW_TAG1_LO +: TAG_W] : state[FROW_TAG0_LO +: TAG_W];
 
     // Classify the item
-    duplicate = sampled && tag == op.fold;
     keep = duplicate || op.tag_only;
     first = !keep && !sampled;
     later = !keep && sampled;
@@ -106,6 +108,10 @@ module rtt_estimator_bank
     // Select the next slot's error
     outcome.error = ({ERROR_W{keep}} & error_keep) | ({ERROR_W{first}} & op.diff_next) | ({ERROR_W{later}} & error_update);
     outcome.error_neg = ({ERROR_W{keep}} & error_keep_neg) | ({ERROR_W{first}} & op.diff_next_neg) | ({ERROR_W{later}} & error_update_neg);
+
+    // Test the next slot against the new row
+    next_tag = op.direction_next ? outcome.state[FROW_TAG1_LO +: TAG_W] : outcome.state[FROW_TAG0_LO +: TAG_W];
+    outcome.next_duplicate = outcome.state[FROW_VALID] && next_tag == op.fold_next;
 
     // Report the events
     outcome.duplicate = duplicate;
@@ -168,6 +174,7 @@ module rtt_estimator_bank
   logic                   operand_direction_q;
   logic                   operand_tag_only_q;
   logic                   operand_forward_1_q;
+  logic                   operand_duplicate_q;
   logic [FROW_W-1:0]      operand_state_q;
   logic [ERROR_W-1:0]     operand_error_q;
   logic [ERROR_W-1:0]     operand_error_neg_q;
@@ -189,6 +196,7 @@ module rtt_estimator_bank
   logic [FROW_W-1:0]      loop_state_q;
   logic [ERROR_W-1:0]     loop_error_q;
   logic [ERROR_W-1:0]     loop_error_neg_q;
+  logic                   loop_duplicate_q;
 
   logic [FROW_W-1:0]      retire_state_q;
 
@@ -333,8 +341,9 @@ module rtt_estimator_bank
     fetch_state_q <= fetch_state;
   end
 
-  // Forward distance 2 and sum the error for both candidate rows
+  // Forward distance 2, sum the error for both candidate rows and test for a duplicate
   logic [FROW_W-1:0]  operand_state;
+  logic [TAG_W-1:0]   operand_tag;
   logic [SRTT_W-1:0]  fetch_srtt;
   logic [SRTT_W-1:0]  result_srtt;
   logic [SRTT_W-1:0]  fetch_r;
@@ -353,6 +362,7 @@ module rtt_estimator_bank
   assign fetch_error_neg = {1'b0, fetch_r} - {1'b0, fetch_srtt};
   assign result_error = {1'b0, result_srtt} - {1'b0, fetch_r};
   assign result_error_neg = {1'b0, fetch_r} - {1'b0, result_srtt};
+  assign operand_tag = fetch_direction_q ? operand_state[FROW_TAG1_LO +: TAG_W] : operand_state[FROW_TAG0_LO +: TAG_W];
 
   always_ff @(posedge operand_clk) begin
     operand_row_q <= fetch_row_q;
@@ -361,6 +371,7 @@ module rtt_estimator_bank
     operand_direction_q <= fetch_direction_q;
     operand_tag_only_q <= fetch_tag_only_q;
     operand_forward_1_q <= operand_valid_q && operand_row_q == fetch_row_q;
+    operand_duplicate_q <= operand_state[FROW_VALID] && operand_tag == fetch_fold_q;
     operand_state_q <= operand_state;
     operand_error_q <= fetch_forward_2_q ? result_error : fetch_error;
     operand_error_neg_q <= fetch_forward_2_q ? result_error_neg : fetch_error_neg;
@@ -386,9 +397,11 @@ module rtt_estimator_bank
   assign operand_item.diff_next_neg = operand_diff_next_neg_q;
   assign operand_item.gain_next = operand_gain_next_q;
   assign operand_item.gain_next_neg = operand_gain_next_neg_q;
+  assign operand_item.fold_next = fetch_fold_q;
+  assign operand_item.direction_next = fetch_direction_q;
 
-  assign outcome_loop = update_state(loop_state_q, loop_error_q, loop_error_neg_q, operand_item);
-  assign outcome_table = update_state(operand_state_q, operand_error_q, operand_error_neg_q, operand_item);
+  assign outcome_loop = update_state(loop_state_q, loop_error_q, loop_error_neg_q, loop_duplicate_q, operand_item);
+  assign outcome_table = update_state(operand_state_q, operand_error_q, operand_error_neg_q, operand_duplicate_q, operand_item);
   assign outcome = operand_forward_1_q ? outcome_loop : outcome_table;
 
   // Keep a loop copy of the result and a second copy for the write and the export
@@ -396,6 +409,7 @@ module rtt_estimator_bank
     loop_state_q <= outcome.state;
     loop_error_q <= outcome.error;
     loop_error_neg_q <= outcome.error_neg;
+    loop_duplicate_q <= outcome.next_duplicate;
     result_state_q <= outcome.state;
     result_row_q <= operand_row_q;
     result_rtt_q <= operand_rtt_q;

@@ -108,9 +108,27 @@ module rtt_regs
       timeout_q <= capped;
   end
 
-  // Answer top registers two cycles after the start
-  logic                top_q;
-  logic [TOP_REGS-1:0] top_select_q;
+  // Read top registers in the start cycle. The parser's clear flag in this
+  // cycle belongs to the edge that sampled the request, as STATUS must.
+  logic [31:0] top_values [TOP_REGS];
+  logic [31:0] top_data;
+  logic        top_q;
+  logic [31:0] top_data_q;
+
+  assign top_values[0] = ID_VALUE;
+  assign top_values[1] = 32'(timeout_q);
+  assign top_values[2] = 32'(clearing);
+  assign top_values[3] = parser_records;
+  assign top_values[4] = parser_clear_drops;
+  assign top_values[5] = est_samples;
+  assign top_values[6] = est_duplicates;
+  assign top_values[7] = est_tag_updates;
+
+  always_comb begin
+    top_data = '0;
+    for (int r = 0; r < TOP_REGS; r++)
+      top_data = top_data | (top_values[r] & {32{top_hit[r] & ~write_q}});
+  end
 
   always_ff @(posedge clk) begin
     if (reset_q)
@@ -121,7 +139,7 @@ module rtt_regs
 
   always_ff @(posedge clk) begin
     if (start_q)
-      top_select_q <= top_hit & {TOP_REGS{~write_q}};
+      top_data_q <= top_data;
   end
 
   // Forward partition accesses. A TIMEOUT write goes to every partition as
@@ -164,32 +182,10 @@ module rtt_regs
 
   assign forward_done = |pending_q && (pending_q & ~csr_ack) == '0;
 
-  // Return the acknowledge and the read data
-  logic [31:0]               top_values [TOP_REGS];
-  logic [31:0]               top_data;
-  logic [31:0]               forward_data;
-  logic [31:0]               rdata_q;
-  logic                      clearing_q;
-
-  // One register from the parser's flag lines STATUS up with the request edge
-  always_ff @(posedge clk) begin
-    clearing_q <= clearing;
-  end
-
-  assign top_values[0] = ID_VALUE;
-  assign top_values[1] = 32'(timeout_q);
-  assign top_values[2] = 32'(clearing_q);
-  assign top_values[3] = parser_records;
-  assign top_values[4] = parser_clear_drops;
-  assign top_values[5] = est_samples;
-  assign top_values[6] = est_duplicates;
-  assign top_values[7] = est_tag_updates;
-
-  always_comb begin
-    top_data = '0;
-    for (int r = 0; r < TOP_REGS; r++)
-      top_data = top_data | (top_values[r] & {32{top_select_q[r]}});
-  end
+  // Return the acknowledge and the read data from port registers, whose
+  // inputs are all registered so that they can sit beside the pins
+  logic [31:0] forward_data;
+  logic [31:0] rdata_q;
 
   always_comb begin
     forward_data = '0;
@@ -203,7 +199,7 @@ module rtt_regs
       rdata_q <= '0;
     end else begin
       ack_q <= top_q | forward_done;
-      rdata_q <= top_q ? top_data : forward_done ? forward_data : '0;
+      rdata_q <= top_q ? top_data_q : forward_done ? forward_data : '0;
     end
   end
 

@@ -1,4 +1,4 @@
-include = "signoff/rtt_partition.limits.toml"
+include = ["signoff/rtt_partition.limits.toml", "signoff/rtt_partition.budgets.toml"]
 design = "designs/rtt_partition.json"
 
 [files]

@@ -10,6 +10,12 @@ gds = "build/rtt_top/6_final.gds"
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
+# the hardened partition, with the views its own flow writes
+[[macro]]
+name = "rtt_partition"
+lef = "build/rtt_partition/rtt_partition.lef"
+lib = { slow = "build/rtt_partition/rtt_partition_ss.lib" }
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]

@@ -1,0 +1,30 @@
+# rtt_top placement
+
+source $::env(FLOW_DIR)/setup.tcl
+load_stage 2_3_scan
+set_dont_use $::env(PLACE_DONT_USE)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Place for wire length first; scan chains are stitched from this placement
+global_placement -density $::env(PLACE_DENSITY)
+save_stage 3_1_place_gp
+
+# Place again for timing
+global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
+estimate_parasitics -placement
+report_stage 3_2_place_gp_timing
+
+# Repair limits, including the scan enable that case analysis holds in functional mode
+repair_design -case_ports
+detailed_placement
+
+# Repair setup; hold waits for the clock tree
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+detailed_placement
+improve_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 3_place
+save_stage 3_place

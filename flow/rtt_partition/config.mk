@@ -33,4 +33,4 @@ export HOLD_MARGIN = 0
 export PLACE_DONT_USE = DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* DFFHQN* DFFLQN*
 
 # Picture
-export IMAGE_WIDTH = 1000
+export IMAGE_WIDTH = 1400

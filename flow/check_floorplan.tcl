@@ -1,0 +1,327 @@
+# Floorplan and scan check
+
+set design $::env(DESIGN_NAME)
+set stage $::env(CHECK_STAGE)
+set failures 0
+
+proc pass {text} {
+  puts "pass: $text"
+}
+
+proc fail {text} {
+  puts "FAIL: $text"
+  incr ::failures
+}
+
+proc expect {condition text} {
+  if {[uplevel 1 [list expr $condition]]} {
+    pass $text
+  } else {
+    fail $text
+  }
+}
+
+# Targets of each level
+switch $design {
+  rtt_partition {
+    set pin_edges {north east}
+    set top_layer M5
+    set supply_layer M5
+    set macro_masters {fakeram_256x64}
+    set utilization 63.0
+  }
+  rtt_top {
+    set pin_edges {south}
+    set top_layer M7
+    set supply_layer M9
+    set macro_masters {fakeregfile_128x64}
+    set utilization {}
+  }
+  default {
+    error "no floorplan targets for $design"
+  }
+}
+
+# Read the stage
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+set def $::env(RESULTS_DIR)/$stage.def
+if {![file exists $def]} {
+  error "missing $def"
+}
+read_def $def
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set units [$block getDbUnitsPerMicron]
+proc um {value} {
+  expr {double($value) / $::units}
+}
+puts "checking $design at $stage"
+
+# Collect macros and cells
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set macros {}
+set cell_area 0.0
+set scan_flops 0
+set plain_flops {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock]} {
+    if {$name in $macro_masters} {
+      lappend macros $inst
+    }
+    continue
+  }
+  if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[string match SDF* $name]} {
+    incr scan_flops
+  } elseif {[regexp {^(DFF|DHL|DLL)} $name]} {
+    lappend plain_flops [$inst getName]
+  }
+}
+
+# Routing layers and supply pins
+expect {$::env(MAX_ROUTING_LAYER) eq $top_layer} "signal routing ends at $top_layer (flow setting $::env(MAX_ROUTING_LAYER))"
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+set supply_layers {}
+set high_pins {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      if {[$bterm getSigType] in {POWER GROUND}} {
+        dict set supply_layers [$layer getName] 1
+      } elseif {[$layer getRoutingLevel] > $top_level} {
+        lappend high_pins [$bterm getName]
+      }
+    }
+  }
+}
+expect {[llength $high_pins] == 0} "no signal pin above $top_layer [lrange $high_pins 0 4]"
+if {$stage ne "2_1_floorplan"} {
+  expect {[dict keys $supply_layers] eq $supply_layer} "supply pins on $supply_layer (found [dict keys $supply_layers])"
+}
+if {$design eq "rtt_partition"} {
+  set high_wires {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+          lappend high_wires [$net getName]
+        }
+      }
+    }
+  }
+  expect {[llength $high_wires] == 0} "no supply wire above $top_layer"
+}
+
+# Pin sides
+set wrong_side {}
+set south_pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set box [$bterm getBBox]
+  set sides {}
+  if {[$box yMax] >= [$die yMax]} { lappend sides north }
+  if {[$box yMin] <= [$die yMin]} { lappend sides south }
+  if {[$box xMax] >= [$die xMax]} { lappend sides east }
+  if {[$box xMin] <= [$die xMin]} { lappend sides west }
+  if {[llength $sides] != 1 || [lindex $sides 0] ni $pin_edges} {
+    lappend wrong_side "[$bterm getName] ($sides)"
+  }
+  if {$sides eq "south"} {
+    lappend south_pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [$bterm getName]]
+  }
+}
+expect {[llength $wrong_side] == 0} "every signal pin on the [join $pin_edges { or }] edge [lrange $wrong_side 0 4]"
+
+# Pin order of the top: parser fields in record order with each bit's four slots side by side,
+# then clock and reset, samples, register port and scan
+if {$design eq "rtt_top"} {
+  proc bits {name} {
+    set found {}
+    foreach bterm [$::block getBTerms] {
+      set port [$bterm getName]
+      if {$port eq $name} {
+        return [list $port]
+      }
+      if {[regexp "^$name\\\[(\\d+)\\\]$" $port -> index]} {
+        lappend found [list $index $port]
+      }
+    }
+    if {![llength $found]} {
+      fail "no port $name"
+    }
+    lmap bit [lsort -integer -index 0 $found] { lindex $bit 1 }
+  }
+  set expected {}
+  foreach field {valid src_addr dst_addr src_port dst_port seq ack flags payload_len timestamp} {
+    lappend expected {*}[bits parser_$field]
+  }
+  foreach port {clk rst_n sample_valid sample_data reg_req reg_write reg_addr reg_wdata reg_ack reg_rdata scan_en scan_in scan_out} {
+    lappend expected {*}[bits $port]
+  }
+  set found [lmap pin [lsort -integer -index 0 $south_pins] { lindex $pin 1 }]
+  set first_wrong -1
+  foreach want $expected have $found {
+    incr first_wrong
+    if {$want ne $have} break
+  }
+  if {$found eq $expected} {
+    pass "[llength $expected] south pins in order from west to east"
+  } else {
+    fail "south pin [expr {$first_wrong + 1}] from the west is [lindex $found $first_wrong], expected [lindex $expected $first_wrong]"
+  }
+}
+
+# Macros: columns of at most two, in facing pairs across a pin channel open at both ends
+proc dbu_of {microns} {
+  expr {round($microns * $::units)}
+}
+set channel [dbu_of $::env(PIN_CHANNEL)]
+set halo [dbu_of $::env(MACRO_HALO)]
+set columns {}
+foreach macro $macros {
+  dict lappend columns [[$macro getBBox] xMin] $macro
+}
+set problems {}
+dict for {x column} $columns {
+  set column [lsort -command {apply {{a b} { expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]} }}} $column]
+  set run 1
+  for {set i 1} {$i < [llength $column]} {incr i} {
+    set below [[lindex $column [expr {$i - 1}]] getBBox]
+    set above [[lindex $column $i] getBBox]
+    set run [expr {[$above yMin] - [$below yMax] < 2 * $halo ? $run + 1 : 1}]
+    if {$run > 2} {
+      lappend problems "column at x [um $x] holds more than two macros"
+    }
+  }
+}
+foreach macro $macros {
+  set box [$macro getBBox]
+  set orientation [$macro getOrient]
+  if {$orientation ni {R0 MY}} {
+    lappend problems "[$macro getName] is turned $orientation"
+    continue
+  }
+  set found 0
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {[$other_box yMin] != [$box yMin]} continue
+    if {$orientation eq "MY" && [$other getOrient] eq "R0" && [$other_box xMin] == [$box xMax] + $channel} {
+      set found 1
+    }
+    if {$orientation eq "R0" && [$other getOrient] eq "MY" && [$other_box xMax] == [$box xMin] - $channel} {
+      set found 1
+    }
+  }
+  if {!$found} {
+    lappend problems "[$macro getName] ($orientation) has no macro facing its pin edge across [um $channel] um"
+  }
+
+  # Nothing may close the channel beside the pin edge within a halo above or below the macro
+  if {$orientation eq "MY"} {
+    set channel_x0 [$box xMax]
+  } else {
+    set channel_x0 [expr {[$box xMin] - $channel}]
+  }
+  set channel_x1 [expr {$channel_x0 + $channel}]
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {[$other_box xMin] < $channel_x1 && [$other_box xMax] > $channel_x0 &&
+        [$other_box yMin] < [$box yMax] + 2 * $halo + [$box getDY] && [$other_box yMax] > [$box yMin] - 2 * $halo - [$box getDY]} {
+      lappend problems "[$other getName] closes the pin channel of [$macro getName]"
+    }
+  }
+}
+expect {[llength $macros] > 0} "[llength $macros] macros of [join $macro_masters]"
+expect {[llength $problems] == 0} "macros in columns of at most two, in facing pairs across open pin channels [lrange $problems 0 3]"
+
+# Partition cluster of the top: pin corners meet at the centre across 12 um channels
+if {$design eq "rtt_top"} {
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "rtt_partition"} {
+      set box [$inst getBBox]
+      lappend partitions [list [$box yMin] [$box xMin] $inst]
+    }
+  }
+  set partitions [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $partitions]] { lindex $entry 2 }]
+  expect {[llength $partitions] == 4} "four partitions"
+  if {[llength $partitions] == 4} {
+    set turns [lmap inst $partitions { $inst getOrient }]
+    expect {$turns eq {R0 MY MX R180}} "partitions turned R0, MY, MX and R180 from south-west to north-east (found $turns)"
+    lassign $partitions south_west south_east north_west
+    set across [um [expr {[[$south_east getBBox] xMin] - [[$south_west getBBox] xMax]}]]
+    set up [um [expr {[[$north_west getBBox] yMin] - [[$south_west getBBox] yMax]}]]
+    expect {abs($across - 12) < 0.1 && abs($up - 12) < 0.1} "centre channels $across and $up um wide"
+  }
+  set aspect [expr {double([$die dx]) / [$die dy]}]
+  expect {$aspect >= 1.35 && $aspect <= 1.65} "die [format %.1f [um [$die dx]]] x [format %.1f [um [$die dy]]] um, about 3:2 ([format %.2f $aspect])"
+}
+
+# Keep-outs: no row and no cell within the halo of a macro
+set crowded {}
+foreach macro $macros {
+  set box [$macro getBBox]
+  set x0 [expr {[$box xMin] - $halo + 1}]
+  set y0 [expr {[$box yMin] - $halo + 1}]
+  set x1 [expr {[$box xMax] + $halo - 1}]
+  set y1 [expr {[$box yMax] + $halo - 1}]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] < $x1 && [$row_box xMax] > $x0 && [$row_box yMin] < $y1 && [$row_box yMax] > $y0} {
+      lappend crowded "row [$row getName] at [$macro getName]"
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  set cell_box [$inst getBBox]
+  foreach macro $macros {
+    set box [$macro getBBox]
+    if {[$cell_box xMin] < [$box xMax] + $halo - 1 && [$cell_box xMax] > [$box xMin] - $halo + 1 &&
+        [$cell_box yMin] < [$box yMax] + $halo - 1 && [$cell_box yMax] > [$box yMin] - $halo + 1} {
+      lappend crowded "[$inst getName] at [$macro getName]"
+    }
+  }
+}
+expect {[llength $crowded] == 0} "nothing within [um $halo] um of a macro [lrange $crowded 0 3]"
+
+# Starting utilization: cells and the macro band with its keep-out, over the core
+if {$utilization ne "" && $stage eq "2_1_floorplan"} {
+  set x0 [$core xMax]; set y0 [$core yMax]; set x1 [$core xMin]; set y1 [$core yMin]
+  foreach macro $macros {
+    set box [$macro getBBox]
+    set x0 [expr {min($x0, [$box xMin] - $halo)}]
+    set y0 [expr {min($y0, [$box yMin] - $halo)}]
+    set x1 [expr {max($x1, [$box xMax] + $halo)}]
+    set y1 [expr {max($y1, [$box yMax] + $halo)}]
+  }
+  set x0 [expr {max($x0, [$core xMin])}]
+  set band_area [expr {[um [expr {$x1 - $x0}]] * [um [expr {$y1 - $y0}]]}]
+  set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+  set start [expr {100.0 * ($cell_area + $band_area) / $core_area}]
+  set side_ratio [expr {double([$core dx]) / [$core dy]}]
+  expect {abs($start - $utilization) <= 1.0} "starting utilization [format %.1f $start]% (target $utilization%, cells [format %.0f $cell_area] um2, band [format %.0f $band_area] um2)"
+  expect {abs($side_ratio - 1.0) <= 0.02} "near-square core [format %.2f [um [$core dx]]] x [format %.2f [um [$core dy]]] um"
+}
+
+# Scan flops
+if {$stage ne "2_1_floorplan"} {
+  expect {$scan_flops > 0} "$scan_flops scan flops"
+  expect {[llength $plain_flops] == 0} "no flop without scan [lrange $plain_flops 0 4]"
+}
+
+if {$failures} {
+  puts "$design $stage: $failures check(s) failed"
+  exit 1
+}
+puts "$design $stage: all checks passed"

@@ -38,6 +38,19 @@ proc report_stage {name} {
   puts "$name: [exec grep -E {^(worst slack|tns|Design area)} $file]"
 }
 
+# Swap the RVT cells of the matching instances to their LVT twins, which have the same footprint
+proc map_lvt {pattern} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $pattern [$inst getName]]} continue
+    if {[regexp {^(\w+_ASAP7_75t_)R$} [[$inst getMaster] getName] -> stem]} {
+      $inst swapMaster [[ord::get_db] findMaster ${stem}L]
+      incr count
+    }
+  }
+  puts "mapped $count cells of $pattern to LVT"
+}
+
 # Snap a length up to a whole number of grid steps
 proc snap_up {value grid} {
   expr {ceil($value / $grid - 1e-9) * $grid}

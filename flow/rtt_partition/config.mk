@@ -6,6 +6,7 @@ MACROS = fakeram_256x64
 SYNTH_BLACKBOXES =
 DONT_USE_CELLS = DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
 export SYNTH_BLACKBOXES
+export LVT_INSTANCES = *u_mix_line.*
 
 # Floorplan
 export CORE_UTILIZATION = 63

@@ -25,6 +25,10 @@ detailed_placement
 improve_placement
 check_placement -verbose
 
+# Map the mix lines in LVT last, because the hash's one line per cycle needs it at SS and repair
+# picks thresholds freely
+map_lvt $::env(LVT_INSTANCES)
+
 estimate_parasitics -placement
 report_stage 3_place
 save_stage 3_place

@@ -28,14 +28,25 @@ module rtt_tb;
   // run limits in cycles
   localparam int END_TIMEOUT_CYCLES = 3000;
   localparam int END_QUIET_CYCLES = 300;
+  localparam int SCRUB_IDLE_CYCLES = 2100;
   localparam int ERROR_LIMIT = 10;
 
   // register map
   localparam logic [15:0] ADDR_TIMEOUT = 16'h0001;
+  localparam logic [15:0] ADDR_PARSER_RECORDS = 16'h0010;
+  localparam logic [15:0] ADDR_EST_SAMPLES = 16'h0012;
+  localparam logic [15:0] ADDR_EST_DUPLICATES = 16'h0013;
+  localparam logic [15:0] ADDR_EST_TAG_UPDATES = 16'h0014;
   localparam logic [15:0] ADDR_PARTITION = 16'h0100;
   localparam int PARTITION_STRIDE = 'h40;
+  localparam int INDEX_LANE_RECORDS = 'h01;
   localparam int INDEX_OPS_INSERT = 'h02;
   localparam int INDEX_OPS_PROBE = 'h03;
+  localparam int INDEX_PROBE_MISSES = 'h04;
+  localparam int INDEX_PROBE_SAMPLES = 'h05;
+  localparam int INDEX_PROBE_RETRANSMISSIONS = 'h06;
+  localparam int INDEX_SCRUB_PASSES = 'h0c;
+  localparam int COUNTER_READS = 4 + 6 * SHARDS;
   localparam int FIGURE_READS = 2 * SHARDS;
 
   typedef struct {
@@ -46,6 +57,7 @@ module rtt_tb;
     int line;
     int figure_batch;
     int figure_index;
+    bit capture;
   } access_t;
 
   // clock and reset
@@ -128,6 +140,7 @@ module rtt_tb;
   logic [XSAMPLE_W-1:0] expected[SHARDS][$];
   int expected_total[SHARDS];
   int sample_count[SHARDS];
+  int samples_since_reset = 0;
 
   // register driver
   access_t access_queue[$];
@@ -138,6 +151,8 @@ module rtt_tb;
   int access_sampled_edge = 0;
   int last_ack_edge = -10;
   int latency_of[int];
+  logic [31:0] captured[logic [15:0]];
+  int captured_edge[logic [15:0]];
 
   // workload figure
   int marker_offset[string];
@@ -274,6 +289,7 @@ module rtt_tb;
       access.line = 0;
       access.figure_batch = batch;
       access.figure_index = i;
+      access.capture = 1'b0;
       access_queue.push_front(access);
     end
   endtask
@@ -400,6 +416,10 @@ module rtt_tb;
     if (current.figure_batch >= 0) begin
       record_figure_read(edge_number);
     end
+    if (current.capture) begin
+      captured[current.addr] = reg_rdata;
+      captured_edge[current.addr] = access_sampled_edge;
+    end
     access_busy = 1'b0;
   endtask
 
@@ -492,6 +512,7 @@ module rtt_tb;
       end
 
       sample_count[k]++;
+      samples_since_reset++;
       if (expected[k].size() == 0) begin
         fail($sformatf("bank %0d exports an extra sample: %s", k, describe_sample(sample)));
         continue;
@@ -571,7 +592,8 @@ module rtt_tb;
       endcase
     end
     $fclose(file);
-    watchdog_cycles = offset + ACCESS_BUDGET * (accesses + 2 * FIGURE_READS) + END_TIMEOUT_CYCLES + END_QUIET_CYCLES + 1000;
+    watchdog_cycles = offset + ACCESS_BUDGET * (accesses + 2 * FIGURE_READS + COUNTER_READS + 2 * SHARDS)
+                      + SCRUB_IDLE_CYCLES + END_TIMEOUT_CYCLES + END_QUIET_CYCLES + 1000;
     $display("read %0d stimulus lines from %s, %0d cycles of input", stim_lines.size(), path, offset);
   endtask
 
@@ -647,6 +669,7 @@ module rtt_tb;
         access.line = number;
         access.figure_batch = -1;
         access.figure_index = 0;
+        access.capture = 1'b0;
         if (access.write ? $sscanf(line, "W %h %h", access.addr, access.data) != 2
                          : $sscanf(line, "R %h %h %h", access.addr, access.data, access.mask) != 3) begin
           fail($sformatf("stimulus line %0d not understood", number));
@@ -662,6 +685,7 @@ module rtt_tb;
         void'($sscanf(line, "T %h", count));
         $display("reset for %0d cycles from cycle %0d", count, cycle + 1);
         rst_n = 1'b0;
+        samples_since_reset = 0;
         repeat (count) idle_cycle();
         rst_n = 1'b1;
       end
@@ -674,6 +698,105 @@ module rtt_tb;
       end
       default: fail($sformatf("stimulus line %0d not understood: %s", number, line));
     endcase
+  endtask
+
+  function automatic logic [15:0] partition_addr(input int partition, input int index);
+    return ADDR_PARTITION + 16'(PARTITION_STRIDE * partition + index);
+  endfunction
+
+  task automatic queue_capture(input logic [15:0] addr);
+    access_t access;
+    access.write = 1'b0;
+    access.addr = addr;
+    access.data = '0;
+    access.mask = '0;
+    access.line = 0;
+    access.figure_batch = -1;
+    access.figure_index = 0;
+    access.capture = 1'b1;
+    access_queue.push_back(access);
+  endtask
+
+  task automatic wait_for_register_port();
+    while (access_busy || access_queue.size() != 0) begin
+      idle_cycle();
+    end
+  endtask
+
+  // check the relations that the counters keep once the block is quiet
+  task automatic check_counters();
+    logic [31:0] lane_records = '0;
+    logic [31:0] shard_outcomes = '0;
+    logic [31:0] estimator_outcomes;
+    logic [31:0] probe_outcomes;
+    queue_capture(ADDR_PARSER_RECORDS);
+    queue_capture(ADDR_EST_SAMPLES);
+    queue_capture(ADDR_EST_DUPLICATES);
+    queue_capture(ADDR_EST_TAG_UPDATES);
+    for (int p = 0; p < SHARDS; p++) begin
+      queue_capture(partition_addr(p, INDEX_LANE_RECORDS));
+      queue_capture(partition_addr(p, INDEX_OPS_PROBE));
+      queue_capture(partition_addr(p, INDEX_PROBE_MISSES));
+      queue_capture(partition_addr(p, INDEX_PROBE_SAMPLES));
+      queue_capture(partition_addr(p, INDEX_PROBE_RETRANSMISSIONS));
+    end
+    wait_for_register_port();
+
+    // every probe has one outcome, and every sample or tag-only update one estimator outcome
+    for (int p = 0; p < SHARDS; p++) begin
+      lane_records += captured[partition_addr(p, INDEX_LANE_RECORDS)];
+      probe_outcomes = captured[partition_addr(p, INDEX_PROBE_MISSES)] + captured[partition_addr(p, INDEX_PROBE_SAMPLES)]
+                       + captured[partition_addr(p, INDEX_PROBE_RETRANSMISSIONS)];
+      shard_outcomes += captured[partition_addr(p, INDEX_PROBE_SAMPLES)]
+                        + captured[partition_addr(p, INDEX_PROBE_RETRANSMISSIONS)];
+      if (probe_outcomes != captured[partition_addr(p, INDEX_OPS_PROBE)]) begin
+        fail($sformatf("shard %0d issued %0d probes but counts %0d outcomes", p,
+                       captured[partition_addr(p, INDEX_OPS_PROBE)], probe_outcomes));
+      end
+    end
+    estimator_outcomes = captured[ADDR_EST_SAMPLES] + captured[ADDR_EST_DUPLICATES] + captured[ADDR_EST_TAG_UPDATES];
+    $display("counters: %0d parser records, %0d lane records, %0d shard samples and updates, %0d estimator outcomes",
+             captured[ADDR_PARSER_RECORDS], lane_records, shard_outcomes, estimator_outcomes);
+    if (captured[ADDR_PARSER_RECORDS] != lane_records) begin
+      fail($sformatf("PARSER_RECORDS is %0d but the lanes count %0d", captured[ADDR_PARSER_RECORDS], lane_records));
+    end
+    if (shard_outcomes != estimator_outcomes) begin
+      fail($sformatf("shards sent %0d samples and updates but the estimator counts %0d", shard_outcomes, estimator_outcomes));
+    end
+    if (captured[ADDR_EST_SAMPLES] != 32'(samples_since_reset)) begin
+      fail($sformatf("EST_SAMPLES is %0d but %0d samples left since reset", captured[ADDR_EST_SAMPLES], samples_since_reset));
+    end
+  endtask
+
+  // check that an idle block completes scrub passes at the idle rate
+  task automatic check_scrub_passes();
+    logic [31:0] start_passes[SHARDS];
+    int start_edge[SHARDS];
+    int width;
+    int passes;
+    for (int p = 0; p < SHARDS; p++) begin
+      queue_capture(partition_addr(p, INDEX_SCRUB_PASSES));
+    end
+    wait_for_register_port();
+    for (int p = 0; p < SHARDS; p++) begin
+      start_passes[p] = captured[partition_addr(p, INDEX_SCRUB_PASSES)];
+      start_edge[p] = captured_edge[partition_addr(p, INDEX_SCRUB_PASSES)];
+    end
+    repeat (SCRUB_IDLE_CYCLES) idle_cycle();
+    for (int p = 0; p < SHARDS; p++) begin
+      queue_capture(partition_addr(p, INDEX_SCRUB_PASSES));
+    end
+    wait_for_register_port();
+
+    // a pass takes 1,024 cycles when idle, and never more than the 1,400 of full load
+    for (int p = 0; p < SHARDS; p++) begin
+      width = captured_edge[partition_addr(p, INDEX_SCRUB_PASSES)] - start_edge[p];
+      passes = int'(captured[partition_addr(p, INDEX_SCRUB_PASSES)] - start_passes[p]);
+      $display("shard %0d: %0d scrub passes in %0d idle cycles", p, passes, width);
+      if (passes < width / 1400 || passes > (width + 1023) / 1024) begin
+        fail($sformatf("shard %0d completed %0d scrub passes in %0d idle cycles", p, passes, width));
+      end
+    end
   endtask
 
   // wait for every expected sample and access, then watch for extra samples
@@ -690,6 +813,12 @@ module rtt_tb;
       idle_cycle();
     end
     repeat (END_QUIET_CYCLES) idle_cycle();
+    check_counters();
+
+    // keep the workload run busy to its end, because its activity gives the power figure
+    if (!window_started) begin
+      check_scrub_passes();
+    end
 
     for (int k = 0; k < SHARDS; k++) begin
       $display("bank %0d: %0d samples", k, sample_count[k]);

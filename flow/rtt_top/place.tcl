@@ -18,10 +18,13 @@ report_stage 3_2_place_gp_timing
 repair_design -case_ports
 detailed_placement
 
-# Repair setup; hold waits for the clock tree
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-detailed_placement
+# Repair setup in two passes; hold waits for the clock tree. The first pass starts from the large
+# miss of unrepaired long wires, takes the target as out of reach and stops early.
+foreach pass {1 2} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+  detailed_placement
+}
 improve_placement
 check_placement -verbose
 

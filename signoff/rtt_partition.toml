@@ -10,6 +10,11 @@ gds = "build/rtt_partition/6_final.gds"
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
+# the flow-table macro of the top, which the bench around the partition simulates
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rtt_partition.sdc"]

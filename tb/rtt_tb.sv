@@ -272,10 +272,12 @@ module rtt_tb;
     return PARTITION_ACCESS_CYCLES;
   endfunction
 
+  function automatic logic [15:0] partition_addr(input int partition, input int index);
+    return ADDR_PARTITION + 16'(PARTITION_STRIDE * partition + index);
+  endfunction
+
   function automatic logic [15:0] figure_addr(input int index);
-    int partition = index / 2;
-    int register = (index % 2 == 0) ? INDEX_OPS_INSERT : INDEX_OPS_PROBE;
-    return ADDR_PARTITION + 16'(PARTITION_STRIDE * partition + register);
+    return partition_addr(index / 2, (index % 2 == 0) ? INDEX_OPS_INSERT : INDEX_OPS_PROBE);
   endfunction
 
   // queue one batch of operation counter reads ahead of the stimulus accesses
@@ -699,10 +701,6 @@ module rtt_tb;
       default: fail($sformatf("stimulus line %0d not understood: %s", number, line));
     endcase
   endtask
-
-  function automatic logic [15:0] partition_addr(input int partition, input int index);
-    return ADDR_PARTITION + 16'(PARTITION_STRIDE * partition + index);
-  endfunction
 
   task automatic queue_capture(input logic [15:0] addr);
     access_t access;

@@ -813,7 +813,7 @@ module rtt_tb;
     repeat (END_QUIET_CYCLES) idle_cycle();
     check_counters();
 
-    // keep the workload run busy to its end, because its activity gives the power figure
+    // leave the idle scrub check out of the workload run, whose activity gives the power figure
     if (!window_started) begin
       check_scrub_passes();
     end

@@ -60,6 +60,7 @@
   "spec": "doc/interface.rst",
   "model": "model/rtt_model.py",
   "macros": [
+    "rtt_partition",
     "fakeram_256x64",
     "fakeregfile_128x64"
   ],

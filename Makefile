@@ -72,15 +72,16 @@ export SDC_FILE = $(or $($(DESIGN_NAME)_SDC_FILE),constraints/$(DESIGN_NAME).sdc
 
 include $(FLOW_DIR)/config.mk
 
-# Slow corner libraries and views of the chosen threshold flavours
+# Libraries and views of the chosen threshold flavours; the flow works at the slow corner
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 vt_tag = $(patsubst %VT,%,$(1))
-export LIB_FILES = $(foreach vt,$(SYNTH_VT), \
-  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
-  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+corner_libs = $(foreach vt,$(SYNTH_VT), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+export LIB_FILES = $(call corner_libs,SS)
 MACRO_LIBS = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 export ADDITIONAL_LIBS = $(MACRO_LIBS) $(BLOCK_LIBS)
 export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -111,8 +112,12 @@ $(STAMP_DIR)/scan: $(STAMP_DIR)/pdn FORCE
 $(STAMP_DIR)/place: $(STAMP_DIR)/scan FORCE
 	$(call stage,$@,$(RESULTS_DIR)/2_3_scan.odb $(SDC_FILE) $(FLOW_DIR)/place.tcl $(FLOW_INPUTS),$(SETTINGS),$(call pnr_run,$(FLOW_DIR)/place.tcl,$(LOG_DIR)/3_place.log))
 
+# A hardened block's timing views are written one corner a session, so that no view takes
+# another corner's clock-to-output
+view = VIEW_CORNER=$(1) LIB_FILES='$(call corner_libs,$(2))' $(call pnr_run,$(FLOW_DIR)/abstract.tcl,$(LOG_DIR)/3_abstract_$(1).log)
+
 $(STAMP_DIR)/abstract: $(STAMP_DIR)/place FORCE
-	$(call stage,$@,$(RESULTS_DIR)/3_place.odb $(SDC_FILE) $(FLOW_DIR)/abstract.tcl $(FLOW_INPUTS),$(SETTINGS),$(call pnr_run,$(FLOW_DIR)/abstract.tcl,$(LOG_DIR)/3_abstract.log))
+	$(call stage,$@,$(RESULTS_DIR)/3_place.odb $(SDC_FILE) $(FLOW_DIR)/abstract.tcl $(FLOW_INPUTS),$(SETTINGS),$(call view,ss,SS) && $(call view,tt,TT) && $(call view,ff,FF))
 
 # The floorplan check and the picture read DEF in the open tools
 OPENROAD = openroad -exit -no_splash -threads $(NUM_CORES)

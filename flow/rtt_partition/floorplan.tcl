@@ -42,6 +42,7 @@ if {$side < $least} {
   puts "note: the band sets the core side ([format %.2f $least] um) above the utilization's ([format %.2f $side] um)"
   set side $least
 }
+# Keep the side a whole number of rows (0.27 um) and sites (0.054 um)
 set side [snap_up $side 1.08]
 set margin $::env(CORE_MARGIN)
 set die [expr {$side + 2 * $margin}]
@@ -53,7 +54,8 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $margin $margin [expr {$margin + $side}] [expr {$margin + $side}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
-# Place the groups along the south edge, away from the pins; pin edges face across each channel
+# Place the groups along the south edge, away from the pins; pin edges face across each channel.
+# The band starts on the M4 pitch so that the macros' M4 pins lie on tracks.
 set x0 $margin
 set y0 [snap_up [expr {$margin + $::env(BAND_OFFSET)}] 0.048]
 foreach ram $rams {

@@ -33,6 +33,8 @@ set channel $::env(CLUSTER_CHANNEL)
 set cluster_width [expr {2 * $partition_width + $channel}]
 set cluster_height [expr {2 * $partition_height + $channel}]
 set margin $::env(CORE_MARGIN)
+
+# Keep both sides a whole number of rows (0.27 um) and sites (0.054 um)
 set core_width [snap_up [expr {$cluster_width + $::env(EAST_STRIP)}] 1.08]
 set core_height [snap_up [expr {$::env(SOUTH_BAND) + $cluster_height}] 1.08]
 set die_width [expr {$core_width + 2 * $margin}]

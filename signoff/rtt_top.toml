@@ -14,7 +14,7 @@ model = ["tb/models/fakeram_256x64.v"]
 [[macro]]
 name = "rtt_partition"
 lef = "build/rtt_partition/rtt_partition.lef"
-lib = { slow = "build/rtt_partition/rtt_partition_ss.lib" }
+lib = { slow = "build/rtt_partition/rtt_partition_ss.lib", typical = "build/rtt_partition/rtt_partition_tt.lib", fast = "build/rtt_partition/rtt_partition_ff.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"

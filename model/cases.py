@@ -820,6 +820,60 @@ def estimator():
     distance("the two are 1 cycle apart", update, repeat, 1)
     run.idle(60)
 
+    run.note("every bank: a duplicate or a tag-only update, then a new sample 1 cycle later")
+    rows = [pool[0] for pool in flows_by_shard(rng, 1)]
+    lanes = list(range(model.LANES))
+    rng.shuffle(lanes)
+    plans = [{name: flow.data(0, rng.randrange(300, 1448)) for name in "pqrstu"} for flow in rows]
+
+    def in_every_bank(make):
+        slots = [None] * model.LANES
+        for flow, plan, lane in zip(rows, plans, lanes):
+            slots[lane] = make(flow, plan)
+        sent = run.send(slots)
+        return [sent[lane] for lane in lanes]
+
+    def acks(name):
+        return in_every_bank(lambda flow, plan: flow.ack(1, plan[name][1]))
+
+    # Data P waits longest, so the SRTT that it sets is above every later RTT
+    # and the sample after a duplicate takes the positive error.
+    in_every_bank(lambda flow, plan: plan["p"][0])
+    run.idle(500)
+    for name in "qrsut":
+        in_every_bank(lambda flow, plan, name=name: plan[name][0])
+        run.idle(3)
+    in_every_bank(lambda flow, plan: flow.segment(0, plan["t"][0].payload_len,
+                                                  seq=plan["t"][0].seq)[0])
+    run.idle(100)
+    acks("p")
+    run.idle(60)
+
+    # The duplicate reads its row from the table, and the sample behind it
+    # takes the duplicate's error through the forward path.
+    chain = [acks("p"), acks("q")]
+    for repeat, new in zip(*chain):
+        run.expect_probe("the repeat matches", repeat, 1)
+        run.expect_probe("the new ACK matches", new, 1)
+        distance("sample 1 cycle after a duplicate", repeat, new, 1)
+    run.idle(60)
+
+    run.note("every bank: a sample, its duplicate and a new sample on three cycles")
+    chain = [acks("r"), acks("r"), acks("u")]
+    for first_sample, repeat, new in zip(*chain):
+        run.expect_probe("the repeat matches", repeat, 1)
+        distance("duplicate 1 cycle after a sample", first_sample, repeat, 1)
+        distance("sample 1 cycle after that duplicate", repeat, new, 1)
+    run.idle(60)
+
+    run.note("every bank: a retransmission matched twice, then a new sample 1 cycle later")
+    chain = [acks("t"), acks("s")]
+    for update, new in zip(*chain):
+        run.expect_probe("the ACK finds both copies", update, 2)
+        run.expect_probe("the new ACK matches", new, 1)
+        distance("sample 1 cycle after a tag-only update", update, new, 1)
+    run.idle(60)
+
     run.note("first samples of other rows in every bank")
     others = flows_by_shard(rng, 2)
     for pool in others:
@@ -834,9 +888,10 @@ def estimator():
             run.send_on(rng.randrange(model.LANES), flow.ack(1, flow.end))
             run.idle(rng.randrange(1, 4))
 
-    run.expect_counter("duplicates: repeat, two equal tags, repeat after the update",
-                       "top", "EST_DUPLICATES", 4)
-    run.expect_counter("one tag-only update", "top", "EST_TAG_UPDATES", 1)
+    run.expect_counter("duplicates: repeat, two equal tags, repeat after the update, "
+                       "and two in every bank", "top", "EST_DUPLICATES", 4 + 2 * model.SHARDS)
+    run.expect_counter("one tag-only update, and one in every bank", "top", "EST_TAG_UPDATES",
+                       1 + model.SHARDS)
     run.finish()
     return run
 

@@ -409,7 +409,8 @@ def reset():
     run.drain()
     for name in ("PARSER_RECORDS", "PARSER_CLEAR_DROPS", "EST_SAMPLES"):
         run.read(top_address(name))
-    run.expect_counter("every slot dropped through the clear", "top", "PARSER_CLEAR_DROPS", 4 * 256)
+    clear_drops = run.block.counters.total("top", "PARSER_CLEAR_DROPS")
+    run.expect("every slot dropped through the clear", lambda: clear_drops == 4 * 256)
     run.quiet()
     sampled = {model.unpack_sample(sample.word)["flow"] for sample in run.block.samples}
 
@@ -447,10 +448,12 @@ def reset():
             after.cycle(1)
     after.settle()
 
+    epoch = run.block.epoch
+
     def first_again():
         for sample in run.block.samples:
             fields = model.unpack_sample(sample.word)
-            if sample.epoch == run.block.epoch and fields["flow"] in sampled:
+            if sample.epoch == epoch and fields["flow"] in sampled:
                 return fields["first"] == 1
         return False
 
@@ -459,6 +462,38 @@ def reset():
         run.expect_probe("ACK of data sent before the reset misses", slot, 0)
     run.expect("some ACKs of data cut by the reset were sent", lambda: len(cut_acks) > 20)
     run.expect("a row sampled before the reset starts again", first_again)
+
+    # With every queue full of combined records, each queue spends four
+    # cycles of eight between the probe and the insert of its head. Two fills
+    # that start alike and end four cycles apart leave every queue in that
+    # state at one of the two resets.
+    def combined(shard):
+        flow = run.rng.choice(pools[shard])
+        return flow.data(0, 64, ack=run.rng.getrandbits(32))[0]
+
+    def probe_first():
+        run.note("a combined record is the first record of every queue after the reset")
+        run.idle_until(model.FIRST_PROCESSED_EDGE)
+        for step in range(model.LANES):
+            run.send([combined((step + lane) % model.SHARDS) for lane in range(model.LANES)])
+        run.drain()
+        counts = [run.read(partition_address(partition, name))
+                  for partition in range(model.SHARDS) for name in ("OPS_PROBE", "OPS_INSERT")]
+        run.expect("operation counts after the first records are exact",
+                   lambda: all(access.mask == model.MASK32 for access in counts))
+        run.quiet()
+
+    run.drain()
+    run.idle(model.RESET_QUIET_CYCLES)
+    run.reset()
+    probe_first()
+    fill = 96
+    for extra in (0, 4):
+        run.note(f"combined records on every slot for {fill + extra} cycles, then a reset")
+        for step in range(fill + extra):
+            run.send([combined((step + lane) % model.SHARDS) for lane in range(model.LANES)])
+        run.reset()
+        probe_first()
     run.finish()
     return run
 

@@ -1036,6 +1036,20 @@ def expiry():
     kept = pools[1][2]
     kept_segment, kept_end = kept.data(0, 600)
     kept_segment = run.send_on(1, kept_segment)
+
+    run.note("every stage of every shard: two entries left to expire")
+    left = []
+    for _ in range(2 * model.STAGES):
+        left.append(run.send([pools[shard][5].data(0, 300)[0] for shard in range(model.SHARDS)]))
+
+    def two_in_every_stage():
+        for shard in range(model.SHARDS):
+            stages = sorted(run.insert_of(slots[shard]).stage for slots in left)
+            if stages != sorted(2 * list(range(model.STAGES))):
+                return False
+        return True
+
+    run.expect("two entries left in every stage", two_in_every_stage)
     run.idle(600)
 
     run.note("shard 1: a record stamped 3 us late must not set local time back")

@@ -182,10 +182,10 @@ module rtt_regs
 
   assign forward_done = |pending_q && (pending_q & ~csr_ack) == '0;
 
-  // Return the acknowledge and the read data from port registers, whose
-  // inputs are all registered so that they can sit beside the pins
+  // Register the partition reply beside the block
   logic [31:0] forward_data;
-  logic [31:0] rdata_q;
+  logic        forward_ack_q;
+  logic [31:0] forward_data_q;
 
   always_comb begin
     forward_data = '0;
@@ -194,12 +194,28 @@ module rtt_regs
   end
 
   always_ff @(posedge clk) begin
+    if (reset_q)
+      forward_ack_q <= 1'b0;
+    else
+      forward_ack_q <= forward_done;
+  end
+
+  always_ff @(posedge clk) begin
+    forward_data_q <= forward_data;
+  end
+
+  // Drive the port from registers that sit beside the pins, far from the
+  // block. They only pick between registered values, so the long wire has
+  // its cycle to itself.
+  logic [31:0] rdata_q;
+
+  always_ff @(posedge clk) begin
     if (reset_q) begin
       ack_q <= 1'b0;
       rdata_q <= '0;
     end else begin
-      ack_q <= top_q | forward_done;
-      rdata_q <= top_q ? top_data_q : forward_done ? forward_data : '0;
+      ack_q <= top_q | forward_ack_q;
+      rdata_q <= top_q ? top_data_q : forward_ack_q ? forward_data_q : '0;
     end
   end
 

@@ -5,7 +5,7 @@ module rtt_regs_tb;
   localparam int PARTITIONS = 4;
   localparam int PARTITION_LATENCY = 2;
   localparam int TOP_LATENCY = 3;
-  localparam int FORWARD_LATENCY = PARTITION_LATENCY + 5;
+  localparam int FORWARD_LATENCY = PARTITION_LATENCY + 6;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;

@@ -54,6 +54,7 @@
       "+test=estimator",
       "+test=expiry",
       "+test=overflow",
+      "+test=scrub",
       "+test=registers"
     ]
   },

@@ -170,6 +170,17 @@ class Run:
         self.lines.append(access)
         return access
 
+    def scrub_relation(self, floors):
+        """Read SCRUB_PASSES, then SCRUB_INVALIDATIONS, of every partition.
+
+        The testbench requires, for a partition whose SCRUB_PASSES reads 2 or
+        more, that SCRUB_INVALIDATIONS reaches that partition's floor.
+        """
+        self.lines.append("V " + " ".join(f"{floor:x}" for floor in floors))
+        for name in ("SCRUB_PASSES", "SCRUB_INVALIDATIONS"):
+            for partition in range(model.SHARDS):
+                self.block.read(partition_address(partition, name))
+
     def drain(self):
         cycles = self.block.drain_cycles() + DRAIN_MARGIN
         self.lines.append(f"D {cycles:x}")
@@ -1078,6 +1089,100 @@ def expiry():
     capped = [(TIMEOUT, 0xFFFF_FFFF), (TIMEOUT, None)] + [
         (partition_address(partition, "TIMEOUT"), None) for partition in range(model.SHARDS)]
     run.finish(capped)
+    return run
+
+
+def walk_position(address):
+    """Place of a stage address in the scrubber's walk, which goes row by row
+    and visits the four macros (address bits 9:8) of a row in turn."""
+    return (address & 0xFF) * 4 + (address >> 8)
+
+
+def probe_address(slot, stage):
+    record = model.lane(with_stamp(slot, 0))
+    return model.stage_hash(record.a, record.b, record.c, record.probe_key,
+                            record.direction ^ 1, stage)[0]
+
+
+@run_case
+def scrub():
+    """Scrub passes against invalidations while one stage of every shard lags."""
+    run = Run("scrub", seed=9)
+    rng = run.rng
+    pools = flows_by_shard(rng, 3)
+    timeout = 2000
+    late = 5000
+    held_macro = 2
+    held_cycles = 600
+
+    # The walk starts at the first processed edge and reads one entry a cycle
+    # while nothing holds it up. The entries of the lagging stage are written
+    # just behind the walk, so only the second pass reaches them, and the read
+    # falls after the other stages' second pass but before the lagging stage
+    # comes back to them.
+    insert_position = 900
+    insert_edge = model.FIRST_PROCESSED_EDGE + insert_position
+    read_edge = model.FIRST_PROCESSED_EDGE + 2270
+    band = (insert_position - 70, insert_position - 20)
+
+    # A pass starts after the clear and takes 1,024 cycles or more, so every
+    # stage's second pass visits each entry written before this edge.
+    written_by = model.FIRST_PROCESSED_EDGE + model.TABLE_ENTRIES - model.PIPELINE_MARGIN
+
+    def expired_entry(shard, stage):
+        flow = pools[shard][1]
+        while True:
+            segment, _ = flow.segment(0, 200, seq=rng.getrandbits(32))
+            place = walk_position(stage_address(segment, stage))
+            if stage != lagging[shard] or band[0] <= place <= band[1]:
+                return segment
+
+    def held_probe(shard):
+        flow = pools[shard][2]
+        while True:
+            slot = flow.ack(1, rng.getrandbits(32))
+            if probe_address(slot, lagging[shard]) >> 8 == held_macro:
+                return slot
+
+    def floor(shard):
+        count = 0
+        for entry in run.block.shards[shard].entries:
+            if entry.written > written_by or entry.replaced is not None:
+                continue
+            _, certain = run.block.shards[shard].window(entry, entry.written, run.block.cycle)
+            count += int(certain.all())
+        return count
+
+    for epoch in range(model.STAGES):
+        lagging = [(shard + epoch) % model.STAGES for shard in range(model.SHARDS)]
+        run.reset()
+        run.note(f"epoch {epoch}: stages {lagging} lag in shards 0 to 3")
+        run.write(TIMEOUT, timeout)
+        run.idle_until(model.FIRST_PROCESSED_EDGE + 8)
+        run.send([pools[shard][0].ack(1, rng.getrandbits(32)) for shard in range(model.SHARDS)])
+
+        run.note("two expired entries in every stage, those of the lagging stage behind its walk")
+        run.idle_until(insert_edge)
+        for step in range(2 * model.STAGES):
+            stage = step % model.STAGES
+            segments = [expired_entry(shard, stage) for shard in range(model.SHARDS)]
+            sent = run.send([with_stamp(segment, run.stamp(shard) - late)
+                             for shard, segment in enumerate(segments)])
+            for slot in sent:
+                run.expect("the entry lands in its planned stage",
+                           lambda slot=slot, stage=stage: run.insert_of(slot).stage == stage)
+
+        run.note("probes that use one macro of the lagging stage on every cycle hold its walk")
+        for _ in range(held_cycles):
+            run.send([held_probe(shard) for shard in range(model.SHARDS)])
+
+        run.note("once two passes are counted, every expired entry written early is gone")
+        run.idle_until(read_edge)
+        run.scrub_relation([floor(shard) for shard in range(model.SHARDS)])
+        run.quiet()
+        run.idle(400)
+
+    run.finish()
     return run
 
 

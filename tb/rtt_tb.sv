@@ -45,6 +45,7 @@ module rtt_tb;
   localparam int INDEX_PROBE_MISSES = 'h04;
   localparam int INDEX_PROBE_SAMPLES = 'h05;
   localparam int INDEX_PROBE_RETRANSMISSIONS = 'h06;
+  localparam int INDEX_SCRUB_INVALIDATIONS = 'h07;
   localparam int INDEX_SCRUB_PASSES = 'h0c;
   localparam int COUNTER_READS = 4 + 6 * SHARDS;
   localparam int FIGURE_READS = 2 * SHARDS;
@@ -58,6 +59,7 @@ module rtt_tb;
     int figure_batch;
     int figure_index;
     bit capture;
+    int scrub_floor;
   } access_t;
 
   // clock and reset
@@ -292,6 +294,7 @@ module rtt_tb;
       access.figure_batch = batch;
       access.figure_index = i;
       access.capture = 1'b0;
+      access.scrub_floor = -1;
       access_queue.push_front(access);
     end
   endtask
@@ -397,6 +400,19 @@ module rtt_tb;
     end
   endtask
 
+  // A second counted pass means that every stage has walked all its entries
+  // since the end of its first pass, so the entries expired before then are gone.
+  task automatic check_scrub_floor(input logic [31:0] invalidations);
+    int partition = (int'(current.addr) - int'(ADDR_PARTITION)) / PARTITION_STRIDE;
+    logic [31:0] passes = captured[partition_addr(partition, INDEX_SCRUB_PASSES)];
+    $display("shard %0d: %0d scrub passes, then %0d invalidations against a floor of %0d",
+             partition, passes, invalidations, current.scrub_floor);
+    if (passes >= 2 && invalidations < 32'(current.scrub_floor)) begin
+      fail($sformatf("shard %0d counts %0d scrub passes but only %0d of %0d expired entries are invalidated",
+                     partition, passes, invalidations, current.scrub_floor));
+    end
+  endtask
+
   // check an acknowledged access
   task automatic complete_access(input int edge_number);
     int latency = edge_number - access_sampled_edge;
@@ -421,6 +437,9 @@ module rtt_tb;
     if (current.capture) begin
       captured[current.addr] = reg_rdata;
       captured_edge[current.addr] = access_sampled_edge;
+    end
+    if (current.scrub_floor >= 0) begin
+      check_scrub_floor(reg_rdata);
     end
     access_busy = 1'b0;
   endtask
@@ -585,6 +604,7 @@ module rtt_tb;
         "P": offset++;
         "B": barriers++;
         "R", "W": accesses++;
+        "V": accesses += 2 * SHARDS;
         "M": begin
           void'($sscanf(line, "M %s", word));
           marker_offset[word] = offset;
@@ -672,11 +692,24 @@ module rtt_tb;
         access.figure_batch = -1;
         access.figure_index = 0;
         access.capture = 1'b0;
+        access.scrub_floor = -1;
         if (access.write ? $sscanf(line, "W %h %h", access.addr, access.data) != 2
                          : $sscanf(line, "R %h %h %h", access.addr, access.data, access.mask) != 3) begin
           fail($sformatf("stimulus line %0d not understood", number));
         end
         access_queue.push_back(access);
+      end
+      "V": begin
+        int floors[SHARDS];
+        if ($sscanf(line, "V %h %h %h %h", floors[0], floors[1], floors[2], floors[3]) != SHARDS) begin
+          fail($sformatf("stimulus line %0d not understood", number));
+        end
+        for (int p = 0; p < SHARDS; p++) begin
+          queue_capture(partition_addr(p, INDEX_SCRUB_PASSES));
+        end
+        for (int p = 0; p < SHARDS; p++) begin
+          queue_scrub_floor(p, floors[p]);
+        end
       end
       "B": begin
         while (access_busy || access_queue.size() != 0) begin
@@ -712,6 +745,22 @@ module rtt_tb;
     access.figure_batch = -1;
     access.figure_index = 0;
     access.capture = 1'b1;
+    access.scrub_floor = -1;
+    access_queue.push_back(access);
+  endtask
+
+  // read SCRUB_INVALIDATIONS and hold it to a floor once two passes are counted
+  task automatic queue_scrub_floor(input int partition, input int floor);
+    access_t access;
+    access.write = 1'b0;
+    access.addr = partition_addr(partition, INDEX_SCRUB_INVALIDATIONS);
+    access.data = '0;
+    access.mask = '0;
+    access.line = 0;
+    access.figure_batch = -1;
+    access.figure_index = 0;
+    access.capture = 1'b0;
+    access.scrub_floor = floor;
     access_queue.push_back(access);
   endtask
 

@@ -112,7 +112,7 @@ $(STAMP_DIR)/scan: $(STAMP_DIR)/pdn FORCE
 	$(call stage,$@,$(RESULTS_DIR)/2_2_pdn.odb $(FLOW_DIR)/scan.tcl $(FLOW_INPUTS),$(SETTINGS),$(call pnr_run,$(FLOW_DIR)/scan.tcl,$(LOG_DIR)/2_3_scan.log))
 
 $(STAMP_DIR)/place: $(STAMP_DIR)/scan FORCE
-	$(call stage,$@,$(RESULTS_DIR)/2_3_scan.odb $(SDC_FILE) $(FLOW_DIR)/place.tcl $(FLOW_INPUTS),$(SETTINGS),$(call pnr_run,$(FLOW_DIR)/place.tcl,$(LOG_DIR)/3_place.log))
+	$(call stage,$@,$(RESULTS_DIR)/2_3_scan.odb $(SDC_FILE) $(FLOW_DIR)/place.tcl $(wildcard $(FLOW_DIR)/stations.tcl) $(FLOW_INPUTS),$(SETTINGS),$(call pnr_run,$(FLOW_DIR)/place.tcl,$(LOG_DIR)/3_place.log))
 
 # A hardened block's timing views are written one corner a session, so that no view takes
 # another corner's clock-to-output

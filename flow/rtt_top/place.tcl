@@ -9,6 +9,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_placement -density $::env(PLACE_DENSITY)
 save_stage 3_1_place_gp
 
+# Place the stations and port registers by design and hold them, because the placer bunches a
+# pipeline of stations along its shortest wire
+source $::env(FLOW_DIR)/stations.tcl
+
 # Place again for timing
 global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement

@@ -1,0 +1,256 @@
+# rtt_top station placement
+
+set block [ord::get_db_block]
+set designed {}
+
+# Index the instances by their plain names
+set instance_names {}
+foreach inst [$block getInsts] {
+  lappend instance_names [list [string map {\\ {}} [$inst getName]] $inst]
+}
+
+proc instances_under {prefix {required 1}} {
+  set length [string length $prefix]
+  set found {}
+  foreach entry $::instance_names {
+    if {[string equal -length $length $prefix [lindex $entry 0]]} {
+      lappend found [lindex $entry 1]
+    }
+  }
+  if {$required && ![llength $found]} {
+    error "no instance named $prefix*"
+  }
+  return $found
+}
+
+proc is_flop {inst} {
+  string match SDF* [[$inst getMaster] getName]
+}
+
+proc box_centre {box} {
+  list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc mean_point {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  set count [llength $points]
+  list [expr {$x / $count}] [expr {$y / $count}]
+}
+
+# Ports and partition pins on a net
+proc net_pins {net} {
+  set points {}
+  foreach bterm [$net getBTerms] {
+    lappend points [box_centre [$bterm getBBox]]
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend points [box_centre [$iterm getBBox]]
+    }
+  }
+  return $points
+}
+
+# Ports and partition pins that a flop's data pins reach, directly or through one gate
+proc linked_pins {flop} {
+  set points {}
+  foreach pin {D QN} {
+    set net [[$flop findITerm $pin] getNet]
+    if {$net eq "NULL"} continue
+    lappend points {*}[net_pins $net]
+    foreach iterm [$net getITerms] {
+      set gate [$iterm getInst]
+      if {$gate eq $flop || [is_flop $gate] || [[$gate getMaster] isBlock]} continue
+      foreach other [$gate getITerms] {
+        set other_net [$other getNet]
+        if {$other_net ne "NULL" && $other_net ne $net && ![$other isSpecial]} {
+          lappend points {*}[net_pins $other_net]
+        }
+      }
+    }
+  }
+  return $points
+}
+
+# Flops within two gates of a port
+proc port_flops {bterm} {
+  set found {}
+  set nets [list [$bterm getNet]]
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+        if {[is_flop $inst]} {
+          if {[[$iterm getMTerm] getName] in {D QN}} {
+            lappend found $inst
+          }
+          continue
+        }
+        if {$depth == 2} continue
+        foreach other [$inst getITerms] {
+          if {($input ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+            lappend next [$other getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  lsort -unique $found
+}
+
+proc place_centred {inst x y} {
+  set master [$inst getMaster]
+  set left [expr {$x - [microns [$master getWidth]] / 2}]
+  set bottom [expr {$y - [microns [$master getHeight]] / 2}]
+  place_inst -name [$inst getName] -location [list $left $bottom]
+  lappend ::designed $inst
+}
+
+# Lay cells out in rows of a given width around a point. Every cell is followed by a gap of its
+# own width, so that repair finds room for buffers beside a station; the legalizer settles them.
+proc place_array {insts x y width} {
+  set total 0.0
+  foreach inst $insts {
+    set total [expr {$total + 2 * [microns [[$inst getMaster] getWidth]]}]
+  }
+  set row_height 0.27
+  set rows [expr {int(ceil($total / $width))}]
+  set left [expr {$x - $width / 2}]
+  set cursor $left
+  set row_y [expr {$y - $rows * $row_height / 2}]
+  foreach inst $insts {
+    set cell_width [microns [[$inst getMaster] getWidth]]
+    if {$cursor + $cell_width > $left + $width} {
+      set cursor $left
+      set row_y [expr {$row_y + $row_height}]
+    }
+    place_inst -name [$inst getName] -location [list $cursor $row_y]
+    lappend ::designed $inst
+    set cursor [expr {$cursor + 2 * $cell_width}]
+  }
+}
+
+# Place each flop of a group beside the pins that it reaches, and return the group's centre
+proc place_by_pins {insts} {
+  set centres {}
+  foreach inst $insts {
+    if {![is_flop $inst]} continue
+    set points [linked_pins $inst]
+    if {![llength $points]} {
+      error "[$inst getName] reaches no port or partition pin"
+    }
+    set centre [mean_point $points]
+    place_centred $inst {*}$centre
+    lappend centres $centre
+  }
+  mean_point $centres
+}
+
+# Find the cluster, its centre and the south band
+set partition_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "rtt_partition"} {
+    set box [$inst getBBox]
+    lappend partition_boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+  }
+}
+set cluster_west [tcl::mathfunc::min {*}[lmap box $partition_boxes { lindex $box 0 }]]
+set cluster_south [tcl::mathfunc::min {*}[lmap box $partition_boxes { lindex $box 1 }]]
+set cluster_east [tcl::mathfunc::max {*}[lmap box $partition_boxes { lindex $box 2 }]]
+set cluster_north [tcl::mathfunc::max {*}[lmap box $partition_boxes { lindex $box 3 }]]
+set centre_x [expr {($cluster_west + $cluster_east) / 2}]
+set centre_y [expr {($cluster_south + $cluster_north) / 2}]
+set channel $::env(CLUSTER_CHANNEL)
+set core_south [microns [[$block getCoreArea] yMin]]
+set band_middle [expr {($core_south + $cluster_south) / 2}]
+puts "cluster centre ($centre_x, $centre_y), band middle at $band_middle"
+
+# Place the port registers over their own pins
+set port_count 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(parser_|sample_|reg_)} [$bterm getName]]} continue
+  set pin_x [lindex [box_centre [$bterm getBBox]] 0]
+  foreach flop [port_flops $bterm] {
+    place_centred $flop $pin_x [expr {$core_south + 0.135}]
+    incr port_count
+  }
+}
+puts "placed $port_count port registers over their pins"
+
+# Place parser stations 2 at the foot of the vertical channel, with the parser's reset register,
+# clear timer and event registers that they share, and stations 3 beside the lane inputs
+set parser_middle {}
+foreach lane {0 1 2 3} {
+  lappend parser_middle {*}[instances_under "u_parser.g_lane\[$lane\].u_station_2."]
+}
+foreach prefix {u_parser.reset_q u_parser.u_clear. u_parser.accepted_q u_parser.dropped_q} {
+  lappend parser_middle {*}[instances_under $prefix]
+}
+place_array $parser_middle $centre_x $band_middle [expr {3 * $channel}]
+foreach lane {0 1 2 3} {
+  place_by_pins [instances_under "u_parser.g_lane\[$lane\].u_station_3."]
+}
+
+# Place crossbar stations 1 beside the lane outputs and the west and east stations 3 beside the
+# shard inputs. Each station 2 stands in the horizontal channel next to the centre, on the side
+# and in the half of its own partition, and the crossbar's reset register at the centre.
+foreach lane {0 1 2 3} {
+  set first [place_by_pins [instances_under "u_crossbar.g_lane\[$lane\].u_station_1."]]
+  place_by_pins [instances_under "u_crossbar.g_lane\[$lane\].u_station_3"]
+  set side_x [expr {[lindex $first 0] < $centre_x ? -1 : 1}]
+  set side_y [expr {[lindex $first 1] < $centre_y ? -1 : 1}]
+  place_array [instances_under "u_crossbar.g_lane\[$lane\].u_station_2."] \
+    [expr {$centre_x + $side_x * 2 * $channel}] [expr {$centre_y + $side_y * $channel / 4}] [expr {2 * $channel}]
+}
+place_array [instances_under u_crossbar.reset_q] $centre_x $centre_y 2
+
+# Place the sample stations along the horizontal channel to the strip: the last one level with
+# its estimator bank, the one before where the channel meets the strip, and a first of three
+# halfway along the channel's east arm
+set hops [expr {[llength [instances_under "g_shard\[0\].u_sample_station_3." 0]] ? 3 : 2}]
+set channel_end {}
+foreach shard {0 1 2 3} {
+  if {$hops == 3} {
+    place_array [instances_under "g_shard\[$shard\].u_sample_station_1."] \
+      [expr {($centre_x + $cluster_east) / 2}] [expr {$centre_y + ($shard - 1.5) * $channel / 4}] [expr {2 * $channel}]
+  }
+  lappend channel_end {*}[instances_under "g_shard\[$shard\].u_sample_station_[expr {$hops - 1}]."]
+}
+
+# Place the register bus stations at the channel's end too
+foreach partition {0 1 2 3} {
+  lappend channel_end {*}[instances_under "g_csr\[$partition\].u_request_station."]
+  lappend channel_end {*}[instances_under "g_csr\[$partition\].u_response_station."]
+}
+place_array $channel_end [expr {$cluster_east + $channel}] $centre_y [expr {2 * $channel}]
+
+foreach shard {0 1 2 3} {
+  set points {}
+  set bank_west {}
+  foreach macro [instances_under "u_estimator.g_bank\[$shard\].u_bank.g_macro"] {
+    lappend points [box_centre [$macro getBBox]]
+    set west [microns [[$macro getBBox] xMin]]
+    if {$bank_west eq "" || $west < $bank_west} {
+      set bank_west $west
+    }
+  }
+  place_array [instances_under "g_shard\[$shard\].u_sample_station_$hops."] \
+    [expr {($cluster_east + $bank_west) / 2}] [lindex [mean_point $points] 1] $channel
+}
+
+# Legalize the designed cells and hold them
+detailed_placement
+foreach inst $designed {
+  $inst setPlacementStatus FIRM
+}
+puts "fixed [llength $designed] station and port cells"

@@ -264,7 +264,7 @@ if {$design eq "rtt_top"} {
     expect {abs($across - 12) < 0.1 && abs($up - 12) < 0.1} "centre channels $across and $up um wide"
   }
   set aspect [expr {double([$die dx]) / [$die dy]}]
-  expect {$aspect >= 1.35 && $aspect <= 1.65} "die [format %.1f [um [$die dx]]] x [format %.1f [um [$die dy]]] um, about 3:2 ([format %.2f $aspect])"
+  expect {abs($aspect - 1.5) <= 0.05} "die [format %.1f [um [$die dx]]] x [format %.1f [um [$die dy]]] um, about 3:2 ([format %.2f $aspect])"
 }
 
 # Keep-outs: no row and no cell within the halo of a macro

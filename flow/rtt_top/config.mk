@@ -13,7 +13,9 @@ export SYNTH_BLACKBOXES
 export CORE_MARGIN = 1.08
 export CLUSTER_CHANNEL = 12
 export SOUTH_BAND = 20.52
-export EAST_STRIP = 190
+# The strip is 230 um wide, which makes the outline 3:2 (627.5 x 418.0 um) and leaves the estimator
+# and the sample stations more room beside the banks
+export EAST_STRIP = 230
 export MACRO_HALO = 1.08
 export PIN_CHANNEL = 6.48
 export STRIP_SOUTH_GAP = 28.08

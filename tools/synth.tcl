@@ -30,7 +30,8 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# Keep the inner stages, which guide the equivalence check
+synthesize -effort $::env(SYNTH_EFFORT) -stages $results/1_synth_stages
 
 # Report and write
 report_results > $reports/synth_results.rpt

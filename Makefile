@@ -11,7 +11,7 @@ export NUM_CORES PLATFORM_DIR SIGNOFF_DIR MODE
 
 include tools/tools.mk
 
-.PHONY: all place synth floorplan pdn scan abstract check image clean-partition clean-top check-floorplan images FORCE
+.PHONY: all place synth floorplan pdn scan abstract netlist equiv check image clean-partition clean-top check-floorplan images FORCE
 .DELETE_ON_ERROR:
 
 ifndef DESIGN_NAME
@@ -24,6 +24,8 @@ place: partition-place top-place
 check-floorplan: partition-check top-check
 
 images: partition-image top-image
+
+equiv: partition-equiv top-equiv
 
 # Level targets run this file again with the level's own settings
 partition-%: FORCE
@@ -96,7 +98,7 @@ TECH_INPUTS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(LIB_FILES) $(ADDITIONAL
 FLOW_INPUTS = Makefile tools/tools.mk $(FLOW_DIR)/config.mk $(FLOW_DIR)/setup.tcl $(wildcard $(FLOW_LIB)/*.tcl)
 SETTINGS = $(NUM_CORES) $(MODE) $(VERILOG_FILES) $(SDC_FILE)
 
-synth floorplan pdn scan place abstract check image: %: $(STAMP_DIR)/%
+synth floorplan pdn scan place abstract netlist equiv check image: %: $(STAMP_DIR)/%
 
 # Synthesis sees a hardened block as a black box
 $(STAMP_DIR)/synth: FORCE
@@ -120,6 +122,14 @@ view = VIEW_CORNER=$(1) LIB_FILES='$(call corner_libs,$(2))' $(call pnr_run,$(FL
 
 $(STAMP_DIR)/abstract: $(STAMP_DIR)/place FORCE
 	$(call stage,$@,$(RESULTS_DIR)/3_place.odb $(SDC_FILE) $(FLOW_DIR)/abstract.tcl $(FLOW_INPUTS),$(SETTINGS),$(call view,ss,SS) && $(call view,tt,TT) && $(call view,ff,FF))
+
+# Placed netlist, and its copy for the equivalence check
+$(STAMP_DIR)/netlist: $(STAMP_DIR)/place FORCE
+	$(call stage,$@,$(RESULTS_DIR)/3_place.odb flow/write_netlist.tcl $(FLOW_INPUTS),$(SETTINGS),$(call pnr_run,flow/write_netlist.tcl,$(LOG_DIR)/3_netlist.log))
+
+# The check compares with the RTL; the stages of synthesis guide it
+$(STAMP_DIR)/equiv: $(STAMP_DIR)/netlist FORCE
+	$(call stage,$@,$(RESULTS_DIR)/3_place_equiv.v $(VERILOG_FILES) $(EQUIV) $(FLOW_INPUTS) $(LIB_FILES) $(MACRO_LIBS),$(SETTINGS) $(SYNTH_BLACKBOXES),ADDITIONAL_LIBS='$(MACRO_LIBS)' $(call equiv_run,$(LOG_DIR)/4_equiv.log))
 
 # The floorplan check and the picture read DEF in the open tools
 OPENROAD = openroad -exit -no_splash -threads $(NUM_CORES)

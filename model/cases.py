@@ -1163,11 +1163,13 @@ def scrub():
 
         run.note("two expired entries in every stage, those of the lagging stage behind its walk")
         run.idle_until(insert_edge)
+        planted = []
         for step in range(2 * model.STAGES):
             stage = step % model.STAGES
             segments = [expired_entry(shard, stage) for shard in range(model.SHARDS)]
             sent = run.send([with_stamp(segment, run.stamp(shard) - late)
                              for shard, segment in enumerate(segments)])
+            planted.append(sent)
             for slot in sent:
                 run.expect("the entry lands in its planned stage",
                            lambda slot=slot, stage=stage: run.insert_of(slot).stage == stage)
@@ -1181,6 +1183,17 @@ def scrub():
         run.scrub_relation([floor(shard) for shard in range(model.SHARDS)])
         run.quiet()
         run.idle(400)
+
+    # The first invalidation of each stage after a reset takes the first place
+    # of the pending queue, so these probes also check that place.
+    run.note("the entries of the last reset, probed with stamps 2^24 ns on from their send times")
+    run.idle_until(insert_edge + model.SCRUB_TWO_PASSES + 3 * model.PIPELINE_MARGIN)
+    for sent in planted:
+        probes = [with_stamp(pools[shard][1].ack(1, slot.seq + slot.payload_len),
+                             slot.timestamp + (1 << 24) + 300)
+                  for shard, slot in enumerate(sent)]
+        for probe in run.send(probes):
+            run.expect_probe("an invalidated entry gives no sample", probe, 0)
 
     run.finish()
     return run

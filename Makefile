@@ -11,7 +11,7 @@ export NUM_CORES PLATFORM_DIR SIGNOFF_DIR MODE
 
 include tools/tools.mk
 
-.PHONY: all place synth floorplan pdn scan abstract netlist equiv check image clean-partition clean-top check-floorplan images FORCE
+.PHONY: all place synth floorplan pdn scan abstract netlist equiv route-estimate check image clean-partition clean-top check-floorplan images FORCE
 .DELETE_ON_ERROR:
 
 ifndef DESIGN_NAME
@@ -26,6 +26,8 @@ check-floorplan: partition-check top-check
 images: partition-image top-image
 
 equiv: partition-equiv top-equiv
+
+route-estimate: partition-route-estimate top-route-estimate
 
 # Level targets run this file again with the level's own settings
 partition-%: FORCE
@@ -98,7 +100,7 @@ TECH_INPUTS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(LIB_FILES) $(ADDITIONAL
 FLOW_INPUTS = Makefile tools/tools.mk $(FLOW_DIR)/config.mk $(FLOW_DIR)/setup.tcl $(wildcard $(FLOW_LIB)/*.tcl)
 SETTINGS = $(NUM_CORES) $(MODE) $(VERILOG_FILES) $(SDC_FILE)
 
-synth floorplan pdn scan place abstract netlist equiv check image: %: $(STAMP_DIR)/%
+synth floorplan pdn scan place abstract netlist equiv route-estimate check image: %: $(STAMP_DIR)/%
 
 # Synthesis sees a hardened block as a black box
 $(STAMP_DIR)/synth: FORCE
@@ -130,6 +132,10 @@ $(STAMP_DIR)/netlist: $(STAMP_DIR)/place FORCE
 # The check compares with the RTL; the stages of synthesis guide it
 $(STAMP_DIR)/equiv: $(STAMP_DIR)/netlist FORCE
 	$(call stage,$@,$(RESULTS_DIR)/3_place_equiv.v $(VERILOG_FILES) $(EQUIV) $(FLOW_INPUTS) $(LIB_FILES) $(MACRO_LIBS),$(SETTINGS) $(SYNTH_BLACKBOXES),ADDITIONAL_LIBS='$(MACRO_LIBS)' $(call equiv_run,$(LOG_DIR)/4_equiv.log))
+
+# Placed timing on global routes, a check on the placement estimate that CI leaves out
+$(STAMP_DIR)/route-estimate: $(STAMP_DIR)/place FORCE
+	$(call stage,$@,$(RESULTS_DIR)/3_place.odb $(SDC_FILE) flow/route_estimate.tcl $(FLOW_INPUTS),$(SETTINGS),$(call pnr_run,flow/route_estimate.tcl,$(LOG_DIR)/3_route_estimate.log))
 
 # The floorplan check and the picture read DEF in the open tools
 OPENROAD = openroad -exit -no_splash -threads $(NUM_CORES)

@@ -18,10 +18,12 @@ module rtt_crossbar
     reset_q <= ~rst_n;
   end
 
-  // Three stations a lane. A lane shares its record flops among the four
-  // shards and keeps one valid bit for each, so every pair takes 4 cycles.
-  logic [LANES-1:0][SHARDS-1:0] station_valid [4];
-  logic [LANES-1:0][LREC_W-1:0] station_record [4];
+  // Three stations a lane, with one valid bit for each shard, so every pair
+  // takes 4 cycles. The third is split into a west copy for partitions 0 and
+  // 2 and an east copy for 1 and 3, because their shard inputs lie at mirrored
+  // places along the centre channel and one copy would drive the whole span.
+  logic [LANES-1:0][SHARDS-1:0] station_valid [3];
+  logic [LANES-1:0][LREC_W-1:0] station_record [3];
 
   assign station_valid[0] = lane_valid;
   assign station_record[0] = lane_record;
@@ -53,24 +55,47 @@ module rtt_crossbar
       .data_out  (station_record[2][l])
     );
 
+    // Split the last station by side
+    logic [1:0]        west_valid;
+    logic [LREC_W-1:0] west_record;
+    logic [1:0]        east_valid;
+    logic [LREC_W-1:0] east_record;
+
     rtt_station #(
-      .VALID_W (SHARDS),
+      .VALID_W (2),
       .DATA_W  (LREC_W)
-    ) u_station_3 (
+    ) u_station_3_west (
       .clk       (clk),
       .reset     (reset_q),
       .scan_en   (scan_en),
-      .valid_in  (station_valid[2][l]),
+      .valid_in  ({station_valid[2][l][2], station_valid[2][l][0]}),
       .data_in   (station_record[2][l]),
-      .valid_out (station_valid[3][l]),
-      .data_out  (station_record[3][l])
+      .valid_out (west_valid),
+      .data_out  (west_record)
     );
 
-    // Fan the last station out to every shard
-    for (genvar k = 0; k < SHARDS; k++) begin : g_shard
-      assign shard_valid[k][l] = station_valid[3][l][k];
-      assign shard_record[k][l*LREC_W +: LREC_W] = station_record[3][l];
-    end
+    rtt_station #(
+      .VALID_W (2),
+      .DATA_W  (LREC_W)
+    ) u_station_3_east (
+      .clk       (clk),
+      .reset     (reset_q),
+      .scan_en   (scan_en),
+      .valid_in  ({station_valid[2][l][3], station_valid[2][l][1]}),
+      .data_in   (station_record[2][l]),
+      .valid_out (east_valid),
+      .data_out  (east_record)
+    );
+
+    // Fan each copy out to its two shards
+    assign shard_valid[0][l] = west_valid[0];
+    assign shard_valid[2][l] = west_valid[1];
+    assign shard_valid[1][l] = east_valid[0];
+    assign shard_valid[3][l] = east_valid[1];
+    assign shard_record[0][l*LREC_W +: LREC_W] = west_record;
+    assign shard_record[2][l*LREC_W +: LREC_W] = west_record;
+    assign shard_record[1][l*LREC_W +: LREC_W] = east_record;
+    assign shard_record[3][l*LREC_W +: LREC_W] = east_record;
   end
 
 endmodule

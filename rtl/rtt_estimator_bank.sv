@@ -164,6 +164,7 @@ module rtt_estimator_bank
   logic [TAG_W-1:0]       fetch_fold_q;
   logic                   fetch_direction_q;
   logic                   fetch_tag_only_q;
+  logic                   fetch_forward_1_q;
   logic                   fetch_forward_2_q;
   logic [FROW_W-1:0]      fetch_state_q;
 
@@ -173,7 +174,6 @@ module rtt_estimator_bank
   logic [TAG_W-1:0]       operand_fold_q;
   logic                   operand_direction_q;
   logic                   operand_tag_only_q;
-  logic                   operand_forward_1_q;
   logic                   operand_duplicate_q;
   logic [FROW_W-1:0]      operand_state_q;
   logic [ERROR_W-1:0]     operand_error_q;
@@ -193,10 +193,6 @@ module rtt_estimator_bank
   logic                   result_tag_update_q;
   logic                   result_sample_q;
   logic [FROW_W-1:0]      result_state_q;
-  logic [FROW_W-1:0]      loop_state_q;
-  logic [ERROR_W-1:0]     loop_error_q;
-  logic [ERROR_W-1:0]     loop_error_neg_q;
-  logic                   loop_duplicate_q;
 
   logic [FROW_W-1:0]      retire_state_q;
 
@@ -337,13 +333,14 @@ module rtt_estimator_bank
     fetch_fold_q <= read_fold_q;
     fetch_direction_q <= read_direction_q;
     fetch_tag_only_q <= read_tag_only_q;
+    fetch_forward_1_q <= fetch_valid_q && fetch_row_q == read_row_q;
     fetch_forward_2_q <= operand_valid_q && operand_row_q == read_row_q;
     fetch_state_q <= fetch_state;
   end
 
-  // Forward distance 2, sum the error for both candidate rows and test for a duplicate
-  logic [FROW_W-1:0]  operand_state;
-  logic [TAG_W-1:0]   operand_tag;
+  // Forward distance 2, sum the error and test for a duplicate on the table side
+  logic [FROW_W-1:0]  table_state;
+  logic [TAG_W-1:0]   table_tag;
   logic [SRTT_W-1:0]  fetch_srtt;
   logic [SRTT_W-1:0]  result_srtt;
   logic [SRTT_W-1:0]  fetch_r;
@@ -352,8 +349,11 @@ module rtt_estimator_bank
   logic [ERROR_W-1:0] fetch_error_neg;
   logic [ERROR_W-1:0] result_error;
   logic [ERROR_W-1:0] result_error_neg;
+  logic [ERROR_W-1:0] table_error;
+  logic [ERROR_W-1:0] table_error_neg;
+  logic               table_duplicate;
 
-  assign operand_state = fetch_forward_2_q ? result_state_q : fetch_state_q;
+  assign table_state = fetch_forward_2_q ? result_state_q : fetch_state_q;
   assign fetch_srtt = fetch_state_q[FROW_SRTT_LO +: SRTT_W];
   assign result_srtt = result_state_q[FROW_SRTT_LO +: SRTT_W];
   assign fetch_r = fetch_rtt_q[TIME_W-1:3];
@@ -362,30 +362,13 @@ module rtt_estimator_bank
   assign fetch_error_neg = {1'b0, fetch_r} - {1'b0, fetch_srtt};
   assign result_error = {1'b0, result_srtt} - {1'b0, fetch_r};
   assign result_error_neg = {1'b0, fetch_r} - {1'b0, result_srtt};
-  assign operand_tag = fetch_direction_q ? operand_state[FROW_TAG1_LO +: TAG_W] : operand_state[FROW_TAG0_LO +: TAG_W];
+  assign table_error = fetch_forward_2_q ? result_error : fetch_error;
+  assign table_error_neg = fetch_forward_2_q ? result_error_neg : fetch_error_neg;
+  assign table_tag = fetch_direction_q ? table_state[FROW_TAG1_LO +: TAG_W] : table_state[FROW_TAG0_LO +: TAG_W];
+  assign table_duplicate = table_state[FROW_VALID] && table_tag == fetch_fold_q;
 
-  always_ff @(posedge operand_clk) begin
-    operand_row_q <= fetch_row_q;
-    operand_rtt_q <= fetch_rtt_q;
-    operand_fold_q <= fetch_fold_q;
-    operand_direction_q <= fetch_direction_q;
-    operand_tag_only_q <= fetch_tag_only_q;
-    operand_forward_1_q <= operand_valid_q && operand_row_q == fetch_row_q;
-    operand_duplicate_q <= operand_state[FROW_VALID] && operand_tag == fetch_fold_q;
-    operand_state_q <= operand_state;
-    operand_error_q <= fetch_forward_2_q ? result_error : fetch_error;
-    operand_error_neg_q <= fetch_forward_2_q ? result_error_neg : fetch_error_neg;
-    operand_r_next_q <= read_r;
-    operand_diff_next_q <= {1'b0, fetch_r} - {1'b0, read_r};
-    operand_diff_next_neg_q <= {1'b0, read_r} - {1'b0, fetch_r};
-    operand_gain_next_q <= {1'b0, fetch_r >> 3} - {1'b0, read_r};
-    operand_gain_next_neg_q <= {1'b0, read_r} - {1'b0, fetch_r >> 3};
-  end
-
-  // Update from both candidate rows; the forward mux comes last
+  // Update the row of the operand stage
   item_t    operand_item;
-  outcome_t outcome_loop;
-  outcome_t outcome_table;
   outcome_t outcome;
 
   assign operand_item.r = operand_rtt_q[TIME_W-1:3];
@@ -400,16 +383,30 @@ module rtt_estimator_bank
   assign operand_item.fold_next = fetch_fold_q;
   assign operand_item.direction_next = fetch_direction_q;
 
-  assign outcome_loop = update_state(loop_state_q, loop_error_q, loop_error_neg_q, loop_duplicate_q, operand_item);
-  assign outcome_table = update_state(operand_state_q, operand_error_q, operand_error_neg_q, operand_duplicate_q, operand_item);
-  assign outcome = operand_forward_1_q ? outcome_loop : outcome_table;
+  assign outcome = update_state(operand_state_q, operand_error_q, operand_error_neg_q, operand_duplicate_q, operand_item);
 
-  // Keep a loop copy of the result and a second copy for the write and the export
+  // Load the next item's operands. The operand registers close the loop: an
+  // item right behind one of its row takes the update made in this cycle, and
+  // the select, registered a stage early, is the last gate before them.
+  always_ff @(posedge operand_clk) begin
+    operand_row_q <= fetch_row_q;
+    operand_rtt_q <= fetch_rtt_q;
+    operand_fold_q <= fetch_fold_q;
+    operand_direction_q <= fetch_direction_q;
+    operand_tag_only_q <= fetch_tag_only_q;
+    operand_state_q <= fetch_forward_1_q ? outcome.state : table_state;
+    operand_error_q <= fetch_forward_1_q ? outcome.error : table_error;
+    operand_error_neg_q <= fetch_forward_1_q ? outcome.error_neg : table_error_neg;
+    operand_duplicate_q <= fetch_forward_1_q ? outcome.next_duplicate : table_duplicate;
+    operand_r_next_q <= read_r;
+    operand_diff_next_q <= {1'b0, fetch_r} - {1'b0, read_r};
+    operand_diff_next_neg_q <= {1'b0, read_r} - {1'b0, fetch_r};
+    operand_gain_next_q <= {1'b0, fetch_r >> 3} - {1'b0, read_r};
+    operand_gain_next_neg_q <= {1'b0, read_r} - {1'b0, fetch_r >> 3};
+  end
+
+  // Keep a copy of the result for the write, the export and distance 2
   always_ff @(posedge result_clk) begin
-    loop_state_q <= outcome.state;
-    loop_error_q <= outcome.error;
-    loop_error_neg_q <= outcome.error_neg;
-    loop_duplicate_q <= outcome.next_duplicate;
     result_state_q <= outcome.state;
     result_row_q <= operand_row_q;
     result_rtt_q <= operand_rtt_q;

@@ -1,0 +1,197 @@
+Runs
+====
+
+Each run below decided something about the layout, and each has a short record beside this file.
+Figures are at SS with scan flops, clock gates, 5% OCV and 20 ps setup uncertainty on an ideal clock, as ``reports/3_place.rpt`` gives them, unless a record says otherwise.
+Global-route figures come from ``make route-estimate``.
+The table SRAM and flow-table views are typical only and derated by 10%, so every figure that passes through a macro is an estimate.
+
+You can repeat the current row with ``make place route-estimate equiv`` at the default four threads; earlier rows need their commit, and the experiments need the change that their record names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Commit
+   * - :doc:`partition_first_place`
+     - partition
+     - placed
+     - +31
+     - 0
+     - not kept
+     - not run
+     - not run
+     - not kept
+     - ``750a0db``
+   * - :doc:`top_first_place`
+     - top
+     - placed
+     - -96
+     - not kept
+     - not kept
+     - not run
+     - not run
+     - not kept
+     - ``ae54117``
+   * - :doc:`top_two_pass_repair`
+     - top
+     - placed
+     - -44
+     - not kept
+     - not kept
+     - not run
+     - not run
+     - not kept
+     - ``420fad5``
+   * - :doc:`top_register_read`
+     - top
+     - placed
+     - -194.4
+     - -4,483
+     - -6.7
+     - not run
+     - not run
+     - 163,936
+     - ``4156ffd``
+   * - :doc:`top_regions` (dropped)
+     - top
+     - placed
+     - -1,072
+     - not kept
+     - not kept
+     - not run
+     - not run
+     - not kept
+     - not kept
+   * - :doc:`top_density_090` (dropped)
+     - top
+     - placed
+     - not kept
+     - not kept
+     - not kept
+     - not run
+     - not run
+     - not kept
+     - not kept
+   * - :doc:`top_moved_port_flops` (dropped)
+     - top
+     - placed
+     - not kept
+     - not kept
+     - not kept
+     - not run
+     - not run
+     - not kept
+     - not kept
+   * - :doc:`top_held_port_flops` (dropped)
+     - top
+     - placed
+     - not kept
+     - not kept
+     - not kept
+     - not run
+     - not run
+     - not kept
+     - not kept
+   * - :doc:`top_timing_driven_from_scratch` (dropped)
+     - top
+     - placed
+     - -312.9
+     - -11,346
+     - -7.2
+     - not run
+     - not run
+     - 163,982
+     - not kept
+   * - :doc:`top_placer_alone`
+     - top
+     - placed
+     - -212.2
+     - -7,779
+     - -6.6
+     - not run
+     - not run
+     - 164,063
+     - ``4156ffd``, working RTL
+   * - :doc:`top_stations_first_cut` (dropped)
+     - top
+     - placed
+     - -295.4
+     - -22,833
+     - -6.7
+     - not run
+     - not run
+     - 163,994
+     - ``4156ffd`` with the first station script
+   * - :doc:`top_stations_half_density`
+     - top
+     - global route
+     - +22.7 placed, -267 routed
+     - 0 placed, -20,130 routed
+     - -6.7
+     - 7% of the die
+     - not run
+     - 164,152
+     - ``4156ffd`` with the station script
+   * - :doc:`top_bus_layer_estimate` (dropped)
+     - top
+     - global route
+     - -39.5 placed, -688 routed
+     - -2,081 placed, -60,628 routed
+     - -6.8
+     - not kept
+     - not run
+     - 163,878
+     - ``4156ffd`` with M6 and M7 in the estimate
+   * - :doc:`top_station2_vertical` (dropped)
+     - top
+     - global route
+     - -144.6 placed, -285 routed
+     - -5,993 placed, -40,108 routed
+     - -6.7
+     - 6% of the die
+     - not run
+     - 163,820
+     - ``4156ffd`` with stations 2 in the vertical channel
+   * - :doc:`top_three_sample_hops`
+     - top
+     - global route
+     - +17.4 placed, -240 routed
+     - 0 placed, -19,453 routed
+     - -6.7
+     - 7% of the die
+     - not run
+     - 164,216
+     - ``96e1a49``, working RTL
+   * - :doc:`top_outline_3_2`
+     - partition
+     - global route
+     - +33.0 placed, +28.7 routed
+     - 0
+     - -6.8
+     - none reported
+     - not run
+     - 21,470
+     - ``a35b1e8``
+   * - :doc:`top_outline_3_2`
+     - top
+     - global route
+     - +15.2 placed, -299 routed
+     - 0 placed, -25,586 routed
+     - -6.7
+     - 7% of the die, up to 353%
+     - not run
+     - 164,367
+     - ``a35b1e8``, working RTL
+
+:doc:`equivalence` records the proofs of both placed netlists against the RTL and the failure on a netlist changed by hand.
+"Working RTL" means the RTL of the top as it stood in the working tree during these runs: the last crossbar station split into a west and an east copy, a third sample station and the estimator loop being reworked, none of them committed when these runs were made.
+Area is the design area of the level, macros and partitions included.

@@ -9,7 +9,7 @@ foreach inst [$block getInsts] {
   lappend instance_names [list [string map {\\ {}} [$inst getName]] $inst]
 }
 
-proc instances_under {prefix {required 1}} {
+proc instances_under {prefix} {
   set length [string length $prefix]
   set found {}
   foreach entry $::instance_names {
@@ -17,7 +17,7 @@ proc instances_under {prefix {required 1}} {
       lappend found [lindex $entry 1]
     }
   }
-  if {$required && ![llength $found]} {
+  if {![llength $found]} {
     error "no instance named $prefix*"
   }
   return $found
@@ -214,20 +214,12 @@ foreach lane {0 1 2 3} {
 }
 place_array [instances_under u_crossbar.reset_q] $centre_x $centre_y 2
 
-# Place the sample stations along the horizontal channel to the strip: the last one level with
-# its estimator bank, the one before where the channel meets the strip, and a first of three
-# halfway along the channel's east arm
-set hops [expr {[llength [instances_under "g_shard\[0\].u_sample_station_3." 0]] ? 3 : 2}]
+# Place sample stations 1 and the register bus stations where the horizontal channel meets the
+# strip, and sample stations 2 in the strip, level with their estimator bank
 set channel_end {}
 foreach shard {0 1 2 3} {
-  if {$hops == 3} {
-    place_array [instances_under "g_shard\[$shard\].u_sample_station_1."] \
-      [expr {($centre_x + $cluster_east) / 2}] [expr {$centre_y + ($shard - 1.5) * $channel / 4}] [expr {2 * $channel}]
-  }
-  lappend channel_end {*}[instances_under "g_shard\[$shard\].u_sample_station_[expr {$hops - 1}]."]
+  lappend channel_end {*}[instances_under "g_shard\[$shard\].u_sample_station_1."]
 }
-
-# Place the register bus stations at the channel's end too
 foreach partition {0 1 2 3} {
   lappend channel_end {*}[instances_under "g_csr\[$partition\].u_request_station."]
   lappend channel_end {*}[instances_under "g_csr\[$partition\].u_response_station."]
@@ -244,7 +236,7 @@ foreach shard {0 1 2 3} {
       set bank_west $west
     }
   }
-  place_array [instances_under "g_shard\[$shard\].u_sample_station_$hops."] \
+  place_array [instances_under "g_shard\[$shard\].u_sample_station_2."] \
     [expr {($cluster_east + $bank_west) / 2}] [lindex [mean_point $points] 1] $channel
 }
 

@@ -37,5 +37,6 @@ export PLACE_DENSITY = 0.60
 export SETUP_MARGIN = 10
 export PLACE_DONT_USE = DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* DFFHQN* DFFLQN*
 
-# Picture
-export IMAGE_WIDTH = 2400
+# Picture; cells are drawn only where a row takes more than a pixel, which the 627 um die needs
+# 2,600 pixels for
+export IMAGE_WIDTH = 2600

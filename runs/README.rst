@@ -6,7 +6,7 @@ Figures are at SS with scan flops, clock gates, 5% OCV and 20 ps setup uncertain
 Global-route figures come from ``make route-estimate``.
 The table SRAM and flow-table views are typical only and derated by 10%, so every figure that passes through a macro is an estimate.
 
-You can repeat the current row with ``make place route-estimate equiv`` at the default four threads; earlier rows need their commit, and the experiments need the change that their record names.
+You can repeat the last rows with ``make place route-estimate equiv`` at the default four threads; earlier rows need their commit, and the experiments need the change that their record names.
 
 .. list-table::
    :header-rows: 1
@@ -192,6 +192,27 @@ You can repeat the current row with ``make place route-estimate equiv`` at the d
      - 164,367
      - ``a35b1e8``, working RTL
 
+   * - :doc:`top_committed_rtl`
+     - partition
+     - global route
+     - +33.0 placed, +28.7 routed
+     - 0
+     - -6.8
+     - none reported
+     - not run
+     - 21,470
+     - ``2a7c5ce``
+   * - :doc:`top_committed_rtl`
+     - top
+     - global route
+     - +16.3 placed, -258.5 routed
+     - 0 placed, -26,520 routed
+     - -6.7
+     - 6% of the die, up to 347%
+     - not run
+     - 163,975
+     - ``2a7c5ce``
+
 :doc:`equivalence` records the proofs of both placed netlists against the RTL and the failure on a netlist changed by hand.
-"Working RTL" means the RTL of the top as it stood in the working tree during these runs: the last crossbar station split into a west and an east copy, a third sample station and the estimator loop being reworked, none of them committed when these runs were made.
+"Working RTL" means the RTL of the top as it stood in the working tree during these runs, before it was committed: the last crossbar station split into a west and an east copy, the estimator loop being reworked and, for a while, a third sample station.
 Area is the design area of the level, macros and partitions included.

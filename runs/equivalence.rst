@@ -20,6 +20,8 @@ Each level's placed netlist was proved equal to its RTL with ``scan_en`` held at
      - not equivalent (exit 1), 4,173 points differ
      - 26 s
 
+On the committed RTL (:doc:`top_committed_rtl`) both levels proved equivalent again, the partition in 22 s and the top in 10 s.
+
 The first tries were refused before any search: the job file needs a list of lists written one item a line, and the netlist copy had open scan inputs, which the check refuses.
 The flow now ties the open scan inputs low in the copy, because the chains are not stitched yet.
 

@@ -255,9 +255,12 @@ The first operation issued after reset loads it with that operation's timestamp.
 After that, each issued operation's timestamp moves it forward when the timestamp is ahead of it by less than 2^23 ns, and leaves it alone otherwise.
 The time therefore keeps running when traffic stops, and never steps back when queues reorder records.
 
-A full pass takes about 1,400 cycles (0.93 us) under full load and 1,024 when idle.
+The first pass starts when the table clear ends, with entry 0 read at edge 262.
+A stage with no operations reads one entry every cycle, so an idle pass takes exactly 1,024 cycles.
+Under load the scrubber uses only the cycles that the operations leave free on each macro, and a pass over traffic spread evenly over the macros takes about 1,400 cycles (0.93 us).
+Traffic that uses one macro of a stage in every cycle holds that stage's scrubber for as long as it lasts, so there is no bound on a pass under such traffic.
 ``SCRUB_PASSES`` counts the passes that every stage has completed.
-An entry can therefore be valid for at most the timeout plus two passes, far less than the 2^23 ns that the negative-age rule leaves, and the timeout register holds at most 2^23 - 1 ns.
+Under traffic spread over the macros an entry is therefore valid for at most the timeout plus two passes, far less than the 2^23 ns that the negative-age rule leaves, and the timeout register holds at most 2^23 - 1 ns.
 A probe whose age lies within two passes past the timeout may or may not find the entry: the order of scrubber and probe is free.
 
 Estimator

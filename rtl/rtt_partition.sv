@@ -163,4 +163,13 @@ module rtt_partition
     csr_rdata <= (accept && !csr_write_q) ? read_value : '0;
   end
 
+  // Check the record layouts
+  if (SLOT_TIMESTAMP_LO + 32 != SLOT_W || LREC_DIRECTION + 1 != LREC_W || ENTRY_VALID + 1 != ENTRY_W || SSAMPLE_TAG_ONLY + 1 != SSAMPLE_W || FROW_TAG1_LO + TAG_W != FROW_W || XSAMPLE_FLAGS_LO + 12 != XSAMPLE_W) begin : g_layout_error
+    $error("a record's field positions do not add up to its width");
+  end
+
+  if (STAGES < 1 || STAGES > 5) begin : g_stages_error
+    $error("STAGES must lie between 1 and 5");
+  end
+
 endmodule

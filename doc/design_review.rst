@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before any design work against the requirements alone, by working concrete cases through it.
 Each row below is a case that broke the plan, the change that followed, and the test or run that now covers it.
-Rows R13 to R16 come from a second reading of the plan and the requirements.
+Rows R13 to R16 come from a second reading of the plan and the requirements, and R17 from the tests written for the scrubber.
 Bench runs are named by their ``+test=`` value in ``designs/rtt_top.json``.
 
 .. list-table::
@@ -24,7 +24,7 @@ Bench runs are named by their ``+test=`` value in ``designs/rtt_top.json``.
      - A flow-table row needs SRTT 24, RTTVAR 24, the last ACK 32 and a flag, 81 bits, but the 32 macros give 64 bits a row.
      - serious
      - The row keeps an 11-bit fold of the ACK. The interface states the false-duplicate rate (1 in 2,048).
-     - ``rtt_pkg`` field positions add up to 64; bench ``estimator``: two ACKs with equal folds, against the model
+     - elaboration check in ``rtt_partition`` that every record's fields add up to its width; bench ``estimator``: two ACKs with equal folds, against the model
    * - R3
      - With one last ACK a row, B's response segments all carry the same ACK. After A's next ACK, the following B segment matches the still-valid request entry again and gives a growing false sample.
      - serious
@@ -54,7 +54,7 @@ Bench runs are named by their ``+test=`` value in ``designs/rtt_top.json``.
      - Send times wrap after 2^24 ns, so an entry matched and left alone revives 16.8 ms later for a new ACK with the same number. A timeout of 2^24 ns or more keeps every entry live.
      - serious
      - A scrubber invalidates expired entries on idle macro cycles, and the timeout register is capped at 2^23 - 1 ns.
-     - bench ``expiry``: timestamps step past 2^24 ns and the stale entry gives no sample; a write above the cap reads back capped
+     - bench ``expiry``: timestamps step past 2^24 ns and the stale entry gives no sample, and two entries expire in every stage of every shard; bench ``scrub``: planted entries probed again 2^24 + 300 ns after their send time give no sample; a write above the cap reads back capped
    * - R9
      - A parser record in the first cycle after ``rst_n`` rises meets units still held by the synchronizer and tree, and is lost without being counted.
      - moderate
@@ -84,14 +84,19 @@ Bench runs are named by their ``+test=`` value in ``designs/rtt_top.json``.
      - Time enters only as timestamps of records, so the scrubber's time stops when traffic stops and an entry never expires. Queues can also serve a later timestamp before an earlier one, which makes a fresh entry look 2^24 ns old.
      - serious
      - Each shard keeps its own nanosecond count, 2 ns every 3 cycles, moved forward by issued timestamps, and ages of 2^23 or more count as negative and fresh.
-     - bench ``expiry``: an insert, 6,000 idle cycles, then an ACK stamped 2^24 + 1,000 ns later gives no sample; lanes out of order keep the fresh entry
+     - bench ``expiry``: an insert, about 5,200 idle cycles, then an ACK stamped 2^24 ns and more after it gives no sample; lanes out of order keep the fresh entry; four-state run and model test of the time loaded from the first operation
    * - R15
      - The scrubber reads an expired entry, an insert then writes the same row, and the scrubber's late write invalidates the new entry.
      - serious
      - An insert to the same entry after the scrubber's read cancels the pending invalidation.
-     - shard bench ``tests/unit``: an insert in each cycle of the window
+     - shard unit bench in ``tests/unit``: an insert in each cycle of the window; no port-level case, because the scrubber's position is not visible at the ports
    * - R16
      - The top's IR run loads only its own 32 macros, so the grid over the partitions looks almost unloaded while the four partitions draw about 160 mW of SRAM power and all their cells' power through it.
      - serious
      - The top's IR run loads each partition's supply pins with that partition's full power from its own sign-off run.
      - top IR run (not yet run)
+   * - R17
+     - Operations that use one macro of a stage in every cycle hold that stage's scrubber, since it takes only free macro cycles. With 500 such probes in a row a stage's walk stopped for 499 cycles, so under that traffic an expired entry can outlive the bound of two passes.
+     - moderate
+     - None in the design: a guaranteed scrubber cycle would cost operations, and the requirements fix one operation per shard per cycle. Only traffic whose stage hashes keep hitting one macro can do it. The interface states that a pass has no bound under such traffic.
+     - bench ``scrub``: one stage held behind the others by probes to one macro, with ``SCRUB_PASSES`` and ``SCRUB_INVALIDATIONS`` checked against each other

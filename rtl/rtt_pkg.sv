@@ -2,7 +2,7 @@
 package rtt_pkg;
 
   // table stages per shard (accepted 1 to 5)
-  parameter int STAGES = 4;
+  parameter int STAGES = 5;
 
   // block size
   parameter int LANES = 4;

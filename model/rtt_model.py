@@ -1,13 +1,35 @@
 # Ashtabula-RTT reference model
 
 import bisect
+import pathlib
+import re
 from collections import deque
 from dataclasses import dataclass, field
 
 import numpy as np
 
+PACKAGE = pathlib.Path(__file__).resolve().parents[1] / "rtl" / "rtt_pkg.sv"
+STAGES_RANGE = range(1, 6)
+
+
+def package_stages(path=PACKAGE):
+    """STAGES as the RTL package sets it, so that model and design never differ."""
+    try:
+        text = pathlib.Path(path).read_text()
+    except OSError as error:
+        raise RuntimeError(f"cannot read the RTL package for STAGES: {error}") from None
+    found = re.findall(r"^\s*parameter\s+int\s+STAGES\s*=\s*(\d+)\s*;", text, re.MULTILINE)
+    if len(found) != 1:
+        raise RuntimeError(f"{path}: expected one line 'parameter int STAGES = N;', "
+                           f"found {len(found)}")
+    stages = int(found[0])
+    if stages not in STAGES_RANGE:
+        raise RuntimeError(f"{path}: STAGES = {stages} lies outside 1 to 5")
+    return stages
+
+
 # sizes
-STAGES = 4
+STAGES = package_stages()
 LANES = 4
 SHARDS = 4
 QUEUE_DEPTH = 8

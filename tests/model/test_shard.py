@@ -97,9 +97,10 @@ def retransmission_outcome(others):
 
 
 def test_retransmission_into_original_stage():
-    outcomes = {others: retransmission_outcome(others) for others in range(8)}
+    # With five stages the retransmission meets its original after 4 or 9 other inserts.
+    outcomes = {others: retransmission_outcome(others) for others in range(10)}
     same_stage = [others for others, (matches, _) in outcomes.items() if matches == 1]
-    assert same_stage == [3, 7]
+    assert same_stage == [4, 9]
     for others, (matches, rtts) in outcomes.items():
         if matches == 1:
             assert rtts == [500]
@@ -109,7 +110,7 @@ def test_retransmission_into_original_stage():
 
 def test_repeated_ack_after_overwrite_is_duplicate():
     block = started_block()
-    flows = flows_in_shard(0, 8)
+    flows = flows_in_shard(0, 9)
     flow = flows[0]
     client, server = flow
     ack_w, ack_x = 2000, 3000
@@ -120,14 +121,14 @@ def test_repeated_ack_after_overwrite_is_duplicate():
     block.idle(3)
     assert len(block.samples) == 1
 
-    # fill stages 1 to 3 so that X lands in stage 0 and its copy in stage 1
-    for index in range(3):
+    # fill stages 1 to 4 so that X lands in stage 0 and its copy in stage 1
+    for index in range(4):
         send(block, 2, data_slot(flows[1 + index], 50, 1300))
     send(block, 0, data_slot(flow, ack_x - 100, 1400))
     send(block, 0, data_slot(flow, ack_x - 100, 1500))
     block.idle(3)
     stages = [operation.stage for operation in issued(block, "insert")]
-    assert stages == [0, 1, 2, 3, 0, 1]
+    assert stages == [0, 1, 2, 3, 4, 0, 1]
 
     # ACK X matches both copies
     send(block, 3, ack_slot(flow, ack_x, 1600))
@@ -143,8 +144,8 @@ def test_repeated_ack_after_overwrite_is_duplicate():
     key = next(key for key in range(1, 1 << 20)
                if model.stage_hash(other_record.a, other_record.b, other_record.c, key,
                                    other_record.direction, 0)[0] == target)
-    send(block, 2, data_slot(flows[6], 50, 1700))
-    send(block, 2, data_slot(flows[7], 50, 1700))
+    for index in range(6, 9):
+        send(block, 2, data_slot(flows[index], 50, 1700))
     send(block, 2, data_slot(other, key - 100, 1700))
     block.idle(3)
     assert issued(block, "insert")[-1].stage == 0

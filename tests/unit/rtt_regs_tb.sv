@@ -7,6 +7,9 @@ module rtt_regs_tb;
   localparam int TOP_LATENCY = 3;
   localparam int FORWARD_LATENCY = PARTITION_LATENCY + 6;
 
+  // ID with five table stages in bits 15:8
+  localparam logic [31:0] ID_RESET = 32'h5254_0501;
+
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
   logic        reg_req = 1'b0;
@@ -208,7 +211,7 @@ module rtt_regs_tb;
       first_ack++;
     end while (!reg_ack);
     // One edge releases the local reset, the next samples the request
-    if (reg_rdata !== 32'h5254_0401 || first_ack != TOP_LATENCY + 2) begin
+    if (reg_rdata !== ID_RESET || first_ack != TOP_LATENCY + 2) begin
       $display("first access: %h after %0d edges", reg_rdata, first_ack);
       errors++;
     end
@@ -218,7 +221,7 @@ module rtt_regs_tb;
     #0.5;
     report("request held through reset");
 
-    expect_read(16'h0000, 32'h5254_0401, TOP_LATENCY);
+    expect_read(16'h0000, ID_RESET, TOP_LATENCY);
     expect_read(16'h0001, 32'd1_000_000, TOP_LATENCY);
     expect_read(16'h0002, 32'd1, TOP_LATENCY);
     for (int i = 0; i < 5; i++)
@@ -236,7 +239,7 @@ module rtt_regs_tb;
     expect_write(16'h0000, 32'h0, TOP_LATENCY);
     expect_write(16'h0012, 32'h0, TOP_LATENCY);
     expect_write(16'h8001, 32'h0, TOP_LATENCY);
-    expect_read(16'h0000, 32'h5254_0401, TOP_LATENCY);
+    expect_read(16'h0000, ID_RESET, TOP_LATENCY);
     expect_read(16'h0012, counters[2], TOP_LATENCY);
     expect_read(16'h0001, 32'd1_000_000, TOP_LATENCY);
     report("unused addresses and read-only writes");

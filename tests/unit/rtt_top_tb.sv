@@ -240,7 +240,7 @@ module rtt_top_tb;
 
     while (!reg_ack)
       @(posedge clk);
-    if (edge_count + 1 != 9 || reg_rdata !== 32'h5254_0401) begin
+    if (edge_count + 1 != 9 || reg_rdata !== 32'h5254_0501) begin
       $display("first acknowledge at edge %0d with %h", edge_count + 1, reg_rdata);
       errors++;
     end

@@ -208,7 +208,7 @@ With single operations spread evenly over the shards, the queue depth of 8 drops
 Tables
 ~~~~~~
 
-Each of the shard's ``STAGES`` stages (4 in this design) holds 1,024 entries of 64 bits: a valid bit (bit 63), the signature (bits 62:24) and the send time (bits 23:0).
+Each of the shard's ``STAGES`` stages (5 in this design) holds 1,024 entries of 64 bits: a valid bit (bit 63), the signature (bits 62:24) and the send time (bits 23:0).
 
 An insert writes exactly one stage, chosen by a per-shard pointer that starts at stage 0 after reset and moves to the next stage, round again, after every insert.
 It writes ``{1, signature, timestamp[23:0]}`` at its address in that stage, replacing whatever was there.
@@ -407,7 +407,7 @@ Every access is acknowledged, including those to unused addresses, which read 0 
    * - 0x0000
      - ``ID``
      - RO
-     - 0x5254_0401
+     - 0x5254_0501
      - bits 15:8 give ``STAGES``
    * - 0x0001
      - ``TIMEOUT``

@@ -96,7 +96,7 @@ Pipeline
    * - register access to a top register
      - 3
    * - register access to a partition register, or a ``TIMEOUT`` write
-     - 7
+     - 8
 
 A mix line, ``(a - b - c) ^ (c shifted)``, receives ``a - b`` ready from the line before, so each cycle holds one 32-bit adder and an XOR.
 The estimator loop computes the next item's error one cycle early, in parallel with the SRTT update, and makes its duplicate test one cycle before the update, so each loop stage holds one compressor and one adder and the forward multiplexer is the last gate before the loop register.
@@ -116,8 +116,8 @@ Memories
    * - table stages
      - ``fakeram_256x64``, single port
      - 16.72 x 42.00
-     - 4 x ``STAGES``
-     - 64
+     - 4 x ``STAGES``, 20
+     - 80
    * - flow table
      - ``fakeregfile_128x64``, one read and one write port
      - 8.36 x 33.60
@@ -130,29 +130,34 @@ The kit's behavioural model of ``fakeram_256x64`` ORs a write into the old word 
 Size
 ----
 
-.. list-table:: Cells at the first full synthesis (slow corner, LVT and RVT, registers kept)
+``STAGES`` sets the size: four table macros and one stage pipeline per stage in each shard, with the throughput unchanged.
+The plan counted on four stages for about 300,000 cells and 96 macros.
+The first full synthesis at four stages gave fewer cells than planned, so the design is built with five, the nearer to 300,000.
+
+.. list-table:: Cells at the first full synthesis (slow corner, LVT and RVT, registers kept, buffers and ties included)
    :header-rows: 1
 
    * - Level
-     - Cells
-     - Registers
+     - Cells, 4 stages
+     - Cells, 5 stages
      - Copies
-     - Cells in all
    * - ``rtt_partition``
      - 48,745
-     - 18,904
+     - 57,266
      - 4
-     - 194,980
    * - ``rtt_top``
      - 30,197
-     - 9,637
-     - 1
      - 30,197
+     - 1
    * - design
-     -
-     -
-     -
      - 225,177
+     - 259,261
+     -
+
+As placed, four stages gave 268,951 cells without taps and macros (51,088 a partition and 64,599 at the top, where repair buffers on the long station hops make up half), and five stages give about 305,000.
+Five stages therefore come nearest 300,000 cells at both counts.
+The design then holds 112 macros (80 table SRAMs and 32 flow-table SRAMs) in place of the 96 planned.
+A stage adds about 8,500 cells to each partition.
 
 Port budgets
 ------------

@@ -29,6 +29,7 @@ switch $design {
     set supply_layer M5
     set macro_masters {fakeram_256x64}
     set utilization 63.0
+    set pin_clearance [expr {$::env(TAP_GAP) + $::env(MACRO_HALO)}]
   }
   rtt_top {
     set pin_edges {south}
@@ -36,6 +37,7 @@ switch $design {
     set supply_layer M9
     set macro_masters {fakeregfile_128x64}
     set utilization {}
+    set pin_clearance $::env(SOUTH_BAND)
   }
   default {
     error "no floorplan targets for $design"
@@ -185,6 +187,9 @@ if {$design eq "rtt_top"} {
 proc dbu_of {microns} {
   expr {round($microns * $::units)}
 }
+proc overlaps {box x0 y0 x1 y1} {
+  expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}
+}
 set channel [dbu_of $::env(PIN_CHANNEL)]
 set halo [dbu_of $::env(MACRO_HALO)]
 set columns {}
@@ -192,16 +197,26 @@ foreach macro $macros {
   dict lappend columns [[$macro getBBox] xMin] $macro
 }
 set problems {}
+
+# Split each column into stacks of macros closer than two halos, and keep the ends of each stack
+set column_ends {}
 dict for {x column} $columns {
   set column [lsort -command {apply {{a b} { expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]} }}} $column]
-  set run 1
-  for {set i 1} {$i < [llength $column]} {incr i} {
-    set below [[lindex $column [expr {$i - 1}]] getBBox]
-    set above [[lindex $column $i] getBBox]
-    set run [expr {[$above yMin] - [$below yMax] < 2 * $halo ? $run + 1 : 1}]
-    if {$run > 2} {
-      lappend problems "column at x [um $x] holds more than two macros"
+  set stacks {}
+  set stack {}
+  foreach macro $column {
+    if {[llength $stack] && [[$macro getBBox] yMin] - [[[lindex $stack end] getBBox] yMax] >= 2 * $halo} {
+      lappend stacks $stack
+      set stack {}
     }
+    lappend stack $macro
+  }
+  lappend stacks $stack
+  foreach stack $stacks {
+    if {[llength $stack] > 2} {
+      lappend problems "column at x [um $x] stacks [llength $stack] macros"
+    }
+    dict set column_ends [lindex $stack end] [list [[[lindex $stack 0] getBBox] yMin] [[[lindex $stack end] getBBox] yMax]]
   }
 }
 foreach macro $macros {
@@ -211,38 +226,66 @@ foreach macro $macros {
     lappend problems "[$macro getName] is turned $orientation"
     continue
   }
-  set found 0
+  set partner {}
   foreach other $macros {
     set other_box [$other getBBox]
     if {[$other_box yMin] != [$box yMin]} continue
     if {$orientation eq "MY" && [$other getOrient] eq "R0" && [$other_box xMin] == [$box xMax] + $channel} {
-      set found 1
+      set partner $other
     }
     if {$orientation eq "R0" && [$other getOrient] eq "MY" && [$other_box xMax] == [$box xMin] - $channel} {
-      set found 1
+      set partner $other
     }
   }
-  if {!$found} {
+  if {$partner eq ""} {
     lappend problems "[$macro getName] ($orientation) has no macro facing its pin edge across [um $channel] um"
+    continue
   }
 
-  # Nothing may close the channel beside the pin edge within a halo above or below the macro
-  if {$orientation eq "MY"} {
-    set channel_x0 [$box xMax]
-  } else {
-    set channel_x0 [expr {[$box xMin] - $channel}]
-  }
-  set channel_x1 [expr {$channel_x0 + $channel}]
+  # Nothing may stand in the channel beside the pin edge
+  set group_x0 [expr {min([$box xMin], [[$partner getBBox] xMin])}]
+  set group_x1 [expr {max([$box xMax], [[$partner getBBox] xMax])}]
+  set channel_x0 [expr {$orientation eq "MY" ? [$box xMax] : [$box xMin] - $channel}]
   foreach other $macros {
-    set other_box [$other getBBox]
-    if {[$other_box xMin] < $channel_x1 && [$other_box xMax] > $channel_x0 &&
-        [$other_box yMin] < [$box yMax] + 2 * $halo + [$box getDY] && [$other_box yMax] > [$box yMin] - 2 * $halo - [$box getDY]} {
-      lappend problems "[$other getName] closes the pin channel of [$macro getName]"
+    if {[overlaps [$other getBBox] $channel_x0 [$box yMin] [expr {$channel_x0 + $channel}] [$box yMax]]} {
+      lappend problems "[$other getName] stands in the pin channel of [$macro getName]"
+    }
+  }
+
+  # Each end of a column must open into free core a channel width deep across the whole pair
+  if {![dict exists $column_ends $macro]} continue
+  lassign [dict get $column_ends $macro] column_bottom column_top
+  foreach {y0 y1 end} [list [expr {$column_bottom - $channel}] $column_bottom south $column_top [expr {$column_top + $channel}] north] {
+    if {$y0 < [$core yMin] || $y1 > [$core yMax]} {
+      lappend problems "the $end end of the column of [$macro getName] has no room to open"
+      continue
+    }
+    foreach other $macros {
+      if {[overlaps [$other getBBox] $group_x0 $y0 $group_x1 $y1]} {
+        lappend problems "[$other getName] closes the $end end of the channel of [$macro getName]"
+      }
     }
   }
 }
 expect {[llength $macros] > 0} "[llength $macros] macros of [join $macro_masters]"
-expect {[llength $problems] == 0} "macros in columns of at most two, in facing pairs across open pin channels [lrange $problems 0 3]"
+expect {[llength $problems] == 0} "macros in columns of at most two, in facing pairs across pin channels open at both ends [lrange $problems 0 3]"
+
+# Macros away from the pin edges: the partition keeps rows long enough for taps in between, and
+# the top keeps its south band free for the port registers and stations
+set clearance [dbu_of $pin_clearance]
+set near {}
+foreach macro $macros {
+  set box [$macro getBBox]
+  set gaps [dict create \
+    north [expr {[$core yMax] - [$box yMax]}] south [expr {[$box yMin] - [$core yMin]}] \
+    east [expr {[$core xMax] - [$box xMax]}] west [expr {[$box xMin] - [$core xMin]}]]
+  foreach edge $pin_edges {
+    if {[dict get $gaps $edge] < $clearance} {
+      lappend near "[$macro getName] [format %.2f [um [dict get $gaps $edge]]] um from $edge"
+    }
+  }
+}
+expect {[llength $near] == 0} "every macro at least [um $clearance] um from the pin edges ([join $pin_edges {, }]) [lrange $near 0 3]"
 
 # Partition cluster of the top: pin corners meet at the centre across 12 um channels
 if {$design eq "rtt_top"} {
@@ -295,22 +338,44 @@ foreach inst [$block getInsts] {
 }
 expect {[llength $crowded] == 0} "nothing within [um $halo] um of a macro [lrange $crowded 0 3]"
 
-# Starting utilization: cells and the macro band with its keep-out, over the core
-if {$utilization ne "" && $stage eq "2_1_floorplan"} {
-  set x0 [$core xMax]; set y0 [$core yMax]; set x1 [$core xMin]; set y1 [$core yMin]
-  foreach macro $macros {
-    set box [$macro getBBox]
-    set x0 [expr {min($x0, [$box xMin] - $halo)}]
-    set y0 [expr {min($y0, [$box yMin] - $halo)}]
-    set x1 [expr {max($x1, [$box xMax] + $halo)}]
-    set y1 [expr {max($y1, [$box yMax] + $halo)}]
+# Taps: every row holds one, so no cell stands in a row that tap insertion left bare
+set taps {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+    set box [$inst getBBox]
+    dict lappend taps [$box yMin] [$box xMin]
   }
-  set x0 [expr {max($x0, [$core xMin])}]
-  set band_area [expr {[um [expr {$x1 - $x0}]] * [um [expr {$y1 - $y0}]]}]
+}
+set bare {}
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  set found 0
+  if {[dict exists $taps [$row_box yMin]]} {
+    foreach x [dict get $taps [$row_box yMin]] {
+      if {$x >= [$row_box xMin] && $x < [$row_box xMax]} {
+        set found 1
+        break
+      }
+    }
+  }
+  if {!$found} {
+    lappend bare "[$row getName] ([format %.2f [um [$row_box dx]]] um)"
+  }
+}
+expect {[llength $bare] == 0} "a tap in every one of [llength [$block getRows]] rows [lrange $bare 0 3]"
+
+# Starting utilization: cells and everything that holds no row, over the core
+if {$utilization ne "" && $stage eq "2_1_floorplan"} {
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-  set start [expr {100.0 * ($cell_area + $band_area) / $core_area}]
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set row_area [expr {$row_area + [um [$row_box dx]] * [um [$row_box dy]]}]
+  }
+  set blocked [expr {$core_area - $row_area}]
+  set start [expr {100.0 * ($cell_area + $blocked) / $core_area}]
   set side_ratio [expr {double([$core dx]) / [$core dy]}]
-  expect {abs($start - $utilization) <= 1.0} "starting utilization [format %.1f $start]% (target $utilization%, cells [format %.0f $cell_area] um2, band [format %.0f $band_area] um2)"
+  expect {abs($start - $utilization) <= 1.0} "starting utilization [format %.1f $start]% (target $utilization%, cells [format %.0f $cell_area] um2, no rows on [format %.0f $blocked] um2)"
   expect {abs($side_ratio - 1.0) <= 0.02} "near-square core [format %.2f [um [$core dx]]] x [format %.2f [um [$core dy]]] um"
 }
 

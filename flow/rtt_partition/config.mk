@@ -14,6 +14,8 @@ export CORE_MARGIN = 1.08
 export MACRO_HALO = 1.08
 export PIN_CHANNEL = 6.48
 export BAND_OFFSET = 6.48
+# Two channel widths, because the channels of the bands on both sides open into the street
+export BAND_STREET = 12.96
 export TAP_GAP = 14.04
 export TAP_DISTANCE = 25
 export MIN_ROUTING_LAYER = M2

@@ -26,27 +26,38 @@ set ram_master [[lindex $rams 0] getMaster]
 set ram_width [microns [$ram_master getWidth]]
 set ram_height [microns [$ram_master getHeight]]
 
-# Size the macro band: 2 x 2 groups side by side, each a facing pair of two-macro columns
+# Size the groups: each a facing pair of two-macro columns
 set channel $::env(PIN_CHANNEL)
 set halo $::env(MACRO_HALO)
+set street $::env(BAND_STREET)
+set tap_gap $::env(TAP_GAP)
 set groups [expr {[llength $rams] / 4}]
 set group_width [expr {2 * $ram_width + $channel}]
-set band_width [expr {$groups * $group_width}]
 set band_height [expr {2 * $ram_height}]
-set keepout_area [expr {($band_width + $halo) * ($band_height + 2 * $halo)}]
+set band_pitch [expr {$band_height + $street}]
 
-# Size the core for the starting utilization
-set side [expr {sqrt(($cell_area + $keepout_area) / ($::env(CORE_UTILIZATION) / 100.0))}]
-set least [expr {$band_width + $halo + $::env(TAP_GAP)}]
-if {$side < $least} {
-  puts "note: the band sets the core side ([format %.2f $least] um) above the utilization's ([format %.2f $side] um)"
-  set side $least
+# Fill a south band with as many groups as leave the tap gap to the east pin edge, since tap
+# insertion drops shorter rows, and start another band above it only for the rest. A group in an
+# upper band closes the north end of the channel below it, and both channels then reach the logic
+# only through the street and the north strip, so the fewer such groups the better.
+set target [expr {$::env(CORE_UTILIZATION) / 100.0}]
+for {set bands 1} {$bands <= $groups} {incr bands} {
+  set keepout_area [expr {($groups * $group_width + $bands * $halo) * ($band_height + 2 * $halo)}]
+  set side [expr {sqrt(($cell_area + $keepout_area) / $target)}]
+  set per_band [expr {min($groups, int(floor(($side - $halo - $tap_gap) / $group_width)))}]
+  set height [expr {$::env(BAND_OFFSET) + $bands * $band_height + ($bands - 1) * $street + $halo + $tap_gap}]
+  if {$per_band * $bands >= $groups && $height <= $side} break
+  puts "$bands band(s) of at most $per_band group(s) in a core of [format %.2f $side] um do not hold $groups groups"
 }
+if {$bands > $groups} {
+  error "$groups groups fit no near-square core at $::env(CORE_UTILIZATION)%"
+}
+
 # Keep the side a whole number of rows (0.27 um) and sites (0.054 um)
 set side [snap_up $side 1.08]
 set margin $::env(CORE_MARGIN)
 set die [expr {$side + 2 * $margin}]
-puts "cells [format %.1f $cell_area] um2, band [format %.2f $band_width] x [format %.2f $band_height] um, core $side x $side um"
+puts "cells [format %.1f $cell_area] um2, $groups group(s) in $bands band(s) of up to $per_band, street [format %.2f $street] um, core [format %.2f $side] um square"
 puts "starting utilization [format %.1f [expr {100 * ($cell_area + $keepout_area) / ($side * $side)}]]%"
 
 initialize_floorplan -site asap7sc7p5t \
@@ -54,23 +65,27 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $margin $margin [expr {$margin + $side}] [expr {$margin + $side}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
-# Place the groups along the south edge, away from the pins; pin edges face across each channel.
-# The band starts on the M4 pitch so that the macros' M4 pins lie on tracks.
+# Fill the bands from the south-west corner, away from the pins, with pin edges facing across each
+# channel. A street between bands takes the channel ends of the bands on both sides of it, so each
+# channel stays open at both ends. The bands start on the M4 pitch so that the macros' M4 pins lie
+# on tracks.
 set x0 $margin
 set y0 [snap_up [expr {$margin + $::env(BAND_OFFSET)}] 0.048]
 foreach ram $rams {
   set index [lsearch $rams $ram]
   set group [expr {$index / 4}]
+  set band [expr {$group / $per_band}]
+  set slot [expr {$group % $per_band}]
   set column [expr {($index % 4) / 2}]
   set row [expr {$index % 2}]
-  set x [expr {$x0 + $group * $group_width + $column * ($ram_width + $channel)}]
-  set y [expr {$y0 + $row * $ram_height}]
+  set x [expr {$x0 + $slot * $group_width + $column * ($ram_width + $channel)}]
+  set y [expr {$y0 + $band * $band_pitch + $row * $ram_height}]
   set orientation [expr {$column ? "R0" : "MY"}]
   place_macro -macro_name [$ram getName] -location [list $x $y] -orientation $orientation
   $ram setPlacementStatus FIRM
 }
 
-# Cut rows around the band and drop the pieces in the pin channels, then place taps
+# Cut rows around the bands and drop the pieces in the pin channels, then place taps
 tapcell -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
   -distance $::env(TAP_DISTANCE) \
   -halo_width_x $halo -halo_width_y $halo \

@@ -13,12 +13,15 @@ export SYNTH_BLACKBOXES
 export CORE_MARGIN = 1.08
 export CLUSTER_CHANNEL = 12
 export SOUTH_BAND = 20.52
-# The strip is 230 um wide, which makes the outline 3:2 (627.5 x 418.0 um) and leaves the estimator
-# and the sample stations more room beside the banks
-export EAST_STRIP = 230
+# The east strip widens until the outline is 3:2, and never below the 190 um that the estimator
+# banks and the sample stations beside them need
+export DIE_ASPECT = 1.5
+export EAST_STRIP_MIN = 190
 export MACRO_HALO = 1.08
 export PIN_CHANNEL = 6.48
 export STRIP_SOUTH_GAP = 28.08
+# Two channel widths, because the channels of the banks on both sides open into the gap
+export BANK_GAP = 12.96
 export TAP_DISTANCE = 25
 export TAP_ROW_MIN = 5.4
 export MIN_ROUTING_LAYER = M2
@@ -37,6 +40,6 @@ export PLACE_DENSITY = 0.60
 export SETUP_MARGIN = 10
 export PLACE_DONT_USE = DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* DFFHQN* DFFLQN*
 
-# Picture; cells are drawn only where a row takes more than a pixel, which the 627 um die needs
-# 2,600 pixels for
-export IMAGE_WIDTH = 2600
+# Picture; cells are drawn only where a row takes more than a pixel, which the 683 um die needs
+# 2,900 pixels for
+export IMAGE_WIDTH = 2900

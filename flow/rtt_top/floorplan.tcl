@@ -28,19 +28,21 @@ set regfile_master [[lindex $regfiles 0] getMaster]
 set regfile_width [microns [$regfile_master getWidth]]
 set regfile_height [microns [$regfile_master getHeight]]
 
-# Size the die from the partition: a 2 x 2 cluster over the south band, the strip to the east
+# Size the die from the partition: a 2 x 2 cluster over the south band, and an east strip that
+# makes the outline 3:2 but never narrower than the banks and the estimator need
 set channel $::env(CLUSTER_CHANNEL)
 set cluster_width [expr {2 * $partition_width + $channel}]
 set cluster_height [expr {2 * $partition_height + $channel}]
 set margin $::env(CORE_MARGIN)
 
 # Keep both sides a whole number of rows (0.27 um) and sites (0.054 um)
-set core_width [snap_up [expr {$cluster_width + $::env(EAST_STRIP)}] 1.08]
 set core_height [snap_up [expr {$::env(SOUTH_BAND) + $cluster_height}] 1.08]
-set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts "partition $partition_width x $partition_height um, cluster $cluster_width x $cluster_height um"
-puts "die $die_width x $die_height um, aspect [format %.2f [expr {$die_width / $die_height}]]"
+set strip [expr {max($::env(EAST_STRIP_MIN), $::env(DIE_ASPECT) * $die_height - 2 * $margin - $cluster_width)}]
+set core_width [snap_up [expr {$cluster_width + $strip}] 1.08]
+set die_width [expr {$core_width + 2 * $margin}]
+puts "partition $partition_width x $partition_height um, cluster $cluster_width x $cluster_height um, strip [format %.2f [expr {$core_width - $cluster_width}]] um"
+puts "die $die_width x $die_height um, aspect [format %.3f [expr {$die_width / $die_height}]]"
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -66,8 +68,9 @@ set centre_x [expr {$west + $partition_width + $channel / 2.0}]
 set centre_y [expr {$south + $partition_height + $channel / 2.0}]
 puts "cluster centre at ($centre_x, $centre_y)"
 
-# Stack the estimator banks against the east edge above the output stations.
-# Each bank is two 2 x 2 groups of facing columns.
+# Stack the estimator banks against the east edge from the foot of the strip, so that the export
+# hop from each bank down to its sample pins stays short. Each bank is two 2 x 2 groups of facing
+# columns.
 set halo $::env(MACRO_HALO)
 set pin_channel $::env(PIN_CHANNEL)
 set banks [expr {[llength $regfiles] / 8}]
@@ -76,8 +79,8 @@ set bank_width [expr {2 * $group_width}]
 set bank_height [expr {2 * $regfile_height}]
 set bank_x [expr {$margin + $core_width - $bank_width}]
 set strip_bottom [expr {$margin + $::env(STRIP_SOUTH_GAP)}]
-set gap [expr {($margin + $core_height - $strip_bottom - $banks * $bank_height) / $banks}]
-if {$gap < 2 * $halo} {
+set gap $::env(BANK_GAP)
+if {$strip_bottom + $banks * ($bank_height + $gap) > $margin + $core_height} {
   error "the estimator banks do not fit in the strip"
 }
 foreach regfile $regfiles {

@@ -6,7 +6,8 @@ Figures are at SS with scan flops, clock gates, 5% OCV and 20 ps setup uncertain
 Global-route figures come from ``make route-estimate``.
 The table SRAM and flow-table views are typical only and derated by 10%, so every figure that passes through a macro is an estimate.
 
-You can repeat the last rows with ``make place route-estimate equiv`` at the default four threads; earlier rows need their commit, and the experiments need the change that their record names.
+You can repeat the last rows with ``make place route-estimate equiv NUM_CORES=6``, since they were run at six threads and the figures hold only at a fixed thread count.
+Earlier rows need their commit and four threads, and the experiments need the change that their record names.
 
 .. list-table::
    :header-rows: 1
@@ -212,6 +213,27 @@ You can repeat the last rows with ``make place route-estimate equiv`` at the def
      - not run
      - 163,975
      - ``2a7c5ce``
+
+   * - :doc:`partition_five_stages`
+     - partition
+     - global route
+     - +50.8 placed, +45.0 routed
+     - 0
+     - -7.2
+     - none reported
+     - not run
+     - 25,618
+     - ``1a070a2``
+   * - :doc:`partition_five_stages`
+     - top
+     - global route
+     - -17.5 placed, -226.3 routed
+     - -371 placed, -38,129 routed
+     - -6.8
+     - 6% of the die, up to 351%
+     - not run
+     - 193,684
+     - ``1a070a2``
 
 :doc:`equivalence` records the proofs of both placed netlists against the RTL and the failure on a netlist changed by hand.
 "Working RTL" means the RTL of the top as it stood in the working tree during these runs, before it was committed: the last crossbar station split into a west and an east copy, the estimator loop being reworked and, for a while, a third sample station.

@@ -65,11 +65,7 @@ Top outline and placement
 -------------------------
 
 The top's die follows the partition, and its east strip now widens until the outline is 3:2, which gives 249.36 um and a die of 682.56 x 454.68 um (1.50) in place of 627.5 x 418.0 um.
-Its first placement missed by 62 ps, and repair stopped early:
-
-.. code-block:: text
-
-   [INFO RSZ-9960] The target was taken to be out of reach: at the pace of the first steps over 10 % of the period would stay missed.
+Its first placement missed by 62 ps, and setup repair stopped early because it took the target as out of reach.
 
 .. list-table:: Worst slack by group at the top, placed (ps)
    :header-rows: 1
@@ -174,7 +170,7 @@ Results
 
 Cells as placed leave out taps and macros, and give about 307,000 cells for the design.
 Hold is -7.2 ps in the partition and -6.8 ps at the top, and waits for the clock tree.
-On global routes the top is again over capacity at the cluster centre (``6% of the die ... up to 351% near (240.5, 244.0) um``), as at four stages.
+On global routes 6% of the top's die is again over capacity, up to 351% near the cluster centre at (240.5, 244.0) um, as at four stages.
 
 Checks
 ------

@@ -154,10 +154,130 @@ The first full synthesis at four stages gave fewer cells than planned, so the de
      - 259,261
      -
 
-As placed, four stages gave 268,951 cells without taps and macros (51,088 a partition and 64,599 at the top, where repair buffers on the long station hops make up half), and five stages give about 305,000.
+As placed, without taps and macros, four stages gave 268,951 cells (51,088 a partition and 64,599 at the top, where repair buffers on the long station hops make up half) and five stages give 307,208 (59,951 a partition and 67,404 at the top, in the run of ``runs/partition_five_stages.rst``).
 Five stages therefore come nearest 300,000 cells at both counts.
 The design then holds 112 macros (80 table SRAMs and 32 flow-table SRAMs) in place of the 96 planned.
 A stage adds about 8,500 cells to each partition.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is a near-square sized for 63% starting utilization, routed on M1 to M5 with its supply pins on M5.
+A ``fakeram_256x64`` has all its pins on one M4 edge and blocks M1 to M4, so a column holds at most two macros (84 um), and columns stand in facing pairs, one MY beside one R0, with their pin edges across a 6.48 um channel that is open at both ends.
+One stage's four macros form one such 2 x 2 group of 39.92 x 84 um.
+The groups fill a band along the south edge, away from the pins, and a group that does not fit stands above the band's west end with a street of 12.96 um (two channel widths) between them, into which the lower channels open.
+
+.. list-table:: Partition sizes at five stages
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - standard cells
+     - 9,683 um2
+     - 57,266 cells from synthesis
+   * - keep-out of the two bands
+     - 17,384 um2
+     - (5 x 39.92 + 2 x 1.08) x (84 + 2 x 1.08), with a 1.08 um halo
+   * - core side
+     - 207.36 um
+     - sqrt((9,683 + 17,384) / 0.63) = 207.27, rounded up to the 1.08 um row and site grid
+   * - groups in the south band
+     - 4
+     - (207.27 - 1.08 - 14.04) / 39.92 = 4.8, leaving 14.04 um of rows for taps at the east edge
+   * - height of the stack
+     - 202.56 um
+     - 6.48 + 2 x 84 + 12.96 + 1.08 + 14.04
+   * - die
+     - 209.52 um square
+     - core and a 1.08 um margin
+   * - starting utilization
+     - 63.1%
+     - cells and keep-outs over the core
+
+The south band stands 6.48 um above the core's edge, so every channel opens at both ends into rows of standard cells.
+Signal pins sit only on the north edge (896 pins on M5: shard inputs, then shard outputs and the register bus at the pin corner) and the east edge (428 pins on M4: clock, reset, lane ports and scan, from the corner).
+At the top every partition's north edge faces the horizontal centre channel, which leads east to the estimator, and its east edge faces the vertical channel.
+The output registers are held at their pins, so the top sees a clock-to-output of about 65 ps.
+Taps stand every 25 um against the kit's 30 um rule.
+The grid is M1 and M2 rails with M5 straps 0.12 um wide at a 5.4 um pitch, which reach each SRAM's M4 supply bars.
+
+Top
+~~~
+
+The four partitions form a 2 x 2 cluster with 12 um channels, turned R0 (south-west), MY (south-east), MX (north-west) and R180 (north-east), so that all four pin corners meet at the cluster centre and no net has to cross to a far edge.
+A band of 21.5 um under the cluster holds the port registers of the parser, sample and register ports, and the parser's second stations at the foot of the vertical channel.
+An east strip holds the estimator's four banks of eight ``fakeregfile_128x64`` (each bank two facing 2 x 2 groups, 46.4 x 67.2 um), stacked from the strip's foot, with the register block and the reset synchronizer.
+The strip is widened until the die is 3:2.
+
+.. list-table:: Top sizes at five stages
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - cluster
+     - 431.04 um square
+     - 2 x 209.52 + 12
+   * - east strip
+     - 249.36 um
+     - the width that makes the die 3:2, and at least 190 um for the banks, register block and stations
+   * - die
+     - 682.56 x 454.68 um
+     - cluster, south band and strip, with 1.08 um margins (aspect 1.50)
+
+Every top pin is on the south edge.
+The 872 parser pins run from the west end field by field in record order, each field from bit 0 up, the four slots of each bit side by side, 0.224 um apart on M5.
+``clk`` and ``rst_n`` follow under the vertical channel, then the samples, the register port and scan.
+The top routes signals on M1 to M7, with M6 (horizontal) and M7 (vertical) over the partitions.
+Its grid adds M6 and M7 straps over everything and M8 and M9 as the feed from the chip grid.
+
+Bus plan
+--------
+
+Every top-level bus runs between stations that stand only in the channels, the south band and the strip. Buses may cross over a partition on M6 and M7, but none enters one except at its own ports, so there are no feedthroughs.
+The station flops are placed by ``flow/rtt_top/stations.tcl`` from their pins and their neighbours, and repair adds the repeaters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Width
+     - From, to
+     - Stations
+     - Layers
+   * - parser
+     - 4 x 218
+     - south pins to the four lane inputs on the vertical channel near the centre
+     - station 1 over the pins, station 2 at the foot of the vertical channel, station 3 beside each lane input pin, then the lane input register
+     - M7 north, M6 across
+   * - crossbar
+     - 4 x 191 out, 4 x 752 in
+     - lane outputs on the vertical channel to shard inputs along the horizontal channel
+     - station 1 beside the lane output pins, station 2 in the horizontal channel beside the centre, station 3 in a west copy (partitions 0 and 2) and an east copy (1 and 3) between the shard input pins of its two partitions
+     - M6 and M7 over the partition corners
+   * - shard samples
+     - 4 x 69
+     - partition pin corners to the estimator banks
+     - station 1 where the horizontal channel meets the strip, station 2 in the strip level with its bank
+     - M6 east
+   * - export samples
+     - 388
+     - banks to the south pins
+     - the output register over the pins
+     - M5, M6
+   * - register bus
+     - 4 x 75 each way
+     - register block to the partitions
+     - one request and one response station where the horizontal channel meets the strip
+     - M6
+
+A 12 um channel holds about 187 tracks on each of M6 and M7, and every crossbar bit crosses the centre, so the crossbar must cross over the partition corners, as review row R11 found.
+The first global route of the placed top shows this is not yet solved: 6% of the die is over capacity, up to 351% at the cluster centre, and the worst global-route paths (the register bus request station to a partition at -226 ps, a partition to sample station 1 at -221 ps) all pass the centre.
+Counting the tracks that each bus uses on each channel arm and layer, and routing the crossbar over the corners, is the next work on this plan.
 
 Port budgets
 ------------

@@ -173,13 +173,15 @@ class Run:
     def scrub_relation(self, floors):
         """Read SCRUB_PASSES, then SCRUB_INVALIDATIONS, of every partition.
 
-        The testbench requires, for a partition whose SCRUB_PASSES reads 2 or
-        more, that SCRUB_INVALIDATIONS reaches that partition's floor.
+        The testbench holds each SCRUB_PASSES to the model's range and
+        requires, for a partition whose SCRUB_PASSES reads 2 or more, that
+        SCRUB_INVALIDATIONS reaches that partition's floor.
         """
-        self.lines.append("V " + " ".join(f"{floor:x}" for floor in floors))
-        for name in ("SCRUB_PASSES", "SCRUB_INVALIDATIONS"):
-            for partition in range(model.SHARDS):
-                self.block.read(partition_address(partition, name))
+        passes = [self.block.read(partition_address(partition, "SCRUB_PASSES"))
+                  for partition in range(model.SHARDS)]
+        for partition in range(model.SHARDS):
+            self.block.read(partition_address(partition, "SCRUB_INVALIDATIONS"))
+        self.lines.append((floors, passes))
 
     def drain(self):
         cycles = self.block.drain_cycles() + DRAIN_MARGIN
@@ -243,8 +245,14 @@ class Run:
     def render(self):
         stimulus = [HEADER, f"# run {self.name}"]
         for line in self.lines:
-            if isinstance(line, model.Access):
-                stimulus.append(f"R {line.address:04x} {line.value:08x} {line.mask:08x}")
+            if isinstance(line, model.Access) and line.exact:
+                stimulus.append(f"R {line.address:04x} {line.value:08x} ffffffff")
+            elif isinstance(line, model.Access):
+                stimulus.append(f"Q {line.address:04x} {line.value:08x} {line.high:08x}")
+            elif isinstance(line, tuple):
+                floors, passes = line
+                stimulus.append("V " + " ".join(f"{floor:x}" for floor in floors) + " "
+                                + " ".join(f"{access.value:x} {access.high:x}" for access in passes))
             else:
                 stimulus.append(line)
         expected = [HEADER, f"# run {self.name}"]
@@ -393,7 +401,7 @@ def early_reads(run, names):
     """Reads queued at reset; they complete inside the table clear."""
     accesses = [run.read(address) for address in names]
     run.expect("reads inside the clear are exact",
-               lambda: all(access.mask == model.MASK32 for access in accesses))
+               lambda: all(access.exact for access in accesses))
     return accesses
 
 
@@ -491,7 +499,7 @@ def reset():
         counts = [run.read(partition_address(partition, name))
                   for partition in range(model.SHARDS) for name in ("OPS_PROBE", "OPS_INSERT")]
         run.expect("operation counts after the first records are exact",
-                   lambda: all(access.mask == model.MASK32 for access in counts))
+                   lambda: all(access.exact for access in counts))
         run.quiet()
 
     run.drain()
@@ -1084,7 +1092,7 @@ def expiry():
     scrubbed = [partition_address(partition, "SCRUB_INVALIDATIONS")
                 for partition in range(model.SHARDS)]
     run.expect("scrubber counts are exact", lambda: all(
-        access.mask == model.MASK32 and access.value > 0
+        access.exact and access.value > 0
         for access in run.final_reads if access.address in scrubbed))
     capped = [(TIMEOUT, 0xFFFF_FFFF), (TIMEOUT, None)] + [
         (partition_address(partition, "TIMEOUT"), None) for partition in range(model.SHARDS)]
@@ -1263,7 +1271,7 @@ def registers():
     run.note("every counter reads 0 after reset")
     zeros = [run.read(address) for address in COUNTER_ADDRESSES]
     run.expect("counters after reset are exact zeros",
-               lambda: all(access.value == 0 and access.mask == model.MASK32 for access in zeros))
+               lambda: all(access.value == 0 and access.exact for access in zeros))
     run.quiet()
     run.read(STATUS)
 

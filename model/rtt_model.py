@@ -623,9 +623,13 @@ class Access:
     first: int = 0
     last: int = 0
     value: int = None
-    mask: int = MASK32
+    high: int = None
     epoch: int = 0
     timeout: int = TIMEOUT_RESET
+
+    @property
+    def exact(self):
+        return self.value == self.high
 
 
 @dataclass
@@ -819,11 +823,8 @@ class Block:
 
     def resolve(self, access):
         low, high = self.register_range(access)
-        access.value = low & MASK32
-        if low == high:
-            access.mask = MASK32
-        else:
-            access.mask = ~((1 << (low ^ high).bit_length()) - 1) & MASK32
+        access.value = low
+        access.high = high
 
     def register_range(self, access):
         address = access.address

@@ -55,6 +55,8 @@ module rtt_tb;
     logic [15:0] addr;
     logic [31:0] data;
     logic [31:0] mask;
+    bit ranged;
+    logic [31:0] high;
     int line;
     int figure_batch;
     int figure_index;
@@ -427,6 +429,9 @@ module rtt_tb;
 
     if (!current.write && $isunknown(reg_rdata)) begin
       fail($sformatf("%s returned unknown bits %h", describe(current), reg_rdata));
+    end else if (!current.write && current.ranged && (reg_rdata < current.data || reg_rdata > current.high)) begin
+      fail($sformatf("%s returned 0x%08h, expected 0x%08h to 0x%08h",
+                     describe(current), reg_rdata, current.data, current.high));
     end else if (!current.write && ((reg_rdata ^ current.data) & current.mask) != 0) begin
       fail($sformatf("%s returned 0x%08h, expected 0x%08h under mask 0x%08h",
                      describe(current), reg_rdata, current.data, current.mask));
@@ -603,7 +608,7 @@ module rtt_tb;
         end
         "P": offset++;
         "B": barriers++;
-        "R", "W": accesses++;
+        "R", "Q", "W": accesses++;
         "V": accesses += 2 * SHARDS;
         "M": begin
           void'($sscanf(line, "M %s", word));
@@ -685,8 +690,9 @@ module rtt_tb;
         drive_parser(valid, slots);
         step();
       end
-      "W", "R": begin
+      "W", "R", "Q": begin
         access.write = word == "W";
+        access.ranged = word == "Q";
         access.mask = '0;
         access.line = number;
         access.figure_batch = -1;
@@ -694,18 +700,26 @@ module rtt_tb;
         access.capture = 1'b0;
         access.scrub_floor = -1;
         if (access.write ? $sscanf(line, "W %h %h", access.addr, access.data) != 2
-                         : $sscanf(line, "R %h %h %h", access.addr, access.data, access.mask) != 3) begin
+            : access.ranged ? $sscanf(line, "Q %h %h %h", access.addr, access.data, access.high) != 3
+            : $sscanf(line, "R %h %h %h", access.addr, access.data, access.mask) != 3) begin
           fail($sformatf("stimulus line %0d not understood", number));
         end
         access_queue.push_back(access);
       end
       "V": begin
         int floors[SHARDS];
-        if ($sscanf(line, "V %h %h %h %h", floors[0], floors[1], floors[2], floors[3]) != SHARDS) begin
+        logic [31:0] low[SHARDS];
+        logic [31:0] high[SHARDS];
+        if ($sscanf(line, "V %h %h %h %h %h %h %h %h %h %h %h %h", floors[0], floors[1], floors[2], floors[3],
+                    low[0], high[0], low[1], high[1], low[2], high[2], low[3], high[3]) != 3 * SHARDS) begin
           fail($sformatf("stimulus line %0d not understood", number));
         end
         for (int p = 0; p < SHARDS; p++) begin
           queue_capture(partition_addr(p, INDEX_SCRUB_PASSES));
+          access_queue[access_queue.size() - 1].ranged = 1'b1;
+          access_queue[access_queue.size() - 1].data = low[p];
+          access_queue[access_queue.size() - 1].high = high[p];
+          access_queue[access_queue.size() - 1].line = number;
         end
         for (int p = 0; p < SHARDS; p++) begin
           queue_scrub_floor(p, floors[p]);

@@ -26,7 +26,7 @@ def test_registers_after_reset():
     status_late = block.read(0x0002)
     block.finish()
     assert [read.value for read in reads] == [0x52540501, 1_000_000, 1, 0, 0, 0]
-    assert all(read.mask == model.MASK32 for read in reads)
+    assert all(read.exact for read in reads)
     assert reads[0].first == 6
     assert status_late.value == 0
 

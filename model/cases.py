@@ -106,6 +106,9 @@ class Run:
         self.offsets = [0] * model.SHARDS
         self.checks = []
         self.final_reads = []
+        self.issued = {}
+        self.indexed = 0
+        self.narrowed = []
 
         # Start stamps near 1 ms so that their low 24 bits stay under 2^23 and
         # each shard's local time follows the first record after a reset.
@@ -170,6 +173,12 @@ class Run:
         self.lines.append(access)
         return access
 
+    def read_within(self, address, low, high):
+        """Read a register that the case bounds more tightly than the model does."""
+        access = self.read(address)
+        self.narrowed.append((access, low, high))
+        return access
+
     def scrub_relation(self, floors):
         """Read SCRUB_PASSES, then SCRUB_INVALIDATIONS, of every partition.
 
@@ -197,19 +206,19 @@ class Run:
     def expect(self, description, condition):
         self.checks.append((description, condition))
 
+    def operation_of(self, kind, slot):
+        """First issued operation of that kind for the slot's record."""
+        operations = self.block.operations
+        for operation in operations[self.indexed:]:
+            self.issued.setdefault((operation.kind, operation.record.pack()), operation)
+        self.indexed = len(operations)
+        return self.issued.get((kind, model.lane(slot).pack()))
+
     def probe_of(self, slot):
-        record = model.lane(slot)
-        for operation in self.block.operations:
-            if operation.kind == "probe" and operation.record == record:
-                return operation
-        return None
+        return self.operation_of("probe", slot)
 
     def insert_of(self, slot):
-        record = model.lane(slot)
-        for operation in self.block.operations:
-            if operation.kind == "insert" and operation.record == record:
-                return operation
-        return None
+        return self.operation_of("insert", slot)
 
     def expect_probe(self, description, slot, matches, rtt=None):
         def condition():
@@ -238,6 +247,11 @@ class Run:
         self.clock += self.block.cycle - before
         self.lines.append("E")
         self.block.finish()
+        for access, low, high in self.narrowed:
+            if not access.value <= low <= high <= access.high:
+                raise AssertionError(f"{self.name}: read of {access.address:04x} bounded to "
+                                     f"{low}..{high}, outside the model's {access.value}..{access.high}")
+            access.value, access.high = low, high
         for description, condition in self.checks:
             if not condition():
                 raise AssertionError(f"{self.name}: {description}")
@@ -1114,7 +1128,7 @@ def probe_address(slot, stage):
 
 @run_case
 def scrub():
-    """Scrub passes against invalidations while one stage of every shard lags."""
+    """Scrub passes against invalidations while one stage of every shard lags, then two sweeps."""
     run = Run("scrub", seed=9)
     rng = run.rng
     pools = flows_by_shard(rng, 3)
@@ -1136,6 +1150,13 @@ def scrub():
     # A pass starts after the clear and takes 1,024 cycles or more, so every
     # stage's second pass visits each entry written before this edge.
     written_by = model.FIRST_PROCESSED_EDGE + model.TABLE_ENTRIES - model.PIPELINE_MARGIN
+
+    # The held stage ends its first pass at most the hold and the planted
+    # inserts later than an idle one, and no stage can end a second pass
+    # before two idle passes, so SCRUB_PASSES reads exactly 1 in between.
+    one_pass_edge = (model.FIRST_PROCESSED_EDGE + model.TABLE_ENTRIES + held_cycles
+                     + 2 * model.PIPELINE_MARGIN)
+    two_pass_edge = model.FIRST_PROCESSED_EDGE + 2 * model.TABLE_ENTRIES
 
     def expired_entry(shard, stage):
         flow = pools[shard][1]
@@ -1186,6 +1207,13 @@ def scrub():
         for _ in range(held_cycles):
             run.send([held_probe(shard) for shard in range(model.SHARDS)])
 
+        run.note("every stage has ended one pass and none a second")
+        run.idle_until(one_pass_edge)
+        passes = [run.read_within(partition_address(partition, "SCRUB_PASSES"), 1, 1)
+                  for partition in range(model.SHARDS)]
+        run.expect("the reads fall before a second pass can end",
+                   lambda passes=passes: passes[-1].last < two_pass_edge)
+
         run.note("once two passes are counted, every expired entry written early is gone")
         run.idle_until(read_edge)
         run.scrub_relation([floor(shard) for shard in range(model.SHARDS)])
@@ -1203,8 +1231,156 @@ def scrub():
         for probe in run.send(probes):
             run.expect_probe("an invalidated entry gives no sample", probe, 0)
 
+    cancel_sweep(run)
+    probe_sweep(run)
     run.finish()
     return run
+
+
+# Sweeps against the scrubber's read of an expired entry. Every point plants
+# an expired entry in each stage of every shard ahead of the first scrub
+# pass, and the point's operation leaves the parser SWEEP_OFFSET cycles from
+# the time at which an idle walk would read that entry, SWEEP_STEP cycles
+# later at each point, so that some reach the macro between the read and the
+# invalidation. The pipeline latency behind the offset is the design's, so
+# only the reach of a sweep depends on it, never its outcome. An operation
+# that meets the walk on its macro holds it for a cycle, and with one-cycle
+# steps every later point would then keep the same distance.
+SWEEP_POINTS = 20
+SWEEP_FIRST_ROW = 64
+SWEEP_OFFSET = -11
+SWEEP_STEP = 2
+SWEEP_TIMEOUT = 2000
+SWEEP_LATE = 5000
+
+
+def sweep_address(point, stage):
+    return ((stage % 4) << 8) | (SWEEP_FIRST_ROW + 8 * point + stage)
+
+
+def sweep_edge(point, address, passes=0):
+    return (model.FIRST_PROCESSED_EDGE + passes * model.TABLE_ENTRIES + walk_position(address)
+            + SWEEP_OFFSET + SWEEP_STEP * (point - SWEEP_POINTS // 2))
+
+
+def sweep_start(run, pools):
+    """Reset, then plant the expired entries; return (point, stage, address, slots) in order."""
+    rng = run.rng
+
+    # Search the sequence numbers of each shard's flow once for all the
+    # addresses that one stage needs.
+    def old_copies(shard, stage):
+        flow = pools[shard][1]
+        record = model.lane(with_stamp(flow.segment(0, 200, seq=0)[0], 0))
+        wanted = {sweep_address(point, stage) for point in range(SWEEP_POINTS)}
+        found = {}
+        while len(found) < len(wanted):
+            seq = rng.getrandbits(32)
+            key = (seq + 200) & model.MASK32
+            address = model.stage_hash(record.a, record.b, record.c, key, record.direction, stage)[0]
+            if address in wanted and address not in found:
+                found[address] = flow.segment(0, 200, seq=seq)[0]
+        return found
+
+    run.drain()
+    run.reset()
+    run.write(TIMEOUT, SWEEP_TIMEOUT)
+    run.idle_until(model.FIRST_PROCESSED_EDGE)
+    run.send([pools[shard][0].ack(1, rng.getrandbits(32)) for shard in range(model.SHARDS)])
+
+    run.note("expired entries in every stage, ahead of the first scrub pass")
+    copies = [[old_copies(shard, stage) for stage in range(model.STAGES)]
+              for shard in range(model.SHARDS)]
+    plan = []
+    for point in range(SWEEP_POINTS):
+        for stage in range(model.STAGES):
+            address = sweep_address(point, stage)
+            old = [copies[shard][stage][address] for shard in range(model.SHARDS)]
+            sent = run.send([with_stamp(slot, run.stamp(shard) - SWEEP_LATE)
+                             for shard, slot in enumerate(old)])
+            plan.append((point, stage, address, sent))
+    return plan
+
+
+def cancel_sweep(run):
+    """Retransmissions onto expired entries just read by the scrubber, which must cancel their invalidation."""
+    pools = flows_by_shard(run.rng, 2)
+    plan = sweep_start(run, pools)
+
+    run.note("the retransmissions, each point later against the walk")
+    fresh = []
+    for point, stage, address, sent in plan:
+        run.idle_until(sweep_edge(point, address))
+        again = []
+        for slot in sent:
+            copied = copy.copy(slot)
+            copied.timestamp = None
+            again.append(copied)
+        again = run.send(again)
+        fresh.append(again)
+        for slot in again:
+            run.expect("the retransmission lands in its stage",
+                       lambda slot=slot, stage=stage: run.insert_of(slot).stage == stage)
+    run.idle(100)
+
+    run.note("every retransmission is still there")
+    for again in fresh:
+        acks = [pools[shard][1].ack(1, (slot.seq + slot.payload_len) & model.MASK32)
+                for shard, slot in enumerate(again)]
+        for slot in run.send(acks):
+            run.expect_probe("the retransmission gives a sample", slot, 1)
+
+
+def probe_sweep(run):
+    """Probes onto expired entries just read by the scrubber, which must not keep them."""
+    rng = run.rng
+    pools = flows_by_shard(rng, 2)
+    plan = sweep_start(run, pools)
+    stages = [(shard + 1) % model.STAGES for shard in range(model.SHARDS)]
+
+    # Find for each entry another acknowledgment number that probes its
+    # address in its stage and matches nothing.
+    def other_ack(shard, slot, stage, address):
+        record = model.lane(with_stamp(slot, 0))
+        key = (slot.seq + slot.payload_len) & model.MASK32
+        while True:
+            other = rng.getrandbits(32)
+            if other != key and model.stage_hash(record.a, record.b, record.c, other,
+                                                 record.direction, stage)[0] == address:
+                return pools[shard][1].ack(1, other)
+
+    kept = [[] for _ in range(model.SHARDS)]
+    for point, stage, address, sent in plan:
+        for shard, slot in enumerate(sent):
+            if stage == stages[shard]:
+                kept[shard].append((point, address, slot, other_ack(shard, slot, stage, address)))
+
+    # The entries must stay expired for two slow passes before the model
+    # takes them for gone, so the probes return on every idle pass until the
+    # TIMEOUT write has reached the shards.
+    run.note(f"stages {stages}: a probe at the walk's read of every entry, on five passes")
+    schedule = {}
+    for shard in range(model.SHARDS):
+        for point, address, slot, probe in kept[shard]:
+            for passes in range(5):
+                schedule.setdefault(sweep_edge(point, address, passes), {})[shard] = probe
+    write_edge = model.FIRST_PROCESSED_EDGE + model.SCRUB_TWO_PASSES + 4 * model.PIPELINE_MARGIN
+    for edge in sorted(schedule):
+        if write_edge is not None and edge > write_edge:
+            run.idle_until(write_edge)
+            run.write(TIMEOUT, 1_000_000)
+            write_edge = None
+        run.idle_until(edge)
+        due = schedule[edge]
+        run.send([due.get(shard) for shard in range(model.LANES)])
+
+    run.note("with a 1 ms timeout the entries would match again, had they been kept")
+    run.idle(model.TIMEOUT_FREE_CYCLES + model.PIPELINE_MARGIN)
+    for entries in zip(*kept):
+        acks = [pools[shard][1].ack(1, (slot.seq + slot.payload_len) & model.MASK32)
+                for shard, (_, _, slot, _) in enumerate(entries)]
+        for slot in run.send(acks):
+            run.expect_probe("an invalidated entry gives no sample", slot, 0)
 
 
 @run_case

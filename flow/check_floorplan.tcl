@@ -304,7 +304,7 @@ if {$design eq "rtt_top"} {
     lassign $partitions south_west south_east north_west
     set across [um [expr {[[$south_east getBBox] xMin] - [[$south_west getBBox] xMax]}]]
     set up [um [expr {[[$north_west getBBox] yMin] - [[$south_west getBBox] yMax]}]]
-    expect {abs($across - 12) < 0.1 && abs($up - 12) < 0.1} "centre channels $across and $up um wide"
+    expect {$across <= 12.0 && $up <= 12.0 && $across > 11.5 && $up > 11.5} "centre channels $across and $up um wide, at most 12 um"
   }
   set aspect [expr {double([$die dx]) / [$die dy]}]
   expect {abs($aspect - 1.5) <= 0.05} "die [format %.1f [um [$die dx]]] x [format %.1f [um [$die dy]]] um, about 3:2 ([format %.2f $aspect])"

@@ -11,7 +11,7 @@ export SYNTH_BLACKBOXES
 
 # Floorplan
 export CORE_MARGIN = 1.08
-export CLUSTER_CHANNEL = 12
+export CLUSTER_CHANNEL = 11.952
 export SOUTH_BAND = 20.52
 # The east strip widens until the outline is 3:2, and never below the 190 um that the estimator
 # banks and the sample stations beside them need

@@ -5,7 +5,7 @@ BUILD ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 MODE ?= func
 
-# The constraints source the sign-off helper, which lies beside the sign-off command
+# The constraints source the sign-off procedures, which lie beside the sign-off command
 SIGNOFF_DIR ?= $(abspath $(dir $(realpath $(shell command -v signoff)))..)
 export NUM_CORES PLATFORM_DIR SIGNOFF_DIR MODE
 

@@ -808,7 +808,7 @@ def estimator():
     run.send_on(1, segment_two)
     run.idle(260)
     ack_one, ack_two = run.send([first.ack(1, end_one), second.ack(1, end_two), None, None])[:2]
-    distance("two lanes in one cycle issue 1 apart", ack_one, ack_two, 1)
+    distance("two lanes in one cycle are issued 1 apart", ack_one, ack_two, 1)
     run.idle(60)
 
     run.note("one lane: new ACK, duplicate 2 cycles later, new ACK 2 cycles after that")

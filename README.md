@@ -14,7 +14,7 @@ The design is not signed off.
 The RTL, the reference model and the testbench are complete at full size, and both levels are synthesized, floorplanned and placed.
 Clock trees, routing, GDS and the whole sign-off run are not done yet.
 
-The figures below come from commit `fb46e6c` (layout runs at four threads, recorded in [runs/](runs/README.rst)) and the sign-off function runs of commit `aac1211`.
+The figures below come from commit `fb46e6c`, layout runs at four threads recorded in [runs/](runs/README.rst) and the sign-off runs in [runs/signoff_trial_netlist.rst](runs/signoff_trial_netlist.rst), with coverage from commit `aac1211`.
 Timing is at SS (0.63 V, 100 C) with scan flops, clock gates, 5% OCV and 20 ps setup uncertainty, on an ideal clock after placement, so none of it is a sign-off figure.
 The SRAM views are typical only and derated by 10%, so every path through a macro is an estimate.
 
@@ -36,7 +36,7 @@ The SRAM views are typical only and derated by 10%, so every path through a macr
 | static IR drop | 3% per rail, 1.5% a level | not run | |
 | size | about 300,000 cells, `STAGES` 1 to 5 | 258,282 cells at synthesis and 306,957 as placed (no taps or macros) at `STAGES` = 5, 112 macros | `doc/plan.rst` |
 | testbench, coverage | 90% lines and branches | 9 runs pass; 100% and 100% | `signoff --only coverage` |
-| mutants | 26 of 30, 14 of 20 control | top 28 and 18, partition 27 and 20 | `signoff --only mutants` |
+| mutants | 26 of 30, 14 of 20 control | top 28 and 17, partition 27 and 20 | [runs/signoff_trial_netlist.rst](runs/signoff_trial_netlist.rst) |
 | equivalence of the placed netlists with the RTL | proved | proved at both levels | `make equiv` |
 
 Closed: the specification, the reference model, the RTL of both levels at full size, the testbench with its latency, four-state and unit benches, coverage and mutants, the constraints of both modes, and the floorplans, power grids, scan flop swap and placement of both levels, with placed timing within 5% of the period.

@@ -37,6 +37,39 @@ Function checks of the partition, through the top's bench with the partition as 
      - 90.0% (27 of 30)
      - 100% (20 of 20)
 
+The survivors of that run, and why each survives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mutant
+     - Change
+     - Why no port test catches it
+   * - top 4
+     - ``rtt_lane_queue`` ``count[1]`` stuck at 0 in the full test
+     - it changes the result only at a count of 10, and a queue never holds more than 8
+   * - top 23
+     - a table-stage mix-line ``out_valid`` loses its reset
+     - its input is reset, so it clears in the second cycle of a reset that lasts at least 8
+   * - top 92
+     - a table-stage ``probe1_valid`` loses its reset
+     - not analysed yet
+   * - top 94
+     - the estimator bank's ``read_valid_q`` loses its reset
+     - its input is reset, as for top 23
+   * - top 110
+     - ``clearing`` inverted in the enable of the write-data clock gate
+     - cleared entries are written with the valid bit low, and the data register is read only after a valid operation loads it
+   * - partition 10
+     - stage 3's ``sram_wdata[39]`` inverted
+     - the register feeds both the stored entry and the probe's compare, so the flipped signature bit cancels
+   * - partition 20
+     - stage 1's ``s2_send_time[2]`` stuck at 0
+     - it moves the scrubber's expiry decision by 4 ns, inside the window where the order of scrubber and probe is free
+   * - partition 26
+     - stage 4's last mix line ``out_b[1]`` stuck at 1
+     - it forces one signature bit alike for inserts and probes; showing it needs two keys whose addresses match and whose signatures differ only in that bit
+
 Early run on the placed partition:
 
 .. code-block:: text

@@ -284,19 +284,30 @@ module rtt_tb;
     return partition_addr(index / 2, (index % 2 == 0) ? INDEX_OPS_INSERT : INDEX_OPS_PROBE);
   endfunction
 
+  // build a read that checks nothing by itself
+  function automatic access_t plain_read(input logic [15:0] addr);
+    access_t access;
+    access.write = 1'b0;
+    access.addr = addr;
+    access.data = '0;
+    access.mask = '0;
+    access.ranged = 1'b0;
+    access.high = '0;
+    access.line = 0;
+    access.figure_batch = -1;
+    access.figure_index = 0;
+    access.capture = 1'b0;
+    access.scrub_floor = -1;
+    return access;
+  endfunction
+
   // queue one batch of operation counter reads ahead of the stimulus accesses
   task automatic queue_figure_batch(input int batch);
     access_t access;
     for (int i = FIGURE_READS - 1; i >= 0; i--) begin
-      access.write = 1'b0;
-      access.addr = figure_addr(i);
-      access.data = '0;
-      access.mask = '0;
-      access.line = 0;
+      access = plain_read(figure_addr(i));
       access.figure_batch = batch;
       access.figure_index = i;
-      access.capture = 1'b0;
-      access.scrub_floor = -1;
       access_queue.push_front(access);
     end
   endtask
@@ -691,14 +702,10 @@ module rtt_tb;
         step();
       end
       "W", "R", "Q": begin
+        access = plain_read('0);
         access.write = word == "W";
         access.ranged = word == "Q";
-        access.mask = '0;
         access.line = number;
-        access.figure_batch = -1;
-        access.figure_index = 0;
-        access.capture = 1'b0;
-        access.scrub_floor = -1;
         if (access.write ? $sscanf(line, "W %h %h", access.addr, access.data) != 2
             : access.ranged ? $sscanf(line, "Q %h %h %h", access.addr, access.data, access.high) != 3
             : $sscanf(line, "R %h %h %h", access.addr, access.data, access.mask) != 3) begin
@@ -751,29 +758,15 @@ module rtt_tb;
 
   task automatic queue_capture(input logic [15:0] addr);
     access_t access;
-    access.write = 1'b0;
-    access.addr = addr;
-    access.data = '0;
-    access.mask = '0;
-    access.line = 0;
-    access.figure_batch = -1;
-    access.figure_index = 0;
+    access = plain_read(addr);
     access.capture = 1'b1;
-    access.scrub_floor = -1;
     access_queue.push_back(access);
   endtask
 
   // read SCRUB_INVALIDATIONS and hold it to a floor once two passes are counted
   task automatic queue_scrub_floor(input int partition, input int floor);
     access_t access;
-    access.write = 1'b0;
-    access.addr = partition_addr(partition, INDEX_SCRUB_INVALIDATIONS);
-    access.data = '0;
-    access.mask = '0;
-    access.line = 0;
-    access.figure_batch = -1;
-    access.figure_index = 0;
-    access.capture = 1'b0;
+    access = plain_read(partition_addr(partition, INDEX_SCRUB_INVALIDATIONS));
     access.scrub_floor = floor;
     access_queue.push_back(access);
   endtask

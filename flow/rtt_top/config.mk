@@ -37,9 +37,31 @@ export PDN_M9 = 1.6 1.0 21.6
 
 # Placement
 export PLACE_DENSITY = 0.60
+# Crossbar stations 2 spread along the horizontal channel, each halfway to its nearest station 3
+export STATION_2 = spread
+# Placement times wires as on the bus layers, which the router gives long nets
+export SIGNAL_WIRE_LAYERS = M6 M7
 export SETUP_MARGIN = 10
+export HOLD_MARGIN = 0
 export PLACE_DONT_USE = DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* DFFHQN* DFFLQN*
 
 # Picture; cells are drawn only where a row takes more than a pixel, which the 683 um die needs
 # 2,900 pixels for
 export IMAGE_WIDTH = 2900
+
+# Clock tree; the flow-table macros join the register tree after it is built
+export CLOCK_ROUTING_LAYERS = M4-M7
+export CLOCK_WIRE_LAYER = M5
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 40
+export CTS_MAX_SKEW = 20
+export CTS_DETACHED_MACROS = fakeregfile_128x64
+FAST_BLOCK_LIBS = $(BUILD)/rtt_partition/rtt_partition_ff.lib
+BLOCK_GDS = $(BUILD)/rtt_partition/6_final.gds
+
+# Routing and fill
+export ROUTE_SETUP_MARGIN = 5
+export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+export GDS_ALLOW_EMPTY = fakeregfile.*|fakeram.*

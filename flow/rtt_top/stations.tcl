@@ -108,6 +108,34 @@ proc port_flops {bterm} {
   lsort -unique $found
 }
 
+# Places of the flops that a flop's output reaches, directly or through one gate
+proc linked_flop_points {flop} {
+  set points {}
+  set net [[$flop findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    set gate [$iterm getInst]
+    if {$gate eq $flop || [is_flop $gate] || ![$iterm isInputSignal]} continue
+    foreach other [$gate getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+        lappend nets [$other getNet]
+      }
+    }
+  }
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {$inst ne $flop && [is_flop $inst] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend points [box_centre [$inst getBBox]]
+      }
+    }
+  }
+  return $points
+}
+
 proc place_centred {inst x y} {
   set master [$inst getMaster]
   set left [expr {$x - [microns [$master getWidth]] / 2}]
@@ -209,8 +237,40 @@ foreach lane {0 1 2 3} {
   place_by_pins [instances_under "u_crossbar.g_lane\[$lane\].u_station_3"]
   set side_x [expr {[lindex $first 0] < $centre_x ? -1 : 1}]
   set side_y [expr {[lindex $first 1] < $centre_y ? -1 : 1}]
-  place_array [instances_under "u_crossbar.g_lane\[$lane\].u_station_2."] \
-    [expr {$centre_x + $side_x * 2 * $channel}] [expr {$centre_y + $side_y * $channel / 4}] [expr {2 * $channel}]
+  set station_2 [instances_under "u_crossbar.g_lane\[$lane\].u_station_2."]
+  switch $::env(STATION_2) {
+    centre {
+      place_array $station_2 [expr {$centre_x + $side_x * 2 * $channel}] [expr {$centre_y + $side_y * $channel / 4}] [expr {2 * $channel}]
+    }
+    spread {
+      # Each flop stands on its own side of the centre, halfway to the stations 3 it feeds on
+      # that side, so that the lanes' flops spread along the channel
+      foreach flop $station_2 {
+        if {![is_flop $flop]} continue
+        set targets [linked_flop_points $flop]
+        if {![llength $targets]} continue
+        set reach {}
+        foreach point $targets {
+          set offset [expr {([lindex $point 0] - $centre_x) * $side_x}]
+          if {$offset > 0} {
+            lappend reach $offset
+          }
+        }
+        set x $centre_x
+        if {[llength $reach]} {
+          set x [expr {$centre_x + $side_x * [tcl::mathfunc::min {*}$reach] / 2.0}]
+        }
+        place_centred $flop $x [expr {$centre_y + $side_y * $channel / 4}]
+      }
+    }
+    vertical {
+      # Each flop stands in the vertical channel halfway between its station 1 and the centre
+      foreach flop $station_2 {
+        if {![is_flop $flop]} continue
+        place_centred $flop [expr {$centre_x + $side_x * $channel / 4}] [expr {([lindex $first 1] + $centre_y) / 2}]
+      }
+    }
+  }
 }
 place_array [instances_under u_crossbar.reset_q] $centre_x $centre_y 2
 

@@ -4,6 +4,7 @@ NUM_CORES ?= 4
 BUILD ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 MODE ?= func
+PYTHON_EXE ?= python3
 
 # The constraints source the sign-off procedures, which lie beside the sign-off command
 SIGNOFF_DIR ?= $(abspath $(dir $(realpath $(shell command -v signoff)))..)
@@ -11,7 +12,7 @@ export NUM_CORES PLATFORM_DIR SIGNOFF_DIR MODE
 
 include tools/tools.mk
 
-.PHONY: all place synth floorplan pdn scan abstract netlist equiv route-estimate check image clean-partition clean-top check-floorplan images FORCE
+.PHONY: handoff macro-views power-sources all place cts grt route final gds synth floorplan pdn scan abstract netlist equiv route-estimate check image clean-partition clean-top check-floorplan images FORCE
 .DELETE_ON_ERROR:
 
 ifndef DESIGN_NAME
@@ -28,6 +29,25 @@ images: partition-image top-image
 equiv: partition-equiv top-equiv
 
 route-estimate: partition-route-estimate top-route-estimate
+
+# Hand-off views of both levels: GDS, the partition's LEF and Liberty, netlists, parasitics and
+# constraints, gathered in one folder for chip integration
+HANDOFF = $(BUILD)/handoff
+handoff: partition-gds partition-abstract top-gds
+	@mkdir -p $(HANDOFF)
+	for level in rtt_partition rtt_top; do \
+	  for kind in gds v spef sdc; do cp $(BUILD)/$$level/6_final.$$kind $(HANDOFF)/$$level.$$kind || exit 1; done; \
+	done
+	cp $(BUILD)/rtt_partition/rtt_partition.lef $(BUILD)/rtt_partition/rtt_partition_ss.lib $(BUILD)/rtt_partition/rtt_partition_tt.lib $(BUILD)/rtt_partition/rtt_partition_ff.lib $(HANDOFF)/
+	cp constraints/rtt_top.sdc $(HANDOFF)/rtt_top_constraints.sdc
+	@ls $(HANDOFF)
+
+# Views of the kit's macros without power, for the sign-off power and IR checks
+macro-views: $(BUILD)/macros/fakeram_256x64.lib $(BUILD)/macros/fakeregfile_128x64.lib
+
+$(BUILD)/macros/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib flow/macro_views.py
+	@mkdir -p $(dir $@)
+	python3 flow/macro_views.py $< $@
 
 # Level targets run this file again with the level's own settings
 partition-%: FORCE
@@ -97,33 +117,58 @@ export TAP_CELL_NAME = TAPCELL_ASAP7_75t_$(call vt_tag,$(word 1,$(SYNTH_VT)))
 export DONT_USE_CELLS
 
 TECH_INPUTS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(LIB_FILES) $(ADDITIONAL_LIBS)
-FLOW_INPUTS = Makefile tools/tools.mk $(FLOW_DIR)/config.mk $(FLOW_DIR)/setup.tcl $(wildcard $(FLOW_LIB)/*.tcl)
+# The level's settings and the stage helpers count for every stage, other helpers for their own.
+# A changed recipe in this file does not count: remove the stage's stamp to run it again.
+FLOW_INPUTS = tools/tools.mk $(FLOW_DIR)/config.mk $(FLOW_DIR)/setup.tcl $(FLOW_LIB)/stage.tcl
 SETTINGS = $(NUM_CORES) $(MODE) $(VERILOG_FILES) $(SDC_FILE)
 
-synth floorplan pdn scan place abstract netlist equiv route-estimate check image: %: $(STAMP_DIR)/%
+synth floorplan pdn scan place cts grt route final gds abstract netlist equiv route-estimate check image: %: $(STAMP_DIR)/%
 
 # Synthesis sees a hardened block as a black box
 $(STAMP_DIR)/synth: FORCE
 	$(call stage,$@,$(VERILOG_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) $(FLOW_INPUTS) $(LIB_FILES) $(MACRO_LIBS),$(SETTINGS) $(SYNTH_BLACKBOXES),ADDITIONAL_LIBS='$(MACRO_LIBS)' $(call synth_run,$(LOG_DIR)/1_synth.log))
 
 $(STAMP_DIR)/floorplan: $(STAMP_DIR)/synth FORCE
-	$(call stage,$@,$(RESULTS_DIR)/1_synth.v $(SDC_FILE) $(FLOW_DIR)/floorplan.tcl $(FLOW_INPUTS) $(TECH_INPUTS),$(SETTINGS),$(call pnr_run,$(FLOW_DIR)/floorplan.tcl,$(LOG_DIR)/2_1_floorplan.log))
+	$(call stage,$@,$(RESULTS_DIR)/1_synth.v $(SDC_FILE) $(FLOW_DIR)/floorplan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_INPUTS) $(TECH_INPUTS),$(SETTINGS),$(call pnr_run,$(FLOW_DIR)/floorplan.tcl,$(LOG_DIR)/2_1_floorplan.log))
 
 $(STAMP_DIR)/pdn: $(STAMP_DIR)/floorplan FORCE
 	$(call stage,$@,$(RESULTS_DIR)/2_1_floorplan.odb $(FLOW_DIR)/pdn.tcl $(FLOW_INPUTS),$(SETTINGS),$(call pnr_run,$(FLOW_DIR)/pdn.tcl,$(LOG_DIR)/2_2_pdn.log))
 
 $(STAMP_DIR)/scan: $(STAMP_DIR)/pdn FORCE
-	$(call stage,$@,$(RESULTS_DIR)/2_2_pdn.odb $(FLOW_DIR)/scan.tcl $(FLOW_INPUTS),$(SETTINGS),$(call pnr_run,$(FLOW_DIR)/scan.tcl,$(LOG_DIR)/2_3_scan.log))
+	$(call stage,$@,$(RESULTS_DIR)/2_2_pdn.odb $(FLOW_DIR)/scan.tcl $(FLOW_LIB)/scan.tcl $(FLOW_INPUTS),$(SETTINGS),$(call pnr_run,$(FLOW_DIR)/scan.tcl,$(LOG_DIR)/2_3_scan.log))
 
 $(STAMP_DIR)/place: $(STAMP_DIR)/scan FORCE
-	$(call stage,$@,$(RESULTS_DIR)/2_3_scan.odb $(SDC_FILE) $(FLOW_DIR)/place.tcl $(wildcard $(FLOW_DIR)/stations.tcl) $(FLOW_INPUTS),$(SETTINGS),$(call pnr_run,$(FLOW_DIR)/place.tcl,$(LOG_DIR)/3_place.log))
+	$(call stage,$@,$(RESULTS_DIR)/2_3_scan.odb $(SDC_FILE) $(FLOW_DIR)/place.tcl $(wildcard $(FLOW_DIR)/stations.tcl) $(FLOW_LIB)/scan.tcl $(FLOW_INPUTS),$(SETTINGS),$(call pnr_run,$(FLOW_DIR)/place.tcl,$(LOG_DIR)/3_place.log))
+
+# From the clock tree on, stages repair at the slow and the fast corner together
+FAST_MACRO_LIBS = $(MACRO_LIBS)
+both_corners = FAST_LIB_FILES='$(call corner_libs,FF)' FAST_ADDITIONAL_LIBS='$(FAST_MACRO_LIBS) $(FAST_BLOCK_LIBS)'
+
+# Clock tree and repair in functional mode, then hold repair with the scan enable free
+$(STAMP_DIR)/cts: $(STAMP_DIR)/place FORCE
+	$(call stage,$@,$(RESULTS_DIR)/3_place.odb $(SDC_FILE) $(FLOW_DIR)/cts.tcl flow/shift_hold.tcl $(FLOW_LIB)/clock.tcl $(FLOW_INPUTS) $(FAST_BLOCK_LIBS),$(SETTINGS),$(both_corners) $(call pnr_run,$(FLOW_DIR)/cts.tcl,$(LOG_DIR)/4_1_cts.log) && $(both_corners) MODE=shift $(call pnr_run,flow/shift_hold.tcl,$(LOG_DIR)/4_2_shift_hold.log))
+
+$(STAMP_DIR)/grt: $(STAMP_DIR)/cts FORCE
+	$(call stage,$@,$(RESULTS_DIR)/4_cts.odb $(SDC_FILE) flow/global_route.tcl $(FLOW_INPUTS),$(SETTINGS),$(both_corners) $(call pnr_run,flow/global_route.tcl,$(LOG_DIR)/5_1_grt.log))
+
+$(STAMP_DIR)/route: $(STAMP_DIR)/grt FORCE
+	$(call stage,$@,$(RESULTS_DIR)/5_1_grt.odb $(SDC_FILE) flow/route.tcl $(FLOW_INPUTS),$(SETTINGS),$(both_corners) $(call pnr_run,flow/route.tcl,$(LOG_DIR)/5_2_route.log))
+
+$(STAMP_DIR)/final: $(STAMP_DIR)/route FORCE
+	$(call stage,$@,$(RESULTS_DIR)/5_route.odb $(SDC_FILE) flow/final.tcl $(FLOW_INPUTS),$(SETTINGS),$(both_corners) $(call pnr_run,flow/final.tcl,$(LOG_DIR)/6_final.log))
+
+# The GDS merges the cells' and blocks' own layouts into the final DEF
+GDS_FILES = $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds) $(BLOCK_GDS)
+$(STAMP_DIR)/gds: $(STAMP_DIR)/final FORCE
+	$(call stage,$@,$(RESULTS_DIR)/6_final.def flow/gds.py $(GDS_FILES) $(FLOW_INPUTS),$(SETTINGS),$(GDS_RUN) > $(LOG_DIR)/6_gds.log 2>&1 || { tail -n 20 $(LOG_DIR)/6_gds.log; exit 1; })
+GDS_RUN = $(PYTHON_EXE) flow/gds.py tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt lef_files='$(abspath $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS))' def_file=$(RESULTS_DIR)/6_final.def gds_files='$(GDS_FILES)' out_file=$(RESULTS_DIR)/6_final.gds design=$(DESIGN_NAME) allow_empty='$(GDS_ALLOW_EMPTY)'
 
 # A hardened block's timing views are written one corner a session, so that no view takes
 # another corner's clock-to-output
 view = VIEW_CORNER=$(1) LIB_FILES='$(call corner_libs,$(2))' $(call pnr_run,$(FLOW_DIR)/abstract.tcl,$(LOG_DIR)/3_abstract_$(1).log)
 
-$(STAMP_DIR)/abstract: $(STAMP_DIR)/place FORCE
-	$(call stage,$@,$(RESULTS_DIR)/3_place.odb $(SDC_FILE) $(FLOW_DIR)/abstract.tcl $(FLOW_INPUTS),$(SETTINGS),$(call view,ss,SS) && $(call view,tt,TT) && $(call view,ff,FF))
+$(STAMP_DIR)/abstract: $(STAMP_DIR)/final FORCE
+	$(call stage,$@,$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef $(SDC_FILE) $(FLOW_DIR)/abstract.tcl $(FLOW_INPUTS),$(SETTINGS),$(call view,ss,SS) && $(call view,tt,TT) && $(call view,ff,FF))
 
 # Placed netlist, and its copy for the equivalence check
 $(STAMP_DIR)/netlist: $(STAMP_DIR)/place FORCE
@@ -143,6 +188,11 @@ OPENROAD = openroad -exit -no_splash -threads $(NUM_CORES)
 $(STAMP_DIR)/check: $(STAMP_DIR)/place FORCE
 	$(call stage,$@,$(RESULTS_DIR)/2_1_floorplan.def $(RESULTS_DIR)/3_place.def flow/check_floorplan.tcl $(FLOW_INPUTS),$(SETTINGS),CHECK_STAGE=2_1_floorplan $(OPENROAD) flow/check_floorplan.tcl && CHECK_STAGE=3_place $(OPENROAD) flow/check_floorplan.tcl)
 
+# Supply feed points for the sign-off IR check, written into signoff/ and committed
+power-sources: $(STAMP_DIR)/pdn FORCE
+	SOURCES_FILE=signoff/$(DESIGN_NAME).power.toml $(OPENROAD) flow/power_sources.tcl > $(LOG_DIR)/power_sources.log 2>&1 || { tail -n 20 $(LOG_DIR)/power_sources.log; exit 1; }
+	@tail -n 3 $(LOG_DIR)/power_sources.log
+
 # Cells show only in a large picture, so it is drawn large and shrunk for the documents
 IMAGE = doc/images/$(DESIGN_NAME)_place.png
 SHRINK = -resize 900x -colors 32 -define png:exclude-chunks=date,time -set comment 'Generated by make images from flow/image.tcl'
@@ -150,4 +200,10 @@ SHRINK = -resize 900x -colors 32 -define png:exclude-chunks=date,time -set comme
 $(STAMP_DIR)/image: $(STAMP_DIR)/place FORCE
 	$(call stage,$@,$(RESULTS_DIR)/3_place.def flow/image.tcl $(FLOW_INPUTS),$(SETTINGS),QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl > $(LOG_DIR)/image.log 2>&1 && mkdir -p $(dir $(IMAGE)) && convert $(RESULTS_DIR)/3_place.png $(SHRINK) PNG8:$(IMAGE))
 
+endif
+
+ifdef DESIGN_NAME
+# Run a script of your own in the level's settings, for example make DESIGN_NAME=rtt_top tcl SCRIPT=query.tcl
+tcl: FORCE
+	$(PNR) $(SCRIPT)
 endif

@@ -222,18 +222,22 @@ dict for {x column} $columns {
 foreach macro $macros {
   set box [$macro getBBox]
   set orientation [$macro getOrient]
-  if {$orientation ni {R0 MY}} {
+  if {$orientation ni {R0 MY MX R180}} {
     lappend problems "[$macro getName] is turned $orientation"
     continue
   }
+
+  # The pins lie on the west edge of an unturned macro
+  set pin_side [expr {$orientation in {R0 MX} ? "west" : "east"}]
   set partner {}
   foreach other $macros {
     set other_box [$other getBBox]
     if {[$other_box yMin] != [$box yMin]} continue
-    if {$orientation eq "MY" && [$other getOrient] eq "R0" && [$other_box xMin] == [$box xMax] + $channel} {
+    set other_side [expr {[$other getOrient] in {R0 MX} ? "west" : "east"}]
+    if {$pin_side eq "east" && $other_side eq "west" && [$other_box xMin] == [$box xMax] + $channel} {
       set partner $other
     }
-    if {$orientation eq "R0" && [$other getOrient] eq "MY" && [$other_box xMax] == [$box xMin] - $channel} {
+    if {$pin_side eq "west" && $other_side eq "east" && [$other_box xMax] == [$box xMin] - $channel} {
       set partner $other
     }
   }
@@ -245,7 +249,7 @@ foreach macro $macros {
   # Nothing may stand in the channel beside the pin edge
   set group_x0 [expr {min([$box xMin], [[$partner getBBox] xMin])}]
   set group_x1 [expr {max([$box xMax], [[$partner getBBox] xMax])}]
-  set channel_x0 [expr {$orientation eq "MY" ? [$box xMax] : [$box xMin] - $channel}]
+  set channel_x0 [expr {$pin_side eq "east" ? [$box xMax] : [$box xMin] - $channel}]
   foreach other $macros {
     if {[overlaps [$other getBBox] $channel_x0 [$box yMin] [expr {$channel_x0 + $channel}] [$box yMax]]} {
       lappend problems "[$other getName] stands in the pin channel of [$macro getName]"

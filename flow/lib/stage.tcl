@@ -5,6 +5,18 @@ proc read_libraries {} {
   foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
     read_lef $lef
   }
+
+  # Stages from the clock tree on repair at the slow and the fast corner together
+  if {[info exists ::env(FAST_LIB_FILES)] && $::env(FAST_LIB_FILES) ne ""} {
+    define_corners ss ff
+    foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+      read_liberty -corner ss $lib
+    }
+    foreach lib [concat $::env(FAST_LIB_FILES) $::env(FAST_ADDITIONAL_LIBS)] {
+      read_liberty -corner ff $lib
+    }
+    return
+  }
   foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
     read_liberty $lib
   }

@@ -1,7 +1,7 @@
 # rtt_partition abstract and timing views
 
 source $::env(FLOW_DIR)/setup.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/6_final.odb
 
 # Time the views from a copy of the constraints without set_driving_cell. A view timed behind
 # the slow buffer of the constraints left the top about 25 ps optimistic at the partition pins.
@@ -16,9 +16,10 @@ set copy [open $view_sdc w]
 puts $copy [join $kept \n]
 close $copy
 puts "dropped [expr {[llength $lines] - [llength $kept]}] set_driving_cell line(s) for the $corner view"
+set ::clock_tree_built 1
 read_sdc $view_sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(RESULTS_DIR)/6_final.spef
 
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$name.lef

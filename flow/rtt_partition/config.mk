@@ -32,8 +32,27 @@ export PDN_STRAP_PITCH = 5.4
 # Placement
 export PLACE_DENSITY = 0.70
 export SETUP_MARGIN = 10
-export HOLD_MARGIN = 0
+# Flat timing reads hold inside a block a few ps worse than the block alone
+export HOLD_MARGIN = 6
 export PLACE_DONT_USE = DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* DFFHQN* DFFLQN*
 
 # Picture
 export IMAGE_WIDTH = 1400
+
+# Clock tree; the SRAMs join the register tree after it is built
+export CLOCK_ROUTING_LAYERS = M4-M5
+export CLOCK_WIRE_LAYER = M5
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 40
+export CTS_MAX_SKEW = 20
+export CTS_DETACHED_MACROS = fakeram_256x64
+
+# Routing and fill
+export ROUTE_SETUP_MARGIN = 5
+export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+export GDS_ALLOW_EMPTY = fakeram.*
+
+# Supply feed for the IR check: the top's M6 straps cross the M5 straps every 10.8 um
+export TOP_STRAP_PITCH = 10.8

@@ -33,7 +33,11 @@ set street $::env(BAND_STREET)
 set tap_gap $::env(TAP_GAP)
 set groups [expr {[llength $rams] / 4}]
 set group_width [expr {2 * $ram_width + $channel}]
-set band_height [expr {2 * $ram_height}]
+# Six M4 tracks between the macros of a column. The lower one, turned upside down, moves by up to
+# half a track to bring its pins onto the tracks, and a gap of one track then broke the spacing
+# between the two macros' edge shapes.
+set stack_gap 0.288
+set band_height [expr {2 * $ram_height + $stack_gap}]
 set band_pitch [expr {$band_height + $street}]
 
 # Fill a south band with as many groups as leave the tap gap to the east pin edge, since tap
@@ -79,8 +83,10 @@ foreach ram $rams {
   set column [expr {($index % 4) / 2}]
   set row [expr {$index % 2}]
   set x [expr {$x0 + $slot * $group_width + $column * ($ram_width + $channel)}]
-  set y [expr {$y0 + $band * $band_pitch + $row * $ram_height}]
-  set orientation [expr {$column ? "R0" : "MY"}]
+  set y [expr {$y0 + $band * $band_pitch + $row * ($ram_height + $stack_gap)}]
+  # Turn the lower macro of each column upside down, so that every clock pin, which lies at the
+  # top of a macro's pin edge, ends next to the rows at a column end
+  set orientation [expr {$column ? ($row ? "R0" : "MX") : ($row ? "MY" : "R180")}]
   place_macro -macro_name [$ram getName] -location [list $x $y] -orientation $orientation
   $ram setPlacementStatus FIRM
 }

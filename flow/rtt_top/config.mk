@@ -65,3 +65,7 @@ BLOCK_GDS = $(BUILD)/rtt_partition/6_final.gds
 export ROUTE_SETUP_MARGIN = 5
 export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 export GDS_ALLOW_EMPTY = fakeregfile.*|fakeram.*
+
+# Chip feed for the IR check: flip-chip bumps of 16 um on a 43.2 um grid, VDD and VSS alternating
+export BUMP_PITCH = 43.2
+export PAD_SIZE = 16

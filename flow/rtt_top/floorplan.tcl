@@ -76,7 +76,11 @@ set pin_channel $::env(PIN_CHANNEL)
 set banks [expr {[llength $regfiles] / 8}]
 set group_width [expr {2 * $regfile_width + $pin_channel}]
 set bank_width [expr {2 * $group_width}]
-set bank_height [expr {2 * $regfile_height}]
+# Six M4 tracks between the macros of a column. The lower one, turned upside down, moves by up to
+# half a track to bring its pins onto the tracks, and a gap of one track then broke the spacing
+# between the two macros' edge shapes.
+set stack_gap 0.288
+set bank_height [expr {2 * $regfile_height + $stack_gap}]
 set bank_x [expr {$margin + $core_width - $bank_width}]
 set strip_bottom [expr {$margin + $::env(STRIP_SOUTH_GAP)}]
 set gap $::env(BANK_GAP)
@@ -91,8 +95,9 @@ foreach regfile $regfiles {
   set row [expr {$index % 2}]
   set x [expr {$bank_x + $group * $group_width + $column * ($regfile_width + $pin_channel)}]
   set y [snap_up [expr {$strip_bottom + $bank * ($bank_height + $gap)}] 0.048]
-  set y [expr {$y + $row * $regfile_height}]
-  set orientation [expr {$column ? "R0" : "MY"}]
+  set y [expr {$y + $row * ($regfile_height + $stack_gap)}]
+  # Turn the lower macro of each column upside down, so that its clock pins end next to the rows
+  set orientation [expr {$column ? ($row ? "R0" : "MX") : ($row ? "MY" : "R180")}]
   place_macro -macro_name [$regfile getName] -location [list $x $y] -orientation $orientation
   $regfile setPlacementStatus FIRM
 }

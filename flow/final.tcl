@@ -1,0 +1,36 @@
+# Fill, checks and the final views
+
+source $::env(FLOW_DIR)/setup.tcl
+set ::clock_tree_built 1
+load_stage 5_route
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Fill the rows. Decap goes in before routing or not at all, since it can break spacing to wires.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Report antenna rule breaks of the routed wires
+check_antennas -report_file $::env(REPORTS_DIR)/6_final_antenna.rpt
+
+# Time on extracted wires at both corners
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $::env(RESULTS_DIR)/6_final.spef
+report_clock_skew > $::env(REPORTS_DIR)/6_final_skew.rpt
+report_stage 6_final
+
+# Write the database, DEF and netlist; the netlist leaves out taps and fill, which have no function
+write_db $::env(RESULTS_DIR)/6_final.odb
+write_def $::env(RESULTS_DIR)/6_final.def
+set physical {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST} || [string match DECAP* [$master getName]] || [string match FILLER* [$master getName]]} {
+    lappend physical [$master getName]
+  }
+}
+write_verilog -remove_cells [lsort -unique $physical] $::env(RESULTS_DIR)/6_final.v
+write_sdc $::env(RESULTS_DIR)/6_final.sdc
+puts "saved 6_final"

@@ -1,0 +1,39 @@
+# Global routing and repair
+
+source $::env(FLOW_DIR)/setup.tcl
+set ::clock_tree_built 1
+load_stage 4_cts
+set_propagated_clock [all_clocks]
+set_dont_use $::env(PLACE_DONT_USE)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CLOCK_ROUTING_LAYERS)
+
+# Route globally and stop on any overflow, since detailed routing of an overfull die does not end
+global_route -congestion_report_file $::env(REPORTS_DIR)/5_1_grt_congestion.rpt
+estimate_parasitics -global_routing
+report_stage 5_1_grt_before_repair
+
+# Repair limits and setup on the global routes, then hold, each followed by routing the changed
+# nets again. Hold buffers and their routes can cost setup, so setup is repaired once more.
+proc repair_round {kind} {
+  global_route -start_incremental
+  switch $kind {
+    setup {
+      repair_design
+      repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+    }
+    hold {
+      repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
+    }
+  }
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_grt_congestion.rpt
+  estimate_parasitics -global_routing
+}
+repair_round setup
+repair_round hold
+repair_round setup
+check_placement -verbose
+
+report_stage 5_1_grt
+save_stage 5_1_grt

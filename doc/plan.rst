@@ -257,7 +257,7 @@ The station flops are placed by ``flow/rtt_top/stations.tcl`` from their pins an
    * - crossbar
      - 4 x 191 out, 4 x 752 in
      - lane outputs on the vertical channel to shard inputs along the horizontal channel
-     - station 1 beside the lane output pins, station 2 in the horizontal channel beside the centre, station 3 in a west copy (partitions 0 and 2) and an east copy (1 and 3) between the shard input pins of its two partitions
+     - station 1 beside the lane output pins, station 2 spread along the horizontal channel on the lane's own side of the centre, station 3 in a west copy (partitions 0 and 2) and an east copy (1 and 3) between the shard input pins of its two partitions
      - M6 and M7 over the partition corners
    * - shard samples
      - 4 x 69
@@ -276,8 +276,10 @@ The station flops are placed by ``flow/rtt_top/stations.tcl`` from their pins an
      - M6
 
 A 12 um channel holds about 187 tracks on each of M6 and M7, and every crossbar bit crosses the centre, so the crossbar must cross over the partition corners, as review row R11 found.
-The first global route of the placed top shows this is not yet solved: 6% of the die is over capacity, up to 351% at the cluster centre, and the worst global-route paths (the register bus request station to a partition at -226 ps, a partition to sample station 1 at -221 ps) all pass the centre.
-Counting the tracks that each bus uses on each channel arm and layer, and routing the crossbar over the corners, is the next work on this plan.
+Each crossbar station 2 flop therefore stands on its own lane's side of the centre, halfway to the nearer station 3 that it feeds, so the flops of a lane spread along the channel instead of crowding the crossing.
+A station 2 flop anywhere between its two stations 3 adds no wire, so this costs nothing in length.
+Placement times every wire as on M6 and M7, where the router takes the long nets, so that repair does not fill the channels with repeaters for hops that the upper layers carry in one span.
+With both, the global route of the placed top has no more than a few dozen overflowing gcells, against 6% of the die before (:doc:`../runs/top_station2_spread`).
 
 Port budgets
 ------------
@@ -327,3 +329,8 @@ The static drop limit of 3% per rail is shared out as 1.5% in each partition and
 Every SRAM is taken as 2.5 mW, which sign-off adds to the macro's Liberty power.
 The kit's macro views also carry clock-pin energy (about 4 mW each at 1.5 GHz), which would count that power twice, so the IR runs are given run-time copies of the macro views without their power tables, made by the flow, and each SRAM counts exactly 2.5 mW.
 The top's IR run loads each partition's supply pins with that partition's whole power from its own run, cells and SRAMs alike, so the grid over the cluster carries the current that the partitions really draw.
+
+The chip feeds the top from flip-chip bumps on M9.
+Each rail's bumps stand on a grid of 43.2 um (two M9 strap pitches), the two rails staggered by half a pitch, and each bump is a 16 um pad over one M9 strap of its own net, which it feeds at points 1 um apart.
+A partition is fed where the top's M6 straps cross its M5 straps, every 10.8 um.
+``make power-sources`` writes these feed points into ``signoff/rtt_top.power.toml`` and ``signoff/rtt_partition.power.toml`` from each level's power grid, and ``make macro-views`` writes the macro views without power.

@@ -1,4 +1,4 @@
-include = ["signoff/rtt_partition.limits.toml", "signoff/rtt_partition.budgets.toml"]
+include = ["signoff/rtt_partition.limits.toml", "signoff/rtt_partition.budgets.toml", "signoff/rtt_partition.power.toml"]
 design = "designs/rtt_partition.json"
 
 [files]
@@ -6,13 +6,16 @@ synth = "build/rtt_partition/1_synth.v"
 def = "build/rtt_partition/6_final.def"
 gds = "build/rtt_partition/6_final.gds"
 
+# the kit's view without its power, so that each SRAM counts exactly its 2.5 mW
 [[macro]]
 name = "fakeram_256x64"
+lib = "build/macros/fakeram_256x64.lib"
 model = ["tb/models/fakeram_256x64.v"]
 
 # the flow-table macro of the top, which the bench around the partition simulates
 [[macro]]
 name = "fakeregfile_128x64"
+lib = "build/macros/fakeregfile_128x64.lib"
 model = ["tb/models/fakeregfile_128x64.v"]
 
 [[mode]]

@@ -1,4 +1,4 @@
-include = "signoff/rtt_top.limits.toml"
+include = ["signoff/rtt_top.limits.toml", "signoff/rtt_top.power.toml"]
 design = "designs/rtt_top.json"
 
 [files]
@@ -6,18 +6,22 @@ synth = "build/rtt_top/1_synth.v"
 def = "build/rtt_top/6_final.def"
 gds = "build/rtt_top/6_final.gds"
 
+# the kit's view without its power, so that each SRAM counts exactly its 2.5 mW
 [[macro]]
 name = "fakeram_256x64"
+lib = "build/macros/fakeram_256x64.lib"
 model = ["tb/models/fakeram_256x64.v"]
 
 # the hardened partition, with the views its own flow writes
 [[macro]]
 name = "rtt_partition"
 lef = "build/rtt_partition/rtt_partition.lef"
+gds = "build/rtt_partition/6_final.gds"
 lib = { slow = "build/rtt_partition/rtt_partition_ss.lib", typical = "build/rtt_partition/rtt_partition_tt.lib", fast = "build/rtt_partition/rtt_partition_ff.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
+lib = "build/macros/fakeregfile_128x64.lib"
 model = ["tb/models/fakeregfile_128x64.v"]
 
 [[mode]]

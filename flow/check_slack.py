@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
-# Placed slack against the pending list
+# Flow slack and router violations against the pending list
 
 import pathlib
 import re
 import sys
 
 PENDING = pathlib.Path("signoff/pending")
+
+# Stage reports name the stage after the number; hold counts once the clock tree is built
+STAGES = {"3_place": ("place", False), "6_final": ("final", True)}
 
 
 def pending_keys():
@@ -18,13 +21,33 @@ def pending_keys():
     return keys
 
 
-def worst_setup(report):
+def summary(report, kind):
     # Take the first summary line, which the flow writes ahead of the paths.
     text = pathlib.Path(report).read_text()
-    found = re.search(r"^worst slack max (-?[0-9.]+)\s*$", text, re.M)
+    found = re.search(rf"^worst slack {kind} (-?[0-9.]+)\s*$", text, re.M)
     if not found:
-        raise ValueError(f"{report}: no 'worst slack max' line")
+        raise ValueError(f"{report}: no 'worst slack {kind}' line")
     return float(found[1])
+
+
+def violations(report):
+    # Each violation in the router's report starts with its type.
+    text = pathlib.Path(report).read_text()
+    count = len(re.findall(r"^violation type:", text, re.M))
+    if count == 0 and text.strip():
+        raise ValueError(f"{report}: text without a violation type line")
+    return count
+
+
+def judge(level, what, value, good, key, keys):
+    if good:
+        print(f"{level}: {what} {value}, met")
+        return 0
+    if key in keys:
+        print(f"{level}: {what} {value}, listed as {key} in {PENDING}")
+        return 0
+    print(f"{level}: {what} {value}, not met and not listed as {key} in {PENDING}")
+    return 1
 
 
 def main(reports):
@@ -34,20 +57,23 @@ def main(reports):
     keys = pending_keys()
     failures = 0
     for report in reports:
-        level = pathlib.Path(report).parent.parent.name
-        key = f"place_{level}_setup"
+        path = pathlib.Path(report)
+        level = path.parent.parent.name
         try:
-            slack = worst_setup(report)
+            if path.name.endswith("_drc.rpt"):
+                count = violations(path)
+                failures += judge(level, "router violations", count, count == 0, f"route_{level}_drc", keys)
+                continue
+            if path.stem not in STAGES:
+                raise ValueError(f"{report}: not a stage this check knows")
+            stage, hold = STAGES[path.stem]
+            setup = summary(path, "max")
+            failures += judge(level, f"{stage} setup slack (ps)", f"{setup:.1f}", setup >= 0, f"{stage}_{level}_setup", keys)
+            if hold:
+                early = summary(path, "min")
+                failures += judge(level, f"{stage} hold slack (ps)", f"{early:.1f}", early >= 0, f"{stage}_{level}_hold", keys)
         except (OSError, ValueError) as error:
             print(f"{report}: cannot read: {error}")
-            failures += 1
-            continue
-        if slack >= 0:
-            print(f"{level}: placed setup slack {slack:.1f} ps, met")
-        elif key in keys:
-            print(f"{level}: placed setup slack {slack:.1f} ps, listed as {key} in {PENDING}")
-        else:
-            print(f"{level}: placed setup slack {slack:.1f} ps, negative and not listed as {key} in {PENDING}")
             failures += 1
     return 1 if failures else 0
 

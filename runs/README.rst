@@ -244,6 +244,18 @@ Earlier rows need their commit and four threads, and the experiments need the ch
      - not run
      - 193,679
      - the commit that adds its record
+   * - :doc:`target_checks`
+     - both, flat
+     - placed
+     - -15.9
+     - -160
+     - -7.4
+     - not run
+     - not run
+     - 193,679
+     - the commit that adds its record
+
 :doc:`equivalence` records the proofs of both placed netlists against the RTL and the failure on a netlist changed by hand.
 "Working RTL" means the RTL of the top as it stood in the working tree during these runs, before it was committed: the last crossbar station split into a west and an east copy, the estimator loop being reworked and, for a while, a third sample station.
 Area is the design area of the level, macros and partitions included.
+The flat row times both levels' placed netlists together with placement estimates of the wires and an ideal clock, as its record describes.

@@ -12,7 +12,7 @@ export NUM_CORES PLATFORM_DIR SIGNOFF_DIR MODE
 
 include tools/tools.mk
 
-.PHONY: handoff macro-views power-sources all place cts grt route final gds synth floorplan pdn scan abstract netlist equiv route-estimate check image clean-partition clean-top check-floorplan images FORCE
+.PHONY: handoff macro-views power-sources all place cts grt route eco final gds synth floorplan pdn scan abstract netlist equiv route-estimate check image clean-partition clean-top check-floorplan images check-targets flat-timing FORCE
 .DELETE_ON_ERROR:
 
 ifndef DESIGN_NAME
@@ -25,6 +25,12 @@ place: partition-place top-place
 check-floorplan: partition-check top-check
 
 images: partition-image top-image
+
+check-targets: partition-check-targets top-check-targets
+
+# Flat timing reads both levels' netlists as they stand and builds none
+flat-timing: FORCE
+	@$(MAKE) --no-print-directory DESIGN_NAME=rtt_top flat-timing
 
 equiv: partition-equiv top-equiv
 
@@ -122,7 +128,7 @@ TECH_INPUTS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(LIB_FILES) $(ADDITIONAL
 FLOW_INPUTS = tools/tools.mk $(FLOW_DIR)/config.mk $(FLOW_DIR)/setup.tcl $(FLOW_LIB)/stage.tcl
 SETTINGS = $(NUM_CORES) $(MODE) $(VERILOG_FILES) $(SDC_FILE)
 
-synth floorplan pdn scan place cts grt route final gds abstract netlist equiv route-estimate check image: %: $(STAMP_DIR)/%
+synth floorplan pdn scan place cts grt route eco final gds abstract netlist equiv route-estimate check image: %: $(STAMP_DIR)/%
 
 # Synthesis sees a hardened block as a black box
 $(STAMP_DIR)/synth: FORCE
@@ -154,8 +160,12 @@ $(STAMP_DIR)/grt: $(STAMP_DIR)/cts FORCE
 $(STAMP_DIR)/route: $(STAMP_DIR)/grt FORCE
 	$(call stage,$@,$(RESULTS_DIR)/5_1_grt.odb $(SDC_FILE) flow/route.tcl $(FLOW_INPUTS),$(SETTINGS),$(both_corners) $(call pnr_run,flow/route.tcl,$(LOG_DIR)/5_2_route.log))
 
-$(STAMP_DIR)/final: $(STAMP_DIR)/route FORCE
-	$(call stage,$@,$(RESULTS_DIR)/5_route.odb $(SDC_FILE) flow/final.tcl $(FLOW_INPUTS),$(SETTINGS),$(both_corners) $(call pnr_run,flow/final.tcl,$(LOG_DIR)/6_final.log))
+# Timing ECO on the extracted wires of the routed layout
+$(STAMP_DIR)/eco: $(STAMP_DIR)/route FORCE
+	$(call stage,$@,$(RESULTS_DIR)/5_route.odb $(SDC_FILE) flow/eco.tcl $(FLOW_INPUTS),$(SETTINGS),$(both_corners) $(call pnr_run,flow/eco.tcl,$(LOG_DIR)/5_3_eco.log))
+
+$(STAMP_DIR)/final: $(STAMP_DIR)/eco FORCE
+	$(call stage,$@,$(RESULTS_DIR)/5_3_eco.odb $(SDC_FILE) flow/final.tcl $(FLOW_INPUTS),$(SETTINGS),$(both_corners) $(call pnr_run,flow/final.tcl,$(LOG_DIR)/6_final.log))
 
 # The GDS merges the cells' and blocks' own layouts into the final DEF
 GDS_FILES = $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds) $(BLOCK_GDS)
@@ -199,6 +209,35 @@ SHRINK = -resize 900x -colors 32 -define png:exclude-chunks=date,time -set comme
 
 $(STAMP_DIR)/image: $(STAMP_DIR)/place FORCE
 	$(call stage,$@,$(RESULTS_DIR)/3_place.def flow/image.tcl $(FLOW_INPUTS),$(SETTINGS),QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl > $(LOG_DIR)/image.log 2>&1 && mkdir -p $(dir $(IMAGE)) && convert $(RESULTS_DIR)/3_place.png $(SHRINK) PNG8:$(IMAGE))
+
+# Targets that the floorplan check leaves out
+check-targets: $(STAMP_DIR)/place FORCE
+	$(OPENROAD) flow/check_targets.tcl
+
+# Flat timing of both levels from the sign-off outputs, one session for each corner and mode;
+# FLAT_STAGE=3_place times the placed netlists instead, without parasitics, as a report only
+FLAT_DIR = $(BUILD)/flat
+SIGNOFF_OUT = $(BUILD)/signoff
+FLAT_STAGE ?= final
+ifeq ($(FLAT_STAGE),final)
+flat_inputs = FLAT_TOP_NETLIST=$(SIGNOFF_OUT)/rtt_top/layout/final.v FLAT_PARTITION_NETLIST=$(SIGNOFF_OUT)/rtt_partition/layout/final.v \
+  FLAT_TOP_SPEF=$(SIGNOFF_OUT)/rtt_top/parasitics/$(1).spef FLAT_PARTITION_SPEF=$(SIGNOFF_OUT)/rtt_partition/parasitics/$(1).spef
+else
+flat_inputs = FLAT_TOP_NETLIST=$(BUILD)/rtt_top/$(FLAT_STAGE).v FLAT_PARTITION_NETLIST=$(BUILD)/rtt_partition/$(FLAT_STAGE).v FLAT_REPORT_ONLY=1
+endif
+flat_libs = $(call corner_libs,$(1)) $(foreach macro,fakeregfile_128x64 fakeram_256x64,$(LIB_DIR)/$(macro).lib)
+flat_run = $(call flat_inputs,$(2)) FLAT_LIBS='$(call flat_libs,$(2))' FLAT_CORNER=$(1) MODE=$(3) FLAT_REPORTS=$(FLAT_DIR) \
+  sta -no_init -no_splash -threads $(NUM_CORES) -exit flow/flat_timing.tcl > $(FLAT_DIR)/$(3)_$(1).log 2>&1; \
+  status=$$?; cat $(FLAT_DIR)/$(3)_$(1).log; [ $$status -eq 0 ]
+
+flat-timing: FORCE
+	@mkdir -p $(FLAT_DIR)
+	@failed=0; \
+	{ $(call flat_run,ss,SS,func); } || failed=1; \
+	{ $(call flat_run,ss,SS,shift); } || failed=1; \
+	{ $(call flat_run,ff,FF,func); } || failed=1; \
+	{ $(call flat_run,ff,FF,shift); } || failed=1; \
+	exit $$failed
 
 endif
 

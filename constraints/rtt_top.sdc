@@ -45,6 +45,20 @@ foreach sram {fakeregfile_128x64 fakeram_256x64} {
 if {$mode eq "func"} {
     # Hold scan_en low in functional mode, so that the scan muxes and clock gate test enables stay off.
     set_case_analysis 0 [get_ports scan_en]
+
+    # Take setup off the scan data paths. With scan_en held low every scan flop takes D and the
+    # lockup latches feed nothing but scan inputs, so nothing launched into SI can reach a Q, but
+    # the library gives the SI setup check no condition on SE. Hold stays on these paths, and
+    # shift mode times them fully at the shift clock.
+    set scan_data [get_pins -quiet {*/SI scan_lockup_*/D}]
+    # scan inputs reach only scan data pins
+    set_false_path -setup -from [get_ports scan_in*]
+    # scan outputs are read only in shift
+    set_false_path -setup -to [get_ports scan_out*]
+    if {[llength $scan_data]} {
+        # scan data pins and lockup latches, once the chains are stitched
+        set_false_path -setup -to $scan_data
+    }
 }
 
 # Set drivers and loads

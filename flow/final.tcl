@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 set ::clock_tree_built 1
-load_stage 5_route
+load_stage 5_3_eco
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 

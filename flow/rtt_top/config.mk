@@ -63,6 +63,7 @@ BLOCK_GDS = $(BUILD)/rtt_partition/6_final.gds
 
 # Routing and fill
 export ROUTE_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 2
 export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 export GDS_ALLOW_EMPTY = fakeregfile.*|fakeram.*
 

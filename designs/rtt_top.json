@@ -5,6 +5,7 @@
     "rtl/rtt_clock_gate.sv",
     "rtl/rtt_sram_sp.sv",
     "rtl/rtt_mix_line.sv",
+    "rtl/rtt_mix_pipeline.sv",
     "rtl/rtt_lane.sv",
     "rtl/rtt_lane_queue.sv",
     "rtl/rtt_arbiter.sv",

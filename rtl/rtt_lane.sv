@@ -109,22 +109,19 @@ module rtt_lane
   end
 
   // mix input register
-  logic [MIX_LINES:0]             line_valid;
-  logic [MIX_LINES:0][31:0]       line_a;
-  logic [MIX_LINES:0][31:0]       line_b;
-  logic [MIX_LINES:0][31:0]       line_c;
-  // The difference out of the last line has no reader.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [MIX_LINES:0][31:0]       line_difference;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [MIX_LINES:0][SIDE_W-1:0] line_side;
-  logic                           start_gclk;
+  logic              mix_valid;
+  logic [31:0]       mix_a;
+  logic [31:0]       mix_b;
+  logic [31:0]       mix_c;
+  logic [31:0]       mix_difference;
+  logic [SIDE_W-1:0] mix_side;
+  logic              start_gclk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      line_valid[0] <= 1'b0;
+      mix_valid <= 1'b0;
     end else begin
-      line_valid[0] <= order_valid;
+      mix_valid <= order_valid;
     end
   end
 
@@ -137,38 +134,38 @@ module rtt_lane
 
   // a and b start from the golden ratio plus the low and high address
   always_ff @(posedge start_gclk) begin
-    line_a[0] <= order_direction ? order_dst_sum : order_src_sum;
-    line_b[0] <= order_direction ? order_src_sum : order_dst_sum;
-    line_c[0] <= order_direction ? {order_dst_port, order_src_port} : {order_src_port, order_dst_port};
-    line_difference[0] <= order_direction ? order_dst_minus_src : order_src_minus_dst;
-    line_side[0] <= {order_direction, order_probe_req, order_insert_req, order_timestamp, order_ack, order_key_partial + {31'd0, order_fin}};
+    mix_a <= order_direction ? order_dst_sum : order_src_sum;
+    mix_b <= order_direction ? order_src_sum : order_dst_sum;
+    mix_c <= order_direction ? {order_dst_port, order_src_port} : {order_src_port, order_dst_port};
+    mix_difference <= order_direction ? order_dst_minus_src : order_src_minus_dst;
+    mix_side <= {order_direction, order_probe_req, order_insert_req, order_timestamp, order_ack, order_key_partial + {31'd0, order_fin}};
   end
 
   // lane mix, one line per cycle
-  for (genvar line = 0; line < MIX_LINES; line++) begin : g_line
-    rtt_mix_line #(
-      .TARGET (line % 3),
-      .SHIFT  (MIX_SHIFT[line]),
-      .LEFT   (MIX_LEFT[line]),
-      .SIDE_W (SIDE_W)
-    ) u_mix_line (
-      .clk            (clk),
-      .rst_n          (rst_n),
-      .scan_en        (scan_en),
-      .in_valid       (line_valid[line]),
-      .in_a           (line_a[line]),
-      .in_b           (line_b[line]),
-      .in_c           (line_c[line]),
-      .in_difference  (line_difference[line]),
-      .in_side        (line_side[line]),
-      .out_valid      (line_valid[line+1]),
-      .out_a          (line_a[line+1]),
-      .out_b          (line_b[line+1]),
-      .out_c          (line_c[line+1]),
-      .out_difference (line_difference[line+1]),
-      .out_side       (line_side[line+1])
-    );
-  end
+  logic              mixed_valid;
+  logic [31:0]       mixed_a;
+  logic [31:0]       mixed_b;
+  logic [31:0]       mixed_c;
+  logic [SIDE_W-1:0] mixed_side;
+
+  rtt_mix_pipeline #(
+    .SIDE_W (SIDE_W)
+  ) u_mix (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .in_valid      (mix_valid),
+    .in_a          (mix_a),
+    .in_b          (mix_b),
+    .in_c          (mix_c),
+    .in_difference (mix_difference),
+    .in_side       (mix_side),
+    .out_valid     (mixed_valid),
+    .out_a         (mixed_a),
+    .out_b         (mixed_b),
+    .out_c         (mixed_c),
+    .out_side      (mixed_side)
+  );
 
   // output register, one-hot by shard
   logic [SHARDS-1:0] destination;
@@ -176,26 +173,26 @@ module rtt_lane
 
   always_comb begin
     destination = '0;
-    destination[line_c[MIX_LINES][FLOW_W-1:ROW_W]] = 1'b1;
+    destination[mixed_c[FLOW_W-1:ROW_W]] = 1'b1;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= '0;
     end else begin
-      out_valid <= line_valid[MIX_LINES] ? destination : '0;
+      out_valid <= mixed_valid ? destination : '0;
     end
   end
 
   rtt_clock_gate u_out_gate (
     .clk     (clk),
-    .enable  (line_valid[MIX_LINES]),
+    .enable  (mixed_valid),
     .scan_en (scan_en),
     .gclk    (out_gclk)
   );
 
   always_ff @(posedge out_gclk) begin
-    out_record <= {line_side[MIX_LINES], line_c[MIX_LINES], line_b[MIX_LINES], line_a[MIX_LINES]};
+    out_record <= {mixed_side, mixed_c, mixed_b, mixed_a};
   end
 
   // records that entered the lane

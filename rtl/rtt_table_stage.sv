@@ -63,22 +63,19 @@ module rtt_table_stage
   end
 
   // form a - b for the first mix line
-  logic [MIX_LINES:0]             line_valid;
-  logic [MIX_LINES:0][31:0]       line_a;
-  logic [MIX_LINES:0][31:0]       line_b;
-  logic [MIX_LINES:0][31:0]       line_c;
-  // The difference out of the last line has no reader.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [MIX_LINES:0][31:0]       line_difference;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [MIX_LINES:0][SIDE_W-1:0] line_side;
-  logic                           difference_gclk;
+  logic              mix_valid;
+  logic [31:0]       mix_a;
+  logic [31:0]       mix_b;
+  logic [31:0]       mix_c;
+  logic [31:0]       mix_difference;
+  logic [SIDE_W-1:0] mix_side;
+  logic              difference_gclk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      line_valid[0] <= 1'b0;
+      mix_valid <= 1'b0;
     end else begin
-      line_valid[0] <= start_valid;
+      mix_valid <= start_valid;
     end
   end
 
@@ -90,41 +87,43 @@ module rtt_table_stage
   );
 
   always_ff @(posedge difference_gclk) begin
-    line_a[0] <= start_a;
-    line_b[0] <= start_b;
-    line_c[0] <= start_c;
-    line_difference[0] <= start_a - start_b;
-    line_side[0] <= start_side;
+    mix_a <= start_a;
+    mix_b <= start_b;
+    mix_c <= start_c;
+    mix_difference <= start_a - start_b;
+    mix_side <= start_side;
   end
 
   // stage mix, one line per cycle
-  for (genvar line = 0; line < MIX_LINES; line++) begin : g_line
-    rtt_mix_line #(
-      .TARGET (line % 3),
-      .SHIFT  (MIX_SHIFT[line]),
-      .LEFT   (MIX_LEFT[line]),
-      .SIDE_W (SIDE_W)
-    ) u_mix_line (
-      .clk            (clk),
-      .rst_n          (rst_n),
-      .scan_en        (scan_en),
-      .in_valid       (line_valid[line]),
-      .in_a           (line_a[line]),
-      .in_b           (line_b[line]),
-      .in_c           (line_c[line]),
-      .in_difference  (line_difference[line]),
-      .in_side        (line_side[line]),
-      .out_valid      (line_valid[line+1]),
-      .out_a          (line_a[line+1]),
-      .out_b          (line_b[line+1]),
-      .out_c          (line_c[line+1]),
-      .out_difference (line_difference[line+1]),
-      .out_side       (line_side[line+1])
-    );
-  end
+  logic              mixed_valid;
+  logic [31:0]       mixed_a;
+  // Only the signature and address bits of b and c are read.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0]       mixed_b;
+  logic [31:0]       mixed_c;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [SIDE_W-1:0] mixed_side;
+
+  rtt_mix_pipeline #(
+    .SIDE_W (SIDE_W)
+  ) u_mix (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .in_valid      (mix_valid),
+    .in_a          (mix_a),
+    .in_b          (mix_b),
+    .in_c          (mix_c),
+    .in_difference (mix_difference),
+    .in_side       (mix_side),
+    .out_valid     (mixed_valid),
+    .out_a         (mixed_a),
+    .out_b         (mixed_b),
+    .out_c         (mixed_c),
+    .out_side      (mixed_side)
+  );
 
   // signature and address of the mixed operation
-  logic                        mixed_valid;
   logic                        mixed_insert;
   logic [TIME_W-1:0]           mixed_timestamp;
   logic [SIGNATURE_W-1:0]      mixed_signature;
@@ -132,12 +131,11 @@ module rtt_table_stage
   logic [7:0]                  mixed_row;
   logic [MACROS-1:0]           op_uses;
 
-  assign mixed_valid = line_valid[MIX_LINES];
-  assign mixed_insert = line_side[MIX_LINES][TIME_W];
-  assign mixed_timestamp = line_side[MIX_LINES][TIME_W-1:0];
-  assign mixed_signature = {line_b[MIX_LINES][6:0], line_a[MIX_LINES]};
-  assign mixed_macro = line_c[MIX_LINES][9:8];
-  assign mixed_row = line_c[MIX_LINES][7:0];
+  assign mixed_insert = mixed_side[TIME_W];
+  assign mixed_timestamp = mixed_side[TIME_W-1:0];
+  assign mixed_signature = {mixed_b[6:0], mixed_a};
+  assign mixed_macro = mixed_c[9:8];
+  assign mixed_row = mixed_c[7:0];
 
   always_comb begin
     op_uses = '0;

@@ -16,9 +16,9 @@ if [ ! -x tools/sim_four_state.sh ]; then
 fi
 
 # Sources of each bench
-lane="rtl/rtt_pkg.sv rtl/rtt_clock_gate.sv rtl/rtt_mix_line.sv rtl/rtt_lane.sv"
+lane="rtl/rtt_pkg.sv rtl/rtt_clock_gate.sv rtl/rtt_mix_line.sv rtl/rtt_mix_pipeline.sv rtl/rtt_lane.sv"
 shard="rtl/rtt_pkg.sv rtl/rtt_clock_gate.sv rtl/rtt_sram_sp.sv tb/models/fakeram_256x64.v rtl/rtt_mix_line.sv
-  rtl/rtt_lane_queue.sv rtl/rtt_arbiter.sv rtl/rtt_table_stage.sv rtl/rtt_shard.sv"
+  rtl/rtt_mix_pipeline.sv rtl/rtt_lane_queue.sv rtl/rtt_arbiter.sv rtl/rtt_table_stage.sv rtl/rtt_shard.sv"
 declare -A sources=(
   [rtt_mix_line_tb]="$lane"
   [rtt_shard_tb]="$shard"

@@ -40,6 +40,7 @@
       "rtl/rtt_estimator.sv",
       "rtl/rtt_regs.sv",
       "rtl/rtt_top.sv",
+      "tb/rtt_parser_pins.sv",
       "tb/rtt_tb.sv"
     ],
     "inc": [],

@@ -40,6 +40,7 @@
   "bench": {
     "top": "rtt_tb",
     "files": [
+      "tb/rtt_parser_pins.sv",
       "tb/rtt_tb.sv"
     ],
     "inc": [],

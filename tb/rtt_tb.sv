@@ -214,38 +214,11 @@ module rtt_tb;
     end
   endtask
 
-  function automatic logic [127:0] scatter(input logic [SLOT_W-1:0] slots[LANES], input int low, input int width);
-    logic [127:0] port = '0;
-    for (int i = 0; i < width; i++) begin
-      for (int s = 0; s < LANES; s++) begin
-        port[LANES*i + s] = slots[s][low + i];
-      end
-    end
-    return port;
-  endfunction
-
   // drive one cycle of parser records
   task automatic drive_parser(input logic [LANES-1:0] valid, input logic [SLOT_W-1:0] slots[LANES]);
-    logic [127:0] port;
     parser_valid = valid;
-    port = scatter(slots, SLOT_SRC_ADDR_LO, SRC_ADDR_W);
-    parser_src_addr = port[LANES*SRC_ADDR_W-1:0];
-    port = scatter(slots, SLOT_DST_ADDR_LO, DST_ADDR_W);
-    parser_dst_addr = port[LANES*DST_ADDR_W-1:0];
-    port = scatter(slots, SLOT_SRC_PORT_LO, SRC_PORT_W);
-    parser_src_port = port[LANES*SRC_PORT_W-1:0];
-    port = scatter(slots, SLOT_DST_PORT_LO, DST_PORT_W);
-    parser_dst_port = port[LANES*DST_PORT_W-1:0];
-    port = scatter(slots, SLOT_SEQ_LO, SEQ_W);
-    parser_seq = port[LANES*SEQ_W-1:0];
-    port = scatter(slots, SLOT_ACK_LO, ACK_W);
-    parser_ack = port[LANES*ACK_W-1:0];
-    port = scatter(slots, SLOT_FLAGS_LO, FLAGS_W);
-    parser_flags = port[LANES*FLAGS_W-1:0];
-    port = scatter(slots, SLOT_PAYLOAD_LO, PAYLOAD_W);
-    parser_payload_len = port[LANES*PAYLOAD_W-1:0];
-    port = scatter(slots, SLOT_TIMESTAMP_LO, TIMESTAMP_W);
-    parser_timestamp = port[LANES*TIMESTAMP_W-1:0];
+    {parser_timestamp, parser_payload_len, parser_flags, parser_ack, parser_seq,
+     parser_dst_port, parser_src_port, parser_dst_addr, parser_src_addr} = rtt_parser_pins::interleave(slots);
   endtask
 
   task automatic drive_idle();

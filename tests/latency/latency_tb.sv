@@ -145,17 +145,19 @@ module latency_tb;
     logic [31:0] timestamp = 32'(cycle);
     logic [15:0] dst_port = 16'd80;
     logic [15:0] payload_len = 16'd100;
-    for (int i = 0; i < 32; i++) begin
-      parser_src_addr[LANES*i + lane] = src_addr[i];
-      parser_dst_addr[LANES*i + lane] = dst_addr[i];
-      parser_seq[LANES*i + lane] = seq[i];
-      parser_timestamp[LANES*i + lane] = timestamp[i];
+    logic [SLOT_W-1:0] slots[LANES];
+    for (int s = 0; s < LANES; s++) begin
+      slots[s] = '0;
     end
-    for (int i = 0; i < 16; i++) begin
-      parser_src_port[LANES*i + lane] = src_port[i];
-      parser_dst_port[LANES*i + lane] = dst_port[i];
-      parser_payload_len[LANES*i + lane] = payload_len[i];
-    end
+    slots[lane][SLOT_SRC_ADDR_LO +: 32] = src_addr;
+    slots[lane][SLOT_DST_ADDR_LO +: 32] = dst_addr;
+    slots[lane][SLOT_SRC_PORT_LO +: 16] = src_port;
+    slots[lane][SLOT_DST_PORT_LO +: 16] = dst_port;
+    slots[lane][SLOT_SEQ_LO +: 32] = seq;
+    slots[lane][SLOT_PAYLOAD_LO +: 16] = payload_len;
+    slots[lane][SLOT_TIMESTAMP_LO +: 32] = timestamp;
+    {parser_timestamp, parser_payload_len, parser_flags, parser_ack, parser_seq,
+     parser_dst_port, parser_src_port, parser_dst_addr, parser_src_addr} = rtt_parser_pins::interleave(slots);
     parser_valid = '0;
     parser_valid[lane] = 1'b1;
   endtask

@@ -23,7 +23,7 @@ done
 echo "building the latency bench"
 verilator --binary --timing -j 4 --threads 1 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   --top-module latency_tb --Mdir "$out/obj" -o latency_tb \
-  $files tb/models/*.v "$cell_model" tests/latency/latency_tb.sv > "$out/build.log" 2>&1 || {
+  $files tb/models/*.v "$cell_model" tb/rtt_parser_pins.sv tests/latency/latency_tb.sv > "$out/build.log" 2>&1 || {
   tail -20 "$out/build.log"
   echo "latency bench did not build"
   exit 1

@@ -22,7 +22,7 @@ done
 
 echo "four-state run of rtt_top from an unknown start"
 status=0
-tools/sim_four_state.sh xstate_tb $files tb/models/*.v "$cell_model" tests/xstate/xstate_tb.sv "$@" \
+tools/sim_four_state.sh xstate_tb $files tb/models/*.v "$cell_model" tb/rtt_parser_pins.sv tests/xstate/xstate_tb.sv "$@" \
   2>&1 | tee "$out/run.log" || status=$?
 
 # Pass only on a clean exit and a summary with no failure

@@ -53,7 +53,7 @@ The survivors of that run, and why each survives:
      - its input is reset, so it clears in the second cycle of a reset that lasts at least 8
    * - top 92
      - a table-stage ``probe1_valid`` loses its reset
-     - not analysed yet
+     - its input and ``probe2_valid`` are reset. The high value that it may keep for the first reset cycle only loads data registers, which the next probe reloads before any compare reads them
    * - top 94
      - the estimator bank's ``read_valid_q`` loses its reset
      - its input is reset, as for top 23

@@ -9,6 +9,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_placement -density $::env(PLACE_DENSITY)
 save_stage 3_1_place_gp
 
+# Stitch the scan chains by this placement
+source $::env(FLOW_LIB)/scan.tcl
+stitch_scan_chains 8 $::env(RESULTS_DIR)/3_scan_chains.txt
+
 # Hold each output register at its pin. The partition's own budget lets the placer pull them far
 # inside, and every micron of that is paid again by the top's hop from the pin to its station.
 proc driving_flop {net} {

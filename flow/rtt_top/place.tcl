@@ -13,6 +13,11 @@ save_stage 3_1_place_gp
 # pipeline of stations along its shortest wire
 source $::env(FLOW_DIR)/stations.tcl
 
+# Stitch the scan chains once the stations stand, because most flops of the top are stations and
+# the station placement reads what each flop drives
+source $::env(FLOW_LIB)/scan.tcl
+stitch_scan_chains 8 $::env(RESULTS_DIR)/3_scan_chains.txt
+
 # Place again for timing
 global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement

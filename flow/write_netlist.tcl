@@ -16,7 +16,8 @@ set taps [lsort -unique $taps]
 write_verilog -remove_cells $taps $::env(RESULTS_DIR)/3_place.v
 
 # Write a copy without the scan outputs for the equivalence check, which leaves them out on both
-# sides because stitching the chains changes what they carry
+# sides because the chains change what they carry. With scan_en held low no register reads its
+# scan input.
 set removed 0
 foreach bterm [$block getBTerms] {
   if {[string match scan_out* [$bterm getName]]} {
@@ -28,18 +29,38 @@ if {!$removed} {
   error "no scan output to remove"
 }
 
-# Tie the open scan inputs low in the copy, because the chains are not stitched yet and the check
-# refuses an open pin; with scan_en held low no register reads them
-set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_R] equiv_scan_tie]
-set low [odb::dbNet_create $block equiv_scan_low]
-[$tie findITerm L] connect $low
-set tied 0
+# Bypass the lockup latches in the copy. They feed scan inputs alone, which nothing reads with
+# scan_en low, and the check refuses a latch that the RTL lacks.
+set bypassed 0
+foreach inst [$block getInsts] {
+  if {![string match scan_lockup_* [$inst getName]]} continue
+  set data [[$inst findITerm D] getNet]
+  set output [[$inst findITerm Q] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $data
+  }
+  odb::dbNet_destroy $output
+  incr bypassed
+}
+
+# Fail on an open scan input, which the check refuses and which means a flop is off its chain
+set open {}
 foreach inst [$block getInsts] {
   set scan_in [$inst findITerm SI]
   if {$scan_in ne "NULL" && [$scan_in getNet] eq "NULL"} {
-    $scan_in connect $low
-    incr tied
+    lappend open [$inst getName]
   }
 }
+if {[llength $open]} {
+  error "[llength $open] scan inputs are open: [lrange $open 0 4]"
+}
 write_verilog -remove_cells $taps $::env(RESULTS_DIR)/3_place_equiv.v
-puts "wrote 3_place.v, and 3_place_equiv.v without $removed scan outputs and with $tied scan inputs tied low"
+puts "wrote 3_place.v, and 3_place_equiv.v without $removed scan outputs and $bypassed lockup latches"

@@ -68,6 +68,7 @@ set die [$block getDieArea]
 set macros {}
 set cell_area 0.0
 set scan_flops 0
+set lockup_latches 0
 set plain_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -82,6 +83,8 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   if {[string match SDF* $name]} {
     incr scan_flops
+  } elseif {[string match DLL* $name] && [string match scan_lockup_* [$inst getName]]} {
+    incr lockup_latches
   } elseif {[regexp {^(DFF|DHL|DLL)} $name]} {
     lappend plain_flops [$inst getName]
   }
@@ -383,6 +386,227 @@ if {$utilization ne "" && $stage eq "2_1_floorplan"} {
 if {$stage ne "2_1_floorplan"} {
   expect {$scan_flops > 0} "$scan_flops scan flops"
   expect {[llength $plain_flops] == 0} "no flop without scan [lrange $plain_flops 0 4]"
+}
+
+# Scan chains: eight of the level's own, traced from each scan_out back to its scan_in through
+# buffers and lockup latches
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc port_fed {inst} {
+  set net [[$inst findITerm D] getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return 1
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+# Trace one chain back from its scan_out port; the result lists the flops and latches from the
+# scan_in end, or says where the trace stopped. Repair may leave pairs of inverters in a link,
+# but an odd count would invert the chain once more than its flops.
+proc trace_chain {chain} {
+  set net [[$::block findBTerm "scan_out\[$chain\]"] getNet]
+  set members {}
+  set inversions 0
+  while {1} {
+    if {$net eq "NULL"} {
+      return [list open $members]
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set port [$bterm getName]
+        if {$inversions % 2} {
+          return [list "odd inverters after $port" $members]
+        }
+        return [list [expr {$port eq "scan_in\[$chain\]" ? "ok" : "reaches $port"}] [lreverse $members]]
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return [list "undriven net [$net getName]" $members]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB|INV)} $master]} {
+      if {[string match INV* $master]} {
+        incr inversions
+      }
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match SDF* $master] && $inversions % 2} {
+      return [list "odd inverters after [$inst getName]" $members]
+    } elseif {[string match DLL* $master]} {
+      lappend members [list latch $inst]
+      set net [[$inst findITerm D] getNet]
+    } elseif {[string match SDF* $master] && [[$driver getMTerm] getName] eq "QN"} {
+      if {[info exists ::traced($inst)]} {
+        return [list "loop at [$inst getName]" $members]
+      }
+      set ::traced($inst) $chain
+      lappend members [list flop $inst]
+      set net [[$inst findITerm SI] getNet]
+      set inversions 0
+    } else {
+      return [list "passes [$inst getName] ($master)" $members]
+    }
+  }
+}
+
+if {$stage eq "3_place"} {
+  set chain_count 8
+  set lengths {}
+  set broken {}
+  set sync_ends {}
+  set unlatched {}
+  set latched 0
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    if {[$block findBTerm "scan_out\[$chain\]"] eq "NULL" || [$block findBTerm "scan_in\[$chain\]"] eq "NULL"} {
+      lappend broken "no scan port pair $chain"
+      continue
+    }
+    lassign [trace_chain $chain] result members
+    set flops {}
+    foreach member $members {
+      if {[lindex $member 0] eq "flop"} {
+        lappend flops [lindex $member 1]
+      }
+    }
+    lappend lengths [llength $flops]
+    if {$result ne "ok"} {
+      lappend broken "chain $chain: $result after [llength $flops] flops"
+      continue
+    }
+    if {![llength $flops]} {
+      lappend broken "chain $chain holds no flop"
+      continue
+    }
+
+    # A flop fed straight from an input port may be a synchronizer's first stage
+    if {[port_fed [lindex $flops end]]} {
+      lappend sync_ends "chain $chain ends on [[lindex $flops end] getName]"
+    }
+
+    # Each change of clock net between neighbours must pass a latch clocked by the launching flop
+    set previous ""
+    set latch ""
+    foreach member $members {
+      lassign $member kind inst
+      if {$kind eq "latch"} {
+        set latch $inst
+        continue
+      }
+      if {$previous ne ""} {
+        set launch [[$previous findITerm CLK] getNet]
+        set capture [[$inst findITerm CLK] getNet]
+        if {$launch ne $capture && ($latch eq "" || [[$latch findITerm CLK] getNet] ne $launch)} {
+          lappend unlatched "[$previous getName] to [$inst getName]"
+        } elseif {$latch ne ""} {
+          incr latched
+        }
+      }
+      set previous $inst
+      set latch ""
+    }
+  }
+  set chained [array size traced]
+  set stray {}
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![info exists traced($inst)]} {
+      lappend stray [$inst getName]
+    }
+  }
+  expect {[llength $broken] == 0} "$chain_count scan chains from scan_out back to scan_in [lrange $broken 0 3]"
+  expect {[llength $lengths] == $chain_count && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1} "chains balanced within one flop ([join $lengths {, }])"
+  expect {[llength $stray] == 0 && $chained == $scan_flops} "every one of $scan_flops scan flops on a chain ($chained chained) [lrange $stray 0 3]"
+  expect {[llength $sync_ends] == 0} "no chain ends on a register fed straight from an input port [lrange $sync_ends 0 3]"
+  expect {[llength $unlatched] == 0 && $latched == $lockup_latches} "a lockup latch at each change of clock branch ($latched of $lockup_latches latches used) [lrange $unlatched 0 3]"
+
+  # The top passes each partition's chains straight between its own ports and the partition pins
+  if {$design eq "rtt_top"} {
+    set misrouted {}
+    foreach inst [$block getInsts] {
+      if {![regexp {^u_partition_(\d)$} [$inst getName] -> partition]} continue
+      for {set chain 0} {$chain < 8} {incr chain} {
+        set bit [expr {8 + 8 * $partition + $chain}]
+        set net [[$inst findITerm "scan_out\[$chain\]"] getNet]
+        while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 2} {
+          set load ""
+          foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+              set load [$iterm getInst]
+            }
+          }
+          if {$load eq "" || ![regexp {^(BUF|HB)} [[$load getMaster] getName]]} break
+          set net [[$load findITerm Y] getNet]
+        }
+        if {$net eq "NULL" || [lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] "scan_out\[$bit\]"] < 0} {
+          lappend misrouted "[$inst getName] scan_out\[$chain\]"
+        }
+        set net [[$inst findITerm "scan_in\[$chain\]"] getNet]
+        while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+          set driver [driver_of $net]
+          if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} break
+          set net [[[$driver getInst] findITerm A] getNet]
+        }
+        if {$net eq "NULL" || [lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] "scan_in\[$bit\]"] < 0} {
+          lappend misrouted "[$inst getName] scan_in\[$chain\]"
+        }
+      }
+    }
+    expect {[llength $misrouted] == 0} "partition chains joined to scan_in and scan_out bits 8 to 39 [lrange $misrouted 0 3]"
+  }
+
+  # Scan enable: buffered as a tree, with no net in it driving more than 64 pins
+  set tree_nets [list [list [[$block findBTerm scan_en] getNet] 0 0]]
+  set depth 0
+  set widest 0
+  set enabled 0
+  set inverted 0
+  while {[llength $tree_nets]} {
+    set next {}
+    foreach entry $tree_nets {
+      lassign $entry net level inversions
+      set depth [expr {max($depth, $level)}]
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        incr loads
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|HB|INV)} $master]} {
+          lappend next [list [[$inst findITerm Y] getNet] [expr {$level + 1}] [expr {$inversions + [string match INV* $master]}]]
+        } elseif {[[$iterm getMTerm] getName] eq "SE"} {
+          incr enabled
+          incr inverted [expr {$inversions % 2}]
+        }
+      }
+      set widest [expr {max($widest, $loads)}]
+    }
+    set tree_nets $next
+  }
+  set enable_pins 0
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SE] ne "NULL"} {
+      incr enable_pins
+    }
+  }
+  puts "scan_en reaches $enabled enable pins through a buffer tree $depth levels deep, at most $widest loads a net"
+  expect {$enabled == $enable_pins && $inverted == 0} "scan_en reaches every one of $enable_pins scan and clock-gate enables ($enabled, $inverted of them inverted)"
+  expect {$widest <= 64} "no net of the scan_en tree drives more than 64 pins (at most $widest)"
 }
 
 if {$failures} {

@@ -44,6 +44,8 @@ layout_checks() {
     run floorplan make check-floorplan
     run placed_slack python3 flow/check_slack.py build/rtt_partition/reports/3_place.rpt build/rtt_top/reports/3_place.rpt
     run equivalence make equiv
+    run scan_partition tests/scan/run.sh rtt_partition
+    run scan_top tests/scan/run.sh rtt_top
 }
 
 function_checks > "$logs/function.out" 2>&1 &

@@ -31,7 +31,7 @@ case $level in
 esac
 for file in "${netlists[@]}" build/rtt_partition/3_scan_chains.txt "build/$level/3_scan_chains.txt" tb/models/*.v; do
   if [ ! -f "$file" ]; then
-    echo "missing $file (make place and make $level netlist build it)"
+    echo "missing $file (make place and make equiv write it)"
     exit 1
   fi
 done

@@ -37,9 +37,15 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is an outside pin, synchronized by two flip-flops before the reset tree"
 
-# scan ports exist in the RTL with outputs tied low until the chains are stitched
+# scan ports exist in the RTL with outputs tied low; the layout stitches the chains between them
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement"
+reason = "scan chains are stitched by location during placement, so scan_out carries the last flop of its chain instead of the tie"
+
+# lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a chain passes from one clock branch to another through a lockup latch, transparent low and clocked by the launching flop's clock, which feeds only the next flop's scan input"

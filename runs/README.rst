@@ -244,6 +244,26 @@ Earlier rows need their commit and four threads, and the experiments need the ch
      - not run
      - 193,679
      - the commit that adds its record
+   * - :doc:`scan_chains`
+     - partition
+     - placed
+     - +11.5
+     - 0
+     - -7.8
+     - not run
+     - not run
+     - 25,680
+     - the commit that adds its record
+   * - :doc:`scan_chains`
+     - top
+     - placed
+     - -827.6
+     - -42,407
+     - -6.7
+     - not run
+     - not run
+     - 193,558
+     - the commit that adds its record
 :doc:`equivalence` records the proofs of both placed netlists against the RTL and the failure on a netlist changed by hand.
 "Working RTL" means the RTL of the top as it stood in the working tree during these runs, before it was committed: the last crossbar station split into a west and an east copy, the estimator loop being reworked and, for a while, a third sample station.
 Area is the design area of the level, macros and partitions included.

@@ -37,6 +37,7 @@ The windows below are exact.
      - works
 
 ``sample_valid`` and ``reg_ack`` are low while the logic is in reset.
+Before the first reset has reached the logic (the first 6 edges with ``rst_n`` low after power-up), the outputs hold whatever the registers powered up with.
 While the tables clear, ``STATUS.clearing`` reads 1.
 The flow table in the estimator clears in the first 128 of those cycles.
 

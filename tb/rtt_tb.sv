@@ -139,6 +139,7 @@ module rtt_tb;
   int high_edges = 0;
   int low_edges = 0;
   bit reset_done = 1'b0;
+  bit reset_taken = 1'b0;
 
   // expected samples
   logic [XSAMPLE_W-1:0] expected[SHARDS][$];
@@ -543,6 +544,13 @@ module rtt_tb;
     end else begin
       low_edges++;
       high_edges = 0;
+    end
+
+    // The outputs hold whatever the registers powered up with until the first reset has taken
+    // effect, so they are checked from then on
+    reset_taken = reset_taken || (!rst_n && low_edges > FALL_EDGES);
+    if (!reset_taken) begin
+      return;
     end
     check_register(cycle + 1);
     check_samples();

@@ -19,7 +19,7 @@ proc repair_round {kind} {
   global_route -start_incremental
   switch $kind {
     setup {
-      repair_design
+      repair_design -case_ports
       repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
     }
     hold {

@@ -68,7 +68,9 @@ global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement
 report_stage 3_2_place_gp_timing
 
-# Repair limits, including the scan enable that case analysis holds in functional mode
+# Put a buffer on every port, so that no port pin meets logic directly, then repair limits,
+# including the scan enable that case analysis holds in functional mode
+buffer_ports
 repair_design -case_ports
 detailed_placement
 

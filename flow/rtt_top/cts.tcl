@@ -32,7 +32,7 @@ report_clock_skew > $::env(REPORTS_DIR)/4_1_cts_skew.rpt
 report_stage 4_1_cts_tree
 
 # Repair limits and setup, then hold at both corners without giving up setup
-repair_design
+repair_design -case_ports
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)

@@ -40,3 +40,14 @@ reason = "scan chains are stitched by location during placement, so scan_out car
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a chain passes from one clock branch to another through a lockup latch, transparent low and clocked by the launching flop's clock, which feeds only the next flop's scan input"
+
+# record fields that no operation reads
+[[allow]]
+what = "unread_input"
+names = ["lane_in_record[162]", "lane_in_record[163]", "lane_in_record[165]", "lane_in_record[166]", "lane_in_record[167]", "lane_in_record[168]", "lane_in_record[209]", "lane_in_record[210]", "lane_in_record[211]", "lane_in_record[212]", "lane_in_record[213]", "lane_in_record[214]", "lane_in_record[215]", "lane_in_record[216]"]
+reason = "the lane reads only the FIN, SYN and ACK flags (RST, PSH, URG, ECE, CWR and NS are bits 162, 163 and 165 to 168) and the low 24 bits of the timestamp (bits 185 to 208)"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "the widest partition register, TIMEOUT, holds 23 bits, and the register block saturates a wider write before it forwards it"

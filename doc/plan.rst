@@ -231,7 +231,7 @@ The strip is widened until the die is 3:2.
 
 Every top pin is on the south edge.
 The 872 parser pins run from the west end field by field in record order, each field from bit 0 up, the four slots of each bit side by side, 0.224 um apart on M5.
-``clk`` and ``rst_n`` follow under the vertical channel, then the samples, the register port and scan.
+``clk`` and ``rst_n`` follow under the vertical channel, then the register port and scan, and last the samples, 0.448 um apart at the east end under the estimator banks that send them.
 The top routes signals on M1 to M7, with M6 (horizontal) and M7 (vertical) over the partitions.
 Its grid adds M6 and M7 straps over everything and M8 and M9 as the feed from the chip grid.
 

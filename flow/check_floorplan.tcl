@@ -148,7 +148,7 @@ foreach bterm [$block getBTerms] {
 expect {[llength $wrong_side] == 0} "every signal pin on the [join $pin_edges { or }] edge [lrange $wrong_side 0 4]"
 
 # Pin order of the top: parser fields in record order with each bit's four slots side by side,
-# then clock and reset, samples, register port and scan
+# then clock and reset, register port, scan and samples
 if {$design eq "rtt_top"} {
   proc bits {name} {
     set found {}
@@ -170,7 +170,7 @@ if {$design eq "rtt_top"} {
   foreach field {valid src_addr dst_addr src_port dst_port seq ack flags payload_len timestamp} {
     lappend expected {*}[bits parser_$field]
   }
-  foreach port {clk rst_n sample_valid sample_data reg_req reg_write reg_addr reg_wdata reg_ack reg_rdata scan_en scan_in scan_out} {
+  foreach port {clk rst_n reg_req reg_write reg_addr reg_wdata reg_ack reg_rdata scan_en scan_in scan_out sample_valid sample_data} {
     lappend expected {*}[bits $port]
   }
   set found [lmap pin [lsort -integer -index 0 $south_pins] { lindex $pin 1 }]

@@ -27,6 +27,8 @@ export TAP_ROW_MIN = 5.4
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PIN_LAYER_SOUTH = M5
+# Sample pins at twice the parser pins' spacing, which puts them under the estimator banks
+export SAMPLE_PIN_PITCH = 0.448
 
 # Power grid
 export PDN_M5 = 0.12 0.072 5.4

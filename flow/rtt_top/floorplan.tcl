@@ -110,19 +110,27 @@ tapcell -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAM
   -row_min_width $::env(TAP_ROW_MIN)
 
 # Place the pins along the south edge: parser fields up to the centre channel, clock and reset
-# below it, then samples, register port and scan
+# below it, then the register port and scan, and the samples last, under the estimator banks
+# that send them
 set parser {}
 foreach field {valid src_addr dst_addr src_port dst_port seq ack flags payload_len timestamp} {
   lappend parser {*}[bus_bits parser_$field]
 }
-set rest {}
-foreach bus {sample_valid sample_data reg_req reg_write reg_addr reg_wdata reg_ack reg_rdata scan_en scan_in scan_out} {
-  lappend rest {*}[bus_bits $bus]
+set middle {}
+foreach bus {reg_req reg_write reg_addr reg_wdata reg_ack reg_rdata scan_en scan_in scan_out} {
+  lappend middle {*}[bus_bits $bus]
+}
+set samples {}
+foreach bus {sample_valid sample_data} {
+  lappend samples {*}[bus_bits $bus]
 }
 set layer $::env(PIN_LAYER_SOUTH)
+set core_east [expr {$margin + $core_width - 1}]
+set samples_west [expr {$core_east - [llength $samples] * $::env(SAMPLE_PIN_PITCH)}]
 place_pin_row $parser south $layer [expr {$margin + 1}] [expr {$centre_x - 1}]
 place_pin_row [list clk rst_n] south $layer [expr {$centre_x - 1}] [expr {$centre_x + 1}]
-place_pin_row $rest south $layer [expr {$centre_x + 1}] [expr {$margin + $core_width - 1}]
+place_pin_row $middle south $layer [expr {$centre_x + 1}] $samples_west
+place_pin_row $samples south $layer $samples_west $core_east
 
 save_stage 2_1_floorplan
 report_stage 2_1_floorplan

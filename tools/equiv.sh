@@ -38,8 +38,8 @@ echo "writing the reference"
     --remove-port scan_out --findings in/ref.findings -o in/ref.v "${sources[@]}") > "$work/ref.log" 2>&1 \
     || { tail -n 20 "$work/ref.log"; exit 1; }
 
-# Take the placed netlist's copy without scan outputs, and the stages of synthesis as hints
-cp "$RESULTS_DIR/3_place_equiv.v" "$work/in/net.v"
+# Take the last netlist's copy without scan outputs, and the stages of synthesis as hints
+cp "$RESULTS_DIR/${NETLIST_STAGE}_equiv.v" "$work/in/net.v"
 cp -r "$RESULTS_DIR/1_synth_stages" "$work/in/stages"
 
 # Hold scan_en low; in mode replace every power-up of the netlist must act as one of the RTL

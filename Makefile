@@ -180,13 +180,13 @@ view = VIEW_CORNER=$(1) LIB_FILES='$(call corner_libs,$(2))' $(call pnr_run,$(FL
 $(STAMP_DIR)/abstract: $(STAMP_DIR)/final FORCE
 	$(call stage,$@,$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef $(SDC_FILE) $(FLOW_DIR)/abstract.tcl $(FLOW_INPUTS),$(SETTINGS),$(call view,ss,SS) && $(call view,tt,TT) && $(call view,ff,FF))
 
-# Placed netlist, and its copy for the equivalence check
-$(STAMP_DIR)/netlist: $(STAMP_DIR)/place FORCE
-	$(call stage,$@,$(RESULTS_DIR)/3_place.odb flow/write_netlist.tcl $(FLOW_INPUTS),$(SETTINGS),$(call pnr_run,flow/write_netlist.tcl,$(LOG_DIR)/3_netlist.log))
+# Netlist of the level's last stage, and its copy for the equivalence check
+$(STAMP_DIR)/netlist: $(STAMP_DIR)/$(NETLIST_STEP) FORCE
+	$(call stage,$@,$(RESULTS_DIR)/$(NETLIST_STAGE).odb flow/write_netlist.tcl $(FLOW_INPUTS),$(SETTINGS),$(call pnr_run,flow/write_netlist.tcl,$(LOG_DIR)/3_netlist.log))
 
 # The check compares with the RTL; the stages of synthesis guide it
 $(STAMP_DIR)/equiv: $(STAMP_DIR)/netlist FORCE
-	$(call stage,$@,$(RESULTS_DIR)/3_place_equiv.v $(VERILOG_FILES) $(EQUIV) $(FLOW_INPUTS) $(LIB_FILES) $(MACRO_LIBS),$(SETTINGS) $(SYNTH_BLACKBOXES),ADDITIONAL_LIBS='$(MACRO_LIBS)' $(call equiv_run,$(LOG_DIR)/4_equiv.log))
+	$(call stage,$@,$(RESULTS_DIR)/$(NETLIST_STAGE)_equiv.v $(VERILOG_FILES) $(EQUIV) $(FLOW_INPUTS) $(LIB_FILES) $(MACRO_LIBS),$(SETTINGS) $(SYNTH_BLACKBOXES),ADDITIONAL_LIBS='$(MACRO_LIBS)' $(call equiv_run,$(LOG_DIR)/4_equiv.log))
 
 # Placed timing on global routes, a check on the placement estimate that CI leaves out
 $(STAMP_DIR)/route-estimate: $(STAMP_DIR)/place FORCE

@@ -8,8 +8,13 @@ set_dont_use $::env(PLACE_DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_ROUTING_LAYERS)
 
-# Route globally and stop on any overflow, since detailed routing of an overfull die does not end
-global_route -congestion_report_file $::env(REPORTS_DIR)/5_1_grt_congestion.rpt
+# Route globally and stop on any overflow, since detailed routing of an overfull die does not end,
+# unless the level's settings accept what is left
+set congestion {}
+if {$::env(GRT_ALLOW_CONGESTION)} {
+  set congestion -allow_congestion
+}
+global_route {*}$congestion -congestion_report_file $::env(REPORTS_DIR)/5_1_grt_congestion.rpt
 estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
 
@@ -19,7 +24,9 @@ proc repair_round {kind} {
   global_route -start_incremental
   switch $kind {
     setup {
-      repair_design -case_ports
+      if {$::env(GRT_REPAIR_DESIGN)} {
+        repair_design -case_ports
+      }
       repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
     }
     hold {

@@ -6,7 +6,11 @@ load_stage 5_1_grt
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_ROUTING_LAYERS)
-global_route -congestion_report_file $::env(REPORTS_DIR)/5_2_route_congestion.rpt
+set congestion {}
+if {$::env(GRT_ALLOW_CONGESTION)} {
+  set congestion -allow_congestion
+}
+global_route {*}$congestion -congestion_report_file $::env(REPORTS_DIR)/5_2_route_congestion.rpt
 
 # Route in detail on the level's own layers
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \

@@ -1,19 +1,21 @@
-# Placed netlist
+# Netlist of the last stage
 
 source $::env(FLOW_LIB)/stage.tcl
 read_libraries
-read_db $::env(RESULTS_DIR)/3_place.odb
+set stage $::env(NETLIST_STAGE)
+read_db $::env(RESULTS_DIR)/$stage.odb
 set block [ord::get_db_block]
 
-# Write the netlist without the taps, which have no function
+# Write the netlist without taps and fill, which have no function
 set taps {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
-    lappend taps [[$inst getMaster] getName]
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST} || [string match FILLER* [$master getName]]} {
+    lappend taps [$master getName]
   }
 }
 set taps [lsort -unique $taps]
-write_verilog -remove_cells $taps $::env(RESULTS_DIR)/3_place.v
+write_verilog -remove_cells $taps $::env(RESULTS_DIR)/$stage.v
 
 # Write a copy without the scan outputs for the equivalence check, which leaves them out on both
 # sides because the chains change what they carry. With scan_en held low no register reads its
@@ -62,5 +64,5 @@ foreach inst [$block getInsts] {
 if {[llength $open]} {
   error "[llength $open] scan inputs are open: [lrange $open 0 4]"
 }
-write_verilog -remove_cells $taps $::env(RESULTS_DIR)/3_place_equiv.v
-puts "wrote 3_place.v, and 3_place_equiv.v without $removed scan outputs and $bypassed lockup latches"
+write_verilog -remove_cells $taps $::env(RESULTS_DIR)/${stage}_equiv.v
+puts "wrote $stage.v, and ${stage}_equiv.v without $removed scan outputs and $bypassed lockup latches"

@@ -51,9 +51,15 @@ export CTS_DETACHED_MACROS = fakeram_256x64
 
 # Routing and fill
 export ROUTE_SETUP_MARGIN = 5
+export GRT_ALLOW_CONGESTION = 0
+export GRT_REPAIR_DESIGN = 1
 export ECO_HOLD_MARGIN = 2
 export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 export GDS_ALLOW_EMPTY = fakeram.*
 
 # Supply feed for the IR check: the top's M6 straps cross the M5 straps every 10.8 um
 export TOP_STRAP_PITCH = 10.8
+
+# The last netlist that the flow writes, for the equivalence check and the scan run
+export NETLIST_STAGE = 6_final
+NETLIST_STEP = final

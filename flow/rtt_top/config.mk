@@ -65,6 +65,11 @@ BLOCK_GDS = $(BUILD)/rtt_partition/6_final.gds
 
 # Routing and fill
 export ROUTE_SETUP_MARGIN = 5
+# The first pass routes the top with the few dozen gcells of overflow that its global route leaves
+# after the clock tree. Repair of limits on the top's global routes did not end in 25 minutes, so
+# the clock tree stage's repair stands.
+export GRT_ALLOW_CONGESTION = 1
+export GRT_REPAIR_DESIGN = 0
 export ECO_HOLD_MARGIN = 2
 export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 export GDS_ALLOW_EMPTY = fakeregfile.*|fakeram.*
@@ -72,3 +77,8 @@ export GDS_ALLOW_EMPTY = fakeregfile.*|fakeram.*
 # Chip feed for the IR check: flip-chip bumps of 16 um on a 43.2 um grid, VDD and VSS alternating
 export BUMP_PITCH = 43.2
 export PAD_SIZE = 16
+
+# The last netlist that the flow writes, for the equivalence check and the scan run; the top
+# stops after the clock tree until its global route closes
+export NETLIST_STAGE = 4_cts
+NETLIST_STEP = cts

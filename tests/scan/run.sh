@@ -5,7 +5,17 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 level=${1:?usage: tests/scan/run.sh LEVEL [NETLIST]}
-netlist=${2:-build/$level/3_place.v}
+# Take the last netlist that the flow wrote
+last_netlist() {
+  for stage in 6_final 4_cts 3_place; do
+    if [ -f "build/$1/$stage.v" ]; then
+      echo "build/$1/$stage.v"
+      return
+    fi
+  done
+  echo "build/$1/3_place.v"
+}
+netlist=${2:-$(last_netlist "$level")}
 out=build/scan/$level
 mkdir -p "$out"
 
@@ -18,7 +28,7 @@ case $level in
     ;;
   rtt_top)
     scan_bits=40
-    netlists=("$netlist" build/rtt_partition/3_place.v)
+    netlists=("$netlist" "$(last_netlist rtt_partition)")
     chain_sets=(build/rtt_top/3_scan_chains.txt "" 0)
     for partition in 0 1 2 3; do
       chain_sets+=(build/rtt_partition/3_scan_chains.txt "u_partition_$partition." $((8 + 8 * partition)))

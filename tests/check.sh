@@ -32,17 +32,20 @@ function_checks() {
     run unit_top tests/unit/rtt_top_units.sh
     run latency tests/latency/run.sh
     run four_state tests/xstate/run.sh
-    run signoff_function_top signoff run signoff/rtt_top.toml --only lock,design,bench,mutants --out build/check/signoff_top
-    run signoff_function_partition signoff run signoff/rtt_partition.toml --only lock,design,bench,mutants --out build/check/signoff_partition
+    run signoff_function_top signoff run signoff/rtt_top.toml --only lock,design,bench,mutants,coverage --out build/check/signoff_top
+    run signoff_function_partition signoff run signoff/rtt_partition.toml --only lock,design,bench,mutants,coverage --out build/check/signoff_partition
 }
 
 # Group the layout checks, which build both levels through placement
 layout_checks() {
-    run flow make place
+    run flow_partition tests/flow.sh rtt_partition partition-gds partition-abstract
+    run flow_top tests/flow.sh rtt_top top-gds
     run early_partition signoff run signoff/rtt_partition.toml --early build/rtt_partition/3_place.def --out build/check/early_partition
     run early_top signoff run signoff/rtt_top.toml --early build/rtt_top/3_place.def --out build/check/early_top
     run floorplan make check-floorplan
-    run placed_slack python3 flow/check_slack.py build/rtt_partition/reports/3_place.rpt build/rtt_top/reports/3_place.rpt
+    run targets make check-targets
+    run targets_bad_inputs tests/cases/targets/run.sh
+    run flow_slack python3 flow/check_slack.py build/rtt_partition/reports/3_place.rpt build/rtt_partition/reports/5_3_eco_drc.rpt build/rtt_partition/reports/6_final.rpt build/rtt_top/reports/3_place.rpt build/rtt_top/reports/5_3_eco_drc.rpt build/rtt_top/reports/6_final.rpt
     run equivalence make equiv
     run scan_partition tests/scan/run.sh rtt_partition
     run scan_top tests/scan/run.sh rtt_top

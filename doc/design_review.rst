@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before any design work against the requirements alone, by working concrete cases through it.
 Each row below is a case that broke the plan, the change that followed, and the test or run that now covers it.
-Rows R13 to R16 come from a second reading of the plan and the requirements, and R17 from the tests written for the scrubber.
+Rows R13 to R16 come from a second reading of the plan and the requirements, R17 from the tests written for the scrubber, and R18 to R25 from a review of the changed floorplan, bus plan, clock, scan and power sections.
 Bench runs are named by their ``+test=`` value in ``designs/rtt_top.json``.
 
 .. list-table::
@@ -100,3 +100,43 @@ Bench runs are named by their ``+test=`` value in ``designs/rtt_top.json``.
      - moderate
      - None in the design: a guaranteed scrubber cycle would cost operations, and the requirements fix one operation per shard per cycle. Only traffic whose stage hashes keep hitting one macro can do it. The interface states that a pass has no bound under such traffic.
      - bench ``scrub``: one stage held behind the others by probes to one macro, with ``SCRUB_PASSES`` and ``SCRUB_INVALIDATIONS`` checked against each other
+   * - R18
+     - At the partition boundary the stations stand beside the pins, so a station to lane or shard input path has about 36 ps of data delay at FF against about 33 ps of hold, uncertainty and OCV, and any skew beyond a few ps makes it miss. The partition's budgets give no minimum delay.
+     - serious
+     - None in the budgets yet. The top's hold repair pads these paths in the channels; the partition's own hold is met at FF in its sign-off.
+     - flat timing at FF in both modes (``make flat-timing``)
+   * - R19
+     - The top's port registers are balanced to the partitions' insertion delay, so they are clocked about 400 ps after the ``clk`` pin; counted from the pin, a sample output would miss by about 137 ps.
+     - serious
+     - None: the sign-off command counts port budgets from the mean clock arrival at the registers, and the constraints follow it after the tree is built. The integration notes give the insertion delay that the chip's clock must allow for.
+     - top sign-off ``timing`` (port budgets) and ``clocks``
+   * - R20
+     - The partition's insertion spans about 100 ps, and the top balances to one value, so a port register could sit 50 ps from the mean against the budgets' 30 ps.
+     - moderate
+     - None needed as built: the routed partition's port registers lie within 24 ps of each other.
+     - partition sign-off ``clocks`` (port skew 24 ps)
+   * - R21
+     - An SRAM clocked with its leaf's registers needs 50 ps of hold at its inputs, which a flop's clock-to-output alone does not give at FF.
+     - moderate
+     - Hold repair pads the SRAM inputs; the SRAM's own buffer also clocks it 20 to 40 ps after its leaf.
+     - partition sign-off ``slack`` (hold at FF)
+   * - R22
+     - ``scan_out`` was timed in ``func``, where a chain ending far from its pin misses the 533 ps budget.
+     - moderate
+     - Setup is taken off the scan paths in ``func``, where ``scan_en`` is 0 and nothing reads them; ``shift`` times them fully.
+     - sign-off ``exceptions`` and ``slack`` in ``shift``
+   * - R23
+     - Spreading the crossbar stations 2 was said to add no wire, but it lengthens the station 1 to station 2 hop and sends the far-side wire back across the centre, about 46 mm more in all.
+     - minor
+     - The plan now gives the cost. The run record shows the two changes apart: the wire estimate alone left 1,247 and 3,647 gcells of overflow, and the spread took them to 2 and 48.
+     - :doc:`../runs/top_station2_spread`
+   * - R24
+     - The port budgets leave out 5% OCV on about 340 ps of clock on each side, about 34 ps at SS, so a partition using its whole keep would miss flat by about 29 ps.
+     - minor
+     - None in the budgets yet; each level's sign-off times its ports with the derates.
+     - flat timing at SS (``make flat-timing``)
+   * - R25
+     - The bump grid's half-pitch stagger would put a VSS bump over a VDD strap if the pitch is read as the repeat of one net.
+     - minor
+     - The plan now says that each rail's bumps stand on every second strap of its own net; the generator fails on a bump with no strap of its net under it.
+     - ``make power-sources``

@@ -75,6 +75,28 @@ So every unit leaves reset at the same edge, and the reset window of :doc:`inter
 No flip-flop has an asynchronous reset, because no ASAP7 scan flip-flop has one.
 Only valid bits, pointers, counters and state are reset.
 
+Clock trees
+~~~~~~~~~~~
+
+Each partition builds its own tree from its ``clk`` pin, which lies at the pin corner, with LVT buffers (BUFx12f at the root) and at most 20 registers a leaf.
+The SRAM clock pins are taken off the net while the tree is built, because the tree builder would put them on a separate macro tree and clock them well ahead of the registers they talk to.
+Each SRAM then gets a buffer of its own beside its clock pin, driven from the input of the nearest leaf buffer, so it is clocked with the registers of that leaf.
+The clock pin of each SRAM lies at the top of its pin edge, and no rows stand in the pin channels, so the lower macro of every column is turned over and each clock pin ends next to the rows at a column end.
+The partition's timing views carry the tree's insertion delay (about 290 to 390 ps at SS).
+
+The top's tree runs from the ``clk`` pin on the south edge, under the vertical channel, up to the cluster centre, where all four partition clock pins meet.
+The tree builder counts each partition with the insertion delay of its view, so the top's registers are clocked about as late as the partitions' own, and the flow-table macros hang on the register tree as the SRAMs do in the partition.
+The constraints are read again once the tree is built, so the port budgets count from the mean clock arrival at the registers.
+
+Scan
+~~~~
+
+All flip-flops are scan flip-flops, stitched by location after the first global placement into eight chains per partition and eight at the top, balanced to within one flop.
+The partitions' chains run between their own ports and the top's ``scan_in`` and ``scan_out`` bits 8 to 39, and the top's own chains use bits 0 to 7.
+A chain keeps the registers of one clock branch together, and a lockup latch (transparent low, clocked by the launching branch) joins each change of branch.
+No chain ends on a synchronizer's first stage.
+In ``func`` the scan inputs reach no register, since ``scan_en`` is 0, so their setup is not timed there, and ``shift`` times the whole chains at 100 MHz.
+
 Pipeline
 --------
 
@@ -277,7 +299,7 @@ The station flops are placed by ``flow/rtt_top/stations.tcl`` from their pins an
 
 A 12 um channel holds about 187 tracks on each of M6 and M7, and every crossbar bit crosses the centre, so the crossbar must cross over the partition corners, as review row R11 found.
 Each crossbar station 2 flop therefore stands on its own lane's side of the centre, halfway to the nearer station 3 that it feeds, so the flops of a lane spread along the channel instead of crowding the crossing.
-A station 2 flop anywhere between its two stations 3 adds no wire, so this costs nothing in length.
+This lengthens the hop from station 1 and sends the far-side wire back across the centre, about 46 mm of wire in all (review row R23), but it takes the flops out of the crossing.
 Placement times every wire as on M6 and M7, where the router takes the long nets, so that repair does not fill the channels with repeaters for hops that the upper layers carry in one span.
 With both, the global route of the placed top has no more than a few dozen overflowing gcells, against 6% of the die before (:doc:`../runs/top_station2_spread`).
 
@@ -331,6 +353,7 @@ The kit's macro views also carry clock-pin energy (about 4 mW each at 1.5 GHz), 
 The top's IR run loads each partition's supply pins with that partition's whole power from its own run, cells and SRAMs alike, so the grid over the cluster carries the current that the partitions really draw.
 
 The chip feeds the top from flip-chip bumps on M9.
-Each rail's bumps stand on a grid of 43.2 um (two M9 strap pitches), the two rails staggered by half a pitch, and each bump is a 16 um pad over one M9 strap of its own net, which it feeds at points 1 um apart.
+The M9 straps alternate VDD and VSS, each net repeating every 21.6 um.
+Each rail's bumps stand on every second strap of their own net, 43.2 um apart, and 43.2 um apart along it, the VSS rows moved by half that from the VDD rows, and each bump is a 16 um pad that feeds its strap at points 1 um apart.
 A partition is fed where the top's M6 straps cross its M5 straps, every 10.8 um.
 ``make power-sources`` writes these feed points into ``signoff/rtt_top.power.toml`` and ``signoff/rtt_partition.power.toml`` from each level's power grid, and ``make macro-views`` writes the macro views without power.

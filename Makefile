@@ -12,7 +12,7 @@ export NUM_CORES PLATFORM_DIR SIGNOFF_DIR MODE
 
 include tools/tools.mk
 
-.PHONY: handoff macro-views power-sources all place cts grt route eco final gds synth floorplan pdn scan abstract netlist equiv route-estimate check image clean-partition clean-top check-floorplan images check-targets flat-timing FORCE
+.PHONY: signoff handoff macro-views power-sources all place cts grt route eco final gds synth floorplan pdn scan abstract netlist equiv route-estimate check image clean-partition clean-top check-floorplan images check-targets flat-timing FORCE
 .DELETE_ON_ERROR:
 
 ifndef DESIGN_NAME
@@ -45,8 +45,19 @@ handoff: partition-gds partition-abstract top-gds
 	  for kind in gds v spef sdc; do cp $(BUILD)/$$level/6_final.$$kind $(HANDOFF)/$$level.$$kind || exit 1; done; \
 	done
 	cp $(BUILD)/rtt_partition/rtt_partition.lef $(BUILD)/rtt_partition/rtt_partition_ss.lib $(BUILD)/rtt_partition/rtt_partition_tt.lib $(BUILD)/rtt_partition/rtt_partition_ff.lib $(HANDOFF)/
-	cp constraints/rtt_top.sdc $(HANDOFF)/rtt_top_constraints.sdc
+	mkdir -p $(HANDOFF)/constraints
+	cp constraints/rtt_top.sdc constraints/rtt_partition.sdc $(HANDOFF)/constraints/
 	@ls $(HANDOFF)
+
+# Both levels from the sources to GDS, then the sign-off command on each level and the project's
+# own scripts: flat timing, the targets the command does not measure, and the scan shift
+signoff: handoff macro-views
+	signoff run signoff/rtt_partition.toml
+	signoff run signoff/rtt_top.toml
+	$(MAKE) --no-print-directory flat-timing
+	$(MAKE) --no-print-directory check-targets
+	tests/scan/run.sh rtt_partition
+	tests/scan/run.sh rtt_top
 
 # Views of the kit's macros without power, for the sign-off power and IR checks
 macro-views: $(BUILD)/macros/fakeram_256x64.lib $(BUILD)/macros/fakeregfile_128x64.lib

@@ -12,8 +12,12 @@ if {$::env(GRT_ALLOW_CONGESTION)} {
 }
 global_route {*}$congestion -congestion_report_file $::env(REPORTS_DIR)/5_2_route_congestion.rpt
 
-# Route in detail on the level's own layers
+# Route in detail on the level's own layers, within the level's time limit if it has one
+set limit {}
+if {$::env(ROUTE_TIME_LIMIT) > 0} {
+  set limit [list -droute_time_limit $::env(ROUTE_TIME_LIMIT)]
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -verbose 1
+  -verbose 1 {*}$limit
 save_stage 5_route

@@ -69,8 +69,12 @@ export ROUTE_SETUP_MARGIN = 5
 # after the clock tree. Repair of limits on the top's global routes did not end in 25 minutes, so
 # the clock tree stage's repair stands.
 export GRT_ALLOW_CONGESTION = 1
+# The top routes for at most 40 minutes, which leaves what is still open to the pending list
+export ROUTE_TIME_LIMIT = 2400
 export GRT_REPAIR_DESIGN = 0
 export ECO_HOLD_MARGIN = 2
+# The top keeps its first routes as they are, since an ECO waits for a clean route
+export ECO_REPAIR = 0
 export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 export GDS_ALLOW_EMPTY = fakeregfile.*|fakeram.*
 

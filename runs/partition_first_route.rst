@@ -80,3 +80,25 @@ Each failure and what followed:
 * ``gatesim``: the bench flagged ``reg_ack`` before the first reset had taken effect, which the gate-level runs' random power-up state shows and the RTL runs did not. The bench now checks the outputs from the seventh edge of the first reset, as the specification now says.
 * ``routing``: the one V4 cut spacing violation. The run after the changes above routed with none.
 * ``record``: no figures were recorded yet; later runs use ``--record``.
+
+Run with the chains stitched
+----------------------------
+
+After those changes (the layout of commit ``3e4279a``, with the ``[[allow]]`` entries of ``d720a65``), the partition was routed again and the whole run passed:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 58 s
+   PASS  electrical   13 of 13 items passed, 369 s
+   PASS  slack        36 of 36 items passed, 386 s
+   PASS  lvs          7 of 7 items passed, 511 s
+   PASS  gatesim      18 of 18 items passed, 940 s
+   PASS  routing      6 of 6 items passed, 1246 s
+   PASS  drc          3 of 3 items passed, 1298 s
+   PASS  ir           2 of 2 items passed, 1863 s
+   PASS  constrained  19 of 19 items passed, 2596 s
+   PASS  clocks       10 of 10 items passed, 2596 s
+   SIGNOFF PASS rtt_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Setup is +22.8 ps and hold +6.7 ps over both modes and all three corners, the clock reaches the registers after 319 ps at SS with 55 ps of skew and 39 ps at the port registers, the partition draws 82.9 mW in the workload and drops 0.50% (3.5 mV) on each rail, and 70,872 cells stand at 61.8% utilization.
+The router left no violation, and the ECO stage found nothing to repair on the extracted wires.

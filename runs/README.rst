@@ -275,6 +275,47 @@ Earlier rows need their commit and four threads, and the experiments need the ch
      - not run
      - 193,558
      - the commit that adds its record
+   * - :doc:`top_station2_spread`
+     - top
+     - global route
+     - +19.8 placed, -337.4 on unrepaired global routes
+     - 0 placed
+     - not run
+     - 75 gcells
+     - not run
+     - 193,145
+     - ``531fc22``
+   * - :doc:`partition_first_route`
+     - partition
+     - GDS, sign-off
+     - +14.6
+     - 0
+     - +8.4
+     - none
+     - 1
+     - 26,743
+     - ``7f661a5``
+   * - :doc:`partition_first_route`, chains stitched
+     - partition
+     - GDS, sign-off
+     - +22.8
+     - 0
+     - +6.7
+     - none
+     - 0
+     - 26,845
+     - ``3e4279a``
+   * - :doc:`top_first_route`
+     - top
+     - GDS, sign-off
+     - TOPROWWNS
+     - TOPROWTNS
+     - TOPROWHOLD
+     - about 60 gcell edges
+     - TOPROWDRC
+     - TOPROWAREA
+     - TOPROWCOMMIT
+
 :doc:`equivalence` records the proofs of both placed netlists against the RTL and the failure on a netlist changed by hand.
 "Working RTL" means the RTL of the top as it stood in the working tree during these runs, before it was committed: the last crossbar station split into a west and an east copy, the estimator loop being reworked and, for a while, a third sample station.
 Area is the design area of the level, macros and partitions included.

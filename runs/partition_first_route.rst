@@ -101,4 +101,4 @@ After those changes (the layout of commit ``3e4279a``, with the ``[[allow]]`` en
    SIGNOFF PASS rtt_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
 Setup is +22.8 ps and hold +6.7 ps over both modes and all three corners, the clock reaches the registers after 319 ps at SS with 55 ps of skew and 39 ps at the port registers, the partition draws 82.9 mW in the workload and drops 0.50% (3.5 mV) on each rail, and 70,872 cells stand at 61.8% utilization.
-The router left no violation, and the ECO stage found nothing to repair on the extracted wires.
+The router left no violation. On the extracted wires the ECO stage added 64 hold buffers (for its own 2 ps margin) and resized 10 cells, routed the 146 nets they touched again, and left no violation either.

@@ -4,70 +4,88 @@ Ashtabula-RTT is a TCP round-trip-time monitor for one 3.2 Tb/s pipe of a 51.2 T
 Each cycle it takes four IPv4 TCP header slots from the pipe's parser, remembers the send time of every data segment under a hash of its flow and expected acknowledgment, matches each acknowledgment against those entries, and exports the RTT sample with a smoothed RTT and variance for each of 4,096 flows.
 Four identical hardened partitions, each a lane and a shard with 20 table SRAMs, sit under a top level that holds the parser stations, the crossbar, the estimator with 32 flow-table SRAMs and the register block.
 
-![Placed top level](doc/images/rtt_top_place.png)
+![Routed top level](doc/images/rtt_top_routed.png)
 
-The placed top level: the four partitions in their mirrored 2 x 2 cluster with pin corners at the centre, the station band along the south edge, and the estimator's four banks of flow-table SRAMs in the east strip.
+The routed top level: the four partitions in their mirrored 2 x 2 cluster with pin corners at the centre, the station band along the south edge, and the estimator's four banks of flow-table SRAMs in the east strip.
 
 ## Status
 
 The design is not signed off.
-The RTL, the reference model and the testbench are complete at full size, and both levels are synthesized, floorplanned and placed.
-Clock trees, routing, GDS and the whole sign-off run are not done yet.
+The partition is routed to GDS and passes every check of the sign-off command.
+The top is routed to GDS for the first time, with router violations and setup misses left, and its whole sign-off run fails on those and on the checks that follow from them.
+RTL freeze is declared at commit `TOPCOMMIT` (see below).
 
-The figures below come from commit `fb46e6c`, layout runs at four threads recorded in [runs/](runs/README.rst) and the sign-off runs in [runs/signoff_trial_netlist.rst](runs/signoff_trial_netlist.rst), with coverage from commit `aac1211`.
-Timing is at SS (0.63 V, 100 C) with scan flops, clock gates, 5% OCV and 20 ps setup uncertainty, on an ideal clock after placement, so none of it is a sign-off figure.
+The figures below come from the runs recorded in [runs/](runs/README.rst), at four threads, from the commits that each record names.
+Timing is at SS (0.63 V, 100 C) for setup and FF for hold, with scan flops, clock gates, 5% OCV and 20 ps setup and 8 ps hold uncertainty, on extracted wires where the stage says so.
 The SRAM views are typical only and derated by 10%, so every path through a macro is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock, setup at SS | 1.5 GHz (666.67 ps) | partition +50.8 ps, top -15.6 ps placed; on global routes partition +45.0 ps, top -226.3 ps | `reports/3_place.rpt`, `make route-estimate` |
-| hold at FF | 8 ps uncertainty | not run (no clock tree yet) | |
-| scan shift | 100 MHz | constrained; not timed on a layout | early sign-off |
-| I/O delays | 267 ps parser in, 300 ps samples out, 333 ps register port | constrained as specified; early sign-off passes sdc, constrained and exceptions at both levels | `signoff --early` |
+| core clock, setup at SS | 1.5 GHz (666.67 ps) | partition +22.8 ps (sign-off, both modes, all corners); top TOPSETUP | partition and top sign-off `slack` |
+| hold at FF | 8 ps uncertainty | partition +6.7 ps; top TOPHOLD | sign-off `slack` |
+| flat timing across both levels | met | TOPFLAT | `make flat-timing` |
+| scan shift | 100 MHz, full scan | 8 chains a level, 40 in all, shift setup slack over 3.9 ns in the partition; every chain shifts in simulation | sign-off `slack` in `shift`, `tests/scan/run.sh` |
+| I/O delays | 267 ps parser in, 300 ps samples out, 333 ps register port | partition budgets met (port skew 39 ps); top TOPIO | sign-off `timing` |
 | parser pins to lane input register | at most 4 cycles | 4 for every lane | `tests/latency` |
 | lane output to shard input register | at most 4 cycles, equal for all pairs | 4 for all 16 pairs | `tests/latency` |
 | operations per cycle | 4.0 | 4.009 (the measurement can read up to 0.028 high) | bench run `workload` |
-| top outline | about 3:2 | 682.56 x 454.68 um (1.50) | floorplan check |
+| top outline | about 3:2 | 682.56 x 454.68 um (1.50) | `make check-targets` |
 | channels between partitions | at most 12 um | 11.928 and 11.976 um | floorplan check |
-| partition outline and utilization | near-square, 63% at the start | 209.52 um square, 63.1% | floorplan check |
-| routing layers | partition M1 to M5, top M6 and M7 over the partitions | set in the flow; nothing routed yet | floorplan check |
-| feedthroughs | identical in all four partitions | none | plan |
-| SLVT share | at most 25% of cells at each level | 0% (LVT and RVT only) | synthesis |
-| static IR drop | 3% per rail, 1.5% a level | not run | |
-| size | about 300,000 cells, `STAGES` 1 to 5 | 258,282 cells at synthesis and 306,957 as placed (no taps or macros) at `STAGES` = 5, 112 macros | `doc/plan.rst` |
-| testbench, coverage | 90% lines and branches | 9 runs pass; 100% and 100% | `signoff --only coverage` |
-| mutants | 26 of 30, 14 of 20 control | top 28 and 17, partition 27 and 20 | [runs/signoff_trial_netlist.rst](runs/signoff_trial_netlist.rst) |
-| equivalence of the placed netlists with the RTL | proved | proved at both levels | `make equiv` |
+| south-edge pin order | the neighbours' order, parser field by field with slots interleaved | checked pin by pin | floorplan check |
+| partition outline and utilization | near-square, 63% at the start | 209.52 um square, 62.9% at the start, 61.8% as routed | floorplan check, sign-off `placement` |
+| routing layers | partition M1 to M5, top M6 and M7 over the partitions | as specified | sign-off `routing` |
+| feedthroughs | identical in all four partitions | none; one master for all four | `make check-targets` |
+| SLVT share | at most 25% of cells at each level | 0% at both levels (LVT and RVT only) | `make check-targets` |
+| static IR drop | 3% per rail, 1.5% a level | partition 0.50% (3.5 mV); top TOPIR | sign-off `ir` |
+| size | about 300,000 cells, `STAGES` 1 to 5 | 57,191 logic cells a partition and TOPCELLS at the top at `STAGES` = 5, 112 macros | sign-off `size` |
+| testbench, coverage | 90% lines and branches | 9 runs pass at RTL and gate level; 100% and 100% at both levels | sign-off `bench`, `gatesim`, `coverage` |
+| mutants | 26 of 30, 14 of 20 control | top 29 and 18, partition 28 and 20 | [runs/rtl_freeze_candidates.rst](runs/rtl_freeze_candidates.rst) |
+| equivalence with the RTL | proved | partition's routed netlist and top's netlist after the clock tree proved | `make equiv`, sign-off `equiv` |
+| DRC and LVS | no class of error beyond a stock block's | partition clean; top TOPDRC | sign-off `drc`, `lvs` |
 
-Closed: the specification, the reference model, the RTL of both levels at full size, the testbench with its latency, four-state and unit benches, coverage and mutants, the constraints of both modes, and the floorplans, power grids, scan flop swap and placement of both levels, with placed timing within 5% of the period.
-Open: the top misses setup by 15.6 ps after placement (listed in `signoff/pending`) and by 226 ps on global routes, because the crossbar and register bus crowd the cluster centre (review row R11); scan stitching, clock trees, routing, GDS, the partition views from a routed layout, flat timing, IR drop and the whole sign-off run are not done.
+Closed: the specification, the reference model, the RTL of both levels at full size, frozen, the testbench with its latency, four-state, scan and unit benches, coverage and mutants, the constraints of both modes, scan chains, clock trees, the partition through routing, GDS, its views and a clean sign-off, and the top routed to GDS once.
+Open: the top's detailed route leaves router violations around the cluster centre; the top misses setup in its register block and across the partition boundary, and its whole sign-off run fails (see `signoff/pending`, [runs/top_first_route.rst](runs/top_first_route.rst)); flat timing across the levels fails with it.
+
+## RTL freeze
+
+The RTL is frozen at commit `TOPCOMMIT`.
+Coverage is 100% of lines and branches at both levels, with no exclusions.
+Any later RTL change needs a reason from a report, a review or a failing test.
 
 ## Documents
 
 | Document | Contents |
 |---|---|
 | [doc/interface.rst](doc/interface.rst) | ports, records, registers and behaviour, the specification that the model and testbench follow |
-| [doc/plan.rst](doc/plan.rst) | levels, clocking, reset, latencies, memories, size, floorplan, budgets and power |
+| [doc/plan.rst](doc/plan.rst) | levels, clocking and clock trees, reset, scan, latencies, memories, size, floorplan, bus plan, budgets and power |
+| [doc/integration.rst](doc/integration.rst) | the hand-off views, pins, clock, scan and power for chip integration |
 | [doc/design_review.rst](doc/design_review.rst) | the cases that broke the plan, their fixes and the tests that cover them |
 | [runs/README.rst](runs/README.rst) | the layout runs that decided something |
 | [tools/README.rst](tools/README.rst) | the tools, their versions and which one runs each step |
 
 ## Building and testing
 
-You need the machine's synthesis, place-and-route, simulation and equivalence tools (see [tools/README.rst](tools/README.rst)), OpenROAD, Verilator, Python 3 with pytest, the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and the sign-off command `signoff`, which judges every level and is the only sign-off of this design.
+You need the machine's synthesis, place-and-route, simulation and equivalence tools (see [tools/README.rst](tools/README.rst)), OpenROAD, KLayout's Python module, Verilator, Python 3 with pytest, ImageMagick for the pictures, the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and the sign-off command `signoff`, which judges every level and is the only sign-off of this design.
 
 The test command, which CI runs, is:
 
     tests/check.sh
 
-It runs the model's tests, the vector check, the unit, latency and four-state benches, the sign-off function checks (lock, design, bench, mutants) of both levels, the layout flow of both levels through placement at full size, the early sign-off of both placed levels, the floorplan check, placed slack against `signoff/pending` and the equivalence of the placed netlists with the RTL, and closes with a line of passed and failed counts.
+It runs the model's tests, the vector check, the unit, latency and four-state benches and the sign-off function checks (lock, design, bench, mutants, coverage) of both levels, while the layout flow builds the partition and then the top to GDS at full size.
+It then runs the early sign-off of both placed levels, the floorplan and target checks, the flow's slack and router violations against `signoff/pending`, the equivalence of each level's last netlist with the RTL, and the scan shift of both levels, and closes with a line of passed and failed counts.
+A whole run takes about TOPCI.
 
 Other targets:
 
 | Command | Result |
 |---|---|
-| `make place` | both levels through synthesis, floorplan, power grid, scan flop swap and placement, in `build/` |
-| `make check-floorplan` | the floorplan and scan targets held against the placed levels |
-| `make images` | the placement pictures in `doc/images/` |
+| `make place` | both levels through synthesis, floorplan, power grid, scan flop swap, placement and scan stitching, in `build/` |
+| `make partition-gds`, `make top-gds` | a level through clock tree, routing, ECO, fill and GDS (the top needs the partition's views) |
+| `make signoff` | both levels to GDS, the sign-off command on each, flat timing, the target checks and the scan shift |
+| `make handoff` | the hand-off views in `build/handoff/` |
+| `make flat-timing` | both levels timed together from the sign-off command's netlists and parasitics |
+| `make check-floorplan`, `make check-targets` | the floorplan, scan and other targets held against the layouts |
+| `make power-sources`, `make macro-views` | the IR feed points in `signoff/`, and the SRAM views without power that sign-off reads |
+| `make images` | the placed and routed pictures in `doc/images/` |
 | `python3 model/cases.py` | the testbench vectors in `tb/vectors/`, from the reference model |
-| `signoff run signoff/rtt_top.toml` | the sign-off of the top level (each level has its own configuration in `signoff/`) |
+| `signoff run signoff/rtt_partition.toml` | the sign-off of one level; each level has its own configuration in `signoff/` |

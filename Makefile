@@ -173,10 +173,10 @@ $(STAMP_DIR)/route: $(STAMP_DIR)/grt FORCE
 
 # Timing ECO on the extracted wires of the routed layout
 $(STAMP_DIR)/eco: $(STAMP_DIR)/route FORCE
-	$(call stage,$@,$(RESULTS_DIR)/5_route.odb $(SDC_FILE) flow/eco.tcl $(FLOW_INPUTS),$(SETTINGS),$(both_corners) $(call pnr_run,flow/eco.tcl,$(LOG_DIR)/5_3_eco.log))
+	$(call stage,$@,$(RESULTS_DIR)/5_route.odb $(SDC_FILE) flow/eco.tcl tools/pnr_hooks.tcl $(FLOW_INPUTS),$(SETTINGS),$(both_corners) $(call pnr_run,flow/eco.tcl,$(LOG_DIR)/5_3_eco.log))
 
 $(STAMP_DIR)/final: $(STAMP_DIR)/eco FORCE
-	$(call stage,$@,$(RESULTS_DIR)/5_3_eco.odb $(SDC_FILE) flow/final.tcl $(FLOW_INPUTS),$(SETTINGS),$(both_corners) $(call pnr_run,flow/final.tcl,$(LOG_DIR)/6_final.log))
+	$(call stage,$@,$(RESULTS_DIR)/5_3_eco.odb $(SDC_FILE) flow/final.tcl tools/pnr_hooks.tcl $(FLOW_INPUTS),$(SETTINGS),$(both_corners) $(call pnr_run,flow/final.tcl,$(LOG_DIR)/6_final.log))
 
 # The GDS merges the cells' and blocks' own layouts into the final DEF
 GDS_FILES = $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds) $(BLOCK_GDS)

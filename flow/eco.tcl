@@ -1,6 +1,7 @@
 # Timing ECO on the routed layout
 
 source $::env(FLOW_DIR)/setup.tcl
+source tools/pnr_hooks.tcl
 set ::clock_tree_built 1
 load_stage 5_route
 set_propagated_clock [all_clocks]
@@ -11,18 +12,17 @@ set block [ord::get_db_block]
 
 # Time on the extracted wires, as sign-off does
 proc time_extracted {name} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  extract_routed $::env(PLATFORM_DIR)/rcx_patterns.rules [expr {!$::env(ECO_REPAIR)}]
   write_spef $::env(RESULTS_DIR)/$name.spef
   read_spef $::env(RESULTS_DIR)/$name.spef
   report_stage $name
 }
-time_extracted 5_3_eco_before
-
 # A level whose route is not clean yet keeps its routes as they are
 if {!$::env(ECO_REPAIR)} {
   save_stage 5_3_eco
   exit
 }
+time_extracted 5_3_eco_before
 
 # Note where every cell stands, so that the nets of new, resized and moved cells can be routed again
 set before {}

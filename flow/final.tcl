@@ -1,6 +1,7 @@
 # Fill, checks and the final views
 
 source $::env(FLOW_DIR)/setup.tcl
+source tools/pnr_hooks.tcl
 set ::clock_tree_built 1
 load_stage 5_3_eco
 set_propagated_clock [all_clocks]
@@ -14,8 +15,9 @@ check_placement -verbose
 # Report antenna rule breaks of the routed wires
 check_antennas -report_file $::env(REPORTS_DIR)/6_final_antenna.rpt
 
-# Time on extracted wires at both corners
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# Time on extracted wires at both corners. A level that keeps its routes without an ECO still has
+# router faults, and its extraction keeps them.
+extract_routed $::env(PLATFORM_DIR)/rcx_patterns.rules [expr {!$::env(ECO_REPAIR)}]
 write_spef $::env(RESULTS_DIR)/6_final.spef
 read_spef $::env(RESULTS_DIR)/6_final.spef
 report_clock_skew > $::env(REPORTS_DIR)/6_final_skew.rpt

@@ -38,6 +38,7 @@ function_checks() {
 
 # Group the layout checks, which build both levels through placement
 layout_checks() {
+    run macro_views make macro-views
     run flow_partition tests/flow.sh rtt_partition partition-gds partition-abstract
     run flow_top tests/flow.sh rtt_top top-gds
     run early_partition signoff run signoff/rtt_partition.toml --early build/rtt_partition/3_place.def --out build/check/early_partition
@@ -45,7 +46,7 @@ layout_checks() {
     run floorplan make check-floorplan
     run targets make check-targets
     run targets_bad_inputs tests/cases/targets/run.sh
-    run flow_slack python3 flow/check_slack.py build/rtt_partition/reports/3_place.rpt build/rtt_partition/reports/5_3_eco_drc.rpt build/rtt_partition/reports/6_final.rpt build/rtt_top/reports/3_place.rpt build/rtt_top/reports/5_3_eco_drc.rpt build/rtt_top/reports/6_final.rpt
+    run flow_slack python3 flow/check_slack.py build/rtt_partition/reports/3_place.rpt build/rtt_partition/reports/5_3_eco_drc.rpt build/rtt_partition/reports/6_final.rpt build/rtt_top/reports/3_place.rpt build/rtt_top/reports/5_route_drc.rpt build/rtt_top/reports/6_final.rpt
     run equivalence make equiv
     run scan_partition tests/scan/run.sh rtt_partition
     run scan_top tests/scan/run.sh rtt_top

@@ -51,8 +51,8 @@ if {$mode eq "func"} {
     # the library gives the SI setup check no condition on SE. Hold stays on these paths, and
     # shift mode times them fully at the shift clock.
     set scan_data [get_pins -quiet {*/SI scan_lockup_*/D}]
-    # scan inputs reach only scan data pins
-    set_false_path -setup -from [get_ports scan_in*]
+    # scan inputs reach only scan data pins, here and in the partitions
+    set_false_path -setup -to [get_pins u_partition_*/scan_in*]
     # scan outputs are read only in shift
     set_false_path -setup -to [get_ports scan_out*]
     if {[llength $scan_data]} {

@@ -41,6 +41,13 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is an outside pin, synchronized by two flip-flops before the reset tree"
 
+# the same input while the chains shift
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "rst_n passes the same two-flop synchronizer in shift as in functional mode"
+
 # scan ports exist in the RTL with outputs tied low; the layout stitches the chains between them
 [[inserted]]
 hold = { scan_en = 0 }

@@ -13,7 +13,7 @@ The routed top level: the four partitions in their mirrored 2 x 2 cluster with p
 The design is not signed off.
 The partition is routed to GDS and passes every check of the sign-off command.
 The top is routed to GDS for the first time, with router violations and setup misses left, and its whole sign-off run fails on those and on the checks that follow from them.
-RTL freeze is declared at commit `TOPCOMMIT` (see below).
+RTL freeze is declared at commit `cb25016` (see below).
 
 The figures below come from the runs recorded in [runs/](runs/README.rst), at four threads, from the commits that each record names.
 Timing is at SS (0.63 V, 100 C) for setup and FF for hold, with scan flops, clock gates, 5% OCV and 20 ps setup and 8 ps hold uncertainty, on extracted wires where the stage says so.
@@ -48,7 +48,7 @@ Open: the top's detailed route leaves router violations around the cluster centr
 
 ## RTL freeze
 
-The RTL is frozen at commit `TOPCOMMIT`.
+The RTL is frozen at commit `cb25016`, the last change to `rtl/` and `designs/`.
 Coverage is 100% of lines and branches at both levels, with no exclusions.
 Any later RTL change needs a reason from a report, a review or a failing test.
 

@@ -50,9 +50,9 @@ if {$mode eq "func"} {
     # lockup latches feed nothing but scan inputs, so nothing launched into SI can reach a Q, but
     # the library gives the SI setup check no condition on SE. Hold stays on these paths, and
     # shift mode times them fully at the shift clock.
-    set scan_data [get_pins -quiet {*/SI scan_lockup_*/D}]
+    set scan_data [get_pins -quiet -hierarchical {*/SI scan_lockup_*/D}]
     # scan inputs reach only scan data pins, here and in the partitions
-    set_false_path -setup -to [get_pins u_partition_*/scan_in*]
+    set_false_path -setup -through [get_pins u_partition_*/scan_in*]
     # scan outputs are read only in shift
     set_false_path -setup -to [get_ports scan_out*]
     if {[llength $scan_data]} {

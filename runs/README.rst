@@ -308,13 +308,13 @@ Earlier rows need their commit and four threads, and the experiments need the ch
    * - :doc:`top_first_route`
      - top
      - GDS, sign-off
-     - TOPROWWNS
-     - TOPROWTNS
-     - TOPROWHOLD
+     - -172.5
+     - -22,925
+     - +5.6
      - about 60 gcell edges
-     - TOPROWDRC
-     - TOPROWAREA
-     - TOPROWCOMMIT
+     - 7,027
+     - 197,815
+     - ``99eeb49``
 
 :doc:`equivalence` records the proofs of both placed netlists against the RTL and the failure on a netlist changed by hand.
 "Working RTL" means the RTL of the top as it stood in the working tree during these runs, before it was committed: the last crossbar station split into a west and an east copy, the estimator loop being reworked and, for a while, a third sample station.

@@ -94,7 +94,7 @@ Bench runs are named by their ``+test=`` value in ``designs/rtt_top.json``.
      - The top's IR run loads only its own 32 macros, so the grid over the partitions looks almost unloaded while the four partitions draw about 160 mW of SRAM power and all their cells' power through it.
      - serious
      - The top's IR run loads each partition's supply pins with that partition's full power from its own sign-off run.
-     - top IR run (not yet run)
+     - top sign-off ``ir``, with each partition loaded with its own run's power
    * - R17
      - Operations that use one macro of a stage in every cycle hold that stage's scrubber, since it takes only free macro cycles. With 500 such probes in a row a stage's walk stopped for 499 cycles, so under that traffic an expired entry can outlive the bound of two passes.
      - moderate

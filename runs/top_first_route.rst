@@ -67,10 +67,69 @@ On those wires, with the partitions timed through their views, the top misses se
    worst slack min 5.61
    tns max -22925.14
 
+The same flow at the committed constraints
+------------------------------------------
+
+The layout above was built while the functional scan exception still started from the top's scan inputs.
+With the exception ending at the partitions' scan pins instead (``6cd3f03`` and ``fcd3267``, which time the same paths), the same flow places and routes differently, and a clean clone gives these figures, the same in the project checks' dry run and in a second build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+   * - placed
+     - -26.6
+     - -422
+     - +14.0 (ideal clock)
+   * - clock tree and repair
+     - -290.6
+     - -38,091
+     - +0.3
+   * - global routes, repaired
+     - -196.7
+     - -26,377
+     - +7.8
+   * - extracted (top only)
+     - -235.9
+     - -20,638
+     - +10.8
+
+Its detailed route stopped after five rounds with 8,224 violations, and the router named the wires over ``u_partition_1`` as the main cause, where it asks for fewer wires over blocks.
+The sign-off run below is on the first layout.
+
 Sign-off
 --------
 
-TOPSIGNOFF
+The whole run (``signoff run signoff/rtt_top.toml --record``) on the first layout, with the constraints of ``fcd3267``, gave these lines:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 128 s
+   PASS  gatesim      18 of 18 items passed, 286 s
+   PASS  crossings    6 of 6 items passed, 2527 s
+   FAIL  lvs          6 of 7 items passed, 3969 s
+           fail shorts: 426 shorts: clknet_11_0__f_clk to net36610 to net5155 to net6228, ...
+   FAIL  drc          3 of 10 items passed, 4244 s
+           fail rule/M4.S.2: 434 of 'Min. horizontal spacing between M4 : 40nm' at (215.42, 245.96) in rtt_top, ...
+   PASS  power        3 of 3 items passed, 4371 s
+   FAIL  electrical   3 of 13 items passed, 5367 s
+           fail slew/func/SS: 221 pins over; worst u_estimator.g_bank[0].u_bank.in_ack_q[19]$_DFF_P_/SE 0.983 ns (at most 0.32), ...
+   FAIL  slack        30 of 36 items passed, 5375 s
+           fail setup/func/SS: -0.176 ns (at least 0), u_parser.g_lane[2].u_station_2.valid_q$_DFF_P_/QN to u_parser.g_lane[2].u_station_3.u_data_gate.u_icg/ENA; 308 of 16514 endpoints miss, by 12.81 ns in all
+           fail output_setup/func/SS: -0.018247 ns (at least 0), g_output[0].sample_data_q[67]$_DFF_P_/QN to sample_data[67]; 316 of 421 endpoints miss, by 2.156 ns in all
+           fail hold/func/FF: -0.01337 ns (at least 0), reg_addr[2] to u_regs.addr_q[2]$_DFFE_PP_/D; 61 of 26665 endpoints miss, by 0.2457 ns in all
+   PASS  grid         7 of 7 items passed, 5785 s
+   FAIL  ir           0 of 2 items passed, 7055 s
+           fail drop/VDD: 8.0236 % (at most 1.5), 56.2 mV at u_partition_0 (105.276, 127.908)
+           fail drop/VSS: 7.6799 % (at most 1.5), 53.8 mV at u_partition_1 (330.252, 127.908)
+
+The shorts, spacing errors and part of the slew misses follow from the unfinished route; the setup and hold misses are the register block, the clock gates of the stations and the register port inputs.
+The IR run loads each partition with its own run's power (82.9 mW each), and the drop peaks in the middle of each partition, which the top feeds only through its M6 and M7 straps and the partition's M5 straps: the top's grid over the partitions needs wider or denser straps, or more feed from M8 and M9 there.
+The run's remaining checks (routing, clocks, constraints, exceptions, levels and the record) had not ended when this record was written; ``signoff/pending`` lists every failure seen.
+
 
 What is open
 ------------

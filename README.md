@@ -21,11 +21,11 @@ The SRAM views are typical only and derated by 10%, so every path through a macr
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock, setup at SS | 1.5 GHz (666.67 ps) | partition +22.8 ps (sign-off, both modes, all corners); top TOPSETUP | partition and top sign-off `slack` |
-| hold at FF | 8 ps uncertainty | partition +6.7 ps; top TOPHOLD | sign-off `slack` |
-| flat timing across both levels | met | TOPFLAT | `make flat-timing` |
+| core clock, setup at SS | 1.5 GHz (666.67 ps) | partition +22.8 ps (sign-off, both modes, all corners); top -176 ps in `func` (308 endpoints), through the partitions' views | partition and top sign-off `slack` |
+| hold at FF | 8 ps uncertainty | partition +6.7 ps; top -13.4 ps (61 endpoints, register port inputs) | sign-off `slack` |
+| flat timing across both levels | met | fails: setup -634.6 ps at SS, hold -360.0 ps at FF; the top's boundary registers are clocked about 85 ps after the partitions' at SS | `make flat-timing`, [runs/flat_timing.rst](runs/flat_timing.rst) |
 | scan shift | 100 MHz, full scan | 8 chains a level, 40 in all, shift setup slack over 3.9 ns in the partition; every chain shifts in simulation | sign-off `slack` in `shift`, `tests/scan/run.sh` |
-| I/O delays | 267 ps parser in, 300 ps samples out, 333 ps register port | partition budgets met (port skew 39 ps); top TOPIO | sign-off `timing` |
+| I/O delays | 267 ps parser in, 300 ps samples out, 333 ps register port | partition budgets met (port skew 39 ps); top sample outputs miss their 300 ps by 18 ps | sign-off `timing` |
 | parser pins to lane input register | at most 4 cycles | 4 for every lane | `tests/latency` |
 | lane output to shard input register | at most 4 cycles, equal for all pairs | 4 for all 16 pairs | `tests/latency` |
 | operations per cycle | 4.0 | 4.009 (the measurement can read up to 0.028 high) | bench run `workload` |
@@ -36,12 +36,12 @@ The SRAM views are typical only and derated by 10%, so every path through a macr
 | routing layers | partition M1 to M5, top M6 and M7 over the partitions | as specified | sign-off `routing` |
 | feedthroughs | identical in all four partitions | none; one master for all four | `make check-targets` |
 | SLVT share | at most 25% of cells at each level | 0% at both levels (LVT and RVT only) | `make check-targets` |
-| static IR drop | 3% per rail, 1.5% a level | partition 0.50% (3.5 mV); top TOPIR | sign-off `ir` |
-| size | about 300,000 cells, `STAGES` 1 to 5 | 57,191 logic cells a partition and TOPCELLS at the top at `STAGES` = 5, 112 macros | sign-off `size` |
+| static IR drop | 3% per rail, 1.5% a level | partition 0.50% (3.5 mV); top 8.0% on VDD and 7.7% on VSS (56 mV), worst in the middle of the partitions | sign-off `ir` |
+| size | about 300,000 cells, `STAGES` 1 to 5 | 57,191 logic cells a partition and 29,218 at the top at synthesis at `STAGES` = 5, 112 macros | sign-off `size` |
 | testbench, coverage | 90% lines and branches | 9 runs pass at RTL and gate level; 100% and 100% at both levels | sign-off `bench`, `gatesim`, `coverage` |
 | mutants | 26 of 30, 14 of 20 control | top 29 and 18, partition 28 and 20 | [runs/rtl_freeze_candidates.rst](runs/rtl_freeze_candidates.rst) |
 | equivalence with the RTL | proved | partition's routed netlist and top's netlist after the clock tree proved | `make equiv`, sign-off `equiv` |
-| DRC and LVS | no class of error beyond a stock block's | partition clean; top TOPDRC | sign-off `drc`, `lvs` |
+| DRC and LVS | no class of error beyond a stock block's | partition clean; top 426 shorts and spacing errors on M4 to M7 and V4 to V6 where the route did not close | sign-off `drc`, `lvs` |
 
 Closed: the specification, the reference model, the RTL of both levels at full size, frozen, the testbench with its latency, four-state, scan and unit benches, coverage and mutants, the constraints of both modes, scan chains, clock trees, the partition through routing, GDS, its views and a clean sign-off, and the top routed to GDS once.
 Open: the top's detailed route leaves router violations around the cluster centre; the top misses setup in its register block and across the partition boundary, and its whole sign-off run fails (see `signoff/pending`, [runs/top_first_route.rst](runs/top_first_route.rst)); flat timing across the levels fails with it.
@@ -73,7 +73,7 @@ The test command, which CI runs, is:
 
 It runs the model's tests, the vector check, the unit, latency and four-state benches and the sign-off function checks (lock, design, bench, mutants, coverage) of both levels, while the layout flow builds the partition and then the top to GDS at full size.
 It then runs the early sign-off of both placed levels, the floorplan and target checks, the flow's slack and router violations against `signoff/pending`, the equivalence of each level's last netlist with the RTL, and the scan shift of both levels, and closes with a line of passed and failed counts.
-A whole run takes about TOPCI.
+A whole run took 50 minutes at four threads on a clean clone, most of it the top's detailed routing.
 
 Other targets:
 

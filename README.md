@@ -15,7 +15,7 @@ The partition is routed to GDS and passes every check of the sign-off command.
 The top is routed to GDS for the first time, with router violations and setup misses left, and its whole sign-off run fails on those and on the checks that follow from them.
 RTL freeze is declared at commit `cb25016` (see below).
 
-The figures below come from the runs recorded in [runs/](runs/README.rst), at four threads, from the commits that each record names.
+The figures below come from the runs recorded in [runs/](runs/README.rst), at four threads: the partition's sign-off on the layout of commit `3e4279a`, the top's on the layout of `99eeb49` with the constraints of `fcd3267`, and flat timing on both.
 Timing is at SS (0.63 V, 100 C) for setup and FF for hold, with scan flops, clock gates, 5% OCV and 20 ps setup and 8 ps hold uncertainty, on extracted wires where the stage says so.
 The SRAM views are typical only and derated by 10%, so every path through a macro is an estimate.
 

@@ -128,7 +128,16 @@ The whole run (``signoff run signoff/rtt_top.toml --record``) on the first layou
 
 The shorts, spacing errors and part of the slew misses follow from the unfinished route; the setup and hold misses are the register block, the clock gates of the stations and the register port inputs.
 The IR run loads each partition with its own run's power (82.9 mW each), and the drop peaks in the middle of each partition, which the top feeds only through its M6 and M7 straps and the partition's M5 straps: the top's grid over the partitions needs wider or denser straps, or more feed from M8 and M9 there.
-The run's remaining checks (routing, clocks, constraints, exceptions, levels and the record) had not ended when this record was written; ``signoff/pending`` lists every failure seen.
+The checks of the constraints then passed:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 8026 s
+   PASS  clocks       10 of 10 items passed, 8026 s
+   PASS  constrained  19 of 19 items passed, 8026 s
+   PASS  sdc          20 of 20 items passed, 8033 s
+
+The routing check, which traces the wires tile by tile and had finished nine tiles after two hours and a quarter, and after it the levels and record checks, had not ended when this record was written, so the run has no verdict here and its figures are not in ``runs/signoff.csv``; ``signoff/pending`` lists every failure seen.
 
 
 What is open

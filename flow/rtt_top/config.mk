@@ -82,7 +82,6 @@ export GDS_ALLOW_EMPTY = fakeregfile.*|fakeram.*
 export BUMP_PITCH = 43.2
 export PAD_SIZE = 16
 
-# The last netlist that the flow writes, for the equivalence check and the scan run; the top
-# stops after the clock tree until its global route closes
-export NETLIST_STAGE = 4_cts
-NETLIST_STEP = cts
+# The last netlist that the flow writes, for the equivalence check and the scan run
+export NETLIST_STAGE = 6_final
+NETLIST_STEP = final

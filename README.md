@@ -40,7 +40,7 @@ The SRAM views are typical only and derated by 10%, so every path through a macr
 | size | about 300,000 cells, `STAGES` 1 to 5 | 57,191 logic cells a partition and 29,218 at the top at synthesis at `STAGES` = 5, 112 macros | sign-off `size` |
 | testbench, coverage | 90% lines and branches | 9 runs pass at RTL and gate level; 100% and 100% at both levels | sign-off `bench`, `gatesim`, `coverage` |
 | mutants | 26 of 30, 14 of 20 control | top 29 and 18, partition 28 and 20 | [runs/rtl_freeze_candidates.rst](runs/rtl_freeze_candidates.rst) |
-| equivalence with the RTL | proved | partition's routed netlist and top's netlist after the clock tree proved | `make equiv`, sign-off `equiv` |
+| equivalence with the RTL | proved | both levels' routed netlists proved | `make equiv`, sign-off `equiv` |
 | DRC and LVS | no class of error beyond a stock block's | partition clean; top 426 shorts and spacing errors on M4 to M7 and V4 to V6 where the route did not close | sign-off `drc`, `lvs` |
 
 Closed: the specification, the reference model, the RTL of both levels at full size, frozen, the testbench with its latency, four-state, scan and unit benches, coverage and mutants, the constraints of both modes, scan chains, clock trees, the partition through routing, GDS, its views and a clean sign-off, and the top routed to GDS once.

@@ -315,6 +315,16 @@ Earlier rows need their commit and four threads, and the experiments need the ch
      - 7,027
      - 197,815
      - ``99eeb49``
+   * - :doc:`flat_timing`
+     - both, flat
+     - GDS, extracted
+     - -634.6
+     - -272,790
+     - -360.0
+     - as the top's route
+     - as the top's route
+     - not kept
+     - ``fcd3267``
 
 :doc:`equivalence` records the proofs of both placed netlists against the RTL and the failure on a netlist changed by hand.
 "Working RTL" means the RTL of the top as it stood in the working tree during these runs, before it was committed: the last crossbar station split into a west and an east copy, the estimator loop being reworked and, for a while, a third sample station.

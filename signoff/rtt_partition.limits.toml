@@ -19,9 +19,14 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.020]
 
-# static drop: this level's share of the 3% limit; the top takes the other 1.5%
+# outline at RTL freeze: the near-square partition at 63% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 44400
+
+# static drop: this level's share of the 3% limit; the top, which carries all four partitions' current, takes the other 2%
 [limits]
-ir_drop_pct = 1.5
+ir_drop_pct = 1.0
 
 # every SRAM is taken as 2.5 mW
 [power]

@@ -64,9 +64,14 @@ load_ff = 10.0
 figure = "bench_ops_per_cycle"
 min = 4.0
 
-# static drop: this level's share of the 3% limit; each partition takes the other 1.5%
+# outline at RTL freeze: the 2 x 2 cluster, the south band and the east strip at about 3:2
+[[goal]]
+figure = "die_area_um2"
+max = 310400
+
+# static drop: this level's share of the 3% limit, from the bumps to each partition's supply pins with all four partitions loaded; each partition takes the other 1%
 [limits]
-ir_drop_pct = 1.5
+ir_drop_pct = 2.0
 
 # every SRAM is taken as 2.5 mW; those inside the partitions count in the partitions' own runs
 [power]

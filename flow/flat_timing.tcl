@@ -220,8 +220,13 @@ if {[dict size $spefs]} {
   expect {[llength $missing] == 0} "every loaded driver annotated ([llength $missing] not, $unloaded unloaded drivers left out)[listing $missing]"
 }
 
-# Read the constraints of the mode
+# Read the constraints of the mode. On built trees the port budgets count from the registers'
+# mean clock arrival, as in each level's sign-off; without the flag they would count from the
+# clock edge at the pin and move every port path by the whole insertion delay.
 set ::env(MODE) $mode
+if {!$ideal} {
+  set ::clock_tree_built 1
+}
 quietly "constraints $sdc in $mode" { read_sdc $sdc }
 if {!$ideal} {
   set_propagated_clock [all_clocks]

@@ -189,7 +189,7 @@ GDS_RUN = $(PYTHON_EXE) flow/gds.py tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt 
 view = VIEW_CORNER=$(1) LIB_FILES='$(call corner_libs,$(2))' $(call pnr_run,$(FLOW_DIR)/abstract.tcl,$(LOG_DIR)/3_abstract_$(1).log)
 
 $(STAMP_DIR)/abstract: $(STAMP_DIR)/final FORCE
-	$(call stage,$@,$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef $(SDC_FILE) $(FLOW_DIR)/abstract.tcl $(FLOW_INPUTS),$(SETTINGS),$(call view,ss,SS) && $(call view,tt,TT) && $(call view,ff,FF))
+	$(call stage,$@,$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef $(SDC_FILE) $(FLOW_DIR)/abstract.tcl tools/pnr_queries.tcl $(FLOW_INPUTS),$(SETTINGS),$(call view,ss,SS) && $(call view,tt,TT) && $(call view,ff,FF))
 
 # Netlist of the level's last stage, and its copy for the equivalence check
 $(STAMP_DIR)/netlist: $(STAMP_DIR)/$(NETLIST_STEP) FORCE

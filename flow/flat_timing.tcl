@@ -245,6 +245,9 @@ if {$corner eq "ss"} {
 judge [worst_slack -$path_delay] "$check WNS at [string toupper $corner] in $mode:"
 judge [total_negative_slack -$path_delay] "$check TNS at [string toupper $corner] in $mode:"
 
+# Show the worst path of the whole design
+report_checks -path_delay $path_delay -fields {slew cap fanout} -digits 1
+
 # Sort the data pins of each partition into inputs and outputs; a pin that a clock source
 # reaches is a clock pin and is left out
 set sources [lmap pin [get_property $clock sources] { get_full_name $pin }]

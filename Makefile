@@ -49,6 +49,10 @@ handoff: partition-gds partition-abstract top-gds
 	cp constraints/rtt_top.sdc constraints/rtt_partition.sdc $(HANDOFF)/constraints/
 	@ls $(HANDOFF)
 
+# Bus plan of the routed top, measured into doc/bus_plan.rst
+bus-plan: FORCE
+	@$(MAKE) --no-print-directory DESIGN_NAME=rtt_top bus-plan
+
 # Both levels from the sources to GDS, then the sign-off command on each level and the project's
 # own scripts: flat timing, the targets the command does not measure, and the scan shift
 signoff: handoff macro-views
@@ -256,6 +260,13 @@ flat-timing: FORCE
 endif
 
 ifdef DESIGN_NAME
+# Bus plan from the routed database, its parasitics and constraints; BUS_PLAN_DB, BUS_PLAN_BUSES
+# and BUS_PLAN_OUT choose other inputs and output
+bus-plan: FORCE
+	@mkdir -p $(LOG_DIR)
+	$(call pnr_run,flow/bus_plan.tcl,$(LOG_DIR)/bus_plan.log)
+	@grep -E '^bus plan: (wrote|[0-9]+ feedthroughs)' $(LOG_DIR)/bus_plan.log
+
 # Run a script of your own in the level's settings, for example make DESIGN_NAME=rtt_top tcl SCRIPT=query.tcl
 tcl: FORCE
 	$(PNR) $(SCRIPT)

@@ -303,6 +303,15 @@ This lengthens the hop from station 1 and sends the far-side wire back across th
 Placement times every wire as on M6 and M7, where the router takes the long nets, so that repair does not fill the channels with repeaters for hops that the upper layers carry in one span.
 With both, the global route of the placed top has no more than a few dozen overflowing gcells, against 6% of the die before (:doc:`../runs/top_station2_spread`).
 
+As routed
+~~~~~~~~~
+
+``make bus-plan`` measures every bus on the routed top and writes the tables below into ``doc/bus_plan.rst``.
+It finds each bus by the RTL names of its ports, pins and station registers, follows it through repeaters and the little logic that the RTL puts on the way, and reads the wires, cells and timing of the routed database.
+It takes about a minute, so run it again whenever the top is routed anew.
+
+.. include:: bus_plan.rst
+
 Port budgets
 ------------
 

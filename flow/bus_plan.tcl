@@ -564,6 +564,28 @@ dict for {bus_name bus} $buses {
       }
     }
 
+    # Find when the clock reaches the registers at the top's ports
+    set port_clock {}
+    set port_registers {}
+    if {[lindex [dict get $hop sources] 0] eq "port" && [lindex [dict get $hop sinks] 0] eq "flop"} {
+      set port_registers [lmap pin $joined_sinks { [lindex $pin 1] getInst }]
+    } elseif {[lindex [dict get $hop sinks] 0] eq "port" && [lindex [dict get $hop sources] 0] eq "flop"} {
+      set port_registers [lmap pin $joined_sources { [lindex $pin 1] getInst }]
+    }
+    set arrivals {}
+    foreach inst $port_registers {
+      set clock_pin [$inst findITerm CLK]
+      if {$clock_pin eq "NULL"} continue
+      set arrival [pin_arrival [sta::db_to_sta_pin $clock_pin] 1]
+      if {$arrival ne ""} {
+        lappend arrivals $arrival
+      }
+    }
+    if {[llength $arrivals]} {
+      set port_clock [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
+    }
+
     # Place the sink registers
     set places {}
     foreach pin $joined_sinks {
@@ -582,7 +604,7 @@ dict for {bus_name bus} $buses {
     set total [tcl::mathop::+ 0.0 {*}[dict values $wire]]
     lappend hop_results [dict create name [dict get $hop name] sources [llength $joined_sources] sinks [llength $joined_sinks] \
       nets [llength $on_path] wire $wire total $total span $span repeaters $repeaters hold $hold_buffers gates $gates \
-      series $series delay $delay slack $slack skew $skew places $places resolved [llength $sinks] sink_kind [lindex [dict get $hop sinks] 0] \
+      series $series delay $delay slack $slack skew $skew places $places resolved [llength $sinks] port_clock $port_clock sink_kind [lindex [dict get $hop sinks] 0] \
       any_sink $any_sink]
     puts [format "bus plan: %-45s %5d -> %5d pins, %6d um of wire, %4d repeaters, delay %s ps" $label \
       [llength $joined_sources] [llength $joined_sinks] [expr {round($total)}] [tcl::mathop::+ 0 {*}[dict values $repeaters]] \
@@ -860,6 +882,7 @@ proc ps {value} {
 # Describe the stations, the latency and the hops of each bus
 set bus_rows {}
 set hop_rows {}
+set clock_rows {}
 dict for {bus_name bus} $buses {
   set stations {}
   set registers 0
@@ -922,6 +945,10 @@ dict for {bus_name bus} $buses {
     } else {
       set delay_text "untimed"
     }
+    if {[llength [dict get $result port_clock]]} {
+      lassign [dict get $result port_clock] mean earliest latest count
+      lappend clock_rows [list $bus_name [dict get $result name] $count [ps $mean] [ps $earliest] [ps $latest] [ps [expr {$latest - $mean}]]]
+    }
     set slack [dict get $result slack]
     lappend hop_rows [list $bus_name [dict get $result name] $pins $wire_text [join $layers {, }] $repeater_text $delay_text \
       [expr {$slack eq "" ? "not checked" : [format %.1f $slack]}]]
@@ -961,6 +988,9 @@ append text "A hop runs from the registers or pins that drive it, through its re
 append text "Wire is routed length in um, and the span is the longest distance from a sink back to the pin that drives its repeater chain. "
 append text "Delay is the worst path from the driving pin to the sink, and slack is that of the worst path against the cycle and the partitions' budgets.\n\n"
 append text [table "Hops" {Bus Hop {Pins (sources to sinks)} {Wire (um)} Layers Repeaters {Delay (ps)} {Slack (ps)}} $hop_rows]
+append text "The registers at the top's ports are clocked at these times after the clock pin, at SS on the extracted tree. "
+append text "The port budgets count from their mean arrival, as the constraints set them.\n\n"
+append text [table "Clock at the port registers" {Bus Hop Registers {Mean (ps)} {Earliest (ps)} {Latest (ps)} {Latest after the mean (ps)}} $clock_rows]
 dict for {bus_name note} $notes {
   append text "The $bus_name hop is $note.\n\n"
 }

@@ -42,6 +42,11 @@ bus "register response" "4 x 33" "partitions to the register block" {
   hop "station to register block" {flop g_csr*.u_response_station.*} {flop u_regs.*} 3
 }
 
+bus "register port" "83" "register port pins to the register block and back" {
+  hop "pins to register block" {port reg_req reg_write reg_addr* reg_wdata*} {flop u_regs.*}
+  hop "register block to pins" {flop u_regs.*} {port reg_ack reg_rdata*}
+}
+
 bus scan "40 in, 40 out" "scan pins to the partitions' chains and the top's own" {
   cycle shift
   hop "scan inputs to chains" {port scan_in*} {any}

@@ -36,18 +36,10 @@ equiv: partition-equiv top-equiv
 
 route-estimate: partition-route-estimate top-route-estimate
 
-# Hand-off views of both levels: GDS, the partition's LEF and Liberty, netlists, parasitics and
-# constraints, gathered in one folder for chip integration
+# Hand-off views of both levels for chip integration, as doc/integration.rst lists them
 HANDOFF = $(BUILD)/handoff
 handoff: partition-gds partition-abstract top-gds
-	@mkdir -p $(HANDOFF)
-	for level in rtt_partition rtt_top; do \
-	  for kind in gds v spef sdc; do cp $(BUILD)/$$level/6_final.$$kind $(HANDOFF)/$$level.$$kind || exit 1; done; \
-	done
-	cp $(BUILD)/rtt_partition/rtt_partition.lef $(BUILD)/rtt_partition/rtt_partition_ss.lib $(BUILD)/rtt_partition/rtt_partition_tt.lib $(BUILD)/rtt_partition/rtt_partition_ff.lib $(HANDOFF)/
-	mkdir -p $(HANDOFF)/constraints
-	cp constraints/rtt_top.sdc constraints/rtt_partition.sdc $(HANDOFF)/constraints/
-	@ls $(HANDOFF)
+	flow/handoff.sh $(HANDOFF)
 
 # Bus plan of the routed top, measured into doc/bus_plan.rst
 bus-plan: FORCE

@@ -1,0 +1,76 @@
+# Hand-off netlists and constraints of a level
+
+source $::env(FLOW_LIB)/stage.tcl
+read_libraries
+read_db $::env(RESULTS_DIR)/6_final.odb
+set block [ord::get_db_block]
+set level $::env(DESIGN_NAME)
+set folder $::env(HANDOFF_DIR)
+set mode $::env(MODE)
+
+# Write the netlists in the functional session only, one with every cell and one without the
+# cells that have no function (taps, fill, decap and end caps)
+if {$mode eq "func"} {
+  set physical {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST} || [string match DECAP* [$master getName]] || [string match FILLER* [$master getName]]} {
+      dict incr physical [$master getName]
+    }
+  }
+  write_verilog $folder/${level}_physical.v
+  write_verilog -remove_cells [dict keys $physical] $folder/$level.v
+  puts "$level: wrote ${level}_physical.v and $level.v without [tcl::mathop::+ 0 {*}[dict values $physical]] physical cells of [dict size $physical] kinds"
+}
+
+# List the pins in order along each edge, with a summary of each bus
+if {$mode eq "func"} {
+  set die [$block getDieArea]
+  set rows {}
+  foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set edge inside
+        if {[$box yMin] <= [$die yMin]} {
+          set edge south
+        } elseif {[$box yMax] >= [$die yMax]} {
+          set edge north
+        } elseif {[$box xMin] <= [$die xMin]} {
+          set edge west
+        } elseif {[$box xMax] >= [$die xMax]} {
+          set edge east
+        }
+        set along [expr {$edge in {south north} ? $x : $y}]
+        lappend rows [list [$bterm getName] [string tolower [$bterm getIoType]] [[$box getTechLayer] getName] $edge $along $x $y]
+        break
+      }
+      break
+    }
+  }
+  set units [$block getDbUnitsPerMicron]
+  set file [open $folder/${level}_pins.csv w]
+  puts $file "pin,direction,layer,edge,x_um,y_um"
+  set groups {}
+  foreach row [lsort -index 4 -integer [lsort -index 3 $rows]] {
+    lassign $row name direction layer edge along x y
+    puts $file [format "%s,%s,%s,%s,%.3f,%.3f" $name $direction $layer $edge [expr {double($x) / $units}] [expr {double($y) / $units}]]
+    set group "$edge [regsub {\[.*$} $name {}] $layer"
+    if {![dict exists $groups $group]} {
+      dict set groups $group [list 0 $along $along]
+    }
+    lassign [dict get $groups $group] count first last
+    dict set groups $group [list [expr {$count + 1}] [expr {min($first, $along)}] [expr {max($last, $along)}]]
+  }
+  close $file
+  foreach {group figures} $groups {
+    lassign $figures count first last
+    puts [format "$level pins: %-40s %4d from %9.3f to %9.3f um" $group $count [expr {double($first) / $units}] [expr {double($last) / $units}]]
+  }
+}
+
+# Write the constraints of this mode as the timer reads them
+read_sdc $::env(SDC_FILE)
+write_sdc $folder/${level}_$mode.sdc
+puts "$level: wrote ${level}_$mode.sdc from $::env(SDC_FILE)"

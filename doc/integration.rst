@@ -2,43 +2,234 @@ Integration notes
 =================
 
 This page is for the team that places Ashtabula-RTT in the switch pipe.
-The block is one top level, ``rtt_top``, with four copies of the hardened partition ``rtt_partition`` inside it, and you receive it as the views below.
+The block is one top level, ``rtt_top``, with four copies of the hardened partition ``rtt_partition`` inside it, turned R0, MY, MX and R180 so that their pin corners meet at the centre of the cluster.
+You receive it as the views below, which ``make handoff`` builds.
+
+The design is not signed off yet.
+The partition passes every sign-off check, but the top's detailed route still leaves router violations around the cluster centre, so the top's timing, DRC, LVS and IR figures below will change when its route closes.
+Every figure names the run that made it, and the ones that the closure work will change are marked (open).
 
 Views
 -----
 
-``make handoff`` gathers the views of the last run in ``build/handoff/``.
+``make handoff`` builds each level to GDS if it is not built yet, together with the partition's abstract and timing views, and then runs ``flow/handoff.sh``, which gathers every view in ``build/handoff/``.
+It works from a clean checkout, since each view comes from the flow or from the sign-off command's extraction.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Contents
+     - Built by
+     - Corner, mode
+     - Checked by
    * - ``rtt_top.gds``
-     - the flat layout, with the four partitions' layouts merged in
-   * - ``rtt_top.v``, ``rtt_top.spef``, ``rtt_top.sdc``
-     - the top's routed netlist, its extracted parasitics (one set, as the kit gives one) and the constraints as the flow read them
-   * - ``rtt_partition.gds``, ``rtt_partition.v``, ``rtt_partition.spef``, ``rtt_partition.sdc``
-     - the same for the partition
-   * - ``rtt_partition.lef``, ``rtt_partition_ss.lib``, ``rtt_partition_tt.lib``, ``rtt_partition_ff.lib``
-     - the partition's abstract and its timing views, each corner written in a session of its own
-   * - ``rtt_top.sdc``, ``rtt_partition.sdc`` under ``constraints/``
-     - the source constraints, with the mode chosen by the Tcl or environment variable ``MODE`` (``func`` or ``shift``)
+     - the flat layout: the top with the four partitions' layout merged in
+     - ``make top-gds`` (``flow/gds.py``)
+     -
+     - ``flow/handoff_gds.py``, and the top's sign-off ``drc`` and ``lvs`` in part (see below)
+   * - ``rtt_top_own.gds``
+     - the top alone, with the ``rtt_partition`` cell left empty
+     - ``flow/handoff_gds.py``
+     -
+     - none
+   * - ``rtt_partition.gds``
+     - the partition
+     - ``make partition-gds``
+     -
+     - the partition's sign-off ``drc`` and ``lvs``
+   * - ``rtt_partition.lef``
+     - the partition's abstract: pins on M4 and M5, obstruction over M1 to M5
+     - ``make partition-abstract``
+     -
+     - the top's sign-off ``macros`` (LEF against Liberty and model)
+   * - ``rtt_partition_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - the partition's timing views, each corner written in a session of its own on the flow's extraction, from an SDC without the slow driving cell
+     - ``make partition-abstract``
+     - SS (0.63 V, 100 C), TT, FF
+     - the top's sign-off ``corners`` and ``slack``, which time the partition through them
+   * - ``rtt_top.v``, ``rtt_partition.v``
+     - each level's routed netlist without taps, fill and decap
+     - ``flow/handoff_views.tcl`` from ``6_final.odb``
+     -
+     - ``make equiv`` proves the netlist that the flow writes from the same database
+   * - ``rtt_top_physical.v``, ``rtt_partition_physical.v``
+     - the same netlists with every physical cell
+     - ``flow/handoff_views.tcl``
+     -
+     - none
+   * - ``rtt_top_ss.spef``, ``_tt.spef``, ``_ff.spef``, and the same for ``rtt_partition``
+     - each level's parasitics from the sign-off command's extraction
+     - ``signoff run ... --only parasitics``, or the level's last whole sign-off run if it is newer than the layout
+     - one set of RC rules for all three corners
+     - the sign-off ``parasitics`` check
+   * - ``rtt_top_func.sdc``, ``rtt_top_shift.sdc``, and the same for ``rtt_partition``
+     - each level's constraints as the timer reads them from ``constraints/LEVEL.sdc`` with ``MODE`` set
+     - ``flow/handoff_views.tcl``
+     - ``func`` (666.67 ps), ``shift`` (10 ns)
+     - the sign-off ``sdc``, ``exceptions`` and ``constrained`` checks of the source constraints
+   * - ``rtt_top_pins.csv``, ``rtt_partition_pins.csv``
+     - every pin with its direction, layer, edge and place, in order along each edge
+     - ``flow/handoff_views.tcl``
+     -
+     - ``make check-floorplan`` holds the pin order and sides
 
-The top reads each partition through its abstract and Liberty views.
-For timing across the hierarchy, read both netlists and each level's parasitics, the partition's once for every instance (``make flat-timing``).
+The parasitics are the sign-off command's, not the single file that the flow's final stage writes (``6_final.spef``), because they are what the sign-off and flat timing judged the design on.
+The flow extracts with the technology LEF's via resistances and, on the top, keeps the wires of the unfinished route, while the sign-off extraction uses the kit's via resistances.
+ASAP7 has one set of RC rules, so the three corner files are the same, and the corner lies in the Liberty files alone.
+They are named by corner so that your scripts read them as they would read a kit with several.
 
-Pins and clock
---------------
+For timing across both levels, read both netlists, link the top, and read each level's parasitics, the partition's once for every instance with ``read_spef -path u_partition_K`` (``make flat-timing`` does this).
+The top's own sign-off times the partition through its Liberty views only.
 
-Every pin is on the south edge, on M5, in the order the plan gives: the parser bus field by field with the four slots of each bit side by side, then ``clk`` and ``rst_n``, the register port, scan, and the samples at the east end.
+The merged GDS
+~~~~~~~~~~~~~~
 
-There is one clock, ``clk``.
-Its tree inside the block is balanced to the partitions' own trees, so the registers see the clock several hundred picoseconds after the pin: the top's sign-off reports the figure (``clock_latency_ns``).
-The I/O budgets of the specification count from the mean clock arrival at the block's registers, as the sign-off command times them, so your clock at the neighbours' registers must allow for that insertion delay.
+``flow/gds.py`` reads the top's final DEF with every cell left empty and fills each cell from its own GDS, the partition's included, and fails on any cell left empty except the SRAM macros, which have no layout in the kit.
+``flow/handoff_gds.py`` then opens ``rtt_top.gds`` and checks that the top places the ``rtt_partition`` cell four times and that the merged cell has the same instances and size as ``rtt_partition.gds``.
+On the layout of commit ``f139eb1`` it found the partition placed four times, and the merged cell equal to the partition's own layout (1,264,699 cell instances and 661,161 shapes, 210.6 um square).
+
+The top's sign-off reads ``build/rtt_top/6_final.gds``, the merged file (``[files] gds`` in ``signoff/rtt_top.toml``), with the partition declared by its own LEF, GDS and Liberty.
+Its ``lvs`` traces the merged file's metal to every pin but takes the partition only to its pins ("traced to their pins, and not checked inside: rtt_partition"), and its ``drc`` runs the deck on 635 of the die's 3,174 windows of 10 um.
+So the merged GDS is unchecked as merged.
+Inside the partitions it is the partition's own GDS, which passed DRC and LVS in the partition's sign-off (:doc:`../runs/partition_first_route`), and ``flow/handoff_gds.py`` shows that the merge put that GDS in unchanged.
+What no run has checked is the flat file as a whole: the spacing between the top's wires and the partitions' shapes outside the sampled windows, and connectivity through a partition.
+The top's DRC and LVS also still fail on the unfinished route (426 shorts, spacing on M4 to M7, in :doc:`../runs/top_first_route`). (open)
+
+Pins
+----
+
+Every pin of the top is on the south edge, on M5, from west to east in this order (``rtt_top_pins.csv`` has each one).
+The figures are from the layout of commit ``f139eb1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - From x (um)
+     - To x (um)
+   * - ``parser_valid``
+     - 4
+     - 2.2
+     - 2.9
+   * - ``parser_src_addr``, ``parser_dst_addr``, ``parser_src_port``, ``parser_dst_port``, ``parser_seq``, ``parser_ack``, ``parser_flags``, ``parser_payload_len``, ``parser_timestamp``
+     - 868
+     - 3.2
+     - 216.5
+   * - ``clk``, ``rst_n``
+     - 2
+     - 217.2
+     - 218.2
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+     - 83
+     - 219.6
+     - 365.1
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 81
+     - 366.9
+     - 509.0
+   * - ``sample_valid``, ``sample_data``
+     - 388
+     - 510.1
+     - 683.5
+
+The parser fields run in record order, each from bit 0 up, with the four slots of each bit side by side (bit 4i + s of a port is bit i of slot s), 0.24 um apart with a wider step of 0.288 um every eight pins.
+The samples stand 0.448 um apart under the estimator banks that send them.
+The supplies enter on M9 over the whole die.
+
+The partition has its signal pins on two edges, which face the cluster centre at the top.
+The north edge (M5) holds ``shard_in_valid``, ``shard_in_record`` (748), ``shard_out_valid``, ``shard_out_sample`` (68) and the register bus (``csr_*``, 75) from west to east.
+The east edge (M4) holds, from the south, ``scan_out``, ``scan_in``, ``scan_en``, ``lane_out_record`` (187), ``lane_out_valid``, ``lane_in_record`` (217), ``lane_in_valid``, ``rst_n`` and ``clk`` at the corner.
+
+Clock
+-----
+
+There is one clock, ``clk``, with no divided or generated clock.
+The figures are at SS on the top's extracted tree, from ``make bus-plan`` on the layout of commit ``f139eb1`` (:doc:`plan`, section Bus plan), and will change with the route (open).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Clock arrival after the ``clk`` pin (ps)
+   * - the four partitions' ``clk`` pins
+     - 226, within 1 ps of each other
+   * - registers inside a partition
+     - a further 319 on average, with 55 ps of skew (partition sign-off, :doc:`../runs/partition_first_route`)
+   * - parser port registers
+     - 581 mean, 571 to 589
+   * - sample output registers
+     - 560 mean, 547 to 564
+   * - register port registers
+     - 578 mean on the inputs, 566 mean on the outputs
+
+The port budgets count from the mean arrival at the block's registers, so the neighbours' clock must arrive that much later than the ``clk`` pin for the budgets below to hold.
+Flat timing found the top's boundary registers clocked about 85 ps after the partitions' own at SS (:doc:`../runs/flat_timing`, commit ``fcd3267``) (open).
+
+Port budgets
+------------
+
+The budgets are the specification's, counted from the mean clock arrival at the port registers, with a BUFx4 driving each input and 10 fF on each output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - ``func`` (ps)
+     - ``shift``
+     - Measured
+   * - ``parser_*`` inputs
+     - 267
+     - 4 ns
+     - +8.8 ps of slack to the first station (``make bus-plan``, commit ``f139eb1``) (open)
+   * - ``sample_*`` outputs
+     - 300
+     - 4 ns
+     - -18.2 ps at the top's sign-off (:doc:`../runs/top_first_route`), -3.7 ps from the output registers in ``make bus-plan`` (open)
+   * - ``reg_*``, each way
+     - 333
+     - 4 ns
+     - hold -13.4 ps at FF on the inputs at the top's sign-off (:doc:`../runs/top_first_route`) (open)
+   * - ``scan_in``, ``scan_out``
+     - 333
+     - 4 ns
+     - timed in ``shift``; in ``func`` no register reads them
+   * - ``rst_n``
+     - bounded to 666.67 to the synchronizer, no hold check
+     -
+     - asynchronous, see below
+
+The partition's own budgets, for a top that you build around it, are 250 ps in and 200 ps out at every port that meets a top station, 533 ps each way on its scan ports in ``func``, and 4.3 ns in ``shift`` (``signoff/rtt_partition.budgets.toml``, derived in :doc:`plan`).
+It meets them with a port skew of 39 ps (:doc:`../runs/partition_first_route`).
 
 ``rst_n`` is asynchronous and is synchronized inside.
 Hold it low for at least 8 cycles with the clock running; the reset window of :doc:`interface` gives the exact edges.
+
+Power and IR drop
+-----------------
+
+Both supplies, ``VDD`` and ``VSS``, come in on M9 straps from flip-chip bumps, 16 um pads on a 43.2 um grid with VDD and VSS rows offset by half that, as the plan's power section describes.
+The top's IR run feeds each rail at 2,720 points on M9 (``signoff/rtt_top.power.toml``), and the partition's run feeds each rail at 780 points where the top's M6 straps cross the partition's M5 straps (``signoff/rtt_partition.power.toml``), both written by ``make power-sources``.
+Each SRAM counts 2.5 mW, and the static-drop limit of 3% per rail is shared out as 1.0% in the partition and 2.0% in the top, since the drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power at the workload
+     - Static drop
+     - Run
+   * - ``rtt_partition``
+     - 82.9 mW, each of four
+     - 0.50% (3.5 mV) on each rail, within its 1.0%
+     - partition sign-off, :doc:`../runs/partition_first_route`, commit ``3e4279a``
+   * - ``rtt_top``
+     - not recorded yet
+     - 8.0% on VDD and 7.7% on VSS (56 mV), worst in the middle of the partitions, against its 2.0% (open)
+     - top sign-off, :doc:`../runs/top_first_route`, commit ``99eeb49``
+
+The top's IR run loads each partition's supply pins with the partition's whole power from its own run.
 
 Scan
 ----
@@ -46,12 +237,21 @@ Scan
 ``scan_en`` selects shift for every flip-flop and opens every clock gate.
 Shift at up to 100 MHz.
 There are 40 chains between ``scan_in[k]`` and ``scan_out[k]``: bits 0 to 7 are the top's own, and bits 8k + 8 to 8k + 15 belong to partition k.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops a chain
+     - Lockup latches
+   * - ``scan_in[7:0]`` to ``scan_out[7:0]``, the top
+     - 1,249 or 1,250
+     - 125 in all
+   * - ``scan_in[8k+15:8k+8]`` to ``scan_out[8k+15:8k+8]``, partition k
+     - 2,594 or 2,595
+     - 387 a partition
+
+The figures are from ``3_scan_chains.txt`` of each level's layout at commit ``f139eb1``, which keeps the chain lengths of :doc:`../runs/scan_chains` with fewer lockup latches (149 and 388 there).
+A full load takes 2,595 shift cycles, set by the partitions' chains.
 Every scan flip-flop of the kit has only an inverting output, so a chain inverts the data once for each flip-flop it passes.
 The chain order of each level is written to ``build/LEVEL/3_scan_chains.txt``, and ``tests/scan/run.sh`` shifts a pattern through every chain of a netlist.
-
-Power
------
-
-Both supplies, ``VDD`` and ``VSS``, come in on M9 straps, which the chip's bumps feed as the plan's power section describes.
-The IR-drop limit of 3% per rail is shared out as 1.5% in the partitions and 1.5% in the top.
-Each level's sign-off gives its power at the workload of the testbench (``power_mw``) and its drop (``ir_drop_pct``).

@@ -13,7 +13,7 @@ Views
 -----
 
 ``make handoff`` builds each level to GDS if it is not built yet, together with the partition's abstract and timing views, and then runs ``flow/handoff.sh``, which gathers every view in ``build/handoff/``.
-It works from a clean checkout, since each view comes from the flow or from the sign-off command's extraction.
+From a clean checkout it first builds both levels to GDS, and where no sign-off run is newer than a level's layout it runs the sign-off command's extraction alone for that level (``--only parasitics``), which took 18 minutes for the partition at two threads.
 
 .. list-table::
    :header-rows: 1
@@ -74,8 +74,8 @@ It works from a clean checkout, since each view comes from the flow or from the 
      -
      - ``make check-floorplan`` holds the pin order and sides
 
-The parasitics are the sign-off command's, not the single file that the flow's final stage writes (``6_final.spef``), because they are what the sign-off and flat timing judged the design on.
-The flow extracts with the technology LEF's via resistances and, on the top, keeps the wires of the unfinished route, while the sign-off extraction uses the kit's via resistances.
+The parasitics are the sign-off command's, not the single file that the flow's final stage writes (``6_final.spef``), because they are what the sign-off and flat timing judged the design on, so your timing starts from the same wires as the signed figures.
+The flow's file is extracted from the router's own database and, on the top, with the faults of the unfinished route allowed, and it also feeds the partition's timing views.
 ASAP7 has one set of RC rules, so the three corner files are the same, and the corner lies in the Liberty files alone.
 They are named by corner so that your scripts read them as they would read a kit with several.
 
@@ -186,11 +186,11 @@ The budgets are the specification's, counted from the mean clock arrival at the 
    * - ``sample_*`` outputs
      - 300
      - 4 ns
-     - -18.2 ps at the top's sign-off (:doc:`../runs/top_first_route`), -3.7 ps from the output registers in ``make bus-plan`` (open)
+     - -18.2 ps at the top's sign-off on the layout of ``99eeb49`` (:doc:`../runs/top_first_route`), -3.7 ps in ``make bus-plan`` on that of ``f139eb1`` (open)
    * - ``reg_*``, each way
      - 333
      - 4 ns
-     - hold -13.4 ps at FF on the inputs at the top's sign-off (:doc:`../runs/top_first_route`) (open)
+     - hold -13.4 ps at FF on the inputs at the top's sign-off (:doc:`../runs/top_first_route`); setup -20.1 ps in and +18.4 ps out in ``make bus-plan`` (open)
    * - ``scan_in``, ``scan_out``
      - 333
      - 4 ns
@@ -210,7 +210,7 @@ Power and IR drop
 -----------------
 
 Both supplies, ``VDD`` and ``VSS``, come in on M9 straps from flip-chip bumps, 16 um pads on a 43.2 um grid with VDD and VSS rows offset by half that, as the plan's power section describes.
-The top's IR run feeds each rail at 2,720 points on M9 (``signoff/rtt_top.power.toml``), and the partition's run feeds each rail at 780 points where the top's M6 straps cross the partition's M5 straps (``signoff/rtt_partition.power.toml``), both written by ``make power-sources``.
+The top's IR run feeds each rail at 2,720 points on M9 (``signoff/rtt_top.power.toml``), and the partition's run feeds each rail at 780 points on its M5 straps, where the top's M6 straps cross them (``signoff/rtt_partition.power.toml``), both written by ``make power-sources``.
 Each SRAM counts 2.5 mW, and the static-drop limit of 3% per rail is shared out as 1.0% in the partition and 2.0% in the top, since the drops add.
 
 .. list-table::

@@ -176,16 +176,8 @@ proc pin_net {pin} {
   [lindex $pin 1] getNet
 }
 
-proc pin_key {pin} {
-  lassign $pin type object
-  if {$type eq "bterm"} {
-    return "port [$object getName]"
-  }
-  return "[[$object getInst] getName]/[[$object getMTerm] getName]"
-}
-
-# Walk forward from the source nets through repeaters and up to LOGIC gates, giving each net
-# reached the fewest gates and then the most repeaters in series on the way to it
+# Walk forward from the source nets through repeaters and up to LOGIC gates, keeping for each net
+# the gates and the repeaters in series on the first way found to it
 proc walk_forward {nets logic} {
   set reached {}
   set queue {}

@@ -36,7 +36,8 @@ for level in rtt_partition rtt_top; do
 done
 
 # Take each level's parasitics from the sign-off extraction, the one that its timing is judged
-# on. A whole sign-off run newer than the layout serves; otherwise extract them alone.
+# on. A whole sign-off run newer than the layout serves; otherwise extract them alone, two timing
+# sessions at a time, because each of the top's holds about 11 GB.
 for level in rtt_partition rtt_top; do
     source_dir=build/signoff/$level/parasitics
     if [ ! -f "$source_dir/SS.spef" ] || [ "$source_dir/SS.spef" -ot "build/$level/6_final.def" ]; then

@@ -13,7 +13,7 @@ Views
 -----
 
 ``make handoff`` builds each level to GDS if it is not built yet, together with the partition's abstract and timing views, and then runs ``flow/handoff.sh``, which gathers every view in ``build/handoff/``.
-From a clean checkout it first builds both levels to GDS, and where no sign-off run is newer than a level's layout it runs the sign-off command's extraction alone for that level (``--only parasitics``), which took 18 minutes for the partition at two threads.
+From a clean checkout it first builds both levels to GDS, and where no sign-off run is newer than a level's layout it runs the sign-off command's extraction alone for that level (``--only parasitics``), which took 18 minutes for the partition and 30 for the top at two threads.
 
 .. list-table::
    :header-rows: 1

@@ -325,6 +325,16 @@ Earlier rows need their commit and four threads, and the experiments need the ch
      - as the top's route
      - not kept
      - ``fcd3267``
+   * - :doc:`top_bus_plan`
+     - top
+     - routed, extracted
+     - -235.9
+     - -20,638
+     - +10.8
+     - as the top's route
+     - 8,224
+     - 197,257
+     - ``f139eb1``, measured at ``0c262d9``
 
 :doc:`equivalence` records the proofs of both placed netlists against the RTL and the failure on a netlist changed by hand.
 "Working RTL" means the RTL of the top as it stood in the working tree during these runs, before it was committed: the last crossbar station split into a west and an east copy, the estimator loop being reworked and, for a while, a third sample station.

@@ -36,18 +36,14 @@ equiv: partition-equiv top-equiv
 
 route-estimate: partition-route-estimate top-route-estimate
 
-# Hand-off views of both levels: GDS, the partition's LEF and Liberty, netlists, parasitics and
-# constraints, gathered in one folder for chip integration
+# Hand-off views of both levels for chip integration, as doc/integration.rst lists them
 HANDOFF = $(BUILD)/handoff
 handoff: partition-gds partition-abstract top-gds
-	@mkdir -p $(HANDOFF)
-	for level in rtt_partition rtt_top; do \
-	  for kind in gds v spef sdc; do cp $(BUILD)/$$level/6_final.$$kind $(HANDOFF)/$$level.$$kind || exit 1; done; \
-	done
-	cp $(BUILD)/rtt_partition/rtt_partition.lef $(BUILD)/rtt_partition/rtt_partition_ss.lib $(BUILD)/rtt_partition/rtt_partition_tt.lib $(BUILD)/rtt_partition/rtt_partition_ff.lib $(HANDOFF)/
-	mkdir -p $(HANDOFF)/constraints
-	cp constraints/rtt_top.sdc constraints/rtt_partition.sdc $(HANDOFF)/constraints/
-	@ls $(HANDOFF)
+	flow/handoff.sh $(HANDOFF)
+
+# Bus plan of the routed top, measured into doc/bus_plan.rst
+bus-plan: FORCE
+	@$(MAKE) --no-print-directory DESIGN_NAME=rtt_top bus-plan
 
 # Both levels from the sources to GDS, then the sign-off command on each level and the project's
 # own scripts: flat timing, the targets the command does not measure, and the scan shift
@@ -256,6 +252,13 @@ flat-timing: FORCE
 endif
 
 ifdef DESIGN_NAME
+# Bus plan from the routed database, its parasitics and constraints; BUS_PLAN_DB, BUS_PLAN_BUSES
+# and BUS_PLAN_OUT choose other inputs and output
+bus-plan: FORCE
+	@mkdir -p $(LOG_DIR)
+	$(call pnr_run,flow/bus_plan.tcl,$(LOG_DIR)/bus_plan.log)
+	@grep -E '^bus plan: (wrote|[0-9]+ feedthroughs)' $(LOG_DIR)/bus_plan.log
+
 # Run a script of your own in the level's settings, for example make DESIGN_NAME=rtt_top tcl SCRIPT=query.tcl
 tcl: FORCE
 	$(PNR) $(SCRIPT)

@@ -46,10 +46,13 @@ bus-plan: FORCE
 	@$(MAKE) --no-print-directory DESIGN_NAME=rtt_top bus-plan
 
 # Both levels from the sources to GDS, then the sign-off command on each level and the project's
-# own scripts: flat timing, the targets the command does not measure, and the scan shift
-signoff: handoff macro-views
+# own scripts: flat timing, the targets the command does not measure, and the scan shift. The
+# hand-off comes after the sign-off runs, so that it takes their parasitics instead of extracting
+# again.
+signoff: partition-gds partition-abstract top-gds macro-views
 	signoff run signoff/rtt_partition.toml
 	signoff run signoff/rtt_top.toml
+	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory flat-timing
 	$(MAKE) --no-print-directory check-targets
 	tests/scan/run.sh rtt_partition

@@ -50,13 +50,14 @@ bus-plan: FORCE
 # hand-off comes after the sign-off runs, so that it takes their parasitics instead of extracting
 # again.
 signoff: partition-gds partition-abstract top-gds macro-views
-	signoff run signoff/rtt_partition.toml
-	signoff run signoff/rtt_top.toml
-	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory flat-timing
-	$(MAKE) --no-print-directory check-targets
-	tests/scan/run.sh rtt_partition
-	tests/scan/run.sh rtt_top
+	@failed=0; \
+	for step in 'signoff run signoff/rtt_partition.toml' 'signoff run signoff/rtt_top.toml' \
+	  '$(MAKE) --no-print-directory handoff' '$(MAKE) --no-print-directory flat-timing' \
+	  '$(MAKE) --no-print-directory check-targets' 'tests/scan/run.sh rtt_partition' 'tests/scan/run.sh rtt_top'; do \
+	  echo "signoff step: $$step"; \
+	  $$step || { echo "signoff step failed: $$step"; failed=1; }; \
+	done; \
+	exit $$failed
 
 # Views of the kit's macros without power, for the sign-off power and IR checks
 macro-views: $(BUILD)/macros/fakeram_256x64.lib $(BUILD)/macros/fakeregfile_128x64.lib

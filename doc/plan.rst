@@ -82,10 +82,18 @@ Each partition builds its own tree from its ``clk`` pin, which lies at the pin c
 The SRAM clock pins are taken off the net while the tree is built, because the tree builder would put them on a separate macro tree and clock them well ahead of the registers they talk to.
 Each SRAM then gets a buffer of its own beside its clock pin, driven from the input of the nearest leaf buffer, so it is clocked with the registers of that leaf.
 The clock pin of each SRAM lies at the top of its pin edge, and no rows stand in the pin channels, so the lower macro of every column is turned over and each clock pin ends next to the rows at a column end.
-The partition's timing views carry the tree's insertion delay (about 290 to 390 ps at SS).
+The partition's port registers, the 1,283 registers that a data input reaches or that drive a data output, are clocked 301 to 321 ps after its ``clk`` pin at SS and 186 to 201 ps after it at FF.
+The abstract stage writes that arrival into the partition's timing views as the clock pin's insertion delay, in place of the tree's longest path (367 ps at SS), because the top must clock its boundary registers with the port registers and not with the partition's deepest leaf.
 
 The top's tree runs from the ``clk`` pin on the south edge, under the vertical channel, up to the cluster centre, where all four partition clock pins meet.
-The tree builder counts each partition with the insertion delay of its view, so the top's registers are clocked about as late as the partitions' own, and the flow-table macros hang on the register tree as the SRAMs do in the partition.
+The tree builder counts each partition with the insertion delay of its view, so the top's registers are clocked with the partitions' port registers, and the flow-table macros hang on the register tree as the SRAMs do in the partition.
+
+The top's insertion delay follows from the partition's.
+The tree reaches the four partition clock pins at about 230 ps at SS, so the port registers and with them the top's registers are clocked at about 540 ps (545.7 ps flat, the top's mean against 545.7 to 546.8 ps in the partitions), and at about 340 ps at FF.
+The skew budget comes from the port budgets below, which allow 30 ps between a station's clock and the partition's mean arrival.
+Every boundary register of both levels must therefore lie within 30 ps of the boundary registers' mean, at SS and at FF.
+The partition's port registers spread over 20 ps, which leaves the top's branches about 20 ps on either side of the mean.
+Flat timing measures both bars (``make flat-timing``).
 The constraints are read again once the tree is built, so the port budgets count from the mean clock arrival at the registers.
 
 Scan

@@ -335,6 +335,16 @@ Earlier rows need their commit and four threads, and the experiments need the ch
      - 8,224
      - 197,257
      - ``f139eb1``, measured at ``0c262d9``
+   * - :doc:`clock_across_levels`
+     - both, flat
+     - routed, extracted
+     - -143.9 flat, -152.6 top
+     - -10,782 flat
+     - +3.2 flat
+     - as the top's route
+     - 9,059
+     - 197,301
+     - ``204069a``
 
 :doc:`equivalence` records the proofs of both placed netlists against the RTL and the failure on a netlist changed by hand.
 "Working RTL" means the RTL of the top as it stood in the working tree during these runs, before it was committed: the last crossbar station split into a west and an east copy, the estimator loop being reworked and, for a while, a third sample station.

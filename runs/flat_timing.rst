@@ -38,4 +38,4 @@ The top's own sign-off cannot see this, since it times each partition through it
 
 The worst hold misses across the boundary at FF are on the top's scan inputs, which reach the first flop of a partition chain with no register at the top; their cause, and the path of the overall worst hold, are not analysed yet.
 
-Next: balance the top's tree to the partitions' port registers rather than to the views' longest path, and give the partition's inputs a minimum delay budget, then time flat again.
+The next runs, with the budgets counted from the mean arrival and the views giving the port registers' arrival, are in :doc:`clock_across_levels`.

@@ -16,6 +16,7 @@
     "rtl/rtt_reset_tree.sv",
     "rtl/rtt_clear_timer.sv",
     "rtl/rtt_station.sv",
+    "rtl/rtt_ungated_station.sv",
     "rtl/rtt_parser_stations.sv",
     "rtl/rtt_sram_tp.sv",
     "rtl/rtt_crossbar.sv",

@@ -123,6 +123,9 @@ Pipeline
 A mix line, ``(a - b - c) ^ (c shifted)``, receives ``a - b`` ready from the line before, so each cycle holds one 32-bit adder and an XOR.
 The estimator loop computes the next item's error one cycle early, in parallel with the SRTT update, and makes its duplicate test one cycle before the update, so each loop stage holds one compressor and one adder and the forward multiplexer is the last gate before the loop register.
 Every partition port is registered inside the partition, and every top station drives only wire and repeaters to the next flip-flop.
+A station gates its data clock only from an enable register of its own, because an enable that crosses a whole hop arrives too late for the gate, whose clock comes early.
+The valid therefore runs one station ahead of the data: parser station 2 takes the valid pins directly, crossbar station 2 the lane's output valid, and the last station of each chain puts the valid back beside its data.
+A station whose valid comes from the pins, a partition register or a far unit cannot see it a cycle ahead, so it loads every cycle without a gate: parser and crossbar stations 1, both sample stations, both register bus stations and the sample output register.
 
 Memories
 --------

@@ -22,25 +22,18 @@ module rtt_crossbar
   // takes 4 cycles. The third is split into a west copy for partitions 0 and
   // 2 and an east copy for 1 and 3, because their shard inputs lie at mirrored
   // places along the centre channel and one copy would drive the whole span.
-  logic [LANES-1:0][SHARDS-1:0] station_valid [3];
-  logic [LANES-1:0][LREC_W-1:0] station_record [3];
-
-  assign station_valid[0] = lane_valid;
-  assign station_record[0] = lane_record;
-
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    rtt_station #(
-      .VALID_W (SHARDS),
-      .DATA_W  (LREC_W)
-    ) u_station_1 (
-      .clk       (clk),
-      .reset     (reset_q),
-      .scan_en   (scan_en),
-      .valid_in  (station_valid[0][l]),
-      .data_in   (station_record[0][l]),
-      .valid_out (station_valid[1][l]),
-      .data_out  (station_record[1][l])
-    );
+    // Load station 1 every cycle, since a gate there would take its enable
+    // from the lane's output register. The valid bits skip it and reach the
+    // gate of station 2 a cycle ahead of the record.
+    logic [LREC_W-1:0] station_1_record_q;
+
+    always_ff @(posedge clk) begin
+      station_1_record_q <= lane_record[l];
+    end
+
+    logic [SHARDS-1:0] middle_valid;
+    logic [LREC_W-1:0] middle_record;
 
     rtt_station #(
       .VALID_W (SHARDS),
@@ -49,10 +42,10 @@ module rtt_crossbar
       .clk       (clk),
       .reset     (reset_q),
       .scan_en   (scan_en),
-      .valid_in  (station_valid[1][l]),
-      .data_in   (station_record[1][l]),
-      .valid_out (station_valid[2][l]),
-      .data_out  (station_record[2][l])
+      .valid_in  (lane_valid[l]),
+      .data_in   (station_1_record_q),
+      .valid_out (middle_valid),
+      .data_out  (middle_record)
     );
 
     // Split the last station by side
@@ -63,26 +56,28 @@ module rtt_crossbar
 
     rtt_station #(
       .VALID_W (2),
-      .DATA_W  (LREC_W)
+      .DATA_W  (LREC_W),
+      .LAST    (1'b1)
     ) u_station_3_west (
       .clk       (clk),
       .reset     (reset_q),
       .scan_en   (scan_en),
-      .valid_in  ({station_valid[2][l][2], station_valid[2][l][0]}),
-      .data_in   (station_record[2][l]),
+      .valid_in  ({middle_valid[2], middle_valid[0]}),
+      .data_in   (middle_record),
       .valid_out (west_valid),
       .data_out  (west_record)
     );
 
     rtt_station #(
       .VALID_W (2),
-      .DATA_W  (LREC_W)
+      .DATA_W  (LREC_W),
+      .LAST    (1'b1)
     ) u_station_3_east (
       .clk       (clk),
       .reset     (reset_q),
       .scan_en   (scan_en),
-      .valid_in  ({station_valid[2][l][3], station_valid[2][l][1]}),
-      .data_in   (station_record[2][l]),
+      .valid_in  ({middle_valid[3], middle_valid[1]}),
+      .data_in   (middle_record),
       .valid_out (east_valid),
       .data_out  (east_record)
     );

@@ -29,9 +29,10 @@ module rtt_parser_stations
     reset_q <= ~rst_n;
   end
 
-  // Station 1 takes every pin. Its data is not gated, because the enable
-  // would come straight from a pin that already spends 267 ps outside.
-  logic [LANES-1:0]    pin_valid_q;
+  // Station 1 takes every data pin and loads every cycle, because the enable
+  // would come straight from a pin that already spends 267 ps outside. The
+  // valid pins skip it and go on to the gate of station 2, a cycle ahead of
+  // the data.
   logic [LANES*32-1:0] pin_src_addr_q;
   logic [LANES*32-1:0] pin_dst_addr_q;
   logic [LANES*16-1:0] pin_src_port_q;
@@ -41,13 +42,6 @@ module rtt_parser_stations
   logic [LANES*9-1:0]  pin_flags_q;
   logic [LANES*16-1:0] pin_payload_len_q;
   logic [LANES*32-1:0] pin_timestamp_q;
-
-  always_ff @(posedge clk) begin
-    if (reset_q)
-      pin_valid_q <= '0;
-    else
-      pin_valid_q <= parser_valid;
-  end
 
   always_ff @(posedge clk) begin
     pin_src_addr_q <= parser_src_addr;
@@ -79,13 +73,6 @@ module rtt_parser_stations
 
   assign clearing = clear_window;
 
-  // Drop records during the clear
-  logic [LANES-1:0] accepted;
-  logic [LANES-1:0] dropped;
-
-  assign accepted = pin_valid_q & ~{LANES{clear_window}};
-  assign dropped = pin_valid_q & {LANES{clear_window}};
-
   // Regroup the interleaved fields into one slot record a lane
   logic [LANES-1:0][SLOT_W-1:0] slot_record;
 
@@ -107,8 +94,11 @@ module rtt_parser_stations
     end
   end
 
-  // Pass stations 2 and 3 on the way to the lanes
-  logic [LANES-1:0]             middle_valid;
+  // Pass stations 2 and 3 on the way to the lanes. Station 2 holds the valid
+  // of the record in station 1, and the clear drops it on the way to station 3.
+  logic [LANES-1:0]             taken;
+  logic [LANES-1:0]             accepted;
+  logic [LANES-1:0]             dropped;
   logic [LANES-1:0][SLOT_W-1:0] middle_record;
 
   for (genvar s = 0; s < LANES; s++) begin : g_lane
@@ -119,20 +109,24 @@ module rtt_parser_stations
       .clk       (clk),
       .reset     (reset_q),
       .scan_en   (scan_en),
-      .valid_in  (accepted[s]),
+      .valid_in  (parser_valid[s]),
       .data_in   (slot_record[s]),
-      .valid_out (middle_valid[s]),
+      .valid_out (taken[s]),
       .data_out  (middle_record[s])
     );
 
+    assign accepted[s] = taken[s] & ~clear_window;
+    assign dropped[s] = taken[s] & clear_window;
+
     rtt_station #(
       .VALID_W (1),
-      .DATA_W  (SLOT_W)
+      .DATA_W  (SLOT_W),
+      .LAST    (1'b1)
     ) u_station_3 (
       .clk       (clk),
       .reset     (reset_q),
       .scan_en   (scan_en),
-      .valid_in  (middle_valid[s]),
+      .valid_in  (accepted[s]),
       .data_in   (middle_record[s]),
       .valid_out (lane_valid[s]),
       .data_out  (lane_record[s])

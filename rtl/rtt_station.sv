@@ -1,7 +1,8 @@
-// Registered bus station
+// Gated bus station
 module rtt_station #(
   parameter int VALID_W = 1,
-  parameter int DATA_W = 1
+  parameter int DATA_W = 1,
+  parameter bit LAST = 1'b0
 ) (
   input  logic               clk,
   input  logic               reset,
@@ -12,22 +13,25 @@ module rtt_station #(
   output logic [DATA_W-1:0]  data_out
 );
 
-  logic [VALID_W-1:0] valid_q;
+  // The valid runs one cycle ahead of the data, so that the gate enable comes
+  // from a register beside the gate and not across the hop from the last
+  // station. Only the last station of a chain puts it back beside its data.
+  logic [VALID_W-1:0] enable_q;
   logic [DATA_W-1:0]  data_q;
   logic               data_clk;
 
-  // Pass the valid bits
+  // Register the valid of the coming data
   always_ff @(posedge clk) begin
     if (reset)
-      valid_q <= '0;
+      enable_q <= '0;
     else
-      valid_q <= valid_in;
+      enable_q <= valid_in;
   end
 
   // Load data only with a valid
   rtt_clock_gate u_data_gate (
     .clk     (clk),
-    .enable  (|valid_in),
+    .enable  (|enable_q),
     .scan_en (scan_en),
     .gclk    (data_clk)
   );
@@ -36,7 +40,22 @@ module rtt_station #(
     data_q <= data_in;
   end
 
-  assign valid_out = valid_q;
   assign data_out = data_q;
+
+  // Pass the valid on ahead, or align it at the end of the chain
+  if (LAST) begin : g_last
+    logic [VALID_W-1:0] valid_q;
+
+    always_ff @(posedge clk) begin
+      if (reset)
+        valid_q <= '0;
+      else
+        valid_q <= enable_q;
+    end
+
+    assign valid_out = valid_q;
+  end else begin : g_ahead
+    assign valid_out = enable_q;
+  end
 
 endmodule

@@ -207,33 +207,33 @@ module rtt_top
     link_reset_q <= ~unit_rst_n[UNIT_LINKS];
   end
 
-  // Carry shard samples to the estimator strip
+  // Carry shard samples to the estimator strip. A shard's sample valid comes
+  // from its output register a whole hop away and is not known a cycle ahead,
+  // so both stations load every cycle instead of gating their data.
   logic [SHARDS-1:0]                middle_valid;
   logic [SHARDS-1:0][SSAMPLE_W-1:0] middle_sample;
   logic [SHARDS-1:0]                item_valid;
   logic [SHARDS-1:0][SSAMPLE_W-1:0] item_sample;
 
   for (genvar k = 0; k < SHARDS; k++) begin : g_shard
-    rtt_station #(
+    rtt_ungated_station #(
       .VALID_W (1),
       .DATA_W  (SSAMPLE_W)
     ) u_sample_station_1 (
       .clk       (clk),
       .reset     (link_reset_q),
-      .scan_en   (scan_en),
       .valid_in  (shard_out_valid[k]),
       .data_in   (shard_out_sample[k]),
       .valid_out (middle_valid[k]),
       .data_out  (middle_sample[k])
     );
 
-    rtt_station #(
+    rtt_ungated_station #(
       .VALID_W (1),
       .DATA_W  (SSAMPLE_W)
     ) u_sample_station_2 (
       .clk       (clk),
       .reset     (link_reset_q),
-      .scan_en   (scan_en),
       .valid_in  (middle_valid[k]),
       .data_in   (middle_sample[k]),
       .valid_out (item_valid[k]),
@@ -261,9 +261,10 @@ module rtt_top
     .tag_updates   (est_tag_updates)
   );
 
-  // Sample output register. Its data reads zero between samples, so it is
-  // loaded once more after each sample and all through reset.
-  logic [SHARDS-1:0]                sample_valid_q;
+  // Sample output register. Its data reads zero between samples. It loads
+  // every cycle, because the bank's valid arrives from up to 300 um away and
+  // would be too late for a clock gate beside the pins.
+  logic [SHARDS-1:0] sample_valid_q;
 
   always_ff @(posedge clk) begin
     if (link_reset_q)
@@ -273,17 +274,9 @@ module rtt_top
   end
 
   for (genvar k = 0; k < SHARDS; k++) begin : g_output
-    logic                 sample_clk;
     logic [XSAMPLE_W-1:0] sample_data_q;
 
-    rtt_clock_gate u_sample_gate (
-      .clk     (clk),
-      .enable  (export_valid[k] | sample_valid_q[k] | link_reset_q),
-      .scan_en (scan_en),
-      .gclk    (sample_clk)
-    );
-
-    always_ff @(posedge sample_clk) begin
+    always_ff @(posedge clk) begin
       if (export_valid[k] && !link_reset_q)
         sample_data_q <= export_sample[k];
       else
@@ -328,27 +321,28 @@ module rtt_top
     .est_tag_updates    (est_tag_updates)
   );
 
+  // Both csr stations load every cycle. The request station's valid comes
+  // from the register block and the response's from the partition, each a
+  // whole hop away, and neither is known a cycle ahead without a further cycle.
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_csr
-    rtt_station #(
+    rtt_ungated_station #(
       .VALID_W (1),
       .DATA_W  (41)
     ) u_request_station (
       .clk       (clk),
       .reset     (link_reset_q),
-      .scan_en   (scan_en),
       .valid_in  (csr_req[p]),
       .data_in   ({csr_write, csr_addr, csr_wdata}),
       .valid_out (partition_csr_req[p]),
       .data_out  ({partition_csr_write[p], partition_csr_addr[p], partition_csr_wdata[p]})
     );
 
-    rtt_station #(
+    rtt_ungated_station #(
       .VALID_W (1),
       .DATA_W  (32)
     ) u_response_station (
       .clk       (clk),
       .reset     (link_reset_q),
-      .scan_en   (scan_en),
       .valid_in  (partition_csr_ack[p]),
       .data_in   (partition_csr_rdata[p]),
       .valid_out (csr_ack[p]),

@@ -168,20 +168,30 @@ proc place_array {insts x y width} {
   }
 }
 
-# Place each flop of a group beside the pins that it reaches, and return the group's centre
+# Place each flop of a group beside the pins that it reaches, and return the group's centre. The
+# flops that reach no pin, such as a station's gate enable register, stand at that centre.
 proc place_by_pins {insts} {
   set centres {}
+  set inner {}
   foreach inst $insts {
     if {![is_flop $inst]} continue
     set points [linked_pins $inst]
     if {![llength $points]} {
-      error "[$inst getName] reaches no port or partition pin"
+      lappend inner $inst
+      continue
     }
     set centre [mean_point $points]
     place_centred $inst {*}$centre
     lappend centres $centre
   }
-  mean_point $centres
+  if {![llength $centres]} {
+    error "no flop of [[lindex $insts 0] getName] reaches a port or partition pin"
+  }
+  set centre [mean_point $centres]
+  foreach inst $inner {
+    place_centred $inst {*}$centre
+  }
+  return $centre
 }
 
 # Find the cluster, its centre and the south band
@@ -233,8 +243,9 @@ foreach lane {0 1 2 3} {
 # shard inputs. Each station 2 stands in the horizontal channel next to the centre, on the side
 # and in the half of its own partition, and the crossbar's reset register at the centre.
 foreach lane {0 1 2 3} {
-  set first [place_by_pins [instances_under "u_crossbar.g_lane\[$lane\].u_station_1."]]
-  place_by_pins [instances_under "u_crossbar.g_lane\[$lane\].u_station_3"]
+  set first [place_by_pins [instances_under "u_crossbar.g_lane\[$lane\].station_1_record_q"]]
+  place_by_pins [instances_under "u_crossbar.g_lane\[$lane\].u_station_3_west."]
+  place_by_pins [instances_under "u_crossbar.g_lane\[$lane\].u_station_3_east."]
   set side_x [expr {[lindex $first 0] < $centre_x ? -1 : 1}]
   set side_y [expr {[lindex $first 1] < $centre_y ? -1 : 1}]
   set station_2 [instances_under "u_crossbar.g_lane\[$lane\].u_station_2."]

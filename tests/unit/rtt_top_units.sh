@@ -10,7 +10,7 @@ gate="$rtl/rtt_clock_gate.sv $cells"
 
 estimator_bank="$rtl/rtt_pkg.sv $gate $rtl/rtt_clear_timer.sv $rtl/rtt_sram_tp.sv $root/tb/models/fakeregfile_128x64.v $rtl/rtt_estimator_bank.sv"
 regs="$rtl/rtt_pkg.sv $rtl/rtt_regs.sv"
-top="$rtl/rtt_pkg.sv $gate $rtl/rtt_sync.sv $rtl/rtt_reset_tree.sv $rtl/rtt_clear_timer.sv $rtl/rtt_station.sv
+top="$rtl/rtt_pkg.sv $gate $rtl/rtt_sync.sv $rtl/rtt_reset_tree.sv $rtl/rtt_clear_timer.sv $rtl/rtt_station.sv $rtl/rtt_ungated_station.sv
   $rtl/rtt_parser_stations.sv $rtl/rtt_crossbar.sv $rtl/rtt_sram_tp.sv $root/tb/models/fakeregfile_128x64.v
   $rtl/rtt_estimator_bank.sv $rtl/rtt_estimator.sv $rtl/rtt_regs.sv
   $rtl/rtt_sram_sp.sv $root/tb/models/fakeram_256x64.v $rtl/rtt_mix_line.sv $rtl/rtt_mix_pipeline.sv

@@ -489,7 +489,8 @@ Every access is acknowledged, including those to unused addresses, which read 0 
      - scrubber passes completed by every stage
 
 Every counter is 32 bits and wraps.
-A counter read returns the value held at the edge at which the partition or the register block samples the request, which includes every event of earlier cycles and none of that cycle.
+A partition counter returns the value held at the edge at which the partition samples the request, and a top counter the value held one edge after the register block samples it.
+Either value includes every event of the cycles before that edge and none after it.
 An event and its counter are a few cycles apart inside the block, so read counters when traffic has stopped if you need an exact figure.
 The counters of shard operations (``OPS_INSERT`` and ``OPS_PROBE``) are exact at any time, so two reads of them a known number of cycles apart give the issue rate.
 

@@ -115,8 +115,8 @@ Pipeline
      - 19
    * - ``shard_out_valid`` to ``sample_valid`` (two stations, estimator loop, output register)
      - 8
-   * - register access to a top register
-     - 3
+   * - register access to a top register (address decode, read multiplexer, port register)
+     - 4
    * - register access to a partition register, or a ``TIMEOUT`` write
      - 8
 

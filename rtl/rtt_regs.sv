@@ -108,16 +108,38 @@ module rtt_regs
       timeout_q <= capped;
   end
 
-  // Read top registers in the start cycle. The parser's clear flag in this
-  // cycle belongs to the edge that sampled the request, as STATUS must.
+  // Register the read select in the start cycle
+  logic                select_valid_q;
+  logic [TOP_REGS-1:0] select_q;
+
+  always_ff @(posedge clk) begin
+    if (reset_q)
+      select_valid_q <= 1'b0;
+    else
+      select_valid_q <= start_q & ~forward;
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_q)
+      select_q <= top_hit & {TOP_REGS{~write_q}};
+  end
+
+  // Read top registers a cycle later. The parser's clear flag is delayed by
+  // that cycle, so that STATUS still belongs to the edge that sampled the
+  // request.
+  logic        clearing_q;
   logic [31:0] top_values [TOP_REGS];
   logic [31:0] top_data;
   logic        top_q;
   logic [31:0] top_data_q;
 
+  always_ff @(posedge clk) begin
+    clearing_q <= clearing;
+  end
+
   assign top_values[0] = ID_VALUE;
   assign top_values[1] = 32'(timeout_q);
-  assign top_values[2] = 32'(clearing);
+  assign top_values[2] = 32'(clearing_q);
   assign top_values[3] = parser_records;
   assign top_values[4] = parser_clear_drops;
   assign top_values[5] = est_samples;
@@ -127,18 +149,18 @@ module rtt_regs
   always_comb begin
     top_data = '0;
     for (int r = 0; r < TOP_REGS; r++)
-      top_data = top_data | (top_values[r] & {32{top_hit[r] & ~write_q}});
+      top_data = top_data | (top_values[r] & {32{select_q[r]}});
   end
 
   always_ff @(posedge clk) begin
     if (reset_q)
       top_q <= 1'b0;
     else
-      top_q <= start_q & ~forward;
+      top_q <= select_valid_q;
   end
 
   always_ff @(posedge clk) begin
-    if (start_q)
+    if (select_valid_q)
       top_data_q <= top_data;
   end
 

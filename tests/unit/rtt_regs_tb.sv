@@ -4,7 +4,7 @@ module rtt_regs_tb;
 
   localparam int PARTITIONS = 4;
   localparam int PARTITION_LATENCY = 2;
-  localparam int TOP_LATENCY = 3;
+  localparam int TOP_LATENCY = 4;
   localparam int FORWARD_LATENCY = PARTITION_LATENCY + 6;
 
   // ID with five table stages in bits 15:8

@@ -240,7 +240,7 @@ module rtt_top_tb;
 
     while (!reg_ack)
       @(posedge clk);
-    if (edge_count + 1 != 9 || reg_rdata !== 32'h5254_0501) begin
+    if (edge_count + 1 != 10 || reg_rdata !== 32'h5254_0501) begin
       $display("first acknowledge at edge %0d with %h", edge_count + 1, reg_rdata);
       errors++;
     end
@@ -277,16 +277,16 @@ module rtt_top_tb;
     report("STATUS.clearing falls after edge 261");
 
     after_edge(300);
-    expect_latency(1'b0, 16'h0000, '0, 3);
-    expect_latency(1'b0, 16'h0014, '0, 3);
-    expect_latency(1'b1, 16'h0003, '0, 3);
+    expect_latency(1'b0, 16'h0000, '0, 4);
+    expect_latency(1'b0, 16'h0014, '0, 4);
+    expect_latency(1'b1, 16'h0003, '0, 4);
     expect_latency(1'b0, 16'h0103, '0, 8);
     expect_latency(1'b0, 16'h01cc, '0, 8);
     expect_latency(1'b1, 16'h0141, 32'h1, 8);
     expect_latency(1'b1, 16'h0001, 32'd5_000, 8);
     expect_read(16'h0181, 32'd0);
     expect_read(16'h0180, 32'd5_000);
-    report("access latencies of 3 and 8 cycles");
+    report("access latencies of 4 and 8 cycles");
 
     // Data from A to B on slot 0, then its acknowledgment from B to A
     for (int k = 0; k < 4; k++) begin

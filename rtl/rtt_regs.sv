@@ -69,12 +69,13 @@ module rtt_regs
     end
   end
 
+  // Sample the request pins every cycle. They hold still until the
+  // acknowledge, and every register that reads them loads in the start cycle,
+  // so no enable from the block has to reach the pin registers.
   always_ff @(posedge clk) begin
-    if (!busy_q) begin
-      write_q <= reg_write;
-      addr_q <= reg_addr;
-      wdata_q <= reg_wdata;
-    end
+    write_q <= reg_write;
+    addr_q <= reg_addr;
+    wdata_q <= reg_wdata;
   end
 
   // Decode the address
@@ -108,7 +109,8 @@ module rtt_regs
       timeout_q <= capped;
   end
 
-  // Register the read select in the start cycle
+  // Register the read select in the start cycle. It and the read data load
+  // every cycle, since only the valid bits beside them mark an access.
   logic                select_valid_q;
   logic [TOP_REGS-1:0] select_q;
 
@@ -120,8 +122,7 @@ module rtt_regs
   end
 
   always_ff @(posedge clk) begin
-    if (start_q)
-      select_q <= top_hit & {TOP_REGS{~write_q}};
+    select_q <= top_hit & {TOP_REGS{~write_q}};
   end
 
   // Read top registers a cycle later. The parser's clear flag is delayed by
@@ -160,8 +161,7 @@ module rtt_regs
   end
 
   always_ff @(posedge clk) begin
-    if (select_valid_q)
-      top_data_q <= top_data;
+    top_data_q <= top_data;
   end
 
   // Forward partition accesses. A TIMEOUT write goes to every partition as
@@ -193,13 +193,17 @@ module rtt_regs
     end
   end
 
+  // The stations and the partition take the request fields only beside the
+  // request, so they load every cycle and only the read flag is held
   always_ff @(posedge clk) begin
-    if (start_q) begin
-      csr_write_q <= timeout_write;
-      csr_addr_q <= timeout_write ? 8'h00 : {2'b00, addr_q[5:0]};
-      csr_wdata_q <= 32'(capped);
+    csr_write_q <= timeout_write;
+    csr_addr_q <= timeout_write ? 8'h00 : {2'b00, addr_q[5:0]};
+    csr_wdata_q <= 32'(capped);
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_q)
       forward_read_q <= ~write_q;
-    end
   end
 
   assign forward_done = |pending_q && (pending_q & ~csr_ack) == '0;

@@ -168,15 +168,17 @@ proc place_array {insts x y width} {
   }
 }
 
-# Place each flop of a group beside the pins that it reaches, and return the group's centre. The
-# flops that reach no pin, such as a station's gate enable register, stand at that centre.
+# Place each flop of a group beside the pins that it reaches, and return the group's centre. A
+# station's enable register, which reaches no pin, and the valid register of a last station, which
+# it drives, stand at that centre beside the station's gate, so that the enable does not wait on
+# the valid's wire to its pin.
 proc place_by_pins {insts} {
   set centres {}
   set inner {}
   foreach inst $insts {
     if {![is_flop $inst]} continue
     set points [linked_pins $inst]
-    if {![llength $points]} {
+    if {![llength $points] || [string match {*.g_last.valid_q*} [$inst getName]]} {
       lappend inner $inst
       continue
     }
@@ -255,9 +257,16 @@ foreach lane {0 1 2 3} {
     }
     spread {
       # Each flop stands on its own side of the centre, halfway to the stations 3 it feeds on
-      # that side, so that the lanes' flops spread along the channel
+      # that side, so that the lanes' flops spread along the channel. The enable registers stand
+      # at the centre of the data flops, beside the station's gate.
+      set enables {}
+      set points {}
       foreach flop $station_2 {
         if {![is_flop $flop]} continue
+        if {[string match {*.enable_q*} [$flop getName]]} {
+          lappend enables $flop
+          continue
+        }
         set targets [linked_flop_points $flop]
         if {![llength $targets]} continue
         set reach {}
@@ -272,6 +281,10 @@ foreach lane {0 1 2 3} {
           set x [expr {$centre_x + $side_x * [tcl::mathfunc::min {*}$reach] / 2.0}]
         }
         place_centred $flop $x [expr {$centre_y + $side_y * $channel / 4}]
+        lappend points [list $x [expr {$centre_y + $side_y * $channel / 4}]]
+      }
+      foreach flop $enables {
+        place_centred $flop {*}[mean_point $points]
       }
     }
     vertical {

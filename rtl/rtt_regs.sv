@@ -194,7 +194,7 @@ module rtt_regs
   end
 
   // The stations and the partition take the request fields only beside the
-  // request, so they load every cycle and only the read flag is held
+  // request, so they load every cycle and only the read flag is held.
   always_ff @(posedge clk) begin
     csr_write_q <= timeout_write;
     csr_addr_q <= timeout_write ? 8'h00 : {2'b00, addr_q[5:0]};

@@ -325,6 +325,16 @@ Earlier rows need their commit and four threads, and the experiments need the ch
      - as the top's route
      - not kept
      - ``fcd3267``
+   * - :doc:`top_station_gates`
+     - top
+     - global route
+     - +41.9 placed, -175.1 routed
+     - 0 placed, -16,268 routed
+     - +6.3
+     - 53 gcell edges, up to 157%
+     - not run
+     - 197,691
+     - ``6bfd737``
 
 :doc:`equivalence` records the proofs of both placed netlists against the RTL and the failure on a netlist changed by hand.
 "Working RTL" means the RTL of the top as it stood in the working tree during these runs, before it was committed: the last crossbar station split into a west and an east copy, the estimator loop being reworked and, for a while, a third sample station.

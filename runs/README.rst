@@ -335,6 +335,16 @@ Earlier rows need their commit and four threads, and the experiments need the ch
      - not run
      - 197,691
      - ``6bfd737``
+   * - :doc:`top_station_gates`
+     - top
+     - detailed route, extracted
+     - -234.3
+     - -7,926
+     - +2.8
+     - as the global route
+     - 8,139
+     - 197,691
+     - ``6bfd737``
 
 :doc:`equivalence` records the proofs of both placed netlists against the RTL and the failure on a netlist changed by hand.
 "Working RTL" means the RTL of the top as it stood in the working tree during these runs, before it was committed: the last crossbar station split into a west and an east copy, the estimator loop being reworked and, for a while, a third sample station.

@@ -125,6 +125,73 @@ The worst paths left at global route are hops between stations, or from a statio
 They move by more than 100 ps between runs that differ only in where a few registers stand, so the global-route WNS of the last three rows shows the spread of the flow and not an effect of the change.
 What remains in the register block is the decode in the start cycle from the pin registers to ``pending_q``, ``csr_req_q`` and ``timeout_q``.
 
+Detailed route
+--------------
+
+The layout of ``6bfd737`` was then routed (``make final``, 40 minutes at most) and timed on its extracted wires, with the partitions through their views, beside the layout of ``f139eb1``.
+Both routes stop after five rounds with violations left, so these figures follow unfinished routes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Router violations
+   * - ``f139eb1``
+     - -235.9
+     - -20,638
+     - +10.8
+     - 8,224
+   * - ``6bfd737``
+     - -234.3
+     - -7,926
+     - +2.8
+     - 8,139
+
+.. list-table:: Worst setup slack by group on extracted wires (ps), failing endpoints in brackets
+   :header-rows: 1
+
+   * - Group
+     - ``f139eb1``
+     - ``6bfd737``
+   * - clock-gate enables
+     - -123.8 (14)
+     - +128.2 (0)
+   * - register block
+     - -235.9 (93)
+     - -37.8 (19)
+   * - parser stations
+     - -123.8, a gate enable
+     - -119.0, station 2 to station 3 data
+   * - crossbar station 1 to station 2 data
+     - better than -102.8
+     - -234.3
+   * - crossbar station 2 to stations 3 data
+     - -98.7
+     - -155.2
+   * - register bus request stations to the partitions
+     - +19.6 on the path named at right, -79.2 at worst
+     - -186.6
+   * - estimator
+     - -76.5 (105)
+     - -44.7 (49)
+   * - sample outputs
+     - -3.7 (4)
+     - +1.6 (0)
+
+.. code-block:: text
+
+   u_crossbar.g_lane[0].station_1_record_q[106]$_DFF_P_ u_crossbar.g_lane[0].u_station_2.data_q[106]$_DFF_P_ -234.26
+   g_csr[3].u_request_station.data_q[16]$_DFF_P_ u_partition_3 -186.62
+   u_crossbar.g_lane[1].u_station_2.data_q[112]$_DFF_P_ u_crossbar.g_lane[1].u_station_3_west.data_q[112]$_DFF_P_ -155.21
+
+The gates and the register read are closed, and the hops out of the stations that now load every cycle are worse.
+The request station of partition 3 is clocked at 624 ps against 565 ps when it was gated, and its wire to the partition pin takes 350 ps against 270 ps.
+Crossbar station 1 of lane 0 is clocked at 691 ps against 594 ps, and its hop to station 2 has 19 repeaters (about 700 ps) against 5 (about 360 ps), with a first detour of 46 um south to the inverter behind the flop.
+The clock tree puts the ungated stations, now leaves of the main tree, later than the gated ones were, and repair builds long chains of small repeaters on some of their hops.
+
 Checks
 ------
 
@@ -135,6 +202,6 @@ The unit benches of the top, the register block and the estimator bank, the late
 The placed netlist of ``6bfd737`` is proved equal to the RTL (``make equiv NETLIST_STAGE=3_place NETLIST_STEP=place``), every one of its 40 chains shifts (``tests/scan/run.sh rtt_top build/rtt_top/3_place.v``), and ``make check-floorplan`` passes.
 The station placement found every station and fixed 7,008 station and port cells (7,020 before).
 
-Not run: detailed routing, extraction and the sign-off timing of the new layout, flat timing, power and IR.
+Not run: the sign-off checks of the new layout, flat timing, power and IR.
 The register port inputs are squeezed between setup and hold, since their pin registers are clocked about 70 ps ahead of the mean arrival that the port budget counts from: without the hold multiplexer, hold repair added up to six buffers to a pin register's input and left -27 ps of setup at the clock-tree stage of ``56dbfd2``, and the global route of that run missed hold by 11.8 ps on ``reg_req`` to ``busy_q``.
 The flops that now load every cycle add clock power that no run has measured.

@@ -168,20 +168,32 @@ proc place_array {insts x y width} {
   }
 }
 
-# Place each flop of a group beside the pins that it reaches, and return the group's centre
+# Place each flop of a group beside the pins that it reaches, and return the group's centre. A
+# station's enable register, which reaches no pin, and the valid register of a last station, which
+# it drives, stand at that centre beside the station's gate, so that the enable does not wait on
+# the valid's wire to its pin.
 proc place_by_pins {insts} {
   set centres {}
+  set inner {}
   foreach inst $insts {
     if {![is_flop $inst]} continue
     set points [linked_pins $inst]
-    if {![llength $points]} {
-      error "[$inst getName] reaches no port or partition pin"
+    if {![llength $points] || [string match {*.g_last.valid_q*} [$inst getName]]} {
+      lappend inner $inst
+      continue
     }
     set centre [mean_point $points]
     place_centred $inst {*}$centre
     lappend centres $centre
   }
-  mean_point $centres
+  if {![llength $centres]} {
+    error "no flop of [[lindex $insts 0] getName] reaches a port or partition pin"
+  }
+  set centre [mean_point $centres]
+  foreach inst $inner {
+    place_centred $inst {*}$centre
+  }
+  return $centre
 }
 
 # Find the cluster, its centre and the south band
@@ -233,8 +245,9 @@ foreach lane {0 1 2 3} {
 # shard inputs. Each station 2 stands in the horizontal channel next to the centre, on the side
 # and in the half of its own partition, and the crossbar's reset register at the centre.
 foreach lane {0 1 2 3} {
-  set first [place_by_pins [instances_under "u_crossbar.g_lane\[$lane\].u_station_1."]]
-  place_by_pins [instances_under "u_crossbar.g_lane\[$lane\].u_station_3"]
+  set first [place_by_pins [instances_under "u_crossbar.g_lane\[$lane\].station_1_record_q"]]
+  place_by_pins [instances_under "u_crossbar.g_lane\[$lane\].u_station_3_west."]
+  place_by_pins [instances_under "u_crossbar.g_lane\[$lane\].u_station_3_east."]
   set side_x [expr {[lindex $first 0] < $centre_x ? -1 : 1}]
   set side_y [expr {[lindex $first 1] < $centre_y ? -1 : 1}]
   set station_2 [instances_under "u_crossbar.g_lane\[$lane\].u_station_2."]
@@ -244,9 +257,16 @@ foreach lane {0 1 2 3} {
     }
     spread {
       # Each flop stands on its own side of the centre, halfway to the stations 3 it feeds on
-      # that side, so that the lanes' flops spread along the channel
+      # that side, so that the lanes' flops spread along the channel. The enable registers stand
+      # at the centre of the data flops, beside the station's gate.
+      set enables {}
+      set points {}
       foreach flop $station_2 {
         if {![is_flop $flop]} continue
+        if {[string match {*.enable_q*} [$flop getName]]} {
+          lappend enables $flop
+          continue
+        }
         set targets [linked_flop_points $flop]
         if {![llength $targets]} continue
         set reach {}
@@ -261,6 +281,10 @@ foreach lane {0 1 2 3} {
           set x [expr {$centre_x + $side_x * [tcl::mathfunc::min {*}$reach] / 2.0}]
         }
         place_centred $flop $x [expr {$centre_y + $side_y * $channel / 4}]
+        lappend points [list $x [expr {$centre_y + $side_y * $channel / 4}]]
+      }
+      foreach flop $enables {
+        place_centred $flop {*}[mean_point $points]
       }
     }
     vertical {

@@ -30,6 +30,14 @@ proc repair_round {kind} {
       repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
     }
     hold {
+      # The top's global routes give its clock nets about 70% more capacitance than extraction
+      # does, which clocks its registers some 30 ps late against the partitions' pins and buys
+      # thousands of needless hold buffers. There hold is timed on placement estimates, which
+      # came within 10% of the extracted tree.
+      if {$::env(GRT_HOLD_ESTIMATE) eq "placement"} {
+        set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+        estimate_parasitics -placement
+      }
       repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
     }
   }

@@ -72,6 +72,9 @@ export GRT_ALLOW_CONGESTION = 1
 # The top routes for at most 40 minutes, which leaves what is still open to the pending list
 export ROUTE_TIME_LIMIT = 2400
 export GRT_REPAIR_DESIGN = 0
+# Hold on the global routes is timed with the clock as placed, since those routes overstate the
+# tree
+export GRT_HOLD_ESTIMATE = placement
 export ECO_HOLD_MARGIN = 2
 # The top keeps its first routes as they are, since an ECO waits for a clean route
 export ECO_REPAIR = 0

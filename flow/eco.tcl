@@ -56,13 +56,9 @@ foreach net [dict values $changed_nets] {
 }
 puts "routing [dict size $changed_nets] nets of changed cells again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_3_eco_congestion.rpt
-set limit {}
-if {$::env(ROUTE_TIME_LIMIT) > 0} {
-  set limit [list -droute_time_limit $::env(ROUTE_TIME_LIMIT)]
-}
 detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -verbose 1 {*}$limit
+  -verbose 1 {*}[routing_options detailed_route]
 
 time_extracted 5_3_eco
 save_stage 5_3_eco

@@ -10,11 +10,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 
 # Route globally and stop on any overflow, since detailed routing of an overfull die does not end,
 # unless the level's settings accept what is left
-set congestion {}
-if {$::env(GRT_ALLOW_CONGESTION)} {
-  set congestion -allow_congestion
-}
-global_route {*}$congestion -congestion_report_file $::env(REPORTS_DIR)/5_1_grt_congestion.rpt
+global_route {*}[routing_options global_route] -congestion_report_file $::env(REPORTS_DIR)/5_1_grt_congestion.rpt
 estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
 

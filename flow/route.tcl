@@ -6,18 +6,10 @@ load_stage 5_1_grt
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_ROUTING_LAYERS)
-set congestion {}
-if {$::env(GRT_ALLOW_CONGESTION)} {
-  set congestion -allow_congestion
-}
-global_route {*}$congestion -congestion_report_file $::env(REPORTS_DIR)/5_2_route_congestion.rpt
+global_route {*}[routing_options global_route] -congestion_report_file $::env(REPORTS_DIR)/5_2_route_congestion.rpt
 
 # Route in detail on the level's own layers, within the level's time limit if it has one
-set limit {}
-if {$::env(ROUTE_TIME_LIMIT) > 0} {
-  set limit [list -droute_time_limit $::env(ROUTE_TIME_LIMIT)]
-}
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -verbose 1 {*}$limit
+  -verbose 1 {*}[routing_options detailed_route]
 save_stage 5_route

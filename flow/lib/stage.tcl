@@ -25,11 +25,35 @@ proc read_libraries {} {
 proc read_timing {} {
   read_sdc $::env(SDC_FILE)
   source $::env(PLATFORM_DIR)/setRC.tcl
+
+  # Estimate signal wires on the level's bus layers where it names them, in place of the kit's
+  # average, which makes a long span look about 2.5 times slower
+  if {[info exists ::env(SIGNAL_WIRE_LAYERS)] && $::env(SIGNAL_WIRE_LAYERS) ne ""} {
+    set_wire_rc -signal -layers $::env(SIGNAL_WIRE_LAYERS)
+  }
 }
 
 proc load_stage {name} {
   read_db $::env(RESULTS_DIR)/$name.odb
   read_timing
+}
+
+# Options that the level's settings add to a router command: the congestion that global routing
+# may leave, and the time limit of detailed routing
+proc routing_options {command} {
+  switch $command {
+    global_route {
+      if {$::env(GRT_ALLOW_CONGESTION)} {
+        return -allow_congestion
+      }
+    }
+    detailed_route {
+      if {$::env(ROUTE_TIME_LIMIT) > 0} {
+        return [list -droute_time_limit $::env(ROUTE_TIME_LIMIT)]
+      }
+    }
+  }
+  return {}
 }
 
 # Write the database for the router and DEF for the open tools and sign-off

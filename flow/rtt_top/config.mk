@@ -41,7 +41,7 @@ export PDN_M9 = 1.6 1.0 21.6
 export PLACE_DENSITY = 0.60
 # Crossbar stations 2 spread along the horizontal channel, each halfway to its nearest station 3
 export STATION_2 = spread
-# Placement times wires as on the bus layers, which the router gives long nets
+# Every stage that times estimates wires as on the bus layers, which the router gives long nets
 export SIGNAL_WIRE_LAYERS = M6 M7
 export SETUP_MARGIN = 10
 export HOLD_MARGIN = 0

@@ -3,11 +3,6 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_LIB)/clock.tcl
 load_stage 3_place
-
-# Estimate signal wires on the bus layers, as placement did
-if {[info exists ::env(SIGNAL_WIRE_LAYERS)] && $::env(SIGNAL_WIRE_LAYERS) ne ""} {
-  set_wire_rc -signal -layers $::env(SIGNAL_WIRE_LAYERS)
-}
 set_dont_use $::env(PLACE_DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_ROUTING_LAYERS)

@@ -5,12 +5,6 @@ load_stage 2_3_scan
 set_dont_use $::env(PLACE_DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Estimate wires on the given layers, where the buses will be routed, in place of the kit's
-# average, which makes a long span look about 2.5 times slower
-if {[info exists ::env(SIGNAL_WIRE_LAYERS)] && $::env(SIGNAL_WIRE_LAYERS) ne ""} {
-  set_wire_rc -signal -layers $::env(SIGNAL_WIRE_LAYERS)
-}
-
 # Place for wire length first; scan chains are stitched from this placement
 global_placement -density $::env(PLACE_DENSITY)
 save_stage 3_1_place_gp

@@ -166,7 +166,7 @@ $(STAMP_DIR)/cts: $(STAMP_DIR)/place FORCE
 	$(call stage,$@,$(RESULTS_DIR)/3_place.odb $(SDC_FILE) $(FLOW_DIR)/cts.tcl flow/shift_hold.tcl $(FLOW_LIB)/clock.tcl $(FLOW_INPUTS) $(FAST_BLOCK_LIBS),$(SETTINGS),$(both_corners) $(call pnr_run,$(FLOW_DIR)/cts.tcl,$(LOG_DIR)/4_1_cts.log) && $(both_corners) MODE=shift $(call pnr_run,flow/shift_hold.tcl,$(LOG_DIR)/4_2_shift_hold.log))
 
 $(STAMP_DIR)/grt: $(STAMP_DIR)/cts FORCE
-	$(call stage,$@,$(RESULTS_DIR)/4_cts.odb $(SDC_FILE) flow/global_route.tcl $(FLOW_INPUTS),$(SETTINGS),$(both_corners) $(call pnr_run,flow/global_route.tcl,$(LOG_DIR)/5_1_grt.log))
+	$(call stage,$@,$(RESULTS_DIR)/4_cts.odb $(SDC_FILE) flow/global_route.tcl tools/pnr_hooks.tcl $(FLOW_INPUTS),$(SETTINGS),$(both_corners) $(call pnr_run,flow/global_route.tcl,$(LOG_DIR)/5_1_grt.log))
 
 $(STAMP_DIR)/route: $(STAMP_DIR)/grt FORCE
 	$(call stage,$@,$(RESULTS_DIR)/5_1_grt.odb $(SDC_FILE) flow/route.tcl $(FLOW_INPUTS),$(SETTINGS),$(both_corners) $(call pnr_run,flow/route.tcl,$(LOG_DIR)/5_2_route.log))

@@ -66,12 +66,16 @@ BLOCK_GDS = $(BUILD)/rtt_partition/6_final.gds
 # Routing and fill
 export ROUTE_SETUP_MARGIN = 5
 # The first pass routes the top with the few dozen gcells of overflow that its global route leaves
-# after the clock tree. Repair of limits on the top's global routes did not end in 25 minutes, so
-# the clock tree stage's repair stands.
+# after the clock tree
 export GRT_ALLOW_CONGESTION = 1
 # The top routes for at most 40 minutes, which leaves what is still open to the pending list
 export ROUTE_TIME_LIMIT = 2400
-export GRT_REPAIR_DESIGN = 0
+# Repair limits on the global routes, where the scan enable nets first show their length, without
+# the crosstalk cures that no limit asks for and that kept the repair from ending. A fifth of each
+# limit is kept for detailed routing, since the top has no ECO after it yet.
+export GRT_REPAIR_DESIGN = 1
+export REPAIR_CROSSTALK = 0
+export GRT_LIMIT_MARGIN = 20
 export ECO_HOLD_MARGIN = 2
 # The top keeps its first routes as they are, since an ECO waits for a clean route
 export ECO_REPAIR = 0

@@ -169,7 +169,7 @@ $(STAMP_DIR)/grt: $(STAMP_DIR)/cts FORCE
 	$(call stage,$@,$(RESULTS_DIR)/4_cts.odb $(SDC_FILE) flow/global_route.tcl tools/pnr_hooks.tcl $(FLOW_INPUTS),$(SETTINGS),$(both_corners) $(call pnr_run,flow/global_route.tcl,$(LOG_DIR)/5_1_grt.log))
 
 $(STAMP_DIR)/route: $(STAMP_DIR)/grt FORCE
-	$(call stage,$@,$(RESULTS_DIR)/5_1_grt.odb $(SDC_FILE) flow/route.tcl $(FLOW_INPUTS),$(SETTINGS),$(both_corners) $(call pnr_run,flow/route.tcl,$(LOG_DIR)/5_2_route.log))
+	$(call stage,$@,$(RESULTS_DIR)/5_1_grt.odb $(SDC_FILE) flow/route.tcl tools/pnr_hooks.tcl $(FLOW_INPUTS),$(SETTINGS),$(both_corners) $(call pnr_run,flow/route.tcl,$(LOG_DIR)/5_2_route.log))
 
 # Timing ECO on the extracted wires of the routed layout
 $(STAMP_DIR)/eco: $(STAMP_DIR)/route FORCE

@@ -325,6 +325,16 @@ Earlier rows need their commit and four threads, and the experiments need the ch
      - as the top's route
      - not kept
      - ``fcd3267``
+   * - :doc:`top_limit_repair`
+     - top
+     - final, extracted, sign-off ``electrical``
+     - -157.3
+     - -17,240
+     - +10.1
+     - 220 gcell edges at the route's start
+     - 8,878
+     - 196,952
+     - ``ba00f9f``
 
 :doc:`equivalence` records the proofs of both placed netlists against the RTL and the failure on a netlist changed by hand.
 "Working RTL" means the RTL of the top as it stood in the working tree during these runs, before it was committed: the last crossbar station split into a west and an east copy, the estimator loop being reworked and, for a while, a third sample station.

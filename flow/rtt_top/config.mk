@@ -41,7 +41,7 @@ export PDN_M9 = 1.6 1.0 21.6
 export PLACE_DENSITY = 0.60
 # Crossbar stations 2 spread along the horizontal channel, each halfway to its nearest station 3
 export STATION_2 = spread
-# Placement times wires as on the bus layers, which the router gives long nets
+# Every stage that times estimates wires as on the bus layers, which the router gives long nets
 export SIGNAL_WIRE_LAYERS = M6 M7
 export SETUP_MARGIN = 10
 export HOLD_MARGIN = 0
@@ -66,12 +66,16 @@ BLOCK_GDS = $(BUILD)/rtt_partition/6_final.gds
 # Routing and fill
 export ROUTE_SETUP_MARGIN = 5
 # The first pass routes the top with the few dozen gcells of overflow that its global route leaves
-# after the clock tree. Repair of limits on the top's global routes did not end in 25 minutes, so
-# the clock tree stage's repair stands.
+# after the clock tree
 export GRT_ALLOW_CONGESTION = 1
 # The top routes for at most 40 minutes, which leaves what is still open to the pending list
 export ROUTE_TIME_LIMIT = 2400
-export GRT_REPAIR_DESIGN = 0
+# Repair limits on the global routes, where the scan enable nets first show their length, without
+# the crosstalk cures that no limit asks for and that kept the repair from ending. A fifth of each
+# limit is kept for detailed routing, since the top has no ECO after it yet.
+export GRT_REPAIR_DESIGN = 1
+export REPAIR_CROSSTALK = 0
+export GRT_LIMIT_MARGIN = 20
 # Hold on the global routes is timed with the clock as placed, since those routes overstate the
 # tree
 export GRT_HOLD_ESTIMATE = placement

@@ -14,11 +14,13 @@ export CORE_MARGIN = 1.08
 export CLUSTER_CHANNEL = 11.952
 export SOUTH_BAND = 20.52
 # The east strip widens until the outline is 3:2, and never below the 190 um that the estimator
-# banks and the sample stations beside them need
+# banks and the sample stations beside them need. It gives way to the die area goal of the
+# limits.
 export DIE_ASPECT = 1.5
 export EAST_STRIP_MIN = 190
 export MACRO_HALO = 1.08
-export PIN_CHANNEL = 6.48
+# 135.5 M5 pitches, so that the pins of both facing columns lie halfway between M5 tracks
+export PIN_CHANNEL = 6.504
 export STRIP_SOUTH_GAP = 28.08
 # Two channel widths, because the channels of the banks on both sides open into the gap
 export BANK_GAP = 12.96
@@ -27,7 +29,8 @@ export TAP_ROW_MIN = 5.4
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PIN_LAYER_SOUTH = M5
-# Sample pins at twice the parser pins' spacing, which puts them under the estimator banks
+# Sample pins at twice the parser pins' spacing, which puts them under the estimator banks, and
+# the register port and scan pins at the same spacing west of them, under the register block
 export SAMPLE_PIN_PITCH = 0.448
 
 # Power grid

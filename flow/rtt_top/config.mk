@@ -43,7 +43,9 @@ export PDN_M9 = 1.6 1.0 21.6
 # Placement
 export PLACE_DENSITY = 0.60
 # Crossbar stations 2 spread along the horizontal channel, each halfway to its nearest station 3
-export STATION_2 = spread
+export STATION_2 = split
+# Cell area of the register block's registers over the area of its fence
+export REGISTER_FENCE_DENSITY = 0.25
 # Placement times wires as on the bus layers, which the router gives long nets
 export SIGNAL_WIRE_LAYERS = M6 M7
 export SETUP_MARGIN = 10

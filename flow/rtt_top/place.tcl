@@ -11,6 +11,40 @@ if {[info exists ::env(SIGNAL_WIRE_LAYERS)] && $::env(SIGNAL_WIRE_LAYERS) ne ""}
   set_wire_rc -signal -layers $::env(SIGNAL_WIRE_LAYERS)
 }
 
+# Fence the register block at the east end of the horizontal channel, beside the stations of
+# the register bus and above its port pins, so that its registers stand on a few clock leaves
+set block [ord::get_db_block]
+set partition_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "rtt_partition"} {
+    lappend partition_boxes [$inst getBBox]
+  }
+}
+set cluster_east [tcl::mathfunc::max {*}[lmap box $partition_boxes { $box xMax }]]
+set cluster_south [tcl::mathfunc::min {*}[lmap box $partition_boxes { $box yMin }]]
+set cluster_north [tcl::mathfunc::max {*}[lmap box $partition_boxes { $box yMax }]]
+set channel [expr {round($::env(CLUSTER_CHANNEL) * [$block getDbUnitsPerMicron])}]
+set register_cells {}
+set register_area 0
+foreach inst [$block getInsts] {
+  if {[string match u_regs.* [$inst getName]]} {
+    lappend register_cells $inst
+    set master [$inst getMaster]
+    set register_area [expr {$register_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+}
+set side [expr {round(sqrt($register_area / $::env(REGISTER_FENCE_DENSITY)))}]
+set fence_west [expr {$cluster_east + 2 * $channel}]
+set fence_south [expr {($cluster_south + $cluster_north - $side) / 2}]
+set region [odb::dbRegion_create $block register_block]
+odb::dbBox_create $region $fence_west $fence_south [expr {$fence_west + $side}] [expr {$fence_south + $side}]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region register_block]
+foreach inst $register_cells {
+  $group addInst $inst
+}
+puts "fenced [llength $register_cells] register block cells in [format %.1f [microns $side]] um square at ([microns $fence_west], [microns $fence_south])"
+
 # Place for wire length first; scan chains are stitched from this placement
 global_placement -density $::env(PLACE_DENSITY)
 save_stage 3_1_place_gp

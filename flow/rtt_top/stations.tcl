@@ -209,6 +209,11 @@ foreach bterm [$block getBTerms] {
   if {![regexp {^(parser_|sample_|reg_)} [$bterm getName]]} continue
   set pin_x [lindex [box_centre [$bterm getBBox]] 0]
   foreach flop [port_flops $bterm] {
+    # Take a port register of the register block out of the block's fence
+    set group [$flop getGroup]
+    if {$group ne "NULL"} {
+      $group removeInst $flop
+    }
     place_centred $flop $pin_x [expr {$core_south + 0.135}]
     incr port_count
   }
@@ -216,12 +221,14 @@ foreach bterm [$block getBTerms] {
 puts "placed $port_count port registers over their pins"
 
 # Place parser stations 2 at the foot of the vertical channel, with the parser's reset register,
-# clear timer and event registers that they share, and stations 3 beside the lane inputs
+# clear timer, event registers and the counters that add them up, and stations 3 beside the lane
+# inputs. The counters' adders stay beside their events, and the register read that fetches them
+# is a plain select.
 set parser_middle {}
 foreach lane {0 1 2 3} {
   lappend parser_middle {*}[instances_under "u_parser.g_lane\[$lane\].u_station_2."]
 }
-foreach prefix {u_parser.reset_q u_parser.u_clear. u_parser.accepted_q u_parser.dropped_q} {
+foreach prefix {u_parser.reset_q u_parser.u_clear. u_parser.accepted_q u_parser.dropped_q u_parser.records_q u_parser.clear_drops_q} {
   lappend parser_middle {*}[instances_under $prefix]
 }
 place_array $parser_middle $centre_x $band_middle [expr {3 * $channel}]
@@ -242,23 +249,34 @@ foreach lane {0 1 2 3} {
     centre {
       place_array $station_2 [expr {$centre_x + $side_x * 2 * $channel}] [expr {$centre_y + $side_y * $channel / 4}] [expr {2 * $channel}]
     }
-    spread {
-      # Each flop stands on its own side of the centre, halfway to the stations 3 it feeds on
-      # that side, so that the lanes' flops spread along the channel
+    spread - west - split {
+      # Each flop stands halfway to the station 3 that it feeds in one arm of the channel, so
+      # that the lanes' flops spread along that arm: the arm on the lane's own side, or the
+      # west arm for every lane, since the east arm also carries the register and sample buses.
+      # Split keeps the west lanes in the west arm and puts the east lanes' flops in the vertical
+      # channel, halfway between their station 1 and the centre.
+      if {$::env(STATION_2) eq "split" && $side_x > 0} {
+        foreach flop $station_2 {
+          if {![is_flop $flop]} continue
+          place_centred $flop [expr {$centre_x + $side_x * $channel / 4}] [expr {([lindex $first 1] + $centre_y) / 2}]
+        }
+        continue
+      }
+      set arm [expr {$::env(STATION_2) eq "west" ? -1 : $side_x}]
       foreach flop $station_2 {
         if {![is_flop $flop]} continue
         set targets [linked_flop_points $flop]
         if {![llength $targets]} continue
         set reach {}
         foreach point $targets {
-          set offset [expr {([lindex $point 0] - $centre_x) * $side_x}]
+          set offset [expr {([lindex $point 0] - $centre_x) * $arm}]
           if {$offset > 0} {
             lappend reach $offset
           }
         }
         set x $centre_x
         if {[llength $reach]} {
-          set x [expr {$centre_x + $side_x * [tcl::mathfunc::min {*}$reach] / 2.0}]
+          set x [expr {$centre_x + $arm * [tcl::mathfunc::min {*}$reach] / 2.0}]
         }
         place_centred $flop $x [expr {$centre_y + $side_y * $channel / 4}]
       }
@@ -274,17 +292,20 @@ foreach lane {0 1 2 3} {
 }
 place_array [instances_under u_crossbar.reset_q] $centre_x $centre_y 2
 
-# Place sample stations 1 and the register bus stations where the horizontal channel meets the
-# strip, and sample stations 2 in the strip, level with their estimator bank
-set channel_end {}
-foreach shard {0 1 2 3} {
-  lappend channel_end {*}[instances_under "g_shard\[$shard\].u_sample_station_1."]
+# Place sample stations 1 and the register bus stations in the strip, for each half of the
+# cluster halfway between the horizontal channel and the middle of its partitions. Their buses
+# then leave the channel at the pin corners and cross over the partitions on M6, because the east
+# arm of the channel has no tracks left beside the crossbar.
+set half_offset [expr {($centre_y - $cluster_south + $channel / 2) / 4}]
+foreach {side members} {-1 {0 1} 1 {2 3}} {
+  set cells {}
+  foreach index $members {
+    lappend cells {*}[instances_under "g_shard\[$index\].u_sample_station_1."]
+    lappend cells {*}[instances_under "g_csr\[$index\].u_request_station."]
+    lappend cells {*}[instances_under "g_csr\[$index\].u_response_station."]
+  }
+  place_array $cells [expr {$cluster_east + $channel}] [expr {$centre_y + $side * $half_offset}] [expr {2 * $channel}]
 }
-foreach partition {0 1 2 3} {
-  lappend channel_end {*}[instances_under "g_csr\[$partition\].u_request_station."]
-  lappend channel_end {*}[instances_under "g_csr\[$partition\].u_response_station."]
-}
-place_array $channel_end [expr {$cluster_east + $channel}] $centre_y [expr {2 * $channel}]
 
 foreach shard {0 1 2 3} {
   set points {}

@@ -42,7 +42,9 @@ export PDN_M9 = 1.6 1.0 21.6
 
 # Placement
 export PLACE_DENSITY = 0.60
-# Crossbar stations 2 spread along the horizontal channel, each halfway to its nearest station 3
+# Crossbar stations 2 of the west lanes spread along the west arm of the horizontal channel, each
+# halfway to its west station 3, and those of the east lanes in the vertical channel, each halfway
+# between its station 1 and the centre, since the east arm carries the register and sample buses
 export STATION_2 = split
 # Cell area of the register block's registers over the area of its fence
 export REGISTER_FENCE_DENSITY = 0.25

@@ -249,12 +249,11 @@ foreach lane {0 1 2 3} {
     centre {
       place_array $station_2 [expr {$centre_x + $side_x * 2 * $channel}] [expr {$centre_y + $side_y * $channel / 4}] [expr {2 * $channel}]
     }
-    spread - west - split {
-      # Each flop stands halfway to the station 3 that it feeds in one arm of the channel, so
-      # that the lanes' flops spread along that arm: the arm on the lane's own side, or the
-      # west arm for every lane, since the east arm also carries the register and sample buses.
-      # Split keeps the west lanes in the west arm and puts the east lanes' flops in the vertical
-      # channel, halfway between their station 1 and the centre.
+    spread - split {
+      # Each flop stands on its own side of the centre, halfway to the stations 3 it feeds on
+      # that side, so that the lanes' flops spread along the channel. Split keeps the west lanes
+      # so and puts the east lanes' flops in the vertical channel, halfway between their station 1
+      # and the centre, because the east arm also carries the register and sample buses.
       if {$::env(STATION_2) eq "split" && $side_x > 0} {
         foreach flop $station_2 {
           if {![is_flop $flop]} continue
@@ -262,21 +261,20 @@ foreach lane {0 1 2 3} {
         }
         continue
       }
-      set arm [expr {$::env(STATION_2) eq "west" ? -1 : $side_x}]
       foreach flop $station_2 {
         if {![is_flop $flop]} continue
         set targets [linked_flop_points $flop]
         if {![llength $targets]} continue
         set reach {}
         foreach point $targets {
-          set offset [expr {([lindex $point 0] - $centre_x) * $arm}]
+          set offset [expr {([lindex $point 0] - $centre_x) * $side_x}]
           if {$offset > 0} {
             lappend reach $offset
           }
         }
         set x $centre_x
         if {[llength $reach]} {
-          set x [expr {$centre_x + $arm * [tcl::mathfunc::min {*}$reach] / 2.0}]
+          set x [expr {$centre_x + $side_x * [tcl::mathfunc::min {*}$reach] / 2.0}]
         }
         place_centred $flop $x [expr {$centre_y + $side_y * $channel / 4}]
       }

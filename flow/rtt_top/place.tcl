@@ -77,6 +77,48 @@ foreach pass {1 2} {
   detailed_placement
 }
 improve_placement
+
+# Split the scan enable nets that drive more than 64 pins, the scan check's limit, in two by
+# place, since repair gives a buffer up to about 70 flops of a dense station array. This is done
+# last, because a fanout limit for repair, or a split before the timing repairs, threw the hold
+# repair on global routes far off.
+set scan_enable_nets [list [[$block findBTerm scan_en] getNet]]
+set split_count 0
+while {[llength $scan_enable_nets]} {
+  set net [lindex $scan_enable_nets 0]
+  set scan_enable_nets [lrange $scan_enable_nets 1 end]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    lappend loads [list [lindex [$inst getLocation] 0] $iterm]
+    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      lappend scan_enable_nets [[$inst findITerm Y] getNet]
+    }
+  }
+  if {[llength $loads] <= 64} continue
+  set moved [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end]
+  set name scan_enable_split_$split_count
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
+  set branch [odb::dbNet_create $block $name]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  set x 0
+  set y 0
+  foreach load $moved {
+    set iterm [lindex $load 1]
+    $iterm disconnect
+    $iterm connect $branch
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    set x [expr {$x + $load_x}]
+    set y [expr {$y + $load_y}]
+  }
+  $buffer setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+  $buffer setPlacementStatus PLACED
+  incr split_count
+}
+puts "split $split_count scan enable nets"
+detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -111,7 +111,8 @@ proc pin_column_x {x orientation} {
 set dbu_per_micron [$block getDbUnitsPerMicron]
 
 # Lay the columns out from the east edge: a group's columns face across the pin channel, and
-# the groups stand back to back
+# the groups stand back to back at least one M5 pitch apart, since the few nanometres that the
+# half-track rule leaves otherwise break the spacing of the macros' obstructions
 set column_orientations {{R180 MY} {MX R0}}
 set column_x {}
 set east [expr {$margin + $core_width}]
@@ -122,7 +123,7 @@ foreach column {3 2 1 0} {
     error "pin channel of [format %.3f $pin_channel] um puts the pins of column $column on an M5 track"
   }
   set column_x [linsert $column_x 0 $x]
-  set east [expr {$x - ($pins_west ? $pin_channel : 0)}]
+  set east [expr {$x - ($pins_west ? $pin_channel : double($m5_pitch) / $dbu_per_micron)}]
 }
 puts "flow-table columns at x [join [lmap x $column_x { format %.3f $x }] {, }]"
 

@@ -231,9 +231,10 @@ Top
 ~~~
 
 The four partitions form a 2 x 2 cluster with 12 um channels, turned R0 (south-west), MY (south-east), MX (north-west) and R180 (north-east), so that all four pin corners meet at the cluster centre and no net has to cross to a far edge.
-A band of 21.5 um under the cluster holds the port registers of the parser, sample and register ports, and the parser's second stations at the foot of the vertical channel.
-An east strip holds the estimator's four banks of eight ``fakeregfile_128x64`` (each bank two facing 2 x 2 groups, 46.4 x 67.2 um), stacked from the strip's foot, with the register block and the reset synchronizer.
-The strip is widened until the die is 3:2.
+A band of 21.5 um under the cluster holds the port registers of the parser, sample and register ports, and the parser's second stations, event registers and counters at the foot of the vertical channel.
+An east strip holds the estimator's four banks of eight ``fakeregfile_128x64``, stacked from the strip's foot against the east edge, with the register block and the reset synchronizer.
+The strip is widened until the die is 3:2, or until the die reaches its area goal of 310,400 um2, whichever comes first.
+With the partitions of 210.6 um that the partition's layout now gives, the area goal stops the strip first.
 
 .. list-table:: Top sizes at five stages
    :header-rows: 1
@@ -242,20 +243,65 @@ The strip is widened until the die is 3:2.
      - Value
      - Derivation
    * - cluster
-     - 431.04 um square
-     - 2 x 209.52 + 12
+     - 433.15 um square
+     - 2 x 210.6 + 11.952
+   * - core height
+     - 454.68 um
+     - 433.15 + 20.52 for the band, rounded up to 1.08 um
    * - east strip
-     - 249.36 um
-     - the width that makes the die 3:2, and at least 190 um for the banks, register block and stations
+     - 244.01 um
+     - the widest strip that keeps the die within 310,400 um2 (3:2 would need 250.5 um), and at least 190 um
    * - die
-     - 682.56 x 454.68 um
-     - cluster, south band and strip, with 1.08 um margins (aspect 1.50)
+     - 679.32 x 456.84 um
+     - cluster, band and strip, with 1.08 um margins (aspect 1.49, 310,340 um2)
 
 Every top pin is on the south edge.
 The 872 parser pins run from the west end field by field in record order, each field from bit 0 up, the four slots of each bit side by side, 0.224 um apart on M5.
-``clk`` and ``rst_n`` follow under the vertical channel, then the register port and scan, and last the samples, 0.448 um apart at the east end under the estimator banks that send them.
+``clk`` and ``rst_n`` follow under the vertical channel.
+The register port and scan, then the samples, take the east end at 0.448 um, so that the register port pins lie under the register block and the sample pins under the estimator banks that send them.
 The top routes signals on M1 to M7, with M6 (horizontal) and M7 (vertical) over the partitions.
 Its grid adds M6 and M7 straps over everything and M8 and M9 as the feed from the chip grid.
+
+Flow-table pin channels
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``fakeregfile_128x64`` has its 210 signal pins on one 33.6 um edge, on M4, 0.144 um apart (every third M4 track), each a 0.024 um square at the edge.
+Its M4 supply bars end 0.024 um inside that edge.
+Each bank is two groups, and each group is two columns of two macros whose pin edges face across a pin channel.
+The lower macro of each column is turned over, so the pins of the two facing edges lie on the same M4 rows.
+
+Every pin leaves on an M4 stub into the channel and climbs to M5 there.
+Where an M5 track runs through the pin's centre, the router puts the via on the pin itself, and the via's M4 cover then lies within 0.024 um of the supply bar ends and breaks the M4 spacing and end-of-line rules.
+In the first route, all 3,667 violations of the banks lay on the one pin edge of each bank whose pins sat on M5 tracks.
+The other edge of the same channel, and both edges of the second channel, at the same width and pin count, had none, so the channel width is not the limit.
+Each column therefore stands where its pin centres lie halfway between two M5 tracks (0.048 um pitch), and the via falls in the channel, 0.024 um off the edge.
+
+.. list-table:: Pin channel width
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - pin centres across the channel
+     - w + 0.024 um
+     - each pin centre lies 0.012 um inside its edge
+   * - half-track rule on both edges
+     - w + 0.024 = n x 0.048
+     - both centres on the same track phase, halfway between tracks
+   * - width
+     - 6.504 um
+     - n = 136, the nearest to the 6.48 um of the partition's channels; 6.48 um puts one edge on the tracks
+   * - M5 tracks in the channel
+     - 135
+     - 6.504 / 0.048, less about 8 under the M5 straps
+   * - stubs and vias a facing pair
+     - 420
+     - 2 x 210 pins, two vias on separate M5 tracks every 0.144 um row
+
+The 420 vias of a facing pair take two M5 tracks in each 0.144 um row, so the channel uses a few of its 127 free tracks at any height, and the rest carry the wires that run along the channel to its ends.
+The groups stand back to back, at least one M5 pitch apart (56 nm in the present layout), because the 8 nm that the half-track rule alone left between them broke the spacing of the macros' M1 to M3 obstructions.
+The banks move 6.6 um west with the narrower strip, which shortens the hop from the second sample stations to the banks by as much.
+The longest shard-sample hop is from the pin corners of partitions 0 and 2 to their first sample stations in the strip, about 310 um (about 118 ps with repeaters at the rate of the port budgets below), inside the 345 um that the partition budgets assume.
 
 Bus plan
 --------
@@ -279,13 +325,13 @@ The station flops are placed by ``flow/rtt_top/stations.tcl`` from their pins an
    * - crossbar
      - 4 x 191 out, 4 x 752 in
      - lane outputs on the vertical channel to shard inputs along the horizontal channel
-     - station 1 beside the lane output pins, station 2 spread along the horizontal channel on the lane's own side of the centre, station 3 in a west copy (partitions 0 and 2) and an east copy (1 and 3) between the shard input pins of its two partitions
+     - station 1 beside the lane output pins; station 2 of lanes 0 and 2 spread along the west arm of the horizontal channel, and of lanes 1 and 3 in the vertical channel halfway between station 1 and the centre; station 3 in a west copy (partitions 0 and 2) and an east copy (1 and 3) between the shard input pins of its two partitions
      - M6 and M7 over the partition corners
    * - shard samples
      - 4 x 69
      - partition pin corners to the estimator banks
-     - station 1 where the horizontal channel meets the strip, station 2 in the strip level with its bank
-     - M6 east
+     - station 1 in the strip, for each half of the cluster halfway between the horizontal channel and the middle of its partitions, station 2 in the strip level with its bank
+     - M6 east over the partitions
    * - export samples
      - 388
      - banks to the south pins
@@ -294,14 +340,63 @@ The station flops are placed by ``flow/rtt_top/stations.tcl`` from their pins an
    * - register bus
      - 4 x 75 each way
      - register block to the partitions
-     - one request and one response station where the horizontal channel meets the strip
-     - M6
+     - one request and one response station beside the first sample stations
+     - M6 over the partitions
 
 A 12 um channel holds about 187 tracks on each of M6 and M7, and every crossbar bit crosses the centre, so the crossbar must cross over the partition corners, as review row R11 found.
-Each crossbar station 2 flop therefore stands on its own lane's side of the centre, halfway to the nearer station 3 that it feeds, so the flops of a lane spread along the channel instead of crowding the crossing.
-This lengthens the hop from station 1 and sends the far-side wire back across the centre, about 46 mm of wire in all (review row R23), but it takes the flops out of the crossing.
+A station 2 flop of a west lane stands halfway between the centre and the west station 3 that it feeds, so that the lanes' flops spread along the west arm instead of crowding the crossing.
+This lengthens the hop from station 1 and sends the east wire back across the centre (review row R23 counted about 46 mm of wire when all four lanes were spread this way).
+The register and sample buses, which leave the pin corners for the strip, share the east arm, so the east lanes' stations 2 stay out of it (see below).
 Placement times every wire as on M6 and M7, where the router takes the long nets, so that repair does not fill the channels with repeaters for hops that the upper layers carry in one span.
-With both, the global route of the placed top has no more than a few dozen overflowing gcells, against 6% of the die before (:doc:`../runs/top_station2_spread`).
+
+Channel tracks
+~~~~~~~~~~~~~~
+
+The counts below give the wires that cross the east arm of the horizontal channel near the pin corners (x 260 to 300 um), against the tracks that the arm and the partitions beside it offer after the power grid.
+The partitions' pins take their own tracks at the channel edges and are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Tracks
+     - Derivation
+   * - horizontal, in the channel
+     - about 630
+     - M2, M4 and M6 in 11.95 um, less the M2 rails and one M6 strap pair; the global route counts 28 to 36 free tracks a 0.57 um gcell
+   * - horizontal, over one partition
+     - 14.6 a um
+     - M6 at 0.064 um, less a strap pair (0.288 um each) every 10.8 um
+   * - vertical, across a partition edge
+     - 13.8 a um
+     - M7 at 0.064 um, less a strap pair (0.544 um each) every 10.8 um; M1 to M5 stop at the edge
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus in the east arm at x 270 um
+     - Wires, east lanes' stations 2 in the arm
+     - Wires, in the vertical channel
+   * - crossbar, station 2 to east stations 3, lanes 0 and 2
+     - 378
+     - 378
+   * - crossbar, lanes 1 and 3, station 2 to east stations 3
+     - about 150
+     - about 330
+   * - crossbar, lanes 1 and 3, station 1 to station 2 and station 2 to west stations 3
+     - about 380 along the arm, and 378 arriving across the partition edges between x 238 and 303 um
+     - none
+   * - register bus and shard samples
+     - 576 along the arm to the channel end
+     - 576, leaving the channel at the pin corners
+   * - total
+     - about 1,480 along the arm
+     - about 710 along the arm
+
+With the east lanes' stations 2 in the arm, the arm needed more than twice its tracks, and the wires that spilled onto M6 over partitions 1 and 3 had to cross the partition edges on M7 just where the stations' own inputs arrived, so the crossings ran out between x 240 and 320 um.
+With those stations in the vertical channel, and the register and sample stations moved to the strip halves so that their buses leave the channel at the pin corners, the arm carries the crossbar alone, a little over its 630 tracks, and the spill crosses the partition edges where nothing else does.
+The global route then leaves a few gcell edges one track short, but the detailed route still fails in the arm, whose rows fill with the repeaters of these wires (:doc:`../runs/top_route_congestion`).
+The register block stands in a fence beside the channel end, above its port pins, so that its registers share a few clock leaves.
 
 Port budgets
 ------------

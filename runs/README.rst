@@ -325,6 +325,36 @@ Earlier rows need their commit and four threads, and the experiments need the ch
      - as the top's route
      - not kept
      - ``fcd3267``
+   * - :doc:`top_route_congestion`, head layout
+     - top
+     - detailed route
+     - -26.6 placed, -196.7 on global routes
+     - -422 placed, -26,377 on global routes
+     - +7.8
+     - 91 gcell edges
+     - 8,224
+     - 197,257
+     - ``f139eb1``
+   * - :doc:`top_route_congestion`, run 8
+     - top
+     - detailed route
+     - +53.4 placed, -123.5 on global routes
+     - 0 placed, -2,125 on global routes
+     - +1.4
+     - 5 gcell edges
+     - 5,493
+     - 197,624
+     - ``a6e171e``
+   * - :doc:`top_route_congestion`, run 16
+     - top
+     - detailed route
+     - +49.4 placed, -193.3 on global routes
+     - 0 placed, -9,508 on global routes
+     - -0.3
+     - 7 gcell edges
+     - 7,080
+     - 197,120
+     - ``49786e9``
 
 :doc:`equivalence` records the proofs of both placed netlists against the RTL and the failure on a netlist changed by hand.
 "Working RTL" means the RTL of the top as it stood in the working tree during these runs, before it was committed: the last crossbar station split into a west and an east copy, the estimator loop being reworked and, for a while, a third sample station.

@@ -355,6 +355,16 @@ Earlier rows need their commit and four threads, and the experiments need the ch
      - 7,080
      - 197,120
      - ``49786e9``
+   * - :doc:`top_route_congestion`, run 17 (stations 2 spread)
+     - top
+     - detailed route
+     - +40.3 placed, -124.7 on global routes
+     - 0 placed, -11,428 on global routes
+     - +3.2
+     - 75 gcell edges
+     - 6,729
+     - 197,481
+     - ``49786e9`` with ``STATION_2 = spread``
 
 :doc:`equivalence` records the proofs of both placed netlists against the RTL and the failure on a netlist changed by hand.
 "Working RTL" means the RTL of the top as it stood in the working tree during these runs, before it was committed: the last crossbar station split into a west and an east copy, the estimator loop being reworked and, for a while, a third sample station.

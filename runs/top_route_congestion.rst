@@ -2,7 +2,7 @@ Top routing: pin tracks, register fence and station places
 ==========================================================
 
 The top's detailed route had stopped at its 40-minute limit with 8,224 violations, about 3,700 of them in the estimator banks' pin channels and about 4,500 where the horizontal channel leaves the cluster centre.
-This record follows the causes through nine runs from placement to global route and one detailed route.
+This record follows the causes through sixteen runs from placement to global route, three of which were also routed in detail.
 Every run is at four threads on the top alone, with the partition's routed views of the current main.
 
 Flow-table pins on M5 tracks
@@ -39,7 +39,7 @@ Run 4, the same scripts on the wider die, had a calm repair and routed with 118 
   The port registers stay over their pins: with them in the fence, the register port missed by 178 ps on 450 um of wire (run 2).
 * The parser's counters ``records_q`` and ``clear_drops_q`` stand with their event registers at the foot of the vertical channel, so their adders no longer span the die; the register read that fetches them is a plain select, which the register block's read pipelining will carry.
 
-With both, the clock tree stage met to -110 ps (run 7) and then -5 ps (run 8), inserted no more buffers, and the runaway did not recur.
+With both, the clock tree stage met to -110 ps (run 7) and then -5 ps (run 8) and inserted no more buffers, but the runaway came back once more in run 15, so these two fixes make it rarer without ruling it out.
 
 Centre of the cluster
 ---------------------
@@ -163,16 +163,9 @@ Run 14 splits the widest net in two by place as the last step of placement inste
 Detailed route
 --------------
 
-Runs 8, 14 and 16 were routed in detail.
-Each stopped early, after two to four rounds (4 to 8 minutes), with the router's verdict that the violations left lie at obstructions, pins or supply wires and do not move:
-
-.. code-block:: text
-
-   run 8    [WARNING DRT-9910] 5493 violations are left after 2 rounds; this call does not close the route.
-   run 14   [WARNING DRT-9910] 6505 violations are left after 3 rounds; this call does not close the route.
-   run 16   [WARNING DRT-9910] 7080 violations are left after 4 rounds; this call does not close the route.
-            58 at ( 306.96 233.21 ) - ( 308.14 234.72 ): more nets than tracks
-            53 at ( 306.71 240.48 ) - ( 308.15 241.66 ): more nets than tracks
+Runs 8, 14 and 16 were routed in detail, and run 17, which is run 16 with every lane's station 2 spread along the horizontal channel as in run 7 (``STATION_2 = spread``; placed +40.3 ps, 75 short gcell edges, -124.7 ps and TNS -11,428 ps on global routes).
+Each stopped early, after two to four rounds (4 to 10 minutes), because the violations left lay at obstructions, pins or supply wires and no longer moved.
+The places with the most violations in run 16 were in the east arm, at x 307 um on both sides of the channel's middle (58 and 53 violations within about 1.2 um), where the router found more nets than tracks.
 
 .. list-table:: Router violations by region (from the violation reports; the router's totals count a few more)
    :header-rows: 1
@@ -182,44 +175,52 @@ Each stopped early, after two to four rounds (4 to 8 minutes), with the router's
      - Run 8
      - Run 14
      - Run 16
+     - Run 17
    * - flow-table pin channels
      - 3,667
      - 48
      - 45
      - 27
+     - 10
    * - east arm of the horizontal channel, with the partition edges beside it
      - 4,505
      - 4,223
      - 5,294
      - 5,697
+     - 6,046
    * - centre crossing
      - 48
      - 11
      - 136
      - 294
+     - 555
    * - west arm
      - 0
      - 130
      - 133
      - 170
+     - 87
    * - vertical channel, south arm, at the stations 2 of lane 1
      - 3
      - 1,058
      - 863
      - 861
+     - 5
    * - vertical channel, north arm
      - 1
      - 0
      - 1
+     - 0
      - 0
    * - total, router's count
      - 8,224
      - 5,493
      - 6,505
      - 7,080
+     - 6,729
 
 The flow-table channels are clean but for a few end-of-line violations on M4 and M5 inside the first channel; run 14's 24 spacing violations between the groups' backs are gone in run 16.
-The east arm is not: with 5 to 7 short gcell edges instead of 91 it still leaves 4,200 to 5,700 violations, mostly M4 and M2 end-of-line and M6 and M7 shorts among the stations 3 and the repeaters of the long crossbar and partition nets, which can stand nowhere else.
+The east arm is not: with 5 to 7 short gcell edges instead of 91 it still leaves 4,200 to 6,000 violations, mostly M4 and M2 end-of-line and M6 and M7 shorts among the stations 3 and the repeaters of the long crossbar and partition nets, which can stand nowhere else.
 The global route's overflow does not foretell these, since the router fails on pin access and local track use in a channel whose rows are full of repeaters (about 2,900 buffers and 310 flops between x 224 and 330 um in run 8, against 4,400 and 690 in the head layout).
 The spread between runs 8, 14 and 16, whose scripts differ only in one ``scan_en`` buffer and the groups' 48 nm, is the noise of the flow's repairs, about 1,500 violations.
 The east lanes' stations 2, each lane placed as one group, made a new spot of about 900 violations in the vertical channel at y 150 um.
@@ -242,7 +243,7 @@ What failed or went unchecked
 * Why a change of the ``scan_en`` tree before placement's timing repairs throws the hold repair on global routes off (runs 9, 11 and 12) is not known.
 * Runs 1 to 3, 5, 6 and 9 change more than one thing at a time, so the cause of their runaway repair is read from the repair's log, not proven by a run that changes it alone.
 * The register block's paths are no longer among the worst on global routes; run 16's worst is the valid bit of lane 1's station 2, now in the vertical channel, to the clock gate enable of its stations 3 (-193.3 ps).
-* A detailed route of run 16's scripts with every lane's station 2 spread along the horizontal channel, as in run 7, was started last and had not ended when this record was written.
+* Run 17 gives 6,729 violations against run 16's 7,080, within the flow's noise: with the east lanes' stations 2 back in the east arm, the 860 violations of the vertical channel move into the arm and the crossing. The split stays, since it keeps the global route at a few short edges (75 in run 17) and the clock tree stage's worst path near zero.
 * No sign-off check was run on these layouts; the floorplan and target checks pass on run 16's placement.
 
-The figures of runs 1 to 12 and 15 come from the working tree on the way to commit ``a6e171e``, which holds run 8's scripts exactly; run 14 is ``320ce0a`` and run 16 is ``49786e9``.
+The figures of runs 1 to 12 and 15 come from the working tree on the way to commit ``a6e171e``, which holds run 8's scripts exactly; run 14 is ``320ce0a``, run 16 is ``49786e9``, and run 17 is ``49786e9`` with ``STATION_2 = spread``.

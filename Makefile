@@ -12,7 +12,7 @@ export NUM_CORES PLATFORM_DIR SIGNOFF_DIR MODE
 
 include tools/tools.mk
 
-.PHONY: signoff handoff macro-views power-sources all place cts grt route eco final gds synth floorplan pdn scan abstract netlist equiv route-estimate check image clean-partition clean-top check-floorplan images check-targets flat-timing FORCE
+.PHONY: signoff handoff macro-views power-sources all place cts grt route eco final gds synth floorplan pdn scan abstract netlist equiv route-estimate check image congestion-image clean-partition clean-top check-floorplan images check-targets flat-timing FORCE
 .DELETE_ON_ERROR:
 
 ifndef DESIGN_NAME
@@ -223,6 +223,15 @@ $(STAMP_DIR)/image: $(STAMP_DIR)/place FORCE
 
 $(STAMP_DIR)/route-image: $(STAMP_DIR)/final FORCE
 	$(call stage,$@,$(RESULTS_DIR)/6_final.def flow/image.tcl $(FLOW_INPUTS),$(SETTINGS),$(call draw,6_final,routed))
+
+# Use of one layer's tracks by the global route, for example
+# make DESIGN_NAME=rtt_top congestion-image IMAGE_LAYER=M7 IMAGE_AREA='150 170 350 310'
+IMAGE_LAYER ?= M7
+IMAGE_AREA ?=
+export IMAGE_LAYER IMAGE_AREA
+congestion-image: $(STAMP_DIR)/grt FORCE
+	IMAGE_STAGE=5_1_grt IMAGE_FILE=$(RESULTS_DIR)/congestion_$(IMAGE_LAYER).png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/congestion_image.tcl > $(LOG_DIR)/congestion_image.log 2>&1 || { tail -n 20 $(LOG_DIR)/congestion_image.log; exit 1; }
+	@tail -n 1 $(LOG_DIR)/congestion_image.log
 
 # Targets that the floorplan check leaves out
 check-targets: $(STAMP_DIR)/place FORCE

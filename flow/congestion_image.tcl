@@ -18,7 +18,11 @@ gui::set_heatmap Routing ShowNumbers 0
 gui::set_heatmap Routing Layer $::env(IMAGE_LAYER)
 gui::set_heatmap Routing rebuild
 set image [file normalize $::env(IMAGE_FILE)]
-save_image -area $::env(IMAGE_AREA) -width $::env(IMAGE_WIDTH) \
+set area {}
+if {$::env(IMAGE_AREA) ne ""} {
+  set area [list -area $::env(IMAGE_AREA)]
+}
+save_image {*}$area -width $::env(IMAGE_WIDTH) \
   -display_option {{Heat Maps/Routing Congestion} true} \
   -display_option {Instances/* false} \
   -display_option {Nets/* false} \

@@ -225,13 +225,13 @@ The global route's overflow does not foretell these, since the router fails on p
 The spread between runs 8, 14 and 16, whose scripts differ only in one ``scan_en`` buffer and the groups' 48 nm, is the noise of the flow's repairs, about 1,500 violations.
 The east lanes' stations 2, each lane placed as one group, made a new spot of about 900 violations in the vertical channel at y 150 um.
 
-The congestion pictures below (``flow/congestion_image.tcl``, the global route's use of M7 tracks over x 150 to 350 um and y 170 to 310 um, red full) show the cause in both layouts: M7 is full over partitions 1 and 3 in a band about 12 um deep along the east arm, where the spill from the channel climbs onto M6 over the partitions.
+The congestion pictures below (``make DESIGN_NAME=rtt_top congestion-image IMAGE_LAYER=M7 IMAGE_AREA='150 170 350 310'``, the global route's use of M7 tracks, red full) show the cause in both layouts: M7 is full over partitions 1 and 3 in a band about 12 um deep along the east arm, where the spill from the channel climbs onto M6 over the partitions.
 
 .. image:: ../doc/images/rtt_top_congestion_m7_head.png
    :alt: M7 use around the cluster centre in the head layout
 
 .. image:: ../doc/images/rtt_top_congestion_m7.png
-   :alt: M7 use around the cluster centre in run 14
+   :alt: M7 use around the cluster centre in run 16
 
 What failed or went unchecked
 -----------------------------

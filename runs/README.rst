@@ -375,6 +375,46 @@ Earlier rows need their commit and four threads, and the experiments need the ch
      - 8,878
      - 196,952
      - ``ba00f9f``
+   * - :doc:`top_route_congestion`, head layout
+     - top
+     - detailed route
+     - -26.6 placed, -196.7 on global routes
+     - -422 placed, -26,377 on global routes
+     - +7.8
+     - 91 gcell edges
+     - 8,224
+     - 197,257
+     - ``f139eb1``
+   * - :doc:`top_route_congestion`, run 8
+     - top
+     - detailed route
+     - +53.4 placed, -123.5 on global routes
+     - 0 placed, -2,125 on global routes
+     - +1.4
+     - 5 gcell edges
+     - 5,493
+     - 197,624
+     - ``a6e171e``
+   * - :doc:`top_route_congestion`, run 16
+     - top
+     - detailed route
+     - +49.4 placed, -193.3 on global routes
+     - 0 placed, -9,508 on global routes
+     - -0.3
+     - 7 gcell edges
+     - 7,080
+     - 197,120
+     - ``49786e9``
+   * - :doc:`top_route_congestion`, run 17 (stations 2 spread)
+     - top
+     - detailed route
+     - +40.3 placed, -124.7 on global routes
+     - 0 placed, -11,428 on global routes
+     - +3.2
+     - 75 gcell edges
+     - 6,729
+     - 197,481
+     - ``49786e9`` with ``STATION_2 = spread``
 
 :doc:`equivalence` records the proofs of both placed netlists against the RTL and the failure on a netlist changed by hand.
 "Working RTL" means the RTL of the top as it stood in the working tree during these runs, before it was committed: the last crossbar station split into a west and an east copy, the estimator loop being reworked and, for a while, a third sample station.

@@ -14,11 +14,13 @@ export CORE_MARGIN = 1.08
 export CLUSTER_CHANNEL = 11.952
 export SOUTH_BAND = 20.52
 # The east strip widens until the outline is 3:2, and never below the 190 um that the estimator
-# banks and the sample stations beside them need
+# banks and the sample stations beside them need. It gives way to the die area goal of the
+# limits.
 export DIE_ASPECT = 1.5
 export EAST_STRIP_MIN = 190
 export MACRO_HALO = 1.08
-export PIN_CHANNEL = 6.48
+# 135.5 M5 pitches, so that the pins of both facing columns lie halfway between M5 tracks
+export PIN_CHANNEL = 6.504
 export STRIP_SOUTH_GAP = 28.08
 # Two channel widths, because the channels of the banks on both sides open into the gap
 export BANK_GAP = 12.96
@@ -27,7 +29,8 @@ export TAP_ROW_MIN = 5.4
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PIN_LAYER_SOUTH = M5
-# Sample pins at twice the parser pins' spacing, which puts them under the estimator banks
+# Sample pins at twice the parser pins' spacing, which puts them under the estimator banks, and
+# the register port and scan pins at the same spacing west of them, under the register block
 export SAMPLE_PIN_PITCH = 0.448
 
 # Power grid
@@ -39,8 +42,12 @@ export PDN_M9 = 1.6 1.0 21.6
 
 # Placement
 export PLACE_DENSITY = 0.60
-# Crossbar stations 2 spread along the horizontal channel, each halfway to its nearest station 3
-export STATION_2 = spread
+# Crossbar stations 2 of the west lanes spread along the west arm of the horizontal channel, each
+# halfway to its west station 3, and those of the east lanes in the vertical channel, each halfway
+# between its station 1 and the centre, since the east arm carries the register and sample buses
+export STATION_2 = split
+# Cell area of the register block's registers over the area of its fence
+export REGISTER_FENCE_DENSITY = 0.25
 # Every stage that times estimates wires as on the bus layers, which the router gives long nets
 export SIGNAL_WIRE_LAYERS = M6 M7
 export SETUP_MARGIN = 10

@@ -5,6 +5,40 @@ load_stage 2_3_scan
 set_dont_use $::env(PLACE_DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Fence the register block at the east end of the horizontal channel, beside the stations of
+# the register bus and above its port pins, so that its registers stand on a few clock leaves
+set block [ord::get_db_block]
+set partition_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "rtt_partition"} {
+    lappend partition_boxes [$inst getBBox]
+  }
+}
+set cluster_east [tcl::mathfunc::max {*}[lmap box $partition_boxes { $box xMax }]]
+set cluster_south [tcl::mathfunc::min {*}[lmap box $partition_boxes { $box yMin }]]
+set cluster_north [tcl::mathfunc::max {*}[lmap box $partition_boxes { $box yMax }]]
+set channel [expr {round($::env(CLUSTER_CHANNEL) * [$block getDbUnitsPerMicron])}]
+set register_cells {}
+set register_area 0
+foreach inst [$block getInsts] {
+  if {[string match u_regs.* [$inst getName]]} {
+    lappend register_cells $inst
+    set master [$inst getMaster]
+    set register_area [expr {$register_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+}
+set side [expr {round(sqrt($register_area / $::env(REGISTER_FENCE_DENSITY)))}]
+set fence_west [expr {$cluster_east + 2 * $channel}]
+set fence_south [expr {($cluster_south + $cluster_north - $side) / 2}]
+set region [odb::dbRegion_create $block register_block]
+odb::dbBox_create $region $fence_west $fence_south [expr {$fence_west + $side}] [expr {$fence_south + $side}]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region register_block]
+foreach inst $register_cells {
+  $group addInst $inst
+}
+puts "fenced [llength $register_cells] register block cells in [format %.1f [microns $side]] um square at ([microns $fence_west], [microns $fence_south])"
+
 # Place for wire length first; scan chains are stitched from this placement
 global_placement -density $::env(PLACE_DENSITY)
 save_stage 3_1_place_gp
@@ -37,6 +71,48 @@ foreach pass {1 2} {
   detailed_placement
 }
 improve_placement
+
+# Split the scan enable nets that drive more than 64 pins, the scan check's limit, in two by
+# place, since repair gives a buffer up to about 70 flops of a dense station array. This is done
+# last, because a fanout limit for repair, or a split before the timing repairs, threw the hold
+# repair on global routes far off.
+set scan_enable_nets [list [[$block findBTerm scan_en] getNet]]
+set split_count 0
+while {[llength $scan_enable_nets]} {
+  set net [lindex $scan_enable_nets 0]
+  set scan_enable_nets [lrange $scan_enable_nets 1 end]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    lappend loads [list [lindex [$inst getLocation] 0] $iterm]
+    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      lappend scan_enable_nets [[$inst findITerm Y] getNet]
+    }
+  }
+  if {[llength $loads] <= 64} continue
+  set moved [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end]
+  set name scan_enable_split_$split_count
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
+  set branch [odb::dbNet_create $block $name]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  set x 0
+  set y 0
+  foreach load $moved {
+    set iterm [lindex $load 1]
+    $iterm disconnect
+    $iterm connect $branch
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    set x [expr {$x + $load_x}]
+    set y [expr {$y + $load_y}]
+  }
+  $buffer setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+  $buffer setPlacementStatus PLACED
+  incr split_count
+}
+puts "split $split_count scan enable nets"
+detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement

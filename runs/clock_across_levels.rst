@@ -145,6 +145,32 @@ The global-route stage times the clock on its global routes, which put the tree'
      - 5,747
      - 15,035
 
+Hold on the global-route stage is now timed with the clock as placed (``f790986``), and setup still on the global routes.
+Routed again from the same tree, the top then carries 7,213 hold buffers where it carried 15,035, 2,545 of them on the boundary, and its extracted hold at FF in the flow's own report is -0.3 ps, which the ECO stage covers.
+With the channels freer, the router's 40-minute limit left 6,330 violations against 9,059, and the top's extracted setup in the flow rose from -152.6 to -104.4 ps (TNS -12.7 to -4.6 ns).
+
+.. list-table:: The same tree, routed with hold timed two ways on the global-route stage
+   :header-rows: 1
+
+   * - Figure
+     - Clock on global routes
+     - Clock as placed
+   * - Hold buffers after global route
+     - 15,035
+     - 7,213
+   * - Of them on the boundary
+     - 8,043
+     - 2,545
+   * - Router violations at the limit
+     - 9,059
+     - 6,330
+   * - Extracted setup WNS, top alone
+     - -152.6 ps
+     - -104.4 ps
+   * - Extracted hold WNS at FF, top alone
+     - +1.9 ps
+     - -0.3 ps
+
 The input-port class follows the budgets: every input has a minimum delay of 0 against registers at the mean arrival, so each of its paths needs the hold time and 8 ps of uncertainty padded at FF.
 
 What was not run: sign-off on this layout, since its route did not close; the figures above are flat timing and the flow's own reports.

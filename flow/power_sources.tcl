@@ -1,9 +1,9 @@
 # Supply feed points for the IR-drop check
 
 # The top is fed from flip-chip bumps on M9. Each rail's bumps stand on a grid of BUMP_PITCH um,
-# the two rails staggered by half a pitch, and each bump is a pad of PAD_SIZE um that feeds the
-# M9 strap of its own net under it, at points one um apart along the pad. A partition is fed where the top's M6 straps
-# cross its M5 straps, every TOP_STRAP_PITCH um.
+# the two rails staggered by half a pitch, and each bump is a pad of PAD_SIZE um that feeds every
+# M9 strap of its own net under it, at points one um apart along the pad. A partition is fed where
+# the top's M6 straps cross its M5 straps, every TOP_STRAP_PITCH um.
 set design $::env(DESIGN_NAME)
 set output $::env(SOURCES_FILE)
 
@@ -63,23 +63,49 @@ switch $design {
     set rows [expr {int(floor($height / $pitch))}]
     set y_start [expr {($height - ($rows - 1) * $pitch) / 2}]
     foreach net {VDD VSS} shift {0 1} {
-      # Take every second strap of the net, so the columns of each rail are a bump pitch apart
-      # when the strap pitch is half of it, and move the other rail's rows by half a pitch
+      # Put the bump columns of each rail a bump pitch apart from its first strap, each on the strap
+      # nearest its place, and move the other rail's rows by half a pitch
       set net_straps [lsort -real -index 0 [straps $net $layer]]
+      set first [lindex $net_straps 0]
+      set column_x [expr {([lindex $first 0] + [lindex $first 2]) / 2}]
+      set columns {}
+      while {$column_x < double([$die xMax]) / $units} {
+        set nearest [lindex $net_straps 0]
+        foreach strap $net_straps {
+          set distance [expr {abs(([lindex $strap 0] + [lindex $strap 2]) / 2 - $column_x)}]
+          if {$distance < abs(([lindex $nearest 0] + [lindex $nearest 2]) / 2 - $column_x)} {
+            set nearest $strap
+          }
+        }
+        if {[lsearch -exact $columns $nearest] < 0} {
+          lappend columns $nearest
+        }
+        set column_x [expr {$column_x + $pitch}]
+      }
       set points {}
       set bumps 0
-      foreach strap $net_straps index [lsearch -all $net_straps *] {
-        if {$index % 2} continue
-        lassign $strap x0 y0 x1 y1
-        set strap_x [expr {($x0 + $x1) / 2}]
+      foreach column $columns {
+        set bump_x [expr {([lindex $column 0] + [lindex $column 2]) / 2}]
+
+        # Feed every strap of the net that lies whole under the pad
+        set under {}
+        foreach strap $net_straps {
+          lassign $strap x0 y0 x1 y1
+          if {$x0 >= $bump_x - $pad / 2 && $x1 <= $bump_x + $pad / 2} {
+            lappend under $strap
+          }
+        }
         for {set row 0} {$row < $rows} {incr row} {
           set bump_y [expr {$y_start + ($row + $shift / 2.0) * $pitch}]
           set fed 0
-          for {set offset [expr {-$pad / 2}]} {$offset <= $pad / 2} {set offset [expr {$offset + 1}]} {
-            set y [expr {$bump_y + $offset}]
-            if {[on_strap [list $strap] $strap_x $y]} {
-              lappend points [list $strap_x $y]
-              set fed 1
+          foreach strap $under {
+            set strap_x [expr {([lindex $strap 0] + [lindex $strap 2]) / 2}]
+            for {set offset [expr {-$pad / 2}]} {$offset <= $pad / 2} {set offset [expr {$offset + 1}]} {
+              set y [expr {$bump_y + $offset}]
+              if {[on_strap [list $strap] $strap_x $y]} {
+                lappend points [list $strap_x $y]
+                set fed 1
+              }
             }
           }
           incr bumps $fed

@@ -33,8 +33,8 @@ export SAMPLE_PIN_PITCH = 0.448
 # Power grid
 export PDN_M5 = 0.12 0.072 5.4
 export PDN_M6 = 0.288 0.096 10.8
-export PDN_M7 = 0.288 0.096 5.4
-export PDN_M8 = 1.6 1.0 5.4 5.4
+export PDN_M7 = 0.544 0.128 10.8
+export PDN_M8 = 0.48 0.06 1.08 0.54
 export PDN_M9 = 1.6 1.0 5.4 5.4
 export PDN_PARTITION_MIDDLE = 0.544 0.16
 export PDN_M5_M6_CUT_PITCH = 0.058 0.066

@@ -53,5 +53,5 @@ Power
 -----
 
 Both supplies, ``VDD`` and ``VSS``, come in on M9 straps, which the chip's bumps feed as the plan's power section describes.
-The IR-drop limit of 3% per rail is shared out as 1.5% in the partitions and 1.5% in the top.
+The IR-drop limit of 3% per rail is shared out as 1.0% in the partitions and 2.0% in the top, whose grid carries the current of all four partitions.
 Each level's sign-off gives its power at the workload of the testbench (``power_mw``) and its drop (``ir_drop_pct``).

@@ -347,16 +347,71 @@ The scan ports run to the top pins without a station, so in ``func`` they take t
 Power
 -----
 
-The static drop limit of 3% per rail is shared out as 1.5% in each partition and 1.5% in the top, since the two drops add.
+The static drop limit of 3% per rail is shared out as 1.0% in each partition and 2.0% in the top.
+The two drops add, and the top's grid carries the current of all four partitions besides its own, so the top takes the larger share.
+The partition measures 0.50% (3.5 mV) of its 1.0%.
+
 Every SRAM is taken as 2.5 mW, which sign-off adds to the macro's Liberty power.
 The kit's macro views also carry clock-pin energy (about 4 mW each at 1.5 GHz), which would count that power twice, so the IR runs are given run-time copies of the macro views without their power tables, made by the flow, and each SRAM counts exactly 2.5 mW.
 The top's IR run loads each partition's supply pins with that partition's whole power from its own run, cells and SRAMs alike, so the grid over the cluster carries the current that the partitions really draw.
+Note that sign-off draws a partition's current at the middle of each of its supply pins, which are the partition's M5 straps, each the full height of the partition.
+The top's drop is therefore measured from the bumps to those middles, and every pin needs a via to the top's grid close to its middle.
 
 The chip feeds the top from flip-chip bumps on M9.
-The M9 straps alternate VDD and VSS, each net repeating every 21.6 um.
-Each rail's bumps stand on every second strap of their own net, 43.2 um apart, and 43.2 um apart along it, the VSS rows moved by half that from the VDD rows, and each bump is a 16 um pad that feeds its strap at points 1 um apart.
-A partition is fed where the top's M6 straps cross its M5 straps, every 10.8 um.
+Each rail's bumps stand 43.2 um apart in both directions, the VSS rows moved by half that from the VDD rows.
+The columns keep the places they had when each net's M9 straps repeated every 21.6 um, so the chip's bump map does not change with the grid.
+Each bump is a 16 um pad that feeds every M9 strap of its net that lies under it (two or three) at points 1 um apart.
+A partition is fed where the top's M6 straps cross its M5 straps, every 10.8 um and on the straps across its middle.
 ``make power-sources`` writes these feed points into ``signoff/rtt_top.power.toml`` and ``signoff/rtt_partition.power.toml`` from each level's power grid, and ``make macro-views`` writes the macro views without power.
+``make DESIGN_NAME=rtt_top ir-estimate`` solves the top's grid with the same resistances, feed points and partition loads as sign-off, on the DEF of the power grid stage (``IR_STAGE`` names another), in about four minutes a rail.
+
+Top grid
+~~~~~~~~
+
+Each partition draws 82.9 mW, 118 mA on each rail at 0.7 V, and has 40 supply pins on each rail, so each pin carries 2.96 mA.
+The whole top drew 451 mW in the first route's IR run, 644 mA a rail over 160 bumps.
+The top's share of 2.0% is 14 mV.
+The sheet resistances are sign-off's (M5 0.463, M6 0.380, M7 to M9 0.401 ohm a square), and every cut counts 11.8 ohm on V5, 8.2 on V6 and V7 and 6.3 on V8, whatever its size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps (width, pitch for each net)
+     - Derivation
+   * - M6 across each partition row's middle
+     - VSS, VDD and VSS, 0.544 um with 0.16 um gaps
+     - In the first route's run the nearest M6 strap crossed the pins 4.94 um from their middle, a piece of 19.1 ohm of the 0.12 um pin that carried 1.6 mA (30 mV), with 7 mV more in the two-bar via under it. VDD now crosses at the middle and VSS 0.70 um on each side (2.7 ohm of pin, two paths in parallel).
+   * - V5 onto the pins
+     - 2 x 8 square cuts at 0.058 x 0.066 um under a 0.544 um strap, 2 x 4 under 0.288 um
+     - 16 cuts give 0.74 ohm, 2.2 mV for one pin, where the two 0.288 um bars of the wide-strap rule counted 5.9 ohm.
+   * - M6
+     - 0.288 um every 10.8 um, as before
+     - The straps are moved by 0.56 um, so that no pair centre stands within 1.47 um of a row's middle, clear of the middle straps.
+   * - M7
+     - 0.544 um every 10.8 um, as before
+     - The middle strap carries each pin's current along M6 (0.70 ohm/um) to the nearest M7 strap of its net, up to 5.4 um away. M7 at 5.4 um saved 1.3 mV in the estimate, but it takes about five more tracks in every 10.8 um over the partition corners, where the crossbar crosses.
+   * - M8
+     - 0.48 um every 1.08 um, from 1.6 um every 21.6 um
+     - Each M7 strap lifts the current of about two pins (5.9 mA) to M8. At 1.08 um an M8 strap of each net lies within 0.54 um of every M7 crossing, where before the nearest could be 10.8 um away on M7 (0.74 ohm/um). Straps under 0.5 um wide need only 0.04 um gaps, against 1.0 um beside a wide one, and M8 carries no signals.
+   * - M9
+     - 1.6 um every 5.4 um, from every 21.6 um
+     - A row's 118 mA spreads through M8 and M9 to the bumps. With M8, the mesh has 0.9 ohm a square across and 1.35 along M9, against 5.4 each way before, and a bump's pad covers two or three straps of its net.
+
+The M6 and M7 straps take these routing tracks (0.064 um pitch) from the buses, counting the rule's 0.072 um gap to a wire on each side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Over the partition corners
+     - Elsewhere over the partitions
+   * - M6
+     - 13 of 169 tracks in every 10.8 um, as before
+     - 33 more tracks in each of the two middle rows (y 127.9 and 350.5 um), about 110 um from the cluster centre
+   * - M7
+     - 22 of 169 tracks in every 10.8 um, as before
+     - the same
 
 RTL freeze
 ----------

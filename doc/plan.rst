@@ -364,6 +364,7 @@ Each bump is a 16 um pad that feeds every M9 strap of its net that lies under it
 A partition is fed where the top's M6 straps cross its M5 straps, every 10.8 um and on the straps across its middle.
 ``make power-sources`` writes these feed points into ``signoff/rtt_top.power.toml`` and ``signoff/rtt_partition.power.toml`` from each level's power grid, and ``make macro-views`` writes the macro views without power.
 ``make DESIGN_NAME=rtt_top ir-estimate`` solves the top's grid with the same resistances, feed points and partition loads as sign-off, on the DEF of the power grid stage (``IR_STAGE`` names another), in about four minutes a rail.
+Its figures for the flow-table SRAMs and the cells near them are far off (supply nodes below zero volts, for a cause not yet found), so judge those in sign-off.
 
 Top grid
 ~~~~~~~~

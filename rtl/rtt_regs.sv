@@ -168,7 +168,7 @@ module rtt_regs
   // index 0, and a read of the window goes to one. A write to the window is
   // sent as a read and its data dropped, so it takes the same time as a read.
   // The request lasts a single cycle, because the stations delay the
-  // acknowledge by two cycles and a request held until then would start a
+  // acknowledge by four cycles and a request held until then would start a
   // second access.
   logic [PARTITIONS-1:0] target;
   logic [PARTITIONS-1:0] csr_req_q;

@@ -207,9 +207,12 @@ module rtt_top
     link_reset_q <= ~unit_rst_n[UNIT_LINKS];
   end
 
-  // Carry shard samples to the estimator strip. A shard's sample valid comes
-  // from its output register a whole hop away and is not known a cycle ahead,
-  // so both stations load every cycle instead of gating their data.
+  // Carry shard samples to the estimator strip, through a station beside the
+  // partition's pins and two more across the channel. A shard's sample valid
+  // comes from its output register and is not known a cycle ahead, so every
+  // station loads every cycle instead of gating its data.
+  logic [SHARDS-1:0]                pin_valid;
+  logic [SHARDS-1:0][SSAMPLE_W-1:0] pin_sample;
   logic [SHARDS-1:0]                middle_valid;
   logic [SHARDS-1:0][SSAMPLE_W-1:0] middle_sample;
   logic [SHARDS-1:0]                item_valid;
@@ -219,11 +222,23 @@ module rtt_top
     rtt_ungated_station #(
       .VALID_W (1),
       .DATA_W  (SSAMPLE_W)
-    ) u_sample_station_1 (
+    ) u_sample_pin_station (
       .clk       (clk),
       .reset     (link_reset_q),
       .valid_in  (shard_out_valid[k]),
       .data_in   (shard_out_sample[k]),
+      .valid_out (pin_valid[k]),
+      .data_out  (pin_sample[k])
+    );
+
+    rtt_ungated_station #(
+      .VALID_W (1),
+      .DATA_W  (SSAMPLE_W)
+    ) u_sample_station_1 (
+      .clk       (clk),
+      .reset     (link_reset_q),
+      .valid_in  (pin_valid[k]),
+      .data_in   (pin_sample[k]),
       .valid_out (middle_valid[k]),
       .data_out  (middle_sample[k])
     );
@@ -288,7 +303,7 @@ module rtt_top
 
   assign sample_valid = sample_valid_q;
 
-  // Decode registers, with one station each way on every csr bus
+  // Decode registers, with two stations each way on every csr bus
   logic [PARTITIONS-1:0]       csr_req;
   logic                        csr_write;
   logic [7:0]                  csr_addr;
@@ -321,10 +336,16 @@ module rtt_top
     .est_tag_updates    (est_tag_updates)
   );
 
-  // Both csr stations load every cycle. The request station's valid comes
-  // from the register block and the response's from the partition, each a
-  // whole hop away, and neither is known a cycle ahead without a further cycle.
+  // Every csr station loads every cycle, because its valid comes from the
+  // register block or a partition a whole hop away. The pin stations stand
+  // beside the partition's pins, so that the port budgets see a short hop,
+  // and the others where the channel meets the strip.
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_csr
+    logic        request_valid;
+    logic [40:0] request_data;
+    logic        response_valid;
+    logic [31:0] response_data;
+
     rtt_ungated_station #(
       .VALID_W (1),
       .DATA_W  (41)
@@ -333,8 +354,32 @@ module rtt_top
       .reset     (link_reset_q),
       .valid_in  (csr_req[p]),
       .data_in   ({csr_write, csr_addr, csr_wdata}),
+      .valid_out (request_valid),
+      .data_out  (request_data)
+    );
+
+    rtt_ungated_station #(
+      .VALID_W (1),
+      .DATA_W  (41)
+    ) u_request_pin_station (
+      .clk       (clk),
+      .reset     (link_reset_q),
+      .valid_in  (request_valid),
+      .data_in   (request_data),
       .valid_out (partition_csr_req[p]),
       .data_out  ({partition_csr_write[p], partition_csr_addr[p], partition_csr_wdata[p]})
+    );
+
+    rtt_ungated_station #(
+      .VALID_W (1),
+      .DATA_W  (32)
+    ) u_response_pin_station (
+      .clk       (clk),
+      .reset     (link_reset_q),
+      .valid_in  (partition_csr_ack[p]),
+      .data_in   (partition_csr_rdata[p]),
+      .valid_out (response_valid),
+      .data_out  (response_data)
     );
 
     rtt_ungated_station #(
@@ -343,8 +388,8 @@ module rtt_top
     ) u_response_station (
       .clk       (clk),
       .reset     (link_reset_q),
-      .valid_in  (partition_csr_ack[p]),
-      .data_in   (partition_csr_rdata[p]),
+      .valid_in  (response_valid),
+      .data_in   (response_data),
       .valid_out (csr_ack[p]),
       .data_out  (csr_rdata[p])
     );

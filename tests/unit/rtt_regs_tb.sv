@@ -5,7 +5,7 @@ module rtt_regs_tb;
   localparam int PARTITIONS = 4;
   localparam int PARTITION_LATENCY = 2;
   localparam int TOP_LATENCY = 4;
-  localparam int FORWARD_LATENCY = PARTITION_LATENCY + 6;
+  localparam int FORWARD_LATENCY = PARTITION_LATENCY + 8;
 
   // ID with five table stages in bits 15:8
   localparam logic [31:0] ID_RESET = 32'h5254_0501;
@@ -56,7 +56,13 @@ module rtt_regs_tb;
   int errors;
   int case_start;
 
-  // Partitions: one station each way and a slave of fixed latency
+  // Partitions: two stations each way and a slave of fixed latency
+  logic [PARTITIONS-1:0]       middle_req;
+  logic                        middle_write [PARTITIONS];
+  logic [7:0]                  middle_addr [PARTITIONS];
+  logic [31:0]                 middle_wdata [PARTITIONS];
+  logic [PARTITIONS-1:0]       middle_ack;
+  logic [31:0]                 middle_rdata [PARTITIONS];
   logic [PARTITIONS-1:0]       pin_req;
   logic                        pin_write [PARTITIONS];
   logic [7:0]                  pin_addr [PARTITIONS];
@@ -79,12 +85,18 @@ module rtt_regs_tb;
 
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_partition
     always @(posedge clk) begin
-      pin_req[p] <= csr_req[p];
-      pin_write[p] <= csr_write;
-      pin_addr[p] <= csr_addr;
-      pin_wdata[p] <= csr_wdata;
-      csr_ack[p] <= slave_ack[p];
-      csr_rdata[p] <= slave_rdata[p];
+      middle_req[p] <= csr_req[p];
+      middle_write[p] <= csr_write;
+      middle_addr[p] <= csr_addr;
+      middle_wdata[p] <= csr_wdata;
+      pin_req[p] <= middle_req[p];
+      pin_write[p] <= middle_write[p];
+      pin_addr[p] <= middle_addr[p];
+      pin_wdata[p] <= middle_wdata[p];
+      middle_ack[p] <= slave_ack[p];
+      middle_rdata[p] <= slave_rdata[p];
+      csr_ack[p] <= middle_ack[p];
+      csr_rdata[p] <= middle_rdata[p];
       slave_ack[p] <= 1'b0;
       if (!rst_n) begin
         slave_busy[p] <= 1'b0;

@@ -280,13 +280,30 @@ module rtt_top_tb;
     expect_latency(1'b0, 16'h0000, '0, 4);
     expect_latency(1'b0, 16'h0014, '0, 4);
     expect_latency(1'b1, 16'h0003, '0, 4);
-    expect_latency(1'b0, 16'h0103, '0, 8);
-    expect_latency(1'b0, 16'h01cc, '0, 8);
-    expect_latency(1'b1, 16'h0141, 32'h1, 8);
-    expect_latency(1'b1, 16'h0001, 32'd5_000, 8);
+    expect_latency(1'b0, 16'h0103, '0, 10);
+    expect_latency(1'b0, 16'h01cc, '0, 10);
+    expect_latency(1'b1, 16'h0141, 32'h1, 10);
+    expect_latency(1'b1, 16'h0001, 32'd5_000, 10);
     expect_read(16'h0181, 32'd0);
     expect_read(16'h0180, 32'd5_000);
-    report("access latencies of 4 and 8 cycles");
+    report("access latencies of 4 and 10 cycles");
+
+    // Cut a partition read in its stations, and hold it into the first cycle after reset
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = 16'h0180;
+    repeat (4) @(posedge clk);
+    reset_block();
+    while (!reg_ack)
+      @(posedge clk);
+    if (edge_count + 1 != 16 || reg_rdata !== 32'd1_000_000) begin
+      $display("partition read after reset acknowledged at edge %0d with %h", edge_count + 1, reg_rdata);
+      errors++;
+    end
+    #0.5;
+    reg_req = 1'b0;
+    after_edge(300);
+    report("partition read cut by reset, then taken at edge 6");
 
     // Data from A to B on slot 0, then its acknowledgment from B to A
     for (int k = 0; k < 4; k++) begin
@@ -307,7 +324,7 @@ module rtt_top_tb;
       $display("no sample came out");
       errors++;
     end else begin
-      if (sample_edge[bank] - shard_edge[bank] != 8) begin
+      if (sample_edge[bank] - shard_edge[bank] != 9) begin
         $display("bank %0d: shard output at edge %0d, sample at edge %0d", bank, shard_edge[bank], sample_edge[bank]);
         errors++;
       end
@@ -316,7 +333,7 @@ module rtt_top_tb;
         errors++;
       end
     end
-    report("shard output to sample output in 8 cycles");
+    report("shard output to sample output in 9 cycles");
 
     if (errors != 0)
       $fatal(1, "top: %0d errors", errors);

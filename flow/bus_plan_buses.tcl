@@ -22,7 +22,8 @@ bus "crossbar in" "4 x 752" "last crossbar stations to the shard inputs" {
 }
 
 bus "shard samples" "4 x 69" "shard outputs to the estimator banks" {
-  hop "shard outputs to station 1" {pin u_partition_* shard_out_*} {flop g_shard*.u_sample_station_1.*}
+  hop "shard outputs to pin station" {pin u_partition_* shard_out_*} {flop g_shard*.u_sample_pin_station.*}
+  hop "pin station to station 1" {flop g_shard*.u_sample_pin_station.*} {flop g_shard*.u_sample_station_1.*}
   hop "station 1 to station 2" {flop g_shard*.u_sample_station_1.*} {flop g_shard*.u_sample_station_2.*}
   hop "station 2 to bank inputs" {flop g_shard*.u_sample_station_2.*} {flop u_estimator.g_bank*.u_bank.in_*} 1
 }
@@ -34,11 +35,13 @@ bus "export samples" "388" "estimator banks to the south pins" {
 
 bus "register request" "4 x 42" "register block to the partitions" {
   hop "register block to station" {flop u_regs.csr_*} {flop g_csr*.u_request_station.*}
-  hop "station to partitions" {flop g_csr*.u_request_station.*} {pin u_partition_* csr_req csr_write csr_addr* csr_wdata*}
+  hop "station to pin station" {flop g_csr*.u_request_station.*} {flop g_csr*.u_request_pin_station.*}
+  hop "pin station to partitions" {flop g_csr*.u_request_pin_station.*} {pin u_partition_* csr_req csr_write csr_addr* csr_wdata*}
 }
 
 bus "register response" "4 x 33" "partitions to the register block" {
-  hop "partitions to station" {pin u_partition_* csr_ack csr_rdata*} {flop g_csr*.u_response_station.*}
+  hop "partitions to pin station" {pin u_partition_* csr_ack csr_rdata*} {flop g_csr*.u_response_pin_station.*}
+  hop "pin station to station" {flop g_csr*.u_response_pin_station.*} {flop g_csr*.u_response_station.*}
   hop "station to register block" {flop g_csr*.u_response_station.*} {flop u_regs.*} 3
 }
 

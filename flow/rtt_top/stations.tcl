@@ -298,8 +298,16 @@ foreach lane {0 1 2 3} {
 }
 place_array [instances_under u_crossbar.reset_q] $centre_x $centre_y 2
 
-# Place sample stations 1 and the register bus stations where the horizontal channel meets the
-# strip, and sample stations 2 in the strip, level with their estimator bank
+# Place the pin stations of the shard samples and the register bus beside their partition's pins,
+# so that the hops that the partition's port budgets time are short
+foreach partition {0 1 2 3} {
+  place_by_pins [instances_under "g_shard\[$partition\].u_sample_pin_station."]
+  place_by_pins [instances_under "g_csr\[$partition\].u_request_pin_station."]
+  place_by_pins [instances_under "g_csr\[$partition\].u_response_pin_station."]
+}
+
+# Place sample stations 1 and the other register bus stations where the horizontal channel meets
+# the strip, and sample stations 2 in the strip, level with their estimator bank
 set channel_end {}
 foreach shard {0 1 2 3} {
   lappend channel_end {*}[instances_under "g_shard\[$shard\].u_sample_station_1."]

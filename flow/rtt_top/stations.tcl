@@ -228,12 +228,14 @@ foreach bterm [$block getBTerms] {
 puts "placed $port_count port registers over their pins"
 
 # Place parser stations 2 at the foot of the vertical channel, with the parser's reset register,
-# clear timer and event registers that they share, and stations 3 beside the lane inputs
+# clear timer and event registers that they share, and stations 3 beside the lane inputs. The
+# record counters stand with their event registers, so that each adder stays beside its events
+# and only the counted value crosses to the register block, whose read multiplexer takes it.
 set parser_middle {}
 foreach lane {0 1 2 3} {
   lappend parser_middle {*}[instances_under "u_parser.g_lane\[$lane\].u_station_2."]
 }
-foreach prefix {u_parser.reset_q u_parser.u_clear. u_parser.accepted_q u_parser.dropped_q} {
+foreach prefix {u_parser.reset_q u_parser.u_clear. u_parser.accepted_q u_parser.dropped_q u_parser.records_q u_parser.clear_drops_q} {
   lappend parser_middle {*}[instances_under $prefix]
 }
 place_array $parser_middle $centre_x $band_middle [expr {3 * $channel}]

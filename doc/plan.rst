@@ -121,19 +121,20 @@ Pipeline
      - 4
    * - shard input register to ``shard_out_valid``, a probe with no queueing (queue, arbiter, nine mix lines, SRAM, match, combine)
      - 19
-   * - ``shard_out_valid`` to ``sample_valid`` (two stations, estimator loop, output register)
-     - 8
+   * - ``shard_out_valid`` to ``sample_valid`` (three stations, estimator loop, output register)
+     - 9
    * - register access to a top register (address decode, read multiplexer, port register)
      - 4
-   * - register access to a partition register, or a ``TIMEOUT`` write
-     - 8
+   * - register access to a partition register, or a ``TIMEOUT`` write (two stations each way)
+     - 10
 
 A mix line, ``(a - b - c) ^ (c shifted)``, receives ``a - b`` ready from the line before, so each cycle holds one 32-bit adder and an XOR.
 The estimator loop computes the next item's error one cycle early, in parallel with the SRTT update, and makes its duplicate test one cycle before the update, so each loop stage holds one compressor and one adder and the forward multiplexer is the last gate before the loop register.
 Every partition port is registered inside the partition, and every top station drives only wire and repeaters to the next flip-flop.
 A station gates its data clock only from an enable register of its own, because an enable that crosses a whole hop arrives too late for the gate, whose clock comes early.
 The valid therefore runs one station ahead of the data: parser station 2 takes the valid pins directly, crossbar station 2 the lane's output valid, and the last station of each chain puts the valid back beside its data.
-A station whose valid comes from the pins, a partition register or a far unit cannot see it a cycle ahead, so it loads every cycle without a gate: parser and crossbar stations 1, both sample stations, both register bus stations and the sample output register.
+A station whose valid comes from the pins, a partition register or a far unit cannot see it a cycle ahead, so it loads every cycle without a gate: parser and crossbar stations 1, every sample and register bus station and the sample output register.
+A partition register access takes the specification's bound of 10 cycles, so the register bus has no room for a further station.
 
 Memories
 --------
@@ -295,7 +296,7 @@ The station flops are placed by ``flow/rtt_top/stations.tcl`` from their pins an
    * - shard samples
      - 4 x 69
      - partition pin corners to the estimator banks
-     - station 1 where the horizontal channel meets the strip, station 2 in the strip level with its bank
+     - a pin station beside the partition's shard output pins, station 1 where the horizontal channel meets the strip, station 2 in the strip level with its bank
      - M6 east
    * - export samples
      - 388
@@ -305,7 +306,7 @@ The station flops are placed by ``flow/rtt_top/stations.tcl`` from their pins an
    * - register bus
      - 4 x 75 each way
      - register block to the partitions
-     - one request and one response station where the horizontal channel meets the strip
+     - a request and a response station where the horizontal channel meets the strip, and a pin station each way beside the partition's register bus pins
      - M6
 
 A 12 um channel holds about 187 tracks on each of M6 and M7, and every crossbar bit crosses the centre, so the crossbar must cross over the partition corners, as review row R11 found.
@@ -329,7 +330,7 @@ Port budgets
 The top's own ports take the budgets that the limits give: 267 ps on the parser inputs, 300 ps on the sample outputs, 333 ps each way on the register port and on other functional ports, and 4 ns each way in shift.
 A BUFx4 drives every input and every output sees 10 fF.
 
-Each partition port except scan meets a top station, which drives only wire and repeaters.
+Each partition port except scan meets a top station, which drives only wire and repeaters and stands beside the partition's pins (:doc:`../runs/top_partition_stations`).
 The partition's budgets follow from that station at SS with the late derate.
 
 .. list-table::

@@ -156,7 +156,7 @@ The same checks of ``signoff/rtt_partition.toml``, whose bench runs this top aro
 ``bench_ops_per_cycle`` is 4.006 (4.009 before): the workload reads each shard's two operation counters up to 11 cycles apart now that a partition read takes 10 cycles, so the figure may read up to 0.040 high, against 0.028 before.
 
 The top unit bench (``tests/unit/rtt_top_units.sh``) expects 10 cycles for every partition access and ``TIMEOUT`` write and 9 from ``shard_out_valid`` to ``sample_valid``, and a new case cuts a partition read with a reset while it is in the stations and holds it into the first cycle after the reset window.
-That read is taken at edge 6 and acknowledged at edge 16 with the partition's ``TIMEOUT``, and no acknowledge leaves the block in between.
+That read is taken at edge 6 and acknowledged at edge 16 with the partition's ``TIMEOUT``, and no acknowledge leaves the block between the rise of ``rst_n`` and that edge.
 On the RTL of ``b7abba4`` the case fails (acknowledged at edge 14), as do the two latency cases.
 The register block bench now models two stations each way.
 The unit benches of both levels, the latency bench (21 of 21), the four-state run, the model tests (41) and the vector check pass, and ``make check`` passes every floorplan and scan check on the placed top of ``c9304e6`` (8 chains of 1,323 flops).

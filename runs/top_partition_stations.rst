@@ -134,7 +134,7 @@ The cost has moved to the new whole-cycle hops from the pin stations to the chan
 
 The short edges lie in the rows along the north edge of ``u_partition_1`` and ``u_partition_3``, at the east end of their pin stations (x 258 to 262 um) and at x 294 um, where the crossbar's east stations 3 already stand beside the shard input pins.
 Before the global route's repair the same database already had 1,751 short edges (49 for ``b7abba4``), so the crowding comes from the placed layout and not from repair.
-Of the 27 nets that the congestion report names in one of the fullest gcells, at (258.2, 234.8) um, 16 belong to the pin stations (the first repeaters of their whole-cycle hops and the hold buffers on their inputs), 10 join repeaters passing through, and one feeds a crossbar station 3.
+Of the 27 nets that the congestion report names in one of the fullest gcells, at (258.2, 234.8) um, 15 belong to the pin stations (the first repeaters of their whole-cycle hops and the hold buffers on their inputs), 11 join repeaters or gates passing through, and one feeds a crossbar station 3.
 In the east arm of the channel (x 225 to 320 um) the cells cover 778 um2 against 704 um2 after the clock tree.
 The global route's hold repair then put about 2,100 buffers into the centre (x 170 to 320 um) on the hops from the partition outputs to the pin stations, five to seven on every bit, where the old layout has 4 hold buffers in all.
 On the global routes the pin stations are clocked 266 ps after sample station 1, which gives the worst path above.

@@ -415,6 +415,16 @@ Earlier rows need their commit and four threads, and the experiments need the ch
      - 6,729
      - 197,481
      - ``49786e9`` with ``STATION_2 = spread``
+   * - :doc:`top_partition_stations`, not taken
+     - top
+     - global route
+     - +39.6 placed, -169.3 clock tree, -292.2 routed
+     - 0 placed, -7,896 clock tree, -33,292 routed
+     - -34.4
+     - 1,811 gcell edges, up to 234%
+     - not run
+     - 197,926
+     - ``c9304e6``
 
 :doc:`equivalence` records the proofs of both placed netlists against the RTL and the failure on a netlist changed by hand.
 "Working RTL" means the RTL of the top as it stood in the working tree during these runs, before it was committed: the last crossbar station split into a west and an east copy, the estimator loop being reworked and, for a while, a third sample station.

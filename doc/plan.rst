@@ -213,22 +213,22 @@ The groups fill a band along the south edge, away from the pins, and a group tha
      - 9,683 um2
      - 57,266 cells from synthesis
    * - keep-out of the two bands
-     - 17,384 um2
-     - (5 x 39.92 + 2 x 1.08) x (84 + 2 x 1.08), with a 1.08 um halo
+     - 17,442 um2
+     - (5 x 39.92 + 2 x 1.08) x (84.288 + 2 x 1.08), two macros and their 0.288 um gap a column, with a 1.08 um halo
    * - core side
-     - 207.36 um
-     - sqrt((9,683 + 17,384) / 0.63) = 207.27, rounded up to the 1.08 um row and site grid
+     - 208.44 um
+     - sqrt((9,683 + 17,442) / 0.63) = 207.50, rounded up to the 1.08 um row and site grid
    * - groups in the south band
      - 4
-     - (207.27 - 1.08 - 14.04) / 39.92 = 4.8, leaving 14.04 um of rows for taps at the east edge
+     - (207.50 - 1.08 - 14.04) / 39.92 = 4.8, leaving 14.04 um of rows for taps at the east edge
    * - height of the stack
-     - 202.56 um
-     - 6.48 + 2 x 84 + 12.96 + 1.08 + 14.04
+     - 203.14 um
+     - 6.48 + 2 x 84.288 + 12.96 + 1.08 + 14.04
    * - die
-     - 209.52 um square
+     - 210.6 um square
      - core and a 1.08 um margin
    * - starting utilization
-     - 63.1%
+     - 62.4%
      - cells and keep-outs over the core
 
 The south band stands 6.48 um above the core's edge, so every channel opens at both ends into rows of standard cells.
@@ -349,7 +349,7 @@ The station flops are placed by ``flow/rtt_top/stations.tcl`` from their pins an
      - the output register over the pins
      - M5, M6
    * - register bus
-     - 4 x 75 each way
+     - 4 x 42 in, 4 x 33 out
      - register block to the partitions
      - one request and one response station beside the first sample stations
      - M6 over the partitions

@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before any design work against the requirements alone, by working concrete cases through it.
 Each row below is a case that broke the plan, the change that followed, and the test or run that now covers it.
-Rows R13 to R16 come from a second reading of the plan and the requirements, R17 from the tests written for the scrubber, and R18 to R25 from a review of the changed floorplan, bus plan, clock, scan and power sections.
+Rows R13 to R16 come from a second reading of the plan and the requirements, R17 from the tests written for the scrubber, R18 to R25 from a review of the changed floorplan, bus plan, clock, scan and power sections, and R26 to R33 from a review of the clock trees, bank channels, register block, split crossbar stations, power grid and latencies as revised during closure.
 Bench runs are named by their ``+test=`` value in ``designs/rtt_top.json``.
 
 .. list-table::
@@ -140,3 +140,43 @@ Bench runs are named by their ``+test=`` value in ``designs/rtt_top.json``.
      - minor
      - The plan now says that each rail's bumps stand on every second strap of its own net; the generator fails on a bump with no strap of its net under it.
      - ``make power-sources``
+   * - R26
+     - The port budgets let a 345 um hop take 131 ps (0.38 ps/um), but the routed boundary hops run at 1.2 to 1.4 ps/um: the register request hop (268 um, 345 ps) misses the 250 ps input budget by about 12 ps even with its station clocked at the partition's mean, the shard-sample and register-response hops (289 and 259 um, 372 and 402 ps) overrun the 200 ps output budget, and crossbar station 2's enable register now takes the lane's output valid over up to 310 um.
+     - serious
+     - None taken yet. Stations beside the partition pins met the budgets but overfilled the cluster centre (:doc:`../runs/top_partition_stations`, not taken); the misses stand in ``signoff/pending`` under ``rtt_top:slack`` and ``flat_timing_setup``.
+     - flat timing at SS (``make flat-timing``), top sign-off ``slack``, ``make bus-plan``
+   * - R27
+     - With crossbar station 2 split, the longest station 2 to station 3 hop stays at about 325 um and 527 ps as routed, which with 120 ps of clock-to-output, setup and derate and 20 ps of uncertainty fills the whole 667 ps cycle, and the fixed 4-cycle latency leaves no room for another station.
+     - serious
+     - None taken yet; one station 2 flop for each station 3 copy, each halfway to its copy, would shorten the second hop to about 108 um. Listed under ``rtt_top:slack``.
+     - top sign-off ``slack``, ``make bus-plan``
+   * - R28
+     - The reset tree's stage 1 stands beside the synchronizer at the south edge and its stage 2 flops reach the east strip, a 652 um hop of 562 ps, which misses setup by about 35 ps at zero skew, and the reset window is stated in exact edges.
+     - moderate
+     - None taken yet; placing stage 1 near the middle of its sinks would keep every hop within about 350 um. Listed under ``rtt_top:slack``.
+     - top sign-off ``slack``, ``make bus-plan``
+   * - R29
+     - The plan's measured bus table came from an earlier layout (commit ``0c262d9``): it shows crossbar stations 2 only in the horizontal channel, the sample and register stations at the channel end and the register block in the south band, none of which the revised plan has.
+     - moderate
+     - The table is generated again from the routed top of the layout that the README's figures come from, and names that commit; the command does not yet refuse a database older than the floorplan settings.
+     - ``make bus-plan``
+   * - R30
+     - The track count covers only the east arm of the horizontal channel. By the same count the west arm carries about 908 wires against about 630 tracks, and moving the east lanes' stations 2 into the vertical channel adds about 185 nets at the cut beside the centre against 51 to 66 spare tracks.
+     - moderate
+     - None taken yet; the detailed route still ends at its time limit with violations in both arms. Listed under ``route_rtt_top_drc``.
+     - the top's detailed route (``5_route_drc.rpt``), ``make congestion-image``
+   * - R31
+     - Hold padding at the top's own ports costs their setup: 225 of the 268 repeaters on the register port inputs and 2,485 of the 3,271 on the sample outputs are hold buffers, and those hops miss setup by 20.1 and 3.7 ps, because every port has a minimum delay of 0 against registers at the mean clock arrival.
+     - moderate
+     - None taken yet; the minimum delays follow the limits' budgets, which give only maximum delays. Listed under ``rtt_top:slack``.
+     - top sign-off ``slack``, ``flow/hold_buffers.tcl`` (input and output port classes)
+   * - R32
+     - The bus plan gave the register bus as 4 x 75 bits each way, where it is 42 bits in and 33 out for each partition.
+     - minor
+     - The plan now says 4 x 42 in and 4 x 33 out.
+     - floorplan check (pin counts)
+   * - R33
+     - The partition size table gave a 209.52 um die at 63.1%, where the floorplan builds 210.6 um with a 208.44 um core at 62.4%, since the stack of two bands needs two halos and the 0.288 um gap in each column.
+     - minor
+     - The table now derives the built size.
+     - floorplan check, ``make check-targets``

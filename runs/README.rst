@@ -325,6 +325,16 @@ Earlier rows need their commit and four threads, and the experiments need the ch
      - as the top's route
      - not kept
      - ``fcd3267``
+   * - :doc:`top_power_grid`
+     - top
+     - GDS, sign-off ``ir`` and ``grid``
+     - -172.1
+     - -12,176
+     - +6.8
+     - 59 gcells
+     - 7,955
+     - 197,333
+     - ``3704e41``
 
 :doc:`equivalence` records the proofs of both placed netlists against the RTL and the failure on a netlist changed by hand.
 "Working RTL" means the RTL of the top as it stood in the working tree during these runs, before it was committed: the last crossbar station split into a west and an east copy, the estimator loop being reworked and, for a while, a third sample station.

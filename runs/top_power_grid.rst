@@ -85,7 +85,7 @@ M7 at 5.4 um was dropped after M8 took over the climb from the middle row, becau
 Layout
 ------
 
-The top was built again from synthesis to GDS with the committed grid, at four threads, and compared with the same flow on the old grid (the layout of ``f139eb1``, whose figures :doc:`top_first_route` gives):
+The top was built again from synthesis to GDS with the committed grid at ``3704e41``, at four threads, and compared with the same flow on the old grid (the layout of ``f139eb1``, whose figures :doc:`top_first_route` gives):
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +128,7 @@ Its outcome is given below where it finished.
 What is open
 ------------
 
-* The DRC deck was not run on the new vias (V5 squares at 0.058 x 0.066 um, V6 squares under 0.288 um M7) nor on M8, which is 89% covered.
+* The DRC deck was not run on the new vias (V5 squares at 0.058 x 0.066 um, V6 arrays under the middle straps) nor on M8, which is 89% covered.
 * The partition's own IR run still feeds it every 10.8 um from 2.7 um, as ``TOP_STRAP_PITCH`` sets; the top's M6 straps now cross 0.56 um lower and the middle straps add a row of feeds, so its 0.50% was not run again.
-* The estimate gives no sound figure for the flow-table SRAMs before routing, where sign-off read 26 mV at the east edge in the first route's run.
+* The estimate leaves the flow-table SRAMs' supply nodes, and cells near them, below zero volts at every stage, with one thread as with four, while sign-off solves them; the cause was not found, so those figures come from sign-off alone.
 * Sign-off's model draws a partition's current at the middle of each pin. Pins written in pieces of 10.8 um in the partition's abstract would spread it as the partition really draws it, and the top's figure would then measure the grid instead of the pin row. That change belongs to the partition's flow and needs its whole sign-off again.

@@ -122,12 +122,14 @@ The build folder held no sign-off run of the partition, so that run loaded the p
    (VDD, worst at u_estimator.g_bank[2].u_bank.g_macro[7].u_sram.u_macro (680.54, 240.91))
 
 The flow-table SRAMs at the east edge, which dropped 26 mV (3.7%) in the first route's run, are therefore within the top's share on their own load, and so are the top's cells.
-A second ``--only ir`` run, with the partition's passing sign-off report of the integration build copied into the build folder, was started to load the partitions as the first route's run did.
-Its outcome is given below where it finished.
+A second ``--only ir`` run, with the passing partition sign-off report (``report.json`` and ``power/``) of the integration build copied into the build folder, still loaded each partition with 0 W, and was stopped.
+That report was made on another build of the partition, which may be why sign-off would not take its power.
+The drop with the partitions loaded therefore rests on the estimate alone (1.56% on VDD, 1.58% on VSS); a top sign-off run beside a partition run on the same build is still to be made.
 
 What is open
 ------------
 
+* No sign-off run with the partitions loaded has been made on the new grid, see above.
 * The DRC deck was not run on the new vias (V5 squares at 0.058 x 0.066 um, V6 arrays under the middle straps) nor on M8, which is 89% covered.
 * The partition's own IR run still feeds it every 10.8 um from 2.7 um, as ``TOP_STRAP_PITCH`` sets; the top's M6 straps now cross 0.56 um lower and the middle straps add a row of feeds, so its 0.50% was not run again.
 * The estimate leaves the flow-table SRAMs' supply nodes, and cells near them, below zero volts at every stage, with one thread as with four, while sign-off solves them; the cause was not found, so those figures come from sign-off alone.

@@ -12,8 +12,8 @@ bus parser "4 x 218" "south pins to the four lane inputs" {
 }
 
 bus "crossbar out" "4 x 191" "lane outputs to the last crossbar stations" {
-  hop "lane outputs to station 1" {pin u_partition_* lane_out_*} {flop u_crossbar.g_lane*.u_station_1.*}
-  hop "station 1 to station 2" {flop u_crossbar.g_lane*.u_station_1.*} {flop u_crossbar.g_lane*.u_station_2.*}
+  hop "lane outputs to station 1" {pin u_partition_* lane_out_*} {flop u_crossbar.g_lane*.station_1_*}
+  hop "station 1 to station 2" {flop u_crossbar.g_lane*.station_1_*} {flop u_crossbar.g_lane*.u_station_2.*}
   hop "station 2 to station 3" {flop u_crossbar.g_lane*.u_station_2.*} {flop u_crossbar.g_lane*.u_station_3_*}
 }
 

@@ -92,9 +92,9 @@ while {[llength $scan_enable_nets]} {
   }
   if {[llength $loads] <= 64} continue
   set moved [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end]
-  set name scan_enable_split_$split_count
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
-  set branch [odb::dbNet_create $block $name]
+  # The net must not share the buffer's name, or a parasitics reader takes its nodes for pins
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] scan_enable_split_$split_count]
+  set branch [odb::dbNet_create $block scan_enable_split_net_$split_count]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $branch
   set x 0

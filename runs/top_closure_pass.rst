@@ -1,0 +1,107 @@
+Top closure pass
+================
+
+This run builds the top from the sources with every fix of this pass together: the partition views that publish the port registers' clock arrival (:doc:`clock_across_levels`), hold on the global-route stage timed with the placed clock, the station clock gates with an enable register beside each gate and the register block's two-cycle read (:doc:`top_station_gates`), the repair of limits on the global routes without crosstalk buffering (:doc:`top_limit_repair`), the flow-table pin channels, the register block's fence and the split crossbar stations 2 (:doc:`top_route_congestion`), and the grid that feeds the partitions at the middle of their pin rows (:doc:`top_power_grid`).
+It ran at commit ``4cae48d`` at four threads, on the partition layout of the passing sign-off, which the pass rebuilt with the same reports, DEF, netlist and views' arcs.
+Every later commit of the pass changes documents and the bus plan's queries only.
+
+Stages
+------
+
+Timing is the flow's own, at SS for setup and FF for hold, with the partitions through their views.
+The global-route stage times setup on its routes and hold on the placed clock, so its hold figure on global routes reads pessimistic by design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Design area (um2)
+     - First pass (``f139eb1``), WNS and TNS
+   * - placed, ideal clock
+     - +39.6
+     - 0
+     - +19.4
+     - 195,024
+     - -26.6, -422
+   * - clock tree, repaired
+     - -0.01
+     - -0.01
+     - +6.5
+     - 195,732
+     - -290.6, -38,091
+   * - global route, repaired
+     - -96.4
+     - -6,509
+     - -85.5 on global routes
+     - 196,373
+     - -196.7, -26,377
+   * - routed, extracted
+     - -106.9
+     - -3,051
+     - +0.8
+     - 196,374
+     - -235.9, -20,638
+
+The clock tree stage now ends met, because the stage's timing keeps the bus-layer wire estimate that placement used (:doc:`top_limit_repair`) and the station enables no longer cross a hop.
+The worst extracted paths are hops that the plan's review rows R26 and R27 name: a partition's shard outputs into sample station 1 (-106.9 ps), crossbar station 2 into the east station 3 (-66.4 ps), the parser's drop counter into the register block's read data (-58.1 ps) and a partition's register-bus response into its station (-51.1 ps).
+
+Routing
+-------
+
+The global route leaves 417 overflow after its repair rounds, and the detailed route stops at its 40-minute limit with 6,364 violations (8,224 in the first pass).
+The east strip, whose flow-table channels held 3,667 violations in the first pass, now holds 20 east of x = 550 um.
+Almost all that is left lies at the cluster centre, where the four crossbar lanes, the parser's stations 3 and the shard inputs meet.
+
+.. list-table:: Router violations by 50 um tile, largest first
+   :header-rows: 1
+
+   * - Tile (x, y in um)
+     - Violations
+   * - 200 to 250, 200 to 250 (the centre)
+     - 3,934
+   * - 250 to 300, 200 to 250
+     - 1,151
+   * - 150 to 200, 200 to 250
+     - 545
+   * - 200 to 250, 100 to 150
+     - 305
+   * - 300 to 350, 200 to 250
+     - 147
+   * - elsewhere
+     - 282
+
+By kind they are end-of-line keep-outs (2,276), shorts (1,894), end-of-line spacing (970), cut spacing (642) and metal spacing (358), on M4 (1,474), M7 (1,064), M6 (1,035) and M2 (992) most.
+
+Hold buffers
+------------
+
+.. list-table:: Hold buffers of the routed top, by class (``flow/hold_buffers.tcl``)
+   :header-rows: 1
+
+   * - Class
+     - First pass
+     - This pass
+   * - Input ports
+     - 5,453
+     - 3,875
+   * - Partition boundary
+     - 7,709
+     - 4,209
+   * - Output ports
+     - 2,082
+     - 0
+   * - Top register to register
+     - 1,438
+     - 812
+   * - Scan
+     - 97
+     - 92
+   * - All
+     - 16,779
+     - 8,988
+
+The input-port class follows the minimum input delay of 0 (review row R31).
+The boundary class is the station hops beside the partition pins, where a station stands a few microns from the pin and the partition's port register is clocked with it, so the hold time and the 8 ps of uncertainty must be padded on the top's side of every bit.

@@ -48,9 +48,11 @@ Open: the top's detailed route leaves router violations around the cluster centr
 
 ## RTL freeze
 
-The RTL is frozen at commit `cb25016`, the last change to `rtl/` and `designs/`.
-Coverage is 100% of lines and branches at both levels, with no exclusions.
-Any later RTL change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit `cb25016`.
+Any later RTL change needs a reason from a report, a review or a failing test, and reruns the bench, mutants and coverage.
+Two changes of the top have been made since, each for a report line of the top's first route ([runs/top_station_gates.rst](runs/top_station_gates.rst)): every station clock gate takes its enable from a register beside it, and the register block reads its own registers over two cycles, so that a top register access takes 4 cycles, the interface's bound.
+Stations beside the partition pins on the sample and register buses were tried and not taken ([runs/top_partition_stations.rst](runs/top_partition_stations.rst)).
+The partition's RTL has not changed, and coverage is still 100% of lines and branches at both levels, with no exclusions.
 
 ## Documents
 
@@ -87,5 +89,9 @@ Other targets:
 | `make check-floorplan`, `make check-targets` | the floorplan, scan and other targets held against the layouts |
 | `make power-sources`, `make macro-views` | the IR feed points in `signoff/`, and the SRAM views without power that sign-off reads |
 | `make images` | the placed and routed pictures in `doc/images/` |
+| `make bus-plan` | the measured bus table `doc/bus_plan.rst`, from the routed top |
+| `make ir-estimate` | a static IR estimate of the top's grid with the bump feed and each partition at its own power, in a few minutes |
+| `make DESIGN_NAME=rtt_top congestion-image` | a picture of one layer's use by the top's global route |
+| `make DESIGN_NAME=rtt_top tcl SCRIPT=flow/hold_buffers.tcl` | the top's hold buffers counted by where their paths start and end |
 | `python3 model/cases.py` | the testbench vectors in `tb/vectors/`, from the reference model |
 | `signoff run signoff/rtt_partition.toml` | the sign-off of one level; each level has its own configuration in `signoff/` |

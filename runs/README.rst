@@ -435,6 +435,16 @@ Earlier rows need their commit and four threads, and the experiments need the ch
      - 7,955
      - 197,333
      - ``3704e41``
+   * - :doc:`top_closure_pass`
+     - top
+     - routed, extracted
+     - -106.9
+     - -3,051
+     - +0.8
+     - 417 after repair
+     - 6,364
+     - 196,374
+     - ``4cae48d``
 
 :doc:`equivalence` records the proofs of both placed netlists against the RTL and the failure on a netlist changed by hand.
 "Working RTL" means the RTL of the top as it stood in the working tree during these runs, before it was committed: the last crossbar station split into a west and an east copy, the estimator loop being reworked and, for a while, a third sample station.

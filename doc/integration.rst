@@ -146,7 +146,7 @@ Clock
 -----
 
 There is one clock, ``clk``, with no divided or generated clock.
-The figures are at SS on the top's extracted tree, from ``make bus-plan`` on the layout of commit ``f139eb1`` (:doc:`plan`, section Bus plan), and will change with the route (open).
+The figures are at SS on the top's extracted tree, from ``make bus-plan`` on the layout of the closure pass (:doc:`../runs/top_closure_pass`, commit ``4cae48d``), and from flat timing of both levels on the layout of :doc:`../runs/clock_across_levels`.
 
 .. list-table::
    :header-rows: 1
@@ -154,18 +154,18 @@ The figures are at SS on the top's extracted tree, from ``make bus-plan`` on the
    * - Point
      - Clock arrival after the ``clk`` pin (ps)
    * - the four partitions' ``clk`` pins
-     - 226, within 1 ps of each other
-   * - registers inside a partition
-     - a further 319 on average, with 55 ps of skew (partition sign-off, :doc:`../runs/partition_first_route`)
+     - 236, within 4 ps of each other
+   * - the partition's port registers
+     - a further 301 to 321 (186 to 201 at FF), which the partition's views give as the clock pin's insertion delay
    * - parser port registers
-     - 581 mean, 571 to 589
+     - 578 mean, 573 to 586
    * - sample output registers
-     - 560 mean, 547 to 564
+     - 560 mean, 547 to 574
    * - register port registers
-     - 578 mean on the inputs, 566 mean on the outputs
+     - 562 mean on the inputs, 560 mean on the outputs
 
 The port budgets count from the mean arrival at the block's registers, so the neighbours' clock must arrive that much later than the ``clk`` pin for the budgets below to hold.
-Flat timing found the top's boundary registers clocked about 85 ps after the partitions' own at SS (:doc:`../runs/flat_timing`, commit ``fcd3267``) (open).
+In flat timing the top's registers are clocked with the partitions' port registers (545.7 ps against 545.7 to 546.8 ps at SS), since the top's tree balances to the arrival that the views give.
 
 Port budgets
 ------------

@@ -3,7 +3,7 @@ Top closure pass
 
 This run builds the top from the sources with every fix of this pass together: the partition views that publish the port registers' clock arrival (:doc:`clock_across_levels`), hold on the global-route stage timed with the placed clock, the station clock gates with an enable register beside each gate and the register block's two-cycle read (:doc:`top_station_gates`), the repair of limits on the global routes without crosstalk buffering (:doc:`top_limit_repair`), the flow-table pin channels, the register block's fence and the split crossbar stations 2 (:doc:`top_route_congestion`), and the grid that feeds the partitions at the middle of their pin rows (:doc:`top_power_grid`).
 It ran at commit ``4cae48d`` at four threads, on the partition layout of the passing sign-off, which the pass rebuilt with the same reports, DEF, netlist and views' arcs.
-Every later commit of the pass changes documents and the bus plan's queries only.
+The pass ran once more at commit ``aaeacf9``, whose only layout change names the scan enable split nets apart from their buffers, and gave the same reports and router count; every other later commit changes documents and the bus plan's queries only.
 
 Stages
 ------
@@ -105,3 +105,49 @@ Hold buffers
 
 The input-port class follows the minimum input delay of 0 (review row R31).
 The boundary class is the station hops beside the partition pins, where a station stands a few microns from the pin and the partition's port register is clocked with it, so the hold time and the 8 ps of uncertainty must be padded on the top's side of every bit.
+
+Sign-off and flat timing
+------------------------
+
+The sign-off command ran on the layout of ``aaeacf9`` with ``--only slack,electrical,timing,clocks,parasitics,placement``, at two jobs, since its whole run did not fit beside the other runs in memory.
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed
+   OPEN  electrical   11 of 13 items passed
+           fail slew/func/SS: 72 pins over; worst u_crossbar.g_lane[0].u_station_3_west.u_data_gate.u_icg/SE 0.3762 ns (at most 0.32)
+   PASS  parasitics   3 of 3 items passed
+   OPEN  slack        35 of 36 items passed
+           fail setup/func/SS: -0.096039 ns (at least 0), u_partition_2/shard_out_sample[43] to g_shard[2].u_sample_station_1.data_q[43]$_DFF_P_/D; 131 of 16489 endpoints miss, by 2.37 ns in all
+
+Hold is met at every corner in both modes.
+The same run on the layout of ``4cae48d`` failed ``parasitics`` on the three scan enable split nets, whose names the parasitics reader took for their buffers' pins, and flat timing on that layout left 118 drivers partly annotated; ``aaeacf9`` names the nets apart.
+
+Flat timing from that extraction, with the partition's extraction of its passing sign-off, gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - :doc:`clock_across_levels` (``204069a``)
+     - This pass (``aaeacf9``)
+   * - Setup WNS at SS, ``func``
+     - -143.9 ps
+     - -91.9 ps
+   * - Setup TNS at SS, ``func``
+     - -10.8 ns
+     - -2.3 ns
+   * - Hold WNS at FF
+     - +3.2 ps
+     - -0.5 ps, one endpoint
+   * - Boundary registers beyond 30 ps of their mean, SS
+     - 114
+     - 63, up to 39.3 ps
+   * - Boundary registers beyond 30 ps of their mean, FF
+     - 8
+     - none
+
+The hold miss is a partition's lane output into crossbar station 1 (``u_crossbar.g_lane[1].station_1_record_q[31]``), which stands beside the pin; the top alone, timed through the views, meets it by 0.8 ps.
+The worst setup paths across the boundary are a partition's shard outputs into sample station 1 (-91.9 ps) and a register-bus request station into a partition (-46.5 ps), the hops of review row R26.
+
+Not run on this layout: the sign-off command's drc, lvs, routing, ir, grid and power checks of the top, and its whole run.

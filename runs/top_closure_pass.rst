@@ -150,4 +150,13 @@ Flat timing from that extraction, with the partition's extraction of its passing
 The hold miss is a partition's lane output into crossbar station 1 (``u_crossbar.g_lane[1].station_1_record_q[31]``), which stands beside the pin; the top alone, timed through the views, meets it by 0.8 ps.
 The worst setup paths across the boundary are a partition's shard outputs into sample station 1 (-91.9 ps) and a register-bus request station into a partition (-46.5 ps), the hops of review row R26.
 
+The partition's whole sign-off ran again on its layout as rebuilt at ``aaeacf9``, with the views that now publish the port registers' arrival and the outline goal of the new limits:
+
+.. code-block:: text
+
+   SIGNOFF PASS rtt_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures are those of its first passing run (setup +22.8 ps, hold +6.7 ps, IR 0.50%, port skew 39 ps, 82.8 mW in the workload, die 44,352 um2 against the goal of 44,400), and ``runs/signoff.csv`` holds them.
+
 Not run on this layout: the sign-off command's drc, lvs, routing, ir, grid and power checks of the top, and its whole run.
+The whole top run was started twice in this pass on the earlier layout and reached no verdict: the first was stopped with other runs by a process stop of the session's own, and the second by an out-of-memory kill of its LVS step (33 GB) while other runs shared the machine.

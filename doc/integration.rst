@@ -210,7 +210,7 @@ Power and IR drop
 -----------------
 
 Both supplies, ``VDD`` and ``VSS``, come in on M9 straps from flip-chip bumps, 16 um pads on a 43.2 um grid with VDD and VSS rows offset by half that, as the plan's power section describes.
-The top's IR run feeds each rail at 2,720 points on M9 (``signoff/rtt_top.power.toml``), and the partition's run feeds each rail at 780 points on its M5 straps, where the top's M6 straps cross them (``signoff/rtt_partition.power.toml``), both written by ``make power-sources``.
+The top's IR run feeds each rail at 7,990 points on M9 under 160 bumps (``signoff/rtt_top.power.toml``), and the partition's run feeds each rail at 780 points on its M5 straps, where the top's M6 straps cross them (``signoff/rtt_partition.power.toml``), both written by ``make power-sources``.
 Each SRAM counts 2.5 mW, and the static-drop limit of 3% per rail is shared out as 1.0% in the partition and 2.0% in the top, since the drops add.
 
 .. list-table::

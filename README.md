@@ -46,8 +46,8 @@ The SRAM views are typical only and derated by 10%, so every path through a macr
 | equivalence with the RTL | proved | both levels' routed netlists proved | `make equiv`, sign-off `equiv` |
 | DRC and LVS | no class of error beyond a stock block's | partition clean; top not judged on this layout, since its route leaves 6,364 router violations | router report `5_route_drc.rpt` |
 
-Closed: the specification, the reference model, the RTL of both levels at full size, the testbench with its latency, four-state, scan and unit benches, coverage and mutants, the constraints of both modes, scan chains, clock trees balanced across the levels (the partition's views give its port registers' arrival), the partition through routing, GDS, its views and a clean sign-off, the top routed to GDS with hold met, the top's power grid, the measured bus plan and the hand-off views.
-Open: the top's detailed route at the cluster centre, setup on the hops that review rows R26 to R28 name, slew on the scan enable tree, the top's whole sign-off run, and flat timing (see `signoff/pending` for each miss with its figure and cause).
+Closed: the specification, the reference model, the RTL of both levels at full size, the testbench with its latency, four-state, scan and unit benches, coverage and mutants, the constraints of both modes, scan chains, clock trees balanced across the levels (the partition's views give its port registers' arrival), the partition through routing, GDS, its views and a clean sign-off, the top routed to GDS with hold met, and the measured bus plan.
+Open: the top's detailed route at the cluster centre, setup on the hops that review rows R26 to R28 name, slew on the scan enable tree, the sign-off IR run of the revised top grid with the partitions loaded, the top's whole sign-off run, flat timing, and `make handoff` and the release run from a clean checkout (see `signoff/pending` for each miss with its figure and cause).
 The project checks (`tests/check.sh`) take about 60 minutes at four threads on a clean clone.
 
 ## RTL freeze

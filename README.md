@@ -48,7 +48,7 @@ The SRAM views are typical only and derated by 10%, so every path through a macr
 
 Closed: the specification, the reference model, the RTL of both levels at full size, the testbench with its latency, four-state, scan and unit benches, coverage and mutants, the constraints of both modes, scan chains, clock trees balanced across the levels (the partition's views give its port registers' arrival), the partition through routing, GDS, its views and a clean sign-off, the top routed to GDS with hold met, and the measured bus plan.
 Open: the top's detailed route at the cluster centre, setup on the hops that review rows R26 to R28 name, slew on the scan enable tree, the sign-off IR run of the revised top grid with the partitions loaded, the top's whole sign-off run, flat timing, and `make handoff` and the release run from a clean checkout (see `signoff/pending` for each miss with its figure and cause).
-The project checks (`tests/check.sh`) take about 60 minutes at four threads on a clean clone.
+The project checks (`tests/check.sh`) took 38 minutes at four threads on a clean clone of `aaeacf9`, and passed 21 of 21.
 
 ## RTL freeze
 
@@ -79,7 +79,7 @@ The test command, which CI runs, is:
 
 It runs the model's tests, the vector check, the unit, latency and four-state benches and the sign-off function checks (lock, design, bench, mutants, coverage) of both levels, while the layout flow builds the partition and then the top to GDS at full size.
 It then runs the early sign-off of both placed levels, the floorplan and target checks, the flow's slack and router violations against `signoff/pending`, the equivalence of each level's last netlist with the RTL, and the scan shift of both levels, and closes with a line of passed and failed counts.
-A whole run took 50 minutes at four threads on a clean clone, most of it the top's detailed routing.
+A whole run took 38 minutes at four threads on a clean clone, most of it the top's detailed routing, which stops at its 40-minute limit or earlier.
 
 Other targets:
 

@@ -78,7 +78,7 @@ The test command, which CI runs, is:
     tests/check.sh
 
 It runs the model's tests, the vector check, the unit, latency and four-state benches and the sign-off function checks (lock, design, bench, mutants, coverage) of both levels, while the layout flow builds the partition and then the top to GDS at full size.
-It then runs the early sign-off of both placed levels, the floorplan and target checks, the flow's slack and router violations against `signoff/pending`, the equivalence of each level's last netlist with the RTL, and the scan shift of both levels, and closes with a line of passed and failed counts.
+It then runs the early sign-off of both placed levels, the floorplan and target checks, the bus plan command with its bad inputs, the flow's slack and router violations against `signoff/pending`, the equivalence of each level's last netlist with the RTL, and the scan shift of both levels, and closes with a line of passed and failed counts.
 A whole run took 38 minutes at four threads on a clean clone, most of it the top's detailed routing, which stops at its 40-minute limit or earlier.
 
 Other targets:

@@ -535,3 +535,5 @@ RTL freeze
 The RTL is frozen as it stands at commit ``cb25016``, the last change to ``rtl/`` and to the design lists in ``designs/``.
 Coverage is then 100% of lines and branches at both levels, with no exclusions, and the mutant runs kill 29 of 30 at the top and 28 of 30 in the partition (18 and 20 of 20 in control logic).
 A later change to the RTL needs a reason from a report, a review or a failing test, named in its commit.
+Two such changes of the top followed from its first route: each station clock gate takes its enable from a register beside it, and the register block reads its own registers over two cycles (:doc:`../runs/top_station_gates`).
+Coverage and the mutant figures stayed as above.

@@ -221,13 +221,13 @@ Each SRAM counts 2.5 mW, and the static-drop limit of 3% per rail is shared out 
      - Static drop
      - Run
    * - ``rtt_partition``
-     - 82.9 mW, each of four
+     - 82.8 mW, each of four
      - 0.50% (3.5 mV) on each rail, within its 1.0%
      - partition sign-off, :doc:`../runs/partition_first_route`, commit ``3e4279a``
    * - ``rtt_top``
-     - not recorded yet
-     - 8.0% on VDD and 7.7% on VSS (56 mV), worst in the middle of the partitions, against its 2.0% (open)
-     - top sign-off, :doc:`../runs/top_first_route`, commit ``99eeb49``
+     - 451 mW with the four partitions
+     - 1.56% on VDD and 1.64% on VSS (10.9 and 11.5 mV), within its 2.0%
+     - top sign-off ``--only ir,grid,power``, :doc:`../runs/top_closure_pass`, commit ``aaeacf9``
 
 The top's IR run loads each partition's supply pins with the partition's whole power from its own run.
 

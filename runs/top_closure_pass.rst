@@ -158,5 +158,17 @@ The partition's whole sign-off ran again on its layout as rebuilt at ``aaeacf9``
 
 Its figures are those of its first passing run (setup +22.8 ps, hold +6.7 ps, IR 0.50%, port skew 39 ps, 82.8 mW in the workload, die 44,352 um2 against the goal of 44,400), and ``runs/signoff.csv`` holds them.
 
-Not run on this layout: the sign-off command's drc, lvs, routing, ir, grid and power checks of the top, and its whole run.
+The top's IR, grid and power checks then ran with the partitions loaded from that passing run (``--only ir,grid,power``):
+
+.. code-block:: text
+
+   PASS  grid         7 of 7 items passed
+   PASS  power        3 of 3 items passed
+   Worstcase IR drop: 1.09e-02 V   Percentage drop  : 1.56 %     (VDD)
+   Worstcase IR drop: 1.15e-02 V   Percentage drop  : 1.64 %     (VSS)
+   fail pending/*: nothing fails under the pending row rtt_top:ir: remove the row
+
+The top draws 451 mW with its four partitions, and its drop is within the 2.0% share on both rails, so the pending row is gone.
+
+Not run on this layout: the sign-off command's drc, lvs and routing checks of the top, and its whole run.
 The whole top run was started twice in this pass on the earlier layout and reached no verdict: the first was stopped with other runs by a process stop of the session's own, and the second by an out-of-memory kill of its LVS step (33 GB) while other runs shared the machine.

@@ -134,3 +134,5 @@ What is open
 * The partition's own IR run still feeds it every 10.8 um from 2.7 um, as ``TOP_STRAP_PITCH`` sets; the top's M6 straps now cross 0.56 um lower and the middle straps add a row of feeds, so its 0.50% was not run again.
 * The estimate leaves the flow-table SRAMs' supply nodes, and cells near them, below zero volts at every stage, with one thread as with four, while sign-off solves them; the cause was not found, so those figures come from sign-off alone.
 * Sign-off's model draws a partition's current at the middle of each pin. Pins written in pieces of 10.8 um in the partition's abstract would spread it as the partition really draws it, and the top's figure would then measure the grid instead of the pin row. That change belongs to the partition's flow and needs its whole sign-off again.
+
+The sign-off IR run with the partitions loaded was made later on the closure pass layout (:doc:`top_closure_pass`): 1.56% on VDD and 1.64% on VSS, within the top's 2.0%.

@@ -38,7 +38,7 @@ The SRAM views are typical only and derated by 10%, so every path through a macr
 | routing layers | partition M1 to M5, top M6 and M7 over the partitions | as specified | sign-off `routing` |
 | feedthroughs | identical in all four partitions | none; one master for all four | `make check-targets`, `make bus-plan` |
 | SLVT share | at most 25% of cells at each level | 0% at both levels (LVT and RVT only) | `make check-targets` |
-| static IR drop | 3% per rail: 1.0% partition, 2.0% top | partition 0.50% (3.5 mV); top 8.0% on VDD and 7.7% on VSS on the first route; the revised grid is estimated at 1.56% and 1.58% (`make ir-estimate`), and its sign-off run with the partitions loaded is still to be made | sign-off `ir`, [runs/top_power_grid.rst](runs/top_power_grid.rst) |
+| static IR drop | 3% per rail: 1.0% partition, 2.0% top | partition 0.50% (3.5 mV); top 1.56% on VDD and 1.64% on VSS (10.9 and 11.5 mV) with each partition loaded with its 82.8 mW, 451 mW in all, against 8.0% and 7.7% on the first route | sign-off `ir` (`--only ir,grid,power`), [runs/top_power_grid.rst](runs/top_power_grid.rst) |
 | slew, capacitance, fanout | the kit's limits | partition met; top 72 slew misses at SS, up to 0.376 ns (221, up to 0.98 ns, in the first pass) | sign-off `electrical` |
 | size | about 300,000 cells, `STAGES` 1 to 5 | 57,191 logic cells a partition and 29,218 at the top at synthesis at `STAGES` = 5, 112 macros | sign-off `size` |
 | testbench, coverage | 90% lines and branches | 9 runs pass at RTL and gate level; 100% and 100% at both levels | sign-off `bench`, `gatesim`, `coverage` |
@@ -46,8 +46,8 @@ The SRAM views are typical only and derated by 10%, so every path through a macr
 | equivalence with the RTL | proved | both levels' routed netlists proved | `make equiv`, sign-off `equiv` |
 | DRC and LVS | no class of error beyond a stock block's | partition clean; top not judged on this layout, since its route leaves 6,364 router violations | router report `5_route_drc.rpt` |
 
-Closed: the specification, the reference model, the RTL of both levels at full size, the testbench with its latency, four-state, scan and unit benches, coverage and mutants, the constraints of both modes, scan chains, clock trees balanced across the levels (the partition's views give its port registers' arrival), the partition through routing, GDS, its views and a clean sign-off, the top routed to GDS with hold met, and the measured bus plan.
-Open: the top's detailed route at the cluster centre, setup on the hops that review rows R26 to R28 name, slew on the scan enable tree, the sign-off IR run of the revised top grid with the partitions loaded, the top's whole sign-off run, flat timing, and `make handoff` and the release run from a clean checkout (see `signoff/pending` for each miss with its figure and cause).
+Closed: the specification, the reference model, the RTL of both levels at full size, the testbench with its latency, four-state, scan and unit benches, coverage and mutants, the constraints of both modes, scan chains, clock trees balanced across the levels (the partition's views give its port registers' arrival), the partition through routing, GDS, its views and a clean sign-off, the top routed to GDS with hold met, the top's power grid within its 2.0% share, and the measured bus plan.
+Open: the top's detailed route at the cluster centre, setup on the hops that review rows R26 to R28 name, slew on the scan enable tree, the top's whole sign-off run, flat timing, and `make handoff` and the release run from a clean checkout (see `signoff/pending` for each miss with its figure and cause).
 The project checks (`tests/check.sh`) took 38 minutes at four threads on a clean clone of `aaeacf9`, and passed 21 of 21.
 
 ## RTL freeze

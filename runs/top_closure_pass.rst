@@ -119,6 +119,12 @@ The sign-off command ran on the layout of ``aaeacf9`` with ``--only slack,electr
    PASS  parasitics   3 of 3 items passed
    OPEN  slack        35 of 36 items passed
            fail setup/func/SS: -0.096039 ns (at least 0), u_partition_2/shard_out_sample[43] to g_shard[2].u_sample_station_1.data_q[43]$_DFF_P_/D; 131 of 16489 endpoints miss, by 2.37 ns in all
+   PASS  corners      11 of 11 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          20 of 20 items passed
+   SIGNOFF PARTIAL rtt_top (not signed off): 7 passed; open: slack, electrical
 
 Hold is met at every corner in both modes.
 The same run on the layout of ``4cae48d`` failed ``parasitics`` on the three scan enable split nets, whose names the parasitics reader took for their buffers' pins, and flat timing on that layout left 118 drivers partly annotated; ``aaeacf9`` names the nets apart.

@@ -333,23 +333,19 @@ proc sta_pin {pin} {
 }
 
 # Find the cluster, its channels and the places that stations can stand in
-set partition_boxes {}
-foreach inst $blocks {
-  if {[[$inst getMaster] getName] ne "rtt_partition"} continue
-  set box [$inst getBBox]
-  dict set partition_boxes [$inst getName] [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
-}
+set partition_boxes [partition_boxes]
 if {[dict size $partition_boxes] != 4} {
   puts "FAIL: [dict size $partition_boxes] partitions in the routed top, not four"
   exit 1
 }
 set boxes [dict values $partition_boxes]
-set cluster_west [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]]
-set cluster_south [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]]
-set cluster_east [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 2 }]]
-set cluster_north [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 3 }]]
-set centre_x [expr {($cluster_west + $cluster_east) / 2}]
-set centre_y [expr {($cluster_south + $cluster_north) / 2}]
+set cluster [cluster_edges $partition_boxes]
+set cluster_west [dict get $cluster west]
+set cluster_south [dict get $cluster south]
+set cluster_east [dict get $cluster east]
+set cluster_north [dict get $cluster north]
+set centre_x [dict get $cluster centre_x]
+set centre_y [dict get $cluster centre_y]
 set channel_west [tcl::mathfunc::max {*}[lmap box $boxes { expr {[lindex $box 2] < $centre_x ? [lindex $box 2] : $cluster_west} }]]
 set channel_east [tcl::mathfunc::min {*}[lmap box $boxes { expr {[lindex $box 0] > $centre_x ? [lindex $box 0] : $cluster_east} }]]
 set channel_south [tcl::mathfunc::max {*}[lmap box $boxes { expr {[lindex $box 3] < $centre_y ? [lindex $box 3] : $cluster_south} }]]

@@ -15,12 +15,6 @@ global_route {*}[routing_options global_route] -congestion_report_file $::env(RE
 estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
 
-# Keep the level's share of each slew and capacitance limit, in percent, for what detailed routing adds
-set ::limit_margins {}
-if {[info exists ::env(GRT_LIMIT_MARGIN)]} {
-  set ::limit_margins [list -slew_margin $::env(GRT_LIMIT_MARGIN) -cap_margin $::env(GRT_LIMIT_MARGIN)]
-}
-
 # Repair limits and setup on the global routes, then hold, each followed by routing the changed
 # nets again. Hold buffers and their routes can cost setup, so setup is repaired once more.
 proc repair_round {kind} {
@@ -28,7 +22,7 @@ proc repair_round {kind} {
   switch $kind {
     setup {
       if {$::env(GRT_REPAIR_DESIGN)} {
-        repair_limits -case_ports {*}$::limit_margins
+        repair_limits -case_ports {*}[routing_options repair_limits]
       }
       repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
     }

@@ -18,7 +18,7 @@ if {[info exists ::env(GRT_LIMIT_MARGIN)]} {
   foreach pass {1 2} {
     estimate_parasitics -global_routing
     global_route -start_incremental
-    repair_limits -case_ports -slew_margin $::env(GRT_LIMIT_MARGIN) -cap_margin $::env(GRT_LIMIT_MARGIN)
+    repair_limits -case_ports {*}[routing_options repair_limits]
     detailed_placement
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_2_route_congestion.rpt
   }

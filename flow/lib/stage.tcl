@@ -38,10 +38,16 @@ proc load_stage {name} {
   read_timing
 }
 
-# Options that the level's settings add to a router command: the congestion that global routing
-# may leave, and the time limit of detailed routing
+# Options that the level's settings add to a router or repair command: the congestion that global
+# routing may leave, the time limit of detailed routing, and the share of each slew and
+# capacitance limit, in percent, that repair on global routes keeps for what detailed routing adds
 proc routing_options {command} {
   switch $command {
+    repair_limits {
+      if {[info exists ::env(GRT_LIMIT_MARGIN)]} {
+        return [list -slew_margin $::env(GRT_LIMIT_MARGIN) -cap_margin $::env(GRT_LIMIT_MARGIN)]
+      }
+    }
     global_route {
       if {$::env(GRT_ALLOW_CONGESTION)} {
         return -allow_congestion
@@ -54,6 +60,30 @@ proc routing_options {command} {
     }
   }
   return {}
+}
+
+# The outlines of the hardened partitions in microns, as west, south, east and north edges by
+# instance name, in the database's order
+proc partition_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "rtt_partition"} continue
+    set box [$inst getBBox]
+    dict set boxes [$inst getName] \
+      [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+  }
+  return $boxes
+}
+
+# The cluster that the partitions make: its edges and centre in microns
+proc cluster_edges {boxes} {
+  set boxes [dict values $boxes]
+  set west [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]]
+  set south [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]]
+  set east [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 2 }]]
+  set north [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 3 }]]
+  return [dict create west $west south $south east $east north $north \
+    centre_x [expr {($west + $east) / 2}] centre_y [expr {($south + $north) / 2}]]
 }
 
 # Write the database for the router and DEF for the open tools and sign-off

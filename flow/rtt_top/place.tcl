@@ -8,15 +8,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # Fence the register block at the east end of the horizontal channel, beside the stations of
 # the register bus and above its port pins, so that its registers stand on a few clock leaves
 set block [ord::get_db_block]
-set partition_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "rtt_partition"} {
-    lappend partition_boxes [$inst getBBox]
-  }
-}
-set cluster_east [tcl::mathfunc::max {*}[lmap box $partition_boxes { $box xMax }]]
-set cluster_south [tcl::mathfunc::min {*}[lmap box $partition_boxes { $box yMin }]]
-set cluster_north [tcl::mathfunc::max {*}[lmap box $partition_boxes { $box yMax }]]
+set cluster [cluster_edges [partition_boxes]]
+set cluster_east [dbu [dict get $cluster east]]
+set cluster_south [dbu [dict get $cluster south]]
+set cluster_north [dbu [dict get $cluster north]]
 set channel [expr {round($::env(CLUSTER_CHANNEL) * [$block getDbUnitsPerMicron])}]
 set register_cells {}
 set register_area 0

@@ -197,19 +197,13 @@ proc place_by_pins {insts} {
 }
 
 # Find the cluster, its centre and the south band
-set partition_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "rtt_partition"} {
-    set box [$inst getBBox]
-    lappend partition_boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
-  }
-}
-set cluster_west [tcl::mathfunc::min {*}[lmap box $partition_boxes { lindex $box 0 }]]
-set cluster_south [tcl::mathfunc::min {*}[lmap box $partition_boxes { lindex $box 1 }]]
-set cluster_east [tcl::mathfunc::max {*}[lmap box $partition_boxes { lindex $box 2 }]]
-set cluster_north [tcl::mathfunc::max {*}[lmap box $partition_boxes { lindex $box 3 }]]
-set centre_x [expr {($cluster_west + $cluster_east) / 2}]
-set centre_y [expr {($cluster_south + $cluster_north) / 2}]
+set cluster [cluster_edges [partition_boxes]]
+set cluster_west [dict get $cluster west]
+set cluster_south [dict get $cluster south]
+set cluster_east [dict get $cluster east]
+set cluster_north [dict get $cluster north]
+set centre_x [dict get $cluster centre_x]
+set centre_y [dict get $cluster centre_y]
 set channel $::env(CLUSTER_CHANNEL)
 set core_south [microns [[$block getCoreArea] yMin]]
 set band_middle [expr {($core_south + $cluster_south) / 2}]

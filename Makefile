@@ -45,13 +45,13 @@ handoff: partition-gds partition-abstract top-gds
 bus-plan: FORCE
 	@$(MAKE) --no-print-directory DESIGN_NAME=rtt_top bus-plan
 
-# Both levels from the sources to GDS, then the sign-off command on each level and the project's
-# own scripts: flat timing, the targets the command does not measure, and the scan shift. The
+# Both levels from the sources to GDS, then the sign-off command on each level, which writes its
+# figures to runs/signoff.csv, and the project's own scripts: flat timing, the targets the command does not measure, and the scan shift. The
 # hand-off comes after the sign-off runs, so that it takes their parasitics instead of extracting
 # again.
 signoff: partition-gds partition-abstract top-gds macro-views
 	@failed=0; \
-	for step in 'signoff run signoff/rtt_partition.toml' 'signoff run signoff/rtt_top.toml' \
+	for step in 'signoff run --record signoff/rtt_partition.toml' 'signoff run --record signoff/rtt_top.toml' \
 	  '$(MAKE) --no-print-directory handoff' '$(MAKE) --no-print-directory flat-timing' \
 	  '$(MAKE) --no-print-directory check-targets' 'tests/scan/run.sh rtt_partition' 'tests/scan/run.sh rtt_top'; do \
 	  echo "signoff step: $$step"; \

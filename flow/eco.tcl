@@ -10,9 +10,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_ROUTING_LAYERS)
 set block [ord::get_db_block]
 
-# Time on the extracted wires, as sign-off does
+# Time on the extracted wires, as sign-off does. A level whose route still has faults before the
+# ECO, which the ECO's own detailed route then mends, extracts them as they are.
 proc time_extracted {name} {
-  extract_routed $::env(PLATFORM_DIR)/rcx_patterns.rules [expr {!$::env(ECO_REPAIR)}]
+  extract_routed $::env(PLATFORM_DIR)/rcx_patterns.rules [expr {!$::env(ECO_REPAIR) || $::env(ECO_ROUTE_FAULTS)}]
   write_spef $::env(RESULTS_DIR)/$name.spef
   read_spef $::env(RESULTS_DIR)/$name.spef
   report_stage $name

@@ -81,16 +81,21 @@ export GRT_ALLOW_CONGESTION = 1
 export ROUTE_TIME_LIMIT = 2400
 # Repair limits on the global routes, where the scan enable nets first show their length, without
 # the crosstalk cures that no limit asks for and that kept the repair from ending. A fifth of each
-# limit is kept for detailed routing, since the top has no ECO after it yet.
+# limit is kept for detailed routing.
 export GRT_REPAIR_DESIGN = 1
 export REPAIR_CROSSTALK = 0
 export GRT_LIMIT_MARGIN = 20
 # Hold on the global routes is timed with the clock as placed, since those routes overstate the
 # tree
 export GRT_HOLD_ESTIMATE = placement
+# The first setup round on the global routes buffers the late hops anew, in place of the chains of
+# small buffers that the repairs of placement and the clock tree left on them
+export GRT_REBUFFER = 1
+# The ECO repairs hold and setup on the extracted wires of the first route, which still has a few
+# hundred violations at the cluster centre, and its detailed route mends them with the new cells
 export ECO_HOLD_MARGIN = 2
-# The top keeps its first routes as they are, since an ECO waits for a clean route
-export ECO_REPAIR = 0
+export ECO_REPAIR = 1
+export ECO_ROUTE_FAULTS = 1
 export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 export GDS_ALLOW_EMPTY = fakeregfile.*|fakeram.*
 

@@ -34,6 +34,35 @@ foreach inst $register_cells {
 }
 puts "fenced [llength $register_cells] register block cells in [format %.1f [microns $side]] um square at ([microns $fence_west], [microns $fence_south])"
 
+# Keep cells off the crossing of the channels, where every bus of the cluster crosses or turns and
+# the router needs all its tracks. The keep-out spans the vertical channel and the rows that run
+# through the crossing; the rows of the vertical channel, which end at the crossing with their
+# end caps, stay open.
+set crossing_west [dbu [expr {[dict get $cluster centre_x] - $::env(CLUSTER_CHANNEL) / 2}]]
+set crossing_east [dbu [expr {[dict get $cluster centre_x] + $::env(CLUSTER_CHANNEL) / 2}]]
+set crossing_south {}
+set crossing_north {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] > $crossing_west || [$box xMax] < $crossing_east} continue
+  if {[$box yMin] < $cluster_south || [$box yMax] > $cluster_north} continue
+  if {$crossing_south eq "" || [$box yMin] < $crossing_south} { set crossing_south [$box yMin] }
+  if {$crossing_north eq "" || [$box yMax] > $crossing_north} { set crossing_north [$box yMax] }
+}
+if {$crossing_south eq ""} {
+  error "no row runs through the channel crossing"
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} continue
+  set box [$inst getBBox]
+  if {[$box xMax] > $crossing_west && [$box xMin] < $crossing_east && [$box yMax] > $crossing_south && [$box yMin] < $crossing_north} {
+    error "[$inst getName] stands in the channel crossing"
+  }
+}
+odb::dbBlockage_create $block $crossing_west $crossing_south $crossing_east $crossing_north
+puts [format "kept cells out of the channel crossing, x %.3f to %.3f and y %.3f to %.3f um" \
+  [microns $crossing_west] [microns $crossing_east] [microns $crossing_south] [microns $crossing_north]]
+
 # Place for wire length first; scan chains are stitched from this placement
 global_placement -density $::env(PLACE_DENSITY)
 save_stage 3_1_place_gp

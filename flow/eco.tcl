@@ -31,17 +31,87 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Repair hold, then setup, on the extracted wires
+# Take hold buffers off the input-port paths with less setup slack than the target, the last ones
+# first, as far as hold at that end keeps the level's ECO hold margin. A port path's hold padding
+# follows its port register's clock at FF, and the repairs leave more of it than hold needs, which
+# costs setup at SS; sign-off reads these paths about 17 ps slower than this stage does. Each
+# buffer's delay is read from the path at each corner, and the instances beside a removed buffer
+# are kept for routing again.
+set ::touched {}
+proc trim_port_hold_buffers {margin target} {
+  set removed {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $target] {
+    if {![get_property [get_property $path startpoint] is_port]} continue
+    set endpoint [get_property $path endpoint]
+    set late [expr {$target - [get_property $path slack]}]
+    set room [expr {[get_property $endpoint slack_min] - $margin}]
+    set early_path [lindex [find_timing_paths -path_delay min -to $endpoint] 0]
+    set early_delays {}
+    set previous {}
+    foreach point [get_property $early_path points] {
+      set pin [get_property $point pin]
+      if {$previous ne "" && [get_property $pin direction] eq "output"} {
+        dict set early_delays [get_full_name [get_cells -of_objects $pin]] [expr {[get_property $point arrival] - $previous}]
+      }
+      set previous [get_property $point arrival]
+    }
+    set chain {}
+    set previous {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell ne "" && [get_property $pin direction] eq "output" && [string match hold* [get_full_name $cell]]} {
+        lappend chain [list [get_full_name $cell] [expr {[get_property $point arrival] - $previous}]]
+      }
+      set previous [get_property $point arrival]
+    }
+    foreach entry [lreverse $chain] {
+      lassign $entry name late_delay
+      if {$late <= 0 || ![dict exists $early_delays $name]} break
+      set early_delay [dict get $early_delays $name]
+      if {$early_delay > $room} break
+      set room [expr {$room - $early_delay}]
+      set late [expr {$late - $late_delay}]
+      lappend removed $name
+    }
+  }
+  set removed [lsort -unique $removed]
+  foreach name $removed {
+    set inst [[ord::get_db_block] findInst $name]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst} {
+          lappend ::touched [[$other getInst] getName]
+        }
+      }
+    }
+  }
+  puts "removing [llength $removed] hold buffers from input-port paths under $target ps of setup slack"
+  if {[llength $removed]} {
+    remove_buffers {*}$removed
+  }
+}
+
+# Repair limits, hold and setup on the extracted wires. Limits keep the level's margin, since
+# sign-off read slews on the scan enable tree up to 15% over those of this stage's timer.
 global_route -start_incremental
+if {$::env(ECO_REPAIR_LIMITS)} {
+  repair_limits -case_ports {*}[routing_options repair_limits]
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
 repair_timing -setup -setup_margin 0
+if {$::env(ECO_TRIM_PORT_HOLD)} {
+  trim_port_hold_buffers $::env(ECO_HOLD_MARGIN) $::env(ECO_PORT_SETUP_TARGET)
+}
 detailed_placement
 
 # Take the wires off every net that touches a changed cell, and route those nets again
 set changed_nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} continue
+  if {$name ni $::touched && [dict exists $before $name] && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {

@@ -96,6 +96,12 @@ export GRT_REBUFFER = 1
 export ECO_HOLD_MARGIN = 2
 export ECO_REPAIR = 1
 export ECO_ROUTE_FAULTS = 1
+# The ECO repairs slew and capacitance on the extracted wires, where the scan enable tree first
+# shows its length, and trims the hold padding of input-port paths with less setup slack than
+# the target, in ps
+export ECO_REPAIR_LIMITS = 1
+export ECO_TRIM_PORT_HOLD = 1
+export ECO_PORT_SETUP_TARGET = 30
 export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 export GDS_ALLOW_EMPTY = fakeregfile.*|fakeram.*
 

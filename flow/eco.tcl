@@ -94,14 +94,22 @@ proc trim_port_hold_buffers {margin target} {
   }
 }
 
-# Repair limits, hold and setup on the extracted wires. Limits keep the level's margin, since
-# sign-off read slews on the scan enable tree up to 15% over those of this stage's timer.
+# Repair limits, hold and setup on the extracted wires. The functional mode holds the scan enable
+# by case analysis, which leaves its tree without slews, so limits are repaired with the enable
+# free, as shift mode has it, and with the level's margin.
 global_route -start_incremental
 if {$::env(ECO_REPAIR_LIMITS)} {
+  set held [get_ports -quiet scan_en]
+  if {[llength $held]} {
+    unset_case_analysis $held
+  }
   repair_limits -case_ports {*}[routing_options repair_limits]
+  if {[llength $held]} {
+    set_case_analysis 0 $held
+  }
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 if {$::env(ECO_TRIM_PORT_HOLD)} {
   trim_port_hold_buffers $::env(ECO_HOLD_MARGIN) $::env(ECO_PORT_SETUP_TARGET)
 }

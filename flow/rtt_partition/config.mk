@@ -57,6 +57,7 @@ export GRT_REPAIR_DESIGN = 1
 export GRT_HOLD_ESTIMATE = global
 export GRT_REBUFFER = 0
 export ECO_HOLD_MARGIN = 2
+export ECO_SETUP_MARGIN = 0
 export ECO_REPAIR = 1
 export ECO_ROUTE_FAULTS = 0
 export ECO_REPAIR_LIMITS = 0

@@ -94,6 +94,7 @@ export GRT_REBUFFER = 1
 # The ECO repairs hold and setup on the extracted wires of the first route, which still has a few
 # hundred violations at the cluster centre, and its detailed route mends them with the new cells
 export ECO_HOLD_MARGIN = 2
+export ECO_SETUP_MARGIN = 0
 export ECO_REPAIR = 1
 export ECO_ROUTE_FAULTS = 1
 # The ECO repairs slew and capacitance on the extracted wires, where the scan enable tree first

@@ -837,11 +837,19 @@ if {[exec git status --porcelain -- rtl designs constraints flow tools Makefile]
 set written [clock format [file mtime $database] -format "%Y-%m-%d %H:%M" -gmt 1]
 set stamp_file [file join [file dirname $database] stamps final]
 set stamp [expr {[file readable $stamp_file] ? "final-stage input checksum [string range [string trim [exec cat $stamp_file]] 0 11]" : "no final-stage stamp"}]
+# The violations that the route stage left, and those that the ECO's route left where it ran
+proc router_violations {report} {
+  llength [regexp -all -inline -line {^violation type} [exec cat $report]]
+}
 set route_report [file join [file dirname $database] reports 5_route_drc.rpt]
+set eco_report [file join [file dirname $database] reports 5_3_eco_drc.rpt]
 set route_note ""
 if {[file readable $route_report]} {
-  set violations [llength [regexp -all -inline -line {^violation type} [exec cat $route_report]]]
-  set route_note " Its detailed route left $violations router violations ([file tail $route_report])."
+  set route_note " Its detailed route left [router_violations $route_report] router violations ([file tail $route_report])"
+  if {[file readable $eco_report]} {
+    append route_note ", and the ECO's route [router_violations $eco_report] ([file tail $eco_report])"
+  }
+  append route_note "."
 }
 
 proc cell {text} {

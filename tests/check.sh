@@ -47,7 +47,7 @@ layout_checks() {
     run targets make check-targets
     run targets_bad_inputs tests/cases/targets/run.sh
     run bus_plan tests/cases/bus_plan/run.sh
-    run flow_slack python3 flow/check_slack.py build/rtt_partition/reports/3_place.rpt build/rtt_partition/reports/5_3_eco_drc.rpt build/rtt_partition/reports/6_final.rpt build/rtt_top/reports/3_place.rpt build/rtt_top/reports/5_route_drc.rpt build/rtt_top/reports/6_final.rpt
+    run flow_slack python3 flow/check_slack.py build/rtt_partition/reports/3_place.rpt build/rtt_partition/reports/5_3_eco_drc.rpt build/rtt_partition/reports/6_final.rpt build/rtt_top/reports/3_place.rpt build/rtt_top/reports/5_3_eco_drc.rpt build/rtt_top/reports/6_final.rpt
     run equivalence make equiv
     run scan_partition tests/scan/run.sh rtt_partition
     run scan_top tests/scan/run.sh rtt_top

@@ -163,12 +163,12 @@ Bench runs are named by their ``+test=`` value in ``designs/rtt_top.json``.
    * - R30
      - The track count covers only the east arm of the horizontal channel. By the same count the west arm carries about 908 wires against about 630 tracks, and moving the east lanes' stations 2 into the vertical channel adds about 185 nets at the cut beside the centre against 51 to 66 spare tracks.
      - moderate
-     - None taken yet; the detailed route still ends at its time limit with violations in both arms. Listed under ``route_rtt_top_drc``.
-     - the top's detailed route (``5_route_drc.rpt``), ``make congestion-image``
+     - The larger cause was the repeaters that fill the arms (about 12,300 in the channels, in chains of up to ten on a hop): the first setup round on the global routes buffers the late hops anew, no cell stands in the crossing, and the ECO's detailed route closes the few hundred violations that the first route leaves (:doc:`../runs/top_hop_buffers`). The arms' track count itself is unchanged.
+     - the top's detailed route (``5_route_drc.rpt``, ``5_3_eco_drc.rpt``), top sign-off ``drc`` and ``lvs``
    * - R31
      - Hold padding at the top's own ports costs their setup: 225 of the 268 repeaters on the register port inputs and 2,485 of the 3,271 on the sample outputs are hold buffers, and those hops miss setup by 20.1 and 3.7 ps, because every port has a minimum delay of 0 against registers at the mean clock arrival.
      - moderate
-     - None taken yet; the minimum delays follow the limits' budgets, which give only maximum delays. Listed under ``rtt_top:slack``.
+     - The minimum delays stay at 0, since the limits' budgets give only maximum delays. The ECO takes hold buffers off each input-port path with less than 30 ps of setup slack, the last ones first, while hold at that end keeps its 2 ps margin: on the layout of ``991a50e`` sign-off read 852 input-port ends late by up to 33.5 ps, with 58.9 ps of hold to spare at the worst (:doc:`../runs/top_hop_buffers`).
      - top sign-off ``slack``, ``flow/hold_buffers.tcl`` (input and output port classes)
    * - R32
      - The bus plan gave the register bus as 4 x 75 bits each way, where it is 42 bits in and 33 out for each partition.

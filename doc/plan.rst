@@ -409,6 +409,20 @@ With those stations in the vertical channel, and the register and sample station
 The global route then leaves a few gcell edges one track short, but the detailed route still fails in the arm, whose rows fill with the repeaters of these wires (:doc:`../runs/top_route_congestion`).
 The register block stands in a fence beside the channel end, above its port pins, so that its registers share a few clock leaves.
 
+Repeaters and the crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A hop of about 300 um on M6 and M7 takes about 110 ps with its best repeaters, so no hop needs more than two or three.
+Each round of timing repair (placement, clock tree, global route) instead added a few small buffers behind the last ones, and the routed top had chains of up to ten on such hops and about 12,300 repeaters in the channels, against 4,300 station flops; each of them draws its wires down into a channel.
+The first setup round on the global routes therefore takes out the buffers of the reg-to-reg paths that miss and buffers those hops anew, and no cell stands in the crossing of the channels, which every bus crosses or turns in.
+The first detailed route then leaves a few hundred violations at the crossing and over the partition corners beside it, and the ECO's route after its hold and setup repair closes them (:doc:`../runs/top_hop_buffers`).
+Channels twice as wide route clean without either change, but the requirements hold them to 12 um.
+
+The ECO works on the extracted wires in three steps.
+It repairs slew and capacitance with a fifth of each limit in hand and with ``scan_en`` free of its case analysis, since the functional mode's constant leaves the scan enable tree without slews.
+It repairs hold with 2 ps in hand and then setup.
+Last, it takes hold buffers off each input-port path with less than 30 ps of setup slack, the last ones first, while hold at that end keeps its 2 ps: a port register's hold padding follows its clock at FF, where the parser's port registers are clocked later than the port budget's reference, and costs setup at SS, where they are clocked 30 ps earlier than it.
+
 As routed
 ~~~~~~~~~
 

@@ -445,6 +445,16 @@ Earlier rows need their commit and four threads, and the experiments need the ch
      - 6,364
      - 196,374
      - ``4cae48d``
+   * - :doc:`top_hop_buffers`
+     - top
+     - ECO, extracted
+     - -16.1
+     - -74
+     - +0.9
+     - 1 gcell after repair
+     - 576 after the route stage, none after the ECO
+     - 196,184
+     - ``991a50e``
 
 :doc:`equivalence` records the proofs of both placed netlists against the RTL and the failure on a netlist changed by hand.
 "Working RTL" means the RTL of the top as it stood in the working tree during these runs, before it was committed: the last crossbar station split into a west and an east copy, the estimator loop being reworked and, for a while, a third sample station.

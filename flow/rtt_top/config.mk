@@ -11,7 +11,12 @@ export SYNTH_BLACKBOXES
 
 # Floorplan
 export CORE_MARGIN = 1.08
-export CLUSTER_CHANNEL = 11.952
+# Channels of 166 x 0.144 um (the M2 and M4/M5 pitches' common step), twice the width at which
+# every layer of every arm carried 97 to 104% of its tracks
+export CLUSTER_CHANNEL = 23.904
+# Width unit of the station arrays in the south band and the strip, and their offset from the
+# cluster's east edge: the channel width at which those places were chosen
+export STATION_ROW = 11.952
 export SOUTH_BAND = 20.52
 # The east strip widens until the outline is 3:2, and never below the 190 um that the estimator
 # banks and the sample stations beside them need. It gives way to the die area goal of the

@@ -12,7 +12,7 @@ set cluster [cluster_edges [partition_boxes]]
 set cluster_east [dbu [dict get $cluster east]]
 set cluster_south [dbu [dict get $cluster south]]
 set cluster_north [dbu [dict get $cluster north]]
-set channel [expr {round($::env(CLUSTER_CHANNEL) * [$block getDbUnitsPerMicron])}]
+set row [dbu $::env(STATION_ROW)]
 set register_cells {}
 set register_area 0
 foreach inst [$block getInsts] {
@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
   }
 }
 set side [expr {round(sqrt($register_area / $::env(REGISTER_FENCE_DENSITY)))}]
-set fence_west [expr {$cluster_east + 2 * $channel}]
+set fence_west [expr {$cluster_east + 2 * $row}]
 set fence_south [expr {($cluster_south + $cluster_north - $side) / 2}]
 set region [odb::dbRegion_create $block register_block]
 odb::dbBox_create $region $fence_west $fence_south [expr {$fence_west + $side}] [expr {$fence_south + $side}]

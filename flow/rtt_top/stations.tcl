@@ -205,6 +205,7 @@ set cluster_north [dict get $cluster north]
 set centre_x [dict get $cluster centre_x]
 set centre_y [dict get $cluster centre_y]
 set channel $::env(CLUSTER_CHANNEL)
+set row $::env(STATION_ROW)
 set core_south [microns [[$block getCoreArea] yMin]]
 set band_middle [expr {($core_south + $cluster_south) / 2}]
 puts "cluster centre ($centre_x, $centre_y), band middle at $band_middle"
@@ -237,7 +238,7 @@ foreach lane {0 1 2 3} {
 foreach prefix {u_parser.reset_q u_parser.u_clear. u_parser.accepted_q u_parser.dropped_q u_parser.records_q u_parser.clear_drops_q} {
   lappend parser_middle {*}[instances_under $prefix]
 }
-place_array $parser_middle $centre_x $band_middle [expr {3 * $channel}]
+place_array $parser_middle $centre_x $band_middle [expr {3 * $row}]
 foreach lane {0 1 2 3} {
   place_by_pins [instances_under "u_parser.g_lane\[$lane\].u_station_3."]
 }
@@ -320,7 +321,7 @@ foreach {side members} {-1 {0 1} 1 {2 3}} {
     lappend cells {*}[instances_under "g_csr\[$index\].u_request_station."]
     lappend cells {*}[instances_under "g_csr\[$index\].u_response_station."]
   }
-  place_array $cells [expr {$cluster_east + $channel}] [expr {$centre_y + $side * $half_offset}] [expr {2 * $channel}]
+  place_array $cells [expr {$cluster_east + $row}] [expr {$centre_y + $side * $half_offset}] [expr {2 * $row}]
 }
 
 foreach shard {0 1 2 3} {
@@ -334,7 +335,7 @@ foreach shard {0 1 2 3} {
     }
   }
   place_array [instances_under "g_shard\[$shard\].u_sample_station_2."] \
-    [expr {($cluster_east + $bank_west) / 2}] [lindex [mean_point $points] 1] $channel
+    [expr {($cluster_east + $bank_west) / 2}] [lindex [mean_point $points] 1] $row
 }
 
 # Legalize the designed cells and hold them

@@ -15,12 +15,38 @@ global_route {*}[routing_options global_route] -congestion_report_file $::env(RE
 estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
 
+# Take out the repeaters that earlier repairs strung along the late hops, where each round of
+# repair added a few small buffers behind the last ones, so that the setup repair buffers each such
+# hop anew on its global route. Hold buffers and port paths stay.
+proc remove_hop_buffers {} {
+  set names {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    if {[get_property [get_property $path startpoint] is_port]} continue
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell eq ""} continue
+      set name [get_full_name $cell]
+      if {[string match BUF* [get_property $cell ref_name]] && ![string match hold* $name]} {
+        dict set names $name 1
+      }
+    }
+  }
+  puts "removing [dict size $names] buffers on late hops"
+  if {[dict size $names]} {
+    remove_buffers {*}[dict keys $names]
+  }
+}
+
 # Repair limits and setup on the global routes, then hold, each followed by routing the changed
 # nets again. Hold buffers and their routes can cost setup, so setup is repaired once more.
 proc repair_round {kind} {
   global_route -start_incremental
   switch $kind {
+    rebuffer -
     setup {
+      if {$kind eq "rebuffer"} {
+        remove_hop_buffers
+      }
       if {$::env(GRT_REPAIR_DESIGN)} {
         repair_limits -case_ports {*}[routing_options repair_limits]
       }
@@ -42,7 +68,7 @@ proc repair_round {kind} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_grt_congestion.rpt
   estimate_parasitics -global_routing
 }
-repair_round setup
+repair_round [expr {[info exists ::env(GRT_REBUFFER)] && $::env(GRT_REBUFFER) ? "rebuffer" : "setup"}]
 repair_round hold
 repair_round setup
 check_placement -verbose

@@ -36,6 +36,48 @@ proc read_timing {} {
 proc load_stage {name} {
   read_db $::env(RESULTS_DIR)/$name.odb
   read_timing
+  route_long_nets
+}
+
+# Keep the level's long signal nets on its upper layers, where a wire is several times faster than
+# on M2 to M4 and crosses over the partitions, so that repair does not fill the channels with
+# repeaters for wires that the router then takes along them. A net is long when its pins span at
+# least LONG_NET_MIN um; nets behind new buffers take the setting over.
+proc route_long_nets {} {
+  if {![info exists ::env(LONG_NET_LAYERS)] || $::env(LONG_NET_LAYERS) eq ""} {
+    return
+  }
+  set block [ord::get_db_block]
+  set least [dbu $::env(LONG_NET_MIN)]
+  set long {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    if {[llength $xs] < 2} continue
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span >= $least} {
+      lappend long [$net getName]
+    }
+  }
+  set nets [get_nets $long]
+  if {[llength $nets] != [llength $long]} {
+    error "found [llength $nets] of [llength $long] long nets by name"
+  }
+  if {[llength $nets]} {
+    set_net_routing -layers $::env(LONG_NET_LAYERS) $nets
+  }
+  puts "routing [llength $nets] nets of $::env(LONG_NET_MIN) um or more on $::env(LONG_NET_LAYERS)"
 }
 
 # Options that the level's settings add to a router or repair command: the congestion that global

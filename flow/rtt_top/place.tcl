@@ -46,9 +46,11 @@ source $::env(FLOW_DIR)/stations.tcl
 # the station placement reads what each flop drives
 source $::env(FLOW_LIB)/scan.tcl
 stitch_scan_chains 8 $::env(RESULTS_DIR)/3_scan_chains.txt
+route_long_nets
 
 # Place again for timing
 global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
+route_long_nets
 estimate_parasitics -placement
 report_stage 3_2_place_gp_timing
 

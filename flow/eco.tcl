@@ -8,6 +8,7 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(PLACE_DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_ROUTING_LAYERS)
+route_long_nets
 set block [ord::get_db_block]
 
 # Time on the extracted wires, as sign-off does

@@ -8,6 +8,7 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(PLACE_DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_ROUTING_LAYERS)
+route_long_nets
 
 # Route globally and stop on any overflow, since detailed routing of an overfull die does not end,
 # unless the level's settings accept what is left

@@ -7,6 +7,7 @@ load_stage 5_1_grt
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_ROUTING_LAYERS)
+route_long_nets
 global_route {*}[routing_options global_route] -congestion_report_file $::env(REPORTS_DIR)/5_2_route_congestion.rpt
 
 # Where the level keeps a margin of its limits for detailed routing, repair them once more on

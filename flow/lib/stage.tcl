@@ -36,13 +36,13 @@ proc read_timing {} {
 proc load_stage {name} {
   read_db $::env(RESULTS_DIR)/$name.odb
   read_timing
-  route_long_nets
 }
 
 # Keep the level's long signal nets on its upper layers, where a wire is several times faster than
 # on M2 to M4 and crosses over the partitions, so that repair does not fill the channels with
 # repeaters for wires that the router then takes along them. A net is long when its pins span at
-# least LONG_NET_MIN um; nets behind new buffers take the setting over.
+# least LONG_NET_MIN um; nets behind new buffers take the setting over. Each stage calls it after
+# setting the routing layers.
 proc route_long_nets {} {
   if {![info exists ::env(LONG_NET_LAYERS)] || $::env(LONG_NET_LAYERS) eq ""} {
     return

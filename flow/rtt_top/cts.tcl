@@ -6,6 +6,7 @@ load_stage 3_place
 set_dont_use $::env(PLACE_DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_ROUTING_LAYERS)
+route_long_nets
 
 # Estimate the tree's wires on the clock layer. The platform's clock value is close to M2 and
 # about 2.7 times the resistance of M5.

@@ -34,6 +34,19 @@ foreach inst $register_cells {
 }
 puts "fenced [llength $register_cells] register block cells in [format %.1f [microns $side]] um square at ([microns $fence_west], [microns $fence_south])"
 
+# Keep cells off the crossing of the channels and a margin around it, where every bus of the
+# cluster crosses or turns and the router needs all its tracks
+if {[info exists ::env(CENTRE_KEEPOUT)]} {
+  set margin [dbu $::env(CENTRE_KEEPOUT)]
+  set channel [dbu $::env(CLUSTER_CHANNEL)]
+  set centre_x [dbu [dict get $cluster centre_x]]
+  set centre_y [dbu [dict get $cluster centre_y]]
+  set half [expr {$channel / 2 + $margin}]
+  odb::dbBlockage_create $block [expr {$centre_x - $half}] [expr {$centre_y - $half}] \
+    [expr {$centre_x + $half}] [expr {$centre_y + $half}]
+  puts "kept cells out of [format %.3f [microns [expr {2 * $half}]]] um square at the centre"
+}
+
 # Place for wire length first; scan chains are stitched from this placement
 global_placement -density $::env(PLACE_DENSITY)
 save_stage 3_1_place_gp

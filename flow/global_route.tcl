@@ -18,11 +18,11 @@ report_stage 5_1_grt_before_repair
 
 # Take out the repeaters that earlier repairs strung along the late hops, where each round of
 # repair added a few small buffers behind the last ones, so that the setup repair buffers each such
-# hop anew on its global route. Hold buffers and port paths stay.
+# hop anew on its global route. Hold buffers and the paths from and to ports stay.
 proc remove_hop_buffers {} {
   set names {}
   foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
-    if {[get_property [get_property $path startpoint] is_port]} continue
+    if {[get_property [get_property $path startpoint] is_port] || [get_property [get_property $path endpoint] is_port]} continue
     foreach point [get_property $path points] {
       set cell [get_cells -quiet -of_objects [get_property $point pin]]
       if {$cell eq ""} continue

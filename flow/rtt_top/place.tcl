@@ -34,17 +34,35 @@ foreach inst $register_cells {
 }
 puts "fenced [llength $register_cells] register block cells in [format %.1f [microns $side]] um square at ([microns $fence_west], [microns $fence_south])"
 
-# Keep cells off the crossing of the channels and a margin around it, where every bus of the
-# cluster crosses or turns and the router needs all its tracks
+# Keep cells off the crossing of the channels, where every bus of the cluster crosses or turns and
+# the router needs all its tracks: over the rows that run through the crossing, and the width of
+# the vertical channel and a margin on each side. The rows of the vertical channel, which end at
+# the crossing with their end caps, stay open.
 if {[info exists ::env(CENTRE_KEEPOUT)]} {
   set margin [dbu $::env(CENTRE_KEEPOUT)]
-  set channel [dbu $::env(CLUSTER_CHANNEL)]
-  set centre_x [dbu [dict get $cluster centre_x]]
-  set centre_y [dbu [dict get $cluster centre_y]]
-  set half [expr {$channel / 2 + $margin}]
-  odb::dbBlockage_create $block [expr {$centre_x - $half}] [expr {$centre_y - $half}] \
-    [expr {$centre_x + $half}] [expr {$centre_y + $half}]
-  puts "kept cells out of [format %.3f [microns [expr {2 * $half}]]] um square at the centre"
+  set west [expr {[dbu [dict get $cluster centre_x]] - [dbu $::env(CLUSTER_CHANNEL)] / 2 - $margin}]
+  set east [expr {[dbu [dict get $cluster centre_x]] + [dbu $::env(CLUSTER_CHANNEL)] / 2 + $margin}]
+  set south {}
+  set north {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] > $west || [$box xMax] < $east} continue
+    if {[$box yMin] < $cluster_south || [$box yMax] > $cluster_north} continue
+    if {$south eq "" || [$box yMin] < $south} { set south [$box yMin] }
+    if {$north eq "" || [$box yMax] > $north} { set north [$box yMax] }
+  }
+  if {$south eq ""} {
+    error "no row runs through the channel crossing"
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} continue
+    set box [$inst getBBox]
+    if {[$box xMax] > $west && [$box xMin] < $east && [$box yMax] > $south && [$box yMin] < $north} {
+      error "[$inst getName] stands in the channel crossing"
+    }
+  }
+  odb::dbBlockage_create $block $west $south $east $north
+  puts [format "kept cells out of x %.3f to %.3f, y %.3f to %.3f um" [microns $west] [microns $east] [microns $south] [microns $north]]
 }
 
 # Place for wire length first; scan chains are stitched from this placement

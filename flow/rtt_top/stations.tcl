@@ -237,7 +237,8 @@ foreach lane {0 1 2 3} {
 foreach prefix {u_parser.reset_q u_parser.u_clear. u_parser.accepted_q u_parser.dropped_q u_parser.records_q u_parser.clear_drops_q} {
   lappend parser_middle {*}[instances_under $prefix]
 }
-place_array $parser_middle $centre_x $band_middle [expr {3 * $channel}]
+set parser_width [expr {[info exists ::env(PARSER_ARRAY_WIDTH)] ? $::env(PARSER_ARRAY_WIDTH) : 3 * $channel}]
+place_array $parser_middle $centre_x $band_middle $parser_width
 foreach lane {0 1 2 3} {
   place_by_pins [instances_under "u_parser.g_lane\[$lane\].u_station_3."]
 }
@@ -312,7 +313,8 @@ place_array [instances_under u_crossbar.reset_q] $centre_x $centre_y 2
 # cluster halfway between the horizontal channel and the middle of its partitions. Their buses
 # then leave the channel at the pin corners and cross over the partitions on M6, because the east
 # arm of the channel has no tracks left beside the crossbar.
-set half_offset [expr {($centre_y - $cluster_south + $channel / 2) / 4}]
+set rise [expr {[info exists ::env(STRIP_STATION_RISE)] ? $::env(STRIP_STATION_RISE) : 0.25}]
+set half_offset [expr {($centre_y - $cluster_south + $channel / 2) * $rise}]
 foreach {side members} {-1 {0 1} 1 {2 3}} {
   set cells {}
   foreach index $members {

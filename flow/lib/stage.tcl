@@ -96,9 +96,14 @@ proc routing_options {command} {
       }
     }
     detailed_route {
+      set options {}
       if {$::env(ROUTE_TIME_LIMIT) > 0} {
-        return [list -droute_time_limit $::env(ROUTE_TIME_LIMIT)]
+        lappend options -droute_time_limit $::env(ROUTE_TIME_LIMIT)
       }
+      if {[info exists ::env(ROUTE_OFF_TRACK)] && $::env(ROUTE_OFF_TRACK)} {
+        lappend options -spread_off_track
+      }
+      return $options
     }
   }
   return {}

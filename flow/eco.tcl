@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 
 # Time on the extracted wires, as sign-off does
 proc time_extracted {name} {
-  extract_routed $::env(PLATFORM_DIR)/rcx_patterns.rules [expr {!$::env(ECO_REPAIR)}]
+  extract_routed $::env(PLATFORM_DIR)/rcx_patterns.rules [expr {!$::env(ECO_REPAIR) || ([info exists ::env(ECO_ALLOW_FAULTS)] && $::env(ECO_ALLOW_FAULTS))}]
   write_spef $::env(RESULTS_DIR)/$name.spef
   read_spef $::env(RESULTS_DIR)/$name.spef
   report_stage $name

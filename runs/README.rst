@@ -455,6 +455,16 @@ Earlier rows need their commit and four threads, and the experiments need the ch
      - 576 after the route stage, none after the ECO
      - 196,184
      - ``991a50e``
+   * - :doc:`release_1_0`
+     - both
+     - sign-off of both levels, flat timing
+     - -11.25 flow, -0.4 sign-off
+     - -11.36 flow
+     - +1.24 flow, +8.3 sign-off
+     - as ``top_hop_buffers``
+     - none in the router's check; 8 M4.S.2 in sign-off ``drc``
+     - 196,115
+     - ``825441a``
 
 :doc:`equivalence` records the proofs of both placed netlists against the RTL and the failure on a netlist changed by hand.
 "Working RTL" means the RTL of the top as it stood in the working tree during these runs, before it was committed: the last crossbar station split into a west and an east copy, the estimator loop being reworked and, for a while, a third sample station.

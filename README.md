@@ -10,21 +10,24 @@ The routed top level: the four partitions in their mirrored 2 x 2 cluster with p
 
 ## Status
 
-The design is not signed off.
-The partition is routed to GDS and passes every check of the sign-off command; its layout and views were rebuilt in this pass with the same reports, and its whole sign-off run passed again (on the layout rebuilt at commit `aaeacf9`).
-The top routes to GDS with 6,364 router violations left at the cluster centre, misses setup by 96.0 ps on hops longer than their budgets, and meets hold at every corner and mode.
-Its whole sign-off run has not reached a verdict on this layout, so it has no recorded whole-run figures: the figures below come from the sign-off command's `--only` runs of the checks named.
-Flat timing across both levels misses setup by 91.9 ps at SS and hold by 0.5 ps at FF.
+Release 1.0 is not signed off.
+The partition passes every check of the sign-off command (SIGNOFF PASS, 28 checks).
+The top fails one check and leaves one open (SIGNOFF FAIL, 27 checks passed): 8 DRC markers of one M4 spacing rule over one partition's supply pins, whose cause is not found yet, and setup missed by 0.4 ps at one of 16,489 endpoints.
+Its route is clean by the router's own check, LVS passes, hold is met by 8.3 ps, every slew, capacitance and fanout limit is met, and the grid drops 1.64% against the top's 2.0% share.
+Flat timing across both levels on extracted wires meets hold in both modes (+6.7 ps at FF) and setup in `shift`, but misses setup in `func` by 22.6 ps at SS (TNS -4.6 ns) on the top's parser input ports, and 899 boundary registers at SS (127 at FF) lie more than 30 ps from their mean clock arrival.
+Each miss stands in `signoff/pending` with its figure and cause.
 
-The figures come from the layout of commit `aaeacf9` at four threads (its flow and RTL are those of the landing commit), with the runs recorded in [runs/](runs/README.rst), above all [runs/top_closure_pass.rst](runs/top_closure_pass.rst) and [runs/clock_across_levels.rst](runs/clock_across_levels.rst).
+Release 1.0 is commit `e39192e`: its layout and figures come from one run of `make signoff` on a clean checkout with `build/` empty, started at commit `825441a` (the flow and RTL of the release) and recorded in [runs/release_1_0.rst](runs/release_1_0.rst).
+Its working tree was brought forward to `e39192e` before the top's sign-off step; that changed only the pending list, the bus plan's heading and the project checks, none of which the layout reads.
+The runs that led there are in [runs/](runs/README.rst), above all [runs/top_hop_buffers.rst](runs/top_hop_buffers.rst) (repeaters, the channel crossing and the top's ECO) and [runs/clock_across_levels.rst](runs/clock_across_levels.rst).
 Timing is at SS (0.63 V, 100 C) for setup and FF for hold, with scan flops, clock gates, 5% OCV and 20 ps setup and 8 ps hold uncertainty, on extracted wires.
 The SRAM views are typical only and derated by 10%, so every path through a macro is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock, setup at SS | 1.5 GHz (666.67 ps) | partition +22.8 ps (both modes, all corners); top -96.0 ps in `func` (131 of 16,489 endpoints, shard outputs into sample station 1 and other long hops), through the partitions' views | partition and top sign-off `slack` |
-| hold at FF | 8 ps uncertainty | partition +6.7 ps; top met at every corner and mode | sign-off `slack` |
-| flat timing across both levels | met | setup -91.9 ps at SS (TNS -2.3 ns), hold -0.5 ps at FF; 63 boundary registers at SS lie beyond 30 ps of their mean (7,429 in the first pass), none at FF | `make flat-timing` |
+| core clock, setup at SS | 1.5 GHz (666.67 ps) | partition +22.8 ps (both modes, all corners); top -0.4 ps in `func` at one of 16,489 endpoints (a register-bus request station into `u_partition_0/csr_addr[5]`), through the partitions' views | sign-off `slack` of each level |
+| hold at FF | 8 ps uncertainty | partition +6.7 ps; top +8.3 ps (every corner and mode) | sign-off `slack` |
+| flat timing across both levels | met | setup -22.6 ps at SS in `func` (TNS -4.6 ns, parser input ports), met in `shift`; hold +6.7 ps at FF in both modes; 899 boundary registers at SS and 127 at FF beyond 30 ps of their mean, up to 50.9 ps | `make flat-timing` |
 | scan shift | 100 MHz, full scan | 8 chains a level, 40 in all; every chain shifts in simulation | sign-off `slack` in `shift`, `tests/scan/run.sh` |
 | I/O delays | 267 ps parser in, 300 ps samples out, 333 ps register port | partition budgets met; the top's ports are timed against them in the top's `slack` figures | sign-off `timing`, `slack` |
 | parser pins to lane input register | at most 4 cycles | 4 for every lane | `tests/latency` |
@@ -38,17 +41,17 @@ The SRAM views are typical only and derated by 10%, so every path through a macr
 | routing layers | partition M1 to M5, top M6 and M7 over the partitions | as specified | sign-off `routing` |
 | feedthroughs | identical in all four partitions | none; one master for all four | `make check-targets`, `make bus-plan` |
 | SLVT share | at most 25% of cells at each level | 0% at both levels (LVT and RVT only) | `make check-targets` |
-| static IR drop | 3% per rail: 1.0% partition, 2.0% top | partition 0.50% (3.5 mV); top 1.56% on VDD and 1.64% on VSS (10.9 and 11.5 mV) with each partition loaded with its 82.8 mW, 451 mW in all, against 8.0% and 7.7% on the first route | sign-off `ir` (`--only ir,grid,power`), [runs/top_power_grid.rst](runs/top_power_grid.rst) |
-| slew, capacitance, fanout | the kit's limits | partition met; top 72 slew misses at SS, up to 0.376 ns (221, up to 0.98 ns, in the first pass) | sign-off `electrical` |
+| static IR drop | 3% per rail: 1.0% partition, 2.0% top | partition 0.50% (3.5 mV); top 1.56% on VDD and 1.64% on VSS (10.9 and 11.5 mV) with each partition loaded with its 82.8 mW, 449 mW in all | sign-off `ir`, [runs/top_power_grid.rst](runs/top_power_grid.rst) |
+| slew, capacitance, fanout | the kit's limits | partition met; top met at every corner and mode (72 slew misses before this release) | sign-off `electrical` |
 | size | about 300,000 cells, `STAGES` 1 to 5 | 57,191 logic cells a partition and 29,218 at the top at synthesis at `STAGES` = 5, 112 macros | sign-off `size` |
 | testbench, coverage | 90% lines and branches | 9 runs pass at RTL and gate level; 100% and 100% at both levels | sign-off `bench`, `gatesim`, `coverage` |
 | mutants | 26 of 30, 14 of 20 control | top 29 and 18, partition 28 and 20 | sign-off `mutants` |
 | equivalence with the RTL | proved | both levels' routed netlists proved | `make equiv`, sign-off `equiv` |
-| DRC and LVS | no class of error beyond a stock block's | partition clean; top not judged on this layout, since its route leaves 6,364 router violations | router report `5_route_drc.rpt` |
+| DRC and LVS | no class of error beyond a stock block's | partition clean; top LVS clean, DRC 8 markers of one rule (M4.S.2, M4 spacing under 40 nm) over `u_partition_1`'s supply pins, which stock blocks do not have; the router's own check of the top is clean after the ECO | sign-off `drc`, `lvs` |
 
-Closed: the specification, the reference model, the RTL of both levels at full size, the testbench with its latency, four-state, scan and unit benches, coverage and mutants, the constraints of both modes, scan chains, clock trees balanced across the levels (the partition's views give its port registers' arrival), the partition through routing, GDS, its views and a clean sign-off, the top routed to GDS with hold met, the top's power grid within its 2.0% share, and the measured bus plan.
-Open: the top's detailed route at the cluster centre, setup on the hops that review rows R26 to R28 name, slew on the scan enable tree, the top's whole sign-off run, flat timing, and `make handoff` and the release run from a clean checkout (see `signoff/pending` for each miss with its figure and cause).
-The project checks (`tests/check.sh`) took 38 minutes at four threads on a clean clone of `aaeacf9`, and passed 21 of 21.
+Closed: the specification, the reference model, the RTL of both levels at full size, the testbench with its latency, four-state, scan and unit benches, coverage and mutants, the constraints of both modes, scan chains, clock trees balanced across the levels (the partition's views give its port registers' arrival), the partition through routing, GDS, its views and a clean sign-off, the top routed to GDS with a clean route, LVS, hold and every electrical limit met, the top's power grid within its 2.0% share, the measured bus plan, `make handoff`, and the release run from a clean checkout.
+Open: the top's 8 DRC markers and its 0.4 ps setup miss, and flat timing's setup miss and boundary skew (see `signoff/pending` for each miss with its figure and cause).
+The project checks (`tests/check.sh`) last took 38 minutes at four threads on a clean clone of `aaeacf9`, and passed 21 of 21; they have not been timed on the flow of release 1.0, whose layout of both levels builds in about ten minutes at four threads.
 
 ## RTL freeze
 
@@ -79,7 +82,7 @@ The test command, which CI runs, is:
 
 It runs the model's tests, the vector check, the unit, latency and four-state benches and the sign-off function checks (lock, design, bench, mutants, coverage) of both levels, while the layout flow builds the partition and then the top to GDS at full size.
 It then runs the early sign-off of both placed levels, the floorplan and target checks, the bus plan command with its bad inputs, the flow's slack and router violations against `signoff/pending`, the equivalence of each level's last netlist with the RTL, and the scan shift of both levels, and closes with a line of passed and failed counts.
-A whole run took 38 minutes at four threads on a clean clone, most of it the top's detailed routing, which stops at its 40-minute limit or earlier.
+A whole run took 38 minutes at four threads on a clean clone of `aaeacf9`, when the top's detailed routing still ran to its 40-minute limit; it has not been timed since.
 
 Other targets:
 

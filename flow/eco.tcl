@@ -26,10 +26,43 @@ if {!$::env(ECO_REPAIR)} {
 time_extracted 5_3_eco_before
 
 # Note where every cell stands, so that the nets of new, resized and moved cells can be routed again
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $places
 }
+set before [cell_places]
+
+# Clock the top's registers as late as the partitions' registers, on the routed clock. The tree
+# builder balances each partition to its view's insertion delay on estimated wires, where every
+# branch lay within 7 ps of it; as routed, the branches came out 15 to 60 ps apart, and the east
+# strip's (the sample and register stations, the output registers, the register block and the
+# estimator) earliest. The target is the mean arrival of the partitions' registers at SS: the
+# arrival at each partition's clock pin plus the mean that its view stage measured. With the top's
+# registers there, the mean clock arrival that the port budgets count from is the same for the top
+# alone as for both levels timed flat, and the partitions' port registers, which their views
+# publish a little earlier than that mean, stay within the boundary skew limit.
+if {[info exists ::env(BALANCE_CLOCK)] && $::env(BALANCE_CLOCK) ne ""} {
+  source $::env(FLOW_LIB)/clock.tcl
+  set source [open $::env(BALANCE_CLOCK)]
+  set means [read $source]
+  close $source
+  if {![regexp -line {^registers ([0-9.]+)$} $means -> register_mean]} {
+    error "no register mean in $::env(BALANCE_CLOCK): $means"
+  }
+  set arrivals [lmap pin [get_pins -of_objects [get_cells -filter "ref_name == $::env(BALANCE_BLOCKS)"] -filter "name == clk"] {
+    clock_arrival $pin ss
+  }]
+  if {![llength $arrivals]} {
+    error "found no clock pin of a $::env(BALANCE_BLOCKS) instance"
+  }
+  set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $register_mean}]
+  set clock_net [[$block findBTerm clk] getNet]
+  delay_early_branches $clock_net $target ss $::env(BALANCE_BUFFER) $::env(BALANCE_UNIT) $::env(BALANCE_LIMIT)
+}
+
 
 # Take hold buffers off the input-port paths with less setup slack than the target, the last ones
 # first, as far as hold at that end keeps the level's ECO hold margin. A port path's hold padding
@@ -116,28 +149,56 @@ if {$::env(ECO_TRIM_PORT_HOLD)} {
 detailed_placement
 
 # Take the wires off every net that touches a changed cell, and route those nets again
-set changed_nets {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {$name ni $::touched && [dict exists $before $name] && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed_nets [$net getName] $net
+proc route_changed {before} {
+  set changed_nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {$name ni $::touched && [dict exists $before $name] && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed_nets [$net getName] $net
+      }
     }
   }
-}
-foreach net [dict values $changed_nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  foreach net [dict values $changed_nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
+  puts "routing [dict size $changed_nets] nets of changed cells again"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_3_eco_congestion.rpt
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -verbose 1 {*}[routing_options detailed_route]
 }
-puts "routing [dict size $changed_nets] nets of changed cells again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_3_eco_congestion.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -verbose 1 {*}[routing_options detailed_route]
-
+route_changed $before
 time_extracted 5_3_eco
+
+# Further rounds repair what still misses on the wires as routed. A buffer that the first round
+# puts on a long net is timed there on its global route, and its net as routed can end slower:
+# the first round left a slew buffer driving 35 fF at 0.24 ns. Each round sizes and buffers only
+# the paths that miss, and routes their nets again.
+for {set round 2} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  if {$setup >= 0 && $hold >= 0} {
+    puts "ECO round $round not needed: setup slack [format %.2f $setup] ps, hold slack [format %.2f $hold] ps"
+    break
+  }
+  puts "ECO round $round: setup slack [format %.2f $setup] ps, hold slack [format %.2f $hold] ps"
+  set before [cell_places]
+  set ::touched {}
+  global_route -start_incremental
+  if {$hold < 0} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+  }
+  if {$setup < 0} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  }
+  detailed_placement
+  route_changed $before
+  time_extracted 5_3_eco
+}
 save_stage 5_3_eco

@@ -135,3 +135,144 @@ proc hang_macro_clocks {detached} {
   global_connect
   puts "hung $count macro clock pins on buffers beside the register tree's leaves"
 }
+
+# Balancing the top's branches to the partitions' port registers
+
+# The clock arrival at a pin at one corner, midway between its early and late derated times
+proc clock_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at [get_full_name $pin]: $text"
+  }
+  expr {($early + $late) / 2}
+}
+
+# The tree below a net, as nodes: each clock buffer or clock gate, with its parent node, its input
+# pin, the nodes it drives, the register clock pins it drives and the partitions that it drives
+proc clock_nodes {net} {
+  set parents {}
+  set inputs {}
+  set children {}
+  set registers {}
+  set partitions {}
+  set pending [list [list "" $net]]
+  while {[llength $pending]} {
+    set next {}
+    foreach entry $pending {
+      lassign $entry parent net
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set master_name [$master getName]
+        set name [$inst getName]
+        if {[string match BUF* $master_name] || [string match ICG* $master_name]} {
+          dict set parents $name $parent
+          dict set inputs $name [[$iterm getMTerm] getName]
+          dict set children $name {}
+          dict set registers $name {}
+          dict set partitions $name 0
+          if {$parent ne ""} {
+            dict lappend children $parent $name
+          }
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [list $name [$output getNet]]
+            }
+          }
+        } elseif {$parent eq ""} {
+          continue
+        } elseif {$master_name in $::env(BALANCE_BLOCKS)} {
+          dict incr partitions $parent
+        } elseif {[string match SDF* $master_name] || [string match DFF* $master_name]} {
+          dict lappend registers $parent "$name/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+    set pending $next
+  }
+  dict create parents $parents inputs $inputs children $children registers $registers partitions $partitions
+}
+
+# Delay the branches of the tree whose registers are clocked earlier than the target, in ps at the
+# corner given. A branch that reaches a partition keeps its timing. From the root down, each
+# branch whose registers' mean arrival lies more than half a buffer's delay before the target gets
+# buffers at its input, the shortfall in whole buffers; the branches below it then see the rest.
+# A branch is delayed only as far as nine in ten of its registers stay within the skew limit
+# after the target.
+proc delay_early_branches {root_net target corner buffer unit limit} {
+  set tree [clock_nodes $root_net]
+  set parents [dict get $tree parents]
+  set children [dict get $tree children]
+  set arrivals {}
+  dict for {name pins} [dict get $tree registers] {
+    foreach pin $pins {
+      dict set arrivals $pin [clock_arrival [get_pins $pin] $corner]
+    }
+  }
+  # Gather each node's registers and partitions below it, the deepest nodes first
+  set depth {}
+  foreach name [dict keys $parents] {
+    set level 0
+    set parent [dict get $parents $name]
+    while {$parent ne ""} {
+      incr level
+      set parent [dict get $parents $parent]
+    }
+    lappend depth [list $level $name]
+  }
+  set below {}
+  set blocked {}
+  foreach entry [lsort -integer -decreasing -index 0 $depth] {
+    set name [lindex $entry 1]
+    set times [lmap pin [dict get $tree registers $name] { dict get $arrivals $pin }]
+    set partitions [dict get $tree partitions $name]
+    foreach child [dict get $children $name] {
+      lappend times {*}[dict get $below $child]
+      incr partitions [dict get $blocked $child]
+    }
+    dict set below $name $times
+    dict set blocked $name $partitions
+  }
+  # Walk from the top nodes down, carrying the delay already added above
+  set inserted 0
+  set pending {}
+  dict for {name parent} $parents {
+    if {$parent eq ""} {
+      lappend pending [list $name 0.0]
+    }
+  }
+  set microns [[ord::get_db_tech] getDbUnitsPerMicron]
+  while {[llength $pending]} {
+    set next {}
+    foreach entry $pending {
+      lassign $entry name added
+      set times [lsort -real [dict get $below $name]]
+      set count [llength $times]
+      set buffers 0
+      if {$count && ![dict get $blocked $name]} {
+        set mean [expr {[tcl::mathop::+ {*}$times] / $count + $added}]
+        set upper [expr {[lindex $times [expr {int(0.9 * ($count - 1))}]] + $added}]
+        set shortfall [expr {min($target - $mean, $target + $limit - $upper)}]
+        set buffers [expr {int(round($shortfall / $unit))}]
+      }
+      if {$buffers > 0} {
+        set inst [[ord::get_db_block] findInst $name]
+        set pin [get_pins $name/[dict get $tree inputs $name]]
+        lassign [$inst getLocation] x y
+        for {set i 0} {$i < $buffers} {incr i} {
+          insert_buffer -buffer_cell $buffer -load_pins $pin -buffer_name clock_delay \
+            -net_name clock_delay_net -location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]]
+        }
+        incr inserted $buffers
+        set added [expr {$added + $buffers * $unit}]
+      }
+      foreach child [dict get $children $name] {
+        lappend next [list $child $added]
+      }
+    }
+    set pending $next
+  }
+  puts "put $inserted delay buffers on the branches clocked before [format %.1f $target] ps at $corner"
+  return $inserted
+}

@@ -72,6 +72,24 @@ set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 puts [format "port registers at %s: %d, clock arrival from %.1f to %.1f ps, mean %.1f ps" \
   $corner [llength $arrivals] $earliest $latest $mean]
 
+# Write both means for the top's tree: that of the port registers and that of every register
+set all_arrivals {}
+dict for {cell_name pin} $clock_pins {
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
+  if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    lappend all_arrivals [expr {($early + $late) / 2}]
+  }
+}
+if {[llength $all_arrivals] < [dict size $clock_pins] / 2} {
+  error "found a rising clock arrival at only [llength $all_arrivals] of [dict size $clock_pins] registers"
+}
+set all_mean [expr {[tcl::mathop::+ {*}$all_arrivals] / [llength $all_arrivals]}]
+puts [format "registers at %s: %d, mean clock arrival %.1f ps" $corner [llength $all_arrivals] $all_mean]
+set sink [open $::env(RESULTS_DIR)/${name}_${corner}_clock.txt w]
+puts $sink [format "port_registers %.2f" $mean]
+puts $sink [format "registers %.2f" $all_mean]
+close $sink
+
 # Publish that arrival as the clock pin's insertion delay. The timing model gives the tree's
 # shortest and longest paths to any sink, and the top's tree balances its own registers to the
 # longest, which put them some 85 ps after the partition's port registers. Each table keeps its

@@ -58,6 +58,8 @@ export GRT_HOLD_ESTIMATE = global
 export GRT_REBUFFER = 0
 export ECO_HOLD_MARGIN = 2
 export ECO_SETUP_MARGIN = 0
+# Rounds of repair and routing on the routed wires; a later round runs only where timing still misses
+export ECO_ROUNDS = 1
 export ECO_REPAIR = 1
 export ECO_ROUTE_FAULTS = 0
 export ECO_REPAIR_LIMITS = 0

@@ -70,6 +70,14 @@ export CTS_CLUSTER_DIAMETER = 40
 export CTS_MAX_SKEW = 20
 export CTS_DETACHED_MACROS = fakeregfile_128x64
 FAST_BLOCK_LIBS = $(BUILD)/rtt_partition/rtt_partition_ff.lib
+# The ECO delays the top's clock branches that arrive earlier than the partitions' registers, whose
+# mean arrival at SS the partition's view stage writes; the unit is the delay of one buffer on a
+# branch's input at SS, in ps, and the limit the boundary registers' skew limit
+export BALANCE_CLOCK = $(BUILD)/rtt_partition/rtt_partition_ss_clock.txt
+export BALANCE_BLOCKS = rtt_partition
+export BALANCE_BUFFER = BUFx4_ASAP7_75t_L
+export BALANCE_UNIT = 20
+export BALANCE_LIMIT = 30
 BLOCK_GDS = $(BUILD)/rtt_partition/6_final.gds
 
 # Routing and fill
@@ -95,6 +103,8 @@ export GRT_REBUFFER = 1
 # hundred violations at the cluster centre, and its detailed route mends them with the new cells
 export ECO_HOLD_MARGIN = 2
 export ECO_SETUP_MARGIN = 0
+# Rounds of repair and routing on the routed wires; a later round runs only where timing still misses
+export ECO_ROUNDS = 3
 export ECO_REPAIR = 1
 export ECO_ROUTE_FAULTS = 1
 # The ECO repairs slew and capacitance on the extracted wires, where the scan enable tree first

@@ -37,13 +37,15 @@ set before [cell_places]
 
 # Clock the top's registers as late as the partitions' registers, on the routed clock. The tree
 # builder balances each partition to its view's insertion delay on estimated wires, where every
-# branch lay within 7 ps of it; as routed, the branches came out 15 to 60 ps apart, and the east
-# strip's (the sample and register stations, the output registers, the register block and the
-# estimator) earliest. The target is the mean arrival of the partitions' registers at SS: the
-# arrival at each partition's clock pin plus the mean that its view stage measured. With the top's
-# registers there, the mean clock arrival that the port budgets count from is the same for the top
-# alone as for both levels timed flat, and the partitions' port registers, which their views
-# publish a little earlier than that mean, stay within the boundary skew limit.
+# branch lay within 12 ps of it; as routed, the branches to the cluster centre came out 20 to
+# 37 ps later and those of the east strip (the sample and register stations, the output
+# registers, the register block and the estimator) about 10 ps later, and in the release layout
+# the east strip's boundary registers lay 40 ps before the partitions' port registers. The target
+# is the mean arrival of the partitions' registers at SS: the arrival at each partition's clock
+# pin plus the mean that its view stage measured. With the top's registers there, the mean clock
+# arrival that the port budgets count from is the same for the top alone as for both levels
+# timed flat, and the partitions' port registers, which their views publish within a few ps of
+# that mean, stay within the boundary skew limit.
 if {[info exists ::env(BALANCE_CLOCK)] && $::env(BALANCE_CLOCK) ne ""} {
   source $::env(FLOW_LIB)/clock.tcl
   set source [open $::env(BALANCE_CLOCK)]

@@ -82,11 +82,15 @@ Each partition builds its own tree from its ``clk`` pin, which lies at the pin c
 The SRAM clock pins are taken off the net while the tree is built, because the tree builder would put them on a separate macro tree and clock them well ahead of the registers they talk to.
 Each SRAM then gets a buffer of its own beside its clock pin, driven from the input of the nearest leaf buffer, so it is clocked with the registers of that leaf.
 The clock pin of each SRAM lies at the top of its pin edge, and no rows stand in the pin channels, so the lower macro of every column is turned over and each clock pin ends next to the rows at a column end.
-The partition's port registers, the 1,283 registers that a data input reaches or that drive a data output, are clocked 301 to 321 ps after its ``clk`` pin at SS and 186 to 201 ps after it at FF.
+The partition's port registers, the 1,283 registers that a data input reaches or that drive a data output, are clocked 309 to 338 ps after its ``clk`` pin at SS (mean 323.9 ps) and 191 to 213 ps after it at FF, and its 20,773 registers at 322.3 ps on average at SS.
 The abstract stage writes that arrival into the partition's timing views as the clock pin's insertion delay, in place of the tree's longest path (367 ps at SS), because the top must clock its boundary registers with the port registers and not with the partition's deepest leaf.
 
 The top's tree runs from the ``clk`` pin on the south edge, under the vertical channel, up to the cluster centre, where all four partition clock pins meet.
 The tree builder counts each partition with the insertion delay of its view, so the top's registers are clocked with the partitions' port registers, and the flow-table macros hang on the register tree as the SRAMs do in the partition.
+The builder balances on estimated wires, and the routed wires add different delays to the long branches to the cluster centre and to the short ones of the east strip: in release 1.0 the east strip's stations, the register block and the estimator were clocked about 40 ps before the partitions' port registers.
+The ECO therefore measures the routed tree at SS and delays each top branch that reaches no partition and arrives early, by whole buffers (BUFx4, about 20 ps each) at its input, toward the partitions' mean register arrival (their clock pins' arrival plus the 322.3 ps above).
+It adds nothing to a branch where more than one register in ten would then lie over 30 ps late, and cannot mend a branch that is late.
+With the top's registers at the partitions' mean, the mean clock arrival that the port budgets count from is the same for the top alone as for both levels timed flat (:doc:`../runs/top_clock_balance`).
 
 The top's insertion delay follows from the partition's.
 The tree reaches the four partition clock pins at about 230 ps at SS, so the port registers and with them the top's registers are clocked at about 540 ps (545.7 ps flat, the top's mean against 545.7 to 546.8 ps in the partitions), and at about 340 ps at FF.

@@ -465,6 +465,26 @@ Earlier rows need their commit and four threads, and the experiments need the ch
      - none in the router's check; 8 M4.S.2 in sign-off ``drc``
      - 196,115
      - ``825441a``
+   * - :doc:`partition_sram_pin_vias`
+     - partition
+     - power grid, GDS, sign-off of the partition
+     - +17.5 flow, +22.3 sign-off
+     - 0
+     - +9.3 flow, +8.9 sign-off
+     - none
+     - none in the router's check; the kit's M4.S.2 rule alone finds none in the GDS
+     - 26,835
+     - ``b306bec``
+   * - :doc:`top_clock_balance`
+     - top
+     - ECO, extracted, flat on the flow's parasitics
+     - -8.9 flat and top alone
+     - -110 flat
+     - +7.6 flat at FF
+     - as ``top_hop_buffers``
+     - none in the router's check
+     - 196,079
+     - ``d929595``
 
 :doc:`equivalence` records the proofs of both placed netlists against the RTL and the failure on a netlist changed by hand.
 "Working RTL" means the RTL of the top as it stood in the working tree during these runs, before it was committed: the last crossbar station split into a west and an east copy, the estimator loop being reworked and, for a while, a third sample station.

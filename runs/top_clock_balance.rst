@@ -86,4 +86,7 @@ The seven boundary registers left outside the limit are the parser's last-statio
 The ECO's last round could not mend the setup misses: its repair found that further steps cost more area than they gained.
 Raising the repair's price of period to 20% of area for 1% (``set_opt_config -area_per_period 20``) in the later rounds was tried and dropped: it ended at -8.64 ps against -8.86 ps.
 
-Open: the setup misses above, and the seven late boundary registers.
+The flow's own final report of the top reads hold -1.9 ps at FF on the sample output ports (``reports/6_final.rpt``), where the port budgets count from a crossbar register that the budget procedure picks in the place-and-route tool as nearest the mean over both corners.
+The same layout and constraints timed in ``sta`` at FF alone read +6.1 ps at worst.
+
+Open: the setup misses above, the seven late boundary registers, and the flow's hold figure on the sample outputs.

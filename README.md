@@ -10,24 +10,27 @@ The routed top level: the four partitions in their mirrored 2 x 2 cluster with p
 
 ## Status
 
-Release 1.0 is not signed off.
+The design is not signed off.
 The partition passes every check of the sign-off command (SIGNOFF PASS, 28 checks).
-The top fails one check and leaves one open (SIGNOFF FAIL, 27 checks passed): 8 DRC markers of one M4 spacing rule over one partition's supply pins, whose cause is not found yet, and setup missed by 0.4 ps at one of 16,489 endpoints.
-Its route is clean by the router's own check, LVS passes, hold is met by 8.3 ps, every slew, capacitance and fanout limit is met, and the grid drops 1.64% against the top's 2.0% share.
-Flat timing across both levels on extracted wires meets hold in both modes (+6.7 ps at FF) and setup in `shift`, but misses setup in `func` by 22.6 ps at SS (TNS -4.6 ns) on the top's parser input ports, and 899 boundary registers at SS (127 at FF) lie more than 30 ps from their mean clock arrival.
+The top fails only on setup (SIGNOFF FAIL, 27 checks passed, `slack` open): 15 of 16,489 endpoints miss by up to 11.3 ps (TNS -58 ps), register reads from the parser into the register block across the die.
+Its DRC is clean, LVS passes, hold is met by 6.3 ps, every slew, capacitance and fanout limit is met, and the grid drops 1.61% against the top's 2.0% share.
+Flat timing across both levels on the sign-off command's parasitics misses setup by 11.3 ps at SS in `func` on the same paths, and 7 boundary registers (the parser's last-station valid registers, which are late) lie more than 30 ps from their mean clock arrival.
 Each miss stands in `signoff/pending` with its figure and cause.
 
-Release 1.0 is commit `e39192e`: its layout and figures come from one run of `make signoff` on a clean checkout with `build/` empty, started at commit `825441a` (the flow and RTL of the release) and recorded in [runs/release_1_0.rst](runs/release_1_0.rst).
-Its working tree was brought forward to `e39192e` before the top's sign-off step; that changed only the pending list, the bus plan's heading and the project checks, none of which the layout reads.
-The runs that led there are in [runs/](runs/README.rst), above all [runs/top_hop_buffers.rst](runs/top_hop_buffers.rst) (repeaters, the channel crossing and the top's ECO) and [runs/clock_across_levels.rst](runs/clock_across_levels.rst).
+The figures come from the layout of commit `d929595` (the flow, constraints and RTL of this checkout build it again, byte for byte), built at four threads and judged by the sign-off command's whole run on each level, recorded in [runs/partition_sram_pin_vias.rst](runs/partition_sram_pin_vias.rst) and [runs/top_clock_balance.rst](runs/top_clock_balance.rst).
+That layout mends the causes of two misses of release 1.0: the 8 DRC markers (macro-grid cuts beside the SRAM pin columns) and the top's early east-strip clock branches, which had left 899 boundary registers outside the skew limit and flat setup 22.6 ps short.
+
+Release 1.0 is commit `e39192e`: its layout and figures come from one run of `make signoff` on a clean checkout with `build/` empty, started at commit `825441a` and recorded in [runs/release_1_0.rst](runs/release_1_0.rst).
+It was not signed off either: the top failed DRC (8 markers) and missed setup by 0.4 ps, and flat timing missed setup by 22.6 ps.
+The runs that led here are in [runs/](runs/README.rst).
 Timing is at SS (0.63 V, 100 C) for setup and FF for hold, with scan flops, clock gates, 5% OCV and 20 ps setup and 8 ps hold uncertainty, on extracted wires.
 The SRAM views are typical only and derated by 10%, so every path through a macro is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock, setup at SS | 1.5 GHz (666.67 ps) | partition +22.8 ps (both modes, all corners); top -0.4 ps in `func` at one of 16,489 endpoints (a register-bus request station into `u_partition_0/csr_addr[5]`), through the partitions' views | sign-off `slack` of each level |
-| hold at FF | 8 ps uncertainty | partition +6.7 ps; top +8.3 ps (every corner and mode) | sign-off `slack` |
-| flat timing across both levels | met | setup -22.6 ps at SS in `func` (TNS -4.6 ns, parser input ports), met in `shift`; hold +6.7 ps at FF in both modes; 899 boundary registers at SS and 127 at FF beyond 30 ps of their mean, up to 50.9 ps | `make flat-timing` |
+| core clock, setup at SS | 1.5 GHz (666.67 ps) | partition +22.3 ps; top -11.3 ps in `func` at 15 of 16,489 endpoints (TNS -58 ps), parser registers read into `u_regs.top_data_q`, through the partitions' views (`d929595`) | sign-off `slack` of each level |
+| hold at FF | 8 ps uncertainty | partition +8.9 ps; top +6.3 ps, every corner and mode (`d929595`) | sign-off `slack` |
+| flat timing across both levels | met | setup -11.3 ps at SS in `func` (TNS -71.6 ps, the same paths), met in `shift`; hold +6.4 ps or more at FF in both modes; 7 boundary registers at SS and 3 at FF beyond 30 ps of their mean, up to 36.5 ps (`d929595`, sign-off parasitics) | `make flat-timing` |
 | scan shift | 100 MHz, full scan | 8 chains a level, 40 in all; every chain shifts in simulation | sign-off `slack` in `shift`, `tests/scan/run.sh` |
 | I/O delays | 267 ps parser in, 300 ps samples out, 333 ps register port | partition budgets met; the top's ports are timed against them in the top's `slack` figures | sign-off `timing`, `slack` |
 | parser pins to lane input register | at most 4 cycles | 4 for every lane | `tests/latency` |
@@ -41,16 +44,16 @@ The SRAM views are typical only and derated by 10%, so every path through a macr
 | routing layers | partition M1 to M5, top M6 and M7 over the partitions | as specified | sign-off `routing` |
 | feedthroughs | identical in all four partitions | none; one master for all four | `make check-targets`, `make bus-plan` |
 | SLVT share | at most 25% of cells at each level | 0% at both levels (LVT and RVT only) | `make check-targets` |
-| static IR drop | 3% per rail: 1.0% partition, 2.0% top | partition 0.50% (3.5 mV); top 1.56% on VDD and 1.64% on VSS (10.9 and 11.5 mV) with each partition loaded with its 82.8 mW, 449 mW in all | sign-off `ir`, [runs/top_power_grid.rst](runs/top_power_grid.rst) |
-| slew, capacitance, fanout | the kit's limits | partition met; top met at every corner and mode (72 slew misses before this release) | sign-off `electrical` |
+| static IR drop | 3% per rail: 1.0% partition, 2.0% top | partition within its 1.0% (sign-off `ir` passed); top 1.52% on VDD and 1.61% on VSS (10.7 and 11.3 mV), 442 mW in all with each partition at its 81.1 mW (`d929595`) | sign-off `ir`, [runs/top_power_grid.rst](runs/top_power_grid.rst) |
+| slew, capacitance, fanout | the kit's limits | met at both levels, every corner and mode (`d929595`) | sign-off `electrical` |
 | size | about 300,000 cells, `STAGES` 1 to 5 | 57,191 logic cells a partition and 29,218 at the top at synthesis at `STAGES` = 5, 112 macros | sign-off `size` |
 | testbench, coverage | 90% lines and branches | 9 runs pass at RTL and gate level; 100% and 100% at both levels | sign-off `bench`, `gatesim`, `coverage` |
 | mutants | 26 of 30, 14 of 20 control | top 29 and 18, partition 28 and 20 | sign-off `mutants` |
 | equivalence with the RTL | proved | both levels' routed netlists proved | `make equiv`, sign-off `equiv` |
-| DRC and LVS | no class of error beyond a stock block's | partition clean; top LVS clean, DRC 8 markers of one rule (M4.S.2, M4 spacing under 40 nm) over `u_partition_1`'s supply pins, which stock blocks do not have; the router's own check of the top is clean after the ECO | sign-off `drc`, `lvs` |
+| DRC and LVS | no class of error beyond a stock block's | both levels pass DRC and LVS (`d929595`); release 1.0 had 8 M4.S.2 markers at the top, mended in [runs/partition_sram_pin_vias.rst](runs/partition_sram_pin_vias.rst) | sign-off `drc`, `lvs` |
 
-Closed: the specification, the reference model, the RTL of both levels at full size, the testbench with its latency, four-state, scan and unit benches, coverage and mutants, the constraints of both modes, scan chains, clock trees balanced across the levels (the partition's views give its port registers' arrival), the partition through routing, GDS, its views and a clean sign-off, the top routed to GDS with a clean route, LVS, hold and every electrical limit met, the top's power grid within its 2.0% share, the measured bus plan, `make handoff`, and the release run from a clean checkout.
-Open: the top's 8 DRC markers and its 0.4 ps setup miss, and flat timing's setup miss and boundary skew (see `signoff/pending` for each miss with its figure and cause).
+Closed: the specification, the reference model, the RTL of both levels at full size, the testbench with its latency, four-state, scan and unit benches, coverage and mutants, the constraints of both modes, scan chains, the partition through routing, GDS, its views and a clean sign-off, the top routed to GDS with clean DRC and LVS, hold and every electrical limit met, the top's power grid within its 2.0% share, the clock balanced across the levels on the routed tree, the measured bus plan, `make handoff`, and release 1.0 from a clean checkout.
+Open: setup of the top and of flat timing (11.3 ps on register reads into the register block), the seven late boundary registers, and a new release run of this layout (see `signoff/pending` for each miss with its figure and cause).
 The project checks (`tests/check.sh`) last took 38 minutes at four threads on a clean clone of `aaeacf9`, and passed 21 of 21; they have not been timed on the flow of release 1.0, whose layout of both levels builds in about ten minutes at four threads.
 
 ## RTL freeze

@@ -90,3 +90,20 @@ The flow's own final report of the top reads hold -1.9 ps at FF on the sample ou
 The same layout and constraints timed in ``sta`` at FF alone read +6.1 ps at worst.
 
 Open: the setup misses above, the seven late boundary registers, and the flow's hold figure on the sample outputs.
+
+Sign-off of this layout
+-----------------------
+
+The sign-off command's whole run on each level of ``d929595``:
+
+.. code-block:: text
+
+   SIGNOFF PASS rtt_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL rtt_top (not signed off): 27 passed; failed: drc; open: slack; not applicable: frozen, antenna, rebuilt, faults, record
+     fail setup/func/SS: -0.011271 ns (at least 0), u_parser.records_q[3]$_DFF_P_/QN to u_regs.top_data_q[3]$_DFF_P_/D; 15 of 16489 endpoints miss
+     drc: fail pending/*: nothing fails under the pending row rtt_top:drc: remove the row
+
+The top's DRC failed only because its pending row had nothing left to cover, and the row was then removed.
+Hold is met by 6.3 ps, the grid drops 1.52% on VDD and 1.61% on VSS, and power is 442 mW.
+Flat timing on the command's parasitics reads setup -11.3 ps at SS in ``func`` (TNS -71.6 ps) on the same register reads, hold +6.4 ps at FF in both modes, and 7 boundary registers at SS (3 at FF) beyond 30 ps, up to 36.5 ps.
+The handoff views, the scan shift simulation and the target checks were not run again on this layout.

@@ -93,7 +93,7 @@ It adds nothing to a branch where more than one register in ten would then lie o
 With the top's registers at the partitions' mean, the mean clock arrival that the port budgets count from is the same for the top alone as for both levels timed flat (:doc:`../runs/top_clock_balance`).
 
 The top's insertion delay follows from the partition's.
-The tree reaches the four partition clock pins at about 230 ps at SS, so the port registers and with them the top's registers are clocked at about 540 ps (545.7 ps flat, the top's mean against 545.7 to 546.8 ps in the partitions), and at about 340 ps at FF.
+The tree reaches the four partition clock pins at about 223 ps at SS as routed, so the partitions' registers are clocked at about 546 ps, and flat timing puts the boundary registers' mean at 560.9 ps at SS and 356.3 ps at FF (:doc:`../runs/top_clock_balance`).
 The skew budget comes from the port budgets below, which allow 30 ps between a station's clock and the partition's mean arrival.
 Every boundary register of both levels must therefore lie within 30 ps of the boundary registers' mean, at SS and at FF.
 The partition's port registers spread over 20 ps, which leaves the top's branches about 20 ps on either side of the mean.

@@ -62,6 +62,19 @@ if {[info exists ::env(BALANCE_CLOCK)] && $::env(BALANCE_CLOCK) ne ""} {
   }
   set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $register_mean}]
   set clock_net [[$block findBTerm clk] getNet]
+
+  # Speed up the leaves with registers that would lie beyond the skew limit, less a guard for the
+  # routing to come, after the partitions' registers. Their views give the port registers' arrival
+  # on an ideal edge, and the slew at each partition's clock pin adds to it.
+  set pins [get_pins -of_objects [get_cells -filter "ref_name == $::env(BALANCE_BLOCKS)"] -filter "name == clk"]
+  set added [lmap pin $pins {
+    view_slew_delay $::env(BALANCE_VIEW) clk [get_property $pin slew_max_rise]
+  }]
+  set partition_mean [expr {$target + [tcl::mathop::+ {*}$added] / [llength $added]}]
+  puts [format "partitions' registers at %.1f ps at SS, %.1f ps of it for the slew at their clock pins" \
+    $partition_mean [expr {$partition_mean - $target}]]
+  speed_late_leaves $clock_net [expr {$partition_mean + $::env(BALANCE_LIMIT) - $::env(BALANCE_GUARD)}] ss \
+    $::env(BALANCE_FAST_LEAF) 4
   delay_early_branches $clock_net $target ss $::env(BALANCE_BUFFER) $::env(BALANCE_UNIT) $::env(BALANCE_LIMIT)
 }
 
@@ -201,6 +214,15 @@ for {set round 2} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
   detailed_placement
   route_changed $before
+  time_extracted 5_3_eco
+}
+
+# Where timing still misses, repair on the routed wires by rounds that route and extract each
+# change and are taken back where they lose (repair_routed in tools/pnr_hooks.tcl)
+if {$::env(ECO_ROUTED_ROUNDS) > 0 && ([worst_slack -max] < 0 || [worst_slack -min] < 0)} {
+  puts "routed repair: setup slack [format %.2f [worst_slack -max]] ps, hold slack [format %.2f [worst_slack -min]] ps"
+  repair_routed $::env(ECO_ROUTED_ROUNDS) $::env(ECO_HOLD_MARGIN) $::env(ECO_ROUTED_TIME_LIMIT) \
+    $::env(REPORTS_DIR)/5_3_eco_drc.rpt
   time_extracted 5_3_eco
 }
 save_stage 5_3_eco

@@ -276,3 +276,90 @@ proc delay_early_branches {root_net target corner buffer unit limit} {
   puts "put $inserted delay buffers on the branches clocked before [format %.1f $target] ps at $corner"
   return $inserted
 }
+
+# The clock insertion that a block's timing view adds at the given input slew over that on an
+# ideal edge, as the mean of its shortest and longest clock tree paths for a rising clock
+proc view_slew_delay {lib_file pin_name slew} {
+  set source [open $lib_file]
+  set lines [split [read $source] \n]
+  close $source
+  set indexes {}
+  set template ""
+  set in_pin 0
+  set type ""
+  set tables {}
+  foreach line $lines {
+    if {[regexp {lu_table_template\((\w+)\)} $line -> name]} {
+      set template $name
+    } elseif {$template ne "" && [regexp {index_1\("([-0-9.,]+)"\)} $line -> numbers]} {
+      dict set indexes $template [split $numbers ,]
+      set template ""
+    } elseif {[regexp {^\s*pin\s*\("?([^")]+)"?\)} $line -> name]} {
+      set in_pin [expr {$name eq $pin_name}]
+    } elseif {$in_pin && [regexp {timing_type : (min_clock_tree_path|max_clock_tree_path);} $line -> type]} {
+    } elseif {$in_pin && $type ne "" && [regexp {cell_rise\((\w+)\)} $line -> name]} {
+      set table_template $name
+    } elseif {$in_pin && $type ne "" && [info exists table_template] && [regexp {values\("([-0-9.,]+)"\)} $line -> numbers]} {
+      dict set tables $type [list [dict get $indexes $table_template] [split $numbers ,]]
+      set type ""
+      unset table_template
+    }
+  }
+  if {[dict size $tables] != 2} {
+    error "found [dict size $tables] of the two clock tree path tables of pin $pin_name in $lib_file"
+  }
+  set added 0.0
+  dict for {type table} $tables {
+    lassign $table index values
+    set last [expr {[llength $index] - 1}]
+    if {$slew > [lindex $index $last]} {
+      error "slew $slew lies beyond the clock tree path table of $lib_file"
+    }
+    for {set i 1} {$i < $last && [lindex $index $i] < $slew} {incr i} {}
+    set x0 [lindex $index [expr {$i - 1}]]
+    set x1 [lindex $index $i]
+    set y0 [lindex $values [expr {$i - 1}]]
+    set y1 [lindex $values $i]
+    set at [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+    set added [expr {$added + ($at - [lindex $values 0]) / 2}]
+  }
+  return $added
+}
+
+# Speed up the leaves of the tree whose registers are clocked late. A leaf buffer with a register
+# clocked after the given time takes the faster cell, or its parent does where the leaf has it
+# already. The larger inputs load the parents, which clocks the leaves beside them later, so the
+# arrivals are read again and the walk repeats up to the given number of passes. On the top of
+# d929595 this was the only way to bring the parser's last-station valid registers, 39 ps after
+# the boundary registers' mean behind a BUFx4 leaf that took 74 ps, within the skew limit, since
+# delaying branches only moves registers later.
+proc speed_late_leaves {root_net latest corner faster passes} {
+  set total 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set tree [clock_nodes $root_net]
+    set swapped {}
+    dict for {name pins} [dict get $tree registers] {
+      if {![llength $pins]} continue
+      set times [lmap pin $pins { clock_arrival [get_pins $pin] $corner }]
+      set last [tcl::mathfunc::max {*}$times]
+      if {$last <= $latest} continue
+      set node $name
+      set master [[[[ord::get_db_block] findInst $node] getMaster] getName]
+      if {$master eq $faster} {
+        set node [dict get $tree parents $name]
+        if {$node eq "" || [dict exists $swapped $node]} continue
+        set master [[[[ord::get_db_block] findInst $node] getMaster] getName]
+      }
+      if {$master eq $faster || ![string match BUF* $master]} continue
+      replace_cell [get_cells $node] $faster
+      dict set swapped $node [format "%s (%s, for %d registers up to %.1f ps)" $node $master [llength $pins] $last]
+    }
+    puts "pass $pass gave [dict size $swapped] clock buffers above registers clocked after [format %.1f $latest] ps at $corner the cell $faster"
+    foreach entry [dict values $swapped] {
+      puts "  $entry"
+    }
+    incr total [dict size $swapped]
+    if {![dict size $swapped]} break
+  }
+  return $total
+}

@@ -60,6 +60,9 @@ export ECO_HOLD_MARGIN = 2
 export ECO_SETUP_MARGIN = 0
 # Rounds of repair and routing on the routed wires; a later round runs only where timing still misses
 export ECO_ROUNDS = 1
+# The partition meets timing after its first round, so it takes no repair rounds on routed wires
+export ECO_ROUTED_ROUNDS = 0
+export ECO_ROUTED_TIME_LIMIT = 0
 export ECO_REPAIR = 1
 export ECO_ROUTE_FAULTS = 0
 export ECO_REPAIR_LIMITS = 0

@@ -72,12 +72,16 @@ export CTS_DETACHED_MACROS = fakeregfile_128x64
 FAST_BLOCK_LIBS = $(BUILD)/rtt_partition/rtt_partition_ff.lib
 # The ECO delays the top's clock branches that arrive earlier than the partitions' registers, whose
 # mean arrival at SS the partition's view stage writes; the unit is the delay of one buffer on a
-# branch's input at SS, in ps, and the limit the boundary registers' skew limit
+# branch's input at SS, in ps, and the limit the boundary registers' skew limit. A leaf with a
+# register beyond that limit, less the guard, after the partitions' registers takes the fast cell.
 export BALANCE_CLOCK = $(BUILD)/rtt_partition/rtt_partition_ss_clock.txt
 export BALANCE_BLOCKS = rtt_partition
 export BALANCE_BUFFER = BUFx4_ASAP7_75t_L
 export BALANCE_UNIT = 20
 export BALANCE_LIMIT = 30
+export BALANCE_FAST_LEAF = BUFx12f_ASAP7_75t_L
+export BALANCE_GUARD = 5
+export BALANCE_VIEW = $(BLOCK_LIBS)
 BLOCK_GDS = $(BUILD)/rtt_partition/6_final.gds
 
 # Routing and fill
@@ -105,6 +109,11 @@ export ECO_HOLD_MARGIN = 2
 export ECO_SETUP_MARGIN = 0
 # Rounds of repair and routing on the routed wires; a later round runs only where timing still misses
 export ECO_ROUNDS = 3
+# Where the rounds above leave a miss, up to three rounds of the place-and-route tool's repair on
+# routed wires, each routed and extracted and taken back where it loses; its detailed routes
+# together stop after 20 minutes
+export ECO_ROUTED_ROUNDS = 3
+export ECO_ROUTED_TIME_LIMIT = 1200
 export ECO_REPAIR = 1
 export ECO_ROUTE_FAULTS = 1
 # The ECO repairs slew and capacitance on the extracted wires, where the scan enable tree first

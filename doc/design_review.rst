@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before any design work against the requirements alone, by working concrete cases through it.
 Each row below is a case that broke the plan, the change that followed, and the test or run that now covers it.
-Rows R13 to R16 come from a second reading of the plan and the requirements, R17 from the tests written for the scrubber, R18 to R25 from a review of the changed floorplan, bus plan, clock, scan and power sections, and R26 to R33 from a review of the clock trees, bank channels, register block, split crossbar stations, power grid and latencies as revised during closure.
+Rows R13 to R16 come from a second reading of the plan and the requirements, R17 from the tests written for the scrubber, R18 to R25 from a review of the changed floorplan, bus plan, clock, scan and power sections, R26 to R33 from a review of the clock trees, bank channels, register block, split crossbar stations, power grid and latencies as revised during closure, and R34 to R45 from a review of the top's clock steps and its repair on routed wires in the ECO.
 Bench runs are named by their ``+test=`` value in ``designs/rtt_top.json``.
 
 .. list-table::
@@ -180,3 +180,63 @@ Bench runs are named by their ``+test=`` value in ``designs/rtt_top.json``.
      - minor
      - The table now derives the built size.
      - floorplan check, ``make check-targets``
+   * - R34
+     - The target of the branch delays leaves out the slew at the partition clock pins. The view's clock tree paths rise from 309.2 ps on an ideal edge to 317.4 ps at the 32 ps that the top's pins see, so the target lies 8.2 ps before the partitions' registers, and it takes the mean of all registers (322.3 ps) where the limit concerns the port registers (323.9 ps).
+     - moderate
+     - The late side now reads the partitions' registers at their pin slew from the view (``view_slew_delay``), and flat timing puts them within 9 ps of that figure. The branch delays keep the old target, because their buffers come out about twice the unit (R35) and the two errors cancel on this layout.
+     - flat timing at SS and FF (``make flat-timing``)
+   * - R35
+     - The branch delays count 20 ps for each ``BUFx4``, where one measured 39.6 ps at SS and 23.2 ps at FF on the routed top, and nothing times the tree again after the insertion, so a 10 ps shortfall puts a branch about 30 ps late.
+     - serious
+     - None yet. The one buffer that the ECO put in, at the east strip's root, leaves that strip inside the limit (:doc:`../runs/top_late_leaves`).
+     - flat timing at SS and FF
+   * - R36
+     - ``round()`` on the shortfall and a guard on the 90th percentile let a branch's latest tenth of registers pass the 30 ps limit by up to about 30 ps.
+     - moderate
+     - None yet.
+     - flat timing at SS and FF
+   * - R37
+     - A delayed leaf leaves its macro's clock buffer, which hangs on the leaf's input net, behind by one buffer.
+     - moderate
+     - None yet. On this layout the only delay buffer stands above the macro nets.
+     - setup and hold on the estimator's macro paths at the top's sign-off
+   * - R38
+     - The integration notes and the plan gave clock figures from older layouts, and neither described the repair on routed wires.
+     - minor
+     - Both are restated from the layout that the README's figures come from.
+     - reading; ``make flat-timing``
+   * - R39
+     - The late-leaf step judged each leaf by its mean against the branch target, 8.2 ps before the partitions' registers, so it swapped leaves that were not late and missed late registers on leaves whose mean was early enough.
+     - moderate
+     - Each leaf is now judged by its latest register against the partitions' registers less a 5 ps guard (``99943f4``).
+     - flat timing at SS and FF
+   * - R40
+     - The larger leaves load their parents, which clocks the leaves beside them later, and the branch delays that follow can move a sped-up leaf late again.
+     - moderate
+     - The step times the tree again between passes and swaps the parent of a leaf that already has the faster cell. The branch delays still run after it. On ``99943f4`` two registers lie up to 32.1 ps after the mean at SS and five up to 33.5 ps at FF.
+     - flat timing at SS and FF; ``flat_timing_skew`` in ``signoff/pending``
+   * - R41
+     - The place-and-route tool's repair on routed wires may move the clocks of late registers near a narrow miss, and nothing holds it to the 30 ps limit on boundary and port registers.
+     - serious
+     - None in the call. On ``99943f4`` the clock nets of the ECO's database differ from those of the route only by the nine swapped cells and the one delay buffer, so the repair moved no clock.
+     - flat timing at SS and FF; the top's sign-off ``clocks``
+   * - R42
+     - The repair on routed wires runs the crosstalk cures that the top turns off for limit repair, which added some 15,000 buffers in a round that was then taken back.
+     - moderate
+     - None yet; it costs run time, since such rounds are taken back.
+     - the ECO log
+   * - R43
+     - The router report that the project checks count may come from a round that the repair took back.
+     - moderate
+     - None yet. On ``99943f4`` the report is empty and comes from the third round, which was taken back; the sign-off command's DRC judges the layout that was kept.
+     - the top's sign-off ``drc``
+   * - R44
+     - Time limits on detailed routing make a route that does not converge depend on the load of the machine.
+     - minor
+     - None yet. On ``99943f4`` the repair's routes took about 6 of their 20 minutes, and the layout of ``d929595``, built again at four threads on a new machine, gave the same figures.
+     - ECO log; a second build compared by checksum
+   * - R45
+     - Some steps pass over work without a line: the balancing when no partition means are given, and the late-leaf step for a leaf whose parent already has the faster cell.
+     - minor
+     - None yet.
+     - the ECO log

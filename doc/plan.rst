@@ -88,15 +88,19 @@ The abstract stage writes that arrival into the partition's timing views as the 
 The top's tree runs from the ``clk`` pin on the south edge, under the vertical channel, up to the cluster centre, where all four partition clock pins meet.
 The tree builder counts each partition with the insertion delay of its view, so the top's registers are clocked with the partitions' port registers, and the flow-table macros hang on the register tree as the SRAMs do in the partition.
 The builder balances on estimated wires, and the routed wires add different delays to the long branches to the cluster centre and to the short ones of the east strip: in release 1.0 the east strip's stations, the register block and the estimator were clocked about 40 ps before the partitions' port registers.
-The ECO therefore measures the routed tree at SS and delays each top branch that reaches no partition and arrives early, by whole buffers (BUFx4, about 20 ps each) at its input, toward the partitions' mean register arrival (their clock pins' arrival plus the 322.3 ps above).
-It adds nothing to a branch where more than one register in ten would then lie over 30 ps late, and cannot mend a branch that is late.
-With the top's registers at the partitions' mean, the mean clock arrival that the port budgets count from is the same for the top alone as for both levels timed flat (:doc:`../runs/top_clock_balance`).
+The ECO therefore measures the routed tree at SS and moves the top's registers toward the partitions' registers.
+The partitions' registers are clocked at their clock pins' arrival plus the view's arrival at the slew seen at those pins, which is 8.1 ps more than on the ideal edge that the view stage measures.
+First, each leaf with a register more than 25 ps after that arrival takes a ``BUFx12f``, or its parent does where the leaf has one already, and the tree is timed again after each pass, since the larger inputs slow the leaves beside them.
+The 5 ps kept back from the 30 ps limit is for the routing that the new cells need.
+Then each top branch that reaches no partition and arrives early is delayed by whole buffers (``BUFx4``) at its input, toward the partitions' mean register arrival on an ideal edge (their clock pins' arrival plus the 322.3 ps above).
+The ECO counts 20 ps for each of these buffers, where one measured 39.6 ps at SS on the routed top, and it adds nothing to a branch where more than one register in ten would then lie over 30 ps late (rows R34 to R36 of :doc:`design_review`).
+With the top's registers at the partitions' mean, the mean clock arrival that the port budgets count from is the same for the top alone as for both levels timed flat (:doc:`../runs/top_clock_balance`, :doc:`../runs/top_late_leaves`).
 
 The top's insertion delay follows from the partition's.
-The tree reaches the four partition clock pins at about 223 ps at SS as routed, so the partitions' registers are clocked at about 546 ps, and flat timing puts the boundary registers' mean at 560.9 ps at SS and 356.3 ps at FF (:doc:`../runs/top_clock_balance`).
+On the layout of ``99943f4`` the tree reaches the four partition clock pins at about 223 ps at SS, the partitions' registers are clocked at 561.8 to 562.8 ps on average, and flat timing puts the boundary registers' mean at 561.6 ps at SS and 354.3 ps at FF (:doc:`../runs/top_late_leaves`).
 The skew budget comes from the port budgets below, which allow 30 ps between a station's clock and the partition's mean arrival.
 Every boundary register of both levels must therefore lie within 30 ps of the boundary registers' mean, at SS and at FF.
-The partition's port registers spread over 20 ps, which leaves the top's branches about 20 ps on either side of the mean.
+The partition's port registers lie from 14.7 ps before to 14.2 ps after their own mean at SS, which leaves the top's branches about 15 ps on either side of it.
 Flat timing measures both bars (``make flat-timing``).
 The constraints are read again once the tree is built, so the port budgets count from the mean clock arrival at the registers.
 
@@ -426,6 +430,9 @@ The ECO works on the extracted wires in three steps.
 It repairs slew and capacitance with a fifth of each limit in hand and with ``scan_en`` free of its case analysis, since the functional mode's constant leaves the scan enable tree without slews.
 It repairs hold with 2 ps in hand and then setup.
 Last, it takes hold buffers off each input-port path with less than 30 ps of setup slack, the last ones first, while hold at that end keeps its 2 ps: a port register's hold padding follows its clock at FF, where the parser's port registers are clocked later than the port budget's reference, and costs setup at SS, where they are clocked 30 ps earlier than it.
+Up to two more rounds repair hold and setup where they still miss on the routed wires, and route the changed nets again.
+What misses after those rounds goes to the place-and-route tool's own repair on routed wires, which routes and extracts each of its rounds and takes back a round that loses.
+On the layout of ``99943f4`` the ECO's rounds left setup at -10.3 ps, and that repair's second round met it with eight buffers and one pin swap (:doc:`../runs/top_late_leaves`).
 
 As routed
 ~~~~~~~~~

@@ -1,0 +1,106 @@
+Late clock leaves and repair on routed wires
+============================================
+
+The balanced layout of ``d929595`` (:doc:`top_clock_balance`) left the top with two misses in flat timing.
+Setup missed by 8.9 ps at SS in ``func`` on the flow's parasitics, and seven boundary registers lay up to 38.7 ps after the boundary registers' mean.
+This record finds the cause of both and gives the change of ``99943f4``.
+All figures come from the layout built at four threads, and flat timing here is ``flow/flat_timing.tcl`` on both levels' routed netlists with the flow's own parasitics (``6_final.spef``).
+
+Before
+------
+
+The ECO's own rounds had stopped short of setup, because each further step cost more area than it gained:
+
+.. code-block:: text
+
+   ECO round 3: setup slack -8.85 ps, hold slack 2.70 ps
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+
+The worst endpoint classes on the top's extracted wires, with the capture register's hold slack at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Worst setup (ps)
+     - Cause
+   * - register-bus request station into ``u_partition_0/csr_wdata``
+     - -8.9
+     - a 308 um hop, of which 135 ps is wire
+   * - ``u_parser.dropped_q`` into ``u_parser.clear_drops_q``
+     - -8.9
+     - nine gates and a 23 fF wire
+   * - ``u_parser.records_q`` into ``u_regs.top_data_q``
+     - -7.0
+     - a register read across the die through seven repeaters
+   * - estimator bank logic and macro write ports
+     - -5.3
+     - deep logic, and a clear register that drives 32 macros
+
+The late boundary registers were the parser's last-station valid and enable registers and the crossbar's station 2 enables.
+They sat on ``clkbuf_leaf_32_clk``, a ``BUFx4`` that took 74 ps to drive its seven registers, at 603 ps against a mean of 564 ps.
+Delaying early branches, which is all the ECO could do, cannot bring a late register closer to the mean.
+
+Fix
+---
+
+* The ECO swaps each clock leaf with a register clocked more than 25 ps after the partitions' registers to ``BUFx12f``, or the leaf's parent where the leaf has that cell already (``speed_late_leaves`` in ``flow/lib/clock.tcl``).
+  The partitions' registers are placed at their clock pins' arrival plus the view's arrival at the slew seen there, which is 8.1 ps more than on the ideal edge that the view stage measures.
+  The 5 ps guard is for what routing the swapped cells adds.
+  Since the larger inputs slow the parents, the tree is timed again and the walk repeats, up to four passes.
+* Where the ECO's own rounds still miss, the place-and-route tool's repair on routed wires runs up to three rounds, each of them routed and extracted and taken back where it loses (``repair_routed`` in the tools' hooks).
+  On all three layouts below, its second round met setup on the stage's extraction, and its first and third rounds were taken back.
+
+Three ECOs were run on the same routed database.
+The first swapped every leaf whose registers' mean lay more than 30 ps after the target of the branch delays, once: 20 leaves.
+The swaps loaded their parent net by about 17 fF, so that an unswapped leaf beside them, ``clkbuf_leaf_156_clk``, went from about 577 to 609 ps.
+The second timed the tree again between passes and swapped 23 buffers, but judged leaves by their mean against the same target, which lies 8.1 ps before the partitions' registers, so it swapped leaves that were not late and left the latest register of others.
+The third, ``99943f4``, judges each leaf by its latest register against the partitions' registers and swapped 9.
+
+After
+-----
+
+.. list-table:: Flat timing on the flow's parasitics
+   :header-rows: 1
+
+   * - Figure
+     - ``d929595``
+     - first try
+     - second try
+     - ``99943f4``
+   * - setup WNS at SS in ``func`` (ps)
+     - -8.9
+     - +0.4
+     - +0.2
+     - +0.8
+   * - hold WNS at FF in ``func`` and ``shift`` (ps)
+     - +7.6
+     - +5.6
+     - +4.2
+     - +7.5
+   * - boundary registers beyond 30 ps at SS
+     - 7, up to 38.7 ps
+     - 22, up to 49.4 ps
+     - 42, up to 32.9 ps
+     - 2, up to 32.1 ps
+   * - boundary registers beyond 30 ps at FF
+     - 7, up to 31.3 ps
+     - 22, up to 33.9 ps
+     - 5, up to 33.7 ps
+     - 5, up to 33.5 ps
+   * - the top's flow setup and hold (ps)
+     - -8.86 and -1.94
+     - +0.48 and +1.52
+     - +0.23 and +3.80
+     - -1.10 and -2.16
+
+On ``99943f4`` the boundary registers' mean lies at 561.6 ps at SS, and the four partitions' registers at 561.8 to 562.8 ps, so the partitions' registers now lie where the ECO places them (553.8 ps, plus the branch delays that its later rounds and routing add).
+The registers still outside the limit are ``u_crossbar.g_lane[0].station_1_record_q[0]`` and ``u_crossbar.g_lane[1].u_station_2.enable_q[0]`` on ``clkbuf_leaf_34_clk``, which the first pass swapped.
+After the ECO they read 593.7 ps.
+The ECO's log does not show where they lay after the swaps, because a late leaf whose parent already has the faster cell is passed over without a line (row R45 of :doc:`../doc/design_review`).
+
+The flow's own final report of the top misses setup by 1.10 ps on ``reg_req`` into ``u_regs.busy_q``, an input-port path that still holds four hold buffers (113 ps), and hold by 2.16 ps on the sample outputs, where the port budgets count from a reference register that the place-and-route tool picks.
+The routed repair does not take hold buffers off port paths.
+
+Not done here: the C9 to C12 findings of :doc:`../doc/design_review` (rows R42 to R45) were not acted on, and the three tries were judged by flat timing on the flow's parasitics only.
+The sign-off command's run on ``99943f4`` is recorded in :doc:`README`.

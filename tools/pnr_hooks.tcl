@@ -25,11 +25,18 @@ proc repair_limits {args} {
 
 # Repair what still misses on the routed wires by the place-and-route tool's own rounds of repair,
 # detailed routing and extraction, each of which it takes back where the routed result loses. The
-# last detailed route writes its violations to the report given. On the top of d929595 the
-# stage's own rounds had stopped at setup -8.86 ps, finding no step that paid for its area, and
-# this repair met setup on the routed and extracted wires in its second round.
+# last detailed route writes its violations to the report given. Where the level sets
+# REPAIR_CROSSTALK to 0 the rounds leave the cures of disturbed nets out, as repair_limits does:
+# on the top they added some 15,000 buffers in a round that did not route and was taken back.
 proc repair_routed {rounds hold_margin time_limit drc_report} {
+  set quiet [expr {[info exists ::env(REPAIR_CROSSTALK)] && !$::env(REPAIR_CROSSTALK)}]
+  if {$quiet} {
+    set_signoff_parts -noise_cures 0
+  }
   repair_routed_timing -all_gains -rounds $rounds -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
     -route_args [list -droute_time_limit $time_limit -output_drc $drc_report]
+  if {$quiet} {
+    set_signoff_parts -reset
+  }
 }

@@ -74,13 +74,14 @@ FAST_BLOCK_LIBS = $(BUILD)/rtt_partition/rtt_partition_ff.lib
 # mean arrival at SS the partition's view stage writes; the unit is the delay of one buffer on a
 # branch's input at SS, in ps, and the limit the boundary registers' skew limit. A leaf with a
 # register beyond that limit, less the guard, after the partitions' registers takes the fast cell.
+# The guard covers the routing of the swapped cells, which moved a leaf's registers 15 ps later.
 export BALANCE_CLOCK = $(BUILD)/rtt_partition/rtt_partition_ss_clock.txt
 export BALANCE_BLOCKS = rtt_partition
 export BALANCE_BUFFER = BUFx4_ASAP7_75t_L
 export BALANCE_UNIT = 20
 export BALANCE_LIMIT = 30
 export BALANCE_FAST_LEAF = BUFx12f_ASAP7_75t_L
-export BALANCE_GUARD = 5
+export BALANCE_GUARD = 12
 export BALANCE_VIEW = $(BLOCK_LIBS)
 BLOCK_GDS = $(BUILD)/rtt_partition/6_final.gds
 

@@ -208,7 +208,7 @@ Bench runs are named by their ``+test=`` value in ``designs/rtt_top.json``.
    * - R39
      - The late-leaf step judged each leaf by its mean against the branch target, 8.2 ps before the partitions' registers, so it swapped leaves that were not late and missed late registers on leaves whose mean was early enough.
      - moderate
-     - Each leaf is now judged by its latest register against the partitions' registers less a 5 ps guard (``99943f4``).
+     - Each leaf is now judged by its latest register against the partitions' registers, with 5 ps of the limit kept back for routing (``99943f4``) and 12 ps from ``76ff6ef``.
      - flat timing at SS and FF
    * - R40
      - The larger leaves load their parents, which clocks the leaves beside them later, and the branch delays that follow can move a sped-up leaf late again.
@@ -223,7 +223,7 @@ Bench runs are named by their ``+test=`` value in ``designs/rtt_top.json``.
    * - R42
      - The repair on routed wires runs the crosstalk cures that the top turns off for limit repair, which added some 15,000 buffers in a round that was then taken back.
      - moderate
-     - None yet; it costs run time, since such rounds are taken back.
+     - The repair now leaves them out where the level turns them off (``44d80e6``). On ``76ff6ef`` its first round met setup with no limit missed.
      - the ECO log
    * - R43
      - The router report that the project checks count may come from a round that the repair took back.

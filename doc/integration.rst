@@ -146,26 +146,33 @@ Clock
 -----
 
 There is one clock, ``clk``, with no divided or generated clock.
-The figures are at SS on the top's extracted tree, from ``make bus-plan`` on the layout of the closure pass (:doc:`../runs/top_closure_pass`, commit ``4cae48d``), and from flat timing of both levels on the layout of :doc:`../runs/clock_across_levels`.
+The figures are midway between the early and late derated arrivals on the top's extracted tree, on the layout of ``99943f4`` (:doc:`../runs/top_late_leaves`), with the partitions timed through their views.
 
 .. list-table::
    :header-rows: 1
 
    * - Point
-     - Clock arrival after the ``clk`` pin (ps)
+     - Clock arrival after the ``clk`` pin at SS (ps)
+     - At FF (ps)
    * - the four partitions' ``clk`` pins
-     - 236, within 4 ps of each other
-   * - the partition's port registers
-     - a further 301 to 321 (186 to 201 at FF), which the partition's views give as the clock pin's insertion delay
+     - 230.5 to 231.3
+     - 151.2 to 152.0
+   * - the partition's port registers, after its ``clk`` pin
+     - 309.2 to 338.1 on an ideal edge, and about 8 ps more at the top's pin slew
+     - 191 to 213
    * - parser port registers
-     - 578 mean, 573 to 586
+     - 565.9 mean, 560.7 to 572.1
+     - 359.2 mean, 352.4 to 366.0
    * - sample output registers
-     - 560 mean, 547 to 574
+     - 551.1 mean, 537.6 to 557.7
+     - 353.4 mean, 345.8 to 357.4
    * - register port registers
-     - 562 mean on the inputs, 560 mean on the outputs
+     - 544.5 mean on the inputs, 542.3 mean on the outputs
+     - 350.4 and 348.7
 
+The partition's views give its port registers' arrival as the clock pin's insertion delay, so a top that you build around it can clock its own boundary registers with them.
 The port budgets count from the mean arrival at the block's registers, so the neighbours' clock must arrive that much later than the ``clk`` pin for the budgets below to hold.
-In flat timing the top's registers are clocked with the partitions' port registers (545.7 ps against 545.7 to 546.8 ps at SS), since the top's tree balances to the arrival that the views give.
+In flat timing on the flow's parasitics, the boundary registers' mean lies at 561.6 ps at SS and 354.3 ps at FF, the partitions' registers at 561.8 to 562.8 ps at SS, and two of the top's boundary registers at SS (five at FF) lie up to 3.5 ps beyond the 30 ps skew limit.
 
 Port budgets
 ------------
@@ -182,15 +189,15 @@ The budgets are the specification's, counted from the mean clock arrival at the 
    * - ``parser_*`` inputs
      - 267
      - 4 ns
-     - +8.8 ps of slack to the first station (``make bus-plan``, commit ``f139eb1``) (open)
+     - setup +33.4 ps to the first station (``make bus-plan``, layout of ``99943f4``)
    * - ``sample_*`` outputs
      - 300
      - 4 ns
-     - -18.2 ps at the top's sign-off on the layout of ``99eeb49`` (:doc:`../runs/top_first_route`), -3.7 ps in ``make bus-plan`` on that of ``f139eb1`` (open)
+     - setup +154.9 ps (``make bus-plan``); the flow's own hold figure at FF is -2.2 ps, where its budgets count from a reference register that the place-and-route tool picks (open, ``final_rtt_top_hold``)
    * - ``reg_*``, each way
      - 333
      - 4 ns
-     - hold -13.4 ps at FF on the inputs at the top's sign-off (:doc:`../runs/top_first_route`); setup -20.1 ps in and +18.4 ps out in ``make bus-plan`` (open)
+     - setup -1.1 ps in, on ``reg_req`` into ``u_regs.busy_q`` through four hold buffers, and +104.9 ps out (``make bus-plan``) (open, ``final_rtt_top_setup``)
    * - ``scan_in``, ``scan_out``
      - 333
      - 4 ns
@@ -245,13 +252,13 @@ There are 40 chains between ``scan_in[k]`` and ``scan_out[k]``: bits 0 to 7 are 
      - Flops a chain
      - Lockup latches
    * - ``scan_in[7:0]`` to ``scan_out[7:0]``, the top
-     - 1,249 or 1,250
-     - 125 in all
+     - 1,251
+     - 96 in all
    * - ``scan_in[8k+15:8k+8]`` to ``scan_out[8k+15:8k+8]``, partition k
      - 2,594 or 2,595
      - 387 a partition
 
-The figures are from ``3_scan_chains.txt`` of each level's layout at commit ``f139eb1``, which keeps the chain lengths of :doc:`../runs/scan_chains` with fewer lockup latches (149 and 388 there).
+The figures are from ``3_scan_chains.txt`` of each level's layout at commit ``99943f4``.
 A full load takes 2,595 shift cycles, set by the partitions' chains.
 Every scan flip-flop of the kit has only an inverting output, so a chain inverts the data once for each flip-flop it passes.
 The chain order of each level is written to ``build/LEVEL/3_scan_chains.txt``, and ``tests/scan/run.sh`` shifts a pattern through every chain of a netlist.

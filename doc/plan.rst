@@ -90,14 +90,14 @@ The tree builder counts each partition with the insertion delay of its view, so 
 The builder balances on estimated wires, and the routed wires add different delays to the long branches to the cluster centre and to the short ones of the east strip: in release 1.0 the east strip's stations, the register block and the estimator were clocked about 40 ps before the partitions' port registers.
 The ECO therefore measures the routed tree at SS and moves the top's registers toward the partitions' registers.
 The partitions' registers are clocked at their clock pins' arrival plus the view's arrival at the slew seen at those pins, which is 8.1 ps more than on the ideal edge that the view stage measures.
-First, each leaf with a register more than 25 ps after that arrival takes a ``BUFx12f``, or its parent does where the leaf has one already, and the tree is timed again after each pass, since the larger inputs slow the leaves beside them.
-The 5 ps kept back from the 30 ps limit is for the routing that the new cells need.
+First, each leaf with a register more than 18 ps after that arrival takes a ``BUFx12f``, or its parent does where the leaf has one already, and the tree is timed again after each pass, since the larger inputs slow the leaves beside them.
+The 12 ps kept back from the 30 ps limit is for the routing that the swapped cells need, which clocked one leaf's registers 15 ps later than the ECO had timed them.
 Then each top branch that reaches no partition and arrives early is delayed by whole buffers (``BUFx4``) at its input, toward the partitions' mean register arrival on an ideal edge (their clock pins' arrival plus the 322.3 ps above).
 The ECO counts 20 ps for each of these buffers, where one measured 39.6 ps at SS on the routed top, and it adds nothing to a branch where more than one register in ten would then lie over 30 ps late (rows R34 to R36 of :doc:`design_review`).
 With the top's registers at the partitions' mean, the mean clock arrival that the port budgets count from is the same for the top alone as for both levels timed flat (:doc:`../runs/top_clock_balance`, :doc:`../runs/top_late_leaves`).
 
 The top's insertion delay follows from the partition's.
-On the layout of ``99943f4`` the tree reaches the four partition clock pins at about 223 ps at SS, the partitions' registers are clocked at 561.8 to 562.8 ps on average, and flat timing puts the boundary registers' mean at 561.6 ps at SS and 354.3 ps at FF (:doc:`../runs/top_late_leaves`).
+On the layout of ``99943f4`` the tree reaches the four partition clock pins at 230.5 to 231.3 ps at SS, the partitions' registers are clocked at 561.8 to 562.8 ps on average, and flat timing puts the boundary registers' mean at 561.6 ps at SS and 354.3 ps at FF (:doc:`../runs/top_late_leaves`).
 The skew budget comes from the port budgets below, which allow 30 ps between a station's clock and the partition's mean arrival.
 Every boundary register of both levels must therefore lie within 30 ps of the boundary registers' mean, at SS and at FF.
 The partition's port registers lie from 14.7 ps before to 14.2 ps after their own mean at SS, which leaves the top's branches about 15 ps on either side of it.

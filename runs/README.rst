@@ -495,6 +495,16 @@ Earlier rows need their commit and four threads, and the experiments need the ch
      - none in the router's check
      - 196,084
      - ``99943f4``
+   * - :doc:`top_late_leaves`
+     - top
+     - as above, 12 ps guard and no crosstalk cures in the routed repair
+     - +0.8 flat, +0.81 top alone
+     - 0 flat
+     - +3.7 flat at FF
+     - as ``top_hop_buffers``
+     - none in the router's check
+     - 196,066
+     - ``76ff6ef``
 
 :doc:`equivalence` records the proofs of both placed netlists against the RTL and the failure on a netlist changed by hand.
 "Working RTL" means the RTL of the top as it stood in the working tree during these runs, before it was committed: the last crossbar station split into a west and an east copy, the estimator loop being reworked and, for a while, a third sample station.

@@ -102,5 +102,31 @@ The ECO's log does not show where they lay after the swaps, because a late leaf 
 The flow's own final report of the top misses setup by 1.10 ps on ``reg_req`` into ``u_regs.busy_q``, an input-port path that still holds four hold buffers (113 ps), and hold by 2.16 ps on the sample outputs, where the port budgets count from a reference register that the place-and-route tool picks.
 The routed repair does not take hold buffers off port paths.
 
+A fourth try, ``76ff6ef``, keeps 12 ps of the limit back in place of 5 and leaves the crosstalk cures out of the routed repair, as the top's limit repair does.
+It swapped 35 buffers, and the routed repair met setup in its first round without limit misses.
+
+.. list-table:: ``76ff6ef`` against ``99943f4``
+   :header-rows: 1
+
+   * - Figure
+     - ``99943f4``
+     - ``76ff6ef``
+   * - the top's flow setup and hold (ps)
+     - -1.10 and -2.16
+     - +0.81 and +7.42
+   * - flat setup WNS at SS in ``func`` (ps)
+     - +0.8
+     - +0.8
+   * - flat hold WNS at FF in both modes (ps)
+     - +7.5
+     - +3.7
+   * - boundary registers beyond 30 ps at SS and FF
+     - 2 and 5, up to 33.5 ps
+     - 2 and 2, up to 32.9 ps
+
+The two registers left outside are those of ``clkbuf_leaf_34_clk`` again.
+That leaf has the faster cell, and so has its parent, ``clkbuf_12_5__f_clk``, which drives 52.9 fF with a slew of 67 ps, so the step has no cell left to swap.
+``76ff6ef`` was built in a second working tree from the routed database of ``99943f4``, with the guard given on make's command line, and has not been through the sign-off command.
+
 Not done here: the C9 to C12 findings of :doc:`../doc/design_review` (rows R42 to R45) were not acted on, and the three tries were judged by flat timing on the flow's parasitics only.
 The sign-off command's run on ``99943f4`` is recorded in :doc:`README`.

@@ -128,5 +128,27 @@ The two registers left outside are those of ``clkbuf_leaf_34_clk`` again.
 That leaf has the faster cell, and so has its parent, ``clkbuf_12_5__f_clk``, which drives 52.9 fF with a slew of 67 ps, so the step has no cell left to swap.
 ``76ff6ef`` was built in a second working tree from the routed database of ``99943f4``, with the guard given on make's command line, and has not been through the sign-off command.
 
+Sign-off of ``76ff6ef``
+-----------------------
+
+The sign-off command's whole run on the top was started on the layout of ``76ff6ef``, copied from the second working tree together with its GDS.
+A first start read a GDS of the earlier layout and failed ``lvs`` on the differing cells, and an earlier start on ``99943f4`` was killed by the machine's memory limit while flat timing ran beside it, so neither gave figures.
+
+.. code-block:: text
+
+   OPEN  slack        35 of 36 items passed
+           fail setup/func/SS: -0.001398 ns (at least 0), g_csr[2].u_request_station.data_q[0]$_DFF_P_/QN to u_partition_2/csr_wdata[0]; 1 of 16489 endpoints miss
+   PASS  lvs          7 of 7 items passed
+   PASS  electrical   13 of 13 items passed
+
+Hold is met by 3.9 ps at FF in both modes.
+The missing path runs from the station's ``SDFHx1``, which drives 12.4 fF at a 200 ps slew (172 ps from clock to output), through three slew buffers and an inverter over about 300 um into the partition pin, against the 79.5 ps setup time that the partition's view gives at that pin.
+The flow's extraction read the same path with positive slack; sizing the station flop up is the next step.
+
+The mutants check passed (29 of 30 and 18 of 20 in control logic, as before) with three survivors.
+Survivors 4 and 93 are explained in :doc:`rtl_freeze_candidates`.
+Survivor 110 inverts ``clearing`` in the enable of a table stage's write-data clock gate (``rtl/rtt_table_stage.sv`` line 292).
+By reasoning, not by a proof, no test at the ports can see it: the word is read only by the write of an insert, which loads it on the same edge as that write's enable in both designs, and clears and invalidations write the entry's valid bit low, so the value that the mutant keeps or loads there changes nothing that a probe or the scrubber acts on.
+
 Not done here: the C9 to C12 findings of :doc:`../doc/design_review` (rows R42 to R45) were not acted on, and the three tries were judged by flat timing on the flow's parasitics only.
 The sign-off command's run on ``99943f4`` is recorded in :doc:`README`.

@@ -11,14 +11,14 @@ The routed top level: the four partitions in their mirrored 2 x 2 cluster with p
 ## Status
 
 The design is not signed off.
-The partition passes every check of the sign-off command (SIGNOFF PASS, 28 checks).
-The top fails only on setup (SIGNOFF FAIL, 27 checks passed, `slack` open): 15 of 16,489 endpoints miss by up to 11.3 ps (TNS -58 ps), register reads from the parser into the register block across the die.
-Its DRC is clean, LVS passes, hold is met by 6.3 ps, every slew, capacitance and fanout limit is met, and the grid drops 1.61% against the top's 2.0% share.
-Flat timing across both levels on the sign-off command's parasitics misses setup by 11.3 ps at SS in `func` on the same paths, and 7 boundary registers (the parser's last-station valid registers, which are late) lie more than 30 ps from their mean clock arrival.
+The partition passes every check of the sign-off command (SIGNOFF PASS, 28 checks, on the layout of `d929595`, which the flow of this checkout builds again with the same timing figures).
+The top's whole sign-off on the layout of commit `76ff6ef` misses setup by 1.4 ps at one of 16,489 endpoints (`slack` open), a register-bus request station into `u_partition_2/csr_wdata[0]` whose flop drives 12.4 fF at a 200 ps slew.
+Hold is met by 3.9 ps, and LVS, every slew, capacitance and fanout limit, placement, the grid and the function checks pass.
+Flat timing across both levels on the flow's parasitics meets setup (+0.8 ps) and hold (+3.7 ps) in both modes, and two boundary registers at SS and two at FF lie up to 2.9 ps beyond the 30 ps skew limit.
 Each miss stands in `signoff/pending` with its figure and cause.
 
-The figures come from the layout of commit `d929595` (the flow, constraints and RTL of this checkout build it again, byte for byte), built at four threads and judged by the sign-off command's whole run on each level, recorded in [runs/partition_sram_pin_vias.rst](runs/partition_sram_pin_vias.rst) and [runs/top_clock_balance.rst](runs/top_clock_balance.rst).
-That layout mends the causes of two misses of release 1.0: the 8 DRC markers (macro-grid cuts beside the SRAM pin columns) and the top's early east-strip clock branches, which had left 899 boundary registers outside the skew limit and flat setup 22.6 ps short.
+The layout of `76ff6ef` speeds up the top's late clock leaves and repairs on the routed wires what the ECO's own rounds leave ([runs/top_late_leaves.rst](runs/top_late_leaves.rst)).
+It took the top from 15 endpoints missing by up to 11.3 ps at sign-off on `d929595` to the one above, and the flat boundary registers beyond the skew limit from 7 to 2.
 
 Release 1.0 is commit `e39192e`: its layout and figures come from one run of `make signoff` on a clean checkout with `build/` empty, started at commit `825441a` and recorded in [runs/release_1_0.rst](runs/release_1_0.rst).
 It was not signed off either: the top failed DRC (8 markers) and missed setup by 0.4 ps, and flat timing missed setup by 22.6 ps.
@@ -28,9 +28,9 @@ The SRAM views are typical only and derated by 10%, so every path through a macr
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock, setup at SS | 1.5 GHz (666.67 ps) | partition +22.3 ps; top -11.3 ps in `func` at 15 of 16,489 endpoints (TNS -58 ps), parser registers read into `u_regs.top_data_q`, through the partitions' views (`d929595`) | sign-off `slack` of each level |
-| hold at FF | 8 ps uncertainty | partition +8.9 ps; top +6.3 ps, every corner and mode (`d929595`) | sign-off `slack` |
-| flat timing across both levels | met | setup -11.3 ps at SS in `func` (TNS -71.6 ps, the same paths), met in `shift`; hold +6.4 ps or more at FF in both modes; 7 boundary registers at SS and 3 at FF beyond 30 ps of their mean, up to 36.5 ps (`d929595`, sign-off parasitics) | `make flat-timing` |
+| core clock, setup at SS | 1.5 GHz (666.67 ps) | partition +22.3 ps (`d929595`); top -1.4 ps in `func` at 1 of 16,489 endpoints, a register-bus request station into `u_partition_2/csr_wdata[0]`, through the partitions' views (`76ff6ef`) | sign-off `slack` of each level |
+| hold at FF | 8 ps uncertainty | partition +8.9 ps (`d929595`); top +3.9 ps, every corner and mode (`76ff6ef`) | sign-off `slack` |
+| flat timing across both levels | met | setup +0.8 ps at SS in `func`, met in `shift`; hold +3.7 ps at FF in both modes; 2 boundary registers at SS and 2 at FF beyond 30 ps of their mean, up to 32.9 ps (`76ff6ef`, the flow's parasitics) | `flow/flat_timing.tcl` as in `make flat-timing` |
 | scan shift | 100 MHz, full scan | 8 chains a level, 40 in all; every chain shifts in simulation | sign-off `slack` in `shift`, `tests/scan/run.sh` |
 | I/O delays | 267 ps parser in, 300 ps samples out, 333 ps register port | partition budgets met; the top's ports are timed against them in the top's `slack` figures | sign-off `timing`, `slack` |
 | parser pins to lane input register | at most 4 cycles | 4 for every lane | `tests/latency` |
@@ -45,16 +45,16 @@ The SRAM views are typical only and derated by 10%, so every path through a macr
 | feedthroughs | identical in all four partitions | none; one master for all four | `make check-targets`, `make bus-plan` |
 | SLVT share | at most 25% of cells at each level | 0% at both levels (LVT and RVT only) | `make check-targets` |
 | static IR drop | 3% per rail: 1.0% partition, 2.0% top | partition within its 1.0% (sign-off `ir` passed); top 1.52% on VDD and 1.61% on VSS (10.7 and 11.3 mV), 442 mW in all with each partition at its 81.1 mW (`d929595`) | sign-off `ir`, [runs/top_power_grid.rst](runs/top_power_grid.rst) |
-| slew, capacitance, fanout | the kit's limits | met at both levels, every corner and mode (`d929595`) | sign-off `electrical` |
+| slew, capacitance, fanout | the kit's limits | met at both levels, every corner and mode (partition `d929595`, top `76ff6ef`) | sign-off `electrical` |
 | size | about 300,000 cells, `STAGES` 1 to 5 | 57,191 logic cells a partition and 29,218 at the top at synthesis at `STAGES` = 5, 112 macros | sign-off `size` |
 | testbench, coverage | 90% lines and branches | 9 runs pass at RTL and gate level; 100% and 100% at both levels | sign-off `bench`, `gatesim`, `coverage` |
 | mutants | 26 of 30, 14 of 20 control | top 29 and 18, partition 28 and 20 | sign-off `mutants` |
 | equivalence with the RTL | proved | both levels' routed netlists proved | `make equiv`, sign-off `equiv` |
 | DRC and LVS | no class of error beyond a stock block's | both levels pass DRC and LVS (`d929595`); release 1.0 had 8 M4.S.2 markers at the top, mended in [runs/partition_sram_pin_vias.rst](runs/partition_sram_pin_vias.rst) | sign-off `drc`, `lvs` |
 
-Closed: the specification, the reference model, the RTL of both levels at full size, the testbench with its latency, four-state, scan and unit benches, coverage and mutants, the constraints of both modes, scan chains, the partition through routing, GDS, its views and a clean sign-off, the top routed to GDS with clean DRC and LVS, hold and every electrical limit met, the top's power grid within its 2.0% share, the clock balanced across the levels on the routed tree, the measured bus plan, `make handoff`, and release 1.0 from a clean checkout.
-Open: setup of the top and of flat timing (11.3 ps on register reads into the register block), the seven late boundary registers, and a new release run of this layout (see `signoff/pending` for each miss with its figure and cause).
-The project checks (`tests/check.sh`) last took 38 minutes at four threads on a clean clone of `aaeacf9`, and passed 21 of 21; they have not been timed on the flow of release 1.0, whose layout of both levels builds in about ten minutes at four threads.
+Closed: the specification, the reference model, the RTL of both levels at full size, the testbench with its latency, four-state, scan and unit benches, coverage and mutants, the constraints of both modes, scan chains, the partition through routing, GDS, its views and a clean sign-off, the top routed to GDS with LVS, hold and every electrical limit met, the top's power grid within its 2.0% share, the clock balanced across the levels on the routed tree with late leaves sped up, the measured bus plan, `make handoff`, and release 1.0 from a clean checkout.
+Open: 1.4 ps of setup at one register-bus request station into a partition, two boundary registers up to 2.9 ps beyond the skew limit in flat timing, flat timing on the sign-off command's parasitics of this layout, and a new release run of this layout with its hand-off views and scan shift (see `signoff/pending` for each miss with its figure and cause).
+CI's last run, after the landing of `3012aab`, took 19 minutes; the top's ECO has since grown by about half a minute on this machine.
 
 ## RTL freeze
 
@@ -85,7 +85,7 @@ The test command, which CI runs, is:
 
 It runs the model's tests, the vector check, the unit, latency and four-state benches and the sign-off function checks (lock, design, bench, mutants, coverage) of both levels, while the layout flow builds the partition and then the top to GDS at full size.
 It then runs the early sign-off of both placed levels, the floorplan and target checks, the bus plan command with its bad inputs, the flow's slack and router violations against `signoff/pending`, the equivalence of each level's last netlist with the RTL, and the scan shift of both levels, and closes with a line of passed and failed counts.
-A whole run took 38 minutes at four threads on a clean clone of `aaeacf9`, when the top's detailed routing still ran to its 40-minute limit; it has not been timed since.
+CI's run of it after the landing of `3012aab` took 19 minutes (1,140 s).
 
 Other targets:
 

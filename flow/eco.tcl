@@ -34,6 +34,7 @@ proc cell_places {} {
   return $places
 }
 set before [cell_places]
+set ::touched {}
 
 # Clock the top's registers as late as the partitions' registers, on the routed clock. The tree
 # builder balances each partition to its view's insertion delay on estimated wires, where every
@@ -85,7 +86,6 @@ if {[info exists ::env(BALANCE_CLOCK)] && $::env(BALANCE_CLOCK) ne ""} {
 # costs setup at SS; sign-off reads these paths about 17 ps slower than this stage does. Each
 # buffer's delay is read from the path at each corner, and the instances beside a removed buffer
 # are kept for routing again.
-set ::touched {}
 proc trim_port_hold_buffers {margin target} {
   set removed {}
   foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $target] {
@@ -142,10 +142,46 @@ proc trim_port_hold_buffers {margin target} {
   }
 }
 
+# Size up one step each register that drives its net at a slow slew on a path with less setup
+# slack than the level's limit. A register-bus request station drives its hop's first slew buffer
+# from an SDFHx1 at a slew of 0.2 ns, where the clock-to-output delay follows the slew steeply:
+# this stage read such a path into a partition's csr_wdata pin with 2.3 ps of slack, and sign-off
+# missed it by 1.4 ps. The stage's timing repair does not size registers on paths that it reads
+# as met.
+proc size_slow_registers {slew_limit slack_limit} {
+  set sized {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == output"] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(S?DFF?H\w*x)([0-9]+)(_.*)$} $master -> head size tail]} continue
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $slew_limit || [get_property $pin slack_max] >= $slack_limit} continue
+    set bigger [get_lib_cells -quiet */$head[expr {$size + 1}]$tail]
+    if {![llength $bigger]} continue
+    set name [get_full_name $cell]
+    if {[dict exists $sized $name]} continue
+    replace_cell $cell [lindex $bigger 0]
+    # A station's registers stand FIRM where the station script put them: a wider one must be free
+    # to move, so that detailed placement can legalize it beside its neighbours
+    set inst [[ord::get_db_block] findInst $name]
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+    }
+    dict set sized $name "$master [format %.0f $slew] ps"
+  }
+  puts "sized up [dict size $sized] registers with an output slew over $slew_limit ps on paths under $slack_limit ps of setup slack"
+  dict for {name why} $sized {
+    puts "  $name: $why"
+  }
+}
+
 # Repair limits, hold and setup on the extracted wires. The functional mode holds the scan enable
 # by case analysis, which leaves its tree without slews, so limits are repaired with the enable
 # free, as shift mode has it, and with the level's margin.
 global_route -start_incremental
+if {[info exists ::env(ECO_REGISTER_SLEW)] && $::env(ECO_REGISTER_SLEW) ne ""} {
+  size_slow_registers $::env(ECO_REGISTER_SLEW) $::env(ECO_REGISTER_SLACK)
+}
 if {$::env(ECO_REPAIR_LIMITS)} {
   set held [get_ports -quiet scan_en]
   if {[llength $held]} {

@@ -326,9 +326,42 @@ proc view_slew_delay {lib_file pin_name slew} {
   return $added
 }
 
+# Give a clock buffer a parent of its own: a copy of its parent, legalized beside it, on the
+# parent's input net. The parent's other loads no longer slow this branch, and the parent's and
+# the buffer's nets are marked for routing again in ::touched.
+proc clone_clock_parent {name parent} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set parent_inst [$block findInst $parent]
+  set copy_name clock_copy_$name
+  set copy [odb::dbInst_create $block [$parent_inst getMaster] $copy_name]
+  set net [odb::dbNet_create $block clock_copy_net_$name]
+  $net setSigType CLOCK
+  foreach iterm [$parent_inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  $copy setLocation {*}[$parent_inst getLocation]
+  $copy setOrient [$parent_inst getOrient]
+  $copy setPlacementStatus PLACED
+  global_connect
+  lappend ::touched $parent $name
+  return $copy_name
+}
+
 # Speed up the leaves of the tree whose registers are clocked late. A leaf buffer with a register
 # clocked after the given time takes the faster cell, or its parent does where the leaf has it
-# already. The larger inputs load the parents, which clocks the leaves beside them later, so the
+# already; where both have it, the leaf gets a copy of its parent to itself, and a leaf whose
+# parent drives nothing else is reported as left. The larger inputs load the parents, which clocks the leaves beside them later, so the
 # arrivals are read again and the walk repeats up to the given number of passes. On the top of
 # d929595 this was the only way to bring the parser's last-station valid registers, 39 ps after
 # the boundary registers' mean behind a BUFx4 leaf that took 74 ps, within the skew limit, since
@@ -349,6 +382,18 @@ proc speed_late_leaves {root_net latest corner faster passes} {
         set node [dict get $tree parents $name]
         if {$node eq "" || [dict exists $swapped $node]} continue
         set master [[[[ord::get_db_block] findInst $node] getMaster] getName]
+        if {$master eq $faster} {
+          # Where the parent has the faster cell too, a parent that drives other loads as well
+          # gets a copy of itself that drives this leaf alone
+          if {[llength [dict get $tree children $node]] + [llength [dict get $tree registers $node]] < 2} {
+            puts [format "  %s: no faster cell left for %d registers up to %.1f ps" $name [llength $pins] $last]
+            continue
+          }
+          set copy [clone_clock_parent $name $node]
+          dict set swapped $node [format "%s copied as %s for %s alone (%d registers up to %.1f ps)" \
+            $node $copy $name [llength $pins] $last]
+          continue
+        }
       }
       if {$master eq $faster || ![string match BUF* $master]} continue
       replace_cell [get_cells $node] $faster

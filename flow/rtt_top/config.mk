@@ -123,6 +123,10 @@ export ECO_ROUTE_FAULTS = 1
 export ECO_REPAIR_LIMITS = 1
 export ECO_TRIM_PORT_HOLD = 1
 export ECO_PORT_SETUP_TARGET = 30
+# The ECO sizes up one step each register whose output slew is over this many ps on a path with
+# less setup slack than the port-path target, in ps
+export ECO_REGISTER_SLEW = 150
+export ECO_REGISTER_SLACK = $(ECO_PORT_SETUP_TARGET)
 export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 export GDS_ALLOW_EMPTY = fakeregfile.*|fakeram.*
 

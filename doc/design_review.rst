@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before any design work against the requirements alone, by working concrete cases through it.
 Each row below is a case that broke the plan, the change that followed, and the test or run that now covers it.
-Rows R13 to R16 come from a second reading of the plan and the requirements, R17 from the tests written for the scrubber, R18 to R25 from a review of the changed floorplan, bus plan, clock, scan and power sections, R26 to R33 from a review of the clock trees, bank channels, register block, split crossbar stations, power grid and latencies as revised during closure, and R34 to R45 from a review of the top's clock steps and its repair on routed wires in the ECO.
+Rows R13 to R16 come from a second reading of the plan and the requirements, R17 from the tests written for the scrubber, R18 to R25 from a review of the changed floorplan, bus plan, clock, scan and power sections, R26 to R33 from a review of the clock trees, bank channels, register block, split crossbar stations, power grid and latencies as revised during closure, R34 to R45 from a review of the top's clock steps and its repair on routed wires in the ECO, and R46 to R51 from a review of the ECO's register sizing and copied clock parents.
 Bench runs are named by their ``+test=`` value in ``designs/rtt_top.json``.
 
 .. list-table::
@@ -233,10 +233,40 @@ Bench runs are named by their ``+test=`` value in ``designs/rtt_top.json``.
    * - R44
      - Time limits on detailed routing make a route that does not converge depend on the load of the machine.
      - minor
-     - None yet. On ``99943f4`` the repair's routes took about 6 of their 20 minutes, and the layout of ``d929595``, built again at four threads on a new machine, gave the same figures.
+     - None yet. On ``99943f4`` the repair's routes took about 6 of their 20 minutes, and the layout of ``d929595``, built again at four threads on a new machine, gave the same figures. The layout of ``6ee6930`` came out with the same final DEF, byte for byte, at four threads in one working tree and at eight in the release clone (:doc:`../runs/top_slow_registers`).
      - ECO log; a second build compared by checksum
    * - R45
      - Some steps pass over work without a line: the balancing when no partition means are given, and the late-leaf step for a leaf whose parent already has the faster cell.
      - minor
+     - The late-leaf step now gives such a leaf a copy of its parent to itself, and reports a leaf with nothing left to do (``6ee6930``, :doc:`../runs/top_slow_registers`); on that layout it copied the parent of ``clkbuf_leaf_32_clk``, ``clkbuf_leaf_34_clk`` and ``clkbuf_leaf_35_clk``, and flat timing put every boundary register within 30 ps. The balancing without partition means, and a late leaf under a clock gate, still pass over without a line.
+     - the ECO log; flat timing at SS and FF
+   * - R46
+     - A station register that the sizing step frees from ``FIRM`` is open to every later repair round, so it can be sized again and moved away from the place that the station script gave it, and no check after placement holds the stations' places.
+     - moderate
+     - None yet. On ``6ee6930`` one of the 19 sized registers, ``u_crossbar.g_lane[1].u_station_2.data_q[107]``, ended as ``SDFHx4`` ten rows from its place.
+     - station places compared between the routed and the final DEF
+   * - R47
+     - The net of a copied clock parent is routed without the tree's non-default rule (double spacing), which the nets around it carry.
+     - moderate
+     - None yet. On ``6ee6930`` the three copies drive 49 to 91 um of such wire, and flat timing and sign-off timing meet on it.
+     - the final DEF's net rules; sign-off timing
+   * - R48
+     - After a parent is copied, its old output net and the new net are timed on estimated wires until the ECO routes them, so the late-leaf step's later passes, the branch delays and the first repair decide on estimates.
+     - moderate
      - None yet.
-     - the ECO log
+     - flat timing at SS and FF
+   * - R49
+     - The sizing step does not consult the level's don't-use list, so a ``DFFHQN`` register would be sized to another don't-use cell.
+     - minor
+     - None yet. The routed top holds only ``SDFH`` registers.
+     - the ECO log's list of sized registers
+   * - R50
+     - The sized registers load their clock leaves after the leaves were balanced, and their faster clock-to-output shortens hold at FF, on the scan paths too.
+     - minor
+     - The ECO's hold repair follows the sizing. On ``6ee6930`` sign-off reads hold +5.4 ps and flat timing +5.0 ps at FF in both modes.
+     - sign-off ``slack``, flat timing, the scan shift simulation
+   * - R51
+     - The sizing step's slack limit is tied to the port-path target of the hold-buffer trim, two settings with different reasons, and some of the new comments are longer than the team's style.
+     - minor
+     - None yet.
+     - reading of ``flow/eco.tcl`` and ``flow/rtt_top/config.mk``

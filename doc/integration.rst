@@ -146,7 +146,7 @@ Clock
 -----
 
 There is one clock, ``clk``, with no divided or generated clock.
-The figures are midway between the early and late derated arrivals on the top's extracted tree, on the layout of ``99943f4`` (:doc:`../runs/top_late_leaves`), with the partitions timed through their views.
+The figures are midway between the early and late derated arrivals on the top's extracted tree, on the layout of ``6ee6930`` (:doc:`../runs/top_slow_registers`), with the partitions timed through their views.
 
 .. list-table::
    :header-rows: 1
@@ -155,24 +155,24 @@ The figures are midway between the early and late derated arrivals on the top's 
      - Clock arrival after the ``clk`` pin at SS (ps)
      - At FF (ps)
    * - the four partitions' ``clk`` pins
-     - 230.5 to 231.3
-     - 151.2 to 152.0
+     - 228.8 to 229.7
+     - 149.6 to 150.5
    * - the partition's port registers, after its ``clk`` pin
      - 309.2 to 338.1 on an ideal edge, and about 8 ps more at the top's pin slew
      - 191 to 213
    * - parser port registers
-     - 565.9 mean, 560.7 to 572.1
-     - 359.2 mean, 352.4 to 366.0
+     - 564.3 mean, 559.0 to 570.5
+     - 357.7 mean, 350.8 to 364.5
    * - sample output registers
-     - 551.1 mean, 537.6 to 557.7
-     - 353.4 mean, 345.8 to 357.4
+     - 553.5 mean, 540.1 to 560.1
+     - 355.5 mean, 347.9 to 359.5
    * - register port registers
-     - 544.5 mean on the inputs, 542.3 mean on the outputs
-     - 350.4 and 348.7
+     - 546.9 mean on the inputs, 544.7 mean on the outputs
+     - 352.5 and 350.8
 
 The partition's views give its port registers' arrival as the clock pin's insertion delay, so a top that you build around it can clock its own boundary registers with them.
 The port budgets count from the mean arrival at the block's registers, so the neighbours' clock must arrive that much later than the ``clk`` pin for the budgets below to hold.
-In flat timing on the flow's parasitics, the boundary registers' mean lies at 561.6 ps at SS and 354.3 ps at FF, the partitions' registers at 561.8 to 562.8 ps at SS, and two of the top's boundary registers at SS (five at FF) lie up to 3.5 ps beyond the 30 ps skew limit.
+In flat timing on the sign-off command's parasitics, the boundary registers' mean lies at 556.5 ps at SS and 352.3 ps at FF, the partitions' registers at 556.1 to 557.1 ps at SS, and every boundary register lies within the 30 ps skew limit (the latest 28.6 ps after the mean at SS and 27.4 ps at FF).
 
 Port budgets
 ------------

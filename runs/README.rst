@@ -505,6 +505,16 @@ Earlier rows need their commit and four threads, and the experiments need the ch
      - none in the router's check
      - 196,066
      - ``76ff6ef``
+   * - :doc:`top_slow_registers`
+     - top
+     - ECO with slow-slew registers sized up and a copied clock parent; sign-off timing and flat on the sign-off command's parasitics
+     - +2.9 flat and sign-off, +0.68 flow
+     - 0 flat
+     - +5.0 flat, +5.4 sign-off at FF
+     - as ``top_hop_buffers``
+     - none in the router's check
+     - 196,065
+     - ``6ee6930``
 
 :doc:`equivalence` records the proofs of both placed netlists against the RTL and the failure on a netlist changed by hand.
 "Working RTL" means the RTL of the top as it stood in the working tree during these runs, before it was committed: the last crossbar station split into a west and an east copy, the estimator loop being reworked and, for a while, a third sample station.

@@ -55,7 +55,6 @@ The SRAM views are typical only and derated by 10%, so every path through a macr
 
 Closed: the specification, the reference model, the RTL of both levels at full size, the testbench with its latency, four-state, scan and unit benches, coverage and mutants, the constraints of both modes, scan chains, the partition through routing, GDS, its views and a clean sign-off, the top routed to GDS with LVS, hold and every electrical limit met, the top's power grid within its 2.0% share, the clock balanced across the levels on the routed tree with late leaves sped up, the measured bus plan, `make handoff`, and release 1.0 from a clean checkout.
 Open: 1.4 ps of setup at one register-bus request station into a partition, two boundary registers up to 2.9 ps beyond the skew limit in flat timing, flat timing on the sign-off command's parasitics of this layout, and a new release run of this layout with its hand-off views and scan shift (see `signoff/pending` for each miss with its figure and cause).
-CI's last run, after the landing of `3012aab`, took 19 minutes; the top's ECO has since grown by about half a minute on this machine.
 
 ## RTL freeze
 
@@ -86,7 +85,7 @@ The test command, which CI runs, is:
 
 It runs the model's tests, the vector check, the unit, latency and four-state benches and the sign-off function checks (lock, design, bench, mutants, coverage) of both levels, while the layout flow builds the partition and then the top to GDS at full size.
 It then runs the early sign-off of both placed levels, the floorplan and target checks, the bus plan command with its bad inputs, the flow's slack and router violations against `signoff/pending`, the equivalence of each level's last netlist with the RTL, and the scan shift of both levels, and closes with a line of passed and failed counts.
-CI's run of it after the landing of `3012aab` took 19 minutes (1,140 s).
+CI's run of it after the landing of `7ad3217` took 37 minutes (2,216 s), within its limit of 180 and above the aim of 30.
 
 Other targets:
 

@@ -515,6 +515,16 @@ Earlier rows need their commit and four threads, and the experiments need the ch
      - none in the router's check
      - 196,065
      - ``6ee6930``
+   * - :doc:`release_1_1`
+     - both
+     - sign-off of both levels, flat timing
+     - +2.9 sign-off, +0.68 flow
+     - 0
+     - +5.4 sign-off, +7.48 flow
+     - as ``top_hop_buffers``
+     - none in the router's check after the ECO; sign-off ``drc`` and ``routing`` passed
+     - 196,065
+     - ``6ee6930``
 
 :doc:`equivalence` records the proofs of both placed netlists against the RTL and the failure on a netlist changed by hand.
 "Working RTL" means the RTL of the top as it stood in the working tree during these runs, before it was committed: the last crossbar station split into a west and an east copy, the estimator loop being reworked and, for a while, a third sample station.

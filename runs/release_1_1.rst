@@ -53,7 +53,9 @@ The other steps of ``make signoff``
 -----------------------------------
 
 * ``make handoff`` built the 27 files of ``build/handoff`` that ``doc/integration.rst`` lists, and its GDS check found the top placing ``rtt_partition`` four times, with the merged cell equal to the partition's own layout (1,266,689 instances, 660,334 shapes, 210.6 um square).
-* Flat timing across both levels on the sign-off command's netlists and parasitics (``make flat-timing``): setup +2.9 ps at SS in ``func`` (TNS 0), with every boundary register within 30 ps of the mean of 556.5 ps. The other three sessions (SS in ``shift``, FF in both modes) were still running when this record was written; on the same layout and parasitics in the second working tree they gave setup met in ``shift``, hold +5.0 ps at FF in both modes, and every boundary register within 30 ps of the FF mean of 352.3 ps (:doc:`top_slow_registers`).
-* ``make check-targets`` and the scan shift simulation of both levels (``tests/scan/run.sh``) come after flat timing in the run and had not reported when this record was written.
+* Flat timing across both levels on the sign-off command's netlists and parasitics (``make flat-timing``): setup +2.9 ps at SS in ``func`` and met in ``shift``, hold +5.0 ps at FF in both modes, and every boundary register within 30 ps of the mean of 556.5 ps at SS and 352.3 ps at FF, in all four sessions.
+* ``make check-targets`` passed at both levels.
+* The scan shift simulation passed every chain: 8 of 8 in the partition and 40 of 40 at the top.
+* The whole run took 4 hours 42 minutes of wall time and ended with exit status 0, with no step failed.
 
 The flow's own figures for the top alone on extracted wires (``reports/6_final.rpt``): setup +0.68 ps, hold +7.48 ps; its detailed route left 401 violations, and the ECO's route none (``reports/5_3_eco_drc.rpt``).

@@ -13,7 +13,8 @@ The routed top level: the four partitions in their mirrored 2 x 2 cluster with p
 The sign-off command passes both levels on the layout of commit `6ee6930`, with SIGNOFF PASS for `rtt_partition` (27 checks) and for `rtt_top` (28 checks), from one run of `make signoff` on a clean checkout with `build/` empty ([runs/release_1_1.rst](runs/release_1_1.rst)).
 That run is release 1.1, commit `9aa24d4`, which differs from `6ee6930` only in `signoff/pending`.
 The top meets setup by 2.9 ps at SS and hold by 5.4 ps at FF in both modes, and its static drop is 1.52% on VDD and 1.61% on VSS, within its 2.0% share.
-Flat timing across both levels on the sign-off command's parasitics meets setup (+2.9 ps) and hold (+5.0 ps) in both modes, with every boundary register within 30 ps of its mean clock arrival. The same run's target checks and the scan shift of every chain (8 in the partition, 40 at the top) passed, so the design is signed off.
+Flat timing across both levels on the sign-off command's parasitics meets setup (+2.9 ps) and hold (+5.0 ps) in both modes, with every boundary register within 30 ps of its mean clock arrival.
+The same run's target checks and the scan shift of every chain (8 in the partition, 40 at the top) passed, so the design is signed off.
 `signoff/pending` is empty.
 
 The last step to this layout sizes up the slow-slew registers of near-critical paths in the top's ECO and gives a late clock leaf a copy of its parent ([runs/top_slow_registers.rst](runs/top_slow_registers.rst)).

@@ -7,7 +7,8 @@ One run of ``make signoff NUM_CORES=8`` on a clean clone of the repository with 
 * Before the top's sign-off step began, the clone was brought forward to ``9aa24d4``, which empties ``signoff/pending``; no flow stage reads it, and the layout was not built again.
 * Both levels were built to GDS in 15 minutes. The partition's sign-off took 52 minutes (02:26 to 03:18), and the top's 3 hours 7 minutes (03:18 to 06:25).
 
-The sign-off command found no ``../shared/lock`` beside the clone, so its ``lock`` check was not applicable there; ``signoff lock`` in the working repository gave ``LOCK PASS`` (0 of 2 locked files missing or changed).
+In the clone's folder the sign-off command had no reference copy of the locked limits to compare with, so its ``lock`` check was not applicable there.
+``signoff lock`` run in the working repository gave ``LOCK PASS`` (0 of 2 locked files missing or changed).
 
 Verdicts
 --------

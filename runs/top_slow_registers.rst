@@ -38,7 +38,7 @@ Change
 ``6ee6930`` adds two steps to the top's ECO (``flow/eco.tcl``, ``flow/lib/clock.tcl``):
 
 * Before the first repair round, each register whose output slew at SS is over ``ECO_REGISTER_SLEW`` (150 ps) on a path with less setup slack than ``ECO_REGISTER_SLACK`` (the port-path target, 30 ps) is sized up one step, and a ``FIRM`` one is made ``PLACED`` so that detailed placement can legalize it.
-  A first try left the sized registers ``FIRM``; one of them, ``u_crossbar.g_lane[1].u_station_2.data_q[107]``, then overlapped its neighbour, and the routed repair's placement check stopped its round (DPL-0033), which it took back.
+  A first try left the sized registers ``FIRM``; one of them, ``u_crossbar.g_lane[1].u_station_2.data_q[107]``, then overlapped its neighbour, and the routed repair's placement check stopped its round, which it took back.
 * Where a late leaf and its parent both have the fast cell, and the parent drives other loads too, the leaf gets a copy of the parent to itself on the parent's input net, legalized beside the parent; a leaf with nothing left to do is reported.
 
 Only the top's configuration sets ``ECO_REGISTER_SLEW``, and the partition's final DEF came out the same as before, byte for byte.

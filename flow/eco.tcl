@@ -77,6 +77,8 @@ if {[info exists ::env(BALANCE_CLOCK)] && $::env(BALANCE_CLOCK) ne ""} {
   speed_late_leaves $clock_net [expr {$partition_mean + $::env(BALANCE_LIMIT) - $::env(BALANCE_GUARD)}] ss \
     $::env(BALANCE_FAST_LEAF) 4
   delay_early_branches $clock_net $target ss $::env(BALANCE_BUFFER) $::env(BALANCE_UNIT) $::env(BALANCE_LIMIT)
+} else {
+  puts "no partition register means given: the clock is not balanced to them"
 }
 
 
@@ -143,29 +145,39 @@ proc trim_port_hold_buffers {margin target} {
 }
 
 # Size up one step each register that drives its net at a slow slew on a path with less setup
-# slack than the level's limit. A register-bus request station drives its hop's first slew buffer
-# from an SDFHx1 at a slew of 0.2 ns, where the clock-to-output delay follows the slew steeply:
-# this stage read such a path into a partition's csr_wdata pin with 2.3 ps of slack, and sign-off
-# missed it by 1.4 ps. The stage's timing repair does not size registers on paths that it reads
-# as met.
+# slack than the limit, to a cell that the level may use. A register-bus request station drives
+# its hop's first slew buffer from an SDFHx1 at 0.2 ns of slew, where the clock-to-output delay
+# follows the slew steeply, and the timing repair does not size registers on paths that it reads
+# as met. Returns the sized registers that stood FIRM where the station script put them.
 proc size_slow_registers {slew_limit slack_limit} {
   set sized {}
+  set freed {}
   foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == output"] {
     set cell [get_cells -of_objects $pin]
     set master [get_property $cell ref_name]
     if {![regexp {^(S?DFF?H\w*x)([0-9]+)(_.*)$} $master -> head size tail]} continue
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     if {$slew <= $slew_limit || [get_property $pin slack_max] >= $slack_limit} continue
-    set bigger [get_lib_cells -quiet */$head[expr {$size + 1}]$tail]
-    if {![llength $bigger]} continue
+    set bigger $head[expr {$size + 1}]$tail
+    if {![llength [get_lib_cells -quiet */$bigger]]} continue
+    set banned 0
+    foreach pattern $::env(PLACE_DONT_USE) {
+      if {[string match $pattern $bigger]} {
+        set banned 1
+      }
+    }
+    if {$banned} {
+      puts "  [get_full_name $cell]: $bigger is not to be used, left as $master"
+      continue
+    }
     set name [get_full_name $cell]
     if {[dict exists $sized $name]} continue
-    replace_cell $cell [lindex $bigger 0]
-    # A station's registers stand FIRM where the station script put them: a wider one must be free
-    # to move, so that detailed placement can legalize it beside its neighbours
+    replace_cell $cell [lindex [get_lib_cells */$bigger] 0]
+    # A wider station register is freed for detailed placement to legalize beside its neighbours
     set inst [[ord::get_db_block] findInst $name]
     if {[$inst getPlacementStatus] eq "FIRM"} {
       $inst setPlacementStatus PLACED
+      lappend freed $name
     }
     dict set sized $name "$master [format %.0f $slew] ps"
   }
@@ -173,14 +185,16 @@ proc size_slow_registers {slew_limit slack_limit} {
   dict for {name why} $sized {
     puts "  $name: $why"
   }
+  return $freed
 }
 
 # Repair limits, hold and setup on the extracted wires. The functional mode holds the scan enable
 # by case analysis, which leaves its tree without slews, so limits are repaired with the enable
 # free, as shift mode has it, and with the level's margin.
 global_route -start_incremental
+set freed {}
 if {[info exists ::env(ECO_REGISTER_SLEW)] && $::env(ECO_REGISTER_SLEW) ne ""} {
-  size_slow_registers $::env(ECO_REGISTER_SLEW) $::env(ECO_REGISTER_SLACK)
+  set freed [size_slow_registers $::env(ECO_REGISTER_SLEW) $::env(ECO_REGISTER_SLACK)]
 }
 if {$::env(ECO_REPAIR_LIMITS)} {
   set held [get_ports -quiet scan_en]

@@ -326,9 +326,10 @@ proc view_slew_delay {lib_file pin_name slew} {
   return $added
 }
 
-# Give a clock buffer a parent of its own: a copy of its parent, legalized beside it, on the
-# parent's input net. The parent's other loads no longer slow this branch, and the parent's and
-# the buffer's nets are marked for routing again in ::touched.
+# Give a clock buffer a parent of its own: a copy of its parent, placed on it for detailed
+# placement to legalize, on the parent's input net, its output net with the non-default rule of
+# the parent's. The parent's other loads no longer slow this branch, and the parent's and the
+# buffer's nets are marked for routing again in ::touched.
 proc clone_clock_parent {name parent} {
   set block [ord::get_db_block]
   set inst [$block findInst $name]
@@ -360,9 +361,10 @@ proc clone_clock_parent {name parent} {
 
 # Speed up the leaves of the tree whose registers are clocked late. A leaf buffer with a register
 # clocked after the given time takes the faster cell, or its parent does where the leaf has it
-# already; where both have it, the leaf gets a copy of its parent to itself, and a leaf whose
-# parent drives nothing else is reported as left. The larger inputs load the parents, which clocks the leaves beside them later, so the
-# arrivals are read again and the walk repeats up to the given number of passes. On the top of
+# already; where both have it, the leaf gets a copy of its parent to itself. A leaf whose parent
+# drives nothing else, and a clock gate, are reported as left. The larger inputs load the parents,
+# which clocks the leaves beside them later, so the arrivals are read again and the walk repeats
+# up to the given number of passes. On the top of
 # d929595 this was the only way to bring the parser's last-station valid registers, 39 ps after
 # the boundary registers' mean behind a BUFx4 leaf that took 74 ps, within the skew limit, since
 # delaying branches only moves registers later.
@@ -395,7 +397,11 @@ proc speed_late_leaves {root_net latest corner faster passes} {
           continue
         }
       }
-      if {$master eq $faster || ![string match BUF* $master]} continue
+      if {$master eq $faster} continue
+      if {![string match BUF* $master]} {
+        puts [format "  %s: %s is not a buffer, left for %d registers up to %.1f ps" $name $node [llength $pins] $last]
+        continue
+      }
       replace_cell [get_cells $node] $faster
       dict set swapped $node [format "%s (%s, for %d registers up to %.1f ps)" $node $master [llength $pins] $last]
     }

@@ -124,9 +124,10 @@ export ECO_REPAIR_LIMITS = 1
 export ECO_TRIM_PORT_HOLD = 1
 export ECO_PORT_SETUP_TARGET = 30
 # The ECO sizes up one step each register whose output slew is over this many ps on a path with
-# less setup slack than the port-path target, in ps
+# less setup slack than the second figure, in ps. That limit takes in the register-bus request
+# stations, which the ECO read with 1 to 12 ps of slack on the layout of 76ff6ef.
 export ECO_REGISTER_SLEW = 150
-export ECO_REGISTER_SLACK = $(ECO_PORT_SETUP_TARGET)
+export ECO_REGISTER_SLACK = 30
 export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 export GDS_ALLOW_EMPTY = fakeregfile.*|fakeram.*
 

@@ -76,7 +76,7 @@ if {[info exists ::env(BALANCE_CLOCK)] && $::env(BALANCE_CLOCK) ne ""} {
     $partition_mean [expr {$partition_mean - $target}]]
   speed_late_leaves $clock_net [expr {$partition_mean + $::env(BALANCE_LIMIT) - $::env(BALANCE_GUARD)}] ss \
     $::env(BALANCE_FAST_LEAF) 4
-  delay_early_branches $clock_net $target ss $::env(BALANCE_BUFFER) $::env(BALANCE_UNIT) $::env(BALANCE_LIMIT)
+  delay_early_branches $clock_net $target ss $::env(BALANCE_BUFFER) $::env(BALANCE_LIMIT)
 } else {
   puts "no partition register means given: the clock is not balanced to them"
 }
@@ -212,6 +212,14 @@ if {$::env(ECO_TRIM_PORT_HOLD)} {
   trim_port_hold_buffers $::env(ECO_HOLD_MARGIN) $::env(ECO_PORT_SETUP_TARGET)
 }
 detailed_placement
+# The freed station registers stand FIRM again where they were legalized, so that later rounds
+# neither size nor move them
+foreach name $freed {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+if {[llength $freed]} {
+  puts "[llength $freed] sized station registers stand FIRM again"
+}
 
 # Take the wires off every net that touches a changed cell, and route those nets again
 proc route_changed {before} {

@@ -71,13 +71,14 @@ export CTS_MAX_SKEW = 20
 export CTS_DETACHED_MACROS = fakeregfile_128x64
 FAST_BLOCK_LIBS = $(BUILD)/rtt_partition/rtt_partition_ff.lib
 # The ECO delays the top's clock branches that arrive earlier than the partitions' registers, whose
-# mean arrival at SS the partition's view stage writes, by buffers timed in place; the limit is the
-# boundary registers' skew limit. A leaf with a register beyond that limit, less the guard, after
-# the partitions' registers takes the fast cell. The guard covers the routing of the swapped
-# cells, which moved a leaf's registers 15 ps later.
+# mean arrival at SS the partition's view stage writes; the unit is the delay of one buffer on a
+# branch's input at SS, in ps, and the limit the boundary registers' skew limit. A leaf with a
+# register beyond that limit, less the guard, after the partitions' registers takes the fast cell.
+# The guard covers the routing of the swapped cells, which moved a leaf's registers 15 ps later.
 export BALANCE_CLOCK = $(BUILD)/rtt_partition/rtt_partition_ss_clock.txt
 export BALANCE_BLOCKS = rtt_partition
 export BALANCE_BUFFER = BUFx4_ASAP7_75t_L
+export BALANCE_UNIT = 20
 export BALANCE_LIMIT = 30
 export BALANCE_FAST_LEAF = BUFx12f_ASAP7_75t_L
 export BALANCE_GUARD = 12

@@ -17,7 +17,7 @@ Three ways were tried on the same placement.
      - Slew at the SRAM clock pin
    * - left on the tree
      - not measured
-     - 286 ps (CTS-0915 on four nets)
+     - 286 ps (the tree builder's warning on four nets)
    * - own buffer halfway between the leaf and the pin
      - about 100 ps late
      - 230 ps, over about 110 um of wire into a 25 fF pin

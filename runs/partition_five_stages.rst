@@ -41,11 +41,10 @@ That leaves a street of 12.96 um, 19.90 um of rows between the upper group and t
 The die is 209.52 um square, against 191.16 um at four stages.
 
 The first cut split the groups three below and two above.
-It placed at +38.5 ps but missed by 72 ps on global routes, with 875 gcells over capacity in the street and at the east end of the upper band:
+It placed at +38.5 ps but missed by 72 ps on global routes, and global routing ended with 875 gcells over capacity in the street and at the east end of the upper band:
 
 .. code-block:: text
 
-   [WARNING GRT-0115] Global routing finished with congestion.
    rebuffer1950/Y (BUFx4f_ASAP7_75t_R)                    100.19 fF   358.15
    u_shard.g_stage[3].u_stage.g_macro[1].u_sram.u_macro/wd_in[7]    998.48   -72.12 slack
 

@@ -14,7 +14,6 @@ The ECO's own rounds had stopped short of setup, because each further step cost 
 .. code-block:: text
 
    ECO round 3: setup slack -8.85 ps, hold slack 2.70 ps
-   [WARNING RSZ-0062] Unable to repair all setup violations.
 
 The worst endpoint classes on the top's extracted wires, with the capture register's hold slack at FF:
 

@@ -36,12 +36,7 @@ This is the current state of the flow, run with ``make place``, ``make check-flo
      - 7% of the die, up to 353%
 
 The placed worst paths of the top stay inside the estimator loop.
-On global routes the top misses because of the cluster centre:
-
-.. code-block:: text
-
-   [WARNING GRT-9012] 7% of the die asks for more than detailed routing can fill,
-   up to 353% near (208.6, 210.9) um.
+On global routes the top misses because of the cluster centre, where the global router found 7% of the die asking for more tracks than detailed routing can fill, up to 353% near (208.6, 210.9) um.
 
 Every lane's crossbar wires meet the partitions' pin corners there, together with the shard output and register bus pins of all four partitions and the parser wires of lanes 2 and 3.
 On the routes the capacitance of the buses also comes out two to four times that of the placement estimate, so the buffers that repair chose at placement are too weak for them.

@@ -31,8 +31,8 @@ The first layout of these two changes (``77bc476``) showed a loop that the old l
 .. code-block:: text
 
    u_regs.addr_q[1]$_DFFE_PP_ -> u_regs.addr_q[1]$_DFFE_PP_   -195.47   (4_1_cts.rpt, -551 before repair)
-   [INFO RSZ-0040] Inserted 16762 buffers.
-   [WARNING GRT-9012] 8% of the die asks for more than detailed routing can fill, up to 396% near (240.5, 245.1) um ... 14341 gcell edges short of free tracks
+
+Repair inserted 16,762 buffers, and the global router found 8% of the die asking for more tracks than detailed routing can fill, up to 396% near (240.5, 245.1) um, with 14,341 gcell edges short of free tracks.
 
 The requester holds the request until the acknowledge, and every register that reads it loads in the start cycle, so the pin registers, the read select, the read data and the partition request fields now load every cycle (``56dbfd2``).
 Last, ``flow/rtt_top/stations.tcl`` stands each station's enable register, and the valid register of a last station, at the centre of the station beside its gate (``6bfd737``), because the enable net otherwise ran on to the valid register at the pin and repair put the gate at the end of its buffers.

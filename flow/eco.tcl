@@ -144,11 +144,9 @@ proc trim_port_hold_buffers {margin target} {
   }
 }
 
-# Size up one step each register that drives its net at a slow slew on a path with less setup
-# slack than the limit, to a cell that the level may use. A register-bus request station drives
-# its hop's first slew buffer from an SDFHx1 at 0.2 ns of slew, where the clock-to-output delay
-# follows the slew steeply, and the timing repair does not size registers on paths that it reads
-# as met. Returns the sized registers that stood FIRM where the station script put them.
+# Size up slow-slew registers on near-critical paths, since the timing repair leaves a register
+# alone on a path that it reads as met, and an SDFHx1 at 0.2 ns of output slew is slow. Returns
+# the station registers that it frees from FIRM.
 proc size_slow_registers {slew_limit slack_limit} {
   set sized {}
   set freed {}
@@ -158,22 +156,16 @@ proc size_slow_registers {slew_limit slack_limit} {
     if {![regexp {^(S?DFF?H\w*x)([0-9]+)(_.*)$} $master -> head size tail]} continue
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     if {$slew <= $slew_limit || [get_property $pin slack_max] >= $slack_limit} continue
-    set bigger $head[expr {$size + 1}]$tail
-    if {![llength [get_lib_cells -quiet */$bigger]]} continue
-    set banned 0
-    foreach pattern $::env(PLACE_DONT_USE) {
-      if {[string match $pattern $bigger]} {
-        set banned 1
-      }
-    }
-    if {$banned} {
-      puts "  [get_full_name $cell]: $bigger is not to be used, left as $master"
+    set bigger [lindex [get_lib_cells -quiet */$head[expr {$size + 1}]$tail] 0]
+    if {$bigger eq ""} continue
+    set name [get_full_name $cell]
+    if {[get_property $bigger dont_use]} {
+      puts "  $name: [get_name $bigger] is on the don't-use list, left as $master"
       continue
     }
-    set name [get_full_name $cell]
     if {[dict exists $sized $name]} continue
-    replace_cell $cell [lindex [get_lib_cells */$bigger] 0]
-    # A wider station register is freed for detailed placement to legalize beside its neighbours
+    replace_cell $cell $bigger
+    # Free a wider station register for detailed placement to legalize
     set inst [[ord::get_db_block] findInst $name]
     if {[$inst getPlacementStatus] eq "FIRM"} {
       $inst setPlacementStatus PLACED
@@ -212,8 +204,8 @@ if {$::env(ECO_TRIM_PORT_HOLD)} {
   trim_port_hold_buffers $::env(ECO_HOLD_MARGIN) $::env(ECO_PORT_SETUP_TARGET)
 }
 detailed_placement
-# The freed station registers stand FIRM again where they were legalized, so that later rounds
-# neither size nor move them
+
+# Fix the freed station registers in place again, so that later placements cannot move them
 foreach name $freed {
   [$block findInst $name] setPlacementStatus FIRM
 }

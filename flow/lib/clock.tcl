@@ -326,10 +326,9 @@ proc view_slew_delay {lib_file pin_name slew} {
   return $added
 }
 
-# Give a clock buffer a parent of its own: a copy of its parent, placed on it for detailed
-# placement to legalize, on the parent's input net, its output net with the non-default rule of
-# the parent's. The parent's other loads no longer slow this branch, and the parent's and the
-# buffer's nets are marked for routing again in ::touched.
+# Give a clock buffer a copy of its parent to itself, so that the parent's other loads no longer
+# slow it. The copy stands on the parent until detailed placement legalizes it, and its net takes
+# the rule of the parent's net. Both nets are marked for routing again in ::touched.
 proc clone_clock_parent {name parent} {
   set block [ord::get_db_block]
   set inst [$block findInst $name]
@@ -363,15 +362,10 @@ proc clone_clock_parent {name parent} {
   return $copy_name
 }
 
-# Speed up the leaves of the tree whose registers are clocked late. A leaf buffer with a register
-# clocked after the given time takes the faster cell, or its parent does where the leaf has it
-# already; where both have it, the leaf gets a copy of its parent to itself. A leaf whose parent
-# drives nothing else, and a clock gate, are reported as left. The larger inputs load the parents,
-# which clocks the leaves beside them later, so the arrivals are read again and the walk repeats
-# up to the given number of passes. On the top of
-# d929595 this was the only way to bring the parser's last-station valid registers, 39 ps after
-# the boundary registers' mean behind a BUFx4 leaf that took 74 ps, within the skew limit, since
-# delaying branches only moves registers later.
+# Speed up the leaves of the tree whose registers are clocked late. A late leaf takes the faster
+# cell, or its parent does where the leaf has it already, or else the leaf gets a copy of its
+# parent. The larger inputs slow the leaves beside them, so the walk times the tree again and
+# repeats for the given number of passes, and ends by naming each leaf still late.
 proc speed_late_leaves {root_net latest corner faster passes} {
   set total 0
   for {set pass 1} {$pass <= $passes} {incr pass} {
@@ -386,7 +380,12 @@ proc speed_late_leaves {root_net latest corner faster passes} {
       set master [[[[ord::get_db_block] findInst $node] getMaster] getName]
       if {$master eq $faster} {
         set node [dict get $tree parents $name]
-        if {$node eq "" || [dict exists $swapped $node]} continue
+        if {$node eq ""} {
+          puts [format "  %s: no parent to speed up for %d registers up to %.1f ps" $name [llength $pins] $last]
+          continue
+        }
+        # Leave a parent changed in this pass for the next
+        if {[dict exists $swapped $node]} continue
         set master [[[[ord::get_db_block] findInst $node] getMaster] getName]
         if {$master eq $faster} {
           # Where the parent has the faster cell too, a parent that drives other loads as well
@@ -401,7 +400,6 @@ proc speed_late_leaves {root_net latest corner faster passes} {
           continue
         }
       }
-      if {$master eq $faster} continue
       if {![string match BUF* $master]} {
         puts [format "  %s: %s is not a buffer, left for %d registers up to %.1f ps" $name $node [llength $pins] $last]
         continue
@@ -416,5 +414,17 @@ proc speed_late_leaves {root_net latest corner faster passes} {
     incr total [dict size $swapped]
     if {![dict size $swapped]} break
   }
+
+  # Name the leaves still late
+  set late 0
+  dict for {name pins} [dict get [clock_nodes $root_net] registers] {
+    if {![llength $pins]} continue
+    set last [tcl::mathfunc::max {*}[lmap pin $pins { clock_arrival [get_pins $pin] $corner }]]
+    if {$last > $latest} {
+      puts [format "  %s still late: %d registers up to %.1f ps" $name [llength $pins] $last]
+      incr late
+    }
+  }
+  puts "$late leaves still have registers clocked after [format %.1f $latest] ps at $corner"
   return $total
 }

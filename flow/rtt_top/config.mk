@@ -107,8 +107,8 @@ export GRT_REBUFFER = 1
 # The ECO repairs hold and setup on the extracted wires of the first route, which still has a few
 # hundred violations at the cluster centre, and its detailed route mends them with the new cells
 export ECO_HOLD_MARGIN = 2
-# Setup is repaired to 5 ps, because the ECO's extraction read a register-bus hop 3.7 ps faster than
-# sign-off did on 76ff6ef, and with no margin a change of a few cells left the rounds 9 ps short
+# The ECO's repair rounds aim at 5 ps of setup slack, because its extraction read a register-bus
+# hop 3.7 ps faster than sign-off did on 76ff6ef. The routed repair after them aims at 0 ps.
 export ECO_SETUP_MARGIN = 5
 # Rounds of repair and routing on the routed wires; a later round runs only where timing still misses
 export ECO_ROUNDS = 3

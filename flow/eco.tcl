@@ -76,7 +76,7 @@ if {[info exists ::env(BALANCE_CLOCK)] && $::env(BALANCE_CLOCK) ne ""} {
     $partition_mean [expr {$partition_mean - $target}]]
   speed_late_leaves $clock_net [expr {$partition_mean + $::env(BALANCE_LIMIT) - $::env(BALANCE_GUARD)}] ss \
     $::env(BALANCE_FAST_LEAF) 4
-  delay_early_branches $clock_net $partition_mean ss $::env(BALANCE_BUFFER) $::env(BALANCE_LIMIT)
+  delay_early_branches $clock_net $target ss $::env(BALANCE_BUFFER) $::env(BALANCE_UNIT) $::env(BALANCE_LIMIT)
 } else {
   puts "no partition register means given: the clock is not balanced to them"
 }

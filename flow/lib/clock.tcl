@@ -196,16 +196,21 @@ proc clock_nodes {net} {
 
 # Delay the branches of the tree whose registers are clocked earlier than the target, in ps at the
 # corner given. A branch that reaches a partition keeps its timing. From the root down, each
-# branch whose registers' mean arrival lies before the target gets a buffer at its input, which is
-# timed in place and kept only where it brings the mean nearer the target with every register of
-# the branch still within the skew limit after it; the walk repeats on the branch until a buffer
-# is taken back. Macro clock buffers that hang on the branch's input net beside it go behind its
-# buffers with it.
-proc delay_early_branches {root_net target corner buffer limit} {
+# branch whose registers' mean arrival lies more than half a buffer's delay before the target gets
+# buffers at its input, the shortfall in whole buffers; the branches below it then see the rest.
+# A branch is delayed only as far as nine in ten of its registers stay within the skew limit
+# after the target.
+proc delay_early_branches {root_net target corner buffer unit limit} {
   set tree [clock_nodes $root_net]
   set parents [dict get $tree parents]
   set children [dict get $tree children]
-  # Gather each node's register pins and partitions below it, the deepest nodes first
+  set arrivals {}
+  dict for {name pins} [dict get $tree registers] {
+    foreach pin $pins {
+      dict set arrivals $pin [clock_arrival [get_pins $pin] $corner]
+    }
+  }
+  # Gather each node's registers and partitions below it, the deepest nodes first
   set depth {}
   foreach name [dict keys $parents] {
     set level 0
@@ -220,120 +225,56 @@ proc delay_early_branches {root_net target corner buffer limit} {
   set blocked {}
   foreach entry [lsort -integer -decreasing -index 0 $depth] {
     set name [lindex $entry 1]
-    set pins [dict get $tree registers $name]
+    set times [lmap pin [dict get $tree registers $name] { dict get $arrivals $pin }]
     set partitions [dict get $tree partitions $name]
     foreach child [dict get $children $name] {
-      lappend pins {*}[dict get $below $child]
+      lappend times {*}[dict get $below $child]
       incr partitions [dict get $blocked $child]
     }
-    dict set below $name $pins
+    dict set below $name $times
     dict set blocked $name $partitions
   }
-
-  # Walk from the top nodes down, timing each buffer in place
-  set ::branch_arrivals {}
-  set kept 0
-  set taken_back 0
-  set delay ""
-  set pending [lmap {name parent} $parents { if {$parent ne ""} continue; set name }]
+  # Walk from the top nodes down, carrying the delay already added above
+  set inserted 0
+  set pending {}
+  dict for {name parent} $parents {
+    if {$parent eq ""} {
+      lappend pending [list $name 0.0]
+    }
+  }
+  set microns [[ord::get_db_tech] getDbUnitsPerMicron]
   while {[llength $pending]} {
     set next {}
-    foreach name $pending {
-      lappend next {*}[dict get $children $name]
-      set pins [dict get $below $name]
-      if {![llength $pins] || [dict get $blocked $name]} continue
-      set loads [list $name/[dict get $tree inputs $name] {*}[macro_buffers_beside $tree $name]]
-      while 1 {
-        set times [lsort -real [branch_times $pins $corner]]
-        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-        set upper [lindex $times [expr {int(0.9 * ([llength $times] - 1))}]]
-        if {$mean >= $target} break
-
-        # Skip a branch that the last buffer's delay shows cannot gain
-        if {$delay ne "" && ($target - $mean <= $delay / 2 || $upper + $delay > $target + $limit)} break
-        set added [insert_clock_buffer $name [dict get $tree inputs $name] $buffer $loads]
-        set ::branch_arrivals {}
-        set times [lsort -real [branch_times $pins $corner]]
-        set new_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-        set latest [lindex $times [expr {int(0.9 * ([llength $times] - 1))}]]
-        set delay [expr {$new_mean - $mean}]
-        if {abs($new_mean - $target) >= $target - $mean || $latest > $target + $limit} {
-          remove_clock_buffer $added
-          set ::branch_arrivals {}
-          incr taken_back
-          puts [format "  %s: buffer taken back, mean %.1f to %.1f ps, latest register %.1f ps" \
-            $name $mean $new_mean $latest]
-          break
+    foreach entry $pending {
+      lassign $entry name added
+      set times [lsort -real [dict get $below $name]]
+      set count [llength $times]
+      set buffers 0
+      if {$count && ![dict get $blocked $name]} {
+        set mean [expr {[tcl::mathop::+ {*}$times] / $count + $added}]
+        set upper [expr {[lindex $times [expr {int(0.9 * ($count - 1))}]] + $added}]
+        set shortfall [expr {min($target - $mean, $target + $limit - $upper)}]
+        set buffers [expr {int(round($shortfall / $unit))}]
+      }
+      if {$buffers > 0} {
+        set inst [[ord::get_db_block] findInst $name]
+        set pin [get_pins $name/[dict get $tree inputs $name]]
+        lassign [$inst getLocation] x y
+        for {set i 0} {$i < $buffers} {incr i} {
+          insert_buffer -buffer_cell $buffer -load_pins $pin -buffer_name clock_delay \
+            -net_name clock_delay_net -location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]]
         }
-        incr kept
-        puts [format "  %s: %s moves its mean from %.1f to %.1f ps" $name $added $mean $new_mean]
+        incr inserted $buffers
+        set added [expr {$added + $buffers * $unit}]
+      }
+      foreach child [dict get $children $name] {
+        lappend next [list $child $added]
       }
     }
     set pending $next
   }
-  puts [format "put %d delay buffers on the branches clocked before %.1f ps at %s, took %d back" \
-    $kept $target $corner $taken_back]
-  return $kept
-}
-
-# Clock arrivals at register pins, kept until the tree changes
-proc branch_times {pins corner} {
-  lmap pin $pins {
-    if {![dict exists $::branch_arrivals $pin]} {
-      dict set ::branch_arrivals $pin [clock_arrival [get_pins $pin] $corner]
-    }
-    dict get $::branch_arrivals $pin
-  }
-}
-
-# The macro clock buffers that hang on a node's input net and lie nearer to it than to any other
-# node on that net, as the load pins of their inputs
-proc macro_buffers_beside {tree name} {
-  set parent [dict get $tree parents $name]
-  set siblings [expr {$parent eq "" ? {} : [dict get $tree children $parent]}]
-  set block [ord::get_db_block]
-  set loads {}
-  foreach sibling $siblings {
-    if {![string match macro_clock_* $sibling]} continue
-    lassign [[$block findInst $sibling] getLocation] x y
-    set nearest ""
-    foreach other $siblings {
-      if {[string match macro_clock_* $other]} continue
-      lassign [[$block findInst $other] getLocation] other_x other_y
-      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-      if {$nearest eq "" || $distance < $nearest_distance} {
-        set nearest $other
-        set nearest_distance $distance
-      }
-    }
-    if {$nearest eq $name} {
-      lappend loads $sibling/[dict get $tree inputs $sibling]
-    }
-  }
-  return $loads
-}
-
-# Put a buffer at a node's place ahead of the given load pins, and return its name
-proc insert_clock_buffer {name input buffer loads} {
-  set block [ord::get_db_block]
-  set microns [[ord::get_db_tech] getDbUnitsPerMicron]
-  lassign [[$block findInst $name] getLocation] x y
-  insert_buffer -buffer_cell $buffer -load_pins [get_pins $loads] -buffer_name clock_delay \
-    -net_name clock_delay_net -location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]]
-  foreach iterm [[[[$block findInst $name] findITerm $input] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getName]
-    }
-  }
-  error "no driver on the input net of $name after a buffer was put there"
-}
-
-# Take a buffer out again, its loads back on its input net
-proc remove_clock_buffer {name} {
-  remove_buffers $name
-  if {[[ord::get_db_block] findInst $name] ne "NULL"} {
-    error "clock buffer $name could not be taken out"
-  }
+  puts "put $inserted delay buffers on the branches clocked before [format %.1f $target] ps at $corner"
+  return $inserted
 }
 
 # The clock insertion that a block's timing view adds at the given input slew over that on an

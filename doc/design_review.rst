@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before any design work against the requirements alone, by working concrete cases through it.
 Each row below is a case that broke the plan, the change that followed, and the test or run that now covers it.
-Rows R13 to R16 come from a second reading of the plan and the requirements, R17 from the tests written for the scrubber, R18 to R25 from a review of the changed floorplan, bus plan, clock, scan and power sections, R26 to R33 from a review of the clock trees, bank channels, register block, split crossbar stations, power grid and latencies as revised during closure, R34 to R45 from a review of the top's clock steps and its repair on routed wires in the ECO, and R46 to R51 from a review of the ECO's register sizing and copied clock parents.
+Rows R13 to R16 come from a second reading of the plan and the requirements, R17 from the tests written for the scrubber, R18 to R25 from a review of the changed floorplan, bus plan, clock, scan and power sections, R26 to R33 from a review of the clock trees, bank channels, register block, split crossbar stations, power grid and latencies as revised during closure, R34 to R45 from a review of the top's clock steps and its repair on routed wires in the ECO, R46 to R51 from a review of the ECO's register sizing and copied clock parents, and R52 to R57 from a review of the ECO changes that followed release 1.1.
 Bench runs are named by their ``+test=`` value in ``designs/rtt_top.json``.
 
 .. list-table::
@@ -188,7 +188,7 @@ Bench runs are named by their ``+test=`` value in ``designs/rtt_top.json``.
    * - R35
      - The branch delays count 20 ps for each ``BUFx4``, where one measured 39.6 ps at SS and 23.2 ps at FF on the routed top, and nothing times the tree again after the insertion, so a 10 ps shortfall puts a branch about 30 ps late.
      - serious
-     - None yet. The one buffer that the ECO put in, at the east strip's root, leaves that strip inside the limit (:doc:`../runs/top_late_leaves`).
+     - Tried and taken back. Timing each buffer in place (``aabc8c6``) measured 25 to 28 ps a ``BUFx4`` and kept twelve buffers on lower branches in place of the one at the east strip's root, but the register block's clock moved about 15 ps at FF and flat hold on its inputs missed by 6.2 ps, so ``51024e8`` went back to the counted unit (:doc:`../runs/top_eco_review`). With the target of R34 as well (``8e739e8``) the ECO met setup, but 20 boundary registers under the parser's lane 1 station 3 gate lay up to 30.5 ps from the mean, so ``16d0c3d`` took it back. The late leaves under that gate must be sped up first (R54).
      - flat timing at SS and FF
    * - R36
      - ``round()`` on the shortfall and a guard on the 90th percentile let a branch's latest tenth of registers pass the 30 ps limit by up to about 30 ps.
@@ -238,17 +238,17 @@ Bench runs are named by their ``+test=`` value in ``designs/rtt_top.json``.
    * - R45
      - Some steps pass over work without a line: the balancing when no partition means are given, and the late-leaf step for a leaf whose parent already has the faster cell.
      - minor
-     - The late-leaf step now gives such a leaf a copy of its parent to itself, and reports a leaf with nothing left to do (``6ee6930``, :doc:`../runs/top_slow_registers`); on that layout it copied the parent of ``clkbuf_leaf_32_clk``, ``clkbuf_leaf_34_clk`` and ``clkbuf_leaf_35_clk``, and flat timing put every boundary register within 30 ps. The balancing without partition means, and a late leaf under a clock gate, still pass over without a line.
+     - The late-leaf step now gives such a leaf a copy of its parent to itself, and reports a leaf with nothing left to do (``6ee6930``, :doc:`../runs/top_slow_registers`); on that layout it copied the parent of ``clkbuf_leaf_32_clk``, ``clkbuf_leaf_34_clk`` and ``clkbuf_leaf_35_clk``, and flat timing put every boundary register within 30 ps. The balancing without partition means, and a late leaf under a clock gate, now give a line too (``9324649``); the top's log names four leaves under the clock gate of the parser's lane 1 station 3, up to 2 ps past their limit.
      - the ECO log; flat timing at SS and FF
    * - R46
      - A station register that the sizing step frees from ``FIRM`` is open to every later repair round, so it can be sized again and moved away from the place that the station script gave it, and no check after placement holds the stations' places.
      - moderate
-     - None yet. On ``6ee6930`` one of the 19 sized registers, ``u_crossbar.g_lane[1].u_station_2.data_q[107]``, ended as ``SDFHx4`` ten rows from its place.
+     - The freed registers stand ``FIRM`` again after the first detailed placement (``aabc8c6``), so later rounds neither move nor size them. On ``8884a1f`` that register stayed ``SDFHx2`` and moved 54 nm, and the other station registers kept their places (:doc:`../runs/top_eco_review`). The first round is still open to them (R53).
      - station places compared between the routed and the final DEF
    * - R47
      - The net of a copied clock parent is routed without the tree's non-default rule (double spacing), which the nets around it carry.
      - moderate
-     - None yet. On ``6ee6930`` the three copies drive 49 to 91 um of such wire, and flat timing and sign-off timing meet on it.
+     - A copy's net takes the rule of its parent's net (``aabc8c6``). On ``8884a1f`` the three copies' nets carry ``CTS_NDR_0``.
      - the final DEF's net rules; sign-off timing
    * - R48
      - After a parent is copied, its old output net and the new net are timed on estimated wires until the ECO routes them, so the late-leaf step's later passes, the branch delays and the first repair decide on estimates.
@@ -258,7 +258,7 @@ Bench runs are named by their ``+test=`` value in ``designs/rtt_top.json``.
    * - R49
      - The sizing step does not consult the level's don't-use list, so a ``DFFHQN`` register would be sized to another don't-use cell.
      - minor
-     - None yet. The routed top holds only ``SDFH`` registers.
+     - The sizing skips a larger cell that matches the level's don't-use list and says so (``9324649``). The routed top holds only ``SDFH`` registers, so no register was skipped.
      - the ECO log's list of sized registers
    * - R50
      - The sized registers load their clock leaves after the leaves were balanced, and their faster clock-to-output shortens hold at FF, on the scan paths too.
@@ -268,5 +268,35 @@ Bench runs are named by their ``+test=`` value in ``designs/rtt_top.json``.
    * - R51
      - The sizing step's slack limit is tied to the port-path target of the hold-buffer trim, two settings with different reasons, and some of the new comments are longer than the team's style.
      - minor
-     - None yet.
+     - ``ECO_REGISTER_SLACK`` has its own value and reason (``9324649``), and the ECO's comments are shorter (``8b3c12e``).
      - reading of ``flow/eco.tcl`` and ``flow/rtt_top/config.mk``
+   * - R52
+     - The ECO's 5 ps setup margin reaches only its own repair rounds, which still end about 8 ps short. The routed repair that closes the gap aims at 0 ps, so the worst register-bus hop, ``g_csr[3].u_request_station.data_q[14]`` into ``u_partition_3/csr_wdata[14]``, is left at +1.08 ps in the flow, where sign-off read such a hop 3.7 ps slower on ``76ff6ef``. The setting's comment said that setup was repaired to 5 ps.
+     - serious
+     - The comment now says what the margin reaches (``8b3c12e``). The sign-off command's timing of the layout of ``8884a1f`` decides whether the hop meets (:doc:`../runs/release_1_2`).
+     - the top's sign-off ``slack``
+   * - R53
+     - The station registers that the sizing frees stay open to the first round's repairs and detailed placement before they are fixed again, and no check after placement compares the stations' places.
+     - moderate
+     - None yet. On ``8884a1f`` all 19 stayed ``SDFHx2`` and one moved 54 nm; of the 7,068 fixed cells of the routed DEF only these 19 changed.
+     - station places compared between the routed and the final DEF
+   * - R54
+     - The late-leaf step passed over a fast leaf without a parent and a leaf whose parent was changed in the same pass, and it ended without timing the tree again.
+     - minor
+     - The step says when a leaf has no parent to speed up, and ends by naming each leaf still late (``8b3c12e``). On ``8884a1f`` it names eight leaves under the clock gate of the parser's lane 1 station 3, up to 575.0 ps against its 571.8 ps, which keeps 12 ps of the limit back; flat timing puts every boundary register within 30 ps of its mean.
+     - the ECO log; flat timing at SS and FF
+   * - R55
+     - The don't-use test of the register sizing matched the level's patterns a second time by hand, which would part from the tool's reading for a pattern with brackets or a library name.
+     - minor
+     - The sizing reads the library cell's don't-use mark (``8b3c12e``).
+     - the ECO log's list of sized registers
+   * - R56
+     - The builds that decided the ECO changes had no run record, and the log of ``51024e8`` was replaced by the next build.
+     - minor
+     - :doc:`../runs/top_eco_review` records all four builds; the figures of ``51024e8`` were read from its log before it was replaced.
+     - reading
+   * - R57
+     - Some new comments ran long, strung facts along, cited an old commit or did not begin with a verb, and one test could never hold.
+     - minor
+     - Mended in ``8b3c12e``.
+     - reading of ``flow/eco.tcl`` and ``flow/lib/clock.tcl``

@@ -91,9 +91,11 @@ The builder balances on estimated wires, and the routed wires add different dela
 The ECO therefore measures the routed tree at SS and moves the top's registers toward the partitions' registers.
 The partitions' registers are clocked at their clock pins' arrival plus the view's arrival at the slew seen at those pins, which is 8.1 ps more than on the ideal edge that the view stage measures.
 First, each leaf with a register more than 18 ps after that arrival takes a ``BUFx12f``, or its parent does where the leaf has one already, and the tree is timed again after each pass, since the larger inputs slow the leaves beside them.
+Where both have it, the leaf gets a copy of its parent to itself, whose net takes the tree's non-default rule.
 The 12 ps kept back from the 30 ps limit is for the routing that the swapped cells need, which clocked one leaf's registers 15 ps later than the ECO had timed them.
 Then each top branch that reaches no partition and arrives early is delayed by whole buffers (``BUFx4``) at its input, toward the partitions' mean register arrival on an ideal edge (their clock pins' arrival plus the 322.3 ps above).
 The ECO counts 20 ps for each of these buffers, where one measured 39.6 ps at SS on the routed top, and it adds nothing to a branch where more than one register in ten would then lie over 30 ps late (rows R34 to R36 of :doc:`design_review`).
+Timing each buffer in place was tried and taken back, because it moved the register block's clock away from the hold padding of its inputs (:doc:`../runs/top_eco_review`).
 With the top's registers at the partitions' mean, the mean clock arrival that the port budgets count from is the same for the top alone as for both levels timed flat (:doc:`../runs/top_clock_balance`, :doc:`../runs/top_late_leaves`).
 
 The top's insertion delay follows from the partition's.

@@ -47,6 +47,9 @@ layout_checks() {
     run targets make check-targets
     run targets_bad_inputs tests/cases/targets/run.sh
     run bus_plan tests/cases/bus_plan/run.sh
+    run fixed_places_partition python3 flow/check_places.py build/rtt_partition/5_route.def build/rtt_partition/6_final.def
+    run fixed_places_top python3 flow/check_places.py build/rtt_top/5_route.def build/rtt_top/6_final.def
+    run fixed_places_bad_inputs tests/cases/places/run.sh
     run flow_slack python3 flow/check_slack.py build/rtt_partition/reports/3_place.rpt build/rtt_partition/reports/5_3_eco_drc.rpt build/rtt_partition/reports/6_final.rpt build/rtt_top/reports/3_place.rpt build/rtt_top/reports/5_3_eco_drc.rpt build/rtt_top/reports/6_final.rpt
     run equivalence make equiv
     run scan_partition tests/scan/run.sh rtt_partition

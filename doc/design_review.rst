@@ -283,7 +283,7 @@ Bench runs are named by their ``+test=`` value in ``designs/rtt_top.json``.
    * - R54
      - The late-leaf step passed over a fast leaf without a parent and a leaf whose parent was changed in the same pass, and it ended without timing the tree again.
      - minor
-     - The step says when a leaf has no parent to speed up, and ends by naming each leaf still late (``8b3c12e``). On ``8884a1f`` it names eight leaves under the clock gate of the parser's lane 1 station 3, up to 575.0 ps against its 571.8 ps, which keeps 12 ps of the limit back; flat timing puts every boundary register within 30 ps of its mean.
+     - The step says when a leaf has no parent to speed up, and ends by naming each leaf still late (``8b3c12e``). On ``8884a1f`` it names eight leaves under the clock gate of the parser's lane 1 station 3, up to 575.0 ps against its 571.8 ps, which keeps 12 ps of the limit back; flat timing puts every boundary register within 30 ps of its mean. That gate hangs on ``clknet_leaf_5_clk`` beside ``clkbuf_12_5__f_clk`` and the three copies of it that the step makes, so each copy loads the gate's input; the step does not yet speed up the parent of a gate.
      - the ECO log; flat timing at SS and FF
    * - R55
      - The don't-use test of the register sizing matched the level's patterns a second time by hand, which would part from the tool's reading for a pattern with brackets or a library name.

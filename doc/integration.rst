@@ -146,7 +146,7 @@ Clock
 -----
 
 There is one clock, ``clk``, with no divided or generated clock.
-The figures are midway between the early and late derated arrivals on the top's extracted tree, on the layout of ``6ee6930`` (:doc:`../runs/top_slow_registers`), with the partitions timed through their views.
+The figures are midway between the early and late derated arrivals on the top's extracted tree, on the layout of ``8884a1f`` (:doc:`../runs/top_eco_review`), with the partitions timed through their views.
 
 .. list-table::
    :header-rows: 1
@@ -155,20 +155,20 @@ The figures are midway between the early and late derated arrivals on the top's 
      - Clock arrival after the ``clk`` pin at SS (ps)
      - At FF (ps)
    * - the four partitions' ``clk`` pins
-     - 228.8 to 229.7
-     - 149.6 to 150.5
+     - 230.2 to 231.1
+     - 150.6 to 151.4
    * - the partition's port registers, after its ``clk`` pin
      - 309.2 to 338.1 on an ideal edge, and about 8 ps more at the top's pin slew
      - 191 to 213
    * - parser port registers
-     - 564.3 mean, 559.0 to 570.5
-     - 357.7 mean, 350.8 to 364.5
+     - 566.8 mean, 561.6 to 573.1
+     - 360.1 mean, 353.2 to 366.8
    * - sample output registers
-     - 553.5 mean, 540.1 to 560.1
-     - 355.5 mean, 347.9 to 359.5
+     - 552.8 mean, 539.3 to 559.4
+     - 354.5 mean, 346.9 to 358.5
    * - register port registers
-     - 546.9 mean on the inputs, 544.7 mean on the outputs
-     - 352.5 and 350.8
+     - 546.2 mean on the inputs, 544.0 mean on the outputs
+     - 351.5 and 349.8
 
 The partition's views give its port registers' arrival as the clock pin's insertion delay, so a top that you build around it can clock its own boundary registers with them.
 The port budgets count from the mean arrival at the block's registers, so the neighbours' clock must arrive that much later than the ``clk`` pin for the budgets below to hold.

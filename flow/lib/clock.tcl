@@ -333,27 +333,23 @@ proc clone_clock_parent {name parent} {
   set block [ord::get_db_block]
   set inst [$block findInst $name]
   set parent_inst [$block findInst $parent]
-  set base [string map {/ _ . _ \[ _ \] _ \\ {}} $name]
-  set copy_name clock_copy_$base
+  set copy_name clock_copy_$name
   set copy [odb::dbInst_create $block [$parent_inst getMaster] $copy_name]
-  set net [odb::dbNet_create $block clock_copy_net_$base]
+  set net [odb::dbNet_create $block clock_copy_net_$name]
   $net setSigType CLOCK
   foreach iterm [$parent_inst getITerms] {
     if {[$iterm isInputSignal]} {
       [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
     } elseif {[$iterm isOutputSignal]} {
-      set parent_net [$iterm getNet]
       [$copy findITerm [[$iterm getMTerm] getName]] connect $net
-      set rule [$parent_net getNonDefaultRule]
+      set rule [[$iterm getNet] getNonDefaultRule]
       if {$rule ne "NULL"} {
         $net setNonDefaultRule $rule
       }
     }
   }
-
-  # Move only the clock input, since a clock gate has its enables too
   foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] eq $parent_net} {
+    if {[$iterm isInputSignal]} {
       $iterm disconnect
       $iterm connect $net
     }
@@ -401,23 +397,6 @@ proc speed_late_leaves {root_net latest corner faster passes} {
           set copy [clone_clock_parent $name $node]
           dict set swapped $node [format "%s copied as %s for %s alone (%d registers up to %.1f ps)" \
             $node $copy $name [llength $pins] $last]
-          continue
-        }
-      }
-      # Speed up the parent of a clock gate above a late leaf, or give the gate a copy of it
-      if {[string match ICG* $master]} {
-        set gate $node
-        set node [dict get $tree parents $gate]
-        if {$node eq "" || [dict exists $swapped $node]} continue
-        set master [[[[ord::get_db_block] findInst $node] getMaster] getName]
-        if {$master eq $faster} {
-          if {[llength [dict get $tree children $node]] + [llength [dict get $tree registers $node]] < 2} {
-            puts [format "  %s: no faster cell left above %s for %d registers up to %.1f ps" $name $gate [llength $pins] $last]
-            continue
-          }
-          set copy [clone_clock_parent $gate $node]
-          dict set swapped $node [format "%s copied as %s for the gate %s alone (%d registers up to %.1f ps)" \
-            $node $copy $gate [llength $pins] $last]
           continue
         }
       }

@@ -525,6 +525,16 @@ Earlier rows need their commit and four threads, and the experiments need the ch
      - none in the router's check after the ECO; sign-off ``drc`` and ``routing`` passed
      - 196,065
      - ``6ee6930``
+   * - :doc:`top_eco_review`
+     - top
+     - ECO with the sized station registers fixed again, the copied parents on the tree's wire rule and a 5 ps setup aim; two balancing trials taken back; flat on the flow's parasitics
+     - +0.97 flow, +1.0 flat
+     - 0
+     - +3.01 flow, +6.9 flat at FF
+     - as ``top_hop_buffers``
+     - none in the router's check
+     - 196,064
+     - ``8884a1f``
 
 :doc:`equivalence` records the proofs of both placed netlists against the RTL and the failure on a netlist changed by hand.
 "Working RTL" means the RTL of the top as it stood in the working tree during these runs, before it was committed: the last crossbar station split into a west and an east copy, the estimator loop being reworked and, for a while, a third sample station.

@@ -82,7 +82,7 @@ The test command, which CI runs, is:
 
 It runs the model's tests, the vector check, the unit, latency and four-state benches and the sign-off function checks (lock, design, bench, mutants, coverage) of both levels, while the layout flow builds the partition and then the top to GDS at full size.
 It then runs the early sign-off of both placed levels, the floorplan and target checks, the bus plan command with its bad inputs, the places of the cells fixed before the ECO with the check's bad inputs, the flow's slack and router violations against `signoff/pending`, the equivalence of each level's last netlist with the RTL, and the scan shift of both levels, and closes with a line of passed and failed counts.
-CI's run of it after the landing of `7ad3217` took 37 minutes (2,216 s), within its limit of 180 and above the aim of 30.
+CI's run of it after the landing of `22950dc` took 30 minutes (1,780 s), within its limit of 180 and at the aim of 30. The checks added since then read the two largest DEF files of each level once more, which adds about two minutes.
 
 Other targets:
 

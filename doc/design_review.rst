@@ -273,7 +273,7 @@ Bench runs are named by their ``+test=`` value in ``designs/rtt_top.json``.
    * - R52
      - The ECO's 5 ps setup margin reaches only its own repair rounds, which still end about 8 ps short. The routed repair that closes the gap aims at 0 ps, so the worst register-bus hop, ``g_csr[3].u_request_station.data_q[14]`` into ``u_partition_3/csr_wdata[14]``, is left at +1.08 ps in the flow, where sign-off read such a hop 3.7 ps slower on ``76ff6ef``. The setting's comment said that setup was repaired to 5 ps.
      - serious
-     - The comment now says what the margin reaches (``8b3c12e``). The sign-off command's timing of the layout of ``8884a1f`` decides whether the hop meets (:doc:`../runs/release_1_2`).
+     - The comment now says what the margin reaches (``8b3c12e``). In release 1.2's sign-off the five worst setup paths lie within 3.6 ps and none is a register-bus hop, so that hop meets by more; the top's margin is 0.8 ps, on parser record registers into the register block (:doc:`../runs/release_1_2`). The aim itself is still not kept.
      - the top's sign-off ``slack``
    * - R53
      - The station registers that the sizing frees stay open to the first round's repairs and detailed placement before they are fixed again, and no check after placement compares the stations' places.

@@ -87,14 +87,14 @@ The merged GDS
 
 ``flow/gds.py`` reads the top's final DEF with every cell left empty and fills each cell from its own GDS, the partition's included, and fails on any cell left empty except the SRAM macros, which have no layout in the kit.
 ``flow/handoff_gds.py`` then opens ``rtt_top.gds`` and checks that the top places the ``rtt_partition`` cell four times and that the merged cell has the same instances and size as ``rtt_partition.gds``.
-On the layout of commit ``6ee6930`` it found the partition placed four times, and the merged cell equal to the partition's own layout (1,266,689 cell instances and 660,334 shapes, 210.6 um square).
+On the layout of commit ``8884a1f`` it found the partition placed four times, and the merged cell equal to the partition's own layout (1,266,689 cell instances and 660,334 shapes, 210.6 um square).
 
 The top's sign-off reads ``build/rtt_top/6_final.gds``, the merged file (``[files] gds`` in ``signoff/rtt_top.toml``), with the partition declared by its own LEF, GDS and Liberty.
 Its ``lvs`` traces the merged file's metal to every pin but takes the partition only to its pins ("traced to their pins, and not checked inside: rtt_partition"), and its ``drc`` runs the deck on 626 of the die's 3,128 windows of 10 um.
 So the merged GDS is unchecked as merged.
 Inside the partitions it is the partition's own GDS, which passed DRC and LVS in the partition's sign-off (:doc:`../runs/release_1_1`), and ``flow/handoff_gds.py`` shows that the merge put that GDS in unchanged.
 What no run has checked is the flat file as a whole: the spacing between the top's wires and the partitions' shapes outside the sampled windows, and connectivity through a partition.
-On the layout of ``6ee6930`` the top's ``drc`` and ``lvs`` pass on the merged file as they read it (:doc:`../runs/release_1_1`).
+On the layout of ``8884a1f`` the top's ``drc`` and ``lvs`` pass on the merged file as they read it (:doc:`../runs/release_1_2`).
 
 Pins
 ----
@@ -189,7 +189,7 @@ The budgets are the specification's, counted from the mean clock arrival at the 
    * - ``parser_*`` inputs
      - 267
      - 4 ns
-     - setup +53.2 ps to the first station (``make bus-plan``, layout of ``6ee6930``)
+     - setup +56.5 ps to the first station (``make bus-plan``, layout of ``8884a1f``)
    * - ``sample_*`` outputs
      - 300
      - 4 ns
@@ -197,7 +197,7 @@ The budgets are the specification's, counted from the mean clock arrival at the 
    * - ``reg_*``, each way
      - 333
      - 4 ns
-     - setup +24.2 ps in and +120.8 ps out (``make bus-plan``)
+     - setup +24.3 ps in and +120.9 ps out (``make bus-plan``)
    * - ``scan_in``, ``scan_out``
      - 333
      - 4 ns
@@ -230,11 +230,11 @@ Each SRAM counts 2.5 mW, and the static-drop limit of 3% per rail is shared out 
    * - ``rtt_partition``
      - 81.1 mW, each of four
      - within its 1.0% on each rail (0.50%, 3.5 mV, on the layout of ``3e4279a``, :doc:`../runs/partition_first_route`)
-     - partition sign-off ``ir``, :doc:`../runs/release_1_1`, commit ``6ee6930``
+     - partition sign-off ``ir``, :doc:`../runs/release_1_2`, commit ``8884a1f``
    * - ``rtt_top``
      - 442 mW with the four partitions
      - 1.52% on VDD and 1.61% on VSS (10.7 and 11.3 mV), within its 2.0%
-     - top sign-off ``ir``, :doc:`../runs/release_1_1`, commit ``6ee6930``
+     - top sign-off ``ir``, :doc:`../runs/release_1_2`, commit ``8884a1f``
 
 The top's IR run loads each partition's supply pins with the partition's whole power from its own run.
 
@@ -258,7 +258,7 @@ There are 40 chains between ``scan_in[k]`` and ``scan_out[k]``: bits 0 to 7 are 
      - 2,594 or 2,595
      - 387 a partition
 
-The figures are from ``3_scan_chains.txt`` of each level's layout at commit ``99943f4``, whose placement and scan stitching the layout of ``6ee6930`` keeps.
+The figures are from ``3_scan_chains.txt`` of each level's layout at commit ``99943f4``, whose placement and scan stitching the layout of ``8884a1f`` keeps.
 A full load takes 2,595 shift cycles, set by the partitions' chains.
 Every scan flip-flop of the kit has only an inverting output, so a chain inverts the data once for each flip-flop it passes.
 The chain order of each level is written to ``build/LEVEL/3_scan_chains.txt``, and ``tests/scan/run.sh`` shifts a pattern through every chain of a netlist.

@@ -172,7 +172,7 @@ The figures are midway between the early and late derated arrivals on the top's 
 
 The partition's views give its port registers' arrival as the clock pin's insertion delay, so a top that you build around it can clock its own boundary registers with them.
 The port budgets count from the mean arrival at the block's registers, so the neighbours' clock must arrive that much later than the ``clk`` pin for the budgets below to hold.
-In flat timing on the sign-off command's parasitics, the boundary registers' mean lies at 556.5 ps at SS and 352.3 ps at FF, the partitions' registers at 556.1 to 557.1 ps at SS, and every boundary register lies within the 30 ps skew limit (the latest 28.6 ps after the mean at SS and 27.4 ps at FF).
+In flat timing on the sign-off command's parasitics of release 1.2, the boundary registers' mean lies at 557.5 ps at SS and 352.9 ps at FF, and every boundary register lies within the 30 ps skew limit.
 
 Port budgets
 ------------

@@ -535,6 +535,16 @@ Earlier rows need their commit and four threads, and the experiments need the ch
      - none in the router's check
      - 196,064
      - ``8884a1f``
+   * - :doc:`release_1_2`
+     - both
+     - sign-off of both levels, flat timing
+     - +0.8 sign-off, +0.97 flow
+     - 0
+     - +6.4 sign-off, +8.38 flow
+     - as ``top_hop_buffers``
+     - none in the router's check after the ECO; sign-off ``drc`` and ``routing`` passed
+     - 196,064
+     - ``8884a1f``
 
 :doc:`equivalence` records the proofs of both placed netlists against the RTL and the failure on a netlist changed by hand.
 "Working RTL" means the RTL of the top as it stood in the working tree during these runs, before it was committed: the last crossbar station split into a west and an east copy, the estimator loop being reworked and, for a while, a third sample station.

@@ -10,15 +10,15 @@ The routed top level: the four partitions in their mirrored 2 x 2 cluster with p
 
 ## Status
 
-The sign-off command passes both levels on the layout of commit `6ee6930`, with SIGNOFF PASS for `rtt_partition` (27 checks) and for `rtt_top` (28 checks), from one run of `make signoff` on a clean checkout with `build/` empty ([runs/release_1_1.rst](runs/release_1_1.rst)).
-That run is release 1.1, commit `9aa24d4`, which differs from `6ee6930` only in `signoff/pending`.
-The top meets setup by 2.9 ps at SS and hold by 5.4 ps at FF in both modes, and its static drop is 1.52% on VDD and 1.61% on VSS, within its 2.0% share.
-Flat timing across both levels on the sign-off command's parasitics meets setup (+2.9 ps) and hold (+5.0 ps) in both modes, with every boundary register within 30 ps of its mean clock arrival.
+The sign-off command passes both levels on the layout of commit `8884a1f`, with SIGNOFF PASS for `rtt_partition` (28 checks) and for `rtt_top` (29 checks), from one run of `make signoff` on a clean checkout with `build/` empty ([runs/release_1_2.rst](runs/release_1_2.rst)).
+That run is release 1.2, commit `8884a1f`. The later commits change no layout: the top's final DEF built from them is the same, byte for byte.
+The top meets setup by 0.8 ps at SS and hold by 6.4 ps at FF in both modes, and its static drop is 1.52% on VDD and 1.61% on VSS, within its 2.0% share.
+Flat timing across both levels on the sign-off command's parasitics meets setup (+0.8 ps) and hold (+6.8 ps) in both modes, with every boundary register within 30 ps of its mean clock arrival.
 The same run's target checks and the scan shift of every chain (8 in the partition, 40 at the top) passed, so the design is signed off.
 `signoff/pending` is empty.
 
-The last step to this layout sizes up the slow-slew registers of near-critical paths in the top's ECO and gives a late clock leaf a copy of its parent ([runs/top_slow_registers.rst](runs/top_slow_registers.rst)).
-It took the top's sign-off from -1.4 ps at one register-bus request station to +2.9 ps, and the flat boundary registers beyond the skew limit from 2 to none.
+The last steps to this layout keep the station registers that the top's ECO sizes fixed in place, give copied clock parents the tree's wire rule, and have the ECO's repair rounds aim at 5 ps of setup slack ([runs/top_eco_review.rst](runs/top_eco_review.rst)).
+With them the top's setup margin in sign-off went from 2.9 ps in release 1.1 (commit `9aa24d4`, [runs/release_1_1.rst](runs/release_1_1.rst)), which was signed off too, to 0.8 ps.
 Release 1.0 (commit `e39192e`, [runs/release_1_0.rst](runs/release_1_0.rst)) was not signed off: its top failed DRC (8 markers) and missed setup by 0.4 ps.
 The runs that led here are in [runs/](runs/README.rst).
 Timing is at SS (0.63 V, 100 C) for setup and FF for hold, with scan flops, clock gates, 5% OCV and 20 ps setup and 8 ps hold uncertainty, on extracted wires.
@@ -26,9 +26,9 @@ The SRAM views are typical only and derated by 10%, so every path through a macr
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock, setup at SS | 1.5 GHz (666.67 ps) | partition +22.3 ps; top +2.9 ps in `func`, through the partitions' views (`6ee6930`, release 1.1) | sign-off `slack` of each level |
-| hold at FF | 8 ps uncertainty | partition +8.9 ps; top +5.4 ps, every corner and mode (`6ee6930`) | sign-off `slack` |
-| flat timing across both levels | met | setup +2.9 ps at SS in `func`, met in `shift`; hold +5.0 ps at FF in both modes; every boundary register within 30 ps of its mean, the latest 28.6 ps after it at SS and 27.4 ps at FF (`6ee6930`, the sign-off command's parasitics) | `make flat-timing` |
+| core clock, setup at SS | 1.5 GHz (666.67 ps) | partition +22.3 ps; top +0.8 ps in `func`, through the partitions' views (`8884a1f`, release 1.2) | sign-off `slack` of each level |
+| hold at FF | 8 ps uncertainty | partition +8.9 ps; top +6.4 ps, every corner and mode (`8884a1f`) | sign-off `slack` |
+| flat timing across both levels | met | setup +0.8 ps at SS in `func`, met in `shift`; hold +6.8 ps at FF in both modes; every boundary register within 30 ps of its mean (557.5 ps at SS, 352.9 ps at FF) (`8884a1f`, the sign-off command's parasitics) | `make flat-timing` |
 | scan shift | 100 MHz, full scan | 8 chains a level, 40 in all; every chain shifts in simulation | sign-off `slack` in `shift`, `tests/scan/run.sh` |
 | I/O delays | 267 ps parser in, 300 ps samples out, 333 ps register port | partition budgets met; the top's ports are timed against them in the top's `slack` figures | sign-off `timing`, `slack` |
 | parser pins to lane input register | at most 4 cycles | 4 for every lane | `tests/latency` |
@@ -42,16 +42,16 @@ The SRAM views are typical only and derated by 10%, so every path through a macr
 | routing layers | partition M1 to M5, top M6 and M7 over the partitions | as specified | sign-off `routing` |
 | feedthroughs | identical in all four partitions | none; one master for all four | `make check-targets`, `make bus-plan` |
 | SLVT share | at most 25% of cells at each level | 0% at both levels (LVT and RVT only) | `make check-targets` |
-| static IR drop | 3% per rail: 1.0% partition, 2.0% top | partition within its 1.0% (sign-off `ir` passed); top 1.52% on VDD and 1.61% on VSS (10.7 and 11.3 mV), 442 mW in all with each partition at its 81.1 mW (`6ee6930`) | sign-off `ir`, [runs/top_power_grid.rst](runs/top_power_grid.rst) |
-| slew, capacitance, fanout | the kit's limits | met at both levels, every corner and mode (`6ee6930`) | sign-off `electrical` |
+| static IR drop | 3% per rail: 1.0% partition, 2.0% top | partition within its 1.0% (sign-off `ir` passed); top 1.52% on VDD and 1.61% on VSS (10.7 and 11.3 mV), 442 mW in all with each partition at its 81.1 mW (`8884a1f`) | sign-off `ir`, [runs/top_power_grid.rst](runs/top_power_grid.rst) |
+| slew, capacitance, fanout | the kit's limits | met at both levels, every corner and mode (`8884a1f`) | sign-off `electrical` |
 | size | about 300,000 cells, `STAGES` 1 to 5 | 57,191 logic cells a partition and 29,218 at the top at synthesis at `STAGES` = 5, 112 macros | sign-off `size` |
 | testbench, coverage | 90% lines and branches | 9 runs pass at RTL and gate level; 100% and 100% at both levels | sign-off `bench`, `gatesim`, `coverage` |
 | mutants | 26 of 30, 14 of 20 control | top 29 and 18, partition 28 and 20 | sign-off `mutants` |
 | equivalence with the RTL | proved | both levels' routed netlists proved | `make equiv`, sign-off `equiv` |
-| DRC and LVS | no class of error beyond a stock block's | both levels pass DRC and LVS (`6ee6930`, the top's deck on 626 of 3,128 windows); release 1.0 had 8 M4.S.2 markers at the top, mended in [runs/partition_sram_pin_vias.rst](runs/partition_sram_pin_vias.rst) | sign-off `drc`, `lvs` |
+| DRC and LVS | no class of error beyond a stock block's | both levels pass DRC and LVS (`8884a1f`, the top's deck on 626 of 3,128 windows); release 1.0 had 8 M4.S.2 markers at the top, mended in [runs/partition_sram_pin_vias.rst](runs/partition_sram_pin_vias.rst) | sign-off `drc`, `lvs` |
 
-Closed: the specification, the reference model, the RTL of both levels at full size, the testbench with its latency, four-state, scan and unit benches, coverage and mutants, the constraints of both modes, scan chains, both levels through routing, GDS and a clean sign-off, the top's power grid within its 2.0% share, the clock balanced across the levels on the routed tree, flat timing across both levels, the measured bus plan, `make handoff`, and release 1.1 from a clean checkout.
-Open: the review rows R35 to R37 and R43 to R51 of [doc/design_review.rst](doc/design_review.rst), among them the copied clock parents' nets without the tree's wire rule and the station registers that the ECO frees to move; CI above its 30-minute aim.
+Closed: the specification, the reference model, the RTL of both levels at full size, the testbench with its latency, four-state, scan and unit benches, coverage and mutants, the constraints of both modes, scan chains, both levels through routing, GDS and a clean sign-off, the top's power grid within its 2.0% share, the clock balanced across the levels on the routed tree, flat timing across both levels, the measured bus plan, `make handoff`, and releases 1.1 and 1.2 from a clean checkout.
+Open: the review rows R35 to R37, R43, R44, R48 and R52 to R54 of [doc/design_review.rst](doc/design_review.rst). The most telling are the clock-delay buffers counted at 20 ps where they take about 25 ps, the clock gate whose leaves stay late because it shares its net with copied parents, and the ECO's setup aim, which its routed repair does not keep, so the top's sign-off margin is 0.8 ps.
 
 ## RTL freeze
 

@@ -92,7 +92,7 @@ On the layout of commit ``8884a1f`` it found the partition placed four times, an
 The top's sign-off reads ``build/rtt_top/6_final.gds``, the merged file (``[files] gds`` in ``signoff/rtt_top.toml``), with the partition declared by its own LEF, GDS and Liberty.
 Its ``lvs`` traces the merged file's metal to every pin but takes the partition only to its pins ("traced to their pins, and not checked inside: rtt_partition"), and its ``drc`` runs the deck on 626 of the die's 3,128 windows of 10 um.
 So the merged GDS is unchecked as merged.
-Inside the partitions it is the partition's own GDS, which passed DRC and LVS in the partition's sign-off (:doc:`../runs/release_1_1`), and ``flow/handoff_gds.py`` shows that the merge put that GDS in unchanged.
+Inside the partitions it is the partition's own GDS, which passed DRC and LVS in the partition's sign-off (:doc:`../runs/release_1_2`), and ``flow/handoff_gds.py`` shows that the merge put that GDS in unchanged.
 What no run has checked is the flat file as a whole: the spacing between the top's wires and the partitions' shapes outside the sampled windows, and connectivity through a partition.
 On the layout of ``8884a1f`` the top's ``drc`` and ``lvs`` pass on the merged file as they read it (:doc:`../runs/release_1_2`).
 

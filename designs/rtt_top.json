@@ -58,7 +58,10 @@
       "+test=expiry",
       "+test=overflow",
       "+test=scrub",
-      "+test=registers"
+      "+test=registers",
+      "+test=step",
+      "+test=repeats",
+      "+test=skew"
     ]
   },
   "spec": "doc/interface.rst",

@@ -37,6 +37,15 @@ COUNTER_ADDRESSES = (
     + [top_address(name) for name in model.TOP_COUNTERS])
 
 
+def read_counters(run):
+    """Read every counter once traffic has drained, before a reset takes them."""
+    run.drain()
+    run.note("counters of every partition and of the top")
+    reads = [run.read(address) for address in COUNTER_ADDRESSES]
+    run.quiet()
+    return reads
+
+
 class Flow:
     """One TCP connection; side 0 is the client, side 1 the server."""
 
@@ -629,8 +638,14 @@ def handshake():
     run.send_on(1, flow.ack(0, last_end))
     run.expect("handshake and close give four samples", lambda: len(samples_of(run, flow)) == 4)
 
-    # 19 response segments repeat the request's ACK and the FIN repeats the last one
-    run.expect_counter("repeated request ACKs are duplicates", "top", "EST_DUPLICATES", 20)
+    # 19 response segments repeat the request's ACK and the FIN repeats the
+    # last one, so their entries are used up. The request itself acknowledges
+    # nothing that was sent.
+    def misses():
+        return sum(run.block.counters.total(shard, "PROBE_MISSES") for shard in range(model.SHARDS))
+
+    run.expect("repeated ACKs and the request's ACK miss", lambda: misses() == 21)
+    run.expect_counter("repeated ACKs reach the estimator no more", "top", "EST_DUPLICATES", 0)
     run.finish()
     return run
 
@@ -743,11 +758,11 @@ def retransmit():
     run.idle(100)
     late, _ = flow.data(1, 300, ack=end_x)
     late = run.send_on(1, late)
-    run.expect_probe("later ACK X finds the copy alone", late, 1)
-    run.expect("and is a duplicate, not a sample", lambda: len(samples_of(run, flow)) == 1)
+    run.expect_probe("later ACK X finds both copies used up", late, 0)
+    run.expect("and gives no second sample", lambda flow=flow: len(samples_of(run, flow)) == 1)
     run.idle(40)
 
-    run.note("the same on a row never sampled: the later ACK gives the row's first sample")
+    run.note("the same on a row never sampled: the later ACK gives no first sample")
     flow = pools[3][0]
     fillers = Fillers(run, pools[3][1:6])
     segment_v, end_v = flow.data(0, 600)
@@ -764,11 +779,10 @@ def retransmit():
     overwrite(run, fillers, 3, segment_v, stage, pools[3][7], 2)
     run.idle(100)
     late = run.send_on(3, flow.ack(1, end_v))
-    run.expect_probe("later ACK V finds the copy alone", late, 1)
-    run.expect("and gives the row's first sample",
-               lambda: [fields["first"] for fields in samples_of(run, flow)] == [1])
+    run.expect_probe("later ACK V finds both copies used up", late, 0)
+    run.expect("and the row stays unsampled", lambda: samples_of(run, flow) == [])
 
-    run.expect_counter("one duplicate", "top", "EST_DUPLICATES", 1)
+    run.expect_counter("no duplicate", "top", "EST_DUPLICATES", 0)
     run.expect_counter("three tag-only updates", "top", "EST_TAG_UPDATES", 3)
     run.finish()
     return run
@@ -814,18 +828,20 @@ def estimator():
     run.note("one lane: new ACK, duplicate 2 cycles later, new ACK 2 cycles after that")
     segment_a, end_a = first.data(0, 1000)
     segment_b, end_b = first.data(0, 1000)
-    run.send_on(2, segment_a)
+    segment_a = run.send_on(2, segment_a)
     run.idle(3)
     run.send_on(2, segment_b)
     run.idle(500)
     ack_a = run.send_on(2, first.ack(1, end_a))
-    run.idle(1)
+
+    # a retransmission between the two gives the repeat an entry to match
+    run.send_on(3, first.segment(0, 1000, seq=segment_a.seq)[0])
     repeat_a = run.send_on(2, first.ack(1, end_a))
     run.idle(1)
     ack_b = run.send_on(2, first.ack(1, end_b))
     distance("duplicate 2 cycles after its sample", ack_a, repeat_a, 2)
     distance("sample 2 cycles after the duplicate", repeat_a, ack_b, 2)
-    run.expect_probe("the repeat still finds the entry", repeat_a, 1)
+    run.expect_probe("the repeat finds the retransmission", repeat_a, 1)
     run.idle(60)
 
     run.note("two lanes, 3 cycles apart, then 2 cycles apart, then one lane 1 apart")
@@ -875,16 +891,19 @@ def estimator():
     run.expect_probe("the equal-tag ACK of the other flow matches", folded, 1)
     run.idle(60)
 
-    run.note("tag-only update, and the same ACK on data 1 cycle from it")
+    run.note("tag-only update, and an equal-tag ACK on data 1 cycle from it")
     segment_z, end_z = second.data(0, 900)
+    segment_e = second.segment(0, 900, seq=(end_z ^ 0x801) - 900)[0]
     segment_z = run.send_on(0, segment_z)
+    run.send_on(2, segment_e)
     run.idle(120)
     run.send_on(1, second.segment(0, 900, seq=segment_z.seq)[0])
+    run.send_on(3, segment_e)
     run.idle(200)
-    carried, _ = second.data(1, 300, ack=end_z)
+    carried, _ = second.data(1, 300, ack=end_z ^ 0x801)
     update, repeat = run.send([None, None, second.ack(1, end_z), carried])[2:]
     run.expect_probe("ACK Z finds both copies", update, 2)
-    run.expect_probe("so does its repeat", repeat, 2)
+    run.expect_probe("so does the equal-tag ACK", repeat, 2)
     distance("the two are 1 cycle apart", update, repeat, 1)
     run.idle(60)
 
@@ -893,6 +912,11 @@ def estimator():
     lanes = list(range(model.LANES))
     rng.shuffle(lanes)
     plans = [{name: flow.data(0, rng.randrange(300, 1448)) for name in "pqrstu"} for flow in rows]
+
+    # data V is acknowledged by a number whose tag equals R's
+    for flow, plan in zip(rows, plans):
+        slot, end = plan["r"]
+        plan["v"] = flow.segment(0, slot.payload_len, seq=(end ^ 0x801) - slot.payload_len)
 
     def in_every_bank(make):
         slots = [None] * model.LANES
@@ -908,28 +932,31 @@ def estimator():
     # and the sample after a duplicate takes the positive error.
     in_every_bank(lambda flow, plan: plan["p"][0])
     run.idle(500)
-    for name in "qrsut":
+    for name in "qrsvut":
         in_every_bank(lambda flow, plan, name=name: plan[name][0])
         run.idle(3)
     in_every_bank(lambda flow, plan: flow.segment(0, plan["t"][0].payload_len,
                                                   seq=plan["t"][0].seq)[0])
     run.idle(100)
     acks("p")
-    run.idle(60)
+    run.idle(30)
+    in_every_bank(lambda flow, plan: flow.segment(0, plan["p"][0].payload_len,
+                                                  seq=plan["p"][0].seq)[0])
+    run.idle(30)
 
     # The duplicate reads its row from the table, and the sample behind it
     # takes the duplicate's error through the forward path.
     chain = [acks("p"), acks("q")]
     for repeat, new in zip(*chain):
-        run.expect_probe("the repeat matches", repeat, 1)
+        run.expect_probe("the repeat matches the retransmission", repeat, 1)
         run.expect_probe("the new ACK matches", new, 1)
         distance("sample 1 cycle after a duplicate", repeat, new, 1)
     run.idle(60)
 
-    run.note("every bank: a sample, its duplicate and a new sample on three cycles")
-    chain = [acks("r"), acks("r"), acks("u")]
+    run.note("every bank: a sample, an equal-tag duplicate and a new sample on three cycles")
+    chain = [acks("r"), acks("v"), acks("u")]
     for first_sample, repeat, new in zip(*chain):
-        run.expect_probe("the repeat matches", repeat, 1)
+        run.expect_probe("the equal-tag ACK matches", repeat, 1)
         distance("duplicate 1 cycle after a sample", first_sample, repeat, 1)
         distance("sample 1 cycle after that duplicate", repeat, new, 1)
     run.idle(60)
@@ -1026,6 +1053,7 @@ def expiry():
     run.idle(100)
     reply = run.send_on(3, with_stamp(judged.ack(1, end), run.stamp(1) + 600_000))
     run.offsets[1] += 600_000
+    stepped = run.block.cycle
     run.expect_probe("600 us old entry before the write gives a sample", reply, 1)
     # a probe judged inside the free window would stop the model
     background = Traffic(run, pools[2][2:] + pools[3][2:])
@@ -1038,6 +1066,10 @@ def expiry():
         else:
             run.idle(1)
     background.settle()
+
+    # The shard's reference count takes in that step only once every stage
+    # has ended a pass, and at 500 us the step alone would flush the tables.
+    run.idle_until(stepped + wait)
     segment, end = judged.data(0, 500)
     segment = run.send_on(1, segment)
     run.idle(100)
@@ -1050,7 +1082,10 @@ def expiry():
     run.note("shard 0: two more steps reach S's send time plus 2^24 + 10,000 ns")
     run.idle_until(first_step + wait)
     jump(0, pools[0][3], 3, step)
-    run.idle(10)
+
+    # A step that reaches the shard during a flush loses its mark, so the
+    # second one waits for the first flush to end and makes its own.
+    run.idle(model.FLUSH_CYCLES + model.PIPELINE_MARGIN)
     late = with_stamp(stale.ack(1, stale_end), stale_sent + (1 << 24) + 10_000)
     run.offsets[0] += (late.timestamp - run.stamp(0)) & model.MASK32
     late = run.send_on(1, late)
@@ -1085,20 +1120,26 @@ def expiry():
     run.expect("two entries left in every stage", two_in_every_stage)
     run.idle(600)
 
-    run.note("shard 1: a record stamped 3 us late must not set local time back")
-    run.send_on(2, with_stamp(pools[1][3].ack(1, 77), run.stamp(1) - 3000))
-    run.idle(wait - 100)
+    # The entries are probed once their age is past the timeout and the
+    # scrubber's slack by two slow passes, and 4 us less would not be.
+    run.note("shard 1: a record stamped 4 us late must not set local time back")
+    run.send_on(2, with_stamp(pools[1][3].ack(1, 77), run.stamp(1) - 4000))
+    probed = kept_segment.timestamp + 12_000
+    run.idle_until(run.block.cycle + (probed - run.stamp(1)) * 3 // 2 - 400)
     control, control_end = pools[3][1].data(0, 200)
     run.send_on(2, control)
     run.idle(400)
+    reply = run.send_on(3, pools[3][1].ack(1, control_end))
+    run.expect_probe("fresh entry on the same shard gives a sample", reply, 1)
+
+    # These probes lie more than the slot skew behind the shard's time, so
+    # the time follows them back, and no later record goes to their shards.
     late = with_stamp(quiet.ack(1, quiet_end), segment.timestamp + (1 << 24) + 300)
     late = run.send_on(1, late)
     run.expect_probe("entry left alone expires while time runs on", late, 0)
     late = with_stamp(kept.ack(1, kept_end), kept_segment.timestamp + (1 << 24) + 300)
     late = run.send_on(0, late)
     run.expect_probe("so does the one behind the late record", late, 0)
-    reply = run.send_on(3, pools[3][1].ack(1, control_end))
-    run.expect_probe("fresh entry on the same shard gives a sample", reply, 1)
 
     run.note("TIMEOUT back to 1 ms before the fresh entry can expire")
     run.write(TIMEOUT, 1_000_000)
@@ -1133,7 +1174,7 @@ def scrub():
     rng = run.rng
     pools = flows_by_shard(rng, 3)
     timeout = 2000
-    late = 5000
+    late = SWEEP_LATE
     held_macro = 2
     held_cycles = 600
 
@@ -1178,7 +1219,7 @@ def scrub():
         for entry in run.block.shards[shard].entries:
             if entry.written > written_by or entry.replaced is not None:
                 continue
-            _, certain = run.block.shards[shard].window(entry, entry.written, run.block.cycle)
+            _, certain = run.block.shards[shard].window(entry, lifted, run.block.cycle)
             count += int(certain.all())
         return count
 
@@ -1202,10 +1243,17 @@ def scrub():
             for slot in sent:
                 run.expect("the entry lands in its planned stage",
                            lambda slot=slot, stage=stage: run.insert_of(slot).stage == stage)
+        lift(run, pools)
+        lifted = run.block.cycle + model.PIPELINE_MARGIN
 
-        run.note("probes that use one macro of the lagging stage on every cycle hold its walk")
-        for _ in range(held_cycles):
-            run.send([held_probe(shard) for shard in range(model.SHARDS)])
+        # A walker held for 64 cycles makes its shard skip a grant, so every
+        # fiftieth cycle is left free.
+        run.note("probes that use one macro of the lagging stage on most cycles hold its walk")
+        for step in range(held_cycles):
+            if step % 50 == 49:
+                run.idle(1)
+            else:
+                run.send([held_probe(shard) for shard in range(model.SHARDS)])
 
         run.note("every stage has ended one pass and none a second")
         run.idle_until(one_pass_edge)
@@ -1251,7 +1299,26 @@ SWEEP_FIRST_ROW = 64
 SWEEP_OFFSET = -11
 SWEEP_STEP = 2
 SWEEP_TIMEOUT = 2000
-SWEEP_LATE = 5000
+
+# A record more than the slot skew behind the shard's time would move the
+# time back, so an expired entry is written a little late and then aged at
+# once by two forward steps that the time follows. Each lies within the slot
+# skew, so that no stale window holds the scrubbers, and together they stay
+# short of a table flush.
+SWEEP_LATE = 4000
+SWEEP_LIFT = 4000
+
+
+def lift(run, pools):
+    """Step every shard's time forward twice by SWEEP_LIFT with probes that miss."""
+    run.note(f"every shard's time steps {SWEEP_LIFT} ns forward, twice")
+    for _ in range(2):
+        stamps = [run.stamp(shard) + SWEEP_LIFT for shard in range(model.SHARDS)]
+        run.send([with_stamp(pools[shard][0].ack(1, run.rng.getrandbits(32)), stamps[shard])
+                  for shard in range(model.SHARDS)])
+        for shard in range(model.SHARDS):
+            run.offsets[shard] += SWEEP_LIFT
+        run.idle(3)
 
 
 def sweep_address(point, stage):
@@ -1299,6 +1366,7 @@ def sweep_start(run, pools):
             sent = run.send([with_stamp(slot, run.stamp(shard) - SWEEP_LATE)
                              for shard, slot in enumerate(old)])
             plan.append((point, stage, address, sent))
+    lift(run, pools)
     return plan
 
 
@@ -1496,6 +1564,295 @@ def registers():
     for address, _ in read_only:
         run.read(address)
     run.finish([(0x0000, None), (TIMEOUT, None), (STATUS, None)])
+    return run
+
+
+# A forward step of 2^23 + 2^22 ns, which looks like 4.19 ms behind the
+# shard's time until the shard follows it.
+TIME_STEP = (1 << 23) + (1 << 22)
+
+
+def step_all(run, amount):
+    """Step the timestamps of every slot forward by `amount` ns from the next cycle."""
+    for shard in range(model.SHARDS):
+        run.offsets[shard] += amount
+
+
+def after_windows(run):
+    """Idle until no shard holds a stale window, in which a further step would not flush."""
+    ends = [shard.windows[-1].last for shard in run.block.shards if shard.windows]
+    run.idle_until(max(ends + [run.block.cycle]) + model.PIPELINE_MARGIN)
+
+
+def big_step(run):
+    """A step of 2^23 + 2^22 ns in every timestamp, with one flow and then with forty."""
+    rng = run.rng
+    run.reset()
+
+    run.note("one flow: a round trip of 2 us, the step, and another round trip")
+    flow = random_flow(rng)
+    run.idle_until(model.FIRST_PROCESSED_EDGE + 1)
+    segment, end = flow.data(0, 1000)
+    run.send_on(0, segment)
+    run.idle_until(model.FIRST_PROCESSED_EDGE + 3001)
+    reply = run.send_on(1, flow.ack(1, end))
+    run.expect_probe("the ACK before the step gives a sample", reply, 1, 2000)
+    step_all(run, TIME_STEP)
+    run.idle_until(3588)
+    segment, end = flow.data(0, 1000)
+    run.send_on(0, segment)
+    run.idle(2999)
+    reply = run.send_on(1, flow.ack(1, end))
+    run.expect_probe("the ACK after the step gives a sample", reply, 1, 2000)
+    run.drain()
+
+    # Once the queue is full, every cycle of the stall drops one record, and
+    # so does the cycle that grants the step's own record, so the count
+    # fixes the stall's length.
+    run.note("the step again, then one record a cycle into the same shard through the flush")
+    after_windows(run)
+    step_all(run, TIME_STEP)
+    run.send_on(0, flow.ack(1, rng.getrandbits(32)))
+    drops = run.block.counters.total(flow.shard, "QUEUE_DROPS1")
+    for _ in range(model.FLUSH_CYCLES + 20):
+        run.send_on(1, flow.ack(1, rng.getrandbits(32)))
+    run.drain()
+    drops = run.block.counters.total(flow.shard, "QUEUE_DROPS1") - drops
+    run.expect("the stall drops a record on each cycle once the queue is full",
+               lambda: drops == model.FLUSH_CYCLES - model.QUEUE_DEPTH + 1)
+
+    # Slot 2 still carries the time from before the step, within the slot
+    # skew of it, for 5 us after slot 0 has stepped. Its records must flush
+    # nothing and leave the shard's time alone.
+    run.note("the step on slot 0 first, with slot 2 behind it on the old time")
+    after_windows(run)
+    step_all(run, TIME_STEP)
+    run.send_on(0, flow.ack(1, rng.getrandbits(32)))
+    run.idle(model.FLUSH_CYCLES + 20)
+    segment, end = flow.data(0, 1000)
+    segment = run.send_on(1, segment)
+    for _ in range(75):
+        run.idle(99)
+        run.send_on(2, with_stamp(flow.ack(1, rng.getrandbits(32)),
+                                  run.stamp(flow.shard) - TIME_STEP - 1000))
+    reply = run.send_on(1, flow.ack(1, end))
+    run.expect_probe("data after the step outlives the late slot", reply, 1,
+                     (reply.timestamp - segment.timestamp) & model.TIME_MASK)
+    flushes = len(run.block.shards[flow.shard].flushes)
+    run.expect("the late slot flushes nothing", lambda: flushes == 3)
+    read_counters(run)
+    run.idle(model.RESET_QUIET_CYCLES)
+
+    run.note("forty connections, ACKs 1 to 3 us after their data, the step in mid-traffic")
+    run.reset()
+    run.idle_until(model.FIRST_PROCESSED_EDGE)
+    flows = [random_flow(rng) for _ in range(40)]
+    pending = []
+    phase = 9000
+    for cycle in range(2 * phase):
+        if cycle == phase:
+            step_all(run, TIME_STEP)
+            stepped = run.block.cycle + 1
+        lanes = list(range(model.LANES))
+        rng.shuffle(lanes)
+        slots = [None] * model.LANES
+        while pending and pending[0][0] <= run.block.cycle + 1 and lanes:
+            _, chosen, number = pending.pop(0)
+            slots[lanes.pop()] = chosen.ack(1, number)
+
+        # new data every twelfth cycle, all answered before the end
+        if cycle % 12 == 0 and cycle < 2 * phase - 4500:
+            for _ in range(min(len(lanes), rng.randrange(1, 4))):
+                chosen = rng.choice(flows)
+                segment, end = chosen.data(0, rng.choice((64, 512, 1448)))
+                slots[lanes.pop()] = segment
+                due = run.block.cycle + 1 + rng.randrange(1500, 4500)
+                pending.append((due, chosen, end))
+                pending.sort(key=lambda item: item[0])
+        if any(slots):
+            run.send(slots)
+        else:
+            run.idle(1)
+
+    epoch = run.block.epoch
+
+    def samples_after():
+        return sum(1 for sample in run.block.samples
+                   if sample.epoch == epoch and sample.cycle > stepped)
+
+    run.expect("samples go on after the step", lambda: samples_after() > 300)
+    read_counters(run)
+    run.idle(model.RESET_QUIET_CYCLES)
+
+
+def revival(run):
+    """Entries aged past the timeout by forward steps, probed again 2^24 ns after their write."""
+    rng = run.rng
+    pools = flows_by_shard(rng, 3)
+
+    def steps(timeout, amounts):
+        run.reset()
+        if timeout is not None:
+            run.write(TIMEOUT, timeout)
+        run.quiet()
+        run.idle(model.TIMEOUT_FREE_CYCLES + 4)
+        run.note("one data segment in every shard")
+        written = run.send([pools[shard][0].data(0, 500)[0] for shard in range(model.SHARDS)])
+        ends = [(slot.seq + slot.payload_len) & model.MASK32 for slot in written]
+        run.idle(60)
+        for amount in amounts:
+            run.note(f"every shard's time steps {amount} ns forward, then two idle passes")
+            step_all(run, amount)
+            run.send([pools[shard][1].ack(1, rng.getrandbits(32)) for shard in range(model.SHARDS)])
+            run.idle(2300)
+        run.note("ACKs stamped 2^24 + 100 ns after their data")
+        acks = run.send([with_stamp(pools[shard][0].ack(1, ends[shard]),
+                                    written[shard].timestamp + (1 << 24) + 100)
+                         for shard in range(model.SHARDS)])
+        for slot in acks:
+            run.expect_probe("the entry is gone", slot, 0)
+
+        # follow the ACKs' time, then a fresh round trip in every shard
+        step_all(run, (acks[0].timestamp - run.stamp(0)) & model.MASK32)
+        run.idle(20)
+        run.note("a fresh round trip in every shard")
+        fresh = [pools[shard][2].data(0, 300) for shard in range(model.SHARDS)]
+        run.send([slot for slot, _ in fresh])
+        run.idle(300)
+        replies = run.send([pools[shard][2].ack(1, end) for shard, (_, end) in enumerate(fresh)])
+        for slot in replies:
+            run.expect_probe("the fresh entry gives a sample", slot, 1)
+        read_counters(run)
+        run.idle(model.RESET_QUIET_CYCLES)
+
+    run.note("largest TIMEOUT, four steps of 4 ms")
+    steps(0x7F_FFFF, [4_000_000] * 4)
+    run.note("default TIMEOUT, steps of 0.5, 8 and 8 ms")
+    steps(None, [500_000, 8_000_000, 8_000_000])
+
+
+@run_case
+def step():
+    """Forward steps that flush the tables: 2^23 + 2^22 ns at once, and steps past the timeout."""
+    run = Run("step", seed=10)
+    big_step(run)
+    revival(run)
+    run.finish()
+    return run
+
+
+@run_case
+def repeats():
+    """A repeated ACK behind another ACK of its row's direction, from one connection and from two."""
+    run = start("repeats", seed=12)
+    rng = run.rng
+
+    # B shares A's flow index, and its data goes the way of A's in the row
+    first, second = sharing_flows(rng, 2)
+    side_b = 0 if direction_of(second, 0) == direction_of(first, 0) else 1
+    run.note(f"connections A and B share row {first.row:03x} of bank {first.shard}")
+
+    for round_number in range(8):
+        other, side = (first, 0) if round_number % 2 == 0 else (second, side_b)
+        name = "A" if other is first else "B"
+        run.note(f"round {round_number}: K1 from A, K2 from {name}, K1 again behind K2")
+        segment_one, end_one = first.data(0, rng.choice((512, 1448)))
+        run.send_on(0, segment_one)
+        segment_two, end_two = other.data(side, rng.choice((512, 1448)))
+        run.send_on(1, segment_two)
+        run.idle(38)
+        ack_one = run.send_on(0, first.ack(1, end_one))
+        run.idle(9)
+        ack_two = run.send_on(1, other.ack(1 - side, end_two))
+        run.idle(9)
+        repeat = run.send_on(2, first.ack(1, end_one))
+        run.expect_probe("K1 gives a sample", ack_one, 1)
+        run.expect_probe("K2 gives a sample", ack_two, 1)
+        run.expect_probe("the repeat of K1 finds its entry used up", repeat, 0)
+        run.idle(100)
+
+    rounds = len(run.block.samples)
+    run.expect("two samples a round", lambda: rounds == 16)
+
+    # The probe that used the entry up is still in the stage pipeline when
+    # the closest repeats read it.
+    run.note("repeats issued 1 to 8 cycles after the first ACK")
+
+    # A close repeat can carry the ACK's own timestamp, so the two probes
+    # are told apart by their order.
+    def probes(number):
+        return [operation.matches for operation in run.block.operations
+                if operation.kind == "probe" and operation.record.probe_key == number]
+
+    for distance in range(1, 9):
+        segment, end = first.data(0, 700)
+        run.send_on(3, segment)
+        run.idle(60)
+        run.send_on(0, first.ack(1, end))
+        run.idle(distance - 1)
+        run.send_on(1, first.ack(1, end))
+        run.expect(f"a sample, and its repeat at distance {distance} misses",
+                   lambda end=end: probes(end) == [1, 0])
+        run.idle(40)
+    run.finish()
+    return run
+
+
+@run_case
+def skew():
+    """Slot 0 running 3 us behind the others, ACK ages of 1 to 4.9 us, and a 5 us timeout."""
+    run = Run("skew", seed=13)
+    rng = run.rng
+    pools = flows_by_shard(rng, 3)
+    behind = 3000
+    ages = [1000 + (3900 * index) // 9 for index in range(10)]
+    run.reset()
+    run.write(TIMEOUT, 5000)
+    run.quiet()
+    run.idle(model.TIMEOUT_FREE_CYCLES + 4)
+
+    def real_time(cycle):
+        return run.base + (2 * cycle) // 3
+
+    # Plan every record by its edge and slot, one shard for each age, four
+    # ages at a time, each shard a cycle after the one before.
+    schedule = {}
+
+    def place(edge, lane, slot, timestamp):
+        if (edge, lane) in schedule:
+            raise AssertionError(f"skew: two records for slot {lane} at edge {edge}")
+        schedule[(edge, lane)] = with_stamp(slot, timestamp)
+
+    answers = []
+    start_edge = run.block.cycle + 1
+    for wave in range(0, len(ages), model.SHARDS):
+        last = start_edge
+        for shard, age in enumerate(ages[wave:wave + model.SHARDS]):
+            flow = pools[shard][wave // model.SHARDS]
+            edge = start_edge + shard
+            segment, end = flow.data(0, 400)
+            place(edge, 0, segment, real_time(edge) - behind)
+            answer = edge + (3 * age) // 2
+            keep = edge + 2
+            while keep < answer:
+                place(keep, 1, flow.ack(1, rng.getrandbits(32)), real_time(keep))
+                keep += 200
+            place(answer, 0, flow.ack(1, end), real_time(answer) - behind)
+            answers.append((answer, age))
+            last = max(last, answer)
+        start_edge = last + 100
+
+    run.note("slot 0 runs 3 us late; slot 1 keeps each shard's time with ACKs of nothing")
+    for edge in sorted({edge for edge, _ in schedule}):
+        run.idle_until(edge)
+        slots = [schedule.get((edge, lane)) for lane in range(model.LANES)]
+        sent = run.send(slots)
+        for answer, age in answers:
+            if answer == edge:
+                run.expect_probe(f"the ACK of age {age} ns gives a sample", sent[0], 1)
+
+    run.expect("every ACK gives a sample", lambda: len(run.block.samples) == len(ages))
+    run.finish()
     return run
 
 

@@ -42,12 +42,24 @@ STAGE_SEED = (0x243F6A88, 0x85A308D3, 0x13198A2E, 0x03707344, 0xA4093822)
 # timing rules
 TIME_BITS = 24
 TIME_MASK = (1 << TIME_BITS) - 1
+TIME_SPAN = 1 << TIME_BITS
 NEGATIVE_AGE = 1 << 23
 TIMEOUT_RESET = 1_000_000
 TIMEOUT_MAX = (1 << 23) - 1
 RESET_IGNORED_EDGES = 5
 TABLE_CLEAR_CYCLES = 256
 FIRST_PROCESSED_EDGE = RESET_IGNORED_EDGES + TABLE_CLEAR_CYCLES + 1
+
+# shard time, table flush and scrubber window
+SLOT_SKEW = 4096
+EXPIRY_SLACK = 8192
+SOURCE_LAG = 1 << 16
+STEP_CAP = 1 << 21
+FLUSH_DRAIN_CYCLES = 16
+FLUSH_CYCLES = FLUSH_DRAIN_CYCLES + TABLE_CLEAR_CYCLES + 1
+STALE_CYCLES = 8192
+INVALIDATION_PLACES = 8
+STARVED_CYCLES = 64
 
 MASK32 = 0xFFFFFFFF
 
@@ -133,6 +145,20 @@ TIME_MARGIN_NS = 64
 COUNTER_LAG = 100
 TIMEOUT_FREE_CYCLES = 256
 RESET_QUIET_CYCLES = 300
+
+# An issued timestamp reaches the shard's time this many cycles after the
+# grant, so a record marked at arrival is judged against the time of earlier
+# grants only.
+NOW_DELAY = 2
+
+# A probe's matches join their stage's invalidation places this many cycles
+# after its issue, counted on the operations' use of the macros.
+INVALIDATION_DELAY = 6
+
+# A walker blocked for STARVED_CYCLES makes its shard skip a grant. Writes
+# can block it beside the operations, so a run of operations on one macro
+# this much shorter may already do so.
+STARVED_MARGIN = 8
 
 
 class AmbiguousCase(Exception):
@@ -391,6 +417,7 @@ class QueueItem:
     lane: int
     arrival: int
     probe_done: bool = False
+    step: bool = False
 
 
 @dataclass
@@ -406,6 +433,69 @@ class Operation:
     stage: int = None
 
 
+@dataclass
+class Flush:
+    """A table flush: the cycle that granted nothing first, and the record that caused it."""
+    cycle: int
+    item: QueueItem
+
+    @property
+    def grants_again(self):
+        return self.cycle + FLUSH_CYCLES
+
+
+@dataclass
+class Window:
+    """Cycles first..last after a step, with the time from before it (as the running count
+    stood then), in which records from before the step are recognized and the scrubbers hold."""
+    first: int
+    last: int
+    previous: int
+    running: int
+
+
+def near(value, bound):
+    return abs(value - bound) < TIME_MARGIN_NS
+
+
+def inside(value, low, high):
+    """value in [low, high): True, False, or None within the time margin of an end."""
+    if near(value, low) or near(value, high):
+        return None
+    return low <= value < high
+
+
+def any_of(tests):
+    """Three-valued OR: None where the outcome rests on an uncertain test."""
+    if True in tests:
+        return True
+    if None in tests:
+        return None
+    return False
+
+
+def all_of(tests):
+    """Three-valued AND: None where the outcome rests on an uncertain test."""
+    if False in tests:
+        return False
+    if None in tests:
+        return None
+    return True
+
+
+def step_mark(lead, step, offset, before, window):
+    """Mark test of a record `lead` ns ahead of the shard's time and `lead + offset` ahead of
+    its reference count: True, False, or None where the margin leaves it open."""
+    if lead < TIME_MARGIN_NS or lead > TIME_SPAN - TIME_MARGIN_NS:
+        ahead = None
+    else:
+        ahead = inside(lead, 1, NEGATIVE_AGE)
+    far_ahead = all_of([ahead, any_of([inside(lead, step, NEGATIVE_AGE),
+                                       inside((lead + offset) & TIME_MASK, step, NEGATIVE_AGE)])])
+    far_behind = inside(lead, NEGATIVE_AGE, TIME_SPAN - SOURCE_LAG)
+    return any_of([all_of([far_ahead, not before]), all_of([far_behind, not window])])
+
+
 class Shard:
     def __init__(self, index, block):
         self.index = index
@@ -417,12 +507,40 @@ class Shard:
         self.entries = []
         self.time = 0
         self.time_loaded = False
+        self.loaded_at = None
         self.phase = 0
+        self.running = 0
         self.time_history = []
+        self.peaks = []
+        self.moves = []
+        self.base_moves = []
+        self.pending_load = None
+        self.flushes = []
+        self.windows = []
+        self.busy = [(None, None, 0)] * STAGES
         self.pending_checks = []
+        self.macro_use = [dict() for _ in range(STAGES)]
+        self.invalidated = []
 
     # arbiter, called before the cycle's arrivals are accepted
     def issue(self, cycle):
+        flush = self.flushes[-1] if self.flushes else None
+        if flush is not None and cycle < flush.grants_again:
+            return None
+        # A record that joins its queue in the flush's last cycle keeps its mark.
+        if flush is not None and cycle == flush.grants_again:
+            for queue in self.queues:
+                for item in queue:
+                    if item.arrival < cycle - 1:
+                        item.step = False
+
+        # a marked head stops the arbiter and flushes the tables, with the
+        # timestamp of the lowest marked lane
+        marked = [queue[0] for queue in self.queues if queue and queue[0].step]
+        if marked:
+            self.flush(cycle, marked[0])
+            return None
+
         for step in range(LANES):
             lane_index = (self.pointer + step) % LANES
             queue = self.queues[lane_index]
@@ -446,39 +564,152 @@ class Shard:
         if len(queue) + 1 > QUEUE_DEPTH:
             self.block.counters.add(self.index, f"QUEUE_DROPS{lane_index}", cycle)
             return False
-        queue.append(QueueItem(record, lane_index, cycle))
+        queue.append(QueueItem(record, lane_index, cycle, step=self.step_test(cycle, record)))
         return True
 
-    def backlog(self):
-        return sum(2 if (item.record.insert_req and item.record.probe_req
-                         and not item.probe_done) else 1
-                   for queue in self.queues for item in queue)
+    def backlog(self, cycle):
+        operations = sum(2 if (item.record.insert_req and item.record.probe_req
+                               and not item.probe_done) else 1
+                         for queue in self.queues for item in queue)
+        marked = sum(item.step for queue in self.queues for item in queue)
+        stall = max(0, self.flushes[-1].grants_again - cycle) if self.flushes else 0
+        return operations + stall + FLUSH_CYCLES * marked
+
+    # table flush
+    def flush(self, cycle, item):
+        self.flushes.append(Flush(cycle, item))
+        self.windows.append(Window(cycle + 1, cycle + FLUSH_CYCLES + STALE_CYCLES - 2,
+                                   self.visible_time(cycle), self.running))
+        self.pending_load = item.record.timestamp
+        for table in self.tables:
+            for entry in table.values():
+                entry.replaced = cycle
+        self.tables = [dict() for _ in range(STAGES)]
+
+    def visible_time(self, cycle):
+        """Shard time as a record arriving in `cycle` is judged against, or None before the load."""
+        if self.loaded_at is None or self.loaded_at + NOW_DELAY > cycle:
+            return None
+        time = self.time
+        for effect, delta in reversed(self.moves):
+            if effect <= cycle:
+                break
+            time -= delta
+        return time & TIME_MASK
+
+    def step_test(self, cycle, record):
+        """Mark a record whose timestamp steps the shard's time too far to follow."""
+        now = self.visible_time(cycle)
+        if now is None:
+            return False
+        window = self.window_at(cycle) is not None
+        before = self.from_before(cycle, record.timestamp)
+        lead = (record.timestamp - now) & TIME_MASK
+        low, high = self.block.scrub_timeouts(cycle, cycle)
+        steps = {min(int(timeout) + EXPIRY_SLACK, STEP_CAP) for timeout in (low[0], high[0])}
+
+        # The reference count moves with the time except for the moves since
+        # it was last set, which happens when every stage completes a pass.
+        horizon = cycle - SCRUB_TWO_PASSES
+        self.base_moves = [move for move in self.base_moves if move[0] > horizon]
+        offsets = {0}
+        total = 0
+        for effect, delta in reversed(self.base_moves):
+            if effect <= cycle:
+                total += delta
+                offsets.add(total)
+
+        outcomes = {step_mark(lead, step, offset, before, window)
+                    for step in steps for offset in offsets}
+        marked = outcomes.pop() if len(outcomes) == 1 else None
+        if marked is None:
+            raise AmbiguousCase(f"shard {self.index} cycle {cycle}: record {lead} ns ahead of "
+                                f"the shard's time may or may not flush the tables")
+        return marked
+
+    def window_at(self, cycle):
+        """The stale window open in `cycle`, the one opened last where two overlap."""
+        for window in reversed(self.windows):
+            if window.first <= cycle <= window.last:
+                return window
+            if window.last < cycle:
+                return None
+        return None
+
+    def from_before(self, cycle, timestamp):
+        """A record within the scrubber's slack of the time from before the last step."""
+        window = self.window_at(cycle)
+        if window is None:
+            return False
+        previous = window.previous + self.running - window.running
+        distance = (timestamp - previous) & TIME_MASK
+        if distance >= NEGATIVE_AGE:
+            distance = TIME_SPAN - distance
+        if near(distance, EXPIRY_SLACK):
+            raise AmbiguousCase(f"shard {self.index} cycle {cycle}: record {distance} ns from "
+                                f"the time before the step")
+        return distance <= EXPIRY_SLACK
 
     # local time
-    def follow(self, timestamp):
+    def move(self, effect, delta):
+        if delta < 0:
+            self.peaks.append((len(self.time_history), self.time))
+        self.time += delta
+        self.moves.append((effect, delta))
+        self.base_moves.append((effect, delta))
+        del self.moves[:-8]
+
+    def follow(self, cycle, timestamp):
+        """Move the time for an operation granted in `cycle`, as judged in the next one."""
         if not self.time_loaded:
             self.time = timestamp & TIME_MASK
             self.time_loaded = True
+            self.loaded_at = cycle
+            self.moves = []
+            self.base_moves = []
             return
-        ahead = (timestamp - self.time) & TIME_MASK
-        if 0 < ahead < NEGATIVE_AGE:
-            self.time += ahead
+        stale = self.from_before(cycle + 1, timestamp)
+        window = self.window_at(cycle + 1) is not None
+        lead = (timestamp - self.time) & TIME_MASK
+        for bound in (SLOT_SKEW, NEGATIVE_AGE, TIME_SPAN - SOURCE_LAG, TIME_SPAN - SLOT_SKEW):
+            if near(lead, bound):
+                raise AmbiguousCase(f"shard {self.index} cycle {cycle}: timestamp {lead} ns "
+                                    f"ahead of the shard's time lies at a bound")
+
+        # a move ahead by more than the slot skew opens a stale window
+        if 0 < lead < NEGATIVE_AGE and not stale:
+            if lead > SLOT_SKEW:
+                effect = cycle + NOW_DELAY
+                self.windows.append(Window(effect, effect + STALE_CYCLES - 2, self.time,
+                                           self.running))
+            self.move(cycle + NOW_DELAY, lead)
+        elif TIME_SPAN - SOURCE_LAG <= lead < TIME_SPAN - SLOT_SKEW and not window:
+            self.move(cycle + NOW_DELAY, lead - TIME_SPAN)
 
     def tick(self):
         self.phase += 1
         if self.phase == 3:
             self.phase = 0
             self.time += 2
+            self.running += 2
+
+        # load the flushing record's timestamp at the edge after the stop
+        if self.pending_load is not None:
+            cycle = len(self.time_history) + 1
+            self.move(cycle + 1, (self.pending_load - self.time) & TIME_MASK)
+            self.base_moves = []
+            self.pending_load = None
         self.time_history.append(self.time)
 
     # table operations
     def insert(self, cycle, item):
         record = item.record
-        self.follow(record.timestamp)
+        self.follow(cycle, record.timestamp)
         stage = self.insert_stage
         self.insert_stage = (self.insert_stage + 1) % STAGES
         where, signature = stage_hash(record.a, record.b, record.c, record.insert_key,
                                       record.direction, stage)
+        self.use_macro(stage, cycle, where >> 8)
         old = self.tables[stage].get(where)
         if old is not None:
             old.replaced = cycle
@@ -490,15 +721,16 @@ class Shard:
 
     def probe(self, cycle, item):
         record = item.record
-        self.follow(record.timestamp)
+        self.follow(cycle, record.timestamp)
         direction = record.direction ^ 1
         counters = self.block.counters
         counters.add(self.index, "OPS_PROBE", cycle)
         timeouts = self.block.probe_timeouts(item.arrival)
-        matches = []
+        matched = []
         for stage in range(STAGES):
             where, signature = stage_hash(record.a, record.b, record.c, record.probe_key,
                                           direction, stage)
+            self.use_macro(stage, cycle, where >> 8)
             entry = self.tables[stage].get(where)
             if entry is None or entry.signature != signature:
                 continue
@@ -512,8 +744,21 @@ class Shard:
                 continue
             if self.scrubbed(entry, cycle):
                 continue
+            if self.held(stage, cycle):
+                raise AmbiguousCase(
+                    f"shard {self.index} cycle {cycle}: probe matches in stage {stage}, whose "
+                    f"invalidation places may all be taken")
             self.pending_checks.append((entry, cycle))
-            matches.append(age)
+            matched.append((entry, age))
+
+        # a match is used up
+        for entry, _ in matched:
+            entry.replaced = cycle
+            del self.tables[entry.stage][entry.address]
+            self.invalidated.append((cycle, entry.stage, entry.address >> 8))
+        self.invalidated = [taken for taken in self.invalidated
+                            if taken[0] >= cycle - PIPELINE_MARGIN]
+        matches = [age for _, age in matched]
 
         operation = Operation(cycle, self.index, item.lane, "probe", record,
                               matches=len(matches))
@@ -531,6 +776,45 @@ class Shard:
             bank.handle(cycle, record.row, record.probe_key, direction)
         return operation
 
+    def use_macro(self, stage, cycle, macro):
+        """Note an operation's macro, and refuse a run long enough to starve a walker."""
+        self.macro_use[stage][cycle] = macro
+        held, last, run = self.busy[stage]
+        run = run + 1 if (held == macro and last == cycle - 1) else 1
+        self.busy[stage] = (macro, cycle, run)
+        if run >= STARVED_CYCLES - STARVED_MARGIN:
+            raise AmbiguousCase(
+                f"shard {self.index} cycle {cycle}: macro {macro} of stage {stage} busy for "
+                f"{run} cycles may starve its scrubber, and the shard would skip grants")
+
+    def held(self, stage, cycle):
+        """True when the stage's invalidation places may all be taken at this probe.
+
+        The matches of recent probes are played through the places, which
+        write one entry a cycle whose macro no operation uses. Where the
+        scrubber may have expired entries to write, its writes may hold one
+        more macro.
+        """
+        used = self.macro_use[stage]
+        first = cycle - PIPELINE_MARGIN
+        arrivals = deque((taken + INVALIDATION_DELAY, macro) for taken, taken_stage, macro
+                         in self.invalidated if taken >= first and taken_stage == stage)
+        if not arrivals:
+            return False
+        scrubbing = any(not self.quick_fresh(entry, cycle + PIPELINE_MARGIN)
+                        and self.possibly_scrubbed(entry, cycle)
+                        for entry in self.tables[stage].values())
+        waiting = []
+        most = 0
+        for now in range(first, cycle + INVALIDATION_DELAY):
+            while arrivals and arrivals[0][0] <= now:
+                waiting.append(arrivals.popleft()[1])
+            most = max(most, len(waiting))
+            free = {macro for macro in waiting if macro != used.get(now)}
+            if len(free) > int(scrubbing):
+                waiting.remove(free.pop())
+        return most >= INVALIDATION_PLACES - 1
+
     # scrubber
     def window(self, entry, first, last):
         """Cycles first..last: (possibly, certainly) in the scrubber's expiry window."""
@@ -542,8 +826,19 @@ class Shard:
         times = np.asarray(self.time_history[first - 1:last], dtype=np.int64)
         low, high = self.block.scrub_timeouts(first, last)
         age = (times - entry.send_time) & TIME_MASK
-        possible = (age + TIME_MARGIN_NS > low) & (age - TIME_MARGIN_NS < NEGATIVE_AGE)
-        certain = (age - TIME_MARGIN_NS > high) & (age + TIME_MARGIN_NS < NEGATIVE_AGE)
+        fresh = TIME_SPAN - SOURCE_LAG
+        possible = (age + TIME_MARGIN_NS > low + EXPIRY_SLACK) & (age - TIME_MARGIN_NS < fresh)
+        certain = (age - TIME_MARGIN_NS > high + EXPIRY_SLACK) & (age + TIME_MARGIN_NS < fresh)
+
+        # the scrubbers invalidate nothing in a stale window
+        cycles = np.arange(first, last + 1)
+        for window in self.windows:
+            if window.last + PIPELINE_MARGIN < first or window.first - PIPELINE_MARGIN > last:
+                continue
+            possible &= ~((cycles >= window.first + PIPELINE_MARGIN)
+                          & (cycles <= window.last - PIPELINE_MARGIN))
+            certain &= ~((cycles >= window.first - PIPELINE_MARGIN)
+                         & (cycles <= window.last + PIPELINE_MARGIN))
         return possible, certain
 
     def certainly_scrubbed(self, entry, cycle):
@@ -557,6 +852,14 @@ class Shard:
         last = cycle + PIPELINE_MARGIN
         if entry.replaced is not None:
             last = min(last, entry.replaced + PIPELINE_MARGIN)
+
+        # The scrubbers hold from the edge after a flush's stop, so an entry
+        # from before the flush never meets the time that it loads, which the
+        # history holds from the stop's own cycle.
+        for flush in self.flushes:
+            if flush.cycle >= entry.written:
+                last = min(last, flush.cycle - 1)
+                break
         possible, _ = self.window(entry, entry.written, last)
         return bool(possible.any())
 
@@ -570,15 +873,19 @@ class Shard:
         last = min(last, len(self.time_history))
         if last < entry.written:
             return True
-        start = self.time_history[max(entry.written, 1) - 1]
-        span = self.time_history[last - 1] - start
+        first = max(entry.written, 1)
+        start = self.time_history[first - 1]
+        highest = max([self.time_history[last - 1]]
+                      + [time for cycle, time in self.peaks if first <= cycle <= last])
+        span = highest - start
         age = (start - entry.send_time) & TIME_MASK
-        lowest = self.block.lowest_timeout
-        if age < NEGATIVE_AGE:
+        lowest = self.block.lowest_timeout + EXPIRY_SLACK
+        fresh = TIME_SPAN - SOURCE_LAG
+        if age < fresh - TIME_MARGIN_NS:
             return age + span + TIME_MARGIN_NS <= lowest
-        if age < NEGATIVE_AGE + TIME_MARGIN_NS:
+        if age < fresh + TIME_MARGIN_NS:
             return False
-        return age + span + TIME_MARGIN_NS <= (1 << TIME_BITS) + lowest
+        return age + span + TIME_MARGIN_NS <= TIME_SPAN + lowest
 
     def check_pending(self):
         for entry, cycle in self.pending_checks:
@@ -738,7 +1045,7 @@ class Block:
 
     def drain_cycles(self):
         """Cycles after which every queued operation has issued."""
-        return max(shard.backlog() for shard in self.shards)
+        return max(shard.backlog(self.cycle) for shard in self.shards)
 
     def barrier(self):
         """Idle until the register queue is empty; the exact cycle is lost after this."""

@@ -7,10 +7,13 @@ module rtt_lane_queue
   input  logic              scan_en,
   input  logic              push_valid,
   input  logic [LREC_W-1:0] push_record,
+  input  logic              push_step,
   input  logic              grant,
+  input  logic              clear_steps,
   output logic              head_valid,
   output logic              head_probe,
   output logic [LREC_W-1:0] head_record,
+  output logic              head_step,
   output logic              drop
 );
 
@@ -78,6 +81,30 @@ module rtt_lane_queue
 
   always_ff @(posedge head_gclk) begin
     head_record <= head_from_push ? push_record : storage[next_pointer];
+  end
+
+  // Step marks, kept apart from the gated words so that the end of a table
+  // flush can clear them all. The head's mark is low whenever the queue is empty.
+  logic [QUEUE_DEPTH-1:0] step_marks;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_marks <= '0;
+      head_step <= 1'b0;
+    end else begin
+      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+        if (accept && (write_pointer == POINTER_W'(entry))) begin
+          step_marks[entry] <= push_step;
+        end else if (clear_steps) begin
+          step_marks[entry] <= 1'b0;
+        end
+      end
+      if (head_load) begin
+        head_step <= head_from_push ? (accept & push_step) : step_marks[next_pointer];
+      end else if (clear_steps) begin
+        head_step <= 1'b0;
+      end
+    end
   end
 
   // storage, one gated clock per entry

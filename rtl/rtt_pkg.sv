@@ -89,6 +89,19 @@ package rtt_pkg;
   parameter int TABLE_CLEAR_CYCLES = 256;
   parameter int FLOW_CLEAR_CYCLES = 128;
 
+  // shard time rules, in ns: slot skew, the scrubber's slack above the
+  // timeout, the lag of a slow source that the shard follows, and the
+  // largest forward step that leaves the tables in place
+  parameter logic [TIME_W-1:0] SLOT_SKEW = 24'd4_096;
+  parameter logic [TIME_W-1:0] EXPIRY_SLACK = 24'd8_192;
+  parameter logic [TIME_W-1:0] SOURCE_LAG = 24'd65_536;
+  parameter logic [TIME_W-1:0] STEP_LIMIT = 24'd2_097_152;
+
+  // Table flush after a forward step, in cycles. Records from before the
+  // step may come for as long as the slot skew lasts, 6,144 cycles.
+  parameter int FLUSH_DRAIN_CYCLES = 16;
+  parameter int STALE_CYCLES = 8_192;
+
   // hash constants
   parameter logic [31:0] GOLDEN_RATIO = 32'h9e37_79b9;
   parameter logic [31:0] STAGE_SEED [5] = '{32'h243f_6a88, 32'h85a3_08d3, 32'h1319_8a2e, 32'h0370_7344, 32'ha409_3822};

@@ -42,18 +42,43 @@ module rtt_shard
     in_record_q <= in_record;
   end
 
-  // table clear after reset
-  logic       clearing;
-  logic [7:0] clear_row;
+  // Table clear after reset and after a forward step. A flush waits for the
+  // operations in flight to reach the tables before it clears them.
+  localparam int DRAIN_W = $clog2(FLUSH_DRAIN_CYCLES);
+
+  logic               clearing;
+  logic [7:0]         clear_row;
+  logic               flushing;
+  logic [DRAIN_W-1:0] drain_count;
+  logic               flush_request;
+  logic               flush_done;
+
+  assign flush_done = flushing & clearing & (clear_row == 8'(TABLE_CLEAR_CYCLES - 1));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       clearing <= 1'b1;
       clear_row <= '0;
-    end else if (clearing) begin
-      clear_row <= clear_row + 1'b1;
-      if (clear_row == 8'(TABLE_CLEAR_CYCLES - 1)) begin
-        clearing <= 1'b0;
+      flushing <= 1'b0;
+      drain_count <= '0;
+    end else begin
+      if (flush_request) begin
+        flushing <= 1'b1;
+        drain_count <= '0;
+      end else if (flush_done) begin
+        flushing <= 1'b0;
+      end
+      if (clearing) begin
+        clear_row <= clear_row + 1'b1;
+        if (clear_row == 8'(TABLE_CLEAR_CYCLES - 1)) begin
+          clearing <= 1'b0;
+        end
+      end else if (flushing) begin
+        drain_count <= drain_count + 1'b1;
+        if (drain_count == DRAIN_W'(FLUSH_DRAIN_CYCLES - 1)) begin
+          clearing <= 1'b1;
+          clear_row <= '0;
+        end
       end
     end
   end
@@ -62,13 +87,47 @@ module rtt_shard
   logic [LANES-1:0]             head_valid;
   logic [LANES-1:0]             head_probe;
   logic [LANES-1:0][LREC_W-1:0] head_record;
+  logic [LANES-1:0]             head_step;
   logic [LANES-1:0]             grant;
   logic [LANES-1:0]             drop;
 
+  // table stage results
+  logic [STAGES-1:0]             stage_hit;
+  logic [STAGES-1:0][TIME_W-1:0] stage_hit_age;
+  logic [STAGES-1:0]             stage_invalidated;
+  logic [STAGES-1:0]             stage_pass_done;
+  logic [STAGES-1:0]             stage_starved;
+
+  // shard time and the step test, defined below
+  logic              now_loaded;
+  logic [TIME_W-1:0] now;
+  logic [TIME_W-1:0] base;
+  logic [TIME_W-1:0] step_limit;
+  logic [TIME_W-1:0] previous_now;
+  logic              stale_window;
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_queue
     logic [LREC_W-1:0] arriving;
+    logic [TIME_W-1:0] arriving_lead;
+    logic [TIME_W-1:0] arriving_base_lead;
+    logic [TIME_W-1:0] arriving_previous_lead;
+    logic              far_ahead;
+    logic              far_behind;
+    logic              from_before;
 
     assign arriving = in_record_q[lane*LREC_W +: LREC_W];
+
+    // Mark a record that steps the time forward by the limit or more, or that
+    // lies further behind the shard's time than a slow source can fall. While
+    // records from before the last step may still come, neither a record near
+    // the time before it nor one far behind is marked.
+    assign arriving_lead = arriving[LREC_TIMESTAMP_LO +: TIME_W] - now;
+    assign arriving_base_lead = arriving[LREC_TIMESTAMP_LO +: TIME_W] - base;
+    assign arriving_previous_lead = arriving[LREC_TIMESTAMP_LO +: TIME_W] - previous_now;
+    assign from_before = stale_window & ((arriving_previous_lead <= EXPIRY_SLACK) | (arriving_previous_lead >= (TIME_W'(0) - EXPIRY_SLACK)));
+    assign far_ahead = (arriving_lead != '0) & ~arriving_lead[TIME_W-1]
+                     & ((arriving_lead >= step_limit) | (~arriving_base_lead[TIME_W-1] & (arriving_base_lead >= step_limit)));
+    assign far_behind = arriving_lead[TIME_W-1] & (arriving_lead < (TIME_W'(0) - SOURCE_LAG));
 
     rtt_lane_queue u_queue (
       .clk         (clk),
@@ -76,21 +135,38 @@ module rtt_shard
       .scan_en     (scan_en),
       .push_valid  (in_valid_q[lane] & (arriving[LREC_INSERT_REQ] | arriving[LREC_PROBE_REQ])),
       .push_record (arriving),
+      .push_step   (now_loaded & ((far_ahead & ~from_before) | (far_behind & ~stale_window))),
       .grant       (grant[lane]),
+      .clear_steps (flush_done),
       .head_valid  (head_valid[lane]),
       .head_probe  (head_probe[lane]),
       .head_record (head_record[lane]),
+      .head_step   (head_step[lane]),
       .drop        (drop[lane])
     );
   end
 
-  // Nothing issues while the tables clear.
+  // A marked record at a queue head starts a table flush, and nothing issues
+  // from then until the tables are clear.
+  assign flush_request = ~flushing & (head_step != '0);
+
+  // Give a scrubber that has waited long for its macro a cycle free of operations.
+  logic starve_hold;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      starve_hold <= 1'b0;
+    end else begin
+      starve_hold <= stage_starved != '0;
+    end
+  end
+
   rtt_arbiter #(
     .REQUESTERS (LANES)
   ) u_arbiter (
     .clk     (clk),
     .rst_n   (rst_n),
-    .enable  (~clearing),
+    .enable  (~clearing & ~flushing & ~flush_request & ~starve_hold),
     .request (head_valid),
     .grant   (grant)
   );
@@ -166,38 +242,117 @@ module rtt_shard
     issue_target <= insert_target;
   end
 
-  // shard time: 2 ns every 3 cycles, loaded by the first issued operation
-  // and then pulled forward by issued timestamps
-  logic [1:0]        phase;
-  logic              now_loaded;
-  logic [TIME_W-1:0] now;
-  logic [TIME_W-1:0] lead;
+  // Shard time: 2 ns every 3 cycles, loaded by the first issued operation,
+  // then moved to a timestamp that is ahead of it, or behind it by more than
+  // the slot skew but no more than a slow source can lag. After a step of
+  // more than the slot skew, records near the time before it, and records far
+  // behind, leave it alone while records from before the step may still come.
+  logic [1:0]              phase;
+  logic [TIME_W-1:0]       lead;
+  logic                    ahead;
+  logic                    lagging;
+  logic                    jump;
+  logic [TIME_W-1:0]       previous_lead;
+  logic [12:0]             stale_count;
+  logic                    stale;
+  logic [TIME_W-1:0]       step_timestamp;
+  logic [TIME_W-1:0]       now_ticked;
 
   assign lead = issue_timestamp - now;
+  assign ahead = (lead != '0) & ~lead[TIME_W-1];
+  assign lagging = (lead >= (TIME_W'(0) - SOURCE_LAG)) & (lead < (TIME_W'(0) - SLOT_SKEW));
+  assign previous_lead = issue_timestamp - previous_now;
+  assign stale_window = flushing | (stale_count != '0);
+  assign stale = stale_window & ((previous_lead <= EXPIRY_SLACK) | (previous_lead >= (TIME_W'(0) - EXPIRY_SLACK)));
+  assign jump = issue_valid & now_loaded & ~stale & ahead & (lead > SLOT_SKEW);
+  assign now_ticked = (phase == 2'd2) ? now + TIME_W'(2) : now;
+
+  // take the timestamp of the first marked head
+  always_comb begin
+    step_timestamp = head_record[LANES-1][LREC_TIMESTAMP_LO +: TIME_W];
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (head_step[lane]) begin
+        step_timestamp = head_record[lane][LREC_TIMESTAMP_LO +: TIME_W];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= '0;
       now_loaded <= 1'b0;
       now <= '0;
+      previous_now <= '0;
+      stale_count <= '0;
     end else begin
       phase <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
       if (issue_valid) begin
         now_loaded <= 1'b1;
       end
-      if (issue_valid && (!now_loaded || ((lead != '0) && !lead[TIME_W-1]))) begin
+      if (flush_request) begin
+        now <= step_timestamp;
+      end else if (issue_valid && (!now_loaded || (!stale && ahead) || (!stale_window && lagging))) begin
         now <= issue_timestamp;
+      end else begin
+        now <= now_ticked;
+      end
+      if (flush_request || jump) begin
+        previous_now <= now_ticked;
       end else if (phase == 2'd2) begin
-        now <= now + TIME_W'(2);
+        previous_now <= previous_now + TIME_W'(2);
+      end
+      if (flush_done || (jump && !flushing)) begin
+        stale_count <= 13'(STALE_CYCLES - 1);
+      end else if (stale_count != '0) begin
+        stale_count <= stale_count - 1'b1;
       end
     end
   end
 
+  // Reference count for the step test. It runs like the shard time but takes
+  // no forward moves, so the steps since every stage last finished a scrubber
+  // pass add up in its distance to the shard time.
+  logic [STAGES-1:0] passes_seen;
+  logic              round_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      base <= '0;
+      passes_seen <= '0;
+    end else begin
+      if (flush_request) begin
+        base <= step_timestamp;
+      end else if (issue_valid && !now_loaded) begin
+        base <= issue_timestamp;
+      end else if (round_done) begin
+        base <= now_ticked;
+      end else if (phase == 2'd2) begin
+        base <= base + TIME_W'(2);
+      end
+      if (flush_request || round_done) begin
+        passes_seen <= '0;
+      end else begin
+        passes_seen <= passes_seen | stage_pass_done;
+      end
+    end
+  end
+
+  assign round_done = &(passes_seen | stage_pass_done);
+
+  // step limit: the timeout and the scrubber's slack, at most the fixed limit
+  logic [TIME_W-1:0] timeout_slack;
+
+  assign timeout_slack = TIME_W'(timeout) + EXPIRY_SLACK;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_limit <= STEP_LIMIT;
+    end else begin
+      step_limit <= (timeout_slack < STEP_LIMIT) ? timeout_slack : STEP_LIMIT;
+    end
+  end
+
   // table stages
-  logic [STAGES-1:0]             stage_hit;
-  logic [STAGES-1:0][TIME_W-1:0] stage_hit_age;
-  logic [STAGES-1:0]             stage_invalidated;
-  logic [STAGES-1:0]             stage_pass_done;
 
   for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
     rtt_table_stage #(
@@ -220,8 +375,10 @@ module rtt_shard
       .timeout           (timeout),
       .hit               (stage_hit[stage]),
       .hit_age           (stage_hit_age[stage]),
+      .scrub_hold        (stale_window),
       .scrub_invalidated (stage_invalidated[stage]),
-      .scrub_pass_done   (stage_pass_done[stage])
+      .scrub_pass_done   (stage_pass_done[stage]),
+      .scrub_starved     (stage_starved[stage])
     );
   end
 

@@ -19,10 +19,12 @@ module rtt_table_stage
   input  logic [TIME_W-1:0]    op_timestamp,
   input  logic [TIME_W-1:0]    now,
   input  logic [TIMEOUT_W-1:0] timeout,
+  input  logic                 scrub_hold,
   output logic                 hit,
   output logic [TIME_W-1:0]    hit_age,
   output logic                 scrub_invalidated,
-  output logic                 scrub_pass_done
+  output logic                 scrub_pass_done,
+  output logic                 scrub_starved
 );
 
   localparam int MACROS = 4;
@@ -146,6 +148,7 @@ module rtt_table_stage
   // stages across the partition, and one cycle of delay does not matter.
   logic [TIME_W-1:0]    stage_now;
   logic [TIMEOUT_W-1:0] stage_timeout;
+  logic [TIME_W-1:0]    expiry_age;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -154,6 +157,8 @@ module rtt_table_stage
       stage_timeout <= timeout;
     end
   end
+
+  assign expiry_age = TIME_W'(stage_timeout) + EXPIRY_SLACK;
 
   always_ff @(posedge clk) begin
     stage_now <= now;
@@ -192,6 +197,55 @@ module rtt_table_stage
                   & ~(write_insert & (write_insert_entry[1:0] == head_macro));
   assign pending_pop = head_present & (head_cancelled | write_go);
 
+  // Entries matched by probes wait here for a free cycle of their macro, to
+  // be invalidated. A place is freed without a write when an insert rewrites
+  // its entry first.
+  localparam int CONSUME_DEPTH = 8;
+  localparam int CONSUME_POINTER_W = $clog2(CONSUME_DEPTH);
+
+  logic [CONSUME_DEPTH-1:0]                 consume_valid;
+  logic [CONSUME_DEPTH-1:0][ENTRY_ID_W-1:0] consume_entry;
+  logic [CONSUME_DEPTH-1:0]                 consume_rewritten;
+  logic [CONSUME_DEPTH-1:0]                 consume_ready;
+  logic                                     consume_go;
+  logic [CONSUME_POINTER_W-1:0]             consume_slot;
+  logic [ENTRY_ID_W-1:0]                    consume_write_entry;
+  logic [1:0]                               consume_macro;
+  logic                                     consume_push;
+  logic [CONSUME_POINTER_W-1:0]             consume_free_slot;
+  logic [CONSUME_POINTER_W:0]               consume_count;
+
+  // An operation, then a scrubber write, takes the macro first.
+  always_comb begin
+    for (int slot = 0; slot < CONSUME_DEPTH; slot++) begin
+      consume_rewritten[slot] = write_insert & (write_insert_entry == consume_entry[slot]);
+      consume_ready[slot] = consume_valid[slot]
+                          & ~consume_rewritten[slot]
+                          & ~op_uses[consume_entry[slot][1:0]]
+                          & ~(write_go & (head_macro == consume_entry[slot][1:0]));
+    end
+  end
+
+  // pick the first ready place, and the first free one for a new entry
+  always_comb begin
+    consume_slot = '0;
+    consume_free_slot = '0;
+    consume_count = '0;
+    for (int slot = CONSUME_DEPTH - 1; slot >= 0; slot--) begin
+      if (consume_ready[slot]) begin
+        consume_slot = CONSUME_POINTER_W'(slot);
+      end
+      if (!consume_valid[slot]) begin
+        consume_free_slot = CONSUME_POINTER_W'(slot);
+      end
+      consume_count = consume_count + (CONSUME_POINTER_W + 1)'(consume_valid[slot]);
+    end
+  end
+
+  assign consume_go = ~clearing & (consume_ready != '0);
+  assign consume_write_entry = consume_entry[consume_slot];
+  assign consume_macro = consume_write_entry[1:0];
+
   // scrubber reads in flight
   logic                        s0_valid;
   logic [ENTRY_ID_W-1:0]       s0_entry;
@@ -209,8 +263,12 @@ module rtt_table_stage
   logic [TIME_W-1:0]           s3_age;
   logic                        s3_expired;
 
-  assign s3_expired = s3_valid & s3_entry_valid & ~s3_age[TIME_W-1] & (s3_age[TIME_W-2:0] > stage_timeout);
-  assign pending_push = s3_expired & ~(s3_cancel | (write_insert & (write_insert_entry == s3_entry)));
+  // Ages from 2^24 less the source lag up count as negative: a send time
+  // slightly ahead of the shard's time is fresh.
+  assign s3_expired = s3_valid & s3_entry_valid & (s3_age > expiry_age) & (s3_age < (TIME_W'(0) - SOURCE_LAG));
+  // While records from before a step may still come, their entries look old
+  // against the new time, so the scrubber reads on but removes nothing.
+  assign pending_push = s3_expired & ~scrub_hold & ~(s3_cancel | (write_insert & (write_insert_entry == s3_entry)));
 
   // walker
   logic [ENTRY_ID_W-1:0]       walk_entry;
@@ -224,7 +282,26 @@ module rtt_table_stage
   assign read_go = ~clearing
                  & (pending_count <= (PENDING_POINTER_W + 1)'(PENDING_DEPTH - 5))
                  & ~op_uses[walk_macro]
-                 & ~(write_go & (head_macro == walk_macro));
+                 & ~(write_go & (head_macro == walk_macro))
+                 & ~(consume_go & (consume_macro == walk_macro));
+
+  // Count the cycles that the walker waits, and report every 64th so that the
+  // shard leaves a cycle free of operations.
+  logic [5:0] starve_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      starve_count <= '0;
+      scrub_starved <= 1'b0;
+    end else begin
+      if (clearing || read_go) begin
+        starve_count <= '0;
+      end else begin
+        starve_count <= starve_count + 1'b1;
+      end
+      scrub_starved <= ~clearing & ~read_go & (starve_count == '1);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -240,7 +317,8 @@ module rtt_table_stage
     end
   end
 
-  // SRAM requests: clear, operation, invalidation, then walker
+  // SRAM requests: clear, operation, scrubber invalidation, probe
+  // invalidation, then walker
   logic [MACROS-1:0]           sram_ce;
   logic [MACROS-1:0]           sram_we;
   logic [MACROS-1:0][7:0]      sram_addr;
@@ -259,10 +337,12 @@ module rtt_table_stage
         sram_ce[macro] <= clearing
                         | op_uses[macro]
                         | (write_go && (int'(head_macro) == macro))
+                        | (consume_go && (int'(consume_macro) == macro))
                         | (read_go && (int'(walk_macro) == macro));
         sram_we[macro] <= clearing
                         | (op_uses[macro] & mixed_insert)
-                        | (write_go && (int'(head_macro) == macro));
+                        | (write_go && (int'(head_macro) == macro))
+                        | (consume_go && (int'(consume_macro) == macro));
       end
       write_insert <= mixed_valid & mixed_insert;
     end
@@ -276,6 +356,8 @@ module rtt_table_stage
         sram_addr[macro] <= mixed_row;
       end else if (write_go && (int'(head_macro) == macro)) begin
         sram_addr[macro] <= head_entry[ENTRY_ID_W-1:2];
+      end else if (consume_go && (int'(consume_macro) == macro)) begin
+        sram_addr[macro] <= consume_write_entry[ENTRY_ID_W-1:2];
       end else begin
         sram_addr[macro] <= walk_entry[ENTRY_ID_W-1:2];
       end
@@ -387,21 +469,70 @@ module rtt_table_stage
 
   // probe read pipeline
   logic                        probe_request;
-  logic [1:0]                  probe_request_macro;
+  logic [ENTRY_ID_W-1:0]       probe_request_entry;
   logic                        probe1_valid;
-  logic [1:0]                  probe1_macro;
+  logic [ENTRY_ID_W-1:0]       probe1_entry;
   logic [ENTRY_W-2:0]          probe1_key;
   logic                        probe2_valid;
+  logic [ENTRY_ID_W-1:0]       probe2_entry;
+  logic                        probe2_rewritten;
   logic [ENTRY_W-1:0]          probe2_word;
   logic [ENTRY_W-2:0]          probe2_key;
   logic                        match_valid;
+  logic [ENTRY_ID_W-1:0]       match_entry;
+  logic                        match_rewritten;
   logic                        match_entry_valid;
   logic                        match_equal;
   logic [TIME_W-1:0]           match_age;
+  logic [ENTRY_ID_W-1:0]       hit_entry;
+  logic                        hit_rewritten;
   logic                        probe1_gclk;
   logic                        probe2_gclk;
   logic                        match_gclk;
   logic                        hit_gclk;
+
+  // An insert written after a probe read its entry replaces what the probe matched.
+  function automatic logic rewrites(input logic [ENTRY_ID_W-1:0] entry);
+    return write_insert & (write_insert_entry == entry);
+  endfunction
+
+  // A probe reading an entry that an earlier probe has matched, but not yet
+  // invalidated, must not match it again. The earlier probe either waits in
+  // the invalidation places or is still in this pipeline, where its own match
+  // is known only a few cycles later, so each such earlier probe is noted
+  // here and settled once its result is out.
+  logic [ENTRY_ID_W-1:0]       mixed_entry;
+  logic                        mixed_probe;
+  logic                        mixed_rewritten;
+  logic                        taken_waiting;
+  logic [4:1]                  taken_ahead;
+  logic                        request_taken;
+  logic [4:1]                  request_ahead;
+  logic                        probe1_taken;
+  logic [3:1]                  probe1_ahead;
+  logic                        probe2_taken;
+  logic [2:1]                  probe2_ahead;
+  logic                        match_taken;
+  logic                        match_ahead;
+  logic                        match_room;
+
+  function automatic logic consume_holds(input logic [ENTRY_ID_W-1:0] entry);
+    logic found;
+    found = 1'b0;
+    for (int slot = 0; slot < CONSUME_DEPTH; slot++) begin
+      found = found | (consume_valid[slot] & (consume_entry[slot] == entry));
+    end
+    return found;
+  endfunction
+
+  assign mixed_entry = {mixed_row, mixed_macro};
+  assign mixed_probe = mixed_valid & ~mixed_insert;
+  assign mixed_rewritten = rewrites(mixed_entry);
+  assign taken_waiting = consume_holds(mixed_entry) | (hit & ~hit_rewritten & (hit_entry == mixed_entry));
+  assign taken_ahead[4] = match_valid & ~match_rewritten & (match_entry == mixed_entry);
+  assign taken_ahead[3] = probe2_valid & ~probe2_rewritten & (probe2_entry == mixed_entry);
+  assign taken_ahead[2] = probe1_valid & (probe1_entry == mixed_entry);
+  assign taken_ahead[1] = probe_request & (probe_request_entry == mixed_entry);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -411,16 +542,19 @@ module rtt_table_stage
       match_valid <= 1'b0;
       hit <= 1'b0;
     end else begin
-      probe_request <= mixed_valid & ~mixed_insert;
+      probe_request <= mixed_probe;
       probe1_valid <= probe_request;
       probe2_valid <= probe1_valid;
       match_valid <= probe2_valid;
-      hit <= match_valid & match_entry_valid & match_equal & ~match_age[TIME_W-1] & (match_age[TIME_W-2:0] <= stage_timeout);
+      hit <= match_valid & match_entry_valid & match_equal & ~match_age[TIME_W-1] & (match_age[TIME_W-2:0] <= stage_timeout)
+           & ~match_taken & ~(match_ahead & hit) & match_room;
     end
   end
 
   always_ff @(posedge clk) begin
-    probe_request_macro <= mixed_macro;
+    probe_request_entry <= mixed_entry;
+    request_taken <= ~mixed_rewritten & taken_waiting;
+    request_ahead <= {4{~mixed_rewritten}} & taken_ahead;
   end
 
   rtt_clock_gate u_probe1_gate (
@@ -431,8 +565,10 @@ module rtt_table_stage
   );
 
   always_ff @(posedge probe1_gclk) begin
-    probe1_macro <= probe_request_macro;
+    probe1_entry <= probe_request_entry;
     probe1_key <= sram_wdata;
+    probe1_taken <= request_taken | (request_ahead[4] & hit);
+    probe1_ahead <= request_ahead[3:1];
   end
 
   // register the macro output before any compare
@@ -444,8 +580,12 @@ module rtt_table_stage
   );
 
   always_ff @(posedge probe2_gclk) begin
-    probe2_word <= sram_rdata[probe1_macro];
+    probe2_entry <= probe1_entry;
+    probe2_rewritten <= rewrites(probe1_entry);
+    probe2_word <= sram_rdata[probe1_entry[1:0]];
     probe2_key <= probe1_key;
+    probe2_taken <= probe1_taken | (probe1_ahead[3] & hit);
+    probe2_ahead <= probe1_ahead[2:1];
   end
 
   // compare signatures and take the age
@@ -457,12 +597,20 @@ module rtt_table_stage
   );
 
   always_ff @(posedge match_gclk) begin
+    match_entry <= probe2_entry;
+    match_rewritten <= probe2_rewritten | rewrites(probe2_entry);
     match_entry_valid <= probe2_word[ENTRY_VALID];
     match_equal <= probe2_word[ENTRY_SIGNATURE_LO +: SIGNATURE_W] == probe2_key[ENTRY_SIGNATURE_LO +: SIGNATURE_W];
     match_age <= probe2_key[ENTRY_TIME_LO +: TIME_W] - probe2_word[ENTRY_TIME_LO +: TIME_W];
+    match_taken <= probe2_taken | (probe2_ahead[2] & hit);
+    match_ahead <= probe2_ahead[1];
   end
 
-  // keep the age of a hit
+  // A match needs a free invalidation place after the one that the probe
+  // ahead may take.
+  assign match_room = (consume_count + (CONSUME_POINTER_W + 1)'(hit)) < (CONSUME_POINTER_W + 1)'(CONSUME_DEPTH);
+
+  // keep the age and the entry of a hit
   rtt_clock_gate u_hit_gate (
     .clk     (clk),
     .enable  (match_valid),
@@ -472,6 +620,35 @@ module rtt_table_stage
 
   always_ff @(posedge hit_gclk) begin
     hit_age <= match_age;
+    hit_entry <= match_entry;
+    hit_rewritten <= match_rewritten | rewrites(match_entry);
+  end
+
+  // invalidation places
+  assign consume_push = hit & ~hit_rewritten & ~rewrites(hit_entry);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      consume_valid <= '0;
+    end else begin
+      for (int slot = 0; slot < CONSUME_DEPTH; slot++) begin
+        if (clearing) begin
+          consume_valid[slot] <= 1'b0;
+        end else if (consume_push && (consume_free_slot == CONSUME_POINTER_W'(slot))) begin
+          consume_valid[slot] <= 1'b1;
+        end else if (consume_rewritten[slot] || (consume_go && (consume_slot == CONSUME_POINTER_W'(slot)))) begin
+          consume_valid[slot] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < CONSUME_DEPTH; slot++) begin
+      if (consume_push && (consume_free_slot == CONSUME_POINTER_W'(slot))) begin
+        consume_entry[slot] <= hit_entry;
+      end
+    end
   end
 
 endmodule

@@ -43,47 +43,38 @@ def test_timeout_write_is_capped():
     assert identity.value == model.ID_VALUE
 
 
-def expiry_block(wait):
-    """Entry at local time about 200 ns, stepped 5.8 ms forward, probed after wait cycles."""
+def probe_after(wait, timeout=1000, age=500):
+    """Entry left alone for `wait` cycles, then a probe whose own age fits the timeout."""
     block = started_block()
-    flows = flows_in_shard(1, 2)
-    client, server = flows[0]
-    send(block, 0, segment(client, server, seq=0, length=100, timestamp=200))
-    block.idle(10)
-    send(block, 1, segment(flows[1][1], flows[1][0], ack=5, timestamp=200 + 0x580000))
+    client, server = flows_in_shard(1, 1)[0]
+    block.write(0x0001, timeout)
+    block.idle(600)
+    send(block, 0, segment(client, server, seq=0, length=100, timestamp=1000))
     block.idle(wait)
-    # 2^24 + 10,000 ns after the insert, so the probe age is 10,000 ns
-    send(block, 2, segment(server, client, ack=100, timestamp=200 + (1 << 24) + 10000))
+    # stamped 2^24 ns on, so far behind the shard's time that the time follows it back
+    send(block, 2, segment(server, client, ack=100, timestamp=1000 + (1 << 24) + age))
     block.idle(3)
+    block.finish()
     return block
 
 
-def test_stepped_entry_is_scrubbed():
-    block = expiry_block(model.SCRUB_TWO_PASSES + 2 * model.PIPELINE_MARGIN)
-    block.finish()
+def test_entry_left_alone_is_scrubbed():
+    # past 1,000 + 8,192 ns by two slow passes (4,096 cycles, 2,731 ns) and the margins
+    block = probe_after(19_000)
     assert block.operations[-1].matches == 0
     assert block.samples == []
 
 
+def test_entry_within_the_slack_stays():
+    # 4,000 ns old: past the timeout, inside its slack
+    block = probe_after(6000)
+    assert block.operations[-1].matches == 1
+
+
 def test_scrub_race_is_refused():
+    # just past the timeout and its slack, less than two passes ago
     with pytest.raises(model.AmbiguousCase):
-        block = expiry_block(1000)
-        block.finish()
-
-
-def test_local_time_keeps_running():
-    # 1,000 ns timeout; about 6,000 idle cycles move local time 4,000 ns
-    block = started_block()
-    flow = flows_in_shard(3, 1)[0]
-    client, server = flow
-    block.write(0x0001, 1000)
-    block.idle(600)
-    send(block, 0, segment(client, server, seq=0, length=100, timestamp=1000))
-    block.idle(6000)
-    send(block, 1, segment(server, client, ack=100, timestamp=1000 + (1 << 24) + 500))
-    block.idle(3)
-    block.finish()
-    assert block.operations[-1].matches == 0
+        probe_after(14_500)
 
 
 def test_early_timestamp_does_not_step_time_back():
@@ -94,3 +85,161 @@ def test_early_timestamp_does_not_step_time_back():
     send(block, 0, segment(flows[1][0], flows[1][1], seq=0, length=100, timestamp=1000))
     block.idle(3)
     assert block.shards[0].time >= 1010
+
+
+def stepped_block(amount, gap=2):
+    """Insert at 5,000 ns, then a probe stamped `amount` ns ahead of real time."""
+    block = started_block()
+    client, server = flows_in_shard(2, 1)[0]
+    send(block, 0, segment(client, server, seq=0, length=100, timestamp=5000))
+    block.idle(gap)
+    stamp = 5000 + 2 * (gap + 1) // 3 + amount
+    send(block, 1, segment(server, client, ack=7, timestamp=stamp))
+    return block, stamp
+
+
+def test_slow_source_is_followed_back():
+    block, stamp = stepped_block(-10_000)
+    block.idle(3)
+    shard = block.shards[2]
+    assert shard.flushes == []
+    assert abs(shard.time - stamp) < 8
+
+
+def test_behind_within_skew_leaves_time():
+    block, stamp = stepped_block(-4000)
+    block.idle(3)
+    assert block.shards[2].time > stamp + 3900
+
+
+def test_step_flushes_and_stalls():
+    # the step record arrives at cycle t and is head at t + 1, where the
+    # arbiter stops, and grants again at t + 274
+    block, _ = stepped_block(1_100_000)
+    arrival = block.cycle
+    client, server = flows_in_shard(2, 1)[0]
+    for index in range(9):
+        send(block, 1, segment(client, server, seq=1000 + index, length=10,
+                               timestamp=1_110_000 + index))
+    block.idle(400)
+    shard = block.shards[2]
+    assert [flush.cycle for flush in shard.flushes] == [arrival + 1]
+    issued = [operation.cycle for operation in block.operations if operation.shard == 2]
+    assert issued[1] == arrival + 1 + model.FLUSH_CYCLES
+    assert all(not arrival < cycle < arrival + 1 + model.FLUSH_CYCLES for cycle in issued)
+
+    # the step's own probe finds the tables cleared, and lane 1 held it and seven more
+    assert block.operations[1].kind == "probe" and block.operations[1].matches == 0
+    assert counter(block, 2, "QUEUE_DROPS1") == 2
+
+
+def test_far_behind_flushes():
+    block, _ = stepped_block(-70_000)
+    block.idle(3)
+    assert len(block.shards[2].flushes) == 1
+
+
+def test_step_below_the_limit_is_followed():
+    block, stamp = stepped_block(900_000)
+    block.idle(3)
+    assert block.shards[2].flushes == []
+    assert abs(block.shards[2].time - stamp) < 8
+
+
+def test_steps_that_add_up_depend_on_the_passes():
+    # two steps of 600 us, each below the step size of 1,008,192 ns: whether
+    # the second flushes rests on whether every stage ended a pass between
+    block, stamp = stepped_block(600_000)
+    block.idle(1000)
+    client, server = flows_in_shard(2, 1)[0]
+    with pytest.raises(model.AmbiguousCase):
+        send(block, 2, segment(server, client, ack=9, timestamp=stamp + 600_000 + 667))
+
+
+def test_steps_two_passes_apart_are_followed():
+    block, stamp = stepped_block(600_000)
+    block.idle(model.SCRUB_TWO_PASSES + model.PIPELINE_MARGIN)
+    client, server = flows_in_shard(2, 1)[0]
+    wait = model.SCRUB_TWO_PASSES + model.PIPELINE_MARGIN + 1
+    send(block, 2, segment(server, client, ack=9, timestamp=stamp + 600_000 + 2 * wait // 3))
+    block.idle(3)
+    assert block.shards[2].flushes == []
+
+
+def test_record_from_before_the_step_leaves_time():
+    block, stamp = stepped_block(1_100_000)
+    block.idle(400)
+    shard = block.shards[2]
+    before = shard.time
+    client, server = flows_in_shard(2, 1)[0]
+
+    # a late slot still carries the time from before the step
+    send(block, 3, segment(server, client, ack=11, timestamp=5000 + 2 * block.cycle // 3 - 2000))
+    block.idle(3)
+    assert len(shard.flushes) == 1
+    assert shard.time - before < 8
+
+
+def test_forward_move_opens_a_window():
+    # a move of 10 us opens a stale window: a record far behind is neither
+    # marked nor followed inside it, and flushes once it has closed
+    block, stamp = stepped_block(10_000)
+    block.idle(3)
+    shard = block.shards[2]
+    window = shard.windows[-1]
+    assert window.last - window.first == model.STALE_CYCLES - 2
+    client, server = flows_in_shard(2, 1)[0]
+    block.idle(100)
+    send(block, 2, segment(server, client, ack=9, timestamp=stamp - 200_000))
+    block.idle(3)
+    assert shard.flushes == []
+    assert abs((shard.time & model.TIME_MASK) - stamp) < 200
+    block.idle(window.last - block.cycle)
+    send(block, 2, segment(server, client, ack=9, timestamp=stamp - 200_000))
+    block.idle(3)
+    assert len(shard.flushes) == 1
+
+
+def test_move_within_the_skew_opens_no_window():
+    block, _ = stepped_block(4000)
+    block.idle(3)
+    assert block.shards[2].windows == []
+
+
+def test_lagging_record_in_a_window_leaves_time():
+    block, stamp = stepped_block(10_000)
+    block.idle(100)
+    client, server = flows_in_shard(2, 1)[0]
+    send(block, 2, segment(server, client, ack=9, timestamp=stamp + 66 - 20_000))
+    block.idle(3)
+    assert abs((block.shards[2].time & model.TIME_MASK) - stamp) < 200
+
+
+def test_scrubber_holds_in_a_window():
+    # A move of 9 us, below the step size of 9,192 ns, soon ages the entry
+    # past 1,000 + 8,192 ns, but the window holds the scrubber, so a probe
+    # far behind still finds it.
+    block = started_block()
+    client, server = flows_in_shard(1, 1)[0]
+    block.write(0x0001, 1000)
+    block.idle(600)
+    send(block, 0, segment(client, server, seq=0, length=100, timestamp=1000))
+    block.idle(2)
+    send(block, 1, segment(server, client, ack=9, timestamp=10_002))
+    block.idle(model.SCRUB_TWO_PASSES + 2 * model.PIPELINE_MARGIN)
+    send(block, 2, segment(server, client, ack=100, timestamp=1000 + 500))
+    block.idle(3)
+    block.finish()
+    assert block.operations[-1].matches == 1
+
+
+def test_held_macro_is_refused():
+    # probes that all use macro 0 of stage 0 keep its walker from reading
+    block = started_block()
+    client, server = flows_in_shard(0, 1)[0]
+    record = model.lane(segment(server, client, ack=0))
+    keys = (key for key in range(1 << 20)
+            if model.stage_hash(record.a, record.b, record.c, key, record.direction ^ 1, 0)[0] >> 8 == 0)
+    with pytest.raises(model.AmbiguousCase):
+        for _ in range(model.STARVED_CYCLES):
+            send(block, 0, segment(server, client, ack=next(keys), timestamp=1000))

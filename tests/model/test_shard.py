@@ -108,7 +108,7 @@ def test_retransmission_into_original_stage():
             assert matches == 2 and rtts == []
 
 
-def test_repeated_ack_after_overwrite_is_duplicate():
+def test_repeated_ack_after_overwrite_misses():
     block = started_block()
     flows = flows_in_shard(0, 9)
     flow = flows[0]
@@ -150,10 +150,39 @@ def test_repeated_ack_after_overwrite_is_duplicate():
     block.idle(3)
     assert issued(block, "insert")[-1].stage == 0
 
-    # a later segment carrying ACK X finds the stage-1 copy alone
+    # ACK X used up both copies, so a later segment carrying it finds nothing
     send(block, 1, segment(server, client, seq=9, ack=ack_x, length=20, timestamp=1800))
     block.idle(4)
-    assert issued(block, "probe")[-1].matches == 1
+    assert issued(block, "probe")[-1].matches == 0
+    assert counter(block, 0, "PROBE_MISSES") == 1
+    assert counter(block, "top", "EST_DUPLICATES") == 0
+    assert len(block.samples) == 1
+
+
+def test_repeat_on_the_next_cycle_misses():
+    block = started_block()
+    flow = flows_in_shard(1, 1)[0]
+    send(block, 0, data_slot(flow, 100, 4000, length=10))
+    block.idle(100)
+    block.step([ack_slot(flow, 110, 4100), ack_slot(flow, 110, 4100), None, None])
+    block.idle(3)
+    assert [probe.matches for probe in issued(block, "probe")] == [1, 0]
+    assert counter(block, 1, "PROBE_MISSES") == 1
+    assert len(block.samples) == 1
+
+
+def test_repeat_after_a_retransmission_is_duplicate():
+    block = started_block()
+    flow = flows_in_shard(3, 1)[0]
+    send(block, 0, data_slot(flow, 100, 4000, length=10))
+    block.idle(100)
+    send(block, 1, ack_slot(flow, 110, 4100))
+    block.idle(10)
+    send(block, 0, data_slot(flow, 100, 4200, length=10))
+    block.idle(10)
+    send(block, 2, ack_slot(flow, 110, 4300))
+    block.idle(3)
+    assert [probe.matches for probe in issued(block, "probe")] == [1, 1]
     assert counter(block, "top", "EST_DUPLICATES") == 1
     assert len(block.samples) == 1
 

@@ -382,7 +382,12 @@ if {$utilization ne "" && $stage eq "2_1_floorplan"} {
   set blocked [expr {$core_area - $row_area}]
   set start [expr {100.0 * ($cell_area + $blocked) / $core_area}]
   set side_ratio [expr {double([$core dx]) / [$core dy]}]
-  expect {abs($start - $utilization) <= 1.0} "starting utilization [format %.1f $start]% (target $utilization%, cells [format %.0f $cell_area] um2, no rows on [format %.0f $blocked] um2)"
+  if {[info exists ::env(CORE_SIDE)]} {
+    puts "starting utilization [format %.1f $start]% in the core of RTL freeze (sized at $utilization%, cells [format %.0f $cell_area] um2, no rows on [format %.0f $blocked] um2)"
+    expect {abs([um [$core dx]] - $::env(CORE_SIDE)) < 0.001} "core side [format %.2f [um [$core dx]]] um, as at RTL freeze ($::env(CORE_SIDE) um)"
+  } else {
+    expect {abs($start - $utilization) <= 1.0} "starting utilization [format %.1f $start]% (target $utilization%, cells [format %.0f $cell_area] um2, no rows on [format %.0f $blocked] um2)"
+  }
   expect {abs($side_ratio - 1.0) <= 0.02} "near-square core [format %.2f [um [$core dx]]] x [format %.2f [um [$core dy]]] um"
 }
 

@@ -8,8 +8,11 @@ DONT_USE_CELLS = DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7
 export SYNTH_BLACKBOXES
 export LVT_INSTANCES = *u_mix_line.*
 
-# Floorplan
+# Floorplan. The core side is the one sized at RTL freeze from 63% starting utilization, and the
+# outline stays there: the later mend of the shard time and of repeated ACKs added cells, which now
+# start at a higher utilization in the same core.
 export CORE_UTILIZATION = 63
+export CORE_SIDE = 208.44
 export CORE_MARGIN = 1.08
 export MACRO_HALO = 1.08
 export PIN_CHANNEL = 6.48
@@ -48,6 +51,11 @@ export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 40
 export CTS_MAX_SKEW = 20
 export CTS_DETACHED_MACROS = fakeram_256x64
+# Mean register insertion at SS on the tree stage's estimated wires that the top is balanced to,
+# that of the partition of release 1.2, and the buffer that delays the root towards it
+export CLOCK_INSERTION = 372
+export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+export CLOCK_DELAY_UNIT = 25
 
 # Routing and fill
 export ROUTE_SETUP_MARGIN = 5

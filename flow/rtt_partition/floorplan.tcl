@@ -48,6 +48,9 @@ set target [expr {$::env(CORE_UTILIZATION) / 100.0}]
 for {set bands 1} {$bands <= $groups} {incr bands} {
   set keepout_area [expr {($groups * $group_width + $bands * $halo) * ($band_height + 2 * $halo)}]
   set side [expr {sqrt(($cell_area + $keepout_area) / $target)}]
+  if {[info exists ::env(CORE_SIDE)]} {
+    set side $::env(CORE_SIDE)
+  }
   set per_band [expr {min($groups, int(floor(($side - $halo - $tap_gap) / $group_width)))}]
   set height [expr {$::env(BAND_OFFSET) + $bands * $band_height + ($bands - 1) * $street + $halo + $tap_gap}]
   if {$per_band * $bands >= $groups && $height <= $side} break

@@ -38,7 +38,7 @@ route-estimate: partition-route-estimate top-route-estimate
 
 # Hand-off views of both levels for chip integration, as doc/integration.rst lists them
 HANDOFF = $(BUILD)/handoff
-handoff: partition-gds partition-abstract top-gds
+handoff: partition-gds partition-abstract top-gds macro-views
 	flow/handoff.sh $(HANDOFF)
 
 # Bus plan of the routed top, measured into doc/bus_plan.rst
@@ -278,7 +278,8 @@ bus-plan: FORCE
 	$(call pnr_run,flow/bus_plan.tcl,$(LOG_DIR)/bus_plan.log)
 	@grep -E '^bus plan: (wrote|[0-9]+ feedthroughs)' $(LOG_DIR)/bus_plan.log
 
-# Run a script of your own in the level's settings, for example make DESIGN_NAME=rtt_top tcl SCRIPT=query.tcl
+# Run a script of your own in the level's settings, for example make DESIGN_NAME=rtt_top tcl SCRIPT=query.tcl.
+# It reads the slow and the fast corner together, as the stages from the clock tree on do.
 tcl: FORCE
-	$(PNR) $(SCRIPT)
+	$(both_corners) $(PNR) $(SCRIPT)
 endif

@@ -70,7 +70,30 @@ if {$mode eq "func"} {
   }
 }
 
-# Write the constraints of this mode as the timer reads them
+# Write the constraints of this mode as the timer reads them, on the routed tree and its extracted
+# wires at both corners, so that the port budgets count from the register nearest the mean clock
+# arrival at both corners and not from the ideal edge at the clock pin
+set ::clock_tree_built 1
+read_spef $::env(RESULTS_DIR)/6_final.spef
 read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 write_sdc $folder/${level}_$mode.sdc
-puts "$level: wrote ${level}_$mode.sdc from $::env(SDC_FILE)"
+
+# Take the library off each driving cell. With both corners loaded, write_sdc names the slow
+# library, which a session at the fast corner cannot find, and the cell alone is found at either.
+set file [open $folder/${level}_$mode.sdc]
+set constraints [regsub -all -line {^set_driving_cell -library \S+ } [read $file] {set_driving_cell }]
+close $file
+set file [open $folder/${level}_$mode.sdc w]
+puts -nonewline $file $constraints
+close $file
+
+# Check that every port delay counts from a register
+set delays [lsearch -all -inline -regexp [split $constraints "\n"] {^set_(input|output)_delay }]
+set ideal [lsearch -all -not -regexp $delays {-reference_pin }]
+if {![llength $delays] || [llength $ideal]} {
+  puts "$level: FAIL: [llength $ideal] of [llength $delays] port delays in ${level}_$mode.sdc count from the clock pin"
+  exit 1
+}
+regexp {\-reference_pin \[get_pins \{?(.+?)\}?\] } [lindex $delays 0] -> reference
+puts "$level: wrote ${level}_$mode.sdc from $::env(SDC_FILE), [llength $delays] port delays from $reference"

@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before any design work against the requirements alone, by working concrete cases through it.
 Each row below is a case that broke the plan, the change that followed, and the test or run that now covers it.
-Rows R13 to R16 come from a second reading of the plan and the requirements, R17 from the tests written for the scrubber, R18 to R25 from a review of the changed floorplan, bus plan, clock, scan and power sections, R26 to R33 from a review of the clock trees, bank channels, register block, split crossbar stations, power grid and latencies as revised during closure, R34 to R45 from a review of the top's clock steps and its repair on routed wires in the ECO, R46 to R51 from a review of the ECO's register sizing and copied clock parents, and R52 to R57 from a review of the ECO changes that followed release 1.1.
+Rows R13 to R16 come from a second reading of the plan and the requirements, R17 from the tests written for the scrubber, R18 to R25 from a review of the changed floorplan, bus plan, clock, scan and power sections, R26 to R33 from a review of the clock trees, bank channels, register block, split crossbar stations, power grid and latencies as revised during closure, R34 to R45 from a review of the top's clock steps and its repair on routed wires in the ECO, R46 to R51 from a review of the ECO's register sizing and copied clock parents, R52 to R57 from a review of the ECO changes that followed release 1.1, R58 to R62 from cases worked against the interface with legal input after release 1.2, and R63 to R71 from a review of the shard time, table flush and probe invalidations that mend them, and of the layout runs that followed.
 Bench runs are named by their ``+test=`` value in ``designs/rtt_top.json``.
 
 .. list-table::
@@ -53,8 +53,8 @@ Bench runs are named by their ``+test=`` value in ``designs/rtt_top.json``.
    * - R8
      - Send times wrap after 2^24 ns, so an entry matched and left alone revives 16.8 ms later for a new ACK with the same number. A timeout of 2^24 ns or more keeps every entry live.
      - serious
-     - A scrubber invalidates expired entries on idle macro cycles, and the timeout register is capped at 2^23 - 1 ns.
-     - bench ``expiry``: timestamps step past 2^24 ns and the stale entry gives no sample, and two entries expire in every stage of every shard; bench ``scrub``: planted entries probed again 2^24 + 300 ns after their send time give no sample; a write above the cap reads back capped
+     - A scrubber invalidates expired entries on idle macro cycles, and the timeout register is capped at 2^23 - 1 ns. A probe also invalidates what it matched (R58 to R61).
+     - bench ``expiry``: timestamps step past 2^24 ns, which now clears the tables, and the stale entry gives no sample, and two entries expire in every stage of every shard; bench ``scrub``: planted entries probed again 2^24 + 300 ns after their send time give no sample; a write above the cap reads back capped
    * - R9
      - A parser record in the first cycle after ``rst_n`` rises meets units still held by the synchronizer and tree, and is lost without being counted.
      - moderate
@@ -78,13 +78,13 @@ Bench runs are named by their ``+test=`` value in ``designs/rtt_top.json``.
    * - R13
      - A segment and its retransmission sit in two stages. The ACK matches twice and yields nothing, so the row's tag stays at an older ACK. Once another flow overwrites one copy, a repeat of that ACK matches once and yields a false sample that the duplicate test does not catch.
      - serious
-     - A probe with two or more matches sends a tag-only update, which stores the ACK's tag without touching SRTT or RTTVAR, so the repeat is dropped as a duplicate.
-     - bench ``retransmit``: the repeated ACK after the overwrite is counted in ``EST_DUPLICATES`` and not exported
+     - A probe with two or more matches sends a tag-only update, which stores the ACK's tag without touching SRTT or RTTVAR. Since R60 the probe also invalidates both copies, so the repeat finds nothing.
+     - bench ``retransmit``: the repeated ACK after the overwrite misses and is counted in ``PROBE_MISSES``, and nothing is exported
    * - R14
      - Time enters only as timestamps of records, so the scrubber's time stops when traffic stops and an entry never expires. Queues can also serve a later timestamp before an earlier one, which makes a fresh entry look 2^24 ns old.
      - serious
-     - Each shard keeps its own nanosecond count, 2 ns every 3 cycles, moved forward by issued timestamps, and ages of 2^23 or more count as negative and fresh.
-     - bench ``expiry``: an insert, about 5,200 idle cycles, then an ACK stamped 2^24 ns and more after it gives no sample; lanes out of order keep the fresh entry; four-state run and model test of the time loaded from the first operation
+     - Each shard keeps its own nanosecond count, 2 ns every 3 cycles, moved by issued timestamps, and ages near 2^24 count as negative and fresh. R58 to R61 changed the rules of both.
+     - bench ``expiry``: an insert, about 18,000 idle cycles, then an ACK stamped 2^24 ns and more after it gives no sample; lanes out of order keep the fresh entry; four-state run and model test of the time loaded from the first operation
    * - R15
      - The scrubber reads an expired entry, an insert then writes the same row, and the scrubber's late write invalidates the new entry.
      - serious
@@ -300,3 +300,73 @@ Bench runs are named by their ``+test=`` value in ``designs/rtt_top.json``.
      - minor
      - Mended in ``8b3c12e``.
      - reading of ``flow/eco.tcl`` and ``flow/lib/clock.tcl``
+   * - R58
+     - A timestamp step forward of 2^23 ns or more leaves every later timestamp behind the shard's time, which never stepped back, so the scrubber ages each new entry 2^24 ns less the step and removes it within a pass. After a step of 2^23 + 2^22 ns no probe gave a sample until reset (none from 3,968 probes with 40 connections).
+     - serious
+     - The shard's time follows a record behind it by more than the slot skew of 4,096 ns and at most 65,536 ns. A record further behind, or ahead by the step size or more, clears the tables before it issues (a table flush of 273 cycles) and sets the time.
+     - bench ``step``: the one-flow case and the 40-connection run with the step in mid-traffic give samples after the step; unit ``rtt_shard_tb``: steps back by 4,096, 4,097, 65,536 and 65,537 ns
+   * - R59
+     - The scrubber expired an entry only while its age lay between the timeout and 2^23 ns. At ``TIMEOUT`` = 2^23 - 1 that window is empty, near it shorter than a pass, and a forward step can carry an age past it at once, so the entry matched again 2^24 ns after its write (one sample of 100 ns in every bank).
+     - serious
+     - The scrubber expires ages above the timeout plus 8,192 ns and below 2^24 less 65,536 ns, which leaves at least 8.3 ms at any ``TIMEOUT``. Steps that reach the step size, the timeout plus 8,192 ns but at most 2^21 ns, alone or added up before every stage finishes a pass, flush the tables.
+     - bench ``step``: inputs a and b give no sample; unit ``rtt_shard_tb``: the scrubber at the largest timeout, and steps at and 1 ns below the limit
+   * - R60
+     - A probe left its entry valid, so a repeated ACK matched again, and the estimator's one tag per direction dropped it only when no other ACK of that direction had reached the row in between. A repeat of K1 behind K2 gave a third, longer sample, also when K2 came from another connection sharing the row.
+     - serious
+     - A probe invalidates every entry it matched. The invalidation waits in one of 8 places per stage for a free cycle of its macro, and each probe is compared with the places and with the four probes ahead of it in the stage, so that a repeat at any distance misses unless its data was inserted again.
+     - bench ``repeats``: eight rounds give 16 samples and the repeats miss, also 1 to 8 cycles behind; unit ``rtt_shard_tb``: repeats at 1 to 12 and 3,000 cycles, an insert between, another flow's insert onto a waiting invalidation
+   * - R61
+     - The scrubber aged entries against the shard's time, which the most advanced slot sets, with no allowance for slot skew: with slot 0 running 3,000 ns behind and ``TIMEOUT`` = 5,000, six of ten ACKs within the timeout found their entries removed.
+     - serious
+     - The interface bounds the slot skew at 4,096 ns and a slow source's lag, and the scrubber keeps a slack of 8,192 ns above the timeout for both and for the queue time.
+     - bench ``skew``: all ten ACKs give samples
+   * - R62
+     - The hand-off SDC files were written without the built tree, so every port delay counted from the ideal edge at the clock pin and a timer reading them with the tree found hold short on every input at FF and the sample outputs short at SS.
+     - moderate
+     - See :doc:`../runs/shard_time_mend`.
+     - ``make handoff`` and a read-back of its SDC files
+   * - R63
+     - Only 24 bits of time reach the shard, so a step of 2^24 ns plus a few hundred looks like a small step and old entries match again with small ages.
+     - serious
+     - None in the design. The lane record's 187 bits, which the requirements fix, carry 24 bits of time. The interface states the steps that are not seen.
+     - reading of the interface
+   * - R64
+     - A step below the step size that reaches one slot up to the slot skew before another made the other slot's records look far behind, which flushed the tables or moved the time back and forth, and the entries of those records were scrubbed against the new time. The band for records from before a step was narrower than the skew, and covered only the last flush.
+     - serious
+     - Every forward move of the time by more than the slot skew opens a window of 8,191 cycles. In it, a record within 8,192 ns of the time before the move, and one behind by more than the slot skew, neither marks a step nor moves the time, and the scrubbers invalidate nothing.
+     - unit ``rtt_shard_tb``: records from before a step inside and after the window; bench ``step``: a slot left on the old time for 5 us
+   * - R65
+     - Traffic that keeps one macro of a stage busy holds its scrubber without bound, so an entry left alone for 16.7 ms looks fresh again.
+     - moderate
+     - When a stage's walker has not read for 64 cycles, the shard grants nothing for one cycle, which bounds a pass at 53.2 us under any traffic.
+     - none in the benches, which keep no macro busy that long; the model refuses such traffic
+   * - R66
+     - The slow-source tolerance counted the lag over clock time instead of the time in which the timestamps advance by the timeout, and left nothing for queue time. A record that waits through a flush broke the ``TIMEOUT`` ordering window. Whether steps that add up reach the step size depends on scrubber progress that the ports do not show.
+     - moderate
+     - The interface gives the tolerance as 4,000 ns over an advance of the timeout, widens the ``TIMEOUT`` window by 273 cycles for each flush waited through, and says where the order is free.
+     - reading of the interface
+   * - R67
+     - A repeat still gives a sample when its data was inserted again in between (a third copy after a tag-only update on an unsampled row, or a further retransmission and another ACK of the row), and when a stage's 8 invalidation places are full.
+     - moderate
+     - None: one 11-bit tag per direction cannot tell connections apart, and the places fill only under traffic that keeps one macro busy. The interface states each case.
+     - reading of the interface
+   * - R68
+     - The plan did not describe the shard's time, the flush, the invalidation places and their compares, nor their cells and latencies.
+     - moderate
+     - The plan has a Shard section with them.
+     - reading of the plan
+   * - R69
+     - At the end of a scrubber round the reference count took the time as it stood before the edge, so it lagged 2 ns when the time ticked on that edge and a step 1 ns below the limit cleared the tables.
+     - minor
+     - It takes the value that the time takes at that edge.
+     - unit ``rtt_shard_tb``: a step 1 ns below the limit after a completed round
+   * - R70
+     - Sized from 63% starting utilization, the partition with the mend's cells grew to 214.92 um, above the outline of RTL freeze (at most 44,400 um2).
+     - moderate
+     - The core keeps the 208.44 um side of RTL freeze and starts at 65.3%.
+     - ``make check-floorplan``; sign-off ``goals``
+   * - R71
+     - The partition's tree came out 21 ps shallower as routed, and the top, whose tree builder places the partitions' clock pins by their views only roughly, clocked its register-bus stations 52 ps after the partitions' port registers: the bus missed setup by 25 ps after the ECO.
+     - serious
+     - The partition's clock tree stage delays its root by whole buffers to a mean register insertion of 372 ps on estimated wires, that of release 1.2's partition.
+     - the top's ECO and final reports; flat timing

@@ -5,9 +5,8 @@ This page is for the team that places Ashtabula-RTT in the switch pipe.
 The block is one top level, ``rtt_top``, with four copies of the hardened partition ``rtt_partition`` inside it, turned R0, MY, MX and R180 so that their pin corners meet at the centre of the cluster.
 You receive it as the views below, which ``make handoff`` builds.
 
-The design is not signed off yet.
-The partition passes every sign-off check, but the top's detailed route still leaves router violations around the cluster centre, so the top's timing, DRC, LVS and IR figures below will change when its route closes.
-Every figure names the run that made it, and the ones that the closure work will change are marked (open).
+Release 1.2, the layout of commit ``8884a1f``, is signed off.
+One run of ``make signoff`` on a clean checkout of that commit gave SIGNOFF PASS for ``rtt_partition`` and for ``rtt_top``, and its flat timing, target checks and scan shift passed (:doc:`../runs/release_1_2`).
 
 Views
 -----
@@ -64,7 +63,7 @@ From a clean checkout it first builds both levels to GDS, and where no sign-off 
      - one set of RC rules for all three corners
      - the sign-off ``parasitics`` check
    * - ``rtt_top_func.sdc``, ``rtt_top_shift.sdc``, and the same for ``rtt_partition``
-     - each level's constraints as the timer reads them from ``constraints/LEVEL.sdc`` with ``MODE`` set
+     - each level's constraints as the timer reads them from ``constraints/LEVEL.sdc`` with ``MODE`` set, on the routed tree, so that every port delay counts from a register's clock pin
      - ``flow/handoff_views.tcl``
      - ``func`` (666.67 ps), ``shift`` (10 ns)
      - the sign-off ``sdc``, ``exceptions`` and ``constrained`` checks of the source constraints
@@ -75,9 +74,13 @@ From a clean checkout it first builds both levels to GDS, and where no sign-off 
      - ``make check-floorplan`` holds the pin order and sides
 
 The parasitics are the sign-off command's, not the single file that the flow's final stage writes (``6_final.spef``), because they are what the sign-off and flat timing judged the design on, so your timing starts from the same wires as the signed figures.
-The flow's file is extracted from the router's own database and, on the top, with the faults of the unfinished route allowed, and it also feeds the partition's timing views.
+The flow's file is extracted from the router's own database, and it also feeds the partition's timing views.
 ASAP7 has one set of RC rules, so the three corner files are the same, and the corner lies in the Liberty files alone.
 They are named by corner so that your scripts read them as they would read a kit with several.
+
+The port delays in the SDC files count from the clock pin of the one register whose arrival on the routed tree lies nearest the mean arrival of the level's registers at both SS and FF, by ``-reference_pin``, so you must read them with propagated clocks on the routed layout.
+``make handoff`` prints that register in its line for each file.
+On the release 1.2 layout it is ``u_regs.csr_req_q[1]`` at the top and ``u_shard.in_record_q[565]`` in the partition, within 0.4 ps of the mean at both corners on the sign-off parasitics, and the files read back with the sign-off parasitics give every port's slack within 2 ps of the sign-off figures.
 
 For timing across both levels, read both netlists, link the top, and read each level's parasitics, the partition's once for every instance with ``read_spef -path u_partition_K`` (``make flat-timing`` does this).
 The top's own sign-off times the partition through its Liberty views only.
@@ -99,8 +102,8 @@ On the layout of ``8884a1f`` the top's ``drc`` and ``lvs`` pass on the merged fi
 Pins
 ----
 
-Every pin of the top is on the south edge, on M5, from west to east in this order (``rtt_top_pins.csv`` has each one).
-The figures are from the layout of commit ``f139eb1``.
+Every signal pin of the top is on the south edge, on M5, from west to east in this order (``rtt_top_pins.csv`` has each one).
+The figures are from the release 1.2 layout, as ``make handoff`` writes them at commit ``11742e9``, which keeps the layout of ``8884a1f``.
 
 .. list-table::
    :header-rows: 1
@@ -123,19 +126,19 @@ The figures are from the layout of commit ``f139eb1``.
      - 218.2
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
      - 83
-     - 219.6
-     - 365.1
+     - 430.2
+     - 466.9
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - 81
-     - 366.9
-     - 509.0
+     - 467.3
+     - 503.2
    * - ``sample_valid``, ``sample_data``
      - 388
-     - 510.1
-     - 683.5
+     - 503.6
+     - 677.0
 
-The parser fields run in record order, each from bit 0 up, with the four slots of each bit side by side (bit 4i + s of a port is bit i of slot s), 0.24 um apart with a wider step of 0.288 um every eight pins.
-The samples stand 0.448 um apart under the estimator banks that send them.
+The parser fields run in record order, each from bit 0 up, with the four slots of each bit side by side (bit 4i + s of a port is bit i of slot s), 0.24 um apart with a wider step of 0.288 um about every eight pins.
+The register port, scan and the samples stand 0.448 um apart on average (steps of 0.432 and 0.48 um on the M5 tracks), and the samples end at the core's east end, under the estimator banks that send them.
 The supplies enter on M9 over the whole die.
 
 The partition has its signal pins on two edges, which face the cluster centre at the top.

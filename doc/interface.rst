@@ -30,16 +30,15 @@ The windows below are exact.
      - ignored, not counted
      - ``reg_req`` ignored, ``reg_ack`` low
    * - 6 to 261 (table clear, 256 cycles)
-     - dropped, counted in ``PARSER_CLEAR_DROPS``
+     - dropped at the parser stations, so they reach no lane, and counted in ``PARSER_CLEAR_DROPS`` but not in ``PARSER_RECORDS`` or ``LANE_RECORDS``
      - works
    * - 262 onwards
      - processed
      - works
 
-``sample_valid`` and ``reg_ack`` are low while the logic is in reset.
+``sample_valid`` and ``reg_ack`` are low while the logic is in reset, from the sixth edge after the one that first samples ``rst_n`` low.
 Before the first reset has reached the logic (the first 6 edges with ``rst_n`` low after power-up), the outputs hold whatever the registers powered up with.
-While the tables clear, ``STATUS.clearing`` reads 1.
-The flow table in the estimator clears in the first 128 of those cycles.
+The estimator's flow-table clear takes the first 128 cycles of the table clear and writes every row to 0, tags included.
 
 When ``rst_n`` falls, records and requests sampled up to the fifth edge after it is first sampled low may be accepted, and are then lost with the rest of the state.
 Their outcome is not defined, and the testbench does not judge it.
@@ -91,9 +90,12 @@ Bit ``4*i + s`` of the port is bit ``i`` of the field in slot ``s``.
 
 Inside the block a slot is one 217-bit record with the fields in the order of the table, ``src_addr`` at bits 31:0 and ``timestamp`` at bits 216:185.
 
-Timestamps are expected to follow real time, which advances 2 ns every 3 cycles.
-They may step forward by any amount, and records of different slots may be out of order by up to a few microseconds.
-Only the low 24 bits are used, so send times wrap every 2^24 ns (16.78 ms).
+Timestamps are expected to follow real time, which advances 2 ns every 3 cycles of ``clk``.
+Only the low 24 bits are used, so send times wrap every 2^24 ns (16.78 ms), and every difference of two times on this page is taken modulo 2^24.
+Records of different slots may be out of order by up to 4,096 ns (the slot skew), so a record's timestamp may be up to 4,096 ns lower than that of a record taken before it in another slot.
+The slots need not step together either, so after a forward step records stamped before it may still be taken on another slot for up to 4,096 ns (6,144 cycles) after the first record stamped after it.
+Timestamps that run slow, for example because they are counted from another oscillator, may fall behind a count of 2 ns every 3 cycles by at most 4,000 ns over any interval in which they advance by the timeout, which is 0.40% at the default timeout and 0.048% at the largest (4,000 ns over the timeout plus 4,000 ns).
+Timestamps that run fast are followed, and you may step them forward, but note that the shard cannot tell some steps from small ones (see Table flush).
 
 Operations
 ----------
@@ -200,16 +202,17 @@ A record with both requests issues its probe at its first grant and its insert a
 The arriving record is dropped, and counted in ``QUEUE_DROPS`` of its lane, when its queue would hold more than 8 records after that cycle's issue.
 A record that arrives in the same cycle as its queue's head leaves therefore takes the freed place.
 
-Because every record reaches its shard a fixed number of cycles after it is taken at the parser pins, the same for every lane and shard, you can predict every drop from the parser cycle of each record.
+Because every record reaches its shard a fixed number of cycles after it is taken at the parser pins, the same for every lane and shard, you can predict every drop from the parser cycle of each record and the cycles in which the shard grants nothing for a table flush or for its starvation guard (see Table flush and Expiry).
 
 A combined record costs two operations.
 Four combined records per cycle offer eight operations to four shards, so about half are dropped at full rate.
-With single operations spread evenly over the shards, the queue depth of 8 drops no record at 75% of the shards' rate and about 0.1% at 90%, by the model's queue simulation (``model/queue_rate.py``).
+With single operations spread evenly over the shards, the queue depth of 8 drops about 1 record in 100,000 at 75% of the shards' rate and about 0.1% at 90%, by the model's queue simulation (``model/queue_rate.py``).
 
 Tables
 ~~~~~~
 
 Each of the shard's ``STAGES`` stages (5 in this design) holds 1,024 entries of 64 bits: a valid bit (bit 63), the signature (bits 62:24) and the send time (bits 23:0).
+A stage is four macros of 256 entries, and its address ``256 m + r`` is row ``r`` of macro ``m``.
 
 An insert writes exactly one stage, chosen by a per-shard pointer that starts at stage 0 after reset and moves to the next stage, round again, after every insert.
 It writes ``{1, signature, timestamp[23:0]}`` at its address in that stage, replacing whatever was there.
@@ -233,36 +236,130 @@ An entry matches when it is valid, its signature equals the probe's, and its age
      - ``PROBE_RETRANSMISSIONS``
      - a tag-only update
 
-Operations on one shard take effect in issue order.
-A probe issued after an insert sees that insert, whatever the distance between them.
-A probe never changes an entry.
+A probe invalidates every entry that it matched, in each stage.
+A later probe with the same flow, key and direction, such as a repeat of the ACK, therefore misses and is counted in ``PROBE_MISSES``, unless an insert wrote its data again in between.
+Operations on one shard take effect in issue order, whatever the distance between them, so a probe sees every insert and every invalidation of the probes issued before it.
+
+Each stage holds up to 8 of these invalidations while they wait for a cycle in which no operation or scrubber write uses their macro.
+A probe that would match in a stage whose 8 places are all taken does not match there, and leaves the entry valid.
+Its outcome counts only the stages in which it matched, so a probe that also matches in one other stage counts one match and yields a sample, and a later repeat can still match the entry left valid.
+Only traffic that keeps one macro of a stage busy for many cycles fills the places, and the starvation guard of Expiry watches the scrubber, not them.
+Under such traffic, whether a probe finds the places full is free, because their writes give way to the scrubber's own.
 
 A retransmission whose insert lands in the same stage as its original overwrites it, because both have the same address there.
 Its ACK then finds one match and yields a sample measured from the retransmission, not none.
 With the insert pointer moving one stage per insert, this happens for one retransmission in ``STAGES`` when other inserts are spread evenly, and for every one when ``STAGES`` is 1.
 The reference model behaves the same way.
 
+Shard time
+~~~~~~~~~~
+
+Each shard keeps its own time, a nanosecond count that advances by 2 ns at every third edge.
+Reset fixes the phase of that count, and no load or flush changes it.
+The first operation issued after reset loads the time with its timestamp, and after that each issued operation moves it as the table below gives.
+Edge ``n + 1`` ends cycle ``n``.
+An operation granted in cycle ``g`` is judged against the time, the previous time and the window (below) of cycle ``g + 1``, and moves the time at edge ``g + 2``, which then does not also advance it.
+A timestamp is ahead of the time when ``timestamp - time`` lies from 1 to 2^23 - 1 ns, and behind it by ``d`` when that difference is 2^24 - ``d``.
+
+.. list-table:: Shard time update
+   :header-rows: 1
+
+   * - Timestamp of the issued operation
+     - Shard time
+   * - ahead
+     - set to the timestamp
+   * - equal, or behind by at most the slot skew
+     - unchanged
+   * - behind by more than the slot skew and at most 65,536 ns (the source lag)
+     - set to the timestamp, which follows a source that runs slow
+   * - behind by more than the source lag
+     - unchanged
+
+The time therefore keeps running when traffic stops, and does not step back when records of different slots come out of order within the slot skew.
+
+A forward move of the time by more than the slot skew is a step.
+Records from before the step may still come on other slots (see Parser input), so a step opens a window in which they can neither take the time back nor flush the tables.
+At the edge of the step the shard keeps the previous time, which is the time as it would have stood at that edge without the step, and which advances with the time from then on.
+The window is open in the 8,191 cycles that follow that edge.
+A record from before the step is one that comes while the window is open and whose timestamp lies within 8,192 ns of the previous time, either way, 8,192 ns included.
+This is judged in the record's arrival cycle for its mark (see Table flush), and again when each of its operations issues, for the time.
+While the window is open:
+
+* an operation of a record from before the step leaves the time alone,
+* an operation whose timestamp is behind the time by more than the slot skew leaves it alone, whatever the table gives, and
+* the scrubber removes no entry that it reads (see Expiry).
+
+A step while the window is open opens it again, with the previous time of that step.
+
+Table flush
+~~~~~~~~~~~
+
+A step of the step size or more makes the shard clear its tables (a table flush), so that no entry from before it is left for the scrubber.
+The step size is the timeout plus the scrubber's slack (see Expiry), but at most 2^21 ns.
+
+A record is marked for a flush in the cycle ``t`` in which it joins its lane queue, once the time has been loaded, if its timestamp is:
+
+* ahead of the time by the step size or more,
+* ahead of the time, and ahead of the shard's reference count by the step size or more, up to 2^23 - 1 ns, or
+* behind the time by more than the source lag, while no window is open.
+
+A record from before the step is never marked.
+The test takes the time, the reference count, the previous time and the window as they stand in cycle ``t``, before the operation granted in cycle ``t - 1`` moves the time, and the step size of the timeout that the shard held in cycle ``t - 1``.
+
+The reference count advances as the time does but takes none of its moves.
+It is loaded with the timestamp at the first load and at each flush, and with the time whenever every stage of the shard has completed a scrubber pass since it was last loaded.
+A pass counts when it ends, so a pass already under way at a load counts toward the next one.
+Smaller forward moves that add up to the step size before that happens therefore flush the tables as well.
+The passes cannot be seen at the ports, so whether such moves flush the tables is free, also after ``TIMEOUT`` is lowered.
+They never do when every stage has completed a pass between each move and the next, which 2,048 cycles without traffic between them make certain.
+
+When a marked record is at the head of its lane queue in cycle ``c``, the shard grants nothing from cycle ``c`` on.
+At edge ``c + 1`` it sets its time and its reference count to that record's timestamp, or to that of the lowest lane if several queue heads are marked, and keeps the previous time as for a step.
+The operation granted in cycle ``c - 1`` does not move the time.
+The shard then waits 16 cycles for the operations in flight to reach the tables, clears every entry of every stage in cycles ``c + 17`` to ``c + 272`` as after reset, and grants again from cycle ``c + 273``.
+At edge ``c + 273`` it clears the mark of every record that arrived before cycle ``c + 272``, so a second step whose record arrives during the flush is followed like any timestamp ahead, without a flush, unless that record arrives in cycle ``c + 272``.
+The window opens at edge ``c + 1`` and stays open through the flush and for the length of a window after it, through cycle ``c + 8463``.
+The record that started the flush is issued in its turn and finds the tables empty.
+Records that arrive during the flush wait in their queues, and are dropped and counted in ``QUEUE_DROPS`` when their queue is full.
+
+A flush leaves the queues, the arbiter's pointer, the insert pointer, the scrubber's position and ``SCRUB_PASSES`` as they were, and empties the invalidation places of Tables.
+No counter or ``STATUS`` bit shows a flush.
+
+Only 24 bits of time reach the shard, so a step is seen modulo 2^24 ns.
+A forward step that lies less than the step size above a whole multiple of 2^24 ns (16.78 ms), or at most the source lag below one, is therefore not marked for its size, and entries from before it can match again with small ages.
+A step that comes while the window is open and, taken modulo 2^24 ns, looks behind the time by more than the source lag neither moves the time nor is marked.
+The first record after it that arrives once the window has closed is marked, and its flush also clears the entries written since the step.
+
 Expiry
 ~~~~~~
 
 Send times are 24 bits, so an entry left alone would look young again 16.78 ms after it was written.
 Each stage has a scrubber that walks all 1,024 entries on macro cycles that no operation uses.
-It invalidates an entry whose age against the shard's current time is more than the timeout and less than 2^23 ns.
-An age of 2^23 or more counts as negative, so a slightly early send time is treated as fresh.
+It invalidates an entry whose age against the shard's time is more than the timeout plus a slack of 8,192 ns, and less than 2^24 ns minus the source lag.
+An age of 2^24 ns minus the source lag or more counts as negative, so a send time up to the source lag ahead of the shard's time is treated as fresh.
 If an insert writes the entry after the scrubber read it, the pending invalidation is cancelled.
 
-The shard's current time is its own nanosecond count, which advances 2 ns every 3 cycles.
-The first operation issued after reset loads it with that operation's timestamp.
-After that, each issued operation's timestamp moves it forward when the timestamp is ahead of it by less than 2^23 ns, and leaves it alone otherwise.
-The time therefore keeps running when traffic stops, and never steps back when queues reorder records.
-
 The first pass starts when the table clear ends, with entry 0 read at edge 262.
+The entry at address ``256 m + r`` is read as number ``4 r + m`` of its pass, counting from 0, so the four macros take turns.
 A stage with no operations reads one entry every cycle, so an idle pass takes exactly 1,024 cycles.
 Under load the scrubber uses only the cycles that the operations leave free on each macro, and a pass over traffic spread evenly over the macros takes about 1,400 cycles (0.93 us).
-Traffic that uses one macro of a stage in every cycle holds that stage's scrubber for as long as it lasts, so there is no bound on a pass under such traffic.
-``SCRUB_PASSES`` counts the passes that every stage has completed.
-Under traffic spread over the macros an entry is therefore valid for at most the timeout plus two passes, far less than the 2^23 ns that the negative-age rule leaves, and the timeout register holds at most 2^23 - 1 ns.
-A probe whose age lies within two passes past the timeout may or may not find the entry: the order of scrubber and probe is free.
+``SCRUB_PASSES`` counts the passes that every stage has completed, so it advances when the slowest stage ends a pass.
+Under traffic spread over the macros, an entry left alone is therefore invalid within two passes once its age passes the timeout plus the slack, unless a window holds the scrubber.
+
+The scrubber changes no probe's outcome, which follows from the age rule of Tables alone.
+The slack covers the slot skew, the 4,000 ns that a slow source may fall behind within the tolerance of Parser input, and 96 ns (144 cycles) for the 80 or so cycles that a record can spend in its queue and the pipeline.
+After ``TIMEOUT`` is raised, though, entries whose age lies between the old and the new timeout plus the slack may already have been removed, so whether a probe matches one of them is free.
+
+While a window of Shard time is open, the scrubber reads on but invalidates no entry that it reads, because the entries of records from before the step look old against the new time.
+It removes them on a later pass, and the invalidations that it found before the window opened are still written.
+A source that steps forward by more than the slot skew again before each window closes holds the scrubber for as long as it does so.
+
+Traffic that uses one macro of a stage in every cycle would hold that stage's scrubber for as long as it lasts.
+When a stage's scrubber has gone 64 cycles without a read, outside a table clear, the shard therefore grants nothing in the second cycle after them, which leaves every macro of every stage free 12 cycles later (the starvation guard).
+It does so again after every further 64 cycles without a read, and each such cycle takes one cycle from the shard's operations.
+A read therefore waits at most 77 cycles, and 64 more each time the free cycle goes to an invalidation instead.
+Without such invalidations, and apart from table flushes, a pass takes at most 79,872 cycles (53.2 us) under any traffic.
+At the largest timeout an entry's age takes 8,314,881 ns to pass from the timeout plus the slack to 2^24 ns minus the source lag, so two passes at that bound leave more than 8.2 ms before an expired entry could look fresh again.
 
 Estimator
 ---------
@@ -319,12 +416,17 @@ The update follows RFC 6298 with RTTVAR first, in units of 8 ns, with ``R = RTT 
    later samples:            RTTVAR = RTTVAR - (RTTVAR >> 2) + (|SRTT - R| >> 2)
                              SRTT   = SRTT - (SRTT >> 3) + (R >> 3)
 
-A tag-only update stops a later ACK with the same number from giving a false sample.
-Without it, the ACK of a retransmitted segment that was matched twice would leave the old tag in place, and a repeat of that ACK after one copy of the entry is overwritten would give a single match and a wrong RTT.
+A repeat of an ACK normally misses in its shard, because the first probe of that ACK invalidated what it matched (see Tables).
+It reaches the estimator when its data was inserted again in between, for example by a further retransmission, and then gives a single match with an RTT measured from that insert.
+The tag drops such a repeat as a duplicate when the row has been sampled and no ACK of the same direction with another fold has reached the row between the first ACK and the repeat.
+A tag-only update sets the tag as a sample does, so this holds whether the first ACK gave a sample or, having matched twice, a tag-only update.
+
+Otherwise the repeat gives a sample, because each direction's tag holds only its last fold.
+That happens when another ACK of the direction reached the row in between, and when the row has never been sampled, since the tag is compared only on a sampled row.
+A tag-only update on a row that has never been sampled therefore does not stop a third copy of the data and a repeat of the ACK from giving the row's first sample.
 
 Because the tag has 11 bits, a new ACK whose fold equals the last one of its direction is taken for a duplicate.
 For acknowledgment numbers that differ in random bits this happens once in 2,048 new ACKs.
-The tag is only compared once the row has been sampled, so a tag-only update on a row that has never been sampled does not stop its first sample.
 
 Sample output
 -------------
@@ -341,9 +443,9 @@ Bank ``k`` drives ``sample_valid[k]`` and ``sample_data[96*k + 95 : 96*k]`` for 
    * - 35:12
      - RTT in ns
    * - 59:36
-     - SRTT in ns (8 times the stored value)
+     - SRTT in ns (8 times the value after this sample's update)
    * - 83:60
-     - RTTVAR in ns (8 times the stored value)
+     - RTTVAR in ns (8 times the value after this sample's update)
    * - 84
      - first sample of the row
    * - 85
@@ -395,6 +497,7 @@ Raise ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``, and hold a
 ``reg_ack`` is high for exactly one cycle.
 The request is sampled again only at the edge after the one at which ``reg_ack`` is high, so you may drop ``reg_req`` after that edge or keep it high to start the next access.
 Each access takes a fixed number of cycles for its address, at most 4 for a top register and at most 10 for a partition register or a ``TIMEOUT`` write, counted from the edge that samples the request to the edge that samples ``reg_ack``.
+An unused address from 0x0100 to 0x01ff takes as long as a partition register, and any other unused address as long as a top register.
 Every access is acknowledged, including those to unused addresses, which read 0 and ignore writes.
 
 .. list-table:: Register map
@@ -419,7 +522,7 @@ Every access is acknowledged, including those to unused addresses, which read 0 
      - ``STATUS``
      - RO
      - 1
-     - bit 0: the tables are being cleared
+     - bit 0: the tables are being cleared after reset. A read sampled at edges 6 to 261 returns 1, and one from edge 262 returns 0.
    * - 0x0010
      - ``PARSER_RECORDS``
      - RO
@@ -480,7 +583,7 @@ Every access is acknowledged, including those to unused addresses, which read 0 
      - probes with two or more matches
    * - 0x07
      - ``SCRUB_INVALIDATIONS``
-     - entries invalidated by the scrubber
+     - entries invalidated by the scrubber (those that probes invalidate are not counted)
    * - 0x08 to 0x0b
      - ``QUEUE_DROPS`` 0 to 3
      - records dropped at the queue of lane 0 to 3
@@ -495,9 +598,9 @@ An event and its counter are a few cycles apart inside the block, so read counte
 The counters of shard operations (``OPS_INSERT`` and ``OPS_PROBE``) are exact at any time, so two reads of them a known number of cycles apart give the issue rate.
 
 A write of ``TIMEOUT`` is copied to all four shards and acknowledged once every shard holds the new value.
-A probe that reaches its match before the copy uses the old value, and one that reaches it after uses the new one.
+The table stages and the step size take the new value one cycle after the shard holds it, so a probe that reaches its match before that cycle uses the old value, and one that reaches it in that cycle or later uses the new one.
 At the ports, records taken more than 256 cycles before the request is sampled use the old value, records taken more than 256 cycles after ``reg_ack`` use the new one, and for records in between the order is free.
-The scrubber uses the new value from the cycle that the shard holds it.
+For a record that waits through table flushes in its shard, both bounds widen by 273 cycles for each flush.
 
 Scan ports
 ----------

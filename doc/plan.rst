@@ -82,8 +82,11 @@ Each partition builds its own tree from its ``clk`` pin, which lies at the pin c
 The SRAM clock pins are taken off the net while the tree is built, because the tree builder would put them on a separate macro tree and clock them well ahead of the registers they talk to.
 Each SRAM then gets a buffer of its own beside its clock pin, driven from the input of the nearest leaf buffer, so it is clocked with the registers of that leaf.
 The clock pin of each SRAM lies at the top of its pin edge, and no rows stand in the pin channels, so the lower macro of every column is turned over and each clock pin ends next to the rows at a column end.
-The partition's port registers, the 1,283 registers that a data input reaches or that drive a data output, are clocked 309 to 338 ps after its ``clk`` pin at SS (mean 323.9 ps) and 191 to 213 ps after it at FF, and its 20,773 registers at 322.3 ps on average at SS.
-The abstract stage writes that arrival into the partition's timing views as the clock pin's insertion delay, in place of the tree's longest path (367 ps at SS), because the top must clock its boundary registers with the port registers and not with the partition's deepest leaf.
+Before the rework of the shard (see Shard), the partition's port registers, the 1,283 registers that a data input reaches or that drive a data output, were clocked 309 to 338 ps after its ``clk`` pin at SS (mean 323.9 ps) and 191 to 213 ps after it at FF, and its 20,773 registers at 322.3 ps on average at SS, with 367 ps on the tree's longest path.
+The first build with the rework clocked them about 21 ps earlier (302.8 ps on average at SS and 189.8 ps at FF), and the top's ECO then left the register bus into the partitions 25 ps short of setup (row R71 of :doc:`design_review`).
+The clock tree stage therefore delays the tree's root by whole BUFx4 buffers to the mean register insertion of 372 ps that the stage estimated before the rework: one buffer, which takes the port registers to 331.4 ps at SS and 206.2 ps at FF as routed at ``e3229a5``, and all registers to 329.2 ps at SS.
+The top's figures below come from layouts before the rework.
+The abstract stage writes the port registers' mean arrival into the partition's timing views as the clock pin's insertion delay, in place of the tree's longest path, because the top must clock its boundary registers with the port registers and not with the partition's deepest leaf.
 
 The top's tree runs from the ``clk`` pin on the south edge, under the vertical channel, up to the cluster centre, where all four partition clock pins meet.
 The tree builder counts each partition with the insertion delay of its view, so the top's registers are clocked with the partitions' port registers, and the flow-table macros hang on the register tree as the SRAMs do in the partition.
@@ -93,7 +96,7 @@ The partitions' registers are clocked at their clock pins' arrival plus the view
 First, each leaf with a register more than 18 ps after that arrival takes a ``BUFx12f``, or its parent does where the leaf has one already, and the tree is timed again after each pass, since the larger inputs slow the leaves beside them.
 Where both have it, the leaf gets a copy of its parent to itself, whose net takes the tree's non-default rule.
 The 12 ps kept back from the 30 ps limit is for the routing that the swapped cells need, which clocked one leaf's registers 15 ps later than the ECO had timed them.
-Then each top branch that reaches no partition and arrives early is delayed by whole buffers (``BUFx4``) at its input, toward the partitions' mean register arrival on an ideal edge (their clock pins' arrival plus the 322.3 ps above).
+Then each top branch that reaches no partition and arrives early is delayed by whole buffers (``BUFx4``) at its input, toward the partitions' mean register arrival on an ideal edge (their clock pins' arrival plus the mean of all their registers above).
 The ECO counts 20 ps for each of these buffers, where one measured 39.6 ps at SS on the routed top, and it adds nothing to a branch where more than one register in ten would then lie over 30 ps late (rows R34 to R36 of :doc:`design_review`).
 Timing each buffer in place was tried and taken back, because it moved the register block's clock away from the hold padding of its inputs (:doc:`../runs/top_eco_review`).
 With the top's registers at the partitions' mean, the mean clock arrival that the port budgets count from is the same for the top alone as for both levels timed flat (:doc:`../runs/top_clock_balance`, :doc:`../runs/top_late_leaves`).
@@ -137,6 +140,10 @@ Pipeline
      - 4
    * - register access to a partition register, or a ``TIMEOUT`` write
      - 8
+   * - table flush, cycles without a grant from the marked queue head (see Shard)
+     - 273
+   * - window for records from before a step, after the step's edge or after a flush ends
+     - 8,191
 
 A mix line, ``(a - b - c) ^ (c shifted)``, receives ``a - b`` ready from the line before, so each cycle holds one 32-bit adder and an XOR.
 The estimator loop computes the next item's error one cycle early, in parallel with the SRTT update, and makes its duplicate test one cycle before the update, so each loop stage holds one compressor and one adder and the forward multiplexer is the last gate before the loop register.
@@ -144,6 +151,88 @@ Every partition port is registered inside the partition, and every top station d
 A station gates its data clock only from an enable register of its own, because an enable that crosses a whole hop arrives too late for the gate, whose clock comes early.
 The valid therefore runs one station ahead of the data: parser station 2 takes the valid pins directly, crossbar station 2 the lane's output valid, and the last station of each chain puts the valid back beside its data.
 A station whose valid comes from the pins, a partition register or a far unit cannot see it a cycle ahead, so it loads every cycle without a gate: parser and crossbar stations 1, both sample stations, both register bus stations and the sample output register.
+
+Shard
+-----
+
+The shard's time, its expiry and the handling of repeated ACKs were reworked after RTL freeze, to the rules of :doc:`interface` (Tables, Shard time, Table flush and Expiry), and a review of those rules led to the window after every step, the scrubber hold and the starvation guard.
+The rework adds the parts below to the queues, the arbiter and the table stages, and keeps the shard's pipeline as it was.
+
+.. list-table:: Shard parts for time, flush and repeated ACKs
+   :header-rows: 1
+
+   * - Part
+     - Place
+     - Contents
+   * - shard time
+     - beside the issue register
+     - A 24-bit count that advances 2 ns every 3 cycles from a free-running phase counter. The timestamp in the issue register is compared with it, and it moves at the next edge.
+   * - reference count
+     - beside the shard time
+     - A second count on the same phase, loaded only with the first timestamp, the flush's timestamp, and the time once every stage has ended a pass since its last load (one bit a stage keeps the passes).
+   * - previous time and window
+     - beside the shard time
+     - The time as it stood before the last step, still advancing, and a 13-bit counter of the 8,191 cycles of the window, which a flush holds open.
+   * - step marks
+     - at each lane queue input
+     - Three 24-bit differences of the arriving timestamp, to the time, the reference count and the previous time, and one mark bit for each queue word and for the head. The marks stand apart from the gated queue words, so that the end of a flush clears them all in one cycle.
+   * - flush sequencer
+     - beside the table clear
+     - A marked queue head stops the arbiter and loads the time. A flag and a 4-bit counter then drain the pipeline for 16 cycles and start the row counter of the clear after reset.
+   * - invalidation places
+     - in each table stage
+     - Eight places of an entry number and a valid bit for the entries that probes have matched. A place is written back on a cycle that the operations and the scrubber's own writes leave free on its macro, freed without a write when an insert rewrites its entry, and emptied by a table clear.
+   * - compares against earlier probes
+     - in each table stage's read pipeline
+     - Each probe's entry is compared with the places and with the four probes ahead of it (request, read, compare and match registers), and each of those is settled once its own match is known. A probe does not match an entry that an earlier probe matched and has not yet written back, unless an insert rewrote it in between.
+   * - scrubber hold
+     - in each table stage
+     - While the window is open, an expired entry that the walker reads is not put among the scrubber's pending writes.
+   * - starvation guard
+     - in each table stage and at the arbiter
+     - A 6-bit count of the cycles in which the walker cannot read, and a registered pulse at every 64th, which disables the arbiter for one cycle.
+
+The rework cost the partition about 10,700 cells at synthesis, and each of the five stages holds its own invalidation places, compares and guard count.
+The figures after it come from the partition's first build with the reworked RTL.
+
+.. list-table:: Partition before and after the rework
+   :header-rows: 1
+
+   * - Quantity
+     - Before
+     - After
+     - Source
+   * - cells at synthesis
+     - 57,266
+     - 67,995
+     - synthesis report
+   * - registers at synthesis
+     - 20,753
+     - 21,675
+     - synthesis report
+   * - cell area with the 20 macros
+     - 23,442 um2
+     - 24,668 um2
+     - synthesis report
+   * - standard cells in the floorplan
+     - 9,683 um2
+     - 10,909 um2
+     - floorplan log
+   * - starting utilization in the 208.44 um core
+     - 62.4%
+     - 65.3%
+     - floorplan log
+
+The partition keeps the core that was sized at RTL freeze (see Floorplan), so it now starts above the specification's 63%.
+That build placed 72,853 cells without taps and macros.
+Synthesis estimated the layout to miss the 667 ps clock by 17 ps, where it had met it with 1 ps to spare, because the walker's read enable now also waits for the invalidation places and feeds the guard's count (from a stage's pending-write pointer to its walker's entry counter).
+With the root delay of Clock trees, the routed partition of ``e3229a5`` meets setup by 16.0 ps at SS and hold by 7.0 ps at FF in the flow, and the sign-off command's ``slack`` and ``electrical`` checks pass on it (:doc:`../runs/shard_time_mend`).
+
+The latencies of the Pipeline table do not change, but the shard now grants nothing in some cycles.
+A table flush takes 273 cycles without a grant, from the cycle in which the marked record is at its queue head: that cycle, 16 cycles to drain the pipeline and 256 to clear the tables.
+Its queues hold at most 8 records a lane meanwhile, so records that reach the shard beyond those are dropped.
+The starvation guard takes one cycle, two cycles after the 64th cycle in which a stage's walker could not read, and its free macro cycle reaches the stage 12 cycles later.
+It acts only under traffic that keeps one macro of a stage busy.
 
 Memories
 --------
@@ -197,10 +286,12 @@ The first full synthesis at four stages gave fewer cells than planned, so the de
      - 259,261
      -
 
-As placed, without taps and macros, four stages gave 268,951 cells (51,088 a partition and 64,599 at the top, where repair buffers on the long station hops make up half) and five stages give 307,208 (59,951 a partition and 67,404 at the top, in the run of ``runs/partition_five_stages.rst``).
-Five stages therefore come nearest 300,000 cells at both counts.
+As placed, without taps and macros, four stages gave 268,951 cells (51,088 a partition and 64,599 at the top, where repair buffers on the long station hops make up half) and five stages gave 307,208 (59,951 a partition and 67,404 at the top, in the run of ``runs/partition_five_stages.rst``).
+Five stages therefore came nearest 300,000 cells at both counts.
 The design then holds 112 macros (80 table SRAMs and 32 flow-table SRAMs) in place of the 96 planned.
 A stage adds about 8,500 cells to each partition.
+The rework of the shard (see Shard) later added about 10,700 cells to each partition at synthesis.
+In the first build with it the design synthesizes to 300,727 cells (four partitions of 67,995 and 28,747 at the top) and places about 348,000 without taps and macros (72,853 a partition and 56,799 at the top).
 
 Floorplan
 ---------
@@ -208,7 +299,7 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition is a near-square sized for 63% starting utilization, routed on M1 to M5 with its supply pins on M5.
+The partition is a near-square, sized at RTL freeze for 63% starting utilization and kept at that size since, routed on M1 to M5 with its supply pins on M5.
 A ``fakeram_256x64`` has all its pins on one M4 edge and blocks M1 to M4, so a column holds at most two macros (84 um), and columns stand in facing pairs, one MY beside one R0, with their pin edges across a 6.48 um channel that is open at both ends.
 One stage's four macros form one such 2 x 2 group of 39.92 x 84 um.
 The groups fill a band along the south edge, away from the pins, and a group that does not fit stands above the band's west end with a street of 12.96 um (two channel widths) between them, into which the lower channels open.
@@ -219,9 +310,9 @@ The groups fill a band along the south edge, away from the pins, and a group tha
    * - Quantity
      - Value
      - Derivation
-   * - standard cells
+   * - standard cells at RTL freeze
      - 9,683 um2
-     - 57,266 cells from synthesis
+     - 57,266 cells from synthesis, which sized the core
    * - keep-out of the two bands
      - 17,442 um2
      - (5 x 39.92 + 2 x 1.08) x (84.288 + 2 x 1.08), two macros and their 0.288 um gap a column, with a 1.08 um halo
@@ -238,8 +329,8 @@ The groups fill a band along the south edge, away from the pins, and a group tha
      - 210.6 um square
      - core and a 1.08 um margin
    * - starting utilization
-     - 62.4%
-     - cells and keep-outs over the core
+     - 65.3%
+     - (10,909 + 17,442) / 208.44^2, cells and keep-outs over the core, with the 10,909 um2 of standard cells after the rework of the shard (62.4% at RTL freeze)
 
 The south band stands 6.48 um above the core's edge, so every channel opens at both ends into rows of standard cells.
 Signal pins sit only on the north edge (896 pins on M5: shard inputs, then shard outputs and the register bus at the pin corner) and the east edge (428 pins on M4: clock, reset, lane ports and scan, from the corner).
@@ -277,7 +368,7 @@ With the partitions of 210.6 um that the partition's layout now gives, the area 
      - cluster, band and strip, with 1.08 um margins (aspect 1.49, 310,340 um2)
 
 Every top pin is on the south edge.
-The 872 parser pins run from the west end field by field in record order, each field from bit 0 up, the four slots of each bit side by side, 0.224 um apart on M5.
+The 872 parser pins run from the west end field by field in record order, each field from bit 0 up, the four slots of each bit side by side, 0.24 um apart on M5 with a step of 0.288 um about every eight pins.
 ``clk`` and ``rst_n`` follow under the vertical channel.
 The register port and scan, then the samples, take the east end at 0.448 um, so that the register port pins lie under the register block and the sample pins under the estimator banks that send them.
 The top routes signals on M1 to M7, with M6 (horizontal) and M7 (vertical) over the partitions.
@@ -564,3 +655,4 @@ Coverage is then 100% of lines and branches at both levels, with no exclusions, 
 A later change to the RTL needs a reason from a report, a review or a failing test, named in its commit.
 Two such changes of the top followed from its first route: each station clock gate takes its enable from a register beside it, and the register block reads its own registers over two cycles (:doc:`../runs/top_station_gates`).
 Coverage and the mutant figures stayed as above.
+The rework of the shard (see Shard) then changed the partition's RTL, for faults found in its interface, and the coverage and mutant figures above are those of the frozen RTL.

@@ -545,6 +545,16 @@ Earlier rows need their commit and four threads, and the experiments need the ch
      - none in the router's check after the ECO; sign-off ``drc`` and ``routing`` passed
      - 196,064
      - ``8884a1f``
+   * - :doc:`shard_time_mend`
+     - both
+     - the RTL of the shard-time mend: the partition kept at the outline of RTL freeze and its clock root delayed; a delay of the partitions' clock pins at the top tried and taken back; ``slack`` and ``electrical`` of the sign-off command alone
+     - +3.1 sign-off, +1.24 flow
+     - 0
+     - +8.2 sign-off, +0.75 flow
+     - as ``top_hop_buffers``
+     - none in the router's check after the ECO
+     - 196,192
+     - ``e3229a5``
 
 :doc:`equivalence` records the proofs of both placed netlists against the RTL and the failure on a netlist changed by hand.
 "Working RTL" means the RTL of the top as it stood in the working tree during these runs, before it was committed: the last crossbar station split into a west and an east copy, the estimator loop being reworked and, for a while, a third sample station.

@@ -73,9 +73,22 @@ The layout of the last run, at ``e3229a5``:
    * - design area (um2)
      - 28,286
      - 196,192
-   * - sign-off ``slack`` and ``electrical``, run alone
+   * - sign-off ``slack``, ``clocks`` and ``electrical``, run alone
      - pass
-     - pass, setup +3.1 ps at SS and hold +8.2 ps at FF in ``func``
+     - pass, setup +3.1 ps at SS and hold +8.2 ps at FF
+   * - scan shift simulation
+     - 8 of 8 chains
+     - 40 of 40 chains
+
+Flat timing on those runs' netlists and parasitics meets setup by 3.2 ps at SS in ``func`` and hold by 4.8 ps at FF in both modes, with every boundary register within 30 ps of the mean.
+The boundary registers now sit about 48 ps later at SS than in release 1.2 (557.5 ps), because the top's tree came out deeper with the delayed partitions.
+
+.. code-block:: text
+
+   pass: setup WNS at SS in func: 3.2 ps
+   pass: boundary registers within 30.0 ps of their mean arrival 605.5 ps at SS
+   pass: hold WNS at FF in func: 4.8 ps
+   pass: boundary registers within 30.0 ps of their mean arrival 389.2 ps at FF
 
 Hand-off constraints
 --------------------
@@ -114,4 +127,4 @@ Read back into the timer with the routed release 1.2 layout, propagated clocks a
 The new files count from ``u_regs.csr_req_q[1]`` at the top and ``u_shard.in_record_q[565]`` in the partition, within 0.4 ps of the mean register arrival at SS and FF.
 ``make handoff`` itself did not run end to end on that layout, since its build was rebuilt at another thread count during the check; the files were written by ``flow/handoff.sh``, the target's own recipe.
 
-What was not run on this layout: the whole sign-off command at either level, ``drc`` and ``routing`` at the top, and the scan shift simulation.
+What was not run on this layout: the whole sign-off command at either level, so neither level is signed off, and the top's ``drc`` and ``routing``.

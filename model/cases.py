@@ -1731,19 +1731,331 @@ def revival(run):
     steps(None, [500_000, 8_000_000, 8_000_000])
 
 
+class Keys:
+    """Keys of one flow's data direction, found by their address in a stage.
+
+    The ACK that carries a key probes the same address in every stage as the
+    insert of the data that ends at that key, so one search serves both.
+    """
+
+    def __init__(self, flow, rng):
+        record = model.lane(with_stamp(flow.segment(0, 0, seq=0)[0], 0))
+        self.flow = flow
+        self.rng = rng
+        self.hash = (record.a, record.b, record.c, record.direction)
+
+    def address(self, key, stage):
+        a, b, c, direction = self.hash
+        return model.stage_hash(a, b, c, key, direction, stage)[0]
+
+    def find(self, stage, test):
+        while True:
+            key = self.rng.getrandbits(32)
+            if test(self.address(key, stage)):
+                return key
+
+    def data(self, key, length=200):
+        return self.flow.segment(0, length, seq=(key - length) & model.MASK32)[0]
+
+    def ack(self, key):
+        return self.flow.ack(1, key)
+
+
+class Ledger:
+    """Issued operations by shard, kind and key, indexed once the model has finished."""
+
+    def __init__(self, run):
+        self.run = run
+        self.index = None
+
+    def __call__(self, shard, kind, key):
+        if self.index is None:
+            self.index = {}
+            for operation in self.run.block.operations:
+                record = operation.record
+                number = record.probe_key if operation.kind == "probe" else record.insert_key
+                self.index.setdefault((operation.shard, operation.kind, number), []).append(operation)
+        return self.index.get((shard, kind, key), [])
+
+
+def align(run, fillers, stage, lanes):
+    """Send inserts of the filler flows until every shard's insert pointer is at `stage`."""
+    shards = run.block.shards
+    while any(shard.insert_stage != stage for shard in shards):
+        slots = [None] * model.LANES
+        for index, shard in enumerate(shards):
+            if shard.insert_stage != stage:
+                slots[lanes[index]] = fillers[index].data(run.rng.getrandbits(32))
+        run.send(slots)
+        run.idle(2)
+
+
+def play(run, schedule, lanes):
+    """Send {offset: {shard: slot}} from the next cycle on, each shard on its own lane."""
+    start = run.block.cycle + 1
+    for offset in sorted(schedule):
+        run.idle_until(start + offset)
+        slots = [None] * model.LANES
+        for shard, slot in schedule[offset].items():
+            slots[lanes[shard]] = slot
+        run.send(slots)
+
+
+def expect_operations(run, ledger, description, shard, kind, key, matches=None, stage=None,
+                      after=None):
+    """Operations of one kind and key on a shard: their matches, stage, and distance in
+    cycles from the first operation of another (kind, key, distance)."""
+    def condition():
+        found = ledger(shard, kind, key)
+        if matches is not None and [operation.matches for operation in found] != matches:
+            return False
+        if not found or (stage is not None and any(operation.stage != stage for operation in found)):
+            return False
+        if after is not None:
+            earlier = ledger(shard, after[0], after[1])
+            if not earlier or found[0].cycle - earlier[0].cycle != after[2]:
+                return False
+        return True
+    run.expect(f"{description}: shard {shard}, {kind} {key:08x}", condition)
+
+
+# Each shard's probe pipeline marks a probe as taken when a probe ahead of it
+# matched its entry, and clears the mark or the invalidation when an insert
+# rewrites the entry in between. Scenarios in every stage of every shard,
+# with the operations on their entry these many cycles after the first probe:
+#   repeat   the same ACK again at the distance
+#   miss     a first probe of another key at the same address, which misses,
+#            then the ACK that matches at the distance
+#   rewrite  an insert of another key at the same address, then its ACK
+#   other    an insert at another address of the entry's macro, then the
+#            first ACK again, which must find its entry used up
+PAIR_PLAN = ([("repeat", distance, None) for distance in range(1, 9)]
+             + [("miss", distance, None) for distance in range(1, 7)]
+             + [("rewrite", distance, insert) for insert in range(1, 7)
+                for distance in range(insert + 1, 9)]
+             + [("other", None, insert) for insert in range(1, 7)])
+PAIR_SPACING = 30
+PAIR_LATE = 24
+
+
+def probe_pairs(run, pools, fillers):
+    """Every scenario of PAIR_PLAN in every stage of every shard."""
+    rng = run.rng
+    ledger = Ledger(run)
+    for number, (kind, distance, insert) in enumerate(PAIR_PLAN):
+        lanes = [(shard + number) % model.LANES for shard in range(model.SHARDS)]
+        text = kind + (f" at {distance}" if distance else "") + (f", insert at {insert}" if insert else "")
+        run.note(f"{text}, in every stage of every shard")
+        align(run, fillers, 0, lanes)
+        schedule = {}
+
+        def place(offset, shard, slot):
+            schedule.setdefault(offset, {})[shard] = slot
+
+        for shard in range(model.SHARDS):
+            keys = Keys(pools[shard][number % len(pools[shard])], rng)
+            for stage in range(model.STAGES):
+                first = rng.getrandbits(32)
+                address = keys.address(first, stage)
+                base = 10 + PAIR_SPACING * stage
+                place(stage, shard, keys.data(first))
+                expect_operations(run, ledger, "the entry lands in its stage", shard, "insert",
+                                  first, stage=stage)
+
+                if kind in ("repeat", "miss"):
+                    filler = keys.find(stage, lambda found, address=address: found != address)
+                    place(base + PAIR_LATE, shard, keys.data(filler))
+                    expect_operations(run, ledger, "the filler lands in the stage", shard, "insert",
+                                      filler, stage=stage)
+                if kind == "repeat":
+                    place(base, shard, keys.ack(first))
+                    place(base + distance, shard, keys.ack(first))
+                    expect_operations(run, ledger, f"{text}: a sample, then the repeat misses",
+                                      shard, "probe", first, matches=[1, 0])
+                elif kind == "miss":
+                    while True:
+                        other = keys.find(stage, lambda found, address=address: found == address)
+                        if other != first:
+                            break
+                    place(base, shard, keys.ack(other))
+                    place(base + distance, shard, keys.ack(first))
+                    expect_operations(run, ledger, f"{text}: the probe ahead misses", shard,
+                                      "probe", other, matches=[0])
+                    expect_operations(run, ledger, f"{text}: the ACK behind it matches", shard,
+                                      "probe", first, matches=[1], after=("probe", other, distance))
+                elif kind == "rewrite":
+                    while True:
+                        other = keys.find(stage, lambda found, address=address: found == address)
+                        if other != first:
+                            break
+                    place(base, shard, keys.ack(first))
+                    place(base + insert, shard, keys.data(other))
+                    place(base + distance, shard, keys.ack(other))
+                    expect_operations(run, ledger, f"{text}: the first ACK matches", shard,
+                                      "probe", first, matches=[1])
+                    expect_operations(run, ledger, f"{text}: the insert rewrites the entry", shard,
+                                      "insert", other, stage=stage, after=("probe", first, insert))
+                    expect_operations(run, ledger, f"{text}: the ACK of the insert matches", shard,
+                                      "probe", other, matches=[1], after=("probe", first, distance))
+                else:
+                    macro = address >> 8
+                    other = keys.find(stage, lambda found, address=address, macro=macro:
+                                      found >> 8 == macro and found != address)
+                    place(base, shard, keys.ack(first))
+                    place(base + insert, shard, keys.data(other))
+                    place(base + PAIR_LATE, shard, keys.ack(first))
+                    expect_operations(run, ledger, f"{text}: the insert lands beside the entry",
+                                      shard, "insert", other, stage=stage,
+                                      after=("probe", first, insert))
+                    expect_operations(run, ledger, f"{text}: a sample, then the repeat misses",
+                                      shard, "probe", first, matches=[1, 0])
+        play(run, schedule, lanes)
+        run.idle(PAIR_SPACING)
+
+
+# Probes that match seven entries of one macro of a stage while operations
+# keep that macro busy, so that their invalidations wait in seven places at
+# once. Repeats read the entries while they wait and again once they are
+# written. In the variants with a free place, an insert rewrites the entry
+# of that place after six matches, which frees it without a write, and the
+# seventh match takes it while the places above stay taken. The model leaves
+# a match beside seven waiting invalidations open, so the eighth place is
+# never taken here.
+PLACE_PLAN = [None] + list(range(6))
+PLACE_ENTRIES = 7
+PLACE_SPACING = 80
+
+
+def waiting_places(run, pools, fillers):
+    """Seven waiting invalidations in every stage of every shard, with and without a free place."""
+    rng = run.rng
+    ledger = Ledger(run)
+    for number, free in enumerate(PLACE_PLAN):
+        lanes = [(shard + number) % model.LANES for shard in range(model.SHARDS)]
+        if free is None:
+            run.note("seven matches in a row on one macro of every stage, which stays busy")
+        else:
+            run.note(f"six matches on one macro of every stage, place {free} freed by an insert, "
+                     f"then the seventh")
+        align(run, fillers, 0, lanes)
+        schedule = {}
+
+        def place(offset, shard, slot):
+            schedule.setdefault(offset, {})[shard] = slot
+
+        for shard in range(model.SHARDS):
+            keys = Keys(pools[shard][number % len(pools[shard])], rng)
+            for stage in range(model.STAGES):
+                macro = (number + stage + shard) % 4
+                addresses = set()
+                entries = []
+                while len(entries) < PLACE_ENTRIES:
+                    key = keys.find(stage, lambda found, macro=macro: found >> 8 == macro)
+                    if keys.address(key, stage) not in addresses:
+                        addresses.add(keys.address(key, stage))
+                        entries.append(key)
+                for index, key in enumerate(entries):
+                    place(model.STAGES * index + stage, shard, keys.data(key))
+                    expect_operations(run, ledger, "the entry lands in its stage", shard,
+                                      "insert", key, stage=stage)
+
+                def busy(stage=stage, macro=macro, addresses=addresses):
+                    return keys.ack(keys.find(stage, lambda found: found >> 8 == macro
+                                              and found not in addresses))
+
+                # Keep the macro busy on every cycle from the first match to the last repeat.
+                base = 40 + PLACE_SPACING * stage
+                offsets = list(range(6)) + [6 if free is None else 14]
+                for key, offset in zip(entries, offsets):
+                    place(base + offset, shard, keys.ack(key))
+                if free is None:
+                    for offset in range(7, 21):
+                        place(base + offset, shard, busy())
+                else:
+                    while True:
+                        rewrite = keys.find(stage, lambda found, address=keys.address(
+                            entries[free], stage): found == address)
+                        if rewrite != entries[free]:
+                            break
+                    for offset in list(range(6, 12)) + [13] + list(range(15, 21)):
+                        place(base + offset, shard, busy())
+                    place(base + 12, shard, keys.data(rewrite))
+                    place(base + 72, shard, keys.ack(rewrite))
+                    expect_operations(run, ledger, "the insert frees a waiting place", shard,
+                                      "insert", rewrite, stage=stage,
+                                      after=("probe", entries[0], 12))
+                    expect_operations(run, ledger, "the rewritten entry matches", shard,
+                                      "probe", rewrite, matches=[1])
+                for index, key in enumerate(entries):
+                    place(base + 21 + index, shard, keys.ack(key))
+                    place(base + 50 + index, shard, keys.ack(key))
+                    expect_operations(run, ledger, "a match, then repeats while it waits and after",
+                                      shard, "probe", key, matches=[1, 0, 0],
+                                      after=("probe", entries[0], offsets[index]))
+        play(run, schedule, lanes)
+        run.idle(PAIR_SPACING)
+
+
+# A flush shows as the loss of an entry that an ACK from before the step
+# would otherwise match.
+LANE_BEHIND = 200_000
+LANE_AHEAD = 2_000_000
+
+
+def lane_steps(run):
+    """A step far behind and one far ahead from every lane of every shard, a reset for each lane."""
+    rng = run.rng
+    pools = flows_by_shard(rng, 2)
+    for turn in range(model.LANES):
+        lanes = [(shard + turn) % model.LANES for shard in range(model.SHARDS)]
+        run.reset()
+        shards = list(run.block.shards)
+        run.note(f"shards 0 to 3 step on lanes {lanes}")
+        run.idle_until(model.FIRST_PROCESSED_EDGE + 8)
+
+        def each(make):
+            slots = [None] * model.LANES
+            for shard in range(model.SHARDS):
+                slots[lanes[shard]] = make(shard)
+            sent = run.send(slots)
+            return [sent[lanes[shard]] for shard in range(model.SHARDS)]
+
+        def nothing(shard, amount):
+            flow = pools[shard][1]
+            return with_stamp(flow.ack(1, rng.getrandbits(32)), run.stamp(shard) + amount)
+
+        for name, amount in (("behind", -LANE_BEHIND), ("ahead", LANE_AHEAD)):
+            run.note(f"data, a record {abs(amount)} ns {name}, and the ACK of the data")
+            data = [pools[shard][0].data(0, 300) for shard in range(model.SHARDS)]
+            each(lambda shard: data[shard][0])
+            run.idle(30)
+            each(lambda shard: nothing(shard, amount))
+            run.idle(model.FLUSH_CYCLES + 30)
+            acks = each(lambda shard: pools[shard][0].ack(1, data[shard][1]))
+            for slot in acks:
+                run.expect_probe(f"the step {name} flushed the entry", slot, 0)
+            run.idle(40)
+        run.expect("every shard flushed twice",
+                   lambda shards=shards: all(len(shard.flushes) == 2 for shard in shards))
+        run.drain()
+
+
 @run_case
 def step():
-    """Forward steps that flush the tables: 2^23 + 2^22 ns at once, and steps past the timeout."""
+    """Forward steps that flush the tables: 2^23 + 2^22 ns at once, steps past the timeout, and
+    steps far behind and far ahead from every lane of every shard."""
     run = Run("step", seed=10)
     big_step(run)
     revival(run)
+    lane_steps(run)
     run.finish()
     return run
 
 
 @run_case
 def repeats():
-    """A repeated ACK behind another ACK of its row's direction, from one connection and from two."""
+    """Repeated ACKs behind another ACK of the row, probes and inserts close behind a probe on its
+    entry, and invalidations waiting for a busy macro, in every stage of every shard."""
     run = start("repeats", seed=12)
     rng = run.rng
 
@@ -1774,26 +2086,12 @@ def repeats():
     rounds = len(run.block.samples)
     run.expect("two samples a round", lambda: rounds == 16)
 
-    # The probe that used the entry up is still in the stage pipeline when
-    # the closest repeats read it.
-    run.note("repeats issued 1 to 8 cycles after the first ACK")
-
-    # A close repeat can carry the ACK's own timestamp, so the two probes
-    # are told apart by their order.
-    def probes(number):
-        return [operation.matches for operation in run.block.operations
-                if operation.kind == "probe" and operation.record.probe_key == number]
-
-    for distance in range(1, 9):
-        segment, end = first.data(0, 700)
-        run.send_on(3, segment)
-        run.idle(60)
-        run.send_on(0, first.ack(1, end))
-        run.idle(distance - 1)
-        run.send_on(1, first.ack(1, end))
-        run.expect(f"a sample, and its repeat at distance {distance} misses",
-                   lambda end=end: probes(end) == [1, 0])
-        run.idle(40)
+    run.note("probe pairs and waiting invalidations in every stage of every shard")
+    pools = flows_by_shard(rng, 4)
+    fillers = [Keys(pool[-1], rng) for pool in pools]
+    scenarios = [pool[:-1] for pool in pools]
+    probe_pairs(run, scenarios, fillers)
+    waiting_places(run, scenarios, fillers)
     run.finish()
     return run
 

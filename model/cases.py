@@ -1146,13 +1146,86 @@ def expiry():
     run.idle(20)
     scrubbed = [partition_address(partition, "SCRUB_INVALIDATIONS")
                 for partition in range(model.SHARDS)]
+    reads = read_counters(run)
     run.expect("scrubber counts are exact", lambda: all(
-        access.exact and access.value > 0
+        access.exact and access.value > 0 for access in reads if access.address in scrubbed))
+    run.idle(model.RESET_QUIET_CYCLES)
+
+    scrubbed_between_windows(run)
+    run.expect("every planted entry is counted once by the scrubber", lambda: all(
+        access.exact and access.value == model.STAGES * WINDOW_ENTRIES
         for access in run.final_reads if access.address in scrubbed))
     capped = [(TIMEOUT, 0xFFFF_FFFF), (TIMEOUT, None)] + [
         (partition_address(partition, "TIMEOUT"), None) for partition in range(model.SHARDS)]
     run.finish(capped)
     return run
+
+
+# Records far behind the shard's time neither move it nor flush the tables
+# while a stale window is open, so entries planted then are expired at once
+# but held from the scrubber until the window closes. Probes in a second
+# window, stamped a few hundred ns after each entry, then find every entry
+# that the scrubber left. The scrubber gets little more than the 4,096
+# cycles of two slow passes between the windows, with many entries to find.
+WINDOW_ENTRIES = 128
+WINDOW_AGE = 8_000_000
+WINDOW_LIFT = 10_000
+
+
+def scrubbed_between_windows(run):
+    """Expired entries in every stage of every shard, scrubbed between two stale windows."""
+    rng = run.rng
+    pools = flows_by_shard(rng, 2)
+    shards = range(model.SHARDS)
+    run.reset()
+    run.idle_until(model.FIRST_PROCESSED_EDGE + 8)
+
+    def lift():
+        stamps = [run.stamp(shard) + WINDOW_LIFT for shard in shards]
+        run.send([with_stamp(pools[shard][0].ack(1, rng.getrandbits(32)), stamps[shard])
+                  for shard in shards])
+        step_all(run, WINDOW_LIFT)
+
+    run.note(f"every shard's time loaded, then a step of {WINDOW_LIFT} ns opens a window")
+    run.send([pools[shard][0].ack(1, rng.getrandbits(32)) for shard in shards])
+    run.idle(20)
+    lift()
+    run.idle(20)
+
+    run.note(f"{WINDOW_ENTRIES} entries in every stage, stamped {WINDOW_AGE} ns behind the time")
+    keys = [Keys(pools[shard][1], rng) for shard in shards]
+    taken = [[set() for _ in range(model.STAGES)] for _ in shards]
+    planted = []
+    for index in range(model.STAGES * WINDOW_ENTRIES):
+        stage = index % model.STAGES
+        slots = [None] * model.LANES
+        for shard in shards:
+            key = keys[shard].find(stage, lambda found, used=taken[shard][stage]: found not in used)
+            taken[shard][stage].add(keys[shard].address(key, stage))
+            slot = with_stamp(keys[shard].data(key), run.stamp(shard) - WINDOW_AGE)
+            slots[(shard + index) % model.LANES] = slot
+        sent = run.send(slots)
+        for shard in shards:
+            slot = sent[(shard + index) % model.LANES]
+            planted.append((shard, slot))
+            run.expect("the entry lands in its stage",
+                       lambda slot=slot, stage=stage: run.insert_of(slot).stage == stage)
+
+    # The scrubbers may remove the entries from the end of the first window,
+    # and must have done so two slow passes later.
+    closed = max(shard.windows[-1].last for shard in run.block.shards)
+    run.idle_until(closed + model.SCRUB_TWO_PASSES + 3 * model.PIPELINE_MARGIN)
+    run.note("a second step opens another window, in which every entry is probed")
+    lift()
+    run.idle(20)
+    for index in range(0, len(planted), model.SHARDS):
+        slots = [None] * model.LANES
+        for shard, slot in planted[index:index + model.SHARDS]:
+            ack = keys[shard].ack((slot.seq + slot.payload_len) & model.MASK32)
+            slots[(shard + index // model.SHARDS) % model.LANES] = with_stamp(
+                ack, slot.timestamp + 300)
+        for slot in run.send(slots):
+            run.expect_probe("the scrubber removed the entry before the second window", slot, 0)
 
 
 def walk_position(address):
@@ -1997,13 +2070,25 @@ def waiting_places(run, pools, fillers):
 
 
 # A flush shows as the loss of an entry that an ACK from before the step
-# would otherwise match.
+# would otherwise match, and its absence as the sample of an entry written
+# just before.
 LANE_BEHIND = 200_000
 LANE_AHEAD = 2_000_000
 
+# A slow source takes the time back, but not the reference count, so a
+# record a little ahead of the time then lies behind the count.
+LANE_SLOW = 30_000
+LANE_NUDGE = 2_000
+
+# A record from before the last step comes this many cycles before the
+# window after a flush closes.
+LANE_WINDOW_LATE = 120
+
 
 def lane_steps(run):
-    """A step far behind and one far ahead from every lane of every shard, a reset for each lane."""
+    """Steps from every lane of every shard, a reset for each lane: a slow source followed back,
+    a step far behind and one far ahead, one that waits in its queue, and a record from before
+    the step at the end of the window."""
     rng = run.rng
     pools = flows_by_shard(rng, 2)
     for turn in range(model.LANES):
@@ -2013,30 +2098,79 @@ def lane_steps(run):
         run.note(f"shards 0 to 3 step on lanes {lanes}")
         run.idle_until(model.FIRST_PROCESSED_EDGE + 8)
 
+        pushed = [0]
+
         def each(make):
             slots = [None] * model.LANES
             for shard in range(model.SHARDS):
                 slots[lanes[shard]] = make(shard)
             sent = run.send(slots)
+            pushed[0] += 1
             return [sent[lanes[shard]] for shard in range(model.SHARDS)]
 
         def nothing(shard, amount):
             flow = pools[shard][1]
             return with_stamp(flow.ack(1, rng.getrandbits(32)), run.stamp(shard) + amount)
 
+        def round_trip(text, matches, record, at=None, gap=model.FLUSH_CYCLES + 30, amount=0):
+            """Data, the record in cycle `at` or 31 cycles later, and the ACK `gap` after that."""
+            data = [pools[shard][0].data(0, 300) for shard in range(model.SHARDS)]
+            each(lambda shard: with_stamp(data[shard][0], run.stamp(shard) + amount))
+            run.idle_until(at or run.block.cycle + 31)
+            record()
+            run.idle(gap)
+            acks = each(lambda shard: with_stamp(pools[shard][0].ack(1, data[shard][1]),
+                                                 run.stamp(shard) + amount))
+            for slot in acks:
+                run.expect_probe(text, slot, matches)
+            run.idle(40)
+
+        run.note(f"time loaded, taken back {LANE_SLOW} ns, then a record {LANE_NUDGE} ns ahead")
+        each(lambda shard: nothing(shard, 0))
+        run.idle(30)
+        each(lambda shard: nothing(shard, -LANE_SLOW))
+        step_all(run, -LANE_SLOW)
+        run.idle(20)
+        round_trip("the record ahead of the time flushed nothing", 1,
+                   lambda: each(lambda shard: nothing(shard, LANE_NUDGE)), gap=40)
+        flushed = sum(len(shard.flushes) for shard in shards)
+        run.expect("no shard flushed", lambda flushed=flushed: flushed == 0)
+
         for name, amount in (("behind", -LANE_BEHIND), ("ahead", LANE_AHEAD)):
             run.note(f"data, a record {abs(amount)} ns {name}, and the ACK of the data")
-            data = [pools[shard][0].data(0, 300) for shard in range(model.SHARDS)]
-            each(lambda shard: data[shard][0])
-            run.idle(30)
+            round_trip(f"the step {name} flushed the entry", 0,
+                       lambda amount=amount: each(lambda shard: nothing(shard, amount)))
+
+        # The step's mark is stored behind two combined records, which take
+        # four grants, so it must last in the queue until the record reaches
+        # the head. Each call of each() puts one record in every queue, so
+        # single probes sent first move the mark to a chosen place of the
+        # queue, two places each turn.
+        def queued_step(place, amount):
+            for _ in range((place - 2 - pushed[0]) % model.QUEUE_DEPTH):
+                each(lambda shard: nothing(shard, 0))
+                run.idle(1)
+            run.idle(2)
+            for _ in range(2):
+                each(lambda shard: pools[shard][1].data(0, 64, ack=rng.getrandbits(32))[0])
             each(lambda shard: nothing(shard, amount))
-            run.idle(model.FLUSH_CYCLES + 30)
-            acks = each(lambda shard: pools[shard][0].ack(1, data[shard][1]))
-            for slot in acks:
-                run.expect_probe(f"the step {name} flushed the entry", slot, 0)
-            run.idle(40)
-        run.expect("every shard flushed twice",
-                   lambda shards=shards: all(len(shard.flushes) == 2 for shard in shards))
+
+        for step_number, place in enumerate((2 * turn, 2 * turn + 1)):
+            amount = (step_number + 2) * LANE_AHEAD
+            run.note(f"data, two combined records, then a step that waits in place {place}")
+            round_trip("the step that waited flushed the entry", 0,
+                       lambda place=place, amount=amount: queued_step(place, amount),
+                       amount=amount - LANE_AHEAD)
+
+        # Each step is 2 ms, so a record from before the last one lies far
+        # behind the time, and only the open window keeps it from flushing.
+        last = max(shard.windows[-1].last for shard in shards)
+        run.note("data after the flush, then a record from before the step as the window closes")
+        round_trip("the record from before the step flushed nothing", 1,
+                   lambda: each(lambda shard: nothing(shard, 2 * LANE_AHEAD)),
+                   at=last - LANE_WINDOW_LATE, gap=40, amount=3 * LANE_AHEAD)
+        run.expect("every shard flushed four times",
+                   lambda shards=shards: all(len(shard.flushes) == 4 for shard in shards))
         run.drain()
 
 

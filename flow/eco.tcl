@@ -146,7 +146,7 @@ proc trim_port_hold_buffers {margin target} {
 
 # Size up slow-slew registers on near-critical paths, since the timing repair leaves a register
 # alone on a path that it reads as met, and an SDFHx1 at 0.2 ns of output slew is slow. Returns
-# the station registers that it frees from FIRM.
+# the station registers that it frees from FIRM, each with its master, orientation and place before.
 proc size_slow_registers {slew_limit slack_limit} {
   set sized {}
   set freed {}
@@ -164,12 +164,14 @@ proc size_slow_registers {slew_limit slack_limit} {
       continue
     }
     if {[dict exists $sized $name]} continue
-    replace_cell $cell $bigger
     # Free a wider station register for detailed placement to legalize
     set inst [[ord::get_db_block] findInst $name]
     if {[$inst getPlacementStatus] eq "FIRM"} {
+      lappend freed [list $name $master [$inst getOrient] {*}[$inst getLocation]]
+    }
+    replace_cell $cell $bigger
+    if {[$inst getPlacementStatus] eq "FIRM"} {
       $inst setPlacementStatus PLACED
-      lappend freed $name
     }
     dict set sized $name "$master [format %.0f $slew] ps"
   }
@@ -188,6 +190,34 @@ set freed {}
 if {[info exists ::env(ECO_REGISTER_SLEW)] && $::env(ECO_REGISTER_SLEW) ne ""} {
   set freed [size_slow_registers $::env(ECO_REGISTER_SLEW) $::env(ECO_REGISTER_SLACK)]
 }
+
+# Legalize the sized station registers before the repairs place buffers around them, and fix
+# them again. Left free until after the repairs, one was pushed 3.9 um from its place. A station
+# register that the wider cell would move more than half a micron keeps its cell and place, since
+# the stations are placed by design; legalizing again then moves its neighbours instead.
+if {[llength $freed]} {
+  detailed_placement
+  set microns [[ord::get_db_tech] getDbUnitsPerMicron]
+  set kept 0
+  foreach entry $freed {
+    lassign $entry name master orient x y
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] new_x new_y
+    set moved [expr {hypot($new_x - $x, $new_y - $y) / double($microns)}]
+    if {$moved > 0.5} {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      puts [format "  %s keeps %s: the wider cell would stand %.3f um from its place" $name $master $moved]
+      incr kept
+    }
+    $inst setPlacementStatus FIRM
+  }
+  if {$kept} {
+    detailed_placement
+  }
+  puts "[expr {[llength $freed] - $kept}] sized station registers stand FIRM again, $kept kept their cells"
+}
 if {$::env(ECO_REPAIR_LIMITS)} {
   set held [get_ports -quiet scan_en]
   if {[llength $held]} {
@@ -204,14 +234,6 @@ if {$::env(ECO_TRIM_PORT_HOLD)} {
   trim_port_hold_buffers $::env(ECO_HOLD_MARGIN) $::env(ECO_PORT_SETUP_TARGET)
 }
 detailed_placement
-
-# Fix the freed station registers in place again, so that later placements cannot move them
-foreach name $freed {
-  [$block findInst $name] setPlacementStatus FIRM
-}
-if {[llength $freed]} {
-  puts "[llength $freed] sized station registers stand FIRM again"
-}
 
 # Take the wires off every net that touches a changed cell, and route those nets again
 proc route_changed {before} {

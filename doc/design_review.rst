@@ -278,7 +278,7 @@ Bench runs are named by their ``+test=`` value in ``designs/rtt_top.json``.
    * - R53
      - The station registers that the sizing frees stay open to the first round's repairs and detailed placement before they are fixed again, and no check after placement compares the stations' places.
      - moderate
-     - ``flow/check_places.py``, which ``tests/check.sh`` runs on both levels, fails where a cell fixed in the routed layout moves more than 0.5 um or is no longer fixed in the final layout. It passes on ``8884a1f``, where all 19 sized registers stayed ``SDFHx2`` and one moved 54 nm, and fails on release 1.1, whose 19 sized registers were left unfixed. The first round can still move them within that limit.
+     - ``flow/check_places.py``, which ``tests/check.sh`` runs on both levels, fails where a cell fixed in the routed layout moves more than 0.5 um or is no longer fixed in the final layout. It passes on ``8884a1f``, where all 19 sized registers stayed ``SDFHx2`` and one moved 54 nm, and fails on release 1.1, whose 19 sized registers were left unfixed. It failed again on the first layout of the shard-time mend, where the repairs pushed one 3.942 um, so the ECO now legalizes the sized registers before its repairs, and one that the wider cell would move more than 0.5 um keeps its cell and place (``9cc4a1d``).
      - ``flow/check_places.py`` on both levels, and its bad inputs in ``tests/cases/places``
    * - R54
      - The late-leaf step passed over a fast leaf without a parent and a leaf whose parent was changed in the same pass, and it ended without timing the tree again.

@@ -547,7 +547,7 @@ Earlier rows need their commit and four threads, and the experiments need the ch
      - ``8884a1f``
    * - :doc:`shard_time_mend`
      - both
-     - the RTL of the shard-time mend: the partition kept at the outline of RTL freeze and its clock root delayed; a delay of the partitions' clock pins at the top tried and taken back; ``slack`` and ``electrical`` of the sign-off command alone
+     - the RTL of the shard-time mend: the partition kept at the outline of RTL freeze and its clock root delayed; a delay of the partitions' clock pins at the top tried and taken back; the top's checks of the sign-off command alone
      - +3.1 sign-off, +1.24 flow
      - 0
      - +8.2 sign-off, +0.75 flow
@@ -555,6 +555,16 @@ Earlier rows need their commit and four threads, and the experiments need the ch
      - none in the router's check after the ECO
      - 196,192
      - ``e3229a5``
+   * - :doc:`shard_time_mend`
+     - both
+     - the ECO's sized station registers legalized before its repairs; partition sign-off; flat timing
+     - partition +18.2 sign-off; top +0.82 flow, met flat with 0.0
+     - 0
+     - partition +6.9 sign-off; top +0.67 flow, +6.9 flat
+     - as ``top_hop_buffers``
+     - none in the router's check after the ECO; partition sign-off ``drc`` and ``routing`` passed
+     - 196,190
+     - ``9cc4a1d``
 
 :doc:`equivalence` records the proofs of both placed netlists against the RTL and the failure on a netlist changed by hand.
 "Working RTL" means the RTL of the top as it stood in the working tree during these runs, before it was committed: the last crossbar station split into a west and an east copy, the estimator loop being reworked and, for a while, a third sample station.

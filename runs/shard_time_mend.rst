@@ -49,46 +49,70 @@ Runs
 3. A step in the top's ECO that would delay each partition's clock pin to the mean of the top's registers beside the partitions was tried and taken back: those registers averaged 509.1 ps, before the partitions' 526 ps, so it added nothing, and the late stations lay above the mean.
 4. The partition's clock tree stage now delays the root by whole buffers to a mean register insertion of 372 ps on the stage's estimated wires, that of release 1.2's partition (340.3 ps without it): one BUFx4, and 329.2 ps as routed (R71).
    With that partition the top's ECO closed.
+5. On that layout ``flow/check_places.py`` failed at the top: the repairs had pushed a sized station register, ``u_crossbar.g_lane[0].u_station_2.data_q[141]``, 3.942 um from its place (R53).
+   Legalizing the sized registers right after sizing still moved it 0.97 um, so at ``9cc4a1d`` a station register that the wider cell would move more than 0.5 um keeps its cell and place: 17 of 18 stay sized, and the check passes on both levels.
+   The partition's layout did not change.
 
 Figures
 -------
 
-The layout of the last run, at ``e3229a5``:
+The partition's layout is the same at ``e3229a5`` and ``9cc4a1d``, and the top's differs only by the ECO's handling of the sized station registers.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - ``rtt_partition``
-     - ``rtt_top``
+     - ``rtt_top`` at ``e3229a5``
+     - ``rtt_top`` at ``9cc4a1d``
    * - flow setup at SS, ``reports/6_final.rpt`` (ps)
      - +16.0
      - +1.24
+     - +0.82
    * - flow hold at FF (ps)
      - +7.0
      - +0.75
+     - +0.67
    * - router violations after the ECO
      - 0
      - 0 (420 before it)
+     - 0
    * - design area (um2)
      - 28,286
      - 196,192
-   * - sign-off ``slack``, ``clocks`` and ``electrical``, run alone
-     - pass
-     - pass, setup +3.1 ps at SS and hold +8.2 ps at FF
+     - 196,190
+   * - sign-off command
+     - SIGNOFF PASS, 28 checks, setup +18.2 ps, hold +6.9 ps, 84.8 mW
+     - ``slack``, ``clocks``, ``electrical`` run alone: pass, setup +3.1 ps, hold +8.2 ps
+     - every check but the function checks, ``drc`` and ``routing`` run alone (see below): setup +0.4 ps
+   * - flat timing, setup at SS in ``func``
+     -
+     - +3.2 ps
+     - met, 0.0 ps to a tenth of a ps
+   * - flat timing, hold at FF in both modes
+     -
+     - +4.8 ps
+     - +6.9 ps
+   * - boundary registers' mean at SS and FF, all within 30 ps
+     -
+     - 605.5 and 389.2 ps
+     - 606.9 and 390.6 ps
    * - scan shift simulation
      - 8 of 8 chains
      - 40 of 40 chains
+     - not run again
 
-Flat timing on those runs' netlists and parasitics meets setup by 3.2 ps at SS in ``func`` and hold by 4.8 ps at FF in both modes, with every boundary register within 30 ps of the mean.
-The boundary registers now sit about 48 ps later at SS than in release 1.2 (557.5 ps), because the top's tree came out deeper with the delayed partitions.
+The partition's sign-off is one run of ``signoff run --record`` in the working tree's build, not from a clean checkout; its figures are in ``runs/signoff.csv``.
+The flat runs time each top layout with the partition's sign-off parasitics and the top's from the checks run alone on that layout.
+The top's boundary registers now sit about 49 ps later at SS than in release 1.2 (557.5 ps), because its tree came out deeper with the delayed partitions, and the register bus into the partitions holds the flat setup margin:
 
 .. code-block:: text
 
-   pass: setup WNS at SS in func: 3.2 ps
-   pass: boundary registers within 30.0 ps of their mean arrival 605.5 ps at SS
-   pass: hold WNS at FF in func: 4.8 ps
-   pass: boundary registers within 30.0 ps of their mean arrival 389.2 ps at FF
+   pass: setup WNS at SS in func: 0.0 ps
+   u_partition_3 1022 inputs: worst setup slack 0.0 ps from g_csr[3].u_request_station.data_q[33]$_DFF_P_/QN to u_partition_3/csr_addr_q[1]$_DFF_P_/D
+   pass: boundary registers within 30.0 ps of their mean arrival 606.9 ps at SS
+   pass: hold WNS at FF in func: 6.9 ps
+   pass: boundary registers within 30.0 ps of their mean arrival 390.6 ps at FF
 
 Hand-off constraints
 --------------------
@@ -127,4 +151,4 @@ Read back into the timer with the routed release 1.2 layout, propagated clocks a
 The new files count from ``u_regs.csr_req_q[1]`` at the top and ``u_shard.in_record_q[565]`` in the partition, within 0.4 ps of the mean register arrival at SS and FF.
 ``make handoff`` itself did not run end to end on that layout, since its build was rebuilt at another thread count during the check; the files were written by ``flow/handoff.sh``, the target's own recipe.
 
-What was not run on this layout: the whole sign-off command at either level, so neither level is signed off, and the top's ``drc`` and ``routing``.
+What was not run on the top's layout of ``9cc4a1d``: the whole sign-off command, so the top is not signed off, its ``drc`` and ``routing``, and the scan shift.

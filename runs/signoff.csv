@@ -1,18 +1,18 @@
 name,figure,value
 rtt_partition,bench_cycles,4824
 rtt_partition,bench_ops_per_cycle,4.009
-rtt_partition,cell_area_um2,12697
+rtt_partition,cell_area_um2,14147.5
 rtt_partition,core_area_um2,43447.2
 rtt_partition,die_area_um2,44352.4
-rtt_partition,excepted_endpoints,21156
+rtt_partition,excepted_endpoints,22128
 rtt_partition,exceptions,4
-rtt_partition,hold_slack_ns,0.008889
+rtt_partition,hold_slack_ns,0.006926
 rtt_partition,period_ns,0.66667
-rtt_partition,power_mw,81.0818
-rtt_partition,setup_slack_ns,0.022285
-rtt_partition,synth_cells,57246
-rtt_partition,timed_endpoints,87421
-rtt_partition,wire_length_um,540849
+rtt_partition,power_mw,84.8008
+rtt_partition,setup_slack_ns,0.018233
+rtt_partition,synth_cells,67975
+rtt_partition,timed_endpoints,91155
+rtt_partition,wire_length_um,611167
 rtt_top,bench_cycles,4824
 rtt_top,bench_ops_per_cycle,4.009
 rtt_top,cell_area_um2,9253.3

@@ -151,4 +151,6 @@ Read back into the timer with the routed release 1.2 layout, propagated clocks a
 The new files count from ``u_regs.csr_req_q[1]`` at the top and ``u_shard.in_record_q[565]`` in the partition, within 0.4 ps of the mean register arrival at SS and FF.
 ``make handoff`` itself did not run end to end on that layout, since its build was rebuilt at another thread count during the check; the files were written by ``flow/handoff.sh``, the target's own recipe.
 
+Every layout above was built at eight threads. Built again at four threads, as CI builds it, the partition's figures are the same, but the top's final report reads setup +4.6 ps and hold -11.5 ps at FF, on ``reg_wdata`` into ``u_regs.wdata_q``, whose budget counts from a reference register clocked 65 ps before that register; its ECO had read +2.0 ps. That miss stands in ``signoff/pending``.
+
 What was not run on the top's layout of ``9cc4a1d``: the whole sign-off command, so the top is not signed off, its ``drc`` and ``routing``, and the scan shift.

@@ -18,7 +18,7 @@ Its layout, at commit `9cc4a1d`, is not signed off as a whole yet ([runs/shard_t
 * Flat timing across both levels on the sign-off command's parasitics meets setup at SS with 0.0 ps to spare (to a tenth of a ps), on the register bus into the partitions, and hold by 6.9 ps at FF in both modes, with every boundary register within 30 ps of its mean clock arrival.
 * The scan shift passes every chain (8 in the partition, 40 at the top, on the top's layout of `e3229a5`).
 
-`signoff/pending` is empty.
+`signoff/pending` lists one miss: built at four threads, as CI builds it, the top's flow report misses hold by 11.5 ps at FF on the register-port inputs, where the eight-thread build that a release makes, and on which every figure here was measured, meets it by 0.67 ps.
 The last layout signed off as a whole is release 1.2, commit `8884a1f`, of the RTL before the mend: one run of `make signoff` on a clean checkout gave SIGNOFF PASS for `rtt_partition` (28 checks) and `rtt_top` (29 checks), with the top meeting setup by 0.8 ps and hold by 6.4 ps and a static drop of 1.52% on VDD and 1.61% on VSS ([runs/release_1_2.rst](runs/release_1_2.rst)).
 Release 1.1 (`9aa24d4`) was signed off too, and release 1.0 (`e39192e`) was not.
 The runs that led here are in [runs/](runs/README.rst).

@@ -565,6 +565,16 @@ Earlier rows need their commit and four threads, and the experiments need the ch
      - none in the router's check after the ECO; partition sign-off ``drc`` and ``routing`` passed
      - 196,190
      - ``9cc4a1d``
+   * - :doc:`mend_release`
+     - both
+     - ``make signoff`` on a clean checkout; reading the constraints again after extraction tried and not kept
+     - partition +18.2 sign-off; top -2.0 sign-off, +4.59 flow, -3.8 flat
+     - 0
+     - partition +6.9 sign-off; top -0.5 sign-off, -11.51 flow, +0.6 flat
+     - as ``top_hop_buffers``
+     - none; sign-off ``drc`` and ``routing`` passed at both levels
+     - 196,033
+     - ``eabf033``
 
 :doc:`equivalence` records the proofs of both placed netlists against the RTL and the failure on a netlist changed by hand.
 "Working RTL" means the RTL of the top as it stood in the working tree during these runs, before it was committed: the last crossbar station split into a west and an east copy, the estimator loop being reworked and, for a while, a third sample station.

@@ -15,16 +15,16 @@ rtt_partition,timed_endpoints,91155
 rtt_partition,wire_length_um,611167
 rtt_top,bench_cycles,4824
 rtt_top,bench_ops_per_cycle,4.009
-rtt_top,cell_area_um2,9253.3
+rtt_top,cell_area_um2,9222.33
 rtt_top,core_area_um2,307891
 rtt_top,die_area_um2,310341
 rtt_top,excepted_endpoints,10180
 rtt_top,exceptions,6
-rtt_top,hold_slack_ns,0.006374
+rtt_top,hold_slack_ns,-0.000505
 rtt_top,max_delays_ns,0.66667
 rtt_top,period_ns,0.66667
-rtt_top,power_mw,442.181
-rtt_top,setup_slack_ns,0.000844
+rtt_top,power_mw,457.567
+rtt_top,setup_slack_ns,-0.002019
 rtt_top,synth_cells,28711
 rtt_top,timed_endpoints,54016
-rtt_top,wire_length_um,1.65145e+06
+rtt_top,wire_length_um,1.65885e+06

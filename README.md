@@ -11,49 +11,50 @@ The routed top level: the four partitions in their mirrored 2 x 2 cluster with p
 ## Status
 
 The RTL of commit `f767fb1` mends four faults that lost samples or exported false ones with legal input: a timestamp step of 2^23 ns or more, entries that outlived the scrubber's window, repeated ACKs, and slot skew (rows R58 to R61 of [doc/design_review.rst](doc/design_review.rst), and the Shard time, Table flush and Expiry sections of [doc/interface.rst](doc/interface.rst)).
-Its layout, at commit `9cc4a1d`, is not signed off as a whole yet ([runs/shard_time_mend.rst](runs/shard_time_mend.rst)):
+One run of `make signoff NUM_CORES=8` on a clean checkout of commit `eabf033` built both levels of it and judged them ([runs/mend_release.rst](runs/mend_release.rst)), and every figure below comes from that run unless its row says otherwise:
 
-* The partition has SIGNOFF PASS (28 checks) from one run of the sign-off command in the working tree's build, with setup met by 18.2 ps and hold by 6.9 ps, and its figures are in `runs/signoff.csv`.
-* The top has had its checks run alone, not the whole command. On its layout of `e3229a5`, which differs only in the ECO's handling of sized station registers, `slack`, `clocks` and `electrical` pass with setup met by 3.1 ps and hold by 8.2 ps. On `9cc4a1d` the layout and equivalence checks pass so far, and its `drc` and `routing` have not run.
-* Flat timing across both levels on the sign-off command's parasitics meets setup at SS with 0.0 ps to spare (to a tenth of a ps), on the register bus into the partitions, and hold by 6.9 ps at FF in both modes, with every boundary register within 30 ps of its mean clock arrival.
-* The scan shift passes every chain (8 in the partition, 40 at the top, on the top's layout of `e3229a5`).
+* `rtt_partition` has SIGNOFF PASS (28 checks), with setup met by 18.2 ps and hold by 6.9 ps.
+* `rtt_top` is not signed off. The sign-off command gives SIGNOFF FAIL, with 28 checks passed (`drc`, `lvs`, `routing`, `ir`, `clocks` and `electrical` among them) and `slack` failed: setup misses by 2.0 ps at SS on the register bus into `u_partition_3`, and hold by 0.5 ps at FF on four `reg_wdata` inputs.
+* Flat timing across both levels misses setup by 3.8 ps at SS on the same register-bus path, meets hold by 0.6 ps at FF in both modes, and keeps every boundary register within 30 ps of its mean clock arrival.
+* The hand-off, the target checks and the scan shift of every chain (8 in the partition, 40 at the top) pass.
 
-`signoff/pending` lists one miss: built at four threads, as CI builds it, the top's flow report misses hold by 11.5 ps at FF on the register-port inputs, where the eight-thread build that a release makes, and on which every figure here was measured, meets it by 0.67 ps.
-The last layout signed off as a whole is release 1.2, commit `8884a1f`, of the RTL before the mend: one run of `make signoff` on a clean checkout gave SIGNOFF PASS for `rtt_partition` (28 checks) and `rtt_top` (29 checks), with the top meeting setup by 0.8 ps and hold by 6.4 ps and a static drop of 1.52% on VDD and 1.61% on VSS ([runs/release_1_2.rst](runs/release_1_2.rst)).
+The hold miss comes from the flow, which picks the register that the port budgets count from on estimated wires, 11.7 ps before the one that sign-off takes. `signoff/pending` lists it for the flow's report, which reads -11.5 ps at four threads as at eight (the two builds are now the same).
+The setup miss is on the longest wires of the top, from the register-bus stations in the east strip to the partitions' pin corners. Neither is mended yet.
+The last layout signed off as a whole is release 1.2, commit `8884a1f`, of the RTL before the mend: one run of `make signoff` on a clean checkout gave SIGNOFF PASS for `rtt_partition` (28 checks) and `rtt_top` (29 checks) ([runs/release_1_2.rst](runs/release_1_2.rst)).
 Release 1.1 (`9aa24d4`) was signed off too, and release 1.0 (`e39192e`) was not.
 The runs that led here are in [runs/](runs/README.rst).
 Timing is at SS (0.63 V, 100 C) for setup and FF for hold, with scan flops, clock gates, 5% OCV and 20 ps setup and 8 ps hold uncertainty, on extracted wires.
 The SRAM views are typical only and derated by 10%, so every path through a macro is an estimate.
-In the table, a figure names the commit of the layout it was measured on: `9cc4a1d` for the mended RTL (the partition's layout is the same as at `e3229a5`), `8884a1f` for release 1.2.
 
-| Target | Specification | Measured | Source |
+| Target | Specification | Measured (`eabf033`, release run) | Source |
 |---|---|---|---|
-| core clock, setup at SS | 1.5 GHz (666.67 ps) | partition +18.2 ps (sign-off, `9cc4a1d`); top +3.1 ps in `func` through the partitions' views (`e3229a5`, checks run alone), and met with 0.0 ps to spare across both levels flat (`9cc4a1d`) | sign-off `slack`, `make flat-timing` |
-| hold at FF | 8 ps uncertainty | partition +6.9 ps (sign-off, `9cc4a1d`); top +8.2 ps (`e3229a5`, checks run alone), and +6.9 ps across both levels flat (`9cc4a1d`) | sign-off `slack`, `make flat-timing` |
-| flat timing across both levels | met | setup met at SS in `func` with 0.0 ps to spare, met in `shift`; hold +6.9 ps at FF in both modes; every boundary register within 30 ps of its mean (606.9 ps at SS, 390.6 ps at FF) (`9cc4a1d`, the sign-off command's parasitics) | `make flat-timing` |
-| scan shift | 100 MHz, full scan | 8 chains a level, 40 in all; every chain shifts in simulation (`e3229a5`) | sign-off `slack` in `shift`, `tests/scan/run.sh` |
-| I/O delays | 267 ps parser in, 300 ps samples out, 333 ps register port | partition budgets met (`9cc4a1d`); the top's ports are timed against them in the top's `slack` figures (`e3229a5`) | sign-off `slack` |
+| core clock, setup at SS | 1.5 GHz (666.67 ps) | partition +18.2 ps; top -2.0 ps in `func` through the partitions' views (missed); -3.8 ps across both levels flat (missed) | sign-off `slack`, `make flat-timing` |
+| hold at FF | 8 ps uncertainty | partition +6.9 ps; top -0.5 ps on four `reg_wdata` inputs (missed); +0.6 ps across both levels flat | sign-off `slack`, `make flat-timing` |
+| flat timing across both levels | met | setup missed by 3.8 ps at SS in `func`, met in `shift`; hold +0.6 ps at FF in both modes; every boundary register within 30 ps of its mean (587.4 ps at SS, 376.4 ps at FF) | `make flat-timing` |
+| scan shift | 100 MHz, full scan | 8 chains a level, 40 in all; every chain shifts in simulation | sign-off `slack` in `shift`, `tests/scan/run.sh` |
+| I/O delays | 267 ps parser in, 300 ps samples out, 333 ps register port | partition budgets met; at the top the register-port inputs miss hold by 0.5 ps, and the other ports meet their budgets | sign-off `slack` |
 | parser pins to lane input register | at most 4 cycles | 4 for every lane | `tests/latency` |
 | lane output to shard input register | at most 4 cycles, equal for all pairs | 4 for all 16 pairs | `tests/latency` |
 | register access | at most 4 cycles (top), 10 (partition) | 4 and 8 | unit benches, bench `registers` |
 | operations per cycle | 4.0 | 4.009 (the measurement can read up to 0.028 high) | bench run `workload` |
-| top outline | about 3:2, at most 310,400 um2 | 679.32 x 456.84 um (1.49), 310,340 um2 | `make check-targets` |
+| top outline | about 3:2, at most 310,400 um2 | 679.32 x 456.84 um (1.49), 310,341 um2 | `make check-targets` |
 | channels between partitions | at most 12 um | 11.928 and 11.976 um | floorplan check |
 | south-edge pin order | the neighbours' order, parser field by field with slots interleaved | checked pin by pin | floorplan check |
-| partition outline and utilization | near-square, 63% at the start, at most 44,400 um2 | 210.6 um square (44,352 um2), sized at 63% at RTL freeze; with the mend's cells 65.3% at the start and 65% as routed (`9cc4a1d`) | floorplan check, sign-off `placement` |
-| routing layers | partition M1 to M5, top M6 and M7 over the partitions | as specified | sign-off `routing` (partition `9cc4a1d`, top `8884a1f`) |
+| partition outline and utilization | near-square, 63% at the start, at most 44,400 um2 | 210.6 um square (44,352 um2), sized at 63% at RTL freeze; with the mend's cells 65.3% at the start and 65% as routed | floorplan check, sign-off `placement` |
+| routing layers | partition M1 to M5, top M6 and M7 over the partitions | as specified | sign-off `routing` |
 | feedthroughs | identical in all four partitions | none; one master for all four | `make check-targets`, `make bus-plan` |
 | SLVT share | at most 25% of cells at each level | 0% at both levels (LVT and RVT only) | `make check-targets` |
-| static IR drop | 3% per rail: 1.0% partition, 2.0% top | partition within its 1.0% (sign-off `ir`, `9cc4a1d`); top 1.52% on VDD and 1.61% on VSS (`8884a1f`) | sign-off `ir`, [runs/top_power_grid.rst](runs/top_power_grid.rst) |
-| slew, capacitance, fanout | the kit's limits | met at both levels, every corner and mode (partition `9cc4a1d`, top `e3229a5`) | sign-off `electrical` |
-| size | about 300,000 cells, `STAGES` 1 to 5 | 67,975 cells a partition and 28,747 at the top at synthesis at `STAGES` = 5 (`f767fb1`), 112 macros | sign-off `size` |
-| testbench, coverage | 90% lines and branches | 12 runs pass at RTL and, in the partition's sign-off, at gate level; coverage passes at both levels (`fba4904`) | sign-off `bench`, `gatesim`, `coverage` |
-| mutants | 26 of 30, 14 of 20 control | top 28 and 18, partition 27 and 19 (`fba4904`) | sign-off `mutants` |
-| equivalence with the RTL | proved | both levels' routed netlists proved (`9cc4a1d`) | `make equiv`, sign-off `equiv` |
-| DRC and LVS | no class of error beyond a stock block's | partition passes both (`9cc4a1d`); the top passed both on `8884a1f`, and they have not run on its mended layout | sign-off `drc`, `lvs` |
+| static IR drop | 3% per rail: 1.0% partition, 2.0% top | partition within its 1.0%; top 1.59% on VDD and 1.68% on VSS | sign-off `ir` |
+| power at TT on the bench run `workload` | no limit | partition 84.8 mW, top 457.6 mW with each partition at its own run's figure | sign-off `power` |
+| slew, capacitance, fanout | the kit's limits | met at both levels, every corner and mode | sign-off `electrical` |
+| size | about 300,000 cells, `STAGES` 1 to 5 | 67,975 cells a partition and 28,711 at the top at synthesis at `STAGES` = 5, 112 macros | sign-off `size` |
+| testbench, coverage | 90% lines and branches | 12 runs pass at RTL and at gate level; coverage passes at both levels | sign-off `bench`, `gatesim`, `coverage` |
+| mutants | 26 of 30, 14 of 20 control | top 28 and 18, partition 27 and 19 | sign-off `mutants` |
+| equivalence with the RTL | proved | both levels' routed netlists proved | sign-off `equiv`, `rtl` |
+| DRC and LVS | no class of error beyond a stock block's | both levels pass both | sign-off `drc`, `lvs` |
 
-Closed: the specification, the reference model, the RTL of both levels at full size with the mend of the shard's time, expiry and repeated ACKs, the testbench with its latency, four-state, scan and unit benches, the constraints of both modes and the hand-off SDC files counted from the routed tree, scan chains, both levels through routing and GDS, the clock balanced across the levels on the routed tree, flat timing across both levels, the measured bus plan (`8884a1f`), `make handoff`, and releases 1.1 and 1.2 from a clean checkout.
-Open: the whole sign-off of the mended layout at the top and a release run of both levels from a clean checkout, and the review rows R35 to R37, R43, R44, R48, R52 to R54, R63, R65 and R67 of [doc/design_review.rst](doc/design_review.rst). The most telling are the steps that 24 bits of time cannot see (R63), the repeats that still give a sample after their data is inserted again (R67), and the clock-delay buffers counted at 20 ps where they take 25 to 48 ps.
+Closed: the specification, the reference model, the RTL of both levels at full size with the mend of the shard's time, expiry and repeated ACKs, the testbench with its latency, four-state, scan and unit benches, the constraints of both modes and the hand-off SDC files counted from the routed tree, scan chains, both levels through routing and GDS, the clock balanced across the levels on the routed tree, flat timing across both levels, the measured bus plan, `make handoff`, releases 1.1 and 1.2 from a clean checkout, and the sign-off of the mended partition in a release run.
+Open: the top's setup on the register bus and hold on the register-port inputs, and so the whole sign-off of the mended design, and the review rows R35 to R37, R43, R44, R48, R52 to R54, R63, R65 and R67 of [doc/design_review.rst](doc/design_review.rst). The most telling are the steps that 24 bits of time cannot see (R63), the repeats that still give a sample after their data is inserted again (R67), and the clock-delay buffers counted at 20 ps where they take 25 to 48 ps.
 
 ## RTL freeze
 
@@ -84,7 +85,7 @@ The test command, which CI runs, is:
 
 It runs the model's tests, the vector check, the unit, latency and four-state benches and the sign-off function checks (lock, design, bench, mutants, coverage) of both levels, while the layout flow builds the partition and then the top to GDS at full size.
 It then runs the early sign-off of both placed levels, the floorplan and target checks, the bus plan command with its bad inputs, the places of the cells fixed before the ECO with the check's bad inputs, the flow's slack and router violations against `signoff/pending`, the equivalence of each level's last netlist with the RTL, and the scan shift of both levels, and closes with a line of passed and failed counts.
-CI's last run of it took 40 minutes (2,409 s), within its limit of 180. The twelve bench runs now take about 29 s against 18 s before the mend, which the mutants checks repeat many times.
+CI's last run of it took 23 minutes (1,394 s), within its limit of 180. The twelve bench runs now take about 29 s against 18 s before the mend, which the mutants checks repeat many times.
 
 Other targets:
 

@@ -339,7 +339,7 @@ Bench runs are named by their ``+test=`` value in ``designs/rtt_top.json``.
      - Traffic that keeps one macro of a stage busy holds its scrubber without bound, so an entry left alone for 16.7 ms looks fresh again.
      - moderate
      - When a stage's walker has not read for 64 cycles, the shard grants nothing for one cycle, which bounds a pass at 53.2 us under any traffic.
-     - none in the benches, which keep no macro busy that long; the model refuses such traffic
+     - bench ``overflow``: walkers held 63 and 144 cycles in every stage of every shard, with the drops that the skipped grants cause
    * - R66
      - The slow-source tolerance counted the lag over clock time instead of the time in which the timestamps advance by the timeout, and left nothing for queue time. A record that waits through a flush broke the ``TIMEOUT`` ordering window. Whether steps that add up reach the step size depends on scrubber progress that the ports do not show.
      - moderate

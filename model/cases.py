@@ -103,6 +103,14 @@ def with_stamp(slot, timestamp):
     return stamped
 
 
+class Alike:
+    """Two reads that the testbench also holds equal to each other."""
+
+    def __init__(self, first, second):
+        self.first = first
+        self.second = second
+
+
 class Run:
     """Stimulus lines for one testbench run, played on the model as they are written."""
 
@@ -188,6 +196,12 @@ class Run:
         self.narrowed.append((access, low, high))
         return access
 
+    def read_alike(self, first, second):
+        """Read two registers one after the other, each in the model's range, and equal."""
+        pair = Alike(self.block.read(first), self.block.read(second))
+        self.lines.append(pair)
+        return pair
+
     def scrub_relation(self, floors):
         """Read SCRUB_PASSES, then SCRUB_INVALIDATIONS, of every partition.
 
@@ -272,6 +286,9 @@ class Run:
                 stimulus.append(f"R {line.address:04x} {line.value:08x} ffffffff")
             elif isinstance(line, model.Access):
                 stimulus.append(f"Q {line.address:04x} {line.value:08x} {line.high:08x}")
+            elif isinstance(line, Alike):
+                stimulus.append("A " + " ".join(f"{access.address:04x} {access.value:08x} {access.high:08x}"
+                                                for access in (line.first, line.second)))
             elif isinstance(line, tuple):
                 floors, passes = line
                 stimulus.append("V " + " ".join(f"{floor:x}" for floor in floors) + " "
@@ -993,7 +1010,8 @@ def estimator():
 
 @run_case
 def expiry():
-    """Timestamps stepping through 2^24 ns, TIMEOUT writes, idle expiry and early stamps."""
+    """Timestamps stepping through 2^24 ns, TIMEOUT writes, idle expiry, early stamps, and
+    entries expiring 0.5 ns apart in mirrored shards."""
     run = start("expiry", seed=6)
     rng = run.rng
     pools = flows_by_shard(rng, 6)
@@ -1151,6 +1169,7 @@ def expiry():
         access.exact and access.value > 0 for access in reads if access.address in scrubbed))
     run.idle(model.RESET_QUIET_CYCLES)
 
+    mirrored_sweep(run)
     scrubbed_between_windows(run)
     run.expect("every planted entry is counted once by the scrubber", lambda: all(
         access.exact and access.value == model.STAGES * WINDOW_ENTRIES
@@ -1358,6 +1377,137 @@ def scrub():
     return run
 
 
+# The two shards of a pair get the same operations in the same cycles, with
+# the second one's insert pointer one stage ahead, so that each stage of the
+# first meets exactly what the next stage of the second meets and its walker
+# reads the same entry in the same cycle. The entries are stamped so that on
+# one pass their ages at the walker's read lie 0.5 ns apart around the
+# scrubber's limit, which the model places only to within some nanoseconds.
+# The ages go to the walk positions in shuffled order, so that the entries
+# nearest the limit are read far apart and their send times differ in their
+# low bits. Both shards must then count the same invalidations after every
+# pass. One stage of the first shard holds fresh entries, so that a stage
+# that judges ages wrongly does not show alike in both.
+MIRROR_ENTRIES = 256
+MIRROR_SPREAD = 64
+MIRROR_TIMEOUT = 500
+MIRROR_FRESH = (0, 3)
+MIRROR_READ_PLACE = 800
+MIRROR_FRESH_AGE = 100
+
+
+def mirror_address(position):
+    """The stage address that the walker reads as number `position` of its pass."""
+    return ((position % 4) << 8) | (position // 4)
+
+
+def time_at(run, shard, cycle):
+    """A shard's time in a later cycle, if no operation moves it before then."""
+    state = run.block.shards[shard]
+    ahead = cycle - len(state.time_history)
+    return state.time + 2 * ((state.phase + ahead) // 3)
+
+
+def keys_at(keys, stage, addresses):
+    """One key of the flow for each of these addresses in a stage."""
+    found = {}
+    while len(found) < len(addresses):
+        key = keys.rng.getrandbits(32)
+        address = keys.address(key, stage)
+        if address in addresses and address not in found:
+            found[address] = key
+    return found
+
+
+def mirrored_sweep(run):
+    """Entries expiring 0.5 ns apart in age in every stage, against the next stage of another shard."""
+    rng = run.rng
+    stages = model.STAGES
+    pairs = ((0, 1), (2, 3))
+    keys = [Keys(pool[0], rng) for pool in flows_by_shard(rng, 1)]
+    positions = range(MIRROR_ENTRIES)
+    order = list(positions)
+    rng.shuffle(order)
+    wanted = {mirror_address(position) for position in positions}
+    limit = MIRROR_TIMEOUT + model.EXPIRY_SLACK
+
+    run.drain()
+    run.reset()
+    run.write(TIMEOUT, MIRROR_TIMEOUT)
+    run.quiet()
+    run.idle_until(model.FIRST_PROCESSED_EDGE + 8)
+
+    # The first shard's probe and the second one's insert on the probe's
+    # last macro load the same time. The second shard's probe a cycle later
+    # uses the next macro of the stage before in each stage, which leaves
+    # every walker of the pair where its mirror is, wherever both stood.
+    run.note("pairs (0, 1) and (2, 3): the second shard's insert pointer goes one stage ahead")
+    stamp = run.stamp(0)
+    first = [None] * model.LANES
+    second = [None] * model.LANES
+    for one, other in pairs:
+        probe = rng.getrandbits(32)
+        macros = [keys[one].address(probe, stage) >> 8 for stage in range(stages)]
+        insert = keys[other].find(0, lambda address: address >> 8 == macros[-1])
+        while True:
+            echo = rng.getrandbits(32)
+            if all(keys[other].address(echo, stage) >> 8 == (macros[stage - 1] + 1) % 4
+                   for stage in range(stages)):
+                break
+        first[one] = with_stamp(keys[one].ack(probe), stamp)
+        first[other] = with_stamp(keys[other].data(insert), stamp)
+        second[other] = with_stamp(keys[other].ack(echo), stamp)
+    run.send(first)
+    run.send(second)
+
+    # Plan each entry's read on the first pass that leaves every stamp
+    # within the slot skew behind the time when it is written.
+    writes = run.block.cycle + stages * MIRROR_ENTRIES
+    passes = 1
+    while (model.FIRST_PROCESSED_EDGE + model.TABLE_ENTRIES * passes
+           < writes + (3 * (limit + MIRROR_SPREAD - model.SLOT_SKEW + 2 * model.TIME_MARGIN_NS)) // 2):
+        passes += 1
+    fresh = {pair: MIRROR_FRESH[index] % stages for index, pair in enumerate(pairs)}
+    found = {}
+    for one, other in pairs:
+        for stage in range(stages):
+            found[(one, stage)] = keys_at(keys[one], stage, wanted)
+            found[(other, stage)] = keys_at(keys[other], (stage + 1) % stages, wanted)
+
+    run.note(f"{MIRROR_ENTRIES} entries in every stage, which reach the scrubber's limit on pass {passes}")
+    for position in positions:
+        address = mirror_address(position)
+        read = model.FIRST_PROCESSED_EDGE + model.TABLE_ENTRIES * passes + position
+        offset = -MIRROR_SPREAD + (2 * MIRROR_SPREAD * order[position]) / MIRROR_ENTRIES
+        for stage in range(stages):
+            slots = [None] * model.LANES
+            for pair in pairs:
+                now = time_at(run, pair[0], run.block.cycle + 1)
+                if stage == fresh[pair]:
+                    sent = now - MIRROR_FRESH_AGE
+                else:
+                    sent = round(time_at(run, pair[0], read) - limit - offset)
+                    if not MIRROR_FRESH_AGE <= now - sent <= model.SLOT_SKEW - 2 * model.TIME_MARGIN_NS:
+                        raise AssertionError(f"{run.name}: entry {now - sent} ns old when written")
+                for shard in pair:
+                    slots[shard] = with_stamp(keys[shard].data(found[(shard, stage)][address]), sent)
+            sent_slots = run.send(slots)
+            for one, other in pairs:
+                run.expect("the entries of a pair land in mirrored stages",
+                           lambda one=sent_slots[one], other=sent_slots[other], stage=stage:
+                           run.insert_of(one).stage == stage
+                           and run.insert_of(other).stage == (stage + 1) % stages)
+
+    run.note("both shards of a pair count the same invalidations after each pass")
+    for extra in range(-1, 3):
+        run.idle_until(model.FIRST_PROCESSED_EDGE + model.TABLE_ENTRIES * (passes + extra)
+                       + MIRROR_READ_PLACE)
+        for one, other in pairs:
+            run.read_alike(partition_address(one, "SCRUB_INVALIDATIONS"),
+                           partition_address(other, "SCRUB_INVALIDATIONS"))
+    run.quiet()
+
+
 # Sweeps against the scrubber's read of an expired entry. Every point plants
 # an expired entry in each stage of every shard ahead of the first scrub
 # pass, and the point's operation leaves the parser SWEEP_OFFSET cycles from
@@ -1524,9 +1674,80 @@ def probe_sweep(run):
             run.expect_probe("an invalidated entry gives no sample", slot, 0)
 
 
+# Two lanes give each of two shards an ACK a cycle more than it can issue,
+# so every grant that the starvation guard skips costs one more record. The
+# shard issues four probes on one macro of the stage, which leave the walker
+# on that macro whatever its place before, then probes on the next macro, of
+# which the first lets the walker read and the rest hold it, then probes on
+# any other macro that keep the queues full past the guard's cycle.
+STARVED_HOLDS = (63, 144)
+STARVED_PIN = 4
+STARVED_TAIL = 40
+
+# After a skip the walker reads the held macro and the three others, so a
+# further skip takes the held cycles, the 13 grants before the skip and
+# those three reads.
+STARVED_PERIOD = model.STARVED_CYCLES + model.STARVED_SKIP_DELAY - 1 + 3
+
+
+def starve(run, shards, stage, held, keys):
+    """Hold the walker of a stage for `held` cycles in each of two shards, two lanes each."""
+    block = run.block
+    first = block.cycle + 1
+    pin = (stage + held) % 4
+    macro = (pin + 1) % 4
+    plan = [pin] * STARVED_PIN + [macro] * (held + 1) + [None] * STARVED_TAIL
+
+    def taken(shard):
+        issued = sum(1 for operation in block.operations
+                     if operation.shard == shard and operation.cycle >= first)
+        return issued + sum(len(queue) for queue in block.shards[shard].queues)
+
+    # In a full queue the records are issued in the order in which they were
+    # taken, so the plan follows the count of records taken so far.
+    while any(taken(shard) < len(plan) for shard in shards):
+        slots = [None] * model.LANES
+        for index, shard in enumerate(shards):
+            count = taken(shard)
+            if count >= len(plan):
+                continue
+            wanted = plan[count]
+            for lane in (2 * index, 2 * index + 1):
+                key = keys[shard].find(stage, lambda address, wanted=wanted: (
+                    address >> 8 == wanted if wanted is not None else address >> 8 != macro))
+                slots[lane] = keys[shard].ack(key)
+        run.send(slots)
+    last = block.cycle
+    run.idle(2 * model.QUEUE_DEPTH + STARVED_TAIL)
+
+    skips = 0 if held < model.STARVED_CYCLES else 1 + (held - model.STARVED_CYCLES) // STARVED_PERIOD
+    for shard in shards:
+        run.expect(f"shard {shard}, stage {stage}: the walker held {held} cycles makes the "
+                   f"shard skip {skips} grants",
+                   lambda shard=shard: len(block.shards[shard].skipped(first, last)) == skips)
+
+
+def starved_walks(run):
+    """Walkers held 63 and 144 cycles in every stage of every shard, and the drops that follow."""
+    pools = flows_by_shard(run.rng, 1)
+    keys = [Keys(pool[0], run.rng) for pool in pools]
+    for shards in ((0, 1), (2, 3)):
+        for stage in range(model.STAGES):
+            run.note(f"shards {shards[0]} and {shards[1]}, two lanes each: probes hold the walker "
+                     f"of stage {stage} for 63 cycles, then for 144")
+            for held in STARVED_HOLDS:
+                starve(run, shards, stage, held, keys)
+            run.idle(model.COUNTER_LAG)
+            for index, shard in enumerate(shards):
+                for lane in (2 * index, 2 * index + 1):
+                    run.read(partition_address(shard, f"QUEUE_DROPS{lane}"))
+            run.quiet()
+
+
 @run_case
 def overflow():
-    """Combined records: four lanes into one shard, then spread at full rate."""
+    """Combined records: four lanes into one shard, then spread at full rate, then probes
+    that starve the walkers."""
     run = start("overflow", seed=7)
     rng = run.rng
     pools = flows_by_shard(rng, 16)
@@ -1572,6 +1793,9 @@ def overflow():
         return 0.25 < dropped / counters.total("top", "PARSER_RECORDS") < 0.5
 
     run.expect("a large share of combined records is dropped", about_half_dropped)
+
+    run.drain()
+    starved_walks(run)
     run.finish()
     return run
 
@@ -1986,30 +2210,28 @@ def probe_pairs(run, pools, fillers):
         run.idle(PAIR_SPACING)
 
 
-# Probes that match seven entries of one macro of a stage while operations
-# keep that macro busy, so that their invalidations wait in seven places at
+# Probes that match eight entries of one macro of a stage while operations
+# keep that macro busy, so that their invalidations take all eight places at
 # once. Repeats read the entries while they wait and again once they are
 # written. In the variants with a free place, an insert rewrites the entry
-# of that place after six matches, which frees it without a write, and the
-# seventh match takes it while the places above stay taken. The model leaves
-# a match beside seven waiting invalidations open, so the eighth place is
-# never taken here.
-PLACE_PLAN = [None] + list(range(6))
-PLACE_ENTRIES = 7
+# of that place after seven matches, which frees it without a write, and the
+# eighth match takes it while the places above stay taken.
+PLACE_PLAN = [None] + list(range(7))
+PLACE_ENTRIES = 8
 PLACE_SPACING = 80
 
 
 def waiting_places(run, pools, fillers):
-    """Seven waiting invalidations in every stage of every shard, with and without a free place."""
+    """Eight waiting invalidations in every stage of every shard, with and without a free place."""
     rng = run.rng
     ledger = Ledger(run)
     for number, free in enumerate(PLACE_PLAN):
         lanes = [(shard + number) % model.LANES for shard in range(model.SHARDS)]
         if free is None:
-            run.note("seven matches in a row on one macro of every stage, which stays busy")
+            run.note("eight matches in a row on one macro of every stage, which stays busy")
         else:
-            run.note(f"six matches on one macro of every stage, place {free} freed by an insert, "
-                     f"then the seventh")
+            run.note(f"seven matches on one macro of every stage, place {free} freed by an insert, "
+                     f"then the eighth")
         align(run, fillers, 0, lanes)
         schedule = {}
 
@@ -2038,11 +2260,12 @@ def waiting_places(run, pools, fillers):
 
                 # Keep the macro busy on every cycle from the first match to the last repeat.
                 base = 40 + PLACE_SPACING * stage
-                offsets = list(range(6)) + [6 if free is None else 14]
+                last = PLACE_ENTRIES - 1
+                offsets = list(range(last)) + [last if free is None else 14]
                 for key, offset in zip(entries, offsets):
                     place(base + offset, shard, keys.ack(key))
                 if free is None:
-                    for offset in range(7, 21):
+                    for offset in range(PLACE_ENTRIES, 21):
                         place(base + offset, shard, busy())
                 else:
                     while True:
@@ -2050,7 +2273,7 @@ def waiting_places(run, pools, fillers):
                             entries[free], stage): found == address)
                         if rewrite != entries[free]:
                             break
-                    for offset in list(range(6, 12)) + [13] + list(range(15, 21)):
+                    for offset in list(range(last, 12)) + [13] + list(range(15, 21)):
                         place(base + offset, shard, busy())
                     place(base + 12, shard, keys.data(rewrite))
                     place(base + 72, shard, keys.ack(rewrite))

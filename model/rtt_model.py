@@ -157,8 +157,16 @@ INVALIDATION_DELAY = 6
 
 # A walker blocked for STARVED_CYCLES makes its shard skip a grant. Writes
 # can block it beside the operations, so a run of operations on one macro
-# this much shorter may already do so.
+# this much shorter may already do so where invalidations may be written.
 STARVED_MARGIN = 8
+
+# The shard grants nothing this many cycles after it grants the operation
+# that holds a walker for the last of its STARVED_CYCLES: 12 cycles from the
+# grant to the macros, then two to the arbiter.
+STARVED_SKIP_DELAY = 14
+
+# Cycles of operations before a run on one macro that place the walker.
+WALK_HISTORY = 16
 
 
 class AmbiguousCase(Exception):
@@ -517,7 +525,11 @@ class Shard:
         self.pending_load = None
         self.flushes = []
         self.windows = []
-        self.busy = [(None, None, 0)] * STAGES
+        self.busy = [(None, None, 0, None)] * STAGES
+        self.walker_waits = [set()] * STAGES
+        self.skips = set()
+        self.starved = []
+        self.last_match = [None] * STAGES
         self.pending_checks = []
         self.macro_use = [dict() for _ in range(STAGES)]
         self.invalidated = []
@@ -539,6 +551,10 @@ class Shard:
         marked = [queue[0] for queue in self.queues if queue and queue[0].step]
         if marked:
             self.flush(cycle, marked[0])
+            return None
+
+        # the starvation guard leaves the pointer where it is
+        if cycle in self.skips:
             return None
 
         for step in range(LANES):
@@ -573,6 +589,7 @@ class Shard:
                          for queue in self.queues for item in queue)
         marked = sum(item.step for queue in self.queues for item in queue)
         stall = max(0, self.flushes[-1].grants_again - cycle) if self.flushes else 0
+        stall += sum(1 for skip in self.skips if skip >= cycle)
         return operations + stall + FLUSH_CYCLES * marked
 
     # table flush
@@ -753,6 +770,12 @@ class Shard:
 
         # a match is used up
         for entry, _ in matched:
+            self.last_match[entry.stage] = cycle
+            if any(stage == entry.stage and first <= cycle <= skip + PIPELINE_MARGIN
+                   for stage, first, skip in self.starved):
+                raise AmbiguousCase(
+                    f"shard {self.index} cycle {cycle}: a match in stage {entry.stage} may take "
+                    f"the free cycle of the starvation guard")
             entry.replaced = cycle
             del self.tables[entry.stage][entry.address]
             self.invalidated.append((cycle, entry.stage, entry.address >> 8))
@@ -777,15 +800,69 @@ class Shard:
         return operation
 
     def use_macro(self, stage, cycle, macro):
-        """Note an operation's macro, and refuse a run long enough to starve a walker."""
+        """Note an operation's macro, and follow a run on one macro that starves the walker."""
         self.macro_use[stage][cycle] = macro
-        held, last, run = self.busy[stage]
-        run = run + 1 if (held == macro and last == cycle - 1) else 1
-        self.busy[stage] = (macro, cycle, run)
-        if run >= STARVED_CYCLES - STARVED_MARGIN:
+        held, last, run, start = self.busy[stage]
+        if held == macro and last == cycle - 1:
+            run += 1
+        else:
+            run, start = 1, cycle
+        self.busy[stage] = (macro, cycle, run, start)
+        if run < STARVED_CYCLES - STARVED_MARGIN:
+            return
+
+        # Only operations may hold the walker, so it waits from the cycle in
+        # which it first meets the run's macro.
+        if run == STARVED_CYCLES - STARVED_MARGIN:
+            if not self.quiet(stage, start - WALK_HISTORY, cycle + STARVED_MARGIN + STARVED_SKIP_DELAY):
+                raise AmbiguousCase(
+                    f"shard {self.index} cycle {cycle}: macro {macro} of stage {stage} busy for "
+                    f"{run} cycles beside invalidation writes may starve its scrubber, and the "
+                    f"shard would skip grants")
+            self.walker_waits[stage] = self.walker_meets(stage, start, macro)
+        waits = self.walker_waits[stage]
+        if cycle != min(waits) + STARVED_CYCLES - 1:
+            return
+        if len(waits) > 1:
             raise AmbiguousCase(
-                f"shard {self.index} cycle {cycle}: macro {macro} of stage {stage} busy for "
-                f"{run} cycles may starve its scrubber, and the shard would skip grants")
+                f"shard {self.index} cycle {cycle}: the walker of stage {stage} may wait on "
+                f"macro {macro} from any of cycles {sorted(waits)}, so the guard's cycle is open")
+        skip = cycle + STARVED_SKIP_DELAY
+        if not self.quiet(stage, start - WALK_HISTORY, skip):
+            raise AmbiguousCase(
+                f"shard {self.index} cycle {cycle}: invalidation writes may move the starvation "
+                f"guard of stage {stage}")
+        self.skips.add(skip)
+        self.starved.append((stage, start - WALK_HISTORY, skip))
+
+    def walker_meets(self, stage, start, macro):
+        """Cycles from which the walker may wait on `macro` in a run that begins at `start`.
+
+        The walker reads on every cycle in which no operation uses its macro,
+        and then moves to the next macro, so a few operations before the run
+        may leave it on one macro whatever its place before.
+        """
+        used = self.macro_use[stage]
+        places = set(range(4))
+        for cycle in range(start - WALK_HISTORY, start):
+            taken = used.get(cycle)
+            places = {place if place == taken else (place + 1) % 4 for place in places}
+        return {start + (macro - place) % 4 for place in places}
+
+    def quiet(self, stage, first, last):
+        """True when no invalidation can be written to the stage in cycles first..last."""
+        if self.last_match[stage] is not None and self.last_match[stage] >= first - PIPELINE_MARGIN:
+            return False
+        for flush in self.flushes:
+            if flush.cycle <= last + PIPELINE_MARGIN and flush.grants_again + PIPELINE_MARGIN >= first:
+                return False
+        return not any(not self.quick_fresh(entry, last + PIPELINE_MARGIN)
+                       and self.possibly_scrubbed(entry, last)
+                       for entry in self.tables[stage].values())
+
+    def skipped(self, first, last):
+        """Cycles first..last in which the starvation guard granted nothing."""
+        return sorted(skip for skip in self.skips if first <= skip <= last)
 
     def held(self, stage, cycle):
         """True when the stage's invalidation places may all be taken at this probe.
@@ -813,7 +890,7 @@ class Shard:
             free = {macro for macro in waiting if macro != used.get(now)}
             if len(free) > int(scrubbing):
                 waiting.remove(free.pop())
-        return most >= INVALIDATION_PLACES - 1
+        return most >= INVALIDATION_PLACES
 
     # scrubber
     def window(self, entry, first, last):

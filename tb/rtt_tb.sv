@@ -62,6 +62,8 @@ module rtt_tb;
     int figure_index;
     bit capture;
     int scrub_floor;
+    bit alike;
+    logic [15:0] alike_addr;
   } access_t;
 
   // clock and reset
@@ -272,6 +274,8 @@ module rtt_tb;
     access.figure_index = 0;
     access.capture = 1'b0;
     access.scrub_floor = -1;
+    access.alike = 1'b0;
+    access.alike_addr = '0;
     return access;
   endfunction
 
@@ -430,6 +434,10 @@ module rtt_tb;
     end
     if (current.scrub_floor >= 0) begin
       check_scrub_floor(reg_rdata);
+    end
+    if (current.alike && reg_rdata != captured[current.alike_addr]) begin
+      fail($sformatf("%s returned 0x%08h, but 0x%04h read 0x%08h just before",
+                     describe(current), reg_rdata, current.alike_addr, captured[current.alike_addr]));
     end
     access_busy = 1'b0;
   endtask
@@ -601,6 +609,7 @@ module rtt_tb;
         "P": offset++;
         "B": barriers++;
         "R", "Q", "W": accesses++;
+        "A": accesses += 2;
         "V": accesses += 2 * SHARDS;
         "M": begin
           void'($sscanf(line, "M %s", word));
@@ -693,6 +702,23 @@ module rtt_tb;
           fail($sformatf("stimulus line %0d not understood", number));
         end
         access_queue.push_back(access);
+      end
+      "A": begin
+        access_t second;
+        access = plain_read('0);
+        access.ranged = 1'b1;
+        access.capture = 1'b1;
+        access.line = number;
+        second = access;
+        second.capture = 1'b0;
+        if ($sscanf(line, "A %h %h %h %h %h %h", access.addr, access.data, access.high,
+                    second.addr, second.data, second.high) != 6) begin
+          fail($sformatf("stimulus line %0d not understood", number));
+        end
+        second.alike = 1'b1;
+        second.alike_addr = access.addr;
+        access_queue.push_back(access);
+        access_queue.push_back(second);
       end
       "V": begin
         int floors[SHARDS];

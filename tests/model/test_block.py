@@ -233,13 +233,65 @@ def test_scrubber_holds_in_a_window():
     assert block.operations[-1].matches == 1
 
 
-def test_held_macro_is_refused():
-    # probes that all use macro 0 of stage 0 keep its walker from reading
-    block = started_block()
-    client, server = flows_in_shard(0, 1)[0]
+def acks_on_macro(shard, stage, macro):
+    """Client, server and ACK numbers whose probes use one macro of a stage."""
+    client, server = flows_in_shard(shard, 1)[0]
     record = model.lane(segment(server, client, ack=0))
-    keys = (key for key in range(1 << 20)
-            if model.stage_hash(record.a, record.b, record.c, key, record.direction ^ 1, 0)[0] >> 8 == 0)
-    with pytest.raises(model.AmbiguousCase):
-        for _ in range(model.STARVED_CYCLES):
+    keys = (key for key in range(1 << 24)
+            if model.stage_hash(record.a, record.b, record.c, key, record.direction ^ 1,
+                                stage)[0] >> 8 == macro)
+    return client, server, keys
+
+
+def starved_block(held):
+    """Four probes on macro 0 of stage 0, then `held` + 1 on macro 1, one a cycle.
+
+    Return the block and the cycle of the first probe on macro 1.
+    """
+    block = started_block()
+    client, server, first = acks_on_macro(0, 0, 0)
+    _, _, second = acks_on_macro(0, 0, 1)
+    for _ in range(4):
+        send(block, 0, segment(server, client, ack=next(first), timestamp=1000))
+    start = block.cycle + 2
+    for _ in range(held + 1):
+        send(block, 0, segment(server, client, ack=next(second), timestamp=1000))
+    block.idle(100)
+    return block, start
+
+
+def test_walker_held_63_cycles_skips_no_grant():
+    block, start = starved_block(63)
+    assert block.shards[0].skipped(0, block.cycle) == []
+
+
+def test_walker_held_64_cycles_skips_one_grant():
+    block, start = starved_block(64)
+    assert block.shards[0].skipped(0, block.cycle) == [start + 78]
+    assert start + 78 not in {operation.cycle for operation in block.operations}
+
+
+def test_starvation_guard_repeats():
+    block, start = starved_block(144)
+    assert block.shards[0].skipped(0, block.cycle) == [start + 78, start + 159]
+
+
+def test_walker_in_unknown_place_is_refused():
+    # probes that all use macro 0 of stage 0 keep its walker from reading,
+    # from a cycle that depends on where the walker stood
+    block = started_block()
+    client, server, keys = acks_on_macro(0, 0, 0)
+    with pytest.raises(model.AmbiguousCase, match="may wait on"):
+        for _ in range(model.STARVED_CYCLES + 2):
             send(block, 0, segment(server, client, ack=next(keys), timestamp=1000))
+
+
+def test_held_macro_beside_a_match_is_refused():
+    block = started_block()
+    client, server, keys = acks_on_macro(0, 0, 0)
+    send(block, 0, segment(client, server, seq=0, length=100, timestamp=1000))
+    block.idle(20)
+    send(block, 0, segment(server, client, ack=100, timestamp=1100))
+    with pytest.raises(model.AmbiguousCase, match="beside invalidation writes"):
+        for _ in range(model.STARVED_CYCLES):
+            send(block, 0, segment(server, client, ack=next(keys), timestamp=1100))

@@ -126,10 +126,15 @@ def test_match_beside_six_waiting_invalidations_is_taken():
     assert [probes(block, key) for key in entries] == [[1]] * 7
 
 
-def test_match_beside_seven_waiting_invalidations_is_refused():
-    # The model does not follow the places themselves, so it leaves such a match open.
+def test_match_beside_seven_waiting_invalidations_takes_the_last_place():
+    block, entries = matches_on_one_macro(8, 7)
+    assert [probes(block, key) for key in entries] == [[1]] * 8
+
+
+def test_match_beside_eight_waiting_invalidations_is_refused():
+    # The model bounds the waiting places from above, so it leaves such a match open.
     with pytest.raises(model.AmbiguousCase):
-        matches_on_one_macro(8, 7)
+        matches_on_one_macro(9, 8)
 
 
 @pytest.mark.parametrize("lane", range(model.LANES))

@@ -49,12 +49,12 @@ The SRAM views are typical only and derated by 10%, so every path through a macr
 | slew, capacitance, fanout | the kit's limits | met at both levels, every corner and mode | sign-off `electrical` |
 | size | about 300,000 cells, `STAGES` 1 to 5 | 67,975 cells a partition and 28,711 at the top at synthesis at `STAGES` = 5, 112 macros | sign-off `size` |
 | testbench, coverage | 90% lines and branches | 12 runs pass at RTL and at gate level; coverage passes at both levels | sign-off `bench`, `gatesim`, `coverage` |
-| mutants | 26 of 30, 14 of 20 control | top 28 and 18, partition 27 and 19 | sign-off `mutants` |
+| mutants | 26 of 30, 14 of 20 control | top 28 and 18, partition 27 and 19; partition 29 and 20 with the bench of `3f399c9` (function checks only) | sign-off `mutants` |
 | equivalence with the RTL | proved | both levels' routed netlists proved | sign-off `equiv`, `rtl` |
 | DRC and LVS | no class of error beyond a stock block's | both levels pass both | sign-off `drc`, `lvs` |
 
 Closed: the specification, the reference model, the RTL of both levels at full size with the mend of the shard's time, expiry and repeated ACKs, the testbench with its latency, four-state, scan and unit benches, the constraints of both modes and the hand-off SDC files counted from the routed tree, scan chains, both levels through routing and GDS, the clock balanced across the levels on the routed tree, flat timing across both levels, the measured bus plan, `make handoff`, releases 1.1 and 1.2 from a clean checkout, and the sign-off of the mended partition in a release run.
-Open: the top's setup on the register bus and hold on the register-port inputs, and so the whole sign-off of the mended design, and the review rows R35 to R37, R43, R44, R48, R52 to R54, R63, R65 and R67 of [doc/design_review.rst](doc/design_review.rst). The most telling are the steps that 24 bits of time cannot see (R63), the repeats that still give a sample after their data is inserted again (R67), and the clock-delay buffers counted at 20 ps where they take 25 to 48 ps.
+Open: the top's setup on the register bus and hold on the register-port inputs, and so the whole sign-off of the mended design, and the review rows R35 to R37, R43, R44, R48, R52 to R54, R63 and R67 of [doc/design_review.rst](doc/design_review.rst). The most telling are the steps that 24 bits of time cannot see (R63), the repeats that still give a sample after their data is inserted again (R67), and the clock-delay buffers counted at 20 ps where they take 25 to 48 ps.
 
 ## RTL freeze
 

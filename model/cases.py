@@ -1401,13 +1401,6 @@ def mirror_address(position):
     return ((position % 4) << 8) | (position // 4)
 
 
-def time_at(run, shard, cycle):
-    """A shard's time in a later cycle, if no operation moves it before then."""
-    state = run.block.shards[shard]
-    ahead = cycle - len(state.time_history)
-    return state.time + 2 * ((state.phase + ahead) // 3)
-
-
 def keys_at(keys, stage, addresses):
     """One key of the flow for each of these addresses in a stage."""
     found = {}
@@ -1482,11 +1475,11 @@ def mirrored_sweep(run):
         for stage in range(stages):
             slots = [None] * model.LANES
             for pair in pairs:
-                now = time_at(run, pair[0], run.block.cycle + 1)
+                now = run.block.shards[pair[0]].time_at(run.block.cycle + 1)
                 if stage == fresh[pair]:
                     sent = now - MIRROR_FRESH_AGE
                 else:
-                    sent = round(time_at(run, pair[0], read) - limit - offset)
+                    sent = round(run.block.shards[pair[0]].time_at(read) - limit - offset)
                     if not MIRROR_FRESH_AGE <= now - sent <= model.SLOT_SKEW - 2 * model.TIME_MARGIN_NS:
                         raise AssertionError(f"{run.name}: entry {now - sent} ns old when written")
                 for shard in pair:

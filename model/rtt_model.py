@@ -703,6 +703,11 @@ class Shard:
         elif TIME_SPAN - SOURCE_LAG <= lead < TIME_SPAN - SLOT_SKEW and not window:
             self.move(cycle + NOW_DELAY, lead - TIME_SPAN)
 
+    def time_at(self, cycle):
+        """The shard's time in a later cycle, if no operation moves it before then."""
+        ahead = cycle - len(self.time_history)
+        return self.time + 2 * ((self.phase + ahead) // 3)
+
     def tick(self):
         self.phase += 1
         if self.phase == 3:

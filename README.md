@@ -18,7 +18,7 @@ One run of `make signoff NUM_CORES=8` on a clean checkout of commit `eabf033` bu
 * Flat timing across both levels misses setup by 3.8 ps at SS on the same register-bus path, meets hold by 0.6 ps at FF in both modes, and keeps every boundary register within 30 ps of its mean clock arrival.
 * The hand-off, the target checks and the scan shift of every chain (8 in the partition, 40 at the top) pass.
 
-The hold miss comes from the flow, which picks the register that the port budgets count from on estimated wires, 11.7 ps before the one that sign-off takes. `signoff/pending` lists it for the flow's report, which reads -11.5 ps at four threads as at eight (the two builds are now the same).
+The hold miss comes from the flow, which picks the register that the port budgets count from on estimated wires, 11.7 ps before the one that sign-off takes. The flow's report reads -11.5 ps there at four threads as at eight (the two builds are now the same). `signoff/pending` lists each miss with its figure, so that a run of the sign-off command on the top reads SIGNOFF OPEN until they are mended.
 The setup miss is on the longest wires of the top, from the register-bus stations in the east strip to the partitions' pin corners. Neither is mended yet.
 The last layout signed off as a whole is release 1.2, commit `8884a1f`, of the RTL before the mend: one run of `make signoff` on a clean checkout gave SIGNOFF PASS for `rtt_partition` (28 checks) and `rtt_top` (29 checks) ([runs/release_1_2.rst](runs/release_1_2.rst)).
 Release 1.1 (`9aa24d4`) was signed off too, and release 1.0 (`e39192e`) was not.

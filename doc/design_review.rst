@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before any design work against the requirements alone, by working concrete cases through it.
 Each row below is a case that broke the plan, the change that followed, and the test or run that now covers it.
-Rows R13 to R16 come from a second reading of the plan and the requirements, R17 from the tests written for the scrubber, R18 to R25 from a review of the changed floorplan, bus plan, clock, scan and power sections, R26 to R33 from a review of the clock trees, bank channels, register block, split crossbar stations, power grid and latencies as revised during closure, R34 to R45 from a review of the top's clock steps and its repair on routed wires in the ECO, R46 to R51 from a review of the ECO's register sizing and copied clock parents, R52 to R57 from a review of the ECO changes that followed release 1.1, R58 to R62 from cases worked against the interface with legal input after release 1.2, and R63 to R71 from a review of the shard time, table flush and probe invalidations that mend them, and of the layout runs that followed.
+Rows R13 to R16 come from a second reading of the plan and the requirements, R17 from the tests written for the scrubber, R18 to R25 from a review of the changed floorplan, bus plan, clock, scan and power sections, R26 to R33 from a review of the clock trees, bank channels, register block, split crossbar stations, power grid and latencies as revised during closure, R34 to R45 from a review of the top's clock steps and its repair on routed wires in the ECO, R46 to R51 from a review of the ECO's register sizing and copied clock parents, R52 to R57 from a review of the ECO changes that followed release 1.1, R58 to R62 from cases worked against the interface with legal input after release 1.2, R63 to R71 from a review of the shard time, table flush and probe invalidations that mend them and of the layout runs that followed, and R72 from a case worked against that shard time with legal input.
 Bench runs are named by their ``+test=`` value in ``designs/rtt_top.json``.
 
 .. list-table::
@@ -370,3 +370,8 @@ Bench runs are named by their ``+test=`` value in ``designs/rtt_top.json``.
      - serious
      - The partition's clock tree stage delays its root by whole buffers to a mean register insertion of 372 ps on estimated wires, that of release 1.2's partition.
      - the top's ECO and final reports; flat timing
+   * - R72
+     - The time followed a record back when it issued more than the slot skew behind, however long the record had waited in its queue. Records of slots that ran within the skew but waited a few cycles took it back, the next record of an earlier slot then counted as a step, and the next such wait opened the window again soon after it closed. The scrubber was held as long as that traffic lasted, so an expired entry could match again 2^24 ns after its write. With three slots 3,900 ns behind slot 0 and a step of 500 ns every 256 edges, the scrubber had removed none of 16 expired entries about 8,200 cycles after their write.
+     - serious
+     - A record is tested against the time in the cycle in which it joins its lane queue, as for the flush mark, and only a record that is then behind by more than the slot skew takes the time back when it issues.
+     - bench ``skew``: three late slots whose records wait while every timestamp steps forward, with all 16 expired entries counted by the scrubber; ``tests/model``: a record within the skew on arrival and one behind it, both issued after a move ahead

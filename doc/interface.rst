@@ -270,12 +270,17 @@ A timestamp is ahead of the time when ``timestamp - time`` lies from 1 to 2^23 -
      - set to the timestamp
    * - equal, or behind by at most the slot skew
      - unchanged
-   * - behind by more than the slot skew and at most 65,536 ns (the source lag)
+   * - behind by more than the slot skew and at most 65,536 ns (the source lag), and behind by more than the slot skew on arrival (below)
      - set to the timestamp, which follows a source that runs slow
+   * - behind by more than the slot skew, but not on arrival
+     - unchanged
    * - behind by more than the source lag
      - unchanged
 
+A record is behind on arrival when, in the cycle in which it joins its lane queue, its timestamp is behind the time by more than the slot skew, with the time taken as for the flush mark (see Table flush).
+A record that joins its queue before the time is loaded is not behind on arrival.
 The time therefore keeps running when traffic stops, and does not step back when records of different slots come out of order within the slot skew.
+This holds for any time that a record spends in its queue, a table flush and the starvation guard included, because only the test on arrival lets the record take the time back, and so the next record of an earlier slot does not count as a step.
 
 A forward move of the time by more than the slot skew is a step.
 Records from before the step may still come on other slots (see Parser input), so a step opens a window in which they can neither take the time back nor flush the tables.

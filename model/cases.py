@@ -2448,7 +2448,8 @@ def repeats():
 
 @run_case
 def skew():
-    """Slot 0 running 3 us behind the others, ACK ages of 1 to 4.9 us, and a 5 us timeout."""
+    """Slot 0 running 3 us behind the others, ACK ages of 1 to 4.9 us, and a 5 us timeout, then
+    late slots whose records wait in their queues while the timestamps step forward."""
     run = Run("skew", seed=13)
     rng = run.rng
     pools = flows_by_shard(rng, 3)
@@ -2500,8 +2501,93 @@ def skew():
                 run.expect_probe(f"the ACK of age {age} ns gives a sample", sent[0], 1)
 
     run.expect("every ACK gives a sample", lambda: len(run.block.samples) == len(ages))
+    read_counters(run)
+    run.idle(model.RESET_QUIET_CYCLES)
+    late_slots(run)
     run.finish()
     return run
+
+
+# Slots 1 to 3 run a little less than the slot skew behind slot 0, and all
+# records go to one shard, which issues one a cycle, so the late records
+# wait in their queues. The model leaves a record within 64 ns of the skew
+# open, so they are stamped LATE_BEHIND ns behind, and every timestamp
+# steps LATE_LIFT ns forward while they wait. Those that issue after slot
+# 0's first record of the step are then more than the skew behind the time,
+# but were not on arrival, so they must leave it alone. If they took it back,
+# slot 0's next record would be a step whose window holds the scrubber, and
+# the next period would open it again as soon as it closes. The steps add
+# up to less than the step size over two passes, so the tables never flush.
+LATE_SHARD = 1
+LATE_ENTRIES = 16
+LATE_TIMEOUT = 2000
+LATE_BEHIND = 3900
+LATE_LIFT = 500
+LATE_PERIOD = 256
+LATE_PERIODS = 32
+LATE_EDGES = 6
+LATE_EARLY_EDGE = 24
+
+
+def late_slots(run):
+    """Records of three late slots that wait in their queues while every timestamp steps forward,
+    beside expired entries that the scrubber must remove."""
+    rng = run.rng
+    shard = LATE_SHARD
+    flows = flows_by_shard(rng, LATE_ENTRIES)[shard]
+    run.reset()
+    run.write(TIMEOUT, LATE_TIMEOUT)
+    run.quiet()
+    run.idle(model.TIMEOUT_FREE_CYCLES + 4)
+
+    def nothing(behind=0):
+        flow = rng.choice(flows)
+        return with_stamp(flow.ack(1, rng.getrandbits(32)), run.stamp(shard) - behind)
+
+    run.note(f"shard {shard}: {LATE_ENTRIES} data segments on slot 0, one an edge")
+    for flow in flows:
+        run.send_on(0, flow.data(0, 300)[0])
+    operations = len(run.block.operations)
+
+    run.note(f"slots 1 to 3 {LATE_BEHIND} ns behind slot 0 for {LATE_EDGES} edges, then a step of "
+             f"{LATE_LIFT} ns and slot 0, and slot 0 again at edge {LATE_EARLY_EDGE}, every "
+             f"{LATE_PERIOD} edges")
+    start = run.block.cycle + 1
+    for _ in range(LATE_PERIODS):
+        for edge in range(LATE_PERIOD):
+            if edge == LATE_EDGES:
+                step_all(run, LATE_LIFT)
+            slots = [None] * model.LANES
+            if edge < LATE_EDGES:
+                slots[1:] = [nothing(LATE_BEHIND) for _ in range(model.LANES - 1)]
+            if edge in (LATE_EDGES, LATE_EARLY_EDGE):
+                slots[0] = nothing()
+            if any(slots):
+                run.send(slots)
+            else:
+                run.idle(1)
+
+    # Judge each late record against the time of the cycle after its grant.
+    def periods_behind_at_issue():
+        history = run.block.shards[shard].time_history
+        periods = set()
+        for operation in run.block.operations[operations:]:
+            if operation.shard == shard and operation.lane != 0:
+                lead = (operation.record.timestamp - history[operation.cycle]) & model.TIME_MASK
+                if model.TIME_SPAN - model.SOURCE_LAG <= lead < model.TIME_SPAN - model.SLOT_SKEW:
+                    periods.add((operation.cycle - start) // LATE_PERIOD)
+        return periods
+
+    run.expect("late records issue more than the slot skew behind the time in every period",
+               lambda: periods_behind_at_issue() == set(range(LATE_PERIODS)))
+    run.expect("no step opens a window and no flush clears the tables",
+               lambda: not run.block.shards[shard].windows and not run.block.shards[shard].flushes)
+
+    run.note("the entries are past the timeout and its slack by two passes")
+    count = run.read(partition_address(shard, "SCRUB_INVALIDATIONS"))
+    run.expect("the scrubber has removed every entry",
+               lambda: count.exact and count.value == LATE_ENTRIES)
+    run.quiet()
 
 
 def generate(folder):

@@ -426,6 +426,7 @@ class QueueItem:
     arrival: int
     probe_done: bool = False
     step: bool = False
+    lagging: bool = False
 
 
 @dataclass
@@ -580,7 +581,8 @@ class Shard:
         if len(queue) + 1 > QUEUE_DEPTH:
             self.block.counters.add(self.index, f"QUEUE_DROPS{lane_index}", cycle)
             return False
-        queue.append(QueueItem(record, lane_index, cycle, step=self.step_test(cycle, record)))
+        queue.append(QueueItem(record, lane_index, cycle, step=self.step_test(cycle, record),
+                               lagging=self.lag_test(cycle, record)))
         return True
 
     def backlog(self, cycle):
@@ -644,6 +646,18 @@ class Shard:
                                 f"the shard's time may or may not flush the tables")
         return marked
 
+    def lag_test(self, cycle, record):
+        """A record behind the shard's time by more than the slot skew as it joins its queue."""
+        now = self.visible_time(cycle)
+        if now is None:
+            return False
+        lead = (record.timestamp - now) & TIME_MASK
+        for bound in (NEGATIVE_AGE, TIME_SPAN - SLOT_SKEW):
+            if near(lead, bound):
+                raise AmbiguousCase(f"shard {self.index} cycle {cycle}: record {lead} ns ahead "
+                                    f"of the shard's time on arrival lies at a bound")
+        return NEGATIVE_AGE <= lead < TIME_SPAN - SLOT_SKEW
+
     def window_at(self, cycle):
         """The stale window open in `cycle`, the one opened last where two overlap."""
         for window in reversed(self.windows):
@@ -676,8 +690,9 @@ class Shard:
         self.base_moves.append((effect, delta))
         del self.moves[:-8]
 
-    def follow(self, cycle, timestamp):
-        """Move the time for an operation granted in `cycle`, as judged in the next one."""
+    def follow(self, cycle, timestamp, lagging):
+        """Move the time for an operation granted in `cycle`, as judged in the next one;
+        `lagging` is the record's lag test on arrival."""
         if not self.time_loaded:
             self.time = timestamp & TIME_MASK
             self.time_loaded = True
@@ -700,7 +715,7 @@ class Shard:
                 self.windows.append(Window(effect, effect + STALE_CYCLES - 2, self.time,
                                            self.running))
             self.move(cycle + NOW_DELAY, lead)
-        elif TIME_SPAN - SOURCE_LAG <= lead < TIME_SPAN - SLOT_SKEW and not window:
+        elif TIME_SPAN - SOURCE_LAG <= lead < TIME_SPAN - SLOT_SKEW and lagging and not window:
             self.move(cycle + NOW_DELAY, lead - TIME_SPAN)
 
     def time_at(self, cycle):
@@ -726,7 +741,7 @@ class Shard:
     # table operations
     def insert(self, cycle, item):
         record = item.record
-        self.follow(cycle, record.timestamp)
+        self.follow(cycle, record.timestamp, item.lagging)
         stage = self.insert_stage
         self.insert_stage = (self.insert_stage + 1) % STAGES
         where, signature = stage_hash(record.a, record.b, record.c, record.insert_key,
@@ -743,7 +758,7 @@ class Shard:
 
     def probe(self, cycle, item):
         record = item.record
-        self.follow(cycle, record.timestamp)
+        self.follow(cycle, record.timestamp, item.lagging)
         direction = record.direction ^ 1
         counters = self.block.counters
         counters.add(self.index, "OPS_PROBE", cycle)

@@ -8,18 +8,20 @@ module rtt_lane_queue
   input  logic              push_valid,
   input  logic [LREC_W-1:0] push_record,
   input  logic              push_step,
+  input  logic              push_lagging,
   input  logic              grant,
   input  logic              clear_steps,
   output logic              head_valid,
   output logic              head_probe,
   output logic [LREC_W-1:0] head_record,
   output logic              head_step,
+  output logic              head_lagging,
   output logic              drop
 );
 
   localparam int POINTER_W = $clog2(QUEUE_DEPTH);
 
-  logic [QUEUE_DEPTH-1:0][LREC_W-1:0] storage;
+  logic [QUEUE_DEPTH-1:0][LREC_W:0]   storage;
   logic [POINTER_W-1:0]               write_pointer;
   logic [POINTER_W-1:0]               read_pointer;
   logic [POINTER_W-1:0]               next_pointer;
@@ -80,7 +82,7 @@ module rtt_lane_queue
   );
 
   always_ff @(posedge head_gclk) begin
-    head_record <= head_from_push ? push_record : storage[next_pointer];
+    {head_lagging, head_record} <= head_from_push ? {push_lagging, push_record} : storage[next_pointer];
   end
 
   // Step marks, kept apart from the gated words so that the end of a table
@@ -110,7 +112,7 @@ module rtt_lane_queue
   // storage, one gated clock per entry
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
     logic              entry_gclk;
-    logic [LREC_W-1:0] word;
+    logic [LREC_W:0]   word;
 
     rtt_clock_gate u_gate (
       .clk     (clk),
@@ -120,7 +122,7 @@ module rtt_lane_queue
     );
 
     always_ff @(posedge entry_gclk) begin
-      word <= push_record;
+      word <= {push_lagging, push_record};
     end
 
     assign storage[entry] = word;

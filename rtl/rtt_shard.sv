@@ -88,6 +88,7 @@ module rtt_shard
   logic [LANES-1:0]             head_probe;
   logic [LANES-1:0][LREC_W-1:0] head_record;
   logic [LANES-1:0]             head_step;
+  logic [LANES-1:0]             head_lagging;
   logic [LANES-1:0]             grant;
   logic [LANES-1:0]             drop;
 
@@ -114,6 +115,7 @@ module rtt_shard
     logic              far_ahead;
     logic              far_behind;
     logic              from_before;
+    logic              lagging_on_arrival;
 
     assign arriving = in_record_q[lane*LREC_W +: LREC_W];
 
@@ -129,6 +131,11 @@ module rtt_shard
                      & ((arriving_lead >= step_limit) | (~arriving_base_lead[TIME_W-1] & (arriving_base_lead >= step_limit)));
     assign far_behind = arriving_lead[TIME_W-1] & (arriving_lead < (TIME_W'(0) - SOURCE_LAG));
 
+    // Only a record that is behind the time by more than the slot skew when
+    // it arrives may take the time back when it issues, so its wait in the
+    // queue, a flush included, cannot make it look late.
+    assign lagging_on_arrival = arriving_lead[TIME_W-1] & (arriving_lead < (TIME_W'(0) - SLOT_SKEW));
+
     rtt_lane_queue u_queue (
       .clk         (clk),
       .rst_n       (rst_n),
@@ -136,12 +143,14 @@ module rtt_shard
       .push_valid  (in_valid_q[lane] & (arriving[LREC_INSERT_REQ] | arriving[LREC_PROBE_REQ])),
       .push_record (arriving),
       .push_step   (now_loaded & ((far_ahead & ~from_before) | (far_behind & ~stale_window))),
+      .push_lagging (now_loaded & lagging_on_arrival),
       .grant       (grant[lane]),
       .clear_steps (flush_done),
       .head_valid  (head_valid[lane]),
       .head_probe  (head_probe[lane]),
       .head_record (head_record[lane]),
       .head_step   (head_step[lane]),
+      .head_lagging (head_lagging[lane]),
       .drop        (drop[lane])
     );
   end
@@ -174,6 +183,7 @@ module rtt_shard
   // select the granted head
   logic [LREC_W-1:0] granted_record;
   logic              granted_probe;
+  logic              granted_lagging;
   logic              granted;
 
   always_comb begin
@@ -184,6 +194,7 @@ module rtt_shard
   end
 
   assign granted_probe = |(grant & head_probe);
+  assign granted_lagging = |(grant & head_lagging);
   assign granted = |grant;
 
   // insert stage pointer
@@ -212,6 +223,7 @@ module rtt_shard
   logic [31:0]          issue_key;
   logic                 issue_direction;
   logic [TIME_W-1:0]    issue_timestamp;
+  logic                 issue_lagging;
   logic [STAGES-1:0]    issue_target;
   logic                 issue_gclk;
 
@@ -239,12 +251,14 @@ module rtt_shard
     issue_key <= granted_probe ? granted_record[LREC_PROBE_KEY_LO +: 32] : granted_record[LREC_INSERT_KEY_LO +: 32];
     issue_direction <= granted_record[LREC_DIRECTION] ^ granted_probe;
     issue_timestamp <= granted_record[LREC_TIMESTAMP_LO +: TIME_W];
+    issue_lagging <= granted_lagging;
     issue_target <= insert_target;
   end
 
   // Shard time: 2 ns every 3 cycles, loaded by the first issued operation,
   // then moved to a timestamp that is ahead of it, or behind it by more than
-  // the slot skew but no more than a slow source can lag. After a step of
+  // the slot skew but no more than a slow source can lag, if it was behind by
+  // more than the slot skew on arrival too. After a step of
   // more than the slot skew, records near the time before it, and records far
   // behind, leave it alone while records from before the step may still come.
   logic [1:0]              phase;
@@ -260,7 +274,7 @@ module rtt_shard
 
   assign lead = issue_timestamp - now;
   assign ahead = (lead != '0) & ~lead[TIME_W-1];
-  assign lagging = (lead >= (TIME_W'(0) - SOURCE_LAG)) & (lead < (TIME_W'(0) - SLOT_SKEW));
+  assign lagging = issue_lagging & (lead >= (TIME_W'(0) - SOURCE_LAG)) & (lead < (TIME_W'(0) - SLOT_SKEW));
   assign previous_lead = issue_timestamp - previous_now;
   assign stale_window = flushing | (stale_count != '0);
   assign stale = stale_window & ((previous_lead <= EXPIRY_SLACK) | (previous_lead >= (TIME_W'(0) - EXPIRY_SLACK)));

@@ -112,6 +112,48 @@ def test_behind_within_skew_leaves_time():
     assert block.shards[2].time > stamp + 3900
 
 
+def overtaken_block(behind, lead=2000):
+    """A record `behind` ns behind the time on lane 2, and in the same cycle one `lead` ns ahead
+    on lane 1, which the arbiter grants first. Return the block and the two stamps."""
+    block = started_block()
+    client, server = flows_in_shard(2, 1)[0]
+    send(block, 0, segment(client, server, seq=0, length=100, timestamp=5000))
+    block.idle(2)
+    now = 5000 + 2
+    early, late = now + lead, now - behind
+    block.step([None, segment(server, client, ack=7, timestamp=early),
+                segment(server, client, ack=8, timestamp=late), None])
+    block.idle(3)
+    assert [operation.lane for operation in block.operations] == [0, 1, 2]
+    return block, early, late
+
+
+def test_record_within_skew_on_arrival_is_not_followed():
+    # 3,000 ns behind as it joins its queue, 5,000 ns behind as it issues
+    block, early, late = overtaken_block(3000)
+    shard = block.shards[2]
+    assert 0 <= shard.time - early < 8
+    assert shard.windows == []
+
+    # the next record of the early slot is no step
+    client, server = flows_in_shard(2, 1)[0]
+    send(block, 1, segment(server, client, ack=9, timestamp=early + 3))
+    block.idle(3)
+    assert shard.windows == [] and shard.flushes == []
+
+
+def test_record_behind_on_arrival_is_followed_when_it_issues():
+    block, early, late = overtaken_block(5000)
+    shard = block.shards[2]
+    assert abs(shard.time - late) < 8
+    assert shard.windows == [] and shard.flushes == []
+
+
+def test_record_at_the_skew_on_arrival_is_refused():
+    with pytest.raises(model.AmbiguousCase, match="on arrival"):
+        overtaken_block(model.SLOT_SKEW - 10)
+
+
 def test_step_flushes_and_stalls():
     # the step record arrives at cycle t and is head at t + 1, where the
     # arbiter stops, and grants again at t + 274

@@ -79,29 +79,52 @@ set_load 10 [all_outputs]
 # In shift every port takes the tester budget of 4,000 ps plus 300 ps for the
 # top wire and the scan_en tree.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+
+# Pick the registers that the budgets count from
+#
+# Sign-off times one corner at a time and counts from the register nearest the
+# mean clock arrival at that corner. Where the flow loads the slow and the fast
+# corner together, the late budgets count from the slow corner's register and
+# the early budgets from the fast corner's, so that the repairs time every port
+# as sign-off does. A register nearest at both corners at once can sit 10 ps
+# off the fast corner's mean, which is a hold miss of 10 ps that the repairs
+# would not see.
+proc nearest_register {arrivals} {
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set ranked [lmap {pin time} $arrivals {list [expr {abs($time - $mean)}] [get_full_name $pin] $pin}]
+    lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2
+}
+set late_outside [at_mean_arrival clk]
+set early_outside $late_outside
+if {[info commands ::clock_arrival::sinks] ne ""} {
+    set arrivals [::clock_arrival::sinks clk]
+    if {[dict exists $arrivals ss] && [dict exists $arrivals ff]} {
+        set late_outside [list -clock clk -reference_pin [nearest_register [dict get $arrivals ss]]]
+        set early_outside [list -clock clk -reference_pin [nearest_register [dict get $arrivals ff]]]
+    }
+}
 
 set station_inputs [get_ports {rst_n lane_in_* shard_in_* csr_req csr_write csr_addr* csr_wdata*}]
 set station_outputs [get_ports {lane_out_* shard_out_* csr_ack csr_rdata*}]
 
 if {$mode eq "func"} {
     # Budget the station ports
-    set_input_delay {*}$outside -max 250 $station_inputs
-    set_input_delay {*}$outside -min 0 $station_inputs
-    set_output_delay {*}$outside -max 200 $station_outputs
-    set_output_delay {*}$outside -min 0 $station_outputs
+    set_input_delay {*}$late_outside -max 250 $station_inputs
+    set_input_delay {*}$early_outside -min 0 $station_inputs
+    set_output_delay {*}$late_outside -max 200 $station_outputs
+    set_output_delay {*}$early_outside -min 0 $station_outputs
 
     # Budget the scan ports
-    set_input_delay {*}$outside -max 533 [get_ports scan_in*]
-    set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-    set_output_delay {*}$outside -max 533 [get_ports scan_out*]
-    set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+    set_input_delay {*}$late_outside -max 533 [get_ports scan_in*]
+    set_input_delay {*}$early_outside -min 0 [get_ports scan_in*]
+    set_output_delay {*}$late_outside -max 533 [get_ports scan_out*]
+    set_output_delay {*}$early_outside -min 0 [get_ports scan_out*]
 } else {
     # Budget every port for shift
     set shift_inputs [concat $station_inputs [get_ports {scan_en scan_in*}]]
     set shift_outputs [concat $station_outputs [get_ports scan_out*]]
-    set_input_delay {*}$outside -max 4300 $shift_inputs
-    set_input_delay {*}$outside -min 0 $shift_inputs
-    set_output_delay {*}$outside -max 4300 $shift_outputs
-    set_output_delay {*}$outside -min 0 $shift_outputs
+    set_input_delay {*}$late_outside -max 4300 $shift_inputs
+    set_input_delay {*}$early_outside -min 0 $shift_inputs
+    set_output_delay {*}$late_outside -max 4300 $shift_outputs
+    set_output_delay {*}$early_outside -min 0 $shift_outputs
 }

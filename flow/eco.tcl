@@ -15,7 +15,7 @@ set block [ord::get_db_block]
 proc time_extracted {name} {
   extract_routed $::env(PLATFORM_DIR)/rcx_patterns.rules [expr {!$::env(ECO_REPAIR) || $::env(ECO_ROUTE_FAULTS)}]
   write_spef $::env(RESULTS_DIR)/$name.spef
-  read_spef $::env(RESULTS_DIR)/$name.spef
+  read_extracted $::env(RESULTS_DIR)/$name.spef
   report_stage $name
 }
 # A level whose route is not clean yet keeps its routes as they are
@@ -188,7 +188,10 @@ proc size_slow_registers {slew_limit slack_limit} {
 global_route -start_incremental
 set freed {}
 if {[info exists ::env(ECO_REGISTER_SLEW)] && $::env(ECO_REGISTER_SLEW) ne ""} {
-  set freed [size_slow_registers $::env(ECO_REGISTER_SLEW) $::env(ECO_REGISTER_SLACK)]
+  # Size again a register that one step leaves slow
+  for {set step 0} {$step < $::env(ECO_REGISTER_STEPS)} {incr step} {
+    lappend freed {*}[size_slow_registers $::env(ECO_REGISTER_SLEW) $::env(ECO_REGISTER_SLACK)]
+  }
 }
 
 # Legalize the sized station registers before the repairs place buffers around them, and fix

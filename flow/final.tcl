@@ -19,7 +19,7 @@ check_antennas -report_file $::env(REPORTS_DIR)/6_final_antenna.rpt
 # router faults, and its extraction keeps them.
 extract_routed $::env(PLATFORM_DIR)/rcx_patterns.rules [expr {!$::env(ECO_REPAIR)}]
 write_spef $::env(RESULTS_DIR)/6_final.spef
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_extracted $::env(RESULTS_DIR)/6_final.spef
 report_clock_skew > $::env(REPORTS_DIR)/6_final_skew.rpt
 report_stage 6_final
 

@@ -71,8 +71,9 @@ if {$mode eq "func"} {
 }
 
 # Write the constraints of this mode as the timer reads them, on the routed tree and its extracted
-# wires at both corners, so that the port budgets count from the register nearest the mean clock
-# arrival at both corners and not from the ideal edge at the clock pin
+# wires at both corners, so that the late port budgets count from the register nearest the mean
+# clock arrival at SS, the early ones from the register nearest it at FF, and none from the ideal
+# edge at the clock pin
 set ::clock_tree_built 1
 read_spef $::env(RESULTS_DIR)/6_final.spef
 read_sdc $::env(SDC_FILE)
@@ -95,5 +96,12 @@ if {![llength $delays] || [llength $ideal]} {
   puts "$level: FAIL: [llength $ideal] of [llength $delays] port delays in ${level}_$mode.sdc count from the clock pin"
   exit 1
 }
-regexp {\-reference_pin \[get_pins \{?(.+?)\}?\] } [lindex $delays 0] -> reference
-puts "$level: wrote ${level}_$mode.sdc from $::env(SDC_FILE), [llength $delays] port delays from $reference"
+# Name the registers that the late and the early budgets count from
+foreach side {max min} {
+  set first [lsearch -inline -regexp $delays "\\-$side "]
+  if {![regexp {\-reference_pin \[get_pins \{?(.+?)\}?\] } $first -> reference($side)]} {
+    puts "$level: FAIL: no -$side port delay with a reference pin in ${level}_$mode.sdc"
+    exit 1
+  }
+}
+puts "$level: wrote ${level}_$mode.sdc from $::env(SDC_FILE), [llength $delays] port delays, the late ones from $reference(max) and the early ones from $reference(min)"

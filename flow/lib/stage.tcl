@@ -33,6 +33,17 @@ proc read_timing {} {
   }
 }
 
+# Time on extracted wires. The SDC counts the port budgets from the register nearest the mean
+# clock arrival, which it picks when it is read: read it again once the wires are extracted, so
+# that repairs and reports count from the register that sign-off takes and not from one picked
+# on estimated wires. On one top the two registers were clocked 10 ps apart, and the final report
+# then read a hold miss of 11.5 ps that the ECO had not seen.
+proc read_extracted {spef} {
+  read_spef $spef
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
 proc load_stage {name} {
   read_db $::env(RESULTS_DIR)/$name.odb
   read_timing

@@ -126,10 +126,14 @@ export ECO_REPAIR_LIMITS = 1
 export ECO_TRIM_PORT_HOLD = 1
 export ECO_PORT_SETUP_TARGET = 30
 # The ECO sizes up one step each register whose output slew is over this many ps on a path with
-# less setup slack than the second figure, in ps. That limit takes in the register-bus request
-# stations, which the ECO read with 1 to 12 ps of slack on the layout of 76ff6ef.
-export ECO_REGISTER_SLEW = 150
+# less setup slack than the second figure, in ps, and does so up to the third figure's times. That
+# slack limit takes in the register-bus request stations, which the ECO read with 1 to 12 ps of
+# slack on the layout of 76ff6ef. On the layout of eabf033 one step left a request station at
+# SDFHx2 with 103 ps of output slew and 149 ps from clock to output, and sign-off read its hop to
+# the partition 2 ps short.
+export ECO_REGISTER_SLEW = 90
 export ECO_REGISTER_SLACK = 30
+export ECO_REGISTER_STEPS = 2
 export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 export GDS_ALLOW_EMPTY = fakeregfile.*|fakeram.*
 

@@ -2449,7 +2449,8 @@ def repeats():
 @run_case
 def skew():
     """Slot 0 running 3 us behind the others, ACK ages of 1 to 4.9 us, and a 5 us timeout, then
-    late slots whose records wait in their queues while the timestamps step forward."""
+    late slots whose records wait in their queues while the timestamps step forward, and a source
+    20 us slow that the time follows back."""
     run = Run("skew", seed=13)
     rng = run.rng
     pools = flows_by_shard(rng, 3)
@@ -2500,10 +2501,14 @@ def skew():
             if answer == edge:
                 run.expect_probe(f"the ACK of age {age} ns gives a sample", sent[0], 1)
 
-    run.expect("every ACK gives a sample", lambda: len(run.block.samples) == len(ages))
     read_counters(run)
+    skewed = len(run.block.samples)
+    run.expect("every ACK gives a sample", lambda: skewed == len(ages))
     run.idle(model.RESET_QUIET_CYCLES)
     late_slots(run)
+    read_counters(run)
+    run.idle(model.RESET_QUIET_CYCLES)
+    slow_source(run)
     run.finish()
     return run
 
@@ -2567,13 +2572,23 @@ def late_slots(run):
             else:
                 run.idle(1)
 
+    run.note("the entries are past the timeout and its slack by two passes")
+    count = run.read(partition_address(shard, "SCRUB_INVALIDATIONS"))
+    run.expect("the scrubber has removed every entry",
+               lambda: count.exact and count.value == LATE_ENTRIES)
+    run.quiet()
+
     # Judge each late record against the time of the cycle after its grant.
+    # Every one has issued by now, and a later part may reset the block.
+    owner = run.block.shards[shard]
+    issued = run.block.operations[operations:]
+
     def periods_behind_at_issue():
-        history = run.block.shards[shard].time_history
         periods = set()
-        for operation in run.block.operations[operations:]:
+        for operation in issued:
             if operation.shard == shard and operation.lane != 0:
-                lead = (operation.record.timestamp - history[operation.cycle]) & model.TIME_MASK
+                time = owner.time_history[operation.cycle]
+                lead = (operation.record.timestamp - time) & model.TIME_MASK
                 if model.TIME_SPAN - model.SOURCE_LAG <= lead < model.TIME_SPAN - model.SLOT_SKEW:
                     periods.add((operation.cycle - start) // LATE_PERIOD)
         return periods
@@ -2581,13 +2596,45 @@ def late_slots(run):
     run.expect("late records issue more than the slot skew behind the time in every period",
                lambda: periods_behind_at_issue() == set(range(LATE_PERIODS)))
     run.expect("no step opens a window and no flush clears the tables",
-               lambda: not run.block.shards[shard].windows and not run.block.shards[shard].flushes)
+               lambda: not owner.windows and not owner.flushes)
 
-    run.note("the entries are past the timeout and its slack by two passes")
-    count = run.read(partition_address(shard, "SCRUB_INVALIDATIONS"))
-    run.expect("the scrubber has removed every entry",
-               lambda: count.exact and count.value == LATE_ENTRIES)
+
+# Once the time is loaded, a source that runs SLOW_LAG ns behind it sends
+# alone, so the time must follow its first record back. The lag is more
+# than the timeout and the scrubber's slack, so an entry judged against the
+# time from before would look expired as soon as it is written, and the
+# scrubber would remove it within two passes, before its ACK comes.
+SLOW_TIMEOUT = 10_000
+SLOW_LAG = 20_000
+
+
+def slow_source(run):
+    """A source 20 us behind the time that runs alone, which the time must follow back so that
+    its entries stay fresh."""
+    rng = run.rng
+    flows = [pool[0] for pool in flows_by_shard(rng, 1)]
+    shards = range(model.SHARDS)
+    run.reset()
+    owners = list(run.block.shards)
+    run.write(TIMEOUT, SLOW_TIMEOUT)
     run.quiet()
+    run.idle(model.TIMEOUT_FREE_CYCLES + 4)
+
+    run.note("every shard's time loaded by a probe that misses, shard s on slot s")
+    run.send([flows[shard].ack(1, rng.getrandbits(32)) for shard in shards])
+    run.idle(30)
+
+    run.note(f"then only a source {SLOW_LAG} ns behind: data, and its ACK two passes later")
+    step_all(run, -SLOW_LAG)
+    data = [flows[shard].data(0, 300) for shard in shards]
+    sent = run.send([slot for slot, _ in data])
+    run.expect("every shard's time steps back once",
+               lambda: all(len(owner.peaks) == 1 for owner in owners))
+    run.idle(2 * model.TABLE_ENTRIES + model.PIPELINE_MARGIN)
+    acks = run.send([flows[shard].ack(1, data[shard][1]) for shard in shards])
+    for shard in shards:
+        run.expect_probe("the entry of the slow source gives a sample", acks[shard], 1,
+                         acks[shard].timestamp - sent[shard].timestamp)
 
 
 def generate(folder):

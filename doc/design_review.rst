@@ -374,4 +374,4 @@ Bench runs are named by their ``+test=`` value in ``designs/rtt_top.json``.
      - The time followed a record back when it issued more than the slot skew behind, however long the record had waited in its queue. Records of slots that ran within the skew but waited a few cycles took it back, the next record of an earlier slot then counted as a step, and the next such wait opened the window again soon after it closed. The scrubber was held as long as that traffic lasted, so an expired entry could match again 2^24 ns after its write. With three slots 3,900 ns behind slot 0 and a step of 500 ns every 256 edges, the scrubber had removed none of 16 expired entries about 8,200 cycles after their write.
      - serious
      - A record is tested against the time in the cycle in which it joins its lane queue, as for the flush mark, and only a record that is then behind by more than the slot skew takes the time back when it issues.
-     - bench ``skew``: three late slots whose records wait while every timestamp steps forward, with all 16 expired entries counted by the scrubber, and then, at ``TIMEOUT`` = 10,000, a source 20,000 ns behind the loaded time that runs alone, whose data in every shard still gives a sample 1.4 us later; ``tests/model``: a record within the skew on arrival and one behind it, both issued after a move ahead
+     - bench ``skew``: three late slots whose records wait while every timestamp steps forward, with all 16 expired entries counted by the scrubber, and then, at ``TIMEOUT`` = 10,000, four rounds in which a source 20,000 ns behind the time runs alone, each round through the next slot so that every lane queue of every shard carries one, and whose data still gives a sample 1.4 us later with no entry counted by the scrubber; ``tests/model``: a record within the skew on arrival and one behind it, both issued after a move ahead

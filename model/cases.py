@@ -2449,8 +2449,8 @@ def repeats():
 @run_case
 def skew():
     """Slot 0 running 3 us behind the others, ACK ages of 1 to 4.9 us, and a 5 us timeout, then
-    late slots whose records wait in their queues while the timestamps step forward, and a source
-    20 us slow that the time follows back."""
+    late slots whose records wait in their queues while the timestamps step forward, and sources
+    20 us slow that the time follows back, through every slot of every shard."""
     run = Run("skew", seed=13)
     rng = run.rng
     pools = flows_by_shard(rng, 3)
@@ -2599,18 +2599,23 @@ def late_slots(run):
                lambda: not owner.windows and not owner.flushes)
 
 
-# Once the time is loaded, a source that runs SLOW_LAG ns behind it sends
-# alone, so the time must follow its first record back. The lag is more
-# than the timeout and the scrubber's slack, so an entry judged against the
-# time from before would look expired as soon as it is written, and the
-# scrubber would remove it within two passes, before its ACK comes.
+# Once the time is loaded, sources that each run SLOW_LAG ns behind the one
+# before send alone, one a round, so the time must follow every round's
+# first record back. The lag is more than the timeout and the scrubber's
+# slack, so an entry judged against the time from before would look expired
+# as soon as it is written, and the scrubber would remove it within two
+# passes, before its ACK comes. Each round moves every shard's record to the
+# next slot, so over four rounds every lane queue of every shard carries a
+# record that must take the time back. The entries of earlier rounds lie
+# less than SOURCE_LAG ahead of the time, where the scrubber leaves them.
 SLOW_TIMEOUT = 10_000
 SLOW_LAG = 20_000
 
 
 def slow_source(run):
-    """A source 20 us behind the time that runs alone, which the time must follow back so that
-    its entries stay fresh."""
+    """Sources 20 us behind the time, each round 20 us behind the last, that run alone and which
+    the time must follow back so that their entries stay fresh, through every slot of every
+    shard."""
     rng = run.rng
     flows = [pool[0] for pool in flows_by_shard(rng, 1)]
     shards = range(model.SHARDS)
@@ -2624,17 +2629,31 @@ def slow_source(run):
     run.send([flows[shard].ack(1, rng.getrandbits(32)) for shard in shards])
     run.idle(30)
 
-    run.note(f"then only a source {SLOW_LAG} ns behind: data, and its ACK two passes later")
-    step_all(run, -SLOW_LAG)
-    data = [flows[shard].data(0, 300) for shard in shards]
-    sent = run.send([slot for slot, _ in data])
-    run.expect("every shard's time steps back once",
-               lambda: all(len(owner.peaks) == 1 for owner in owners))
-    run.idle(2 * model.TABLE_ENTRIES + model.PIPELINE_MARGIN)
-    acks = run.send([flows[shard].ack(1, data[shard][1]) for shard in shards])
-    for shard in shards:
-        run.expect_probe("the entry of the slow source gives a sample", acks[shard], 1,
-                         acks[shard].timestamp - sent[shard].timestamp)
+    for round_number in range(model.LANES):
+        lanes = [(shard + round_number) % model.LANES for shard in shards]
+        run.note(f"round {round_number}: only a source {SLOW_LAG} ns behind the time, shard s on "
+                 f"slot s + {round_number}: data, and its ACK two passes later")
+        step_all(run, -SLOW_LAG)
+        data = [flows[shard].data(0, 300) for shard in shards]
+        slots = [None] * model.LANES
+        for shard in shards:
+            slots[lanes[shard]] = data[shard][0]
+        sent = run.send(slots)
+        run.idle(2 * model.TABLE_ENTRIES + model.PIPELINE_MARGIN)
+
+        # answer on the data's slot
+        for shard in shards:
+            slots[lanes[shard]] = flows[shard].ack(1, data[shard][1])
+        acks = run.send(slots)
+        for shard in shards:
+            lane = lanes[shard]
+            run.expect_probe(f"round {round_number}: the entry of shard {shard} from slot {lane} "
+                             f"gives a sample", acks[lane], 1,
+                             acks[lane].timestamp - sent[lane].timestamp)
+        run.idle(30)
+
+    run.expect("every shard's time steps back once a round",
+               lambda: all(len(owner.peaks) == model.LANES for owner in owners))
 
 
 def generate(folder):

@@ -221,7 +221,7 @@ if {[llength $freed]} {
   }
   puts "[expr {[llength $freed] - $kept}] sized station registers stand FIRM again, $kept kept their cells"
 }
-if {$::env(ECO_REPAIR_LIMITS)} {
+proc repair_level_limits {} {
   set held [get_ports -quiet scan_en]
   if {[llength $held]} {
     unset_case_analysis $held
@@ -230,6 +230,9 @@ if {$::env(ECO_REPAIR_LIMITS)} {
   if {[llength $held]} {
     set_case_analysis 0 $held
   }
+}
+if {$::env(ECO_REPAIR_LIMITS)} {
+  repair_level_limits
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
@@ -299,5 +302,54 @@ if {$::env(ECO_ROUTED_ROUNDS) > 0 && ([worst_slack -max] < 0 || [worst_slack -mi
   repair_routed $::env(ECO_ROUTED_ROUNDS) $::env(ECO_HOLD_MARGIN) $::env(ECO_ROUTED_TIME_LIMIT) \
     $::env(REPORTS_DIR)/5_3_eco_drc.rpt
   time_extracted 5_3_eco
+}
+
+# Split the wire ahead of every load pin that the rounds after the first limit repair left over
+# its slew limit. Their hold buffers and routes come after that repair, and a slew that the wire
+# alone makes is not mended by the repair on routed wires, which can only size the driver: on
+# the layout of 8621655 a crossbar hop ended with 326.5 ps at its station's D pin against the
+# limit of 320 ps, behind a BUFx12f that drove 54.5 fF of wire, and sign-off failed it. Each such
+# pin gets a buffer of its driver's cell halfway along the straight line from the driver.
+proc slew_violators {} {
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  if {[llength $pins] != [sta::max_slew_violation_count]} {
+    error "read [llength $pins] slew violators from the report, but the timer counts [sta::max_slew_violation_count]"
+  }
+  return $pins
+}
+if {$::env(ECO_REPAIR_LIMITS)} {
+  set over [slew_violators]
+  puts "[llength $over] pins over their slew limit after the repair rounds"
+  if {[llength $over]} {
+    set before [cell_places]
+    set ::touched {}
+    global_route -start_incremental
+    set microns [[ord::get_db_tech] getDbUnitsPerMicron]
+    foreach name $over {
+      set pin [get_pins $name]
+      if {[get_property $pin direction] ne "input"} {
+        error "$name is over its slew limit but is no load pin"
+      }
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      set driver_cell [get_cells -of_objects $driver]
+      set master [get_property $driver_cell ref_name]
+      lassign [[[ord::get_db_block] findInst [get_full_name $driver_cell]] getLocation] driver_x driver_y
+      lassign [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] load_x load_y
+      set x [expr {($driver_x + $load_x) / 2.0 / $microns}]
+      set y [expr {($driver_y + $load_y) / 2.0 / $microns}]
+      set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] -load_pins $pin -location [list $x $y] -buffer_name slew_split]
+      puts [format "  %s: %s at %.1f %.1f um, after %s" $name [get_full_name $buffer] $x $y [get_full_name $driver]]
+    }
+    detailed_placement
+    route_changed $before
+    time_extracted 5_3_eco
+    puts "[sta::max_slew_violation_count] pins over their slew limit after the split"
+  }
 }
 save_stage 5_3_eco

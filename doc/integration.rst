@@ -5,8 +5,10 @@ This page is for the team that places Ashtabula-RTT in the switch pipe.
 The block is one top level, ``rtt_top``, with four copies of the hardened partition ``rtt_partition`` inside it, turned R0, MY, MX and R180 so that their pin corners meet at the centre of the cluster.
 You receive it as the views below, which ``make handoff`` builds.
 
-Release 1.2, the layout of commit ``8884a1f``, is signed off.
-One run of ``make signoff`` on a clean checkout of that commit gave SIGNOFF PASS for ``rtt_partition`` and for ``rtt_top``, and its flat timing, target checks and scan shift passed (:doc:`../runs/release_1_2`).
+``make handoff`` at this commit builds the layout of the mended RTL (commit ``e545fb1``), and that layout is not signed off as a whole.
+One run of ``make signoff`` on a clean checkout of commit ``8621655`` gave SIGNOFF PASS for ``rtt_partition`` and SIGNOFF FAIL for ``rtt_top``, whose only failed item was one pin's slew, 321.5 ps against a limit of 320 ps at SS, and its flat timing, target checks and scan shift passed (:doc:`../runs/lag_release`).
+The ECO now splits that wire, which is the only change to the layout since, and the top has not been judged again with it.
+The last layout signed off as a whole is release 1.2, commit ``8884a1f``, of the RTL before the mends (:doc:`../runs/release_1_2`).
 
 Views
 -----
@@ -78,9 +80,11 @@ The flow's file is extracted from the router's own database, and it also feeds t
 ASAP7 has one set of RC rules, so the three corner files are the same, and the corner lies in the Liberty files alone.
 They are named by corner so that your scripts read them as they would read a kit with several.
 
-The port delays in the SDC files count from the clock pin of the one register whose arrival on the routed tree lies nearest the mean arrival of the level's registers at both SS and FF, by ``-reference_pin``, so you must read them with propagated clocks on the routed layout.
-``make handoff`` prints that register in its line for each file.
-On the release 1.2 layout it is ``u_regs.csr_req_q[1]`` at the top and ``u_shard.in_record_q[565]`` in the partition, within 0.4 ps of the mean at both corners on the sign-off parasitics, and the files read back with the sign-off parasitics give every port's slack within 2 ps of the sign-off figures.
+The port delays in the SDC files count from the clock pins of two registers, by ``-reference_pin``, so you must read them with propagated clocks on the routed layout.
+The late delays (``-max``) count from the register whose arrival on the routed tree lies nearest the mean arrival of the level's registers at SS, and the early delays (``-min``) from the register nearest the mean at FF, which is how sign-off takes them when it times one corner at a time.
+``make handoff`` picks both on the flow's extraction and prints them in its line for each file.
+On the layout of commit ``8621655`` the late ones count from ``g_shard[3].u_sample_station_2.data_q[9]`` and the early ones from ``u_estimator.g_bank[1].u_bank.fetch_fold_q[7]`` at the top, and from ``u_shard.g_queue[3].u_queue.g_entry[7].word[2]`` and ``u_shard.g_queue[2].u_queue.g_entry[2].word[1]`` in the partition.
+Sign-off, on its own extraction, took other registers near the same means (``u_crossbar.g_lane[0].u_station_3_west.data_q[134]`` at SS and ``u_crossbar.g_lane[1].u_station_2.data_q[60]`` at FF at the top), and the files have not been read back against the sign-off parasitics on this layout.
 
 For timing across both levels, read both netlists, link the top, and read each level's parasitics, the partition's once for every instance with ``read_spef -path u_partition_K`` (``make flat-timing`` does this).
 The top's own sign-off times the partition through its Liberty views only.

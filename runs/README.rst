@@ -575,6 +575,16 @@ Earlier rows need their commit and four threads, and the experiments need the ch
      - none; sign-off ``drc`` and ``routing`` passed at both levels
      - 196,033
      - ``eabf033``
+   * - :doc:`lag_release`
+     - both
+     - ``make signoff`` on a clean checkout, with the budgets counted from sign-off's registers and request stations sized twice; the ECO's wire split tried on its routed database
+     - partition +14.1 sign-off; top +3.0 sign-off, +3.69 flow, +2.1 flat
+     - 0
+     - partition +6.7 sign-off; top +9.1 sign-off, +9.33 flow, +6.7 flat
+     - as ``top_hop_buffers``
+     - none; sign-off ``drc`` and ``routing`` passed at both levels, top ``electrical`` failed on one slew
+     - 196,258
+     - ``8621655``
 
 :doc:`equivalence` records the proofs of both placed netlists against the RTL and the failure on a netlist changed by hand.
 "Working RTL" means the RTL of the top as it stood in the working tree during these runs, before it was committed: the last crossbar station split into a west and an east copy, the estimator loop being reworked and, for a while, a third sample station.

@@ -5,9 +5,9 @@ This page is for the team that places Ashtabula-RTT in the switch pipe.
 The block is one top level, ``rtt_top``, with four copies of the hardened partition ``rtt_partition`` inside it, turned R0, MY, MX and R180 so that their pin corners meet at the centre of the cluster.
 You receive it as the views below, which ``make handoff`` builds.
 
-``make handoff`` at this commit builds the layout of the mended RTL (commit ``e545fb1``), and that layout is not signed off as a whole.
+``make handoff`` at this commit builds the layout of the mended RTL (commit ``e545fb1``) with the ECO's wire split of ``1468ebe``, and that layout is not signed off as a whole.
 One run of ``make signoff`` on a clean checkout of commit ``8621655`` gave SIGNOFF PASS for ``rtt_partition`` and SIGNOFF FAIL for ``rtt_top``, whose only failed item was one pin's slew, 321.5 ps against a limit of 320 ps at SS, and its flat timing, target checks and scan shift passed (:doc:`../runs/lag_release`).
-The ECO now splits that wire, which is the only change to the layout since, and the top has not been judged again with it.
+The ECO now splits that wire with one buffer, the only change to the layout since, and a full run of the sign-off command on the top with it passed 28 checks, slew and timing among them, with flat timing passed, but failed ``levels`` and ``record`` because the partition's sign-off was not in the same build; no run of ``make signoff`` on a clean checkout has judged it yet.
 The last layout signed off as a whole is release 1.2, commit ``8884a1f``, of the RTL before the mends (:doc:`../runs/release_1_2`).
 
 Views

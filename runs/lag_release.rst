@@ -88,7 +88,11 @@ Repairing limits again at the end of the ECO, tried on the routed database of th
 
 Commit ``1468ebe`` ends the ECO by putting a buffer of the driver's cell halfway between the driver and every pin left over its slew limit.
 On the routed database of this run it put one buffer (``slew_split78285``, legalized 48.5 um from the midpoint), after which the flow counts no pin over its slew limit and reads setup +3.70 ps and hold +9.33 ps, with no router violation.
-That layout has not yet been judged by the sign-off command.
+The sign-off command then ran in full on that layout, built at eight threads from the stages of this run up to the route and the ECO of ``1468ebe`` (``signoff run signoff/rtt_top.toml``, not a run of ``make signoff`` on a clean checkout).
+It passed 28 checks, ``electrical`` (worst slew 268.2 ps, ``u_crossbar.g_lane[0].u_station_2.data_q[75]/D``), ``slack`` (setup +3.0 ps at SS, hold +9.1 ps at FF), ``drc``, ``lvs``, ``routing`` and ``ir`` among them, but its verdict is SIGNOFF FAIL on two checks of the run's setting: ``levels``, because the partition's own sign-off lay in another build folder, and ``record``, because without that run the power came out at 118.6 mW against the recorded 457.6 mW, and the cell area at 9,447 um2 against 9,222 um2.
+So the layout with the split is not signed off until one run of ``make signoff`` judges both levels together.
+Flat timing on that run's netlist and parasitics with this run's partition passed all four runs (setup +2.1 ps at SS in ``func``, hold +6.7 ps at FF in both modes).
+The partition's layout is the same byte for byte as in this run.
 
 Not checked
 -----------

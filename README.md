@@ -19,7 +19,8 @@ One run of `make signoff NUM_CORES=8` on a clean checkout of commit `8621655` bu
 * Flat timing across both levels meets setup by 2.1 ps at SS and hold by 6.7 ps at FF in both modes, and keeps every boundary register within 30 ps of its mean clock arrival.
 * The hand-off, the target checks and the scan shift of every chain (8 in the partition, 40 at the top) pass.
 
-The ECO now ends by splitting with a buffer the wire ahead of any pin that its rounds left over the slew limit (commit `1468ebe`). On the routed database of the release it put one buffer on that wire, after which the flow counts no pin over its slew limit and reads setup +3.70 ps and hold +9.33 ps. That layout, which `make handoff` now builds, has not been judged by the sign-off command yet, so the design is not signed off as a whole.
+The ECO now ends by splitting with a buffer the wire ahead of any pin that its rounds left over the slew limit (commit `1468ebe`). On the routed database of the release it put one buffer on that wire, after which the flow counts no pin over its slew limit and reads setup +3.70 ps and hold +9.33 ps.
+The sign-off command, run in full on the top of that layout (built at eight threads from the release's stages up to the route, then the new ECO), passes 28 checks, `electrical` (worst slew 268.2 ps) and `slack` (setup +3.0 ps, hold +9.1 ps) among them, and flat timing on it passes (+2.1 ps and +6.7 ps). Its verdict is still SIGNOFF FAIL, on `levels` and `record`, because the partition's own sign-off lay in another build folder and the power then lacked the partitions' figures. This is the layout that `make handoff` builds, and it is not signed off until one run of `make signoff` on a clean checkout judges it.
 
 The release layout was built whole from the sources, and the wire split is a stage of the flow, so no separate ECO script or metal patch is in the tree.
 Of the commits after `8621655`, `ceaa52f` and `7030000` change the bench only (a slow source that takes the shard's time back, in every lane of every shard), and their mutant figures come from the sign-off function checks run on `7030000`.
@@ -49,7 +50,7 @@ The SRAM views are typical only and derated by 10%, so every path through a macr
 | SLVT share | at most 25% of cells at each level | 0% at both levels (LVT and RVT only) | `make check-targets` |
 | static IR drop | 3% per rail: 1.0% partition, 2.0% top | partition within its 1.0%; top 1.59% on VDD and 1.68% on VSS | sign-off `ir` |
 | power at TT on the bench run `workload` | no limit | partition 84.6 mW, top 457.1 mW with each partition at its own run's figure | sign-off `power` |
-| slew, capacitance, fanout | the kit's limits | met in the partition; at the top one pin over the slew limit at SS in both modes (321.5 ps against 320 ps), which the ECO's wire split of `1468ebe` mends in the flow, not yet judged by sign-off | sign-off `electrical` |
+| slew, capacitance, fanout | the kit's limits | met in the partition; at the top one pin over the slew limit at SS in both modes (321.5 ps against 320 ps), met (268.2 ps worst) on the layout with the ECO's wire split of `1468ebe` in a sign-off run of the top alone | sign-off `electrical` |
 | size | about 300,000 cells, `STAGES` 1 to 5 | 67,499 cells a partition and 28,711 at the top at synthesis at `STAGES` = 5, 112 macros | sign-off `size` |
 | testbench, coverage | 90% lines and branches | every run passes at RTL and at gate level (15 items at each level); 100% of lines and branches at both levels | sign-off `bench`, `gatesim`, `coverage` |
 | mutants | 26 of 30, 14 of 20 control | top 27 and 18, partition 29 and 19; with the bench of `7030000` top 29 and 18, partition 29 and 20 (function checks only) | sign-off `mutants` |
@@ -57,7 +58,7 @@ The SRAM views are typical only and derated by 10%, so every path through a macr
 | DRC and LVS | no class of error beyond a stock block's | both levels pass both | sign-off `drc`, `lvs` |
 
 Closed: the specification, the reference model, the RTL of both levels at full size with the mends of the shard's time, expiry, repeated ACKs and queue time, the testbench with its latency, four-state, scan and unit benches, the constraints of both modes with the port budgets counted from sign-off's registers in the flow and the hand-off, scan chains, both levels through routing and GDS, the clock balanced across the levels on the routed tree, flat timing across both levels, the measured bus plan, `make handoff`, releases 1.1 and 1.2 from a clean checkout, the sign-off of the mended partition in a release run, and the top's timing in sign-off (setup, hold, every mode and corner) and in flat timing.
-Open: the top's sign-off on the layout with the ECO's wire split, and so the whole sign-off of the mended design, and the review rows R35 to R37, R43, R44, R48, R52 to R54, R63 and R67 of [doc/design_review.rst](doc/design_review.rst). The most telling are the steps that 24 bits of time cannot see (R63), the repeats that still give a sample after their data is inserted again (R67), and the clock-delay buffers counted at 20 ps where they take 25 to 48 ps.
+Open: a release run of `make signoff` on a clean checkout of the layout with the ECO's wire split, and the review rows R35 to R37, R43, R44, R48, R52 to R54, R63 and R67 of [doc/design_review.rst](doc/design_review.rst). The most telling are the steps that 24 bits of time cannot see (R63), the repeats that still give a sample after their data is inserted again (R67), and the clock-delay buffers counted at 20 ps where they take 25 to 48 ps.
 
 ## RTL freeze
 

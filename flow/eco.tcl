@@ -221,7 +221,7 @@ if {[llength $freed]} {
   }
   puts "[expr {[llength $freed] - $kept}] sized station registers stand FIRM again, $kept kept their cells"
 }
-proc repair_level_limits {} {
+if {$::env(ECO_REPAIR_LIMITS)} {
   set held [get_ports -quiet scan_en]
   if {[llength $held]} {
     unset_case_analysis $held
@@ -230,9 +230,6 @@ proc repair_level_limits {} {
   if {[llength $held]} {
     set_case_analysis 0 $held
   }
-}
-if {$::env(ECO_REPAIR_LIMITS)} {
-  repair_level_limits
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)

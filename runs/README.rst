@@ -585,6 +585,16 @@ Earlier rows need their commit and four threads, and the experiments need the ch
      - none; sign-off ``drc`` and ``routing`` passed at both levels, top ``electrical`` failed on one slew
      - 196,258
      - ``8621655``
+   * - :doc:`lag_release`
+     - top
+     - the ECO's wire split on the release's routed database, then the sign-off command on the top alone
+     - +3.0 sign-off, +3.70 flow, +2.1 flat
+     - 0
+     - +9.1 sign-off, +9.33 flow, +6.7 flat
+     - as ``top_hop_buffers``
+     - none; sign-off ``electrical``, ``drc`` and ``routing`` passed, ``levels`` and ``record`` failed for want of the partition's run in the same build
+     - 196,258
+     - ``1468ebe``
 
 :doc:`equivalence` records the proofs of both placed netlists against the RTL and the failure on a netlist changed by hand.
 "Working RTL" means the RTL of the top as it stood in the working tree during these runs, before it was committed: the last crossbar station split into a west and an east copy, the estimator loop being reworked and, for a while, a third sample station.

@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before any design work against the requirements alone, by working concrete cases through it.
 Each row below is a case that broke the plan, the change that followed, and the test or run that now covers it.
-Rows R13 to R16 come from a second reading of the plan and the requirements, R17 from the tests written for the scrubber, R18 to R25 from a review of the changed floorplan, bus plan, clock, scan and power sections, R26 to R33 from a review of the clock trees, bank channels, register block, split crossbar stations, power grid and latencies as revised during closure, R34 to R45 from a review of the top's clock steps and its repair on routed wires in the ECO, R46 to R51 from a review of the ECO's register sizing and copied clock parents, R52 to R57 from a review of the ECO changes that followed release 1.1, R58 to R62 from cases worked against the interface with legal input after release 1.2, R63 to R71 from a review of the shard time, table flush and probe invalidations that mend them and of the layout runs that followed, and R72 from a case worked against that shard time with legal input.
+Rows R13 to R16 come from a second reading of the plan and the requirements, R17 from the tests written for the scrubber, R18 to R25 from a review of the changed floorplan, bus plan, clock, scan and power sections, R26 to R33 from a review of the clock trees, bank channels, register block, split crossbar stations, power grid and latencies as revised during closure, R34 to R45 from a review of the top's clock steps and its repair on routed wires in the ECO, R46 to R51 from a review of the ECO's register sizing and copied clock parents, R52 to R57 from a review of the ECO changes that followed release 1.1, R58 to R62 from cases worked against the interface with legal input after release 1.2, R63 to R71 from a review of the shard time, table flush and probe invalidations that mend them and of the layout runs that followed, and R72 and R73 from cases worked against that shard time with legal input.
 Bench runs are named by their ``+test=`` value in ``designs/rtt_top.json``.
 
 .. list-table::
@@ -375,3 +375,8 @@ Bench runs are named by their ``+test=`` value in ``designs/rtt_top.json``.
      - serious
      - A record is tested against the time in the cycle in which it joins its lane queue, as for the flush mark, and only a record that is then behind by more than the slot skew takes the time back when it issues.
      - bench ``skew``: three late slots whose records wait while every timestamp steps forward, with all 16 expired entries counted by the scrubber, and then, at ``TIMEOUT`` = 10,000, four rounds in which a source 20,000 ns behind the time runs alone, each round through the next slot so that every lane queue of every shard carries one, and whose data still gives a sample 1.4 us later with no entry counted by the scrubber; ``tests/model``: a record within the skew on arrival and one behind it, both issued after a move ahead
+   * - R73
+     - The test on arrival compared a record with the time, which has run on since the last record of an earlier slot. A record of a later slot taken some cycles after that record lay within the slot skew of it and of every record before it, but more than the skew behind the time, so it took the time back to its own timestamp, the next record of the earlier slot counted as a step, and the windows that followed held the scrubber. With slot 0 sending every 320 edges and slots 1 to 3 sending 300 edges later, 4,000 ns below slot 0's record, the scrubber had removed 2 of 16 expired entries some 20,000 cycles after their write.
+     - serious
+     - The shard keeps the highest timestamp issued, and a record that lies within the slot skew below it takes the time back no further than that timestamp. A record above every earlier timestamp is still followed back to its own, as a slow source is; once the earlier slots have been idle that long, their next record can still be a step.
+     - bench ``skew``: slot 0 idle for 300 edges before each record of slots 1 to 3, with all 16 expired entries counted by the scrubber and no step; ``tests/model``: a record within the skew of an idle slot's record, taken back only to it, and one beyond the skew, followed to its own timestamp

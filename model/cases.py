@@ -2449,8 +2449,9 @@ def repeats():
 @run_case
 def skew():
     """Slot 0 running 3 us behind the others, ACK ages of 1 to 4.9 us, and a 5 us timeout, then
-    late slots whose records wait in their queues while the timestamps step forward, and sources
-    20 us slow that the time follows back, through every slot of every shard."""
+    late slots whose records wait in their queues while the timestamps step forward, late slots
+    within the skew of an early slot that has been idle, and sources 20 us slow that the time
+    follows back, through every slot of every shard."""
     run = Run("skew", seed=13)
     rng = run.rng
     pools = flows_by_shard(rng, 3)
@@ -2506,6 +2507,9 @@ def skew():
     run.expect("every ACK gives a sample", lambda: skewed == len(ages))
     run.idle(model.RESET_QUIET_CYCLES)
     late_slots(run)
+    read_counters(run)
+    run.idle(model.RESET_QUIET_CYCLES)
+    idle_early_slot(run)
     read_counters(run)
     run.idle(model.RESET_QUIET_CYCLES)
     slow_source(run)
@@ -2595,6 +2599,67 @@ def late_slots(run):
 
     run.expect("late records issue more than the slot skew behind the time in every period",
                lambda: periods_behind_at_issue() == set(range(LATE_PERIODS)))
+    run.expect("no step opens a window and no flush clears the tables",
+               lambda: not owner.windows and not owner.flushes)
+
+
+# Slot 0 sends one record every IDLE_PERIOD edges, and IDLE_EDGE edges after
+# it slots 1 to 3 send one record each, stamped IDLE_BEHIND ns behind real
+# time. The time has run on 2 * IDLE_EDGE / 3 ns since slot 0's record, so
+# they lie 4,000 ns below that record, within the slot skew of every record
+# taken before them, but more than the skew behind the time on arrival. The
+# time may go back only as far as slot 0's record. Were it taken back to the
+# late records, slot 0's next record would be a step whose window holds the
+# scrubber, and the first period after the window would open it again. The
+# model leaves a record within 64 ns of a bound open, so each late record is
+# 104 ns beyond the skew on arrival and the two that issue after the first
+# lie 96 ns within it.
+IDLE_SHARD = 2
+IDLE_ENTRIES = 16
+IDLE_BEHIND = 4200
+IDLE_EDGE = 300
+IDLE_PERIOD = 320
+IDLE_PERIODS = 64
+IDLE_TIMEOUT = 1000
+
+
+def idle_early_slot(run):
+    """Records of three late slots that lie within the slot skew of slot 0's last record, but more
+    than the skew behind the time since slot 0 has been idle, beside expired entries that the
+    scrubber must remove."""
+    rng = run.rng
+    shard = IDLE_SHARD
+    flows = flows_by_shard(rng, IDLE_ENTRIES)[shard]
+    run.reset()
+    owner = run.block.shards[shard]
+    run.write(TIMEOUT, IDLE_TIMEOUT)
+    run.quiet()
+    run.idle(model.TIMEOUT_FREE_CYCLES + 4)
+
+    def nothing(behind=0):
+        flow = rng.choice(flows)
+        return with_stamp(flow.ack(1, rng.getrandbits(32)), run.stamp(shard) - behind)
+
+    run.note(f"shard {shard}: {IDLE_ENTRIES} data segments on slot 0, one an edge, at TIMEOUT {IDLE_TIMEOUT}")
+    for flow in flows:
+        run.send_on(0, flow.data(0, 300)[0])
+    run.idle(40)
+
+    run.note(f"slot 0 at real time every {IDLE_PERIOD} edges, and {IDLE_EDGE} edges later slots 1 "
+             f"to 3 {IDLE_BEHIND} ns behind real time")
+    for _ in range(IDLE_PERIODS):
+        run.send_on(0, nothing())
+        run.idle(IDLE_EDGE - 1)
+        run.send([None] + [nothing(IDLE_BEHIND) for _ in range(model.LANES - 1)])
+        run.idle(IDLE_PERIOD - IDLE_EDGE - 1)
+
+    run.note("the entries are past the timeout and its slack by two passes")
+    count = run.read(partition_address(shard, "SCRUB_INVALIDATIONS"))
+    run.expect("the scrubber has removed every entry",
+               lambda: count.exact and count.value == IDLE_ENTRIES)
+    run.quiet()
+    run.expect("the time goes back once a period, to slot 0's record",
+               lambda: len(owner.peaks) == IDLE_PERIODS)
     run.expect("no step opens a window and no flush clears the tables",
                lambda: not owner.windows and not owner.flushes)
 

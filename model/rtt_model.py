@@ -516,6 +516,7 @@ class Shard:
         self.entries = []
         self.time = 0
         self.time_loaded = False
+        self.highest = 0
         self.loaded_at = None
         self.phase = 0
         self.running = 0
@@ -696,6 +697,7 @@ class Shard:
         if not self.time_loaded:
             self.time = timestamp & TIME_MASK
             self.time_loaded = True
+            self.highest = timestamp & TIME_MASK
             self.loaded_at = cycle
             self.moves = []
             self.base_moves = []
@@ -716,7 +718,12 @@ class Shard:
                                            self.running))
             self.move(cycle + NOW_DELAY, lead)
         elif TIME_SPAN - SOURCE_LAG <= lead < TIME_SPAN - SLOT_SKEW and lagging and not window:
-            self.move(cycle + NOW_DELAY, lead - TIME_SPAN)
+            # no lower than the highest timestamp issued before, if that lies
+            # within the slot skew above the record
+            margin = (self.highest - timestamp) & TIME_MASK
+            self.move(cycle + NOW_DELAY, lead - TIME_SPAN + (margin if margin <= SLOT_SKEW else 0))
+        if 0 < (timestamp - self.highest) & TIME_MASK < NEGATIVE_AGE:
+            self.highest = timestamp & TIME_MASK
 
     def time_at(self, cycle):
         """The shard's time in a later cycle, if no operation moves it before then."""
@@ -734,6 +741,7 @@ class Shard:
         if self.pending_load is not None:
             cycle = len(self.time_history) + 1
             self.move(cycle + 1, (self.pending_load - self.time) & TIME_MASK)
+            self.highest = self.pending_load & TIME_MASK
             self.base_moves = []
             self.pending_load = None
         self.time_history.append(self.time)

@@ -256,9 +256,11 @@ module rtt_shard
   end
 
   // Shard time: 2 ns every 3 cycles, loaded by the first issued operation,
-  // then moved to a timestamp that is ahead of it, or behind it by more than
-  // the slot skew but no more than a slow source can lag, if it was behind by
-  // more than the slot skew on arrival too. After a step of
+  // then moved to a timestamp that is ahead of it, or back towards one that
+  // is behind it by more than the slot skew but no more than a slow source
+  // can lag, if it was behind by more than the slot skew on arrival too. A
+  // move back goes no lower than the highest timestamp issued before, if the
+  // record lies within the slot skew below it. After a step of
   // more than the slot skew, records near the time before it, and records far
   // behind, leave it alone while records from before the step may still come.
   logic [1:0]              phase;
@@ -271,6 +273,10 @@ module rtt_shard
   logic                    stale;
   logic [TIME_W-1:0]       step_timestamp;
   logic [TIME_W-1:0]       now_ticked;
+  logic [TIME_W-1:0]       highest;
+  logic [TIME_W-1:0]       highest_lead;
+  logic [TIME_W-1:0]       highest_margin;
+  logic [TIME_W-1:0]       follow_time;
 
   assign lead = issue_timestamp - now;
   assign ahead = (lead != '0) & ~lead[TIME_W-1];
@@ -280,6 +286,13 @@ module rtt_shard
   assign stale = stale_window & ((previous_lead <= EXPIRY_SLACK) | (previous_lead >= (TIME_W'(0) - EXPIRY_SLACK)));
   assign jump = issue_valid & now_loaded & ~stale & ahead & (lead > SLOT_SKEW);
   assign now_ticked = (phase == 2'd2) ? now + TIME_W'(2) : now;
+
+  // A record that lies within the slot skew below the highest timestamp
+  // issued before it is taken back only to that timestamp: the time the
+  // earlier slots have run on since their last record is no lag.
+  assign highest_lead = issue_timestamp - highest;
+  assign highest_margin = highest - issue_timestamp;
+  assign follow_time = (highest_margin <= SLOT_SKEW) ? highest : issue_timestamp;
 
   // take the timestamp of the first marked head
   always_comb begin
@@ -298,6 +311,7 @@ module rtt_shard
       now <= '0;
       previous_now <= '0;
       stale_count <= '0;
+      highest <= '0;
     end else begin
       phase <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
       if (issue_valid) begin
@@ -305,10 +319,17 @@ module rtt_shard
       end
       if (flush_request) begin
         now <= step_timestamp;
-      end else if (issue_valid && (!now_loaded || (!stale && ahead) || (!stale_window && lagging))) begin
+      end else if (issue_valid && (!now_loaded || (!stale && ahead))) begin
         now <= issue_timestamp;
+      end else if (issue_valid && !stale_window && lagging) begin
+        now <= follow_time;
       end else begin
         now <= now_ticked;
+      end
+      if (flush_request) begin
+        highest <= step_timestamp;
+      end else if (issue_valid && (!now_loaded || ((highest_lead != '0) && !highest_lead[TIME_W-1]))) begin
+        highest <= issue_timestamp;
       end
       if (flush_request || jump) begin
         previous_now <= now_ticked;

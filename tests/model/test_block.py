@@ -154,6 +154,35 @@ def test_record_at_the_skew_on_arrival_is_refused():
         overtaken_block(model.SLOT_SKEW - 10)
 
 
+def idle_slot_block(behind, gap=300):
+    """Insert at 5,000 ns, `gap` idle edges, then a probe `behind` ns behind real time, on
+    another slot. Return the block and the two stamps."""
+    block, stamp = stepped_block(-behind, gap)
+    block.idle(3)
+    return block, 5000, stamp
+
+
+def test_record_within_skew_of_idle_slot_goes_back_to_its_record():
+    # 4,200 ns behind the time, 4,000 ns below the record before it
+    block, first, late = idle_slot_block(4200)
+    shard = block.shards[2]
+    assert late == first - 4000
+    assert 0 <= shard.time - first < 8
+    assert len(shard.peaks) == 1
+
+    # the early slot's next record is no step
+    client, server = flows_in_shard(2, 1)[0]
+    send(block, 0, segment(server, client, ack=9, timestamp=first + 2 * 320 // 3))
+    block.idle(3)
+    assert shard.windows == [] and shard.flushes == []
+
+
+def test_record_beyond_skew_of_every_record_is_followed_to_it():
+    # 4,500 ns below the record before it: followed to its own timestamp
+    block, first, late = idle_slot_block(4700)
+    assert abs(block.shards[2].time - late) < 8
+
+
 def test_step_flushes_and_stalls():
     # the step record arrives at cycle t and is head at t + 1, where the
     # arbiter stops, and grants again at t + 274

@@ -321,6 +321,26 @@ module rtt_shard_tb;
     end
   endtask
 
+  // Check that the last operation of a key moved the shard time to a value.
+  task automatic expect_time_value(input string what, input logic [31:0] key, input logic [TIME_W-1:0] value);
+    issue_event_t found;
+    logic         seen;
+    repeat (10) @(posedge clk);
+    seen = 1'b0;
+    foreach (issue_log[index]) begin
+      if (issue_log[index].key == key) begin
+        found = issue_log[index];
+        seen = 1'b1;
+      end
+    end
+    if (!seen) begin
+      failed++;
+      $error("%s: key %h was never issued", what, key);
+    end else begin
+      check({what, ": shard time"}, 128'(found.later_now), 128'(value));
+    end
+  endtask
+
   // check the cycles from a marked record at its queue head to the next grant
   task automatic expect_stall(input string what, input int stall);
     while (next_grant_cycle < 0) begin
@@ -994,9 +1014,43 @@ module rtt_shard_tb;
     send_lead(0, flow, 1'b0, -int'(SKEW_NS), 3, step_at);
     expect_time("behind by the skew", key_of(flow), 1'b0);
 
-    $display("shard: a record further behind moves the shard time back");
+    // A record more than the skew behind the time, but at most the skew below
+    // the highest timestamp issued before it, takes the time back only to
+    // that timestamp, so the next record of the earlier slot is no step.
+    $display("shard: a record within the skew of the last record takes the time back only to it");
+    repeat (20) @(posedge clk);
+    other = fresh_flow();
+    sent_at = stamp(0);
+    probe(1, other, key_of(other), sent_at);
+    repeat (10) @(posedge clk);
     flow = fresh_flow();
-    send_lead(0, flow, 1'b0, -int'(SKEW_NS) - 1, 3, step_at);
+    step_at = sent_at - (SKEW_NS - 24'd1);
+    #0.2;
+    check("within the skew of the last record: more than the skew behind the time on arrival", 128'((now_after(1) - step_at) > SKEW_NS), 128'd1);
+    probe(2, flow, key_of(flow), step_at);
+    expect_time_value("within the skew of the last record", key_of(flow), sent_at);
+
+    // at real time, more than the skew ahead of the late record, whose own
+    // timestamp would make it a step
+    repeat (20) @(posedge clk);
+    other = fresh_flow();
+    probed_at = stamp(0);
+    probe(0, other, key_of(other), probed_at);
+    check("the earlier slot's next record: more than the skew above the late one", 128'((probed_at - step_at) > SKEW_NS), 128'd1);
+    expect_time("the earlier slot's next record", key_of(other), 1'b1);
+    check("the earlier slot's next record: no stale window", 128'(dut.stale_count), 128'd0);
+    follow(probed_at);
+    expected_probes += 3;
+    expected_misses += 3;
+    expect_nothing("within the skew of the last record");
+
+    // Once the shard has been quiet for longer than the skew takes to run,
+    // a record just beyond the skew lies above every earlier timestamp.
+    $display("shard: a record further behind moves the shard time back");
+    // Judged on arrival, so that no tick before the issue brings it within.
+    repeat (6300) @(posedge clk);
+    flow = fresh_flow();
+    send_lead(0, flow, 1'b0, -int'(SKEW_NS) - 1, 1, step_at);
     follow(step_at);
     expect_time("behind by the skew and 1 ns", key_of(flow), 1'b1);
     flow = fresh_flow();
@@ -1116,12 +1170,15 @@ module rtt_shard_tb;
     expected_probes += 2;
     expected_misses += 2;
     expect_time("record from before the step, issued inside the stale window", key_of(held), 1'b0);
-    expect_time("record from before the step, issued after the stale window", key_of(straggler), 1'b1);
+    // the highest timestamp issued before it is the marked record's probe,
+    // at most the skew above it
+    expect_time_value("record from before the step, issued after the stale window", key_of(straggler), probed_at);
     issue_cycles(key_of(held), cycles);
     check("record issued inside the stale window: issue after the flush", 128'(cycles[$] - flush_end), 128'(STALE_WINDOW_CYCLES - 2));
     issue_cycles(key_of(straggler), cycles);
     check("record issued after the stale window: issue after the flush", 128'(cycles[$] - flush_end), 128'(STALE_WINDOW_CYCLES));
-    follow(outside_at);
+    check("record issued after the stale window: within the skew below the last record", 128'((probed_at - outside_at) <= SKEW_NS), 128'd1);
+    follow(probed_at);
 
     // At this timeout a step past the lag clears the tables. Records from
     // before it are then further behind than a slow source can fall, and

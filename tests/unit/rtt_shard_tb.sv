@@ -1381,6 +1381,59 @@ module rtt_shard_tb;
     tracked_stage = -1;
     expect_nothing("scrubber at the largest timeout");
 
+    // Slot 0 at real time every 32 edges, at edge 24; in the first 6 edges of
+    // each period a record on each of slots 1 to 3, 4,100 ns behind real
+    // time. Each lies at most 4,095 ns below slot 0's last record, 8 to 13
+    // edges before it, but more than the skew behind the time on arrival. No
+    // step may open a stale window, and the scrubber must remove the 16
+    // entries once their age passes the timeout and its slack.
+    $display("shard: late slots within the skew of an idle early slot open no stale window");
+    timeout <= '0;
+    wait_passes(2);
+    other = fresh_flow();
+    sent_at = stamp(100);
+    probe(0, other, key_of(other), sent_at);
+    follow(sent_at);
+    repeat (20) @(posedge clk);
+    invalidations_before = int'(scrub_invalidations);
+    for (int entry = 0; entry < 16; entry++) begin
+      flow = fresh_flow();
+      insert(0, flow, key_of(flow), stamp(0));
+    end
+    repeat (40) @(posedge clk);
+    window_reads = 0;
+    fork
+      begin : watch_window
+        forever begin
+          @(posedge clk);
+          window_reads += (dut.stale_count != '0) ? 1 : 0;
+        end
+      end
+      begin
+        for (int period = 0; period < 1250; period++) begin
+          for (int edge_index = 0; edge_index < 32; edge_index++) begin
+            if (edge_index < 6) begin
+              for (int lane = 0; lane < LANES; lane++) begin
+                burst[lane] = make_record(other, 1'b0, 1'b1, 1'b1, 32'd0, key_of(other), (lane == 0) ? '0 : stamp(-4100));
+              end
+              send(4'b1110, burst);
+            end else if (edge_index == 24) begin
+              probe(0, other, key_of(other), stamp(0));
+            end else begin
+              @(posedge clk);
+            end
+          end
+        end
+      end
+    join_any
+    disable watch_window;
+    check("late slots within the skew of an idle early slot: cycles with a stale window", 128'(window_reads), 128'd0);
+    check("late slots within the skew of an idle early slot: scrub invalidations", 128'(int'(scrub_invalidations) - invalidations_before), 128'd16);
+    expected_inserts += 16;
+    expected_probes += 1 + 1250 * 19;
+    expected_misses += 1 + 1250 * 19;
+    expect_nothing("late slots within the skew of an idle early slot");
+
     // counters
     repeat (100) @(posedge clk);
     check("operations left unissued at the end", 128'(reference_issue.size()), 128'd0);

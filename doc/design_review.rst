@@ -379,4 +379,4 @@ Bench runs are named by their ``+test=`` value in ``designs/rtt_top.json``.
      - The test on arrival compared a record with the time, which has run on since the last record of an earlier slot. A record of a later slot taken some cycles after that record lay within the slot skew of it and of every record before it, but more than the skew behind the time, so it took the time back to its own timestamp, the next record of the earlier slot counted as a step, and the windows that followed held the scrubber. With slot 0 sending every 320 edges and slots 1 to 3 sending 300 edges later, 4,000 ns below slot 0's record, the scrubber had removed 2 of 16 expired entries some 20,000 cycles after their write.
      - serious
      - The shard keeps the highest timestamp issued, and a record that lies within the slot skew below it takes the time back no further than that timestamp. A record above every earlier timestamp is still followed back to its own, as a slow source is; once the earlier slots have been idle that long, their next record can still be a step.
-     - bench ``skew``: slot 0 idle for 300 edges before each record of slots 1 to 3, with all 16 expired entries counted by the scrubber and no step; ``tests/model``: a record within the skew of an idle slot's record, taken back only to it, and one beyond the skew, followed to its own timestamp; the shard's unit bench: a record 4,095 ns below the last one taken back only to it, and 40,000 cycles of slots 1 to 3 stamped 4,100 ns behind real time 8 to 13 edges after slot 0's record, with no stale window and all 16 expired entries removed
+     - bench ``skew``: slot 0 idle for 300 edges before each record of slots 1 to 3, with all 16 expired entries counted by the scrubber and no step, and then every slot at a third of real time, which the time follows back twice in every shard while all 120 ACKs give their samples; ``tests/model``: a record within the skew of an idle slot's record, taken back only to it, and one beyond the skew, followed to its own timestamp; the shard's unit bench: a record 4,095 ns below the last one taken back only to it, and 40,000 cycles of slots 1 to 3 stamped 4,100 ns behind real time 8 to 13 edges after slot 0's record, with no stale window and all 16 expired entries removed

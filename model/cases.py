@@ -2450,8 +2450,9 @@ def repeats():
 def skew():
     """Slot 0 running 3 us behind the others, ACK ages of 1 to 4.9 us, and a 5 us timeout, then
     late slots whose records wait in their queues while the timestamps step forward, late slots
-    within the skew of an early slot that has been idle, and sources 20 us slow that the time
-    follows back, through every slot of every shard."""
+    within the skew of an early slot that has been idle, sources 20 us slow that the time
+    follows back, through every slot of every shard, and sources that run at a third of real
+    time."""
     run = Run("skew", seed=13)
     rng = run.rng
     pools = flows_by_shard(rng, 3)
@@ -2513,6 +2514,9 @@ def skew():
     read_counters(run)
     run.idle(model.RESET_QUIET_CYCLES)
     slow_source(run)
+    read_counters(run)
+    run.idle(model.RESET_QUIET_CYCLES)
+    gradual_slow(run)
     run.finish()
     return run
 
@@ -2719,6 +2723,74 @@ def slow_source(run):
 
     run.expect("every shard's time steps back once a round",
                lambda: all(len(owner.peaks) == model.LANES for owner in owners))
+
+
+# All slots run at a third of real time, so they fall 4 ns behind the time
+# every 9 cycles: 2,000 ns over the 3,000 ns in which they advance by the
+# timeout, within the tolerance of Parser input. Every shard sends one
+# record each GRADUAL_SPACING cycles, alternately data and, two data later,
+# its ACK, on the slots in turn. Each record lies above every earlier one,
+# so the time must follow it back once it lags by more than the slot skew;
+# without that the lag would pass the timeout and the slack within
+# 21,000 cycles, and the scrubber would remove entries before their ACK.
+# The spacing makes every record's lag a multiple of 200 ns, clear of the
+# skew by 96 ns or more.
+GRADUAL_TIMEOUT = 1000
+GRADUAL_SPACING = 450
+GRADUAL_PAIRS = 30
+
+
+def gradual_slow(run):
+    """Every slot at a third of real time, which the time must follow back as it falls behind,
+    with data and ACKs in every shard that must all give samples."""
+    rng = run.rng
+    pools = flows_by_shard(rng, GRADUAL_PAIRS)
+    shards = range(model.SHARDS)
+    run.reset()
+    owners = list(run.block.shards)
+    run.write(TIMEOUT, GRADUAL_TIMEOUT)
+    run.quiet()
+    run.idle(model.TIMEOUT_FREE_CYCLES + 4)
+
+    start = run.clock + 1
+    origin = run.stamp(0)
+
+    def source(edge):
+        return origin + (2 * (edge - start)) // 9
+
+    run.note(f"every slot at a third of real time, a record a shard every {GRADUAL_SPACING} "
+             f"cycles: data, and its ACK after the next data")
+    pending = {shard: [] for shard in shards}
+    edge = run.block.cycle + 1
+    for index in range(2 * GRADUAL_PAIRS + 2):
+        for shard in shards:
+            lane = (index + shard) % model.LANES
+            slots = [None] * model.LANES
+            if index % 2 == 0 and index // 2 < GRADUAL_PAIRS:
+                flow = pools[shard][index // 2]
+                segment, end = flow.data(0, 200)
+                slots[lane] = with_stamp(segment, source(edge))
+                pending[shard].append((flow, end, source(edge)))
+                kind = None
+            elif index % 2 == 1 and index >= 3:
+                flow, end, sent = pending[shard].pop(0)
+                slots[lane] = with_stamp(flow.ack(1, end), source(edge))
+                kind = (flow, sent)
+            else:
+                kind = None
+            if any(slots):
+                run.idle_until(edge)
+                sent_slots = run.send(slots)
+                if kind is not None:
+                    run.expect_probe(f"shard {shard}: the ACK of data {index // 2 - 1} gives a sample",
+                                     sent_slots[lane], 1, source(edge) - kind[1])
+            edge += 1
+        edge += GRADUAL_SPACING - model.SHARDS
+
+    run.expect("every shard's time went back to the source more than once",
+               lambda: all(len(owner.peaks) >= 2 for owner in owners))
+    run.expect("no step opens a window and no flush clears the tables",
+               lambda: all(not owner.windows and not owner.flushes for owner in owners))
 
 
 def generate(folder):

@@ -269,7 +269,7 @@ time_extracted 5_3_eco
 # Further rounds repair what still misses on the wires as routed. A buffer that the first round
 # puts on a long net is timed there on its global route, and its net as routed can end slower:
 # the first round left a slew buffer driving 35 fF at 0.24 ns. Each round sizes and buffers only
-# the paths that miss, and routes their nets again.
+# the paths that miss, with the level's options for these rounds, and routes their nets again.
 for {set round 2} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set setup [worst_slack -max]
   set hold [worst_slack -min]
@@ -285,7 +285,7 @@ for {set round 2} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
   }
   if {$setup < 0} {
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(ECO_LATER_SETUP_OPTIONS)
   }
   detailed_placement
   route_changed $before
@@ -306,7 +306,9 @@ if {$::env(ECO_ROUTED_ROUNDS) > 0 && ([worst_slack -max] < 0 || [worst_slack -mi
 # alone makes is not mended by the repair on routed wires, which can only size the driver: on
 # the layout of 8621655 a crossbar hop ended with 326.5 ps at its station's D pin against the
 # limit of 320 ps, behind a BUFx12f that drove 54.5 fF of wire, and sign-off failed it. Each such
-# pin gets a buffer of its driver's cell halfway along the straight line from the driver.
+# pin gets a buffer halfway along the straight line from the driver's pin: of the driver's cell
+# where that is a buffer, and otherwise of the level's split cell, as for a partition's output.
+# A driver pin over its own limit gets a buffer of the split cell beside it.
 proc slew_violators {} {
   with_output_to_variable text {report_check_types -max_slew -violators}
   set pins {}
@@ -330,14 +332,26 @@ if {$::env(ECO_REPAIR_LIMITS)} {
     set microns [[ord::get_db_tech] getDbUnitsPerMicron]
     foreach name $over {
       set pin [get_pins $name]
+      if {[get_property $pin direction] eq "output"} {
+        # A driver over its own limit, such as a partition's output pin with a long wire: a buffer
+        # beside the pin takes all its loads
+        set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+        lassign [[[ord::get_db_block] findITerm $name] getAvgXY] found x y
+        set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */$::env(ECO_SPLIT_BUFFER)] 0] -load_pins $loads \
+          -location [list [expr {$x / double($microns)}] [expr {$y / double($microns)}]] -buffer_name slew_split]
+        puts [format "  %s: %s beside it, before %d loads" $name [get_full_name $buffer] [llength $loads]]
+        continue
+      }
       if {[get_property $pin direction] ne "input"} {
-        error "$name is over its slew limit but is no load pin"
+        error "$name is over its slew limit but is neither a load nor a driver pin"
       }
       set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-      set driver_cell [get_cells -of_objects $driver]
-      set master [get_property $driver_cell ref_name]
-      lassign [[[ord::get_db_block] findInst [get_full_name $driver_cell]] getLocation] driver_x driver_y
-      lassign [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] load_x load_y
+      set master [get_property [get_cells -of_objects $driver] ref_name]
+      if {![string match BUF* $master]} {
+        set master $::env(ECO_SPLIT_BUFFER)
+      }
+      lassign [[[ord::get_db_block] findITerm [get_full_name $driver]] getAvgXY] found driver_x driver_y
+      lassign [[[ord::get_db_block] findITerm [get_full_name $pin]] getAvgXY] found load_x load_y
       set x [expr {($driver_x + $load_x) / 2.0 / $microns}]
       set y [expr {($driver_y + $load_y) / 2.0 / $microns}]
       set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] -load_pins $pin -location [list $x $y] -buffer_name slew_split]

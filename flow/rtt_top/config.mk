@@ -78,7 +78,12 @@ FAST_BLOCK_LIBS = $(BUILD)/rtt_partition/rtt_partition_ff.lib
 export BALANCE_CLOCK = $(BUILD)/rtt_partition/rtt_partition_ss_clock.txt
 export BALANCE_BLOCKS = rtt_partition
 export BALANCE_BUFFER = BUFx4_ASAP7_75t_L
-export BALANCE_UNIT = 20
+# A BUFx4 on a branch's input measured 39.6 ps at SS on the routed top; on the layout of a0b4253
+# the two that a unit of 20 ps put on the branch of the east strip added 74.5 ps, 44.5 ps for the
+# first, which drives the buffer after it, and 30.0 ps for the second, so that the register
+# stations there were clocked 34 ps after the partitions' registers and the register-bus hop to
+# the partitions missed by 186.9 ps after the ECO. The unit is the measured mean of such a pair.
+export BALANCE_UNIT = 35
 export BALANCE_LIMIT = 30
 export BALANCE_FAST_LEAF = BUFx12f_ASAP7_75t_L
 export BALANCE_GUARD = 12
@@ -112,6 +117,12 @@ export ECO_HOLD_MARGIN = 2
 export ECO_SETUP_MARGIN = 5
 # Rounds of repair and routing on the routed wires; a later round runs only where timing still misses
 export ECO_ROUNDS = 3
+# Those rounds change a few cells at a time. On the layout of a0b4253 the full setup repair of the
+# second round put 1,038 buffers and 1,225 resized cells on the register-bus hops to the
+# partitions for a gain of 18 ps on global routes, and routing their 5,551 nets again through the
+# crowded cluster centre took the routed setup slack from -19.2 ps to -116.3 ps; with -few_cells
+# the rounds ended at +1.8 ps.
+export ECO_LATER_SETUP_OPTIONS = -few_cells
 # Where the rounds above leave a miss, up to three rounds of the place-and-route tool's repair on
 # routed wires, each routed and extracted and taken back where it loses; its detailed routes
 # together stop after 20 minutes
@@ -123,6 +134,8 @@ export ECO_ROUTE_FAULTS = 1
 # shows its length, and trims the hold padding of input-port paths with less setup slack than
 # the target, in ps
 export ECO_REPAIR_LIMITS = 1
+# The cell of the ECO's wire split where the driver is no buffer, such as a partition's output
+export ECO_SPLIT_BUFFER = BUFx12f_ASAP7_75t_L
 export ECO_TRIM_PORT_HOLD = 1
 export ECO_PORT_SETUP_TARGET = 30
 # The ECO sizes up one step each register whose output slew is over this many ps on a path with

@@ -188,8 +188,8 @@ Bench runs are named by their ``+test=`` value in ``designs/rtt_top.json``.
    * - R35
      - The branch delays count 20 ps for each ``BUFx4``, where one measured 39.6 ps at SS and 23.2 ps at FF on the routed top, and nothing times the tree again after the insertion, so a 10 ps shortfall puts a branch about 30 ps late.
      - serious
-     - Tried and taken back. Timing each buffer in place (``aabc8c6``) measured 25 to 28 ps a ``BUFx4`` and kept twelve buffers on lower branches in place of the one at the east strip's root, but the register block's clock moved about 15 ps at FF and flat hold on its inputs missed by 6.2 ps, so ``51024e8`` went back to the counted unit (:doc:`../runs/top_eco_review`). With the target of R34 as well (``8e739e8``) the ECO met setup, but 20 boundary registers under the parser's lane 1 station 3 gate lay up to 30.5 ps from the mean, so ``16d0c3d`` took it back. The late leaves under that gate must be sped up first (R54).
-     - flat timing at SS and FF
+     - Tried and taken back. Timing each buffer in place (``aabc8c6``) measured 25 to 28 ps a ``BUFx4`` and kept twelve buffers on lower branches in place of the one at the east strip's root, but the register block's clock moved about 15 ps at FF and flat hold on its inputs missed by 6.2 ps, so ``51024e8`` went back to the counted unit (:doc:`../runs/top_eco_review`). With the target of R34 as well (``8e739e8``) the ECO met setup, but 20 boundary registers under the parser's lane 1 station 3 gate lay up to 30.5 ps from the mean, so ``16d0c3d`` took it back. The late leaves under that gate must be sped up first (R54). The unit is now 35 ps (``860ca2d``): on the layout of ``a0b4253`` two buffers counted at 20 ps added 74.5 ps on the east strip's branch, and the register-bus hop to the partitions missed setup by 186.9 ps after the ECO. Buffers are still counted, not timed in place.
+     - flat timing at SS and FF; the top's ECO log
    * - R36
      - ``round()`` on the shortfall and a guard on the 90th percentile let a branch's latest tenth of registers pass the 30 ps limit by up to about 30 ps.
      - moderate

@@ -595,6 +595,16 @@ Earlier rows need their commit and four threads, and the experiments need the ch
      - none; sign-off ``electrical``, ``drc`` and ``routing`` passed, ``levels`` and ``record`` failed for want of the partition's run in the same build
      - 196,258
      - ``1468ebe``
+   * - :doc:`top_delay_unit`
+     - top
+     - ECO of the layout of ``a0b4253``: as committed, then with the clock delay unit at 35 ps and small later rounds
+     - -186.9 as committed; +3.12 with both changes
+     - 0 with both changes
+     - +6.7 as committed; +8.41 with both changes
+     - as ``top_hop_buffers``
+     - none in the ECO's last route
+     - 195,964 with both changes
+     - ``a0b4253``, ``860ca2d``
 
 :doc:`equivalence` records the proofs of both placed netlists against the RTL and the failure on a netlist changed by hand.
 "Working RTL" means the RTL of the top as it stood in the working tree during these runs, before it was committed: the last crossbar station split into a west and an east copy, the estimator loop being reworked and, for a while, a third sample station.

@@ -605,6 +605,16 @@ Earlier rows need their commit and four threads, and the experiments need the ch
      - none in the ECO's last route
      - 195,964 with both changes
      - ``a0b4253``, ``860ca2d``
+   * - :doc:`highest_release`
+     - both
+     - ``make signoff`` on a clean checkout, with the shard's highest-timestamp rule and the ECO of ``860ca2d``
+     - partition +18.5 sign-off; top +3.6 sign-off, +3.12 flow, -12.6 flat
+     - -202.2 flat
+     - partition +7.9 sign-off; top +8.2 sign-off, +8.41 flow, +7.9 flat
+     - as ``top_hop_buffers``
+     - none; sign-off ``drc`` and ``routing`` passed at both levels
+     - 195,964
+     - ``860ca2d``
 
 :doc:`equivalence` records the proofs of both placed netlists against the RTL and the failure on a netlist changed by hand.
 "Working RTL" means the RTL of the top as it stood in the working tree during these runs, before it was committed: the last crossbar station split into a west and an east copy, the estimator loop being reworked and, for a while, a third sample station.

@@ -5,10 +5,10 @@ This page is for the team that places Ashtabula-RTT in the switch pipe.
 The block is one top level, ``rtt_top``, with four copies of the hardened partition ``rtt_partition`` inside it, turned R0, MY, MX and R180 so that their pin corners meet at the centre of the cluster.
 You receive it as the views below, which ``make handoff`` builds.
 
-``make handoff`` at this commit builds the layout of the mended RTL (commit ``e545fb1``) with the ECO's wire split of ``1468ebe``, and that layout is not signed off as a whole.
-One run of ``make signoff`` on a clean checkout of commit ``8621655`` gave SIGNOFF PASS for ``rtt_partition`` and SIGNOFF FAIL for ``rtt_top``, whose only failed item was one pin's slew, 321.5 ps against a limit of 320 ps at SS, and its flat timing, target checks and scan shift passed (:doc:`../runs/lag_release`).
-The ECO now splits that wire with one buffer, the only change to the layout since, and a full run of the sign-off command on the top with it passed 28 checks, slew and timing among them, with flat timing passed, but failed ``levels`` and ``record`` because the partition's sign-off was not in the same build; no run of ``make signoff`` on a clean checkout has judged it yet.
-The last layout signed off as a whole is release 1.2, commit ``8884a1f``, of the RTL before the mends (:doc:`../runs/release_1_2`).
+``make handoff`` at this commit builds the layout of the mended RTL (commit ``a0b4253``) with the ECO of ``860ca2d``.
+One run of ``make signoff`` on a clean checkout of commit ``860ca2d`` gave SIGNOFF PASS for ``rtt_partition`` and for ``rtt_top``, and its hand-off, target checks and scan shift passed, but its flat timing across both levels missed setup by 12.6 ps at SS on the register port's inputs, worst on ``reg_wdata[18]`` into ``u_regs.wdata_q[18]``, which the top's own sign-off met by 3.6 ps (:doc:`../runs/highest_release`).
+Read with the partitions flat, those inputs' budgets of 333 ps therefore do not hold on this layout.
+The last layout signed off as a whole, flat timing included, is release 1.2, commit ``8884a1f``, of the RTL before the mends (:doc:`../runs/release_1_2`).
 
 Views
 -----
@@ -83,8 +83,8 @@ They are named by corner so that your scripts read them as they would read a kit
 The port delays in the SDC files count from the clock pins of two registers, by ``-reference_pin``, so you must read them with propagated clocks on the routed layout.
 The late delays (``-max``) count from the register whose arrival on the routed tree lies nearest the mean arrival of the level's registers at SS, and the early delays (``-min``) from the register nearest the mean at FF, which is how sign-off takes them when it times one corner at a time.
 ``make handoff`` picks both on the flow's extraction and prints them in its line for each file.
-On the layout of commit ``8621655`` the late ones count from ``g_shard[3].u_sample_station_2.data_q[9]`` and the early ones from ``u_estimator.g_bank[1].u_bank.fetch_fold_q[7]`` at the top, and from ``u_shard.g_queue[3].u_queue.g_entry[7].word[2]`` and ``u_shard.g_queue[2].u_queue.g_entry[2].word[1]`` in the partition.
-Sign-off, on its own extraction, took other registers near the same means (``u_crossbar.g_lane[0].u_station_3_west.data_q[134]`` at SS and ``u_crossbar.g_lane[1].u_station_2.data_q[60]`` at FF at the top), and the files have not been read back against the sign-off parasitics on this layout.
+On the layout of commit ``860ca2d`` the late ones count from ``g_output[0].sample_data_q[60]`` and the early ones from ``u_estimator.g_bank[2].u_bank.operand_error_neg_q[19]`` at the top, and from ``u_shard.g_stage[0].u_stage.consume_entry[25]`` and ``u_lane.u_mix.g_line[3].u_mix_line.out_side[24]`` in the partition.
+Sign-off, on its own extraction, took other registers near the same means (``u_estimator.g_bank[2].u_bank.result_rtt_q[12]`` at SS and ``u_estimator.g_bank[2].u_bank.retire_state_q[16]`` at FF at the top), and the files have not been read back against the sign-off parasitics on this layout.
 
 For timing across both levels, read both netlists, link the top, and read each level's parasitics, the partition's once for every instance with ``read_spef -path u_partition_K`` (``make flat-timing`` does this).
 The top's own sign-off times the partition through its Liberty views only.

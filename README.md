@@ -11,32 +11,30 @@ The routed top level: the four partitions in their mirrored 2 x 2 cluster with p
 ## Status
 
 The RTL of commit `f767fb1` mends four faults that lost samples or exported false ones with legal input: a timestamp step of 2^23 ns or more, entries that outlived the scrubber's window, repeated ACKs, and slot skew (rows R58 to R61 of [doc/design_review.rst](doc/design_review.rst)).
-Commit `e545fb1` mends a fifth: a record of a late slot that waited in its lane queue took the shard's time back, and the step that followed held the scrubber (row R72). The Shard time, Table flush and Expiry sections of [doc/interface.rst](doc/interface.rst) describe the mended behaviour.
-One run of `make signoff NUM_CORES=8` on a clean checkout of commit `8621655` built both levels of it from the sources and judged them ([runs/lag_release.rst](runs/lag_release.rst)), and every figure below comes from that run unless its row says otherwise:
+Commit `e545fb1` mends a fifth, a record of a late slot that waited in its lane queue and took the shard's time back (row R72), and commit `a0b4253` a sixth, a record of a late slot within the slot skew of the last record of an idle early slot that did the same (row R73); such a record now takes the time back no further than the highest timestamp issued before it. In both the step that followed held the scrubber, so that expired entries could match again with a false RTT. The Shard time, Table flush and Expiry sections of [doc/interface.rst](doc/interface.rst) describe the mended behaviour.
+On the layout of `a0b4253` the top's ECO missed setup by 186.9 ps; commit `860ca2d` counts the top's clock delay buffers at their measured delay and keeps the ECO's later rounds to a few cells at a time ([runs/top_delay_unit.rst](runs/top_delay_unit.rst)).
+One run of `make signoff NUM_CORES=8` on a clean checkout of commit `860ca2d` built both levels from the sources and judged them ([runs/highest_release.rst](runs/highest_release.rst)), and every figure below comes from that run unless its row says otherwise:
 
-* `rtt_partition` has SIGNOFF PASS (28 checks), with setup met by 14.1 ps and hold by 6.7 ps.
-* `rtt_top` is not signed off. The sign-off command gives SIGNOFF FAIL with 28 checks passed, `slack`, `drc`, `lvs`, `routing`, `ir` and `clocks` among them (setup met by 3.0 ps at SS and hold by 9.1 ps at FF), and `electrical` failed on one pin: the slew at `u_crossbar.g_lane[0].u_station_2.data_q[86]/D` is 321.5 ps at SS against a limit of 320 ps, at the end of 54.5 fF of crossbar wire behind one buffer.
-* Flat timing across both levels meets setup by 2.1 ps at SS and hold by 6.7 ps at FF in both modes, and keeps every boundary register within 30 ps of its mean clock arrival.
+* `rtt_partition` has SIGNOFF PASS (28 checks), with setup met by 18.5 ps and hold by 7.9 ps.
+* `rtt_top` has SIGNOFF PASS (29 checks), with setup met by 3.6 ps at SS and hold by 8.2 ps at FF.
+* Flat timing across both levels fails: setup misses by 12.6 ps at SS in `func` (TNS -202.2 ps), worst on the register-port input `reg_wdata[18]` into `u_regs.wdata_q[18]`, which the top's sign-off met by 3.6 ps. Hold is met by 7.9 ps at FF in both modes, setup in `shift`, and every boundary register lies within 30 ps of its mean. The balance of `860ca2d` leaves the top's boundary registers 16 to 19 ps before the partitions', so the mean clock arrival that the port budgets count from is later in flat timing than in the top's sign-off. So the design is not closed: `make signoff` ends with its flat-timing step failed.
 * The hand-off, the target checks and the scan shift of every chain (8 in the partition, 40 at the top) pass.
 
-The ECO now ends by splitting with a buffer the wire ahead of any pin that its rounds left over the slew limit (commit `1468ebe`). On the routed database of the release it put one buffer on that wire, after which the flow counts no pin over its slew limit and reads setup +3.70 ps and hold +9.33 ps.
-The sign-off command, run in full on the top of that layout (built at eight threads from the release's stages up to the route, then the new ECO), passes 28 checks, `electrical` (worst slew 268.2 ps) and `slack` (setup +3.0 ps, hold +9.1 ps) among them, and flat timing on it passes (+2.1 ps and +6.7 ps). Its verdict is still SIGNOFF FAIL, on `levels` and `record`, because the partition's own sign-off lay in another build folder and the power then lacked the partitions' figures. This is the layout that `make handoff` builds, and it is not signed off until one run of `make signoff` on a clean checkout judges it.
-
-The release layout was built whole from the sources, and the wire split is a stage of the flow, so no separate ECO script or metal patch is in the tree.
-Of the commits after `8621655`, `ceaa52f` and `7030000` change the bench only (a slow source that takes the shard's time back, in every lane of every shard), and their mutant figures come from the sign-off function checks run on `7030000`.
-The last layout signed off as a whole is release 1.2, commit `8884a1f`, of the RTL before the mends: one run of `make signoff` on a clean checkout gave SIGNOFF PASS for `rtt_partition` (28 checks) and `rtt_top` (29 checks) ([runs/release_1_2.rst](runs/release_1_2.rst)).
+The layout was built whole from the sources, and the ECO, its wire split included, is a stage of the flow, so no separate ECO script or metal patch is in the tree.
+The commits after `860ca2d` change documents only.
+The last layout signed off as a whole, both levels and flat timing, is release 1.2, commit `8884a1f`, of the RTL before the mends: one run of `make signoff` on a clean checkout gave SIGNOFF PASS for `rtt_partition` (28 checks) and `rtt_top` (29 checks) ([runs/release_1_2.rst](runs/release_1_2.rst)).
 Release 1.1 (`9aa24d4`) was signed off too, and release 1.0 (`e39192e`) was not.
 The runs that led here are in [runs/](runs/README.rst).
 Timing is at SS (0.63 V, 100 C) for setup and FF for hold, with scan flops, clock gates, 5% OCV and 20 ps setup and 8 ps hold uncertainty, on extracted wires.
 The SRAM views are typical only and derated by 10%, so every path through a macro is an estimate.
 
-| Target | Specification | Measured (`8621655`, release run) | Source |
+| Target | Specification | Measured (`860ca2d`, release run) | Source |
 |---|---|---|---|
-| core clock, setup at SS | 1.5 GHz (666.67 ps) | partition +14.1 ps; top +3.0 ps in `func` through the partitions' views; +2.1 ps across both levels flat | sign-off `slack`, `make flat-timing` |
-| hold at FF | 8 ps uncertainty | partition +6.7 ps; top +9.1 ps; +6.7 ps across both levels flat | sign-off `slack`, `make flat-timing` |
-| flat timing across both levels | met | setup +2.1 ps at SS in `func`, +564.6 ps in `shift`; hold +6.7 ps at FF in both modes; every boundary register within 30 ps of its mean (557.6 ps at SS, 356.5 ps at FF) | `make flat-timing` |
+| core clock, setup at SS | 1.5 GHz (666.67 ps) | partition +18.5 ps; top +3.6 ps in `func` through the partitions' views; missed by 12.6 ps across both levels flat | sign-off `slack`, `make flat-timing` |
+| hold at FF | 8 ps uncertainty | partition +7.9 ps; top +8.2 ps; +7.9 ps across both levels flat | sign-off `slack`, `make flat-timing` |
+| flat timing across both levels | met | not met: setup -12.6 ps at SS in `func` (TNS -202.2 ps, register-port inputs), +537.8 ps in `shift`; hold +7.9 ps at FF in both modes; every boundary register within 30 ps of its mean (574.2 ps at SS, 363.6 ps at FF) | `make flat-timing` |
 | scan shift | 100 MHz, full scan | 8 chains a level, 40 in all; every chain shifts in simulation | sign-off `slack` in `shift`, `tests/scan/run.sh` |
-| I/O delays | 267 ps parser in, 300 ps samples out, 333 ps register port | met at both levels | sign-off `slack` |
+| I/O delays | 267 ps parser in, 300 ps samples out, 333 ps register port | met at both levels in sign-off; the register port's inputs miss by up to 12.6 ps in flat timing | sign-off `slack`, `make flat-timing` |
 | parser pins to lane input register | at most 4 cycles | 4 for every lane | `tests/latency` |
 | lane output to shard input register | at most 4 cycles, equal for all pairs | 4 for all 16 pairs | `tests/latency` |
 | register access | at most 4 cycles (top), 10 (partition) | 4 and 8 | unit benches, bench `registers` |
@@ -48,17 +46,17 @@ The SRAM views are typical only and derated by 10%, so every path through a macr
 | routing layers | partition M1 to M5, top M6 and M7 over the partitions | as specified | sign-off `routing` |
 | feedthroughs | identical in all four partitions | none; one master for all four | `make check-targets`, `make bus-plan` |
 | SLVT share | at most 25% of cells at each level | 0% at both levels (LVT and RVT only) | `make check-targets` |
-| static IR drop | 3% per rail: 1.0% partition, 2.0% top | partition within its 1.0%; top 1.59% on VDD and 1.68% on VSS | sign-off `ir` |
-| power at TT on the bench run `workload` | no limit | partition 84.6 mW, top 457.1 mW with each partition at its own run's figure | sign-off `power` |
-| slew, capacitance, fanout | the kit's limits | met in the partition; at the top one pin over the slew limit at SS in both modes (321.5 ps against 320 ps), met (268.2 ps worst) on the layout with the ECO's wire split of `1468ebe` in a sign-off run of the top alone | sign-off `electrical` |
-| size | about 300,000 cells, `STAGES` 1 to 5 | 67,499 cells a partition and 28,711 at the top at synthesis at `STAGES` = 5, 112 macros | sign-off `size` |
+| static IR drop | 3% per rail: 1.0% partition, 2.0% top | partition 0.50% on VDD and 0.52% on VSS; top 1.61% on VDD and 1.70% on VSS | sign-off `ir` |
+| power at TT on the bench run `workload` | no limit | partition 85.7 mW, top 460.9 mW with each partition at its own run's figure | sign-off `power` |
+| slew, capacitance, fanout | the kit's limits | met at both levels; worst slew 316.5 ps in the partition and 299.4 ps at the top, against 320 ps | sign-off `electrical` |
+| size | about 300,000 cells, `STAGES` 1 to 5 | 68,074 cells a partition and 28,711 at the top at synthesis at `STAGES` = 5, 112 macros | sign-off `size` |
 | testbench, coverage | 90% lines and branches | every run passes at RTL and at gate level (15 items at each level); 100% of lines and branches at both levels | sign-off `bench`, `gatesim`, `coverage` |
-| mutants | 26 of 30, 14 of 20 control | top 27 and 18, partition 29 and 19; with the bench of `7030000` top 29 and 18, partition 29 and 20 (function checks only) | sign-off `mutants` |
+| mutants | 26 of 30, 14 of 20 control | top 29 (one set aside) and 18, partition 29 and 20; each survivor makes the change of one explained in `runs/rtl_freeze_candidates.rst` | sign-off `mutants` |
 | equivalence with the RTL | proved | both levels' routed netlists proved | sign-off `equiv`, `rtl` |
 | DRC and LVS | no class of error beyond a stock block's | both levels pass both | sign-off `drc`, `lvs` |
 
-Closed: the specification, the reference model, the RTL of both levels at full size with the mends of the shard's time, expiry, repeated ACKs and queue time, the testbench with its latency, four-state, scan and unit benches, the constraints of both modes with the port budgets counted from sign-off's registers in the flow and the hand-off, scan chains, both levels through routing and GDS, the clock balanced across the levels on the routed tree, flat timing across both levels, the measured bus plan, `make handoff`, releases 1.1 and 1.2 from a clean checkout, the sign-off of the mended partition in a release run, and the top's timing in sign-off (setup, hold, every mode and corner) and in flat timing.
-Open: a release run of `make signoff` on a clean checkout of the layout with the ECO's wire split, and the review rows R35 to R37, R43, R44, R48, R52 to R54, R63 and R67 of [doc/design_review.rst](doc/design_review.rst). The most telling are the steps that 24 bits of time cannot see (R63), the repeats that still give a sample after their data is inserted again (R67), and the clock-delay buffers counted at 20 ps where they take 25 to 48 ps.
+Closed: the specification, the reference model, the RTL of both levels at full size with the mends of the shard's time (steps, queue time and idle early slots), expiry, repeated ACKs and slot skew, the testbench with its latency, four-state, scan and unit benches, the constraints of both modes with the port budgets counted from sign-off's registers in the flow and the hand-off, scan chains, both levels through routing and GDS, the measured bus plan, `make handoff`, releases 1.1 and 1.2 from a clean checkout, and SIGNOFF PASS of both levels of the mended RTL in one release run.
+Open: flat timing of that release, which misses setup by 12.6 ps on the register port's inputs because the clock balance leaves the top's registers 16 to 19 ps before the partitions' (the next step is a balance that reaches the partitions' mean without the coarse unit of R35, then one more run of `make signoff`); and the review rows R35 to R37, R43, R44, R48, R52 to R54, R63 and R67 of [doc/design_review.rst](doc/design_review.rst). The most telling are the steps that 24 bits of time cannot see (R63), the repeats that still give a sample after their data is inserted again (R67), and the clock-delay buffers that are counted rather than timed (R35).
 
 ## RTL freeze
 
@@ -66,7 +64,7 @@ The RTL was frozen at commit `cb25016`.
 Any later RTL change needs a reason from a report, a review or a failing test, and reruns the bench, mutants and coverage.
 Two changes of the top have been made since, each for a report line of the top's first route ([runs/top_station_gates.rst](runs/top_station_gates.rst)): every station clock gate takes its enable from a register beside it, and the register block reads its own registers over two cycles, so that a top register access takes 4 cycles, the interface's bound.
 Stations beside the partition pins on the sample and register buses were tried and not taken ([runs/top_partition_stations.rst](runs/top_partition_stations.rst)).
-The partition's RTL changed twice after freeze, in `f767fb1` for the four faults of rows R58 to R61 of [doc/design_review.rst](doc/design_review.rst) and in `e545fb1` for the queue time of row R72, each for cases worked against the interface; the bench, coverage and mutants were run again on each, and coverage still needs no exclusion.
+The partition's RTL changed three times after freeze, in `f767fb1` for the four faults of rows R58 to R61 of [doc/design_review.rst](doc/design_review.rst), in `e545fb1` for the queue time of row R72 and in `a0b4253` for the idle early slot of row R73, each for cases worked against the interface; the bench, coverage and mutants were run again on each, and coverage still needs no exclusion.
 
 ## Documents
 
@@ -89,7 +87,7 @@ The test command, which CI runs, is:
 
 It runs the model's tests, the vector check, the unit, latency and four-state benches and the sign-off function checks (lock, design, bench, mutants, coverage) of both levels, while the layout flow builds the partition and then the top to GDS at full size.
 It then runs the early sign-off of both placed levels, the floorplan and target checks, the bus plan command with its bad inputs, the places of the cells fixed before the ECO with the check's bad inputs, the flow's slack and router violations against `signoff/pending`, the equivalence of each level's last netlist with the RTL, and the scan shift of both levels, and closes with a line of passed and failed counts.
-CI's last run of it took 22 minutes (1,324 s), within its limit of 180. The twelve bench runs now take about 29 s against 18 s before the mend, which the mutants checks repeat many times.
+CI's last run of it took 22 minutes (1,330 s), within its limit of 180, and a run of `.ci/run` on a clean checkout of `16b44d7` here took 31 minutes at four threads beside a release run. The twelve bench runs take 28.5 s of RTL simulation at the top in the release run, which the mutants checks repeat many times.
 
 Other targets:
 

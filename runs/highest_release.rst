@@ -23,6 +23,18 @@ Results
    * - scan shift
      - 8 of 8 chains in the partition, 40 of 40 at the top
 
+Excerpts of the sign-off logs:
+
+.. code-block:: text
+
+   SIGNOFF PASS rtt_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  slack        36 of 36 items passed, 3747 s
+   PASS  electrical   13 of 13 items passed, 3745 s
+   SIGNOFF PASS rtt_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   signoff step failed: make --no-print-directory flat-timing
+
+The ``slack`` and ``electrical`` lines are the top's.
+
 The top's flow
 --------------
 

@@ -322,6 +322,18 @@ proc slew_violators {} {
   }
   return $pins
 }
+# A pin's place in database units; a pin that the layout does not hold or place stops the stage
+proc pin_place {name} {
+  set iterm [[ord::get_db_block] findITerm $name]
+  if {$iterm eq "NULL"} {
+    error "no pin $name in the layout"
+  }
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    error "pin $name has no place in the layout"
+  }
+  list $x $y
+}
 if {$::env(ECO_REPAIR_LIMITS)} {
   set over [slew_violators]
   puts "[llength $over] pins over their slew limit after the repair rounds"
@@ -332,17 +344,18 @@ if {$::env(ECO_REPAIR_LIMITS)} {
     set microns [[ord::get_db_tech] getDbUnitsPerMicron]
     foreach name $over {
       set pin [get_pins $name]
-      if {[get_property $pin direction] eq "output"} {
+      set direction [get_property $pin direction]
+      if {$direction eq "output"} {
         # A driver over its own limit, such as a partition's output pin with a long wire: a buffer
         # beside the pin takes all its loads
         set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
-        lassign [[[ord::get_db_block] findITerm $name] getAvgXY] found x y
+        lassign [pin_place $name] x y
         set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */$::env(ECO_SPLIT_BUFFER)] 0] -load_pins $loads \
           -location [list [expr {$x / double($microns)}] [expr {$y / double($microns)}]] -buffer_name slew_split]
         puts [format "  %s: %s beside it, before %d loads" $name [get_full_name $buffer] [llength $loads]]
         continue
       }
-      if {[get_property $pin direction] ne "input"} {
+      if {$direction ne "input"} {
         error "$name is over its slew limit but is neither a load nor a driver pin"
       }
       set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
@@ -350,8 +363,8 @@ if {$::env(ECO_REPAIR_LIMITS)} {
       if {![string match BUF* $master]} {
         set master $::env(ECO_SPLIT_BUFFER)
       }
-      lassign [[[ord::get_db_block] findITerm [get_full_name $driver]] getAvgXY] found driver_x driver_y
-      lassign [[[ord::get_db_block] findITerm [get_full_name $pin]] getAvgXY] found load_x load_y
+      lassign [pin_place [get_full_name $driver]] driver_x driver_y
+      lassign [pin_place [get_full_name $pin]] load_x load_y
       set x [expr {($driver_x + $load_x) / 2.0 / $microns}]
       set y [expr {($driver_y + $load_y) / 2.0 / $microns}]
       set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] -load_pins $pin -location [list $x $y] -buffer_name slew_split]

@@ -731,6 +731,10 @@ class Shard:
         return self.time + 2 * ((self.phase + ahead) // 3)
 
     def tick(self):
+        # the highest timestamp issued moves to 2^21 ns below the time once
+        # the time runs 2^22 ns past it
+        if self.time_loaded and NEGATIVE_AGE // 2 <= (self.time - self.highest) & TIME_MASK < NEGATIVE_AGE:
+            self.highest = (self.time - NEGATIVE_AGE // 4) & TIME_MASK
         self.phase += 1
         if self.phase == 3:
             self.phase = 0

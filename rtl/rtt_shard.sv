@@ -277,6 +277,8 @@ module rtt_shard
   logic [TIME_W-1:0]       highest_lead;
   logic [TIME_W-1:0]       highest_margin;
   logic [TIME_W-1:0]       follow_time;
+  logic [TIME_W-1:0]       highest_behind;
+  logic                    highest_old;
 
   assign lead = issue_timestamp - now;
   assign ahead = (lead != '0) & ~lead[TIME_W-1];
@@ -289,9 +291,16 @@ module rtt_shard
 
   // A record that lies within the slot skew below the highest timestamp
   // issued before it is taken back only to that timestamp: the time the
-  // earlier slots have run on since their last record is no lag.
+  // earlier slots have run on since their last record is no lag. Once the
+  // time runs 2^22 ns past it, it moves to 2^21 ns below the time, where it
+  // takes no record back, so that it never lies half the timestamp range
+  // behind a later record, however long traffic stops.
   assign highest_lead = issue_timestamp - highest;
   assign highest_margin = highest - issue_timestamp;
+  localparam logic [TIME_W-1:0] HIGHEST_LAG = TIME_W'(1) << (TIME_W - 3);
+
+  assign highest_behind = now - highest;
+  assign highest_old = (highest_behind[TIME_W-1:TIME_W-2] == 2'b01);
   assign follow_time = (highest_margin <= SLOT_SKEW) ? highest : issue_timestamp;
 
   // take the timestamp of the first marked head
@@ -330,6 +339,8 @@ module rtt_shard
         highest <= step_timestamp;
       end else if (issue_valid && (!now_loaded || ((highest_lead != '0) && !highest_lead[TIME_W-1]))) begin
         highest <= issue_timestamp;
+      end else if (highest_old) begin
+        highest <= now - HIGHEST_LAG;
       end
       if (flush_request || jump) begin
         previous_now <= now_ticked;

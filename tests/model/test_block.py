@@ -366,3 +366,25 @@ def test_held_macro_beside_a_match_is_refused():
     with pytest.raises(model.AmbiguousCase, match="beside invalidation writes"):
         for _ in range(model.STARVED_CYCLES):
             send(block, 0, segment(server, client, ack=next(keys), timestamp=1100))
+
+
+def test_highest_timestamp_takes_the_time_once_it_runs_2_22_ns_past():
+    # After 2^22 ns with no operation ahead of it, the highest timestamp
+    # issued moves to 2^21 ns below the time, so it never lies half the range
+    # behind later records however long traffic stops.
+    block = started_block()
+    shard = block.shards[1]
+    shard.time_loaded = True
+    shard.time = 0x3FFFFE
+    shard.highest = 0x000000
+    shard.tick()
+    assert shard.highest == 0x000000
+    shard.time = 0x800000 + 0x123456
+    shard.highest = 0x123456 + 0x400000
+    shard.tick()
+    assert shard.highest == 0x723456
+    # wraps modulo 2^24: 2^23 - 2 ns behind
+    shard.time = 0x000010
+    shard.highest = 0x800012
+    shard.tick()
+    assert shard.highest == 0xE00010

@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before any design work against the requirements alone, by working concrete cases through it.
 Each row below is a case that broke the plan, the change that followed, and the test or run that now covers it.
-Rows R13 to R16 come from a second reading of the plan and the requirements, R17 from the tests written for the scrubber, R18 to R25 from a review of the changed floorplan, bus plan, clock, scan and power sections, R26 to R33 from a review of the clock trees, bank channels, register block, split crossbar stations, power grid and latencies as revised during closure, R34 to R45 from a review of the top's clock steps and its repair on routed wires in the ECO, R46 to R51 from a review of the ECO's register sizing and copied clock parents, R52 to R57 from a review of the ECO changes that followed release 1.1, R58 to R62 from cases worked against the interface with legal input after release 1.2, R63 to R71 from a review of the shard time, table flush and probe invalidations that mend them and of the layout runs that followed, and R72 and R73 from cases worked against that shard time with legal input.
+Rows R13 to R16 come from a second reading of the plan and the requirements, R17 from the tests written for the scrubber, R18 to R25 from a review of the changed floorplan, bus plan, clock, scan and power sections, R26 to R33 from a review of the clock trees, bank channels, register block, split crossbar stations, power grid and latencies as revised during closure, R34 to R45 from a review of the top's clock steps and its repair on routed wires in the ECO, R46 to R51 from a review of the ECO's register sizing and copied clock parents, R52 to R57 from a review of the ECO changes that followed release 1.1, R58 to R62 from cases worked against the interface with legal input after release 1.2, R63 to R71 from a review of the shard time, table flush and probe invalidations that mend them and of the layout runs that followed, and R72 to R74 from cases worked against that shard time with legal input.
 Bench runs are named by their ``+test=`` value in ``designs/rtt_top.json``.
 
 .. list-table::
@@ -380,3 +380,8 @@ Bench runs are named by their ``+test=`` value in ``designs/rtt_top.json``.
      - serious
      - The shard keeps the highest timestamp issued, and a record that lies within the slot skew below it takes the time back no further than that timestamp. A record above every earlier timestamp is still followed back to its own, as a slow source is; once the earlier slots have been idle that long, their next record can still be a step.
      - bench ``skew``: slot 0 idle for 300 edges before each record of slots 1 to 3, with all 16 expired entries counted by the scrubber and no step, and then every slot at a third of real time, which the time follows back twice in every shard while all 120 ACKs give their samples; ``tests/model``: a record within the skew of an idle slot's record, taken back only to it, and one beyond the skew, followed to its own timestamp; the shard's unit bench: a record 4,095 ns below the last one taken back only to it, and 40,000 cycles of slots 1 to 3 stamped 4,100 ns behind real time 8 to 13 edges after slot 0's record, with no stale window and all 16 expired entries removed
+   * - R74
+     - The highest timestamp issued moved only to a timestamp ahead of it. After more than 2^23 ns with no operation issued, every new timestamp lay behind it modulo 2^24, so it kept the last one from before the pause. A record of a later slot within the slot skew of slot 0's record then lay far more than the skew below it, took the time back to its own timestamp, the next record of slot 0 counted as a step, and the windows that followed held the scrubber. At the largest timeout, with 16 data segments, a pause of 2^23 + 5,500 ns, slots 1 to 3 stamped 4,091 to 4,095 ns below slot 0's last record, and four forward moves of 1,990,000 ns, 10 to 15 of the 16 ACKs 2^24 + 100 ns after their data gave a sample of 100 ns.
+     - serious
+     - Once the time runs 2^22 ns past the highest timestamp issued, that timestamp is set to 2^21 ns below the time, too far behind for any record to be taken back to it, and a record at the time is again ahead of it.
+     - the shard's unit bench: that traffic after the pause, with only the four forward moves opening a window, all 16 entries removed by the scrubber and no sample from the ACKs; ``tests/model``: the rule at and past 2^22 ns and across the wrap

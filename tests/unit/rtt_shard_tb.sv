@@ -660,6 +660,31 @@ module rtt_shard_tb;
     expect_samples(what);
   endtask
 
+  // Periods of 32 edges: a probe on lane 0 at real time at edge 24, and from
+  // the second period on a probe on each of lanes 1 to 3 in each of the
+  // first 6 edges, stamped 4,100 ns behind real time, which is 4,091 to
+  // 4,095 ns below lane 0's last probe. Every probe is of one flow and
+  // misses; the count of probes is added to `probes`.
+  task automatic late_slot_periods(input int periods, input int flow, inout int probes);
+    logic [LREC_W-1:0] burst [LANES];
+    for (int period = 0; period < periods; period++) begin
+      for (int edge_index = 0; edge_index < 32; edge_index++) begin
+        if ((period > 0) && (edge_index < 6)) begin
+          for (int lane = 0; lane < LANES; lane++) begin
+            burst[lane] = make_record(flow, 1'b0, 1'b1, 1'b1, 32'd0, key_of(flow), (lane == 0) ? '0 : stamp(-4100));
+          end
+          send(4'b1110, burst);
+          probes += 3;
+        end else if (edge_index == 24) begin
+          probe(0, flow, key_of(flow), stamp(0));
+          probes += 1;
+        end else begin
+          @(posedge clk);
+        end
+      end
+    end
+  endtask
+
   initial begin
     logic [LREC_W-1:0] burst [LANES];
     int                sent;
@@ -688,6 +713,8 @@ module rtt_shard_tb;
     int                straggler;
     int                first_over;
     int                window_reads;
+    int                paused_flows [16];
+    logic [TIME_W-1:0] paused_stamps [16];
     int                held;
     int                step_cycle;
     logic [TIME_W-1:0] outside_at;
@@ -1434,6 +1461,59 @@ module rtt_shard_tb;
     expected_misses += 1 + 1250 * 19;
     expect_nothing("late slots within the skew of an idle early slot");
 
+    // The same traffic after more than 2^23 ns with no operation issued, at
+    // the largest timeout: 16 entries, a pause of 2^23 + 5,500 ns, then
+    // periods of late slots, four times a forward move of 1,990,000 ns (less
+    // than the step limit), and at last an ACK of each entry 2^24 + 100 ns
+    // after its data. The late slots may open no window, so only the four
+    // forward moves do, the scrubber removes the 16 entries once their age
+    // passes the timeout and its slack, and no ACK gives a sample.
+    $display("shard: late slots within the skew after a pause of more than 2^23 ns open no stale window");
+    timeout <= TIMEOUT_MAX;
+    wait_passes(2);
+    other = fresh_flow();
+    sent = 0;
+    invalidations_before = int'(scrub_invalidations);
+    for (int entry = 0; entry < 16; entry++) begin
+      paused_flows[entry] = fresh_flow();
+      paused_stamps[entry] = stamp(0);
+      insert(0, paused_flows[entry], key_of(paused_flows[entry]), paused_stamps[entry]);
+    end
+    repeat (((1 << 23) + 5500) * 3 / 2) @(posedge clk);
+    window_reads = 0;
+    fork
+      begin : watch_openings
+        forever begin
+          @(posedge clk);
+          window_reads += (dut.stale_count == 13'(STALE_WINDOW_CYCLES - 1)) ? 1 : 0;
+        end
+      end
+      begin
+        late_slot_periods(288, other, sent);
+        repeat (2100) @(posedge clk);
+        for (int forward = 0; forward < 4; forward++) begin
+          clock_shift = clock_shift + 24'd1_990_000;
+          for (int lane = 0; lane < LANES; lane++) begin
+            burst[lane] = make_record(other, 1'b0, 1'b1, 1'b1, 32'd0, key_of(other), stamp(0));
+          end
+          send(4'b1111, burst);
+          sent += 4;
+          late_slot_periods(288, other, sent);
+          repeat (2100) @(posedge clk);
+        end
+      end
+    join_any
+    disable watch_openings;
+    check("late slots after a pause: stale windows opened", 128'(window_reads), 128'd4);
+    check("late slots after a pause: scrub invalidations before the ACKs", 128'(int'(scrub_invalidations) - invalidations_before), 128'd16);
+    for (int entry = 0; entry < 16; entry++) begin
+      probe(1 + entry % 3, paused_flows[entry], key_of(paused_flows[entry]), paused_stamps[entry] + TIME_W'((1 << 24) + 100));
+    end
+    expected_inserts += 16;
+    expected_probes += sent + 16;
+    expected_misses += sent + 16;
+    expect_nothing("ACKs 2^24 + 100 ns after their data, after a pause of more than 2^23 ns");
+
     // counters
     repeat (100) @(posedge clk);
     check("operations left unissued at the end", 128'(reference_issue.size()), 128'd0);
@@ -1448,7 +1528,7 @@ module rtt_shard_tb;
   end
 
   initial begin
-    #2_000_000;
+    #20_000_000;
     $error("watchdog: bench did not finish");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;

@@ -137,6 +137,10 @@ TECH_INPUTS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(LIB_FILES) $(ADDITIONAL
 # The level's settings and the stage helpers count for every stage, other helpers for their own.
 # A changed recipe in this file does not count: remove the stage's stamp to run it again.
 FLOW_INPUTS = tools/tools.mk $(FLOW_DIR)/config.mk $(FLOW_DIR)/setup.tcl $(FLOW_LIB)/stage.tcl
+# Every stage from the floorplan on reads the cells' and blocks' views, so a new view of a hardened
+# block runs each of them again, and not only the floorplan, whose database a timing view leaves
+# unchanged.
+PNR_INPUTS = $(FLOW_INPUTS) $(TECH_INPUTS) $(FAST_BLOCK_LIBS)
 SETTINGS = $(NUM_CORES) $(MODE) $(VERILOG_FILES) $(SDC_FILE)
 
 synth floorplan pdn scan place cts grt route eco final gds abstract netlist equiv route-estimate check image route-image: %: $(STAMP_DIR)/%
@@ -146,16 +150,16 @@ $(STAMP_DIR)/synth: FORCE
 	$(call stage,$@,$(VERILOG_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) $(FLOW_INPUTS) $(LIB_FILES) $(MACRO_LIBS),$(SETTINGS) $(SYNTH_BLACKBOXES),ADDITIONAL_LIBS='$(MACRO_LIBS)' $(call synth_run,$(LOG_DIR)/1_synth.log))
 
 $(STAMP_DIR)/floorplan: $(STAMP_DIR)/synth FORCE
-	$(call stage,$@,$(RESULTS_DIR)/1_synth.v $(SDC_FILE) $(FLOW_DIR)/floorplan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_INPUTS) $(TECH_INPUTS),$(SETTINGS),$(call pnr_run,$(FLOW_DIR)/floorplan.tcl,$(LOG_DIR)/2_1_floorplan.log))
+	$(call stage,$@,$(RESULTS_DIR)/1_synth.v $(SDC_FILE) $(FLOW_DIR)/floorplan.tcl $(FLOW_LIB)/pins.tcl $(PNR_INPUTS),$(SETTINGS),$(call pnr_run,$(FLOW_DIR)/floorplan.tcl,$(LOG_DIR)/2_1_floorplan.log))
 
 $(STAMP_DIR)/pdn: $(STAMP_DIR)/floorplan FORCE
-	$(call stage,$@,$(RESULTS_DIR)/2_1_floorplan.odb $(FLOW_DIR)/pdn.tcl $(FLOW_INPUTS),$(SETTINGS),$(call pnr_run,$(FLOW_DIR)/pdn.tcl,$(LOG_DIR)/2_2_pdn.log))
+	$(call stage,$@,$(RESULTS_DIR)/2_1_floorplan.odb $(FLOW_DIR)/pdn.tcl $(PNR_INPUTS),$(SETTINGS),$(call pnr_run,$(FLOW_DIR)/pdn.tcl,$(LOG_DIR)/2_2_pdn.log))
 
 $(STAMP_DIR)/scan: $(STAMP_DIR)/pdn FORCE
-	$(call stage,$@,$(RESULTS_DIR)/2_2_pdn.odb $(FLOW_DIR)/scan.tcl $(FLOW_LIB)/scan.tcl $(FLOW_INPUTS),$(SETTINGS),$(call pnr_run,$(FLOW_DIR)/scan.tcl,$(LOG_DIR)/2_3_scan.log))
+	$(call stage,$@,$(RESULTS_DIR)/2_2_pdn.odb $(FLOW_DIR)/scan.tcl $(FLOW_LIB)/scan.tcl $(PNR_INPUTS),$(SETTINGS),$(call pnr_run,$(FLOW_DIR)/scan.tcl,$(LOG_DIR)/2_3_scan.log))
 
 $(STAMP_DIR)/place: $(STAMP_DIR)/scan FORCE
-	$(call stage,$@,$(RESULTS_DIR)/2_3_scan.odb $(SDC_FILE) $(FLOW_DIR)/place.tcl $(wildcard $(FLOW_DIR)/stations.tcl) $(FLOW_LIB)/scan.tcl $(FLOW_INPUTS),$(SETTINGS),$(call pnr_run,$(FLOW_DIR)/place.tcl,$(LOG_DIR)/3_place.log))
+	$(call stage,$@,$(RESULTS_DIR)/2_3_scan.odb $(SDC_FILE) $(FLOW_DIR)/place.tcl $(wildcard $(FLOW_DIR)/stations.tcl) $(FLOW_LIB)/scan.tcl $(PNR_INPUTS),$(SETTINGS),$(call pnr_run,$(FLOW_DIR)/place.tcl,$(LOG_DIR)/3_place.log))
 
 # From the clock tree on, stages repair at the slow and the fast corner together
 FAST_MACRO_LIBS = $(MACRO_LIBS)
@@ -163,25 +167,25 @@ both_corners = FAST_LIB_FILES='$(call corner_libs,FF)' FAST_ADDITIONAL_LIBS='$(F
 
 # Clock tree and repair in functional mode, then hold repair with the scan enable free
 $(STAMP_DIR)/cts: $(STAMP_DIR)/place FORCE
-	$(call stage,$@,$(RESULTS_DIR)/3_place.odb $(SDC_FILE) $(FLOW_DIR)/cts.tcl flow/shift_hold.tcl $(FLOW_LIB)/clock.tcl $(FLOW_INPUTS) $(FAST_BLOCK_LIBS),$(SETTINGS),$(both_corners) $(call pnr_run,$(FLOW_DIR)/cts.tcl,$(LOG_DIR)/4_1_cts.log) && $(both_corners) MODE=shift $(call pnr_run,flow/shift_hold.tcl,$(LOG_DIR)/4_2_shift_hold.log))
+	$(call stage,$@,$(RESULTS_DIR)/3_place.odb $(SDC_FILE) $(FLOW_DIR)/cts.tcl flow/shift_hold.tcl $(FLOW_LIB)/clock.tcl $(PNR_INPUTS),$(SETTINGS),$(both_corners) $(call pnr_run,$(FLOW_DIR)/cts.tcl,$(LOG_DIR)/4_1_cts.log) && $(both_corners) MODE=shift $(call pnr_run,flow/shift_hold.tcl,$(LOG_DIR)/4_2_shift_hold.log))
 
 $(STAMP_DIR)/grt: $(STAMP_DIR)/cts FORCE
-	$(call stage,$@,$(RESULTS_DIR)/4_cts.odb $(SDC_FILE) flow/global_route.tcl tools/pnr_hooks.tcl $(FLOW_INPUTS),$(SETTINGS),$(both_corners) $(call pnr_run,flow/global_route.tcl,$(LOG_DIR)/5_1_grt.log))
+	$(call stage,$@,$(RESULTS_DIR)/4_cts.odb $(SDC_FILE) flow/global_route.tcl tools/pnr_hooks.tcl $(PNR_INPUTS),$(SETTINGS),$(both_corners) $(call pnr_run,flow/global_route.tcl,$(LOG_DIR)/5_1_grt.log))
 
 $(STAMP_DIR)/route: $(STAMP_DIR)/grt FORCE
-	$(call stage,$@,$(RESULTS_DIR)/5_1_grt.odb $(SDC_FILE) flow/route.tcl tools/pnr_hooks.tcl $(FLOW_INPUTS),$(SETTINGS),$(both_corners) $(call pnr_run,flow/route.tcl,$(LOG_DIR)/5_2_route.log))
+	$(call stage,$@,$(RESULTS_DIR)/5_1_grt.odb $(SDC_FILE) flow/route.tcl tools/pnr_hooks.tcl $(PNR_INPUTS),$(SETTINGS),$(both_corners) $(call pnr_run,flow/route.tcl,$(LOG_DIR)/5_2_route.log))
 
 # Timing ECO on the extracted wires of the routed layout
 $(STAMP_DIR)/eco: $(STAMP_DIR)/route FORCE
-	$(call stage,$@,$(RESULTS_DIR)/5_route.odb $(SDC_FILE) flow/eco.tcl tools/pnr_hooks.tcl $(FLOW_LIB)/clock.tcl $(FLOW_INPUTS) $(BALANCE_CLOCK),$(SETTINGS),$(both_corners) $(call pnr_run,flow/eco.tcl,$(LOG_DIR)/5_3_eco.log))
+	$(call stage,$@,$(RESULTS_DIR)/5_route.odb $(SDC_FILE) flow/eco.tcl tools/pnr_hooks.tcl $(FLOW_LIB)/clock.tcl $(PNR_INPUTS) $(BALANCE_CLOCK),$(SETTINGS),$(both_corners) $(call pnr_run,flow/eco.tcl,$(LOG_DIR)/5_3_eco.log))
 
 $(STAMP_DIR)/final: $(STAMP_DIR)/eco FORCE
-	$(call stage,$@,$(RESULTS_DIR)/5_3_eco.odb $(SDC_FILE) flow/final.tcl tools/pnr_hooks.tcl $(FLOW_INPUTS),$(SETTINGS),$(both_corners) $(call pnr_run,flow/final.tcl,$(LOG_DIR)/6_final.log))
+	$(call stage,$@,$(RESULTS_DIR)/5_3_eco.odb $(SDC_FILE) flow/final.tcl tools/pnr_hooks.tcl $(PNR_INPUTS),$(SETTINGS),$(both_corners) $(call pnr_run,flow/final.tcl,$(LOG_DIR)/6_final.log))
 
 # The GDS merges the cells' and blocks' own layouts into the final DEF
 GDS_FILES = $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds) $(BLOCK_GDS)
 $(STAMP_DIR)/gds: $(STAMP_DIR)/final FORCE
-	$(call stage,$@,$(RESULTS_DIR)/6_final.def flow/gds.py $(GDS_FILES) $(FLOW_INPUTS),$(SETTINGS),$(GDS_RUN) > $(LOG_DIR)/6_gds.log 2>&1 || { tail -n 20 $(LOG_DIR)/6_gds.log; exit 1; })
+	$(call stage,$@,$(RESULTS_DIR)/6_final.def flow/gds.py $(GDS_FILES) $(PNR_INPUTS),$(SETTINGS),$(GDS_RUN) > $(LOG_DIR)/6_gds.log 2>&1 || { tail -n 20 $(LOG_DIR)/6_gds.log; exit 1; })
 GDS_RUN = $(PYTHON_EXE) flow/gds.py tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt lef_files='$(abspath $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS))' def_file=$(RESULTS_DIR)/6_final.def gds_files='$(GDS_FILES)' out_file=$(RESULTS_DIR)/6_final.gds design=$(DESIGN_NAME) allow_empty='$(GDS_ALLOW_EMPTY)'
 
 # A hardened block's timing views are written one corner a session, so that no view takes
@@ -189,11 +193,11 @@ GDS_RUN = $(PYTHON_EXE) flow/gds.py tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt 
 view = VIEW_CORNER=$(1) LIB_FILES='$(call corner_libs,$(2))' $(call pnr_run,$(FLOW_DIR)/abstract.tcl,$(LOG_DIR)/3_abstract_$(1).log)
 
 $(STAMP_DIR)/abstract: $(STAMP_DIR)/final FORCE
-	$(call stage,$@,$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef $(SDC_FILE) $(FLOW_DIR)/abstract.tcl tools/pnr_queries.tcl $(FLOW_INPUTS),$(SETTINGS),$(call view,ss,SS) && $(call view,tt,TT) && $(call view,ff,FF))
+	$(call stage,$@,$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef $(SDC_FILE) $(FLOW_DIR)/abstract.tcl tools/pnr_queries.tcl $(PNR_INPUTS),$(SETTINGS),$(call view,ss,SS) && $(call view,tt,TT) && $(call view,ff,FF))
 
 # Netlist of the level's last stage, and its copy for the equivalence check
 $(STAMP_DIR)/netlist: $(STAMP_DIR)/$(NETLIST_STEP) FORCE
-	$(call stage,$@,$(RESULTS_DIR)/$(NETLIST_STAGE).odb flow/write_netlist.tcl $(FLOW_INPUTS),$(SETTINGS),$(call pnr_run,flow/write_netlist.tcl,$(LOG_DIR)/3_netlist.log))
+	$(call stage,$@,$(RESULTS_DIR)/$(NETLIST_STAGE).odb flow/write_netlist.tcl $(PNR_INPUTS),$(SETTINGS),$(call pnr_run,flow/write_netlist.tcl,$(LOG_DIR)/3_netlist.log))
 
 # The check compares with the RTL; the stages of synthesis guide it
 $(STAMP_DIR)/equiv: $(STAMP_DIR)/netlist FORCE
@@ -201,13 +205,13 @@ $(STAMP_DIR)/equiv: $(STAMP_DIR)/netlist FORCE
 
 # Placed timing on global routes, a check on the placement estimate that CI leaves out
 $(STAMP_DIR)/route-estimate: $(STAMP_DIR)/place FORCE
-	$(call stage,$@,$(RESULTS_DIR)/3_place.odb $(SDC_FILE) flow/route_estimate.tcl $(FLOW_INPUTS),$(SETTINGS),$(call pnr_run,flow/route_estimate.tcl,$(LOG_DIR)/3_route_estimate.log))
+	$(call stage,$@,$(RESULTS_DIR)/3_place.odb $(SDC_FILE) flow/route_estimate.tcl $(PNR_INPUTS),$(SETTINGS),$(call pnr_run,flow/route_estimate.tcl,$(LOG_DIR)/3_route_estimate.log))
 
 # The floorplan check and the picture read DEF in the open tools
 OPENROAD = openroad -exit -no_splash -threads $(NUM_CORES)
 
 $(STAMP_DIR)/check: $(STAMP_DIR)/place FORCE
-	$(call stage,$@,$(RESULTS_DIR)/2_1_floorplan.def $(RESULTS_DIR)/3_place.def flow/check_floorplan.tcl $(FLOW_INPUTS),$(SETTINGS),CHECK_STAGE=2_1_floorplan $(OPENROAD) flow/check_floorplan.tcl && CHECK_STAGE=3_place $(OPENROAD) flow/check_floorplan.tcl)
+	$(call stage,$@,$(RESULTS_DIR)/2_1_floorplan.def $(RESULTS_DIR)/3_place.def flow/check_floorplan.tcl $(PNR_INPUTS),$(SETTINGS),CHECK_STAGE=2_1_floorplan $(OPENROAD) flow/check_floorplan.tcl && CHECK_STAGE=3_place $(OPENROAD) flow/check_floorplan.tcl)
 
 # Supply feed points for the sign-off IR check, written into signoff/ and committed
 power-sources: $(STAMP_DIR)/pdn FORCE
@@ -225,10 +229,10 @@ SHRINK = -resize 900x -colors 32 -define png:exclude-chunks=date,time -set comme
 draw = IMAGE_STAGE=$(1) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl > $(LOG_DIR)/image_$(1).log 2>&1 && mkdir -p doc/images && convert $(RESULTS_DIR)/$(1).png $(SHRINK) PNG8:doc/images/$(DESIGN_NAME)_$(2).png
 
 $(STAMP_DIR)/image: $(STAMP_DIR)/place FORCE
-	$(call stage,$@,$(RESULTS_DIR)/3_place.def flow/image.tcl $(FLOW_INPUTS),$(SETTINGS),$(call draw,3_place,place))
+	$(call stage,$@,$(RESULTS_DIR)/3_place.def flow/image.tcl $(PNR_INPUTS),$(SETTINGS),$(call draw,3_place,place))
 
 $(STAMP_DIR)/route-image: $(STAMP_DIR)/final FORCE
-	$(call stage,$@,$(RESULTS_DIR)/6_final.def flow/image.tcl $(FLOW_INPUTS),$(SETTINGS),$(call draw,6_final,routed))
+	$(call stage,$@,$(RESULTS_DIR)/6_final.def flow/image.tcl $(PNR_INPUTS),$(SETTINGS),$(call draw,6_final,routed))
 
 # Use of one layer's tracks by the global route, for example
 # make DESIGN_NAME=rtt_top congestion-image IMAGE_LAYER=M7 IMAGE_AREA='150 170 350 310'

@@ -383,5 +383,5 @@ Bench runs are named by their ``+test=`` value in ``designs/rtt_top.json``.
    * - R74
      - The highest timestamp issued moved only to a timestamp ahead of it. After more than 2^23 ns with no operation issued, every new timestamp lay behind it modulo 2^24, so it kept the last one from before the pause. A record of a later slot within the slot skew of slot 0's record then lay far more than the skew below it, took the time back to its own timestamp, the next record of slot 0 counted as a step, and the windows that followed held the scrubber. At the largest timeout, with 16 data segments, a pause of 2^23 + 5,500 ns, slots 1 to 3 stamped 4,091 to 4,095 ns below slot 0's last record, and four forward moves of 1,990,000 ns, 10 to 15 of the 16 ACKs 2^24 + 100 ns after their data gave a sample of 100 ns.
      - serious
-     - Once the time runs 2^22 ns past the highest timestamp issued, that timestamp is set to 2^21 ns below the time, too far behind for any record to be taken back to it, and a record at the time is again ahead of it.
+     - Once the time runs 2^22 ns past the highest timestamp issued, that timestamp is set to 2^21 ns below the time, too far behind for any record to be taken back to it, and a record at the time is again ahead of it. The test is registered and the move comes two edges later, so that it adds nothing to the paths of the time.
      - the shard's unit bench: that traffic after the pause, with only the four forward moves opening a window, all 16 entries removed by the scrubber and no sample from the ACKs; ``tests/model``: the rule at and past 2^22 ns and across the wrap

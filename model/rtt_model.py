@@ -732,7 +732,8 @@ class Shard:
 
     def tick(self):
         # the highest timestamp issued moves to 2^21 ns below the time once
-        # the time runs 2^22 ns past it
+        # the time runs 2^22 ns past it (the RTL moves it two edges after its
+        # test, a difference that needs 2^22 ns without traffic to show)
         if self.time_loaded and NEGATIVE_AGE // 2 <= (self.time - self.highest) & TIME_MASK < NEGATIVE_AGE:
             self.highest = (self.time - NEGATIVE_AGE // 4) & TIME_MASK
         self.phase += 1

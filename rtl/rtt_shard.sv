@@ -279,6 +279,11 @@ module rtt_shard
   logic [TIME_W-1:0]       follow_time;
   logic [TIME_W-1:0]       highest_behind;
   logic                    highest_old;
+  logic                    highest_issue;
+  logic                    highest_set;
+  logic                    highest_old_q;
+  logic                    highest_moved_q;
+  logic [TIME_W-1:0]       highest_floor_q;
 
   assign lead = issue_timestamp - now;
   assign ahead = (lead != '0) & ~lead[TIME_W-1];
@@ -294,14 +299,30 @@ module rtt_shard
   // earlier slots have run on since their last record is no lag. Once the
   // time runs 2^22 ns past it, it moves to 2^21 ns below the time, where it
   // takes no record back, so that it never lies half the timestamp range
-  // behind a later record, however long traffic stops.
+  // behind a later record, however long traffic stops. The test and the new
+  // value are registered, off the paths of the time, so the move comes two
+  // edges after the test, and a move of the timestamp in between drops it.
   assign highest_lead = issue_timestamp - highest;
   assign highest_margin = highest - issue_timestamp;
   localparam logic [TIME_W-1:0] HIGHEST_LAG = TIME_W'(1) << (TIME_W - 3);
 
   assign highest_behind = now - highest;
   assign highest_old = (highest_behind[TIME_W-1:TIME_W-2] == 2'b01);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      highest_old_q <= 1'b0;
+      highest_moved_q <= 1'b0;
+      highest_floor_q <= '0;
+    end else begin
+      highest_old_q <= highest_old;
+      highest_moved_q <= highest_set;
+      highest_floor_q <= now - HIGHEST_LAG;
+    end
+  end
   assign follow_time = (highest_margin <= SLOT_SKEW) ? highest : issue_timestamp;
+  assign highest_issue = issue_valid & (~now_loaded | ((highest_lead != '0) & ~highest_lead[TIME_W-1]));
+  assign highest_set = flush_request | highest_issue | (highest_old_q & ~highest_moved_q);
 
   // take the timestamp of the first marked head
   always_comb begin
@@ -337,10 +358,10 @@ module rtt_shard
       end
       if (flush_request) begin
         highest <= step_timestamp;
-      end else if (issue_valid && (!now_loaded || ((highest_lead != '0) && !highest_lead[TIME_W-1]))) begin
+      end else if (highest_issue) begin
         highest <= issue_timestamp;
-      end else if (highest_old) begin
-        highest <= now - HIGHEST_LAG;
+      end else if (highest_old_q && !highest_moved_q) begin
+        highest <= highest_floor_q;
       end
       if (flush_request || jump) begin
         previous_now <= now_ticked;

@@ -213,6 +213,11 @@ OPENROAD = openroad -exit -no_splash -threads $(NUM_CORES)
 $(STAMP_DIR)/check: $(STAMP_DIR)/place FORCE
 	$(call stage,$@,$(RESULTS_DIR)/2_1_floorplan.def $(RESULTS_DIR)/3_place.def flow/check_floorplan.tcl $(PNR_INPUTS),$(SETTINGS),CHECK_STAGE=2_1_floorplan $(OPENROAD) flow/check_floorplan.tcl && CHECK_STAGE=3_place $(OPENROAD) flow/check_floorplan.tcl)
 
+# The floorplan check of one stage after an edit script (CHECK_EDIT), for the bad-input cases in
+# tests/cases/floorplan
+check-edited: FORCE
+	CHECK_STAGE=$(CHECK_STAGE) CHECK_EDIT=$(CHECK_EDIT) $(OPENROAD) flow/check_floorplan.tcl
+
 # Supply feed points for the sign-off IR check, written into signoff/ and committed
 power-sources: $(STAMP_DIR)/pdn FORCE
 	SOURCES_FILE=signoff/$(DESIGN_NAME).power.toml $(OPENROAD) flow/power_sources.tcl > $(LOG_DIR)/power_sources.log 2>&1 || { tail -n 20 $(LOG_DIR)/power_sources.log; exit 1; }

@@ -56,6 +56,11 @@ if {![file exists $def]} {
 read_def $def
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
+
+# A bad-input case changes the layout in memory before the checks
+if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
+  source $::env(CHECK_EDIT)
+}
 set units [$block getDbUnitsPerMicron]
 proc um {value} {
   expr {double($value) / $::units}
@@ -425,6 +430,15 @@ proc port_fed {inst} {
   return 0
 }
 
+# Repair may put buffers and inverters into a scan link or the scan enable tree, the clock
+# inverters (CKINV) among them
+proc inverter_cell {master} {
+  expr {[string match INV* $master] || [string match CKINV* $master]}
+}
+proc link_cell {master} {
+  expr {[regexp {^(BUF|HB)} $master] || [inverter_cell $master]}
+}
+
 # Trace one chain back from its scan_out port; the result lists the flops and latches from the
 # scan_in end, or says where the trace stopped. Repair may leave pairs of inverters in a link,
 # but an odd count would invert the chain once more than its flops.
@@ -451,8 +465,8 @@ proc trace_chain {chain} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|HB|INV)} $master]} {
-      if {[string match INV* $master]} {
+    if {[link_cell $master]} {
+      if {[inverter_cell $master]} {
         incr inversions
       }
       set net [[$inst findITerm A] getNet]
@@ -596,8 +610,8 @@ if {$stage eq "3_place"} {
         incr loads
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|HB|INV)} $master]} {
-          lappend next [list [[$inst findITerm Y] getNet] [expr {$level + 1}] [expr {$inversions + [string match INV* $master]}]]
+        if {[link_cell $master]} {
+          lappend next [list [[$inst findITerm Y] getNet] [expr {$level + 1}] [expr {$inversions + [inverter_cell $master]}]]
         } elseif {[[$iterm getMTerm] getName] eq "SE"} {
           incr enabled
           incr inverted [expr {$inversions % 2}]

@@ -44,6 +44,7 @@ layout_checks() {
     run early_partition signoff run signoff/rtt_partition.toml --early build/rtt_partition/3_place.def --out build/check/early_partition
     run early_top signoff run signoff/rtt_top.toml --early build/rtt_top/3_place.def --out build/check/early_top
     run floorplan make check-floorplan
+    run floorplan_bad_inputs tests/cases/floorplan/run.sh
     run targets make check-targets
     run targets_bad_inputs tests/cases/targets/run.sh
     run bus_plan tests/cases/bus_plan/run.sh

@@ -86,7 +86,7 @@ The test command, which CI runs, is:
     tests/check.sh
 
 It runs the model's tests, the vector check, the unit, latency and four-state benches and the sign-off function checks (lock, design, bench, mutants, coverage) of both levels, while the layout flow builds the partition and then the top to GDS at full size.
-It then runs the early sign-off of both placed levels, the floorplan and target checks, the bus plan command with its bad inputs, the places of the cells fixed before the ECO with the check's bad inputs, the flow's slack and router violations against `signoff/pending`, the equivalence of each level's last netlist with the RTL, and the scan shift of both levels, and closes with a line of passed and failed counts.
+It then runs the early sign-off of both placed levels, the floorplan check and a scan chain inverted once too often that it must reject, the target checks, the bus plan command with its bad inputs, the places of the cells fixed before the ECO with the check's bad inputs, the flow's slack and router violations against `signoff/pending`, the equivalence of each level's last netlist with the RTL, and the scan shift of both levels, and closes with a line of passed and failed counts.
 CI's last run of it took 22 minutes (1,330 s), within its limit of 180, and a run of `.ci/run` on a clean checkout of `16b44d7` here took 31 minutes at four threads beside a release run. The twelve bench runs take 28.5 s of RTL simulation at the top in the release run, which the mutants checks repeat many times.
 
 Other targets:

@@ -177,7 +177,7 @@ $(STAMP_DIR)/route: $(STAMP_DIR)/grt FORCE
 
 # Timing ECO on the extracted wires of the routed layout
 $(STAMP_DIR)/eco: $(STAMP_DIR)/route FORCE
-	$(call stage,$@,$(RESULTS_DIR)/5_route.odb $(SDC_FILE) flow/eco.tcl tools/pnr_hooks.tcl $(FLOW_LIB)/clock.tcl $(PNR_INPUTS) $(BALANCE_CLOCK),$(SETTINGS),$(both_corners) $(call pnr_run,flow/eco.tcl,$(LOG_DIR)/5_3_eco.log))
+	$(call stage,$@,$(RESULTS_DIR)/5_route.odb $(SDC_FILE) flow/eco.tcl flow/eco_shift_hold.tcl tools/pnr_hooks.tcl $(FLOW_LIB)/clock.tcl $(PNR_INPUTS) $(BALANCE_CLOCK),$(SETTINGS),$(both_corners) $(call pnr_run,flow/eco.tcl,$(LOG_DIR)/5_3_eco.log)$(if $(ECO_SHIFT_HOLD_MARGIN), && $(both_corners) MODE=shift $(call pnr_run,flow/eco_shift_hold.tcl,$(LOG_DIR)/5_4_shift_hold.log)))
 
 $(STAMP_DIR)/final: $(STAMP_DIR)/eco FORCE
 	$(call stage,$@,$(RESULTS_DIR)/5_3_eco.odb $(SDC_FILE) flow/final.tcl tools/pnr_hooks.tcl $(PNR_INPUTS),$(SETTINGS),$(both_corners) $(call pnr_run,flow/final.tcl,$(LOG_DIR)/6_final.log))

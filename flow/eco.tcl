@@ -25,14 +25,6 @@ if {!$::env(ECO_REPAIR)} {
 }
 time_extracted 5_3_eco_before
 
-# Note where every cell stands, so that the nets of new, resized and moved cells can be routed again
-proc cell_places {} {
-  set places {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-  }
-  return $places
-}
 set before [cell_places]
 set ::touched {}
 
@@ -238,31 +230,6 @@ if {$::env(ECO_TRIM_PORT_HOLD)} {
 }
 detailed_placement
 
-# Take the wires off every net that touches a changed cell, and route those nets again
-proc route_changed {before} {
-  set changed_nets {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {$name ni $::touched && [dict exists $before $name] && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set changed_nets [$net getName] $net
-      }
-    }
-  }
-  foreach net [dict values $changed_nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "routing [dict size $changed_nets] nets of changed cells again"
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_3_eco_congestion.rpt
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -verbose 1 {*}[routing_options detailed_route]
-}
 route_changed $before
 time_extracted 5_3_eco
 

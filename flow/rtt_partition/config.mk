@@ -76,6 +76,8 @@ export ECO_ROUTE_FAULTS = 0
 export ECO_REPAIR_LIMITS = 0
 export ECO_TRIM_PORT_HOLD = 0
 export ECO_PORT_SETUP_TARGET = 0
+# Hold in shift is repaired once more on the ECO's extracted wires, to this margin in ps
+export ECO_SHIFT_HOLD_MARGIN = 8
 export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 export GDS_ALLOW_EMPTY = fakeram.*
 

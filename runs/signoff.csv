@@ -1,18 +1,18 @@
 name,figure,value
 rtt_partition,bench_cycles,4824
 rtt_partition,bench_ops_per_cycle,4.009
-rtt_partition,cell_area_um2,14220.5
+rtt_partition,cell_area_um2,14190.3
 rtt_partition,core_area_um2,43447.2
 rtt_partition,die_area_um2,44352.4
-rtt_partition,excepted_endpoints,22206
+rtt_partition,excepted_endpoints,22217
 rtt_partition,exceptions,4
-rtt_partition,hold_slack_ns,0.007901
+rtt_partition,hold_slack_ns,-0.003765
 rtt_partition,period_ns,0.66667
-rtt_partition,power_mw,85.7028
-rtt_partition,setup_slack_ns,0.01847
-rtt_partition,synth_cells,68074
-rtt_partition,timed_endpoints,91416
-rtt_partition,wire_length_um,612439
+rtt_partition,power_mw,85.2686
+rtt_partition,setup_slack_ns,0.013275
+rtt_partition,synth_cells,68486
+rtt_partition,timed_endpoints,91505
+rtt_partition,wire_length_um,622086
 rtt_top,bench_cycles,4824
 rtt_top,bench_ops_per_cycle,4.009
 rtt_top,cell_area_um2,9152.84

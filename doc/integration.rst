@@ -5,9 +5,10 @@ This page is for the team that places Ashtabula-RTT in the switch pipe.
 The block is one top level, ``rtt_top``, with four copies of the hardened partition ``rtt_partition`` inside it, turned R0, MY, MX and R180 so that their pin corners meet at the centre of the cluster.
 You receive it as the views below, which ``make handoff`` builds.
 
-``make handoff`` at this commit builds the layout of the mended RTL (commit ``a0b4253``) with the ECO of ``860ca2d``.
-One run of ``make signoff`` on a clean checkout of commit ``860ca2d`` gave SIGNOFF PASS for ``rtt_partition`` and for ``rtt_top``, and its hand-off, target checks and scan shift passed, but its flat timing across both levels missed setup by 12.6 ps at SS on the register port's inputs, worst on ``reg_wdata[18]`` into ``u_regs.wdata_q[18]``, which the top's own sign-off met by 3.6 ps (:doc:`../runs/highest_release`).
-Read with the partitions flat, those inputs' budgets of 333 ps therefore do not hold on this layout.
+``make handoff`` at this commit builds the layout of commit ``c2d0e88``: the RTL with the mend of paused traffic (``cac7a80``) and the partition's hold repaired once more in ``shift`` on its routed wires.
+That layout has not been through a whole ``make signoff``; on its partition the sign-off command's ``slack`` check alone passed (setup +13.2 ps, hold +10.6 ps at FF in ``shift``), and its top ended the flow's ECO at +4.90 ps setup and +7.02 ps hold.
+One run of ``make signoff`` on a clean checkout of ``cac7a80``, the layout before that repair, failed the partition's sign-off on hold in ``shift`` at FF (-3.8 ps on ``scan_en`` into lane SE pins), did not judge the top, whose sign-off the machine stopped for want of memory, and missed setup across both levels flat by 4.9 ps at SS on the register port's inputs, worst on ``reg_addr[1]`` into ``u_regs.addr_q[1]``; its hand-off, target checks and scan shift passed (:doc:`../runs/pause_release`).
+Read with the partitions flat, those inputs' budgets of 333 ps therefore do not hold on that layout, and they have not been timed flat on the layout of ``c2d0e88``.
 The last layout signed off as a whole, flat timing included, is release 1.2, commit ``8884a1f``, of the RTL before the mends (:doc:`../runs/release_1_2`).
 
 Views
@@ -83,8 +84,8 @@ They are named by corner so that your scripts read them as they would read a kit
 The port delays in the SDC files count from the clock pins of two registers, by ``-reference_pin``, so you must read them with propagated clocks on the routed layout.
 The late delays (``-max``) count from the register whose arrival on the routed tree lies nearest the mean arrival of the level's registers at SS, and the early delays (``-min``) from the register nearest the mean at FF, which is how sign-off takes them when it times one corner at a time.
 ``make handoff`` picks both on the flow's extraction and prints them in its line for each file.
-On the layout of commit ``860ca2d`` the late ones count from ``g_output[0].sample_data_q[60]`` and the early ones from ``u_estimator.g_bank[2].u_bank.operand_error_neg_q[19]`` at the top, and from ``u_shard.g_stage[0].u_stage.consume_entry[25]`` and ``u_lane.u_mix.g_line[3].u_mix_line.out_side[24]`` in the partition.
-Sign-off, on its own extraction, took other registers near the same means (``u_estimator.g_bank[2].u_bank.result_rtt_q[12]`` at SS and ``u_estimator.g_bank[2].u_bank.retire_state_q[16]`` at FF at the top), and the files have not been read back against the sign-off parasitics on this layout.
+On the layout of commit ``cac7a80`` the late ones count from ``g_shard[3].u_sample_station_2.data_q[23]`` and the early ones from ``u_parser.g_lane[1].u_station_2.data_q[25]`` at the top, and from ``u_shard.queue_drops[51]`` and ``u_shard.g_queue[0].u_queue.g_entry[6].word[118]`` in the partition.
+On the layout of ``860ca2d`` sign-off, on its own extraction, took other registers near the same means (``u_estimator.g_bank[2].u_bank.result_rtt_q[12]`` at SS and ``u_estimator.g_bank[2].u_bank.retire_state_q[16]`` at FF at the top), and the files have not been read back against the sign-off parasitics on this layout.
 
 For timing across both levels, read both netlists, link the top, and read each level's parasitics, the partition's once for every instance with ``read_spef -path u_partition_K`` (``make flat-timing`` does this).
 The top's own sign-off times the partition through its Liberty views only.

@@ -615,6 +615,16 @@ Earlier rows need their commit and four threads, and the experiments need the ch
      - none; sign-off ``drc`` and ``routing`` passed at both levels
      - 195,964
      - ``860ca2d``
+   * - :doc:`pause_release`
+     - both
+     - the paused-traffic mend: its two forms, trials on the partition and the top's balance, and ``make signoff`` on a clean checkout of ``cac7a80``
+     - partition +13.3 sign-off; top +1.22 flow, not timed by sign-off; -4.9 flat
+     - -57.9 flat
+     - partition -3.8 sign-off (``shift``, FF); top +7.43 flow; +4.3 flat
+     - as ``top_hop_buffers``
+     - none in the top's last route; partition sign-off ``drc`` and ``routing`` passed
+     - 196,178
+     - ``78ca9e4``, ``cac7a80``
 
 :doc:`equivalence` records the proofs of both placed netlists against the RTL and the failure on a netlist changed by hand.
 "Working RTL" means the RTL of the top as it stood in the working tree during these runs, before it was committed: the last crossbar station split into a west and an east copy, the estimator loop being reworked and, for a while, a third sample station.

@@ -6,35 +6,37 @@ Four identical hardened partitions, each a lane and a shard with 20 table SRAMs,
 
 ![Routed top level](doc/images/rtt_top_routed.png)
 
-The routed top level: the four partitions in their mirrored 2 x 2 cluster with pin corners at the centre, the station band along the south edge, and the estimator's four banks of flow-table SRAMs in the east strip.
+The routed top level of the release build of `cac7a80`: the four partitions in their mirrored 2 x 2 cluster with pin corners at the centre, the station band along the south edge, and the estimator's four banks of flow-table SRAMs in the east strip.
 
 ## Status
 
 The RTL of commit `f767fb1` mends four faults that lost samples or exported false ones with legal input: a timestamp step of 2^23 ns or more, entries that outlived the scrubber's window, repeated ACKs, and slot skew (rows R58 to R61 of [doc/design_review.rst](doc/design_review.rst)).
-Commit `e545fb1` mends a fifth, a record of a late slot that waited in its lane queue and took the shard's time back (row R72), and commit `a0b4253` a sixth, a record of a late slot within the slot skew of the last record of an idle early slot that did the same (row R73); such a record now takes the time back no further than the highest timestamp issued before it. In both the step that followed held the scrubber, so that expired entries could match again with a false RTT. The Shard time, Table flush and Expiry sections of [doc/interface.rst](doc/interface.rst) describe the mended behaviour.
-On the layout of `a0b4253` the top's ECO missed setup by 186.9 ps; commit `860ca2d` counts the top's clock delay buffers at their measured delay and keeps the ECO's later rounds to a few cells at a time ([runs/top_delay_unit.rst](runs/top_delay_unit.rst)).
-One run of `make signoff NUM_CORES=8` on a clean checkout of commit `860ca2d` built both levels from the sources and judged them ([runs/highest_release.rst](runs/highest_release.rst)), and every figure below comes from that run unless its row says otherwise:
+Commit `e545fb1` mends a fifth, a record of a late slot that waited in its lane queue and took the shard's time back (row R72), and commit `a0b4253` a sixth, a record of a late slot within the slot skew of the last record of an idle early slot that did the same (row R73); such a record now takes the time back no further than the highest timestamp issued before it. In both the step that followed held the scrubber, so that expired entries could match again with a false RTT.
+Commits `4306f49` and `cac7a80` mend a seventh (row R74): after more than 2^23 ns with no operation issued, the highest timestamp issued lay behind every new timestamp, so late slots within the slot skew took the time back again and held the scrubber; it now moves to 2^21 ns below the time once the time runs 2^22 ns past it, by a registered test that adds nothing to the paths of the time. The Shard time, Table flush and Expiry sections of [doc/interface.rst](doc/interface.rst) describe the mended behaviour.
+The release run of `860ca2d` gave SIGNOFF PASS at both levels but missed flat timing by 12.6 ps ([runs/highest_release.rst](runs/highest_release.rst)).
+One run of `make signoff NUM_CORES=8` on a clean checkout of commit `cac7a80` built both levels from the sources and judged them ([runs/pause_release.rst](runs/pause_release.rst)), and every figure below comes from that run unless its row says otherwise:
 
-* `rtt_partition` has SIGNOFF PASS (28 checks), with setup met by 18.5 ps and hold by 7.9 ps.
-* `rtt_top` has SIGNOFF PASS (29 checks), with setup met by 3.6 ps at SS and hold by 8.2 ps at FF.
-* Flat timing across both levels fails: setup misses by 12.6 ps at SS in `func` (TNS -202.2 ps), worst on the register-port input `reg_wdata[18]` into `u_regs.wdata_q[18]`, which the top's sign-off met by 3.6 ps. Hold is met by 7.9 ps at FF in both modes, setup in `shift`, and every boundary register lies within 30 ps of its mean. The balance of `860ca2d` leaves the top's boundary registers 16 to 19 ps before the partitions', so the mean clock arrival that the port budgets count from is later in flat timing than in the top's sign-off. So the design is not closed: `make signoff` ends with its flat-timing step failed.
+* `rtt_partition` does not have SIGNOFF PASS: 27 checks pass and `slack` fails on hold in `shift` at FF, by 3.8 ps on `scan_en` into SE pins of the lane's mix-line registers (11 endpoints). Setup is met by 13.3 ps, 5.2 ps less than the 18.5 ps of the release run of `860ca2d`.
+* `rtt_top` was not judged: the machine stopped its sign-off for want of memory after 11 checks had passed (bench, coverage, equivalence, gate-level simulation, mutants among them), while other runs shared the machine. The top's flow ended at +1.22 ps setup and +7.43 ps hold, against +3.12 ps and +8.41 ps in the flow of `860ca2d`.
+* Flat timing across both levels fails: setup misses by 4.9 ps at SS in `func` (TNS -57.9 ps), worst on the register-port input `reg_addr[1]` into `u_regs.addr_q[1]`, 7.7 ps less than the 12.6 ps of `860ca2d`. Hold is met by 4.3 ps at FF in both modes, setup in `shift`, and every boundary register lies within 30 ps of its mean.
 * The hand-off, the target checks and the scan shift of every chain (8 in the partition, 40 at the top) pass.
 
-The layout was built whole from the sources, and the ECO, its wire split included, is a stage of the flow, so no separate ECO script or metal patch is in the tree.
-The commits after `860ca2d` change documents only.
+Commit `c2d0e88`, after that run, repairs hold in `shift` once more on the partition's routed wires. On its partition the sign-off command's `slack` check alone passes (setup +13.2 ps, hold +10.6 ps at FF in `shift`), and the top built on it ends its ECO at +4.90 ps setup and +7.02 ps hold in the flow; neither level has been through a whole `make signoff` with it. So the design is not closed: the partition's setup is still below that of `860ca2d`, flat timing misses on the register port's inputs, and `make signoff` has not run on `c2d0e88`.
+`make handoff` at this commit builds the layout of `c2d0e88`. The layout is built whole from the sources, and the ECO, its wire split and its hold repair in shift included, is a stage of the flow, so no separate ECO script or metal patch is in the tree.
+The commits after `cac7a80` change the flow's stage inputs (`ab2e775`, no change to a clean build), the floorplan check and its bad-input case (`43b496a`), the partition's hold repair in shift (`c2d0e88`, which changes the layout of both levels), and documents.
 The last layout signed off as a whole, both levels and flat timing, is release 1.2, commit `8884a1f`, of the RTL before the mends: one run of `make signoff` on a clean checkout gave SIGNOFF PASS for `rtt_partition` (28 checks) and `rtt_top` (29 checks) ([runs/release_1_2.rst](runs/release_1_2.rst)).
 Release 1.1 (`9aa24d4`) was signed off too, and release 1.0 (`e39192e`) was not.
 The runs that led here are in [runs/](runs/README.rst).
 Timing is at SS (0.63 V, 100 C) for setup and FF for hold, with scan flops, clock gates, 5% OCV and 20 ps setup and 8 ps hold uncertainty, on extracted wires.
 The SRAM views are typical only and derated by 10%, so every path through a macro is an estimate.
 
-| Target | Specification | Measured (`860ca2d`, release run) | Source |
+| Target | Specification | Measured (`cac7a80`, release run, unless the row names another) | Source |
 |---|---|---|---|
-| core clock, setup at SS | 1.5 GHz (666.67 ps) | partition +18.5 ps; top +3.6 ps in `func` through the partitions' views; missed by 12.6 ps across both levels flat | sign-off `slack`, `make flat-timing` |
-| hold at FF | 8 ps uncertainty | partition +7.9 ps; top +8.2 ps; +7.9 ps across both levels flat | sign-off `slack`, `make flat-timing` |
-| flat timing across both levels | met | not met: setup -12.6 ps at SS in `func` (TNS -202.2 ps, register-port inputs), +537.8 ps in `shift`; hold +7.9 ps at FF in both modes; every boundary register within 30 ps of its mean (574.2 ps at SS, 363.6 ps at FF) | `make flat-timing` |
+| core clock, setup at SS | 1.5 GHz (666.67 ps) | partition +13.3 ps (`860ca2d`: +18.5 ps); top not timed by sign-off in this run, +1.22 ps in its flow (`860ca2d`: +3.6 ps in sign-off); missed by 4.9 ps across both levels flat | sign-off `slack`, `make flat-timing` |
+| hold at FF | 8 ps uncertainty | partition -3.8 ps in `shift` (missed; +10.6 ps with the repair of `c2d0e88`, by the `slack` check alone), +7.9 ps in `func`; top +7.43 ps in its flow; +4.3 ps across both levels flat | sign-off `slack`, `make flat-timing` |
+| flat timing across both levels | met | not met: setup -4.9 ps at SS in `func` (TNS -57.9 ps, register-port inputs), +555.2 ps in `shift`; hold +4.3 ps at FF in both modes; every boundary register within 30 ps of its mean (552.1 ps at SS, 346.6 ps at FF) | `make flat-timing` |
 | scan shift | 100 MHz, full scan | 8 chains a level, 40 in all; every chain shifts in simulation | sign-off `slack` in `shift`, `tests/scan/run.sh` |
-| I/O delays | 267 ps parser in, 300 ps samples out, 333 ps register port | met at both levels in sign-off; the register port's inputs miss by up to 12.6 ps in flat timing | sign-off `slack`, `make flat-timing` |
+| I/O delays | 267 ps parser in, 300 ps samples out, 333 ps register port | met in the partition's sign-off and in the top's flow; the register port's inputs miss by up to 4.9 ps in flat timing | sign-off `slack`, `make flat-timing` |
 | parser pins to lane input register | at most 4 cycles | 4 for every lane | `tests/latency` |
 | lane output to shard input register | at most 4 cycles, equal for all pairs | 4 for all 16 pairs | `tests/latency` |
 | register access | at most 4 cycles (top), 10 (partition) | 4 and 8 | unit benches, bench `registers` |
@@ -42,21 +44,21 @@ The SRAM views are typical only and derated by 10%, so every path through a macr
 | top outline | about 3:2, at most 310,400 um2 | 679.32 x 456.84 um (1.49), 310,341 um2 | `make check-targets` |
 | channels between partitions | at most 12 um | 11.928 and 11.976 um | floorplan check |
 | south-edge pin order | the neighbours' order, parser field by field with slots interleaved | checked pin by pin | floorplan check |
-| partition outline and utilization | near-square, 63% at the start, at most 44,400 um2 | 210.6 um square (44,352 um2), sized at 63% at RTL freeze; with the mend's cells 65.3% at the start and 65% as routed | floorplan check, sign-off `placement` |
+| partition outline and utilization | near-square, 63% at the start, at most 44,400 um2 | 210.6 um square (44,352 um2), sized at 63% at RTL freeze; with the mends' cells 65.2% as routed | floorplan check, sign-off `placement` |
 | routing layers | partition M1 to M5, top M6 and M7 over the partitions | as specified | sign-off `routing` |
 | feedthroughs | identical in all four partitions | none; one master for all four | `make check-targets`, `make bus-plan` |
 | SLVT share | at most 25% of cells at each level | 0% at both levels (LVT and RVT only) | `make check-targets` |
-| static IR drop | 3% per rail: 1.0% partition, 2.0% top | partition 0.50% on VDD and 0.52% on VSS; top 1.61% on VDD and 1.70% on VSS | sign-off `ir` |
-| power at TT on the bench run `workload` | no limit | partition 85.7 mW, top 460.9 mW with each partition at its own run's figure | sign-off `power` |
-| slew, capacitance, fanout | the kit's limits | met at both levels; worst slew 316.5 ps in the partition and 299.4 ps at the top, against 320 ps | sign-off `electrical` |
-| size | about 300,000 cells, `STAGES` 1 to 5 | 68,074 cells a partition and 28,711 at the top at synthesis at `STAGES` = 5, 112 macros | sign-off `size` |
-| testbench, coverage | 90% lines and branches | every run passes at RTL and at gate level (15 items at each level); 100% of lines and branches at both levels | sign-off `bench`, `gatesim`, `coverage` |
-| mutants | 26 of 30, 14 of 20 control | top 29 (one set aside) and 18, partition 29 and 20; each survivor makes the change of one explained in `runs/rtl_freeze_candidates.rst` | sign-off `mutants` |
+| static IR drop | 3% per rail: 1.0% partition, 2.0% top | partition 0.56%; top not judged in this run (`860ca2d`: 1.61% on VDD and 1.70% on VSS) | sign-off `ir` |
+| power at TT on the bench run `workload` | no limit | partition 85.3 mW; top not judged in this run (`860ca2d`: 460.9 mW) | sign-off `power` |
+| slew, capacitance, fanout | the kit's limits | met in the partition; the top not judged in this run (`860ca2d`: worst slew 299.4 ps against 320 ps) | sign-off `electrical` |
+| size | about 300,000 cells, `STAGES` 1 to 5 | 68,486 cells a partition at synthesis at `STAGES` = 5 (`860ca2d`: 68,074, and 28,711 at the top), 112 macros | sign-off `size` |
+| testbench, coverage | 90% lines and branches | every run passes at RTL and at gate level (15 items at each level); partition 99.6% of lines and 99.5% of branches, the move of the highest timestamp being out of the bench's reach; the top's check passed | sign-off `bench`, `gatesim`, `coverage` |
+| mutants | 26 of 30, 14 of 20 control | top 29 (one set aside) and 16, partition 29 and 19; the survivors are explained in `runs/pause_release.rst` and `runs/rtl_freeze_candidates.rst` | sign-off `mutants` |
 | equivalence with the RTL | proved | both levels' routed netlists proved | sign-off `equiv`, `rtl` |
-| DRC and LVS | no class of error beyond a stock block's | both levels pass both | sign-off `drc`, `lvs` |
+| DRC and LVS | no class of error beyond a stock block's | the partition passes both; the top not judged in this run (`860ca2d`: both passed) | sign-off `drc`, `lvs` |
 
-Closed: the specification, the reference model, the RTL of both levels at full size with the mends of the shard's time (steps, queue time and idle early slots), expiry, repeated ACKs and slot skew, the testbench with its latency, four-state, scan and unit benches, the constraints of both modes with the port budgets counted from sign-off's registers in the flow and the hand-off, scan chains, both levels through routing and GDS, the measured bus plan, `make handoff`, releases 1.1 and 1.2 from a clean checkout, and SIGNOFF PASS of both levels of the mended RTL in one release run.
-Open: flat timing of that release, which misses setup by 12.6 ps on the register port's inputs because the clock balance leaves the top's registers 16 to 19 ps before the partitions' (the next step is a balance that reaches the partitions' mean without the coarse unit of R35, then one more run of `make signoff`); and the review rows R35 to R37, R43, R44, R48, R52 to R54, R63 and R67 of [doc/design_review.rst](doc/design_review.rst). The most telling are the steps that 24 bits of time cannot see (R63), the repeats that still give a sample after their data is inserted again (R67), and the clock-delay buffers that are counted rather than timed (R35).
+Closed: the specification, the reference model, the RTL of both levels at full size with the mends of the shard's time (steps, queue time, idle early slots and paused traffic), expiry, repeated ACKs and slot skew, the testbench with its latency, four-state, scan and unit benches, the constraints of both modes with the port budgets counted from sign-off's registers in the flow and the hand-off, scan chains, both levels through routing and GDS, the measured bus plan, `make handoff`, and releases 1.1 and 1.2 from a clean checkout.
+Open: sign-off of the mended RTL as a whole, that is, one run of `make signoff` on `c2d0e88` or later in which both levels pass alone and flat; the partition's setup, 5.2 ps below that of `860ca2d` since the mend; flat timing on the register port's inputs, 4.9 ps short, where the budget counts from the mean of every register of both levels, most of them in the partitions, and the inputs' paths carry ten hold buffers ([runs/pause_release.rst](runs/pause_release.rst)); and the review rows R35 to R37, R43, R44, R48, R52 to R54, R63 and R67 of [doc/design_review.rst](doc/design_review.rst). The most telling are the steps that 24 bits of time cannot see (R63), the repeats that still give a sample after their data is inserted again (R67), and the clock-delay buffers that are counted rather than timed (R35).
 
 ## RTL freeze
 
@@ -64,7 +66,7 @@ The RTL was frozen at commit `cb25016`.
 Any later RTL change needs a reason from a report, a review or a failing test, and reruns the bench, mutants and coverage.
 Two changes of the top have been made since, each for a report line of the top's first route ([runs/top_station_gates.rst](runs/top_station_gates.rst)): every station clock gate takes its enable from a register beside it, and the register block reads its own registers over two cycles, so that a top register access takes 4 cycles, the interface's bound.
 Stations beside the partition pins on the sample and register buses were tried and not taken ([runs/top_partition_stations.rst](runs/top_partition_stations.rst)).
-The partition's RTL changed three times after freeze, in `f767fb1` for the four faults of rows R58 to R61 of [doc/design_review.rst](doc/design_review.rst), in `e545fb1` for the queue time of row R72 and in `a0b4253` for the idle early slot of row R73, each for cases worked against the interface; the bench, coverage and mutants were run again on each, and coverage still needs no exclusion.
+The partition's RTL changed four times after freeze, in `f767fb1` for the four faults of rows R58 to R61 of [doc/design_review.rst](doc/design_review.rst), in `e545fb1` for the queue time of row R72, in `a0b4253` for the idle early slot of row R73 and in `4306f49` and `cac7a80` for the paused traffic of row R74, each for cases worked against the interface; the bench, coverage and mutants were run again on each, and coverage still needs no exclusion, though the last mend's move lies beyond the main bench and is reached by the shard's unit bench.
 
 ## Documents
 
@@ -87,7 +89,7 @@ The test command, which CI runs, is:
 
 It runs the model's tests, the vector check, the unit, latency and four-state benches and the sign-off function checks (lock, design, bench, mutants, coverage) of both levels, while the layout flow builds the partition and then the top to GDS at full size.
 It then runs the early sign-off of both placed levels, the floorplan check and a scan chain inverted once too often that it must reject, the target checks, the bus plan command with its bad inputs, the places of the cells fixed before the ECO with the check's bad inputs, the flow's slack and router violations against `signoff/pending`, the equivalence of each level's last netlist with the RTL, and the scan shift of both levels, and closes with a line of passed and failed counts.
-CI's last run of it took 22 minutes (1,330 s), within its limit of 180, and a run of `.ci/run` on a clean checkout of `16b44d7` here took 31 minutes at four threads beside a release run. The twelve bench runs take 28.5 s of RTL simulation at the top in the release run, which the mutants checks repeat many times.
+CI's last run of it took 18 minutes (1,068 s), within its limit of 180, and a run of `.ci/run` on a clean checkout of `c2d0e88` here took 25 minutes at four threads beside other runs, with 25 checks passed. The twelve bench runs took 28.5 s of RTL simulation at the top in the release run of `860ca2d`, which the mutants checks repeat many times.
 
 Other targets:
 

@@ -9,7 +9,7 @@ Release run of ``cac7a80``
 --------------------------
 
 ``make signoff NUM_CORES=8`` ran on a clean checkout of ``cac7a80`` and ended after 1 h 42 min with three steps failed.
-A second sign-off run, an extraction of the partition in this record's trials and the project's checks on a clean checkout ran beside it for part of that time, and the machine stopped the top's sign-off for want of memory after its ``mutants`` check, so the top's layout, timing, power and rule checks were not judged.
+The extraction and slack check of the partition with the repair described below, the flow of its top, a flat timing on the flow's parasitics and the project's checks on a clean checkout ran beside it for part of that time, and the machine stopped the top's sign-off for want of memory after its ``mutants`` check, so the top's layout, timing, power and rule checks were not judged.
 
 .. list-table::
    :header-rows: 1
@@ -85,7 +85,7 @@ Trials on the layout of ``78ca9e4``, none kept, each from a clean build of the p
 
 * Synthesis built like the run of ``90bf419`` (its record of how each operator was built, 208 of 213 operators followed): placed +23.76 ps, clock tree +4.54 ps, final -1.84 ps.
 * The setup margin of the placement and clock tree repairs at 25 ps in place of 10 ps: placed +20.89 ps, clock tree -17.26 ps, final -5.79 ps.
-* The ECO's setup margin at 20 ps in place of 0: final +3.06 ps; the repair found nothing on these paths to size or buffer.
+* The ECO's setup margin at 20 ps in place of 0: the repair resized 12 cells and the final slack rose from +1.47 to +3.06 ps.
 * Synthesis at the higher effort: placed +26.14 ps, clock tree +16.76 ps, final +17.92 ps and +7.80 ps hold; but the top on that partition ended its ECO at -12.47 ps setup and -11.88 ps hold, with 24 clock pins of the estimator's macros over their slew limit and 5,421 tracks of global-route overflow.
 
 The first three moved the final slack by as much either way as the mend had, so none of them points at the cause, which the synthesis estimate showed; the fourth left the top open.
@@ -100,7 +100,7 @@ That balance was not kept.
 
 On the layout of ``cac7a80`` the same flat timing on the flow's parasitics misses setup by 6.1 ps (TNS -96.1 ps), on the register-port input ``reg_addr[1]`` into ``u_regs.addr_q[1]``: the budget counts from a register whose late arrival is 597.7 ps, the capture register's early arrival is 534.1 ps, and the path carries ten hold buffers.
 The top's boundary registers lie at a mean of 549.9 ps, the partitions' at 556.6 to 557.7 ps, all within 30 ps of 554.2 ps.
-The register that the flat budget counts from is that nearest the mean of every register of both levels, most of them inside the partitions, and it lies later than the partitions' boundary registers; that mean was not read out in this run.
+The budget counts from the register nearest the mean clock arrival of every register of both levels, read on the same parasitics at 557.1 ps (the top's 10,136 registers at 552.9 ps, the partitions' 88,884 at 557.6 ps), about 4 ps after the top's own mean, from which the top's sign-off counts; the rest of the distance from 534.1 to 597.7 ps is the derating of the reference's late arrival and of the capture register's early one, which no common clock path takes back for a port.
 
 A trial on that layout let the top's later ECO rounds run while setup lies under the level's ECO setup margin of 5 ps, not only under 0: the third round ran at +0.94 ps, found nothing to change, and the flow ended at +1.22 ps as before, so it was not kept.
 
@@ -133,7 +133,7 @@ The release run's mutation checks passed at both levels; the survivors in the me
      - Change
      - Why the main bench does not catch it
    * - top 90
-     - ``highest_old`` stuck at 0, so the highest timestamp never moves to the time
+     - ``highest_old`` stuck at 0, so the highest timestamp never moves to 2^21 ns below the time
      - the move needs 2^22 ns, some 6.3 million cycles, without a move of that timestamp; the shard's unit bench kills it (ten windows opened, ten samples from ACKs 2^24 + 100 ns after their data)
    * - top 92
      - the reset value of ``highest_moved_q`` stuck at 0

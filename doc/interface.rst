@@ -280,7 +280,7 @@ A timestamp is ahead of the time when ``timestamp - time`` lies from 1 to 2^23 -
 A record is behind on arrival when, in the cycle in which it joins its lane queue, its timestamp is behind the time by more than the slot skew, with the time taken as for the flush mark (see Table flush).
 A record that joins its queue before the time is loaded is not behind on arrival.
 The highest timestamp issued before is kept beside the time: the load sets it, a table flush sets it to the timestamp that the time takes (see Table flush), and every other issued operation whose timestamp is ahead of it, by the same test as for the time, sets it to that timestamp.
-After a cycle in which the time lies 2^22 to 2^23 - 1 ns ahead of it, it is set two edges later to 2^21 ns below the time of that cycle, too far behind for any record to be taken back to it, unless it moves at either of those edges by the rules above; so a record at the time is ahead of it however long traffic stops.
+After a cycle in which the time lies 2^22 to 2^23 - 1 ns ahead of it, it is set two edges later to 2^21 ns below the time of that cycle, too far behind for any record to be taken back to it, unless another move sets it at either of those edges; so a record at the time is ahead of it however long traffic stops.
 The time therefore keeps running when traffic stops, and when records of different slots come out of order within the slot skew it goes back at most to the highest timestamp issued, after a pause of any length, and no record counts as a step for that.
 This holds for any time that a record spends in its queue, a table flush and the starvation guard included, because only the test on arrival lets the record take the time back, and so the next record of an earlier slot does not count as a step.
 It holds too when the earlier slots have been idle: the time has then run on since their last record, so a record of a later slot that lies within the skew of that record can be more than the skew behind the time on arrival, but it takes the time back no further than the highest timestamp issued before, from which the next record of an earlier slot is no step.

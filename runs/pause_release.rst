@@ -119,6 +119,9 @@ Commit ``c2d0e88`` adds a step to the ECO stage, ``flow/eco_shift_hold.tcl``, th
 On the partition of ``cac7a80`` at eight threads it put in 521 hold buffers, routed 1,086 nets again with no violation left, and ended at +10.64 ps hold in shift, with functional setup at +10.97 ps in place of +11.05 ps.
 The sign-off command's ``parasitics`` and ``slack`` checks alone then passed on that partition, 36 of 36 items: setup +13.2 ps, hold +10.6 ps at FF in shift.
 The top built on it ended its ECO at +4.90 ps setup and +7.02 ps hold, with no pin over its slew limit.
+The sign-off command then ran alone on that top (``signoff run signoff/rtt_top.toml``, not through ``make signoff``, 2 h 5 min with nothing else on the machine after the first minutes) and passed 28 checks, ``slack`` (setup +4.7 ps at SS, hold +6.8 ps at FF), ``electrical``, ``drc``, ``lvs``, ``ir`` and ``routing`` among them.
+It failed ``levels``, because no whole run of the partition's own had judged its GDS, and ``record``, against the top's rows of ``runs/signoff.csv`` from ``860ca2d``: cell area 9,574.8 against 9,152.8 um2, and power 119.3 mW against 460.9 mW, the partitions' power being left out with no run of their own.
+Flat timing was not run on this layout.
 Neither level has been through a whole ``make signoff`` with this step.
 
 Survivors of the mutation runs

@@ -122,6 +122,19 @@ The top built on it ended its ECO at +4.90 ps setup and +7.02 ps hold, with no p
 The sign-off command then ran alone on that top (``signoff run signoff/rtt_top.toml``, not through ``make signoff``, 2 h 5 min with nothing else on the machine after the first minutes) and passed 28 checks, ``slack`` (setup +4.7 ps at SS, hold +6.8 ps at FF), ``electrical``, ``drc``, ``lvs``, ``ir`` and ``routing`` among them.
 It failed ``levels``, because no whole run of the partition's own had judged its GDS, and ``record``, against the top's rows of ``runs/signoff.csv`` from ``860ca2d``: cell area 9,574.8 against 9,152.8 um2, and power 119.3 mW against 460.9 mW, the partitions' power being left out with no run of their own.
 Flat timing was not run on this layout.
+The verdict lines of that run:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 3696 s
+   PASS  drc          3 of 3 items passed, 4272 s
+   PASS  ir           2 of 2 items passed, 6307 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail rtt_partition: no run of its own has judged this GDS; see 'signoff help levels'
+   FAIL  record       15 of 17 items passed, 0 s
+   SIGNOFF FAIL rtt_top (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+The routed pictures and ``doc/bus_plan.rst`` come from this build (``make top-route-image partition-route-image`` and ``make bus-plan`` at eight threads).
 Neither level has been through a whole ``make signoff`` with this step.
 
 Survivors of the mutation runs

@@ -6,7 +6,7 @@ Four identical hardened partitions, each a lane and a shard with 20 table SRAMs,
 
 ![Routed top level](doc/images/rtt_top_routed.png)
 
-The routed top level of the release build of `cac7a80`: the four partitions in their mirrored 2 x 2 cluster with pin corners at the centre, the station band along the south edge, and the estimator's four banks of flow-table SRAMs in the east strip.
+The routed top level of `c2d0e88`, the layout that `make handoff` builds (eight threads): the four partitions in their mirrored 2 x 2 cluster with pin corners at the centre, the station band along the south edge, and the estimator's four banks of flow-table SRAMs in the east strip.
 
 ## Status
 

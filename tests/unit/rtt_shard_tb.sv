@@ -661,15 +661,15 @@ module rtt_shard_tb;
   endtask
 
   // Periods of 32 edges: a probe on lane 0 at real time at edge 24, and from
-  // the second period on a probe on each of lanes 1 to 3 in each of the
+  // period `first_late` on a probe on each of lanes 1 to 3 in each of the
   // first 6 edges, stamped 4,100 ns behind real time, which is 4,091 to
   // 4,095 ns below lane 0's last probe. Every probe is of one flow and
   // misses; the count of probes is added to `probes`.
-  task automatic late_slot_periods(input int periods, input int flow, inout int probes);
+  task automatic late_slot_periods(input int periods, input int first_late, input int flow, inout int probes);
     logic [LREC_W-1:0] burst [LANES];
     for (int period = 0; period < periods; period++) begin
       for (int edge_index = 0; edge_index < 32; edge_index++) begin
-        if ((period > 0) && (edge_index < 6)) begin
+        if ((period >= first_late) && (edge_index < 6)) begin
           for (int lane = 0; lane < LANES; lane++) begin
             burst[lane] = make_record(flow, 1'b0, 1'b1, 1'b1, 32'd0, key_of(flow), (lane == 0) ? '0 : stamp(-4100));
           end
@@ -1437,20 +1437,8 @@ module rtt_shard_tb;
         end
       end
       begin
-        for (int period = 0; period < 1250; period++) begin
-          for (int edge_index = 0; edge_index < 32; edge_index++) begin
-            if (edge_index < 6) begin
-              for (int lane = 0; lane < LANES; lane++) begin
-                burst[lane] = make_record(other, 1'b0, 1'b1, 1'b1, 32'd0, key_of(other), (lane == 0) ? '0 : stamp(-4100));
-              end
-              send(4'b1110, burst);
-            end else if (edge_index == 24) begin
-              probe(0, other, key_of(other), stamp(0));
-            end else begin
-              @(posedge clk);
-            end
-          end
-        end
+        sent = 0;
+        late_slot_periods(1250, 0, other, sent);
       end
     join_any
     disable watch_window;
@@ -1489,7 +1477,7 @@ module rtt_shard_tb;
         end
       end
       begin
-        late_slot_periods(288, other, sent);
+        late_slot_periods(288, 1, other, sent);
         repeat (2100) @(posedge clk);
         for (int forward = 0; forward < 4; forward++) begin
           clock_shift = clock_shift + 24'd1_990_000;
@@ -1498,7 +1486,7 @@ module rtt_shard_tb;
           end
           send(4'b1111, burst);
           sent += 4;
-          late_slot_periods(288, other, sent);
+          late_slot_periods(288, 1, other, sent);
           repeat (2100) @(posedge clk);
         end
       end

@@ -9,23 +9,7 @@ work=build/check/places
 mkdir -p "$work"
 failed=0
 
-# Run the check on a bad input; the case passes when the check fails with the expected line
-reject() {
-    local name=$1
-    local expected=$2
-    shift 2
-    echo "case $name: running"
-    if python3 flow/check_places.py "$@" > "$work/$name.log" 2>&1; then
-        echo "case $name: FAILED, the check passed a bad input"
-        failed=$((failed + 1))
-    elif ! grep -qF -- "$expected" "$work/$name.log"; then
-        echo "case $name: FAILED, no line '$expected' in $work/$name.log"
-        failed=$((failed + 1))
-    else
-        echo "case $name: rejected as expected"
-        grep '^FAIL' "$work/$name.log" | sed 's/^/    /'
-    fi
-}
+source tests/cases/reject.sh
 
 routed=build/rtt_top/5_route.def
 final=build/rtt_top/6_final.def
@@ -37,10 +21,10 @@ for input in "$routed" "$final"; do
 done
 sed -f "$cases/moved_station.sed" "$final" > "$work/moved.def"
 
-reject moved_station 'FAIL: 2 fixed cells moved or lost their fixed status' "$routed" "$work/moved.def"
-reject missing_final "FAIL: [Errno 2] No such file or directory: '$work/no_such.def'" "$routed" "$work/no_such.def"
+reject moved_station 'FAIL: 2 fixed cells moved or lost their fixed status' python3 flow/check_places.py "$routed" "$work/moved.def"
+reject missing_final "FAIL: [Errno 2] No such file or directory: '$work/no_such.def'" python3 flow/check_places.py "$routed" "$work/no_such.def"
 head -n 20 "$final" > "$work/cut.def"
-reject no_components "FAIL: $work/cut.def: no units or no components" "$routed" "$work/cut.def"
+reject no_components "FAIL: $work/cut.def: no units or no components" python3 flow/check_places.py "$routed" "$work/cut.def"
 
 echo "$((3 - failed)) passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -9,27 +9,7 @@ work=build/check/targets
 mkdir -p "$work"
 failed=0
 
-# Run a check on a bad input; the case passes when the check fails with every expected line
-reject() {
-    local name=$1
-    local expected=$2
-    shift 2
-    echo "case $name: running"
-    if "$@" > "$work/$name.log" 2>&1; then
-        echo "case $name: FAILED, the check passed a bad input"
-        failed=$((failed + 1))
-        return
-    fi
-    while IFS= read -r line; do
-        if ! grep -qF -- "$line" "$work/$name.log"; then
-            echo "case $name: FAILED, no line '$line' in $work/$name.log"
-            failed=$((failed + 1))
-            return
-        fi
-    done <<< "$expected"
-    echo "case $name: rejected as expected"
-    grep -E '^FAIL' "$work/$name.log" | sort -u | sed 's/^/    /'
-}
+source tests/cases/reject.sh
 
 # Make the bad inputs from the placed layouts and the partition view
 for input in build/rtt_partition/3_place.def build/rtt_top/3_place.def build/rtt_partition/rtt_partition_ss.lib; do

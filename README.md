@@ -23,7 +23,7 @@ One run of `make signoff NUM_CORES=8` on a clean checkout of commit `cac7a80` bu
 
 Commit `c2d0e88`, after that run, repairs hold in `shift` once more on the partition's routed wires. On its partition the sign-off command's `slack` check alone passes (setup +13.2 ps, hold +10.6 ps at FF in `shift`), and the top built on it ends its ECO at +4.90 ps setup and +7.02 ps hold in the flow. The sign-off command run alone on that top (not through `make signoff`, after the partition's two checks only) passed 28 checks, setup +4.7 ps at SS and hold +6.8 ps at FF among them, and failed `levels`, since no whole run of its own had judged the partition's GDS, and `record`, whose top power of 119.3 mW left the partitions out for the same reason; flat timing was not run on it. Neither level has been through a whole `make signoff` with it. So the design is not closed: the partition's setup is still below that of `860ca2d`, flat timing misses on the register port's inputs, and `make signoff` has not run on `c2d0e88`.
 `make handoff` at this commit builds the layout of `c2d0e88`. The layout is built whole from the sources, and the ECO, its wire split and its hold repair in shift included, is a stage of the flow, so no separate ECO script or metal patch is in the tree.
-The commits after `cac7a80` change the flow's stage inputs (`ab2e775`, no change to a clean build), the floorplan check and its bad-input case (`43b496a`), the partition's hold repair in shift (`c2d0e88`, which changes the layout of both levels), and documents.
+The commits after `cac7a80` change the flow's stage inputs (`ab2e775`, no change to a clean build), the floorplan check and its bad-input case (`43b496a`), the partition's hold repair in shift (`c2d0e88`, which changes the layout of both levels), the shard's unit bench and the bad-input runners (`0457ddc`, `510d258`, same cases and assertions), and documents.
 The last layout signed off as a whole, both levels and flat timing, is release 1.2, commit `8884a1f`, of the RTL before the mends: one run of `make signoff` on a clean checkout gave SIGNOFF PASS for `rtt_partition` (28 checks) and `rtt_top` (29 checks) ([runs/release_1_2.rst](runs/release_1_2.rst)).
 Release 1.1 (`9aa24d4`) was signed off too, and release 1.0 (`e39192e`) was not.
 The runs that led here are in [runs/](runs/README.rst).
